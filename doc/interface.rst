@@ -1,0 +1,490 @@
+===================================
+Sintra-TL1 interface specification
+===================================
+
+``tl1_top`` has one clock, ``clk``, and every port is timed to its rising
+edge. Cycle t is the clock period that ends at edge t+1, and a signal's value
+in cycle t is the value sampled at edge t+1. A valid/ready pair transfers at
+edge t+1 when both were 1 in cycle t. Every input lands in a flip-flop except
+``l2_req_ready``, and every output comes from a flip-flop. The module has no
+parameters.
+
+Ports
+=====
+
+The budget is the time taken outside the block in mode ``func``, as input or
+output delay against an 888 ps clock. In mode ``shift`` every port has 5 ns.
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF, 10 fF on the
+west ports. P is the port number 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 7 9 56
+
+   * - name
+     - width
+     - dir
+     - budget
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - clock, 888 ps in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - 355 ps
+     - synchronous reset, active low, at least 2 cycles
+   * - ``scan_en``
+     - 1
+     - in
+     - 355 ps
+     - 1 in mode ``shift``, 0 in ``func``
+   * - ``scan_in``
+     - 22
+     - in
+     - 355 ps
+     - scan chain inputs
+   * - ``scan_out``
+     - 22
+     - out
+     - 355 ps
+     - scan chain outputs
+   * - ``reqP_valid``
+     - 1
+     - in
+     - 355 ps
+     - a request is offered
+   * - ``reqP_addr``
+     - 26
+     - in
+     - 355 ps
+     - line address of 64-byte lines, bank ``addr[1:0]``
+   * - ``reqP_quad``
+     - 2
+     - in
+     - 355 ps
+     - which 128-bit quad of the line
+   * - ``reqP_tag``
+     - 6
+     - in
+     - 355 ps
+     - returned with the data
+   * - ``req0_cfg``
+     - 1
+     - in
+     - 355 ps
+     - port 0 only: the request is a configuration packet
+   * - ``reqP_ready``
+     - 1
+     - out
+     - 355 ps
+     - a request offered in this cycle is taken
+   * - ``retP_valid``
+     - 1
+     - out
+     - 400 ps
+     - a return, one cycle each, no ready
+   * - ``retP_data``
+     - 128
+     - out
+     - 400 ps
+     - the requested quad
+   * - ``retP_tag``
+     - 6
+     - out
+     - 400 ps
+     - the request's tag
+   * - ``l2_req_valid``
+     - 1
+     - out
+     - 485 ps
+     - a line request to the L2
+   * - ``l2_req_addr``
+     - 26
+     - out
+     - 485 ps
+     - line address
+   * - ``l2_req_id``
+     - 2
+     - out
+     - 485 ps
+     - the requesting bank, equal to ``l2_req_addr[1:0]``
+   * - ``l2_req_ready``
+     - 1
+     - in
+     - 485 ps
+     - the L2 takes the request (used without a register)
+   * - ``l2_fill_valid``
+     - 1
+     - in
+     - 485 ps
+     - a fill beat, no ready
+   * - ``l2_fill_id``
+     - 2
+     - in
+     - 485 ps
+     - the bank the beat belongs to
+   * - ``l2_fill_data``
+     - 128
+     - in
+     - 485 ps
+     - one quad of the line
+   * - ``l2_fill_credit``
+     - 1
+     - out
+     - 485 ps
+     - one credit returned to the L2
+   * - ``pt_in_valid``
+     - 1
+     - in
+     - 445 ps
+     - pass-through word valid
+   * - ``pt_in_data``
+     - 288
+     - in
+     - 445 ps
+     - pass-through word
+   * - ``pt_out_valid``
+     - 1
+     - out
+     - 445 ps
+     - ``pt_in_valid`` two cycles later
+   * - ``pt_out_data``
+     - 288
+     - out
+     - 445 ps
+     - ``pt_in_data`` two cycles later
+
+Requests
+========
+
+- In cycle t the requester drives ``reqP_valid`` = 1 with ``reqP_addr``,
+  ``reqP_quad``, ``reqP_tag`` and, on port 0, ``req0_cfg``. If ``reqP_ready``
+  is 1 in cycle t the request is taken at edge t+1.
+- ``reqP_ready`` is a register output. It is 1 in cycle t when at least one of
+  the port's two skid entries is free in cycle t. It never depends on
+  ``reqP_valid`` in the same cycle and is not lowered by the alarm.
+- While ``reqP_ready`` is 0 nothing is taken, and the requester may hold,
+  change or withdraw its request.
+- A request taken at edge t+1 into an empty buffer is dispatched to its bank
+  at edge t+2 at the earliest. A port whose head is dispatched every cycle
+  takes a request every cycle.
+- Each port has at most 8 reads outstanding, counted from dispatch until the
+  read's return. At that limit the head waits, and ``reqP_ready`` falls once
+  both skid entries are full.
+
+Returns
+=======
+
+- Every read taken on port P gets exactly one return on ``retP_*``, and the
+  returns of a port leave in the order in which its reads were taken.
+- ``retP_valid`` is 1 for one cycle per return, with ``retP_tag`` equal to the
+  read's tag and ``retP_data`` equal to quad ``reqP_quad`` of line
+  ``reqP_addr``, as the L2 delivered it in beat ``reqP_quad`` of that line's
+  fill. Returns may follow each other in consecutive cycles.
+- There is no ready. The filter unit takes every return.
+- Configuration packets get no return.
+- The block does not snoop the L2. A change of a line in the L2 is seen only
+  after ``INVALIDATE_ALL``, or after the line has left both ways and the victim
+  buffer.
+
+L2 requests
+===========
+
+- In cycle t the block drives ``l2_req_valid`` = 1 with ``l2_req_addr`` and
+  ``l2_req_id``. It holds all three stable until the L2 takes the request,
+  which happens at the first edge t'+1 with ``l2_req_ready`` = 1 in cycle t'.
+- A request for another id may follow in the cycle after a request is taken,
+  so the port can carry one request a cycle. ``l2_req_ready`` may be 1 when no
+  request is offered.
+- ``l2_req_id`` is the bank, ``l2_req_addr[1:0]``. A bank has at most one
+  line outstanding. The block requests id b again only after the L2 has sent
+  all four beats for the previous request of id b, so at most four requests
+  are outstanding.
+- The L2 must answer every request it takes with exactly four beats.
+
+Fills and credits
+=================
+
+- In cycle t the L2 drives ``l2_fill_valid`` = 1 with ``l2_fill_id`` and
+  ``l2_fill_data``, and the block takes the beat at edge t+1.
+- The L2 may send a beat only while it holds a credit. It holds 8 credits
+  after reset, spends one per beat, and gains one for every cycle in which
+  ``l2_fill_credit`` is 1.
+- The beats of one request arrive in order 0 to 3, and beat k is quad k of
+  the line. Beats of different ids may interleave in any way.
+- A beat for an id with no outstanding request is not allowed.
+- ``l2_fill_credit`` is 1 for one cycle for each beat that leaves the block's
+  8-beat fill buffer for its bank. A beat leaves when its bank can take it,
+  which is after the bank has moved the replaced line to the victim buffer.
+- While the block is in reset, beats are ignored and no credit is returned.
+
+Pass-through
+============
+
+- ``pt_out_valid`` in cycle t+2 equals ``pt_in_valid`` in cycle t.
+- When ``pt_in_valid`` is 1 in cycle t, ``pt_out_data`` in cycle t+2 equals
+  ``pt_in_data`` in cycle t. While ``pt_out_valid`` is 0, ``pt_out_data``
+  keeps the last word delivered.
+- There is no backpressure. Reset, the alarm and configuration do not affect
+  the bus, and the two stages are not reset.
+- After power-up ``pt_out_valid`` is known from the second clock edge on, and
+  ``pt_out_data`` is unknown until the first word has passed.
+
+Configuration
+=============
+
+A configuration packet is a request on port 0 with ``req0_cfg`` = 1, taken by
+the same handshake as a read and kept in port 0's order with its reads. It
+takes no reorder slot, gets no return, and the registers cannot be read back.
+
+.. list-table:: Packet fields
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - bits
+   * - register select
+     - ``req0_addr[10:8]``
+   * - value
+     - ``req0_addr[5:0]``
+   * - ignored
+     - the other bits of ``req0_addr``, ``req0_quad``, ``req0_tag``
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 7 24 14 10 45
+
+   * - select
+     - register
+     - value bits
+     - reset
+     - effect
+   * - 0
+     - ``VICTIM_EN``
+     - ``value[0]``
+     - 1
+     - applied after a drain
+   * - 1
+     - ``CONFLICT_THRESHOLD``
+     - ``value[3:0]``
+     - 8
+     - applied at once (a set moves on its (threshold + 1)-th victim hit)
+   * - 2
+     - ``SENSOR_TRIM``
+     - ``value[5:0]``
+     - 32
+     - applied at once to the sensor's ``trim`` pins, 32 for no offset
+   * - 3
+     - ``ALARM_LEVEL``
+     - ``value[5:0]``
+     - 63
+     - applied at once to the sensor's ``level`` pins. The alarm is raised
+       while the reading exceeds it, so 63 never alarms.
+   * - 4
+     - ``INVALIDATE_ALL``
+     -
+     -
+     - after a drain, clears every valid bit of the ways and the victim
+       buffers and keeps mode bits, counters and LRU bits
+   * - 5 to 7
+     -
+     -
+     -
+     - consumed, no effect
+
+A packet is handled when it reaches the head of port 0's skid buffer, so every
+older read of port 0 has been dispatched by then. A packet that applies at
+once is consumed without waiting. A packet that needs a drain stops dispatch on
+every port and waits for a cycle in which every bank is idle, the fill input
+register and fill buffer are empty, no miss is pending or in the L2 request
+register, and every allocated reorder slot has been written. The bank idle
+flags are registered, so this can happen at the earliest in the second cycle
+after dispatch stopped. The block then applies the packet, consumes it and
+lets dispatch resume. Packets are consumed during an alarm too.
+
+Reset
+=====
+
+Let ``rst_n`` be 0 in cycles c to c+L-1, with L at least 2. The block
+registers ``rst_n`` twice before it reaches the logic, so:
+
+- In cycles c to c+2 the block still runs as before the reset. Returns in
+  these cycles are correct returns of earlier reads.
+- At edges c+3 to c+L+2 all state is reset. Every read without a return by
+  cycle c+2 gets none, the L2 request register is cleared, and fill beats in
+  cycles c to c+L+1 are dropped.
+- In cycles c+3 to c+L+2 ``reqP_ready``, ``retP_valid``, ``l2_req_valid`` and
+  ``l2_fill_credit`` are 0.
+- ``reqP_ready`` is 1 again in cycle c+L+3, so the first request after reset
+  is taken at edge c+L+4.
+- SRAM contents are kept, but every valid bit of the ways and the victim
+  buffers is cleared, so the first read of every line misses. Mode bits,
+  counters, LRU bits, the victim pointer and the configuration registers take
+  their reset values.
+- The pass-through bus is not affected.
+
+The L2 must be reset with the block. It drops every request it has taken and
+not answered, and it starts with 8 credits. The partners are expected to take
+``rst_n`` through two register stages as the block does, so that both ends
+drop their traffic at the same edge (Sintra-TL1 integration notes, Reset).
+
+Scan
+====
+
+Bits 3b+2 to 3b of ``scan_in`` and ``scan_out`` are the three chains of bank b
+(bits 0 to 11), and bits 12 to 21 are the ten spine chains. In mode ``shift``
+``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open. In
+mode ``func`` ``scan_en`` is 0.
+
+Latency
+=======
+
+Latency is counted from the cycle in which a read is taken at the north pins
+to the cycle in which its return is on ``retP_*``. A hit that meets no other
+request in its bank and no older miss in its own port takes 6 cycles, and a
+read that enters its bank's input register at edge e returns in cycle e+4 at
+the earliest.
+
+.. list-table:: What adds to the 6 cycles of a hit
+   :header-rows: 1
+   :widths: 55 45
+
+   * - situation
+     - added cycles
+   * - k reads of different ports (k = 2 to 4) reach one bank's arbiter in the
+       same cycle
+     - 0 to k-1 by round-robin position, so 9 in total at most for k = 4
+   * - the read waits behind an older read of its own port at the head
+     - that read's wait, then its own arbitration
+   * - the bank's ``req_ready`` is 0 for miss work of any port
+     - the rest of the miss work, then one cycle per held request ahead of it
+       in the replay
+   * - the port has 8 reads outstanding
+     - until the oldest returns
+   * - the alarm stall or a configuration drain
+     - the length of the stall
+   * - an older read of the same port has not returned
+     - the return leaves after it, one return per port per cycle
+
+.. list-table:: Miss work in the bank
+   :header-rows: 1
+   :widths: 20 80
+
+   * - kind
+     - duration
+   * - set move
+     - the clear of the set and the replay, after which the replayed read
+       swaps
+   * - swap
+     - 8 cycles of beat moves, then the replay
+   * - fetch
+     - the terms below, then the replay
+
+.. list-table:: Fetch terms, from the edge at which the bank records the miss (edge 4 for an uncontended read)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - term
+     - cycles
+   * - miss pulse to ``l2_req_valid`` at the pins
+     - 2 (pending flag, then request register)
+   * - until the L2 takes the request
+     - while ``l2_req_ready`` is 0, and behind up to 3 other banks' pending
+       misses in round-robin order
+   * - L2 latency from the request to the first beat
+     - the L2's own
+   * - four beats at the pins
+     - one a cycle at best, as the L2 sends them within its credits
+   * - a beat from the pins to the bank
+     - 3 edges (input register, fill buffer, bank), more while the buffer's
+       head waits for another bank
+   * - moving the replaced line to the victim buffer
+     - about 5 cycles in parallel with the L2 round trip. The bank takes no
+       beat before it ends.
+   * - after the fourth beat
+     - tag and valid update, then the replay
+
+Miss latency has no bound inside the block because it depends on the L2. The
+bound of 9 cycles holds for every hit that meets no other request in its bank
+and no older miss in its own port.
+
+Where requests meet
+===================
+
+Two ports on one line
+---------------------
+
+A line always belongs to one bank. When two ports send reads of one line in
+the same cycle, the bank's arbiter orders them round robin. Both get the
+line's data, and each return leaves in its own port's order. If the line is
+present both hit, one cycle apart. If it is missing, the first read fetches
+it, the second is held and replayed after the fill and hits, and the L2 sees
+one request for the line unless the line is replaced in between.
+
+A hit behind a miss
+-------------------
+
+- In the same bank, a hit of any port that arrives during miss work waits for
+  the miss work and the replay. It is held in the replay queue, or waits at its
+  port's head until ``req_ready`` returns, and it returns after the missing
+  read's bank work. Such a hit exceeds 9 cycles and is outside the bound.
+- A port's younger hits to other banks complete in their banks and are written
+  into the reorder buffer, but they return only after the port's older miss,
+  in request order. Other ports are not held by it.
+
+A set move against reads of that set
+------------------------------------
+
+The set move runs as the miss work of the read that crossed the threshold.
+Reads held in the replay queue replay after it and look up at the new
+(alternate) index, and so do reads of that set that are dispatched later. The
+lines that were in the old set are dropped and are fetched again when read.
+
+Invalidate against misses and swaps
+-----------------------------------
+
+``INVALIDATE_ALL`` drains first. Every miss, swap, eviction and fill in flight
+completes, and every dispatched read has its data written into its reorder
+slot, before the valid bits are cleared. Reads of port 0 older than the packet
+see the contents before it. Reads of port 0 younger than the packet, and every
+read dispatched after the drain on any port, find the ways and victim
+buffers empty and see only data that the L2 delivered after the packet. For ports 1 to 3, which reads fall before the
+packet depends on timing and is free, but each read falls wholly before or
+wholly after it.
+
+Configuration against reads
+---------------------------
+
+- ``CONFLICT_THRESHOLD``, ``SENSOR_TRIM`` and ``ALARM_LEVEL`` are applied
+  without a drain. Reads in flight when the packet is consumed may see either
+  the old or the new value. The threshold decides only when a set moves, and
+  trim and level only when the alarm stalls dispatch, so the data and order of
+  every return are the same either way.
+- ``VICTIM_EN`` and ``INVALIDATE_ALL`` are applied after a drain, so every
+  read dispatched before the packet sees the old setting and every read
+  dispatched after it the new one. While the victim buffer is disabled its
+  valid bits are held clear, so it starts empty when enabled again.
+
+The alarm against traffic
+-------------------------
+
+If the sensor raises its alarm at edge k, no read is dispatched to any bank at
+edge k+2 or later until the alarm falls. Reads dispatched up to edge k+1
+complete, with their misses, L2 requests, fills and credits. ``reqP_ready`` is
+not affected and falls only when a port's skid buffer is full. Configuration
+packets at the head of port 0 are still consumed. If the sensor's alarm falls
+at edge j, dispatch resumes from edge j+2. The testbench measures the stall as
+``FIGURE alarm_stall_cycles``, at most 2. A read at the head of port 0 holds
+the packets behind it, so a level at which the alarm never clears is
+recovered only by reset.
+
+Reset in mid-traffic
+--------------------
+
+Everything in flight is dropped as stated under Reset: reads without a return,
+L2 requests, fill beats and credits. The SRAM contents stay, but all valid
+bits clear, so no read after reset returns data fetched before it. The L2 must
+be reset with the block.
