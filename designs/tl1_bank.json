@@ -29,7 +29,6 @@
   "bench": {
     "top": "tl1_tb",
     "files": [
-      "rtl/tl1_sensor.sv",
       "rtl/tl1_port_in.sv",
       "rtl/tl1_cfg.sv",
       "rtl/tl1_req_xbar.sv",
@@ -39,16 +38,28 @@
       "rtl/tl1_passthru.sv",
       "rtl/tl1_top.sv",
       "tb/tl1_sim_pkg.sv",
+      "tb/models/tl1_sensor_model.sv",
       "model/tl1_ref_pkg.sv",
       "tb/tl1_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stream",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=victim",
+      "+test=config",
+      "+test=parity",
+      "+test=alarm",
+      "+test=reset",
+      "+test=passthru"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tl1_ref_pkg.sv",

@@ -44,10 +44,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stream",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=victim",
+      "+test=config",
+      "+test=parity",
+      "+test=alarm",
+      "+test=reset",
+      "+test=passthru"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tl1_ref_pkg.sv",
