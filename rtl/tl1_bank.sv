@@ -1,6 +1,6 @@
 // One cache bank: two ways of 64 sets with victim buffer and miss sequencer.
 module tl1_bank #(
-  parameter int VICTIM_ENTRIES = 16
+  parameter int VICTIM_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
