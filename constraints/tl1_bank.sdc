@@ -43,11 +43,7 @@ set miss_inputs [get_ports {fill_valid fill_data[*]}]
 set miss_outputs [get_ports {miss_valid miss_addr[*] fill_ready}]
 set config_inputs [get_ports {cfg_victim_en cfg_threshold[*] cfg_invalidate}]
 set config_outputs [get_ports {idle}]
-if {$mode eq "func" && $scan_free} {
-    set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
-} else {
-    set control_inputs [get_ports {rst_n scan_in[*]}]
-}
+set control_inputs [get_ports {rst_n scan_in[*]}]
 set control_outputs [get_ports {scan_out[*]}]
 
 # DRIVERS AND LOADS
@@ -95,3 +91,10 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_input_delay {*}$outside -max $input_budget $control_inputs
 set_output_delay {*}$outside -min 0 $control_outputs
 set_output_delay {*}$outside -max $output_budget $control_outputs
+
+# The flow leaves scan_en free only for hold repair on the shift paths. It is static in the functional mode, where
+# sign-off holds it at 0, and sign-off times it in shift at 10 ns, so here its setup gets the whole cycle.
+if {$mode eq "func" && $scan_free} {
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -46,11 +46,7 @@ set west_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_dat
 set west_outputs [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_fill_credit}]
 set pass_inputs [get_ports {pt_in_valid pt_in_data[*]}]
 set pass_outputs [get_ports {pt_out_valid pt_out_data[*]}]
-if {$mode eq "func" && $scan_free} {
-    set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
-} else {
-    set control_inputs [get_ports {rst_n scan_in[*]}]
-}
+set control_inputs [get_ports {rst_n scan_in[*]}]
 set control_outputs [get_ports {scan_out[*]}]
 
 # DRIVERS AND LOADS
@@ -98,3 +94,10 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_input_delay {*}$outside -max [dict get $budget control] $control_inputs
 set_output_delay {*}$outside -min 0 $control_outputs
 set_output_delay {*}$outside -max [dict get $budget control] $control_outputs
+
+# The flow leaves scan_en free only for hold repair on the shift paths. It is static in the functional mode, where
+# sign-off holds it at 0, and sign-off times it in shift at 10 ns, so here its setup gets the whole cycle.
+if {$mode eq "func" && $scan_free} {
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -97,13 +97,13 @@ puts "floorplan check of $level: $def_file, $config_file"
 if {$level eq "bank"} {
     set ratio [expr {$die_height / $die_width}]
     set area [expr {$die_width * $die_height}]
-    report die [expr {$area >= 10800 && $area <= 13200 && $ratio >= 1.27 && $ratio <= 1.33
+    report die [expr {$area >= 8734 && $area <= 10674 && $ratio >= 1.27 && $ratio <= 1.33
         && [on_grid $die_width 1.728] && [on_grid $die_height 0.192]}] \
-        [format "%.3f x %.3f um, %.0f um2, height %.3f times the width (12,000 um2 within 10%%, 1.27 to 1.33, on 1.728 x 0.192 um)" \
+        [format "%.3f x %.3f um, %.0f um2, height %.3f times the width (9,704 um2 within 10%%, 1.27 to 1.33, on 1.728 x 0.192 um)" \
             $die_width $die_height $area $ratio]
 } else {
-    report die [expr {abs($die_width - 240) <= 12 && abs($die_height - 262) <= 13.1}] \
-        [format "%.3f x %.3f um (240 x 262 um within 5%%)" $die_width $die_height]
+    report die [expr {abs($die_width - 224.64) <= 11.23 && abs($die_height - 238.95) <= 11.95}] \
+        [format "%.3f x %.3f um (224.64 x 238.95 um within 5%%)" $die_width $die_height]
 }
 set core_share [expr {100.0 * [$core area] / [$die area]}]
 report core [expr {[inside $core $die] && $core_share >= 90}] \

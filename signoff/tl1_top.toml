@@ -48,21 +48,21 @@ stage = "layout"
 reason = "spine flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # SUPPLY
-# Bumps of each rail on a 50 um grid, one VDD and one VSS bump over the sensor. Each bump is a
-# point on the centre line of the M9 strap under it: the mesh pairs VDD and VSS straps 12.5 um
-# apart on a 25 um pitch, with one pair 6.25 um either side of the sensor's centre (120.592, 129.616).
+# Bumps of each rail on a 50 um grid, one VDD and one VSS bump over the sensor. Each bump is a point where M8 and M9
+# straps of its net cross: the mesh pairs VDD and VSS straps 12.5 um apart on a 25 um pitch, with one pair 6.25 um
+# either side of the sensor's centre (111.952, 119.440), VSS to the south-west and VDD to the north-east.
 [power]
 sources.VDD = [
-    ["M9", 14.342, 29.616], ["M9", 64.342, 29.616], ["M9", 114.342, 29.616], ["M9", 164.342, 29.616], ["M9", 214.342, 29.616],
-    ["M9", 14.342, 79.616], ["M9", 64.342, 79.616], ["M9", 114.342, 79.616], ["M9", 164.342, 79.616], ["M9", 214.342, 79.616],
-    ["M9", 14.342, 129.616], ["M9", 64.342, 129.616], ["M9", 114.342, 129.616], ["M9", 164.342, 129.616], ["M9", 214.342, 129.616],
-    ["M9", 14.342, 179.616], ["M9", 64.342, 179.616], ["M9", 114.342, 179.616], ["M9", 164.342, 179.616], ["M9", 214.342, 179.616],
-    ["M9", 14.342, 229.616], ["M9", 64.342, 229.616], ["M9", 114.342, 229.616], ["M9", 164.342, 229.616], ["M9", 214.342, 229.616],
+    ["M9", 18.202, 25.690], ["M9", 68.202, 25.690], ["M9", 118.202, 25.690], ["M9", 168.202, 25.690], ["M9", 218.202, 25.690],
+    ["M9", 18.202, 75.690], ["M9", 68.202, 75.690], ["M9", 118.202, 75.690], ["M9", 168.202, 75.690], ["M9", 218.202, 75.690],
+    ["M9", 18.202, 125.690], ["M9", 68.202, 125.690], ["M9", 118.202, 125.690], ["M9", 168.202, 125.690], ["M9", 218.202, 125.690],
+    ["M9", 18.202, 175.690], ["M9", 68.202, 175.690], ["M9", 118.202, 175.690], ["M9", 168.202, 175.690], ["M9", 218.202, 175.690],
+    ["M9", 18.202, 225.690], ["M9", 68.202, 225.690], ["M9", 118.202, 225.690], ["M9", 168.202, 225.690], ["M9", 218.202, 225.690],
 ]
 sources.VSS = [
-    ["M9", 26.842, 29.616], ["M9", 76.842, 29.616], ["M9", 126.842, 29.616], ["M9", 176.842, 29.616], ["M9", 226.842, 29.616],
-    ["M9", 26.842, 79.616], ["M9", 76.842, 79.616], ["M9", 126.842, 79.616], ["M9", 176.842, 79.616], ["M9", 226.842, 79.616],
-    ["M9", 26.842, 129.616], ["M9", 76.842, 129.616], ["M9", 126.842, 129.616], ["M9", 176.842, 129.616], ["M9", 226.842, 129.616],
-    ["M9", 26.842, 179.616], ["M9", 76.842, 179.616], ["M9", 126.842, 179.616], ["M9", 176.842, 179.616], ["M9", 226.842, 179.616],
-    ["M9", 26.842, 229.616], ["M9", 76.842, 229.616], ["M9", 126.842, 229.616], ["M9", 176.842, 229.616], ["M9", 226.842, 229.616],
+    ["M9", 5.702, 13.190], ["M9", 55.702, 13.190], ["M9", 105.702, 13.190], ["M9", 155.702, 13.190], ["M9", 205.702, 13.190],
+    ["M9", 5.702, 63.190], ["M9", 55.702, 63.190], ["M9", 105.702, 63.190], ["M9", 155.702, 63.190], ["M9", 205.702, 63.190],
+    ["M9", 5.702, 113.190], ["M9", 55.702, 113.190], ["M9", 105.702, 113.190], ["M9", 155.702, 113.190], ["M9", 205.702, 113.190],
+    ["M9", 5.702, 163.190], ["M9", 55.702, 163.190], ["M9", 105.702, 163.190], ["M9", 155.702, 163.190], ["M9", 205.702, 163.190],
+    ["M9", 5.702, 213.190], ["M9", 55.702, 213.190], ["M9", 105.702, 213.190], ["M9", 155.702, 213.190], ["M9", 205.702, 213.190],
 ]

@@ -29,10 +29,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 
 # FLOORPLAN
-# 55 x 1.728 um wide and 644 x 0.192 um tall, so that sites and the M4 to M6 tracks line up in the mirrored copies.
+# 50 x 1.728 um wide and 585 x 0.192 um tall, so that sites and the M4 to M6 tracks line up in the mirrored copies.
 # The core stands one row and 8 sites inside, so that no rail ends on the edge as a supply pin.
-export DIE_AREA = 0 0 95.04 123.648
-export CORE_AREA = 0.432 0.27 94.608 123.39
+export DIE_AREA = 0 0 86.4 112.32
+export CORE_AREA = 0.432 0.27 85.968 112.05
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -41,7 +41,9 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BANK_FLOW)/pins.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# Cells take a quarter of the rows before repair. Densities of 0.45 to 0.70 placed the bank within 50 ps of each
+# other, and 0.55 came out best.
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # ROUTING

@@ -54,8 +54,8 @@ switch $side {
 hold_in_region alarm $alarm_box u_alarm.*
 
 # REQUEST CROSSBAR
-# The crossbar drives the request pins of all four banks, which lie some 135 um apart in y.
-# The placer puts it beside the skid buffers, 140 um from the south banks; its registers are
+# The crossbar drives the request pins of all four banks, which lie some 124 um apart in y.
+# The placer puts it beside the skid buffers, 120 um from the south banks; its registers are
 # held to a 4 um band across the spine just north of the alarm register, midway between.
 set band_y0 [expr {$ky1 + 2 * $half}]
 set crossbar_box [list [expr {round($::fp(spine_x0) * $dbu)}] $band_y0 \
