@@ -29,7 +29,7 @@ step() {
 step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants --out build/ci/bank_function
 step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 step bank_place make bank-place
-step bank_eqcheck make bank-eqcheck
+step bank_equiv make bank-equiv
 step bank_early signoff run signoff/tl1_bank.toml --early build/tl1_bank/place/3_place.def --out build/ci/bank_early
 step top_synth make top-synth
 step top_early signoff run signoff/tl1_top.toml --early build/tl1_top/synth/tl1_top.v --out build/ci/top_early

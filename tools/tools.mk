@@ -133,7 +133,8 @@ $$($(1)_BUILD)/eqcheck/in/synth.v: $$($(1)_BUILD)/synth/inputs.sha $$($(1)_BUILD
 $$($(1)_BUILD)/eqcheck/in/place.v: $$($(1)_BUILD)/place/3_place.def $$($(1)_BUILD)/eqcheck/in/ref.v
 	$$(PYTHON) tools/drop_port.py scan_out $$($(1)_BUILD)/place/3_place.v $$@
 
-.PHONY: $(1)-eqcheck $(1)-eqcheck-place
+.PHONY: $(1)-eqcheck $(1)-eqcheck-place $(1)-equiv
+$(1)-equiv: $(1)-eqcheck
 $(1)-eqcheck: $$($(1)_BUILD)/eqcheck/synth.pass
 $(1)-eqcheck-place: $$($(1)_BUILD)/eqcheck/place.pass
 
