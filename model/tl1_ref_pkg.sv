@@ -3,7 +3,7 @@ package tl1_ref_pkg;
   localparam int BANKS = 4;
   localparam int WAYS = 2;
   localparam int SETS = 64;
-  localparam int VICTIM_ENTRIES = 16;
+  localparam int VICTIM_ENTRIES = 32;
   localparam int COUNTER_MAX = 15;
 
   // L2 CONTENT

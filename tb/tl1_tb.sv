@@ -659,6 +659,7 @@ module tl1_tb;
         if (req_ready[p]) begin
           presenting[p] = 0;
           accepted_count[p]++;
+          last_progress = edge_count;
           batch.push_back(p);
         end
       end else begin
@@ -961,14 +962,15 @@ module tl1_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (checks_on && !in_reset && edge_count - last_progress > 3000) begin
-      for (int p = 0; p < 4; p++)
-        if (outstanding[p].size() > 0) begin
-          fail($sformatf("watchdog: port %0d has %0d reads outstanding and nothing moved for 3000 cycles",
-                         p, outstanding[p].size()));
-          $display("BENCH FAIL");
-          $finish;
-        end
+    if (!checks_on || in_reset || block_idle())
+      last_progress = edge_count;
+    if (edge_count - last_progress > 2000) begin
+      fail($sformatf("watchdog: nothing moved for 2000 cycles; outstanding %0d %0d %0d %0d, queued %0d %0d %0d %0d, %0d fills pending, %0d credits",
+                     outstanding[0].size(), outstanding[1].size(), outstanding[2].size(), outstanding[3].size(),
+                     port_queue[0].size(), port_queue[1].size(), port_queue[2].size(), port_queue[3].size(),
+                     l2_fills.size(), credits));
+      $display("BENCH FAIL");
+      $finish;
     end
   end
 
@@ -1583,6 +1585,9 @@ module tl1_tb;
         void'(push_read(0, random_line(b, $urandom_range(0, 63))));
     end
     fence();
+    for (int sel = 0; sel < 8; sel++)
+      if (cfg_seen[sel] == 0)
+        fail($sformatf("bench: no configuration packet for register %0d", sel));
     ref_summary();
   endtask
 
@@ -1747,6 +1752,8 @@ module tl1_tb;
       if (dropped.exists(ids[p]))
         continue;
       wait_returned(ids[p]);
+      note($sformatf("port %0d took its first request %0d cycles after reset was released",
+                     p, accepted_at[ids[p]] - release_edge));
       if (accepted_at[ids[p]] > release_edge + 5)
         fail($sformatf("port %0d took its first request %0d cycles after reset was released",
                        p, accepted_at[ids[p]] - release_edge));
@@ -1784,6 +1791,12 @@ module tl1_tb;
       if (refc.banks[b].moves == 0)
         fail("bench: reset defaults case made no set move");
     ref_summary();
+
+    // an idle block shows ready before a reset; the first cycle after a
+    // reset of minimum length must not take a request
+    wait_idle();
+    first_access_after_reset(2);
+    wait_idle();
 
     // reset in mid-traffic, each time followed by exact traffic
     for (int round = 0; round < 6; round++) begin
