@@ -61,7 +61,8 @@ FORCE:
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
 
-$(TOP_BUILD)/synth/inputs.sha: FORCE
+# The bank's views come from its placed database.
+$(TOP_BUILD)/synth/inputs.sha: FORCE | $(BANK_VIEWS)/tl1_bank.lef
 	$(call top_digest,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_LIBS) $(TOP_LEFS) tools/top_synth.tcl,$(TOP_SYNTH_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
