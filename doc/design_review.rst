@@ -5,9 +5,9 @@ Sintra-TL1 design review
 The implementation plan was reviewed against the statement of work alone,
 for faults in ordinary operation, in limits, errors and mode changes, and in
 the budgets. Every row below is a case that fails under the plan as it was
-first written, with the fix now in the specification and the test or run
-that covers it (Design review of the implementation plan). Testbench runs are
-named by their plusarg.
+first written, with its fix in the specification and the run or check that
+covers it now (Design review of the implementation plan). Testbench runs
+are named by their plusarg, and the protocol models by their fault switch.
 
 .. list-table:: Review of the implementation plan
    :header-rows: 1
@@ -33,15 +33,18 @@ named by their plusarg.
        Bank numbers are lost and returns leave out of order.
      - Removed with DR1. The reorder buffer bounds a port to 8 outstanding
        reads.
-     - ``+test=head_miss``, with the order of every return checked
+     - ``+test=random`` (``+seed=1`` to ``3``), whose head-miss phase
+       requires exactly 10 requests taken behind the miss, with the order of
+       every return checked
    * - DR3
      - serious
      - With a registered ``l2_req_ready`` the L2 takes a request at edge e,
        the block sees it only after e and shows the same request at e+1. The
        line is requested twice and eight beats come back.
      - ``l2_req_ready`` drives the load of the request register directly.
-     - ``+test=l2_ready``, with an assertion that no id is requested again
-       before its fill
+     - ``+test=random`` (L2 ready at random and in stretches), with the
+       check in every run that no id is requested again before its fill,
+       and the message model's ``REGISTERED_READY``
    * - DR4
      - serious
      - Invalidate-all during a miss or a swap. The fill or swap sets a valid
@@ -50,8 +53,9 @@ named by their plusarg.
      - Invalidate stops dispatch, waits for every bank idle and the fill
        buffer empty, then clears. The outcome is stated in the interface
        specification.
-     - ``+test=invalidate``, in which the L2 model changes its data at the
-       packet
+     - ``+test=config`` (invalidate during a miss and a swap, with the L2
+       model's data changed at each packet), and ``UNDRAINED_INVALIDATE`` in
+       both models
    * - DR5
      - serious
      - A tag parity error on the LRU way. The line is evicted into the victim
@@ -59,7 +63,7 @@ named by their plusarg.
        returns the wrong line.
      - A way with bad parity becomes the replacement way and its line is
        dropped, never moved to the victim buffer.
-     - ``+test=parity``
+     - ``+test=parity``, and the pipeline model's ``EVICT_BAD_PARITY``
    * - DR6
      - serious
      - Configuration registers, LRU bits and pointers had no reset. Trim and
@@ -70,7 +74,9 @@ named by their plusarg.
        value, the alarm level its least sensitive one. The alarm stalls
        dispatch only, packets are consumed during an alarm, and a level that
        never clears is recovered by reset.
-     - four-state reset simulation, ``+test=alarm``, ``+test=reset``
+     - ``+test=reset`` (random inputs before the first reset),
+       ``+test=alarm``, sign-off gate-level runs from random and all-ones
+       start states
    * - DR7
      - serious
      - About 850 south pins on a 48 um spine exceed one layer's slots (504 on
@@ -79,8 +85,7 @@ named by their plusarg.
      - Two pin layers per edge: returns on M3 and M5, ``pt_out_*`` on M7, the
        west pins on M4 and M6. The slots of each edge are counted in the
        specification.
-     - floorplan check in CI (pin sides and layers), pin report of the placed
-       top
+     - floorplan check in CI (pin sides and layers), pin slots of run 007
    * - DR8
      - serious
      - At about 2 W/mm2 the top drops about 1.6% with bumps 50 um apart, above
@@ -89,7 +94,7 @@ named by their plusarg.
      - Split of 0.5% for the bank and 2.0% for the top. Each bump is modelled
        as sources along its M9 straps, a VDD and a VSS bump sit over the
        sensor, and the bump map is stated in the integration notes.
-     - sign-off ir at both levels, the sensor-pin drop script
+     - sign-off ir at both levels
    * - DR9
      - minor
      - A bank-balanced stream read as random banks per port gives an
@@ -103,7 +108,7 @@ named by their plusarg.
        row and drives X when idle, so fill-then-hit returns wrong data in RTL
        and netlist runs.
      - Our own behavioural models for all three SRAMs.
-     - fill-then-hit in every run, sign-off gate-level simulation
+     - reads right after their fills in every run, sign-off gate-level runs
    * - DR11
      - minor
      - Gating the pass-through valid flops by the incoming valid repeats a
@@ -118,15 +123,16 @@ named by their plusarg.
        on the SRAM inputs were not budgeted.
      - Cells are counted at the first synthesis and ``VICTIM_ENTRIES`` is set
        from the count. The hold-buffer area is reserved in the bank outline.
-     - first synthesis record in runs/
+     - first synthesis records, runs 001, 002 and 005
    * - DR13
      - minor
      - A 96 um bank and a 48 um spine put the east copies and the mirrored
        copies off the M1, M3 and M5 tracks and the site grid.
-     - Bank 95.04 um wide (55 x 1.728), spine 48.384 um, heights on 0.192 um.
-       The mirrored track offsets are checked, and a one-pitch routing halo is
-       kept where they cannot be matched.
-     - floorplan check in CI, sign-off drc and routing at the partition edges
+     - Bank 86.4 um wide (50 x 1.728), spine 48.384 um, heights on 0.192 um.
+       The mirrored copies are half a pitch off on M3, M5 and M7 only, under
+       the bank's obstructions of M1 to M6.
+     - floorplan check in CI, track offsets of run 007, sign-off drc and
+       routing
    * - DR14
      - minor
      - The plan counted two spare latency cycles where there are three, and
@@ -135,7 +141,8 @@ named by their plusarg.
      - No wire stages. The 9-cycle bound is for hits that meet no conflict
        and no older miss, and the latency under contention is stated in the
        interface specification.
-     - testbench assertion on every uncontended hit, ``+test=conflict``
+     - the bench's 9-cycle check on every uncontended hit, ``+test=stream``
+       (conflicts of two to four ports)
 
 Four more cases were found by working the plan through after the review. The
 fixes are in the specification, and one case stays open.
@@ -158,8 +165,7 @@ fixes are in the specification, and one case stays open.
      - The drain counts the block as idle only when no dispatched read is
        anywhere (every allocated reorder slot written) and every bank's idle
        flag is set, from the second cycle after dispatch stopped.
-     - ``+test=invalidate``, with reads in the bank input registers at the
-       packet
+     - ``+test=config`` (invalidate packets amid traffic of all four ports)
    * - DR16
      - serious
      - Victim buffer switched off and on. While it is off, a line whose old
@@ -167,7 +173,7 @@ fixes are in the specification, and one case stays open.
        on the new copy's eviction makes a second entry for the same address.
      - A ``VICTIM_EN`` change is applied only after a drain, and the victim
        valid bits are cleared and held clear while the buffer is off.
-     - ``+test=victim_toggle``
+     - ``+test=config`` (victim buffer off and on in every bank)
    * - DR17
      - serious
      - A hit that waits behind another port's miss in the same bank takes
@@ -175,7 +181,7 @@ fixes are in the specification, and one case stays open.
      - None. The bank works in order with one miss at a time, so such a hit
        is contended by definition here. Open, and listed as a miss against the
        latency target of the statement of work.
-     - ``+test=hit_under_miss``
+     - own check: goal bench_hit_behind_miss_cycles (open)
    * - DR18
      - serious
      - Pass-through words in the first two cycles after reset. With the valid
@@ -185,3 +191,40 @@ fixes are in the specification, and one case stays open.
      - The two pass-through valid flops are left out of the reset and take
        known values from ``pt_in_valid`` within two clocks.
      - ``+test=passthru``, through and right after reset
+
+Protocol model counterexamples
+==============================
+
+Each protocol model has a switch per fix, and with the switch set the model
+must end in the counterexample below (``make model-faults``). Each trace is
+also a case in the bench (DR3 in ``+test=random``, DR4 in ``+test=config``,
+DR5 in ``+test=parity``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - model, switch
+     - item
+     - counterexample
+   * - messages, ``REGISTERED_READY``
+     - DR3
+     - A bank misses and the request register loads while ready is low. Ready
+       is then high for two edges. The L2 accepts at the first, the register
+       sees the flopped ready only at the second, and the L2 accepts the same
+       id again.
+   * - messages, ``UNDRAINED_INVALIDATE``
+     - DR4
+     - A fetch has taken its first beat when the invalidate is applied, and
+       the second beat carries the new version of the line.
+   * - bank pipeline, ``UNDRAINED_INVALIDATE``
+     - DR4
+     - The invalidate reaches the bank at the edge where S2 misses. The fetch
+       goes ahead, sets the valid bit after the clear, and the replayed
+       request hits stale data.
+   * - bank pipeline, ``EVICT_BAD_PARITY``
+     - DR5
+     - Line 0 is filled into way 0, and a parity error on the tag write of
+       line 1 into way 1 of the same set turns that tag into line 0. The
+       replayed request misses again, the bad way is moved to the victim
+       buffer as line 0, and line 0 is then held twice.

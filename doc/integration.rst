@@ -2,7 +2,7 @@
 Sintra-TL1 integration notes
 ============================
 
-Each shader core gets one ``tl1_top``, a hard block of about 240 x 262 um in
+Each shader core gets one ``tl1_top``, a hard block of 224.64 x 238.95 um in
 ASAP7 with one clock at 888 ps. Its request pins and the pass-through input
 are on the north edge of the spine, its returns, the pass-through output and
 the scan outputs on the south edge, and the L2 pins on the west edge in the
@@ -42,20 +42,23 @@ The Makefile builds every view from the checkout, and none of them is committed.
      - ``views/tl1_sensor.lef`` and ``views/tl1_sensor_ss.lib``,
        ``_tt.lib`` and ``_ff.lib``
 
-The block uses every metal layer up to M9 (signals on M1 to M7, its power
-mesh on M8 and M9), so the chip routes nothing over it.
+The block uses every metal layer up to M9 (signals up to M7, its power mesh
+on M8 and M9), so the chip routes nothing over it.
 
 Power and bumps
 ===============
 
 The IR figures rest on a bump map that the chip team owns, and we assume:
 
-- each rail's bumps on a 50 um grid over the block,
-- one VDD and one VSS bump directly over the sensor.
+- each rail's bumps on a 50 um grid over the block, 25 bumps per rail,
+- the grid placed so that one VSS bump lies 6.25 um south-west and one VDD
+  bump 6.25 um north-east of the sensor's centre (111.952, 119.44 um from the
+  block's origin).
 
-Each bump is modelled as power sources along its M9 straps. The block holds
-2.0% static drop at the top and 0.5% inside each bank, 2.5% per rail in all,
-and 1.0% at the sensor pins. A coarser map, or one without the two bumps over
+The block's M8 and M9 mesh pairs VDD and VSS straps 12.5 um apart on a 25 um
+pitch, and each bump is modelled as one power source where an M8 and an M9
+strap of its net cross. The block holds 2.0% static drop at the top and 0.5%
+inside each bank, 2.5% per rail in all, and 1.0% at the sensor pins. A coarser map, or one without the two bumps over
 the sensor, needs the IR analysis run again before these figures hold.
 
 Clock
@@ -73,12 +76,14 @@ Reset
 - ``rst_n`` is synchronous and active low, and must be low for at least 2
   cycles.
 - The block registers ``rst_n`` at the pin and once more in each region, so
-  its logic enters and leaves reset two edges after the pin. The texture
+  its logic enters and leaves reset two edges after the pin. Only
+  ``reqP_ready`` and ``l2_fill_credit`` fall one cycle earlier. The texture
   address unit, the filter unit and the L2 interface should take ``rst_n``
   through two register stages too, so that both ends of every port drop their
   traffic at the same edge. A partner that takes ``rst_n`` straight from the
-  pin needs it low for at least 3 cycles, because the block's outputs keep
-  their values from before the reset for two cycles.
+  pin needs it low for at least 3 cycles, because the block's returns and L2
+  requests run on into the third cycle of the reset (Sintra-TL1 interface
+  specification, Reset).
 - The L2 must be reset with the block. It drops every request it has taken
   and not answered, and it starts with 8 credits.
 - The pass-through bus is not reset and runs through the reset.
@@ -130,8 +135,8 @@ Scan
 ====
 
 The block has 22 scan chains, three in each bank and ten in the spine, with
-about 500 flops in a bank chain and about 720 in a spine chain (estimates
-until the stitched netlist). Bits 3b+2 to 3b of ``scan_in`` and ``scan_out``
-belong to bank b, and bits 12 to 21 to the spine. In shift ``scan_en`` is 1,
+644 flops in a bank chain and 724 or 725 in a spine chain, as stitched after
+global placement. Bits 3b+2 to 3b of ``scan_in`` and ``scan_out`` belong to
+bank b, and bits 12 to 21 to the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
 period. In normal operation ``scan_en`` must be 0.

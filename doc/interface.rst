@@ -13,7 +13,8 @@ Ports
 =====
 
 The budget is the time taken outside the block in mode ``func``, as input or
-output delay against an 888 ps clock. In mode ``shift`` every port has 5 ns.
+output delay against an 888 ps clock, referred to the clock at the block's
+registers. In mode ``shift`` every port has 5 ns.
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF, 10 fF on the
 west ports. P is the port number 0 to 3.
 
@@ -39,8 +40,8 @@ west ports. P is the port number 0 to 3.
    * - ``scan_en``
      - 1
      - in
-     - 355 ps
-     - 1 in mode ``shift``, 0 in ``func``
+     - static
+     - 1 in mode ``shift``, 0 in ``func``, constant in each mode
    * - ``scan_in``
      - 22
      - in
@@ -297,13 +298,17 @@ takes no reorder slot, gets no return, and the registers cannot be read back.
 
 A packet is handled when it reaches the head of port 0's skid buffer, so every
 older read of port 0 has been dispatched by then. A packet that applies at
-once is consumed without waiting. A packet that needs a drain stops dispatch on
-every port and waits for a cycle in which every bank is idle, the fill input
-register and fill buffer are empty, no miss is pending or in the L2 request
-register, and every allocated reorder slot has been written. The bank idle
-flags are registered, so this can happen at the earliest in the second cycle
-after dispatch stopped. The block then applies the packet, consumes it and
-lets dispatch resume. Packets are consumed during an alarm too.
+once is consumed at the end of the cycle in which it reaches the head.
+
+A packet that needs a drain reaches the head in some cycle X, in which reads
+of ports 1 to 3 may still be dispatched. Dispatch stops on every port from
+cycle X+1. From cycle X+2 on, the block waits for a cycle D in which every
+bank is idle, no miss is pending, in the L2 request register or waiting for
+its beats, the fill input register and fill buffer are empty, and every
+allocated reorder slot has been written. The bank idle flags are registered,
+so X+2 is the earliest such cycle. The packet is applied and consumed at the
+end of cycle D, and dispatch resumes in cycle D+2, once the banks hold the new
+setting. Packets are consumed during an alarm too.
 
 Reset
 =====
@@ -311,15 +316,18 @@ Reset
 Let ``rst_n`` be 0 in cycles c to c+L-1, with L at least 2. The block
 registers ``rst_n`` twice before it reaches the logic, so:
 
-- In cycles c to c+2 the block still runs as before the reset. Returns in
-  these cycles are correct returns of earlier reads.
+- In cycles c and c+1 the block runs as before the reset.
+- From cycle c+2 ``reqP_ready`` and ``l2_fill_credit`` are 0. Returns and L2
+  requests in cycle c+2 still run as before, and returns in cycles c to c+2
+  are correct returns of earlier reads.
 - At edges c+3 to c+L+2 all state is reset. Every read without a return by
-  cycle c+2 gets none, the L2 request register is cleared, and fill beats in
-  cycles c to c+L+1 are dropped.
-- In cycles c+3 to c+L+2 ``reqP_ready``, ``retP_valid``, ``l2_req_valid`` and
-  ``l2_fill_credit`` are 0.
-- ``reqP_ready`` is 1 again in cycle c+L+3, so the first request after reset
-  is taken at edge c+L+4.
+  cycle c+2 gets none, the L2 request register is cleared, and fill beats
+  sent in cycles c to c+L+1 are dropped without a credit.
+- In cycles c+3 to c+L+2 ``retP_valid`` and ``l2_req_valid`` are 0.
+  ``l2_fill_credit`` stays 0 until a beat sent after the reset has left the
+  fill buffer.
+- ``reqP_ready`` is 0 in cycles c+2 to c+L+1 and 1 again in cycle c+L+2, so
+  the first request after reset is taken at edge c+L+3.
 - SRAM contents are kept, but every valid bit of the ways and the victim
   buffers is cleared, so the first read of every line misses. Mode bits,
   counters, LRU bits, the victim pointer and the configuration registers take
@@ -376,10 +384,12 @@ the earliest.
    * - kind
      - duration
    * - set move
-     - the clear of the set and the replay, after which the replayed read
-       swaps
+     - the first held read enters the bank input register one edge after the
+       miss edge, misses at the alternate index and swaps
    * - swap
-     - 8 cycles of beat moves, then the replay
+     - 8 cycles of beat moves, and the first held read enters the bank input
+       register nine edges after the miss edge, so an uncontended read served
+       by a swap returns in cycle 17
    * - fetch
      - the terms below, then the replay
 
@@ -402,10 +412,11 @@ the earliest.
      - 3 edges (input register, fill buffer, bank), more while the buffer's
        head waits for another bank
    * - moving the replaced line to the victim buffer
-     - about 5 cycles in parallel with the L2 round trip. The bank takes no
-       beat before it ends.
+     - the bank takes beats from the sixth cycle after the miss edge instead
+       of the first, in parallel with the L2 round trip
    * - after the fourth beat
-     - tag and valid update, then the replay
+     - the first held read enters the bank input register one edge after the
+       bank takes the fourth beat
 
 Miss latency has no bound inside the block because it depends on the L2. The
 bound of 9 cycles holds for every hit that meets no other request in its bank

@@ -16,7 +16,8 @@ Physically the block is one hardened partition, ``tl1_bank``, placed four
 times, and a top, ``tl1_top``, whose own logic lies in a vertical strip
 between the banks. We call that strip the spine. Ports, protocols, the
 configuration registers and the outcome of every collision between requests
-are given in the Sintra-TL1 interface specification.
+are given in the Sintra-TL1 interface specification. Figures marked with a run
+number were measured, and the run records give the details.
 
 Clock and budgets
 =================
@@ -56,29 +57,35 @@ time and the L2 would fetch the line twice.
      - 378 ps
    * - ``l2_req_ready`` to the request register's enable
      - 485 ps
-     - 378 ps, through the enable of 29 flops and the pending-flag clear
+     - 378 ps, through the enable of 29 flops, the round-robin start and the
+       pending-flag clear
    * - L2 request register to the west pins
      - 485 ps
      - 378 ps
    * - pass-through pins to and from the two stages
      - 445 ps
      - 418 ps
-   * - ``rst_n``, ``scan_en`` and ``scan_in`` to their registers
+   * - ``rst_n`` and ``scan_in`` to their registers, ``scan_out``
      - 355 ps
      - 508 ps
    * - every port in mode ``shift``
      - 5,000 ps
      - 4,975 ps
 
-The clock tree is balanced, so every register sees about the same insertion
-delay. That delay adds to the margin of every input segment and comes off
-every output segment. The south returns, with 463 ps, are the tightest
-outputs, and ``l2_req_ready`` is the tightest input because it fans out to a
-whole register's enable.
+``scan_en`` is static in each mode. The constraints hold it at 0 in ``func``
+and at 1 in ``shift``. The layout flow leaves it free with an input delay of 0,
+so that the shift paths get hold repair as well.
 
-Inside the block, the paths that set the pipeline are these. The SRAM figures
-come from the kit's abstract SRAM Liberty, which has the same numbers at every
-corner, so they are estimates.
+Input and output delays are referred to the clock at the registers (the one
+nearest the mean arrival of the tree), not to the clock pin, so the insertion
+delay of the tree does not eat into them. The south returns, with 463 ps, are
+the tightest outputs, and ``l2_req_ready`` is the tightest input because it
+fans out to a whole register's enable.
+
+Inside the block, the paths that set the pipeline are these. The kit has a
+single typical Liberty view of each SRAM (setup and hold 50 ps, read 218 ps),
+so the constraints add 10% to the SRAM delays and checks, and the figures
+below include it.
 
 .. list-table:: Internal budgets
    :header-rows: 1
@@ -87,15 +94,15 @@ corner, so they are estimates.
    * - path
      - budget
    * - bank input register S1 to the SRAM address pins (mode-bit lookup, hash, index select)
-     - 888 - 50 (SRAM setup) - 25 = 813 ps, including clock-to-output (estimate)
+     - 888 - 55 (SRAM setup) - 25 = 808 ps, including clock-to-output
    * - SRAM read data to the bank output register (tag compare, way select)
-     - 888 - 218 (SRAM read) - 25 = 645 ps, less setup (estimate)
+     - 888 - 240 (SRAM read) - 25 = 623 ps, less setup
    * - sensor ``alarm`` to the alarm register
      - 888 - 350 - 25 = 513 ps, less setup
    * - configuration registers to the sensor's ``trim`` and ``level`` pins
      - 888 - 120 - 25 = 743 ps
    * - SRAM hold at FF
-     - 50 ps (SRAM) + 8 ps uncertainty (estimate, see Hold buffers)
+     - 55 ps (SRAM) + 8 ps uncertainty (see Hold buffers)
 
 Units
 =====
@@ -103,13 +110,15 @@ Units
 Spine
 -----
 
-The spine is planned at about 13,000 cells. Its flops and multiplexers alone
-come to about 15,000 (Design review of the implementation plan, DR12), so the
-first synthesis sets the figure. It contains:
+The spine was planned at about 13,000 cells. Its flops and multiplexers alone
+came to about 15,000 (Design review of the implementation plan, DR12). The
+first synthesis gave 22,066 cells (run 002), and the spine now synthesizes to
+about 22,450 cells with 7,246 flops, within the top's limit of 26,000 planned
+cells. It contains:
 
 - ``tl1_port_in``, one per port, is a two-entry skid buffer holding
-  {addr, quad, tag, cfg}. Its ready output is a flop that is 1 when an entry
-  is free at the start of the cycle. The head is offered to the request
+  {addr, quad, tag, cfg}. Its ready output is a flop that is 1 when the second
+  entry is free at the start of the cycle. The head is offered to the request
   crossbar, or to ``tl1_cfg`` when it is a configuration packet (port 0 only).
 - ``tl1_req_xbar`` has one round-robin arbiter per bank over the ports whose
   head addresses that bank. A head is dispatched when it is a read, its port
@@ -122,8 +131,7 @@ first synthesis sets the figure. It contains:
   allocated at dispatch (slots 0 to 7 in turn), written at edge 5 by the bank
   chosen at dispatch when that bank's ``resp_valid`` is 1 with a matching port
   and slot, and drained in slot order into the port's return register, one
-  return per port per cycle. Each entry's data register is clock-gated by its
-  write enable through ``tl1_clock_gate``.
+  return per port per cycle.
 - ``tl1_l2_arb`` turns each bank's miss pulse into a pending flag with its
   address and loads the L2 request register from the pending banks in
   round-robin order (after bank b, start at b+1) whenever the register is
@@ -136,7 +144,7 @@ first synthesis sets the figure. It contains:
   them at once or after a drain, and drives the configuration of the banks and
   the sensor (Sintra-TL1 interface specification, Configuration).
 - ``tl1_alarm`` registers the sensor's alarm next to the sensor and drives the
-  dispatch stall. It contains the assertion of the 2-cycle stall.
+  dispatch stall. It contains the assertions of the 2-cycle stall.
 - ``tl1_passthru`` holds the two stages of the pass-through bus. Stage 1 data
   is loaded when ``pt_in_valid`` is 1 and stage 2 data when stage 1's valid is
   1, both through clock gates. The two valid flops have no enable and no
@@ -147,18 +155,22 @@ first synthesis sets the figure. It contains:
 Bank
 ----
 
-Each bank holds about 22,000 cells (estimate) and six SRAMs:
+The plan set a bank at about 22,000 cells. A bank synthesizes to 7,124 cells
+with 1,932 flops at 32 victim entries (run 005). Line data lives in the six
+SRAMs, so the logic is the tag compare, the victim tags, the conflict counters
+and the sequencer, and the hold buffers on the SRAM inputs come only with
+repair after the clock tree. It contains:
 
 - ``tl1_bank_index`` reads the set's mode bit, forms the XOR hash and selects
   the index in time for the SRAM address pins.
 - ``tl1_bank_tags`` holds the two tag SRAMs, the valid and LRU bits in flops,
   and the tag compare with its parity check.
-- ``tl1_bank_data`` holds the two data SRAMs, the way select and the bank's
-  output register (data, port and slot).
+- ``tl1_bank_data`` holds the two data SRAMs, the fill register, the way
+  select and the bank's output register (data, port and slot).
 - ``tl1_bank_victim`` holds the victim tags and valid bits in flops, the
   compare, the round-robin replacement pointer and the two victim data SRAMs.
-- ``tl1_bank_conflict`` holds a 4-bit saturating counter and a mode bit for
-  each of the 64 normal indices.
+- ``tl1_bank_conflict`` holds a 4-bit counter and a mode bit for each of the
+  64 normal indices.
 - ``tl1_bank_miss`` is the sequencer for misses, fills, evictions, swaps and
   set moves, and owns the replay queue.
 
@@ -208,10 +220,38 @@ drives X when idle. The model of the 64x28 macro XORs
 ``tl1_sim_pkg::tag_flip_mask`` into every word it writes, which is how the
 testbench injects tag errors.
 
-``VICTIM_ENTRIES`` is a parameter of ``tl1_bank`` from 8 to 32, default 16. It
-is set after the first synthesis to come nearest the planned cell count and
-then stays at its default, and the top overrides no parameter. Four banks of
-six SRAMs and the sensor make the block's 25 macros.
+``VICTIM_ENTRIES`` is a parameter of ``tl1_bank`` from 8 to 32. It was set at
+the first synthesis to the depth that comes nearest the planned 22,000 cells,
+and its default is that depth, 32. The top overrides no parameter. At 32
+entries the victim rows fill the 128 rows of the victim SRAMs.
+
+.. list-table:: First synthesis of the bank by victim depth, before the scan swap, at SS (run 005)
+   :header-rows: 1
+   :widths: 16 16 16 20 32
+
+   * - entries
+     - cells
+     - flops
+     - cell area
+     - short of 22,000
+   * - 8
+     - 5,018
+     - 1,256
+     - 620.7 um2
+     - 77%
+   * - 16
+     - 5,643
+     - 1,482
+     - 730.7 um2
+     - 74%
+   * - 32
+     - 7,124
+     - 1,932
+     - 962.5 um2
+     - 68%
+
+No logic is added to reach a size. Four banks of six SRAMs and the sensor make
+the block's 25 macros.
 
 Hit pipeline
 ============
@@ -234,11 +274,11 @@ ends at edge t+1.
      - bank, at its pins
    * - 3
      - SRAM addresses of all four SRAMs of the set, after the mode-bit lookup,
-       hash and index select of cycle 2, and the victim match vector,
-       compared in cycle 2, into S2
+       hash and index select of cycle 2, with the set's valid bits and the
+       victim match vector, both looked up in cycle 2, into S2
      - bank
    * - 4
-     - tag compare (valid bits read from flops in cycle 3), way select, bank
+     - tag compare against the registered valid bits, way select, bank
        output register ``resp_*``
      - bank, at its pins
    * - 5
@@ -262,18 +302,26 @@ A bank works in order and has one miss at a time.
 Replay
 ------
 
-A request in S2 during cycle 3 that hits in neither way is a miss. At edge 4
-the bank records the miss and moves three requests into its 3-entry replay
-queue, oldest first: the missing request, the request in S1, and the request
-that arrives at that edge (from the pins, or from the replay queue during a
-replay). S1 and S2 are then empty and ``req_ready`` is 0. When the miss work
-is done the queue is replayed through S1, one request a cycle.
-``req_ready`` returns to 1 in the cycle in which the last held request enters
-S1, so a new request can arrive in the next cycle. A replayed request that
-misses again starts the same sequence.
+A request in S2 during cycle 3 that hits in neither way is a miss. At edge 4,
+the miss edge, the bank records the miss and moves three requests into its
+3-entry replay queue, oldest first: the missing request, the request in S1,
+and the request that arrives at that edge (from the pins, or from the replay
+queue during a replay). S1 and S2 are then empty and ``req_ready`` is 0.
+
+When the miss work ends, the queue is replayed through S1, one request a
+cycle. The first held request enters S1 at the edge of the last write of the
+miss work, so its mode lookup, valid lookup and victim compare in S1 see the
+new state, and its SRAM read follows one edge later, never at the same edge as
+a sequencer access. ``req_ready`` is 1 in the cycle in which the last held
+request sits in S1, so a new request can follow it at the next edge. A
+replayed request that misses again starts the same sequence. By then every
+other held request is in S1 or arriving, so the queue never holds more than
+three.
 
 The younger requests are held and replayed because they read the mode bits,
-valid bits and LRU bits before the miss work changed them.
+valid bits and LRU bits before the miss work changed them. Nothing enters S1
+between the miss edge and the replay, so the edge at which the sequencer
+changes that state in between is not visible to any request.
 
 Hits and replacement
 --------------------
@@ -286,7 +334,8 @@ The way to replace on a miss is the first invalid way (way 0 before way 1),
 else the first way with bad parity, else ``lru[idx]``. Its line moves to the
 victim buffer only if it is valid, has good parity and the victim buffer is
 enabled. Otherwise it is dropped. A line with bad parity is never moved,
-because its address cannot be trusted.
+because its address cannot be trusted. Whether the line is kept is decided at
+the miss edge.
 
 Victim buffer
 -------------
@@ -301,7 +350,7 @@ matches any address.
 Miss work
 ---------
 
-The state at edge 4 decides which of three kinds of miss work runs.
+The state at the miss edge decides which of three kinds of miss work runs.
 
 1. Set move. The request hit in the victim buffer, the buffer is enabled,
    ``mode[n]`` is 0 and ``counter[n]`` + 1 > threshold. The bank clears both
@@ -314,23 +363,54 @@ The state at edge 4 decides which of three kinds of miss work runs.
    cycle and writes both in the next, crossed over, so the swap takes 8
    cycles. The way's tag SRAM gets the request's address with parity, the
    valid bit is set, ``lru[idx]`` is set to the other way, and entry e takes
-   the evicted line's address if that line was valid with good parity, or is
-   made invalid. ``counter[n]`` counts up, saturating at 15, while ``mode[n]``
-   is 0. Then the queue is replayed.
+   the evicted line's address if that line was kept, or is made invalid.
+   ``counter[n]`` counts up while ``mode[n]`` is 0. Then the queue is
+   replayed.
 3. Fetch. The request missed in the victim buffer, or the buffer is disabled.
    The bank sends a ``miss_valid`` pulse with the line address at once and
-   clears ``valid[w][idx]``. If the way's line is to be kept, its four beats
-   move to victim entry ``ptr`` (read beat k, write it in the next cycle),
-   that entry's tag and valid bit are set and ``ptr`` advances.
-   ``fill_ready`` is 1 only after this eviction and until four beats have
-   been taken. Beat k, in order 0 to 3, is written to row {idx, k} of way w.
-   After the fourth beat the tag SRAM of way w gets the address with parity,
-   the valid bit is set, ``lru[idx]`` is set to the other way, and the queue
-   is replayed.
+   clears ``valid[w][idx]``. If the way's line is kept, its four beats move to
+   victim entry ``ptr``, one a cycle (the read of beat k overlaps the victim
+   write of beat k-1), and that entry's tag and valid bit are written with the
+   last beat and ``ptr`` advances. ``fill_ready`` is 1 only after this
+   eviction and until four beats have been taken. Beat k, in order 0 to 3, is
+   written to row {idx, k} of way w. The fourth beat is written together with
+   the tag (address with parity), the valid bit and ``lru[idx]`` (the other
+   way), and the queue is replayed.
+
+.. list-table:: Timing of the miss work, from the miss edge E (edge 4 for an uncontended read)
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - kind
+     - writes
+     - first held request in S1
+   * - set move
+     - both valid bits of the set, ``mode[n]`` and ``counter[n]`` at E+1
+     - E+1
+   * - swap
+     - beat k read from both at E+2+2k and written crossed at E+3+2k, the
+       tag, valid bit, LRU bit, victim entry and counter with the last write
+       at E+9
+     - E+9
+   * - fetch
+     - ``miss_valid`` in cycle E, ``valid[w][idx]`` cleared at E+1, a kept
+       line's beat k read at E+2+k and written to the victim rows at E+3+k
+       with the entry's tag, valid bit and pointer at E+6, a fill beat taken
+       at edge f written at f+1
+     - one edge after the fourth beat is taken
+
+``fill_ready`` is a flop. It is 1 from cycle E+1 when nothing is evicted and
+from cycle E+6 after an eviction. ``fill_valid`` is not registered in the
+bank. A beat crosses at the edge that ends a cycle in which ``fill_valid`` and
+``fill_ready`` are both 1, ``fill_data`` is captured in the bank's fill
+register at that edge, and ``fill_ready`` falls at the edge of the fourth
+crossing, so beats can cross back to back and never one too many.
 
 A set therefore moves on its (threshold + 1)-th victim hit while in normal
-mode. Counters count only while ``mode[n]`` is 0, and mode bits are cleared
-only by reset.
+mode. In normal mode a swap happens only while ``counter[n]`` + 1 does not
+exceed the threshold, so the counter never passes 15 and needs no saturation.
+Counters count only while ``mode[n]`` is 0, and mode bits are cleared only by
+reset.
 
 Configuration in the bank
 -------------------------
@@ -339,12 +419,14 @@ The bank registers ``cfg_victim_en``, ``cfg_threshold`` and
 ``cfg_invalidate`` at its pins. With victim enable at 0 there is no victim
 compare and no eviction into the buffer, and all victim valid bits are cleared
 and held clear. A ``cfg_invalidate`` pulse clears the valid bits of both ways
-and of the victim buffer and keeps mode bits, counters and LRU bits. The
-spine changes victim enable and pulses invalidate only while the whole block
-is drained.
+and of the victim buffer one edge after the pin register and keeps mode bits,
+counters and LRU bits. In the cycle in between, the registered pulse masks the
+valid lookup and the victim compare. The spine changes victim enable and
+pulses invalidate only while the whole block is drained.
 
-The registered ``idle`` output is 1 when S1, S2 and the replay queue are
-empty, no miss work runs and the fill pin register is empty.
+The registered ``idle`` output is 1 when, in the cycle before, S1, S2 and the
+replay queue were empty and no request arrived at the pins. Miss work always
+holds at least its own request in the queue, so it keeps ``idle`` at 0.
 
 Ordering
 ========
@@ -388,21 +470,27 @@ Reset
 =====
 
 ``rst_n`` is synchronous, because the kit's scan flops have no asynchronous
-reset. It is registered at the pin and then once more per region: one
-register inside each bank, and one for each of the three spine regions. The
-north region holds ``tl1_port_in`` and ``tl1_cfg``, the centre the crossbars,
-``tl1_l2_arb`` and ``tl1_alarm``, and the south the reorder buffers and return
-registers. Every region therefore enters and leaves reset at the same edge,
-two edges after the pin, and no region takes a transfer from one that is in
-reset.
+reset. It is registered at the pin, and the pin register feeds one more
+register per region: one inside each bank, and one for each of the three
+spine regions. The north region holds ``tl1_port_in`` and ``tl1_cfg``, the
+centre ``tl1_req_xbar``, ``tl1_l2_arb`` and ``tl1_alarm``, and the south
+``tl1_ret_xbar``. Every region therefore enters and leaves reset at the same
+edge, two edges after the pin.
 
-Reset clears all state except the SRAM contents and the pass-through stages:
-valid bits, mode bits, counters, LRU bits (to way 0), victim valid bits and
-the replacement pointer, queues, skid buffers, reorder buffers, the fill
-buffer, the sequencers, the arbiters and the configuration registers. The
-pass-through valid flops are left out on purpose. They take known values from
-``pt_in_valid`` within two clocks, so the bus works through reset and right
-after it.
+Two kinds of flop take the pin register's output directly, one edge ahead of
+their region: the ready flop of each skid buffer and the credit flop of the
+fill buffer. Both are 0 in every cycle whose closing edge resets their region,
+so no request is taken into a buffer that is being reset and no credit leaves
+for a beat that the reset drops.
+
+Reset clears every valid flag and control register: valid, mode, counter and
+LRU bits (LRU to way 0), victim valid bits and pointer, the replay queue
+count, the sequencer, the skid buffer and reorder slot flags, the fill buffer
+pointers, pending flags, arbiters and the configuration registers with their
+copies in the banks. Data registers behind a cleared flag keep their contents,
+and so do the SRAMs. The pass-through stages have no reset at all. Their valid
+flops take known values from ``pt_in_valid`` within two clocks, so the bus
+works through reset and right after it.
 
 The minimum length of ``rst_n`` at the pin is 2 cycles. Every register with
 state sees as many reset edges as the pin was low, so one would clear the
@@ -421,31 +509,39 @@ The block has full scan. Flops are swapped for scan flops after the
 floorplan and stitched by location after global placement, in each bank and
 in the top. Chains are balanced and kept to about 800 flops or fewer.
 
-- A bank has about 1,500 flops at 16 victim entries and about 1,900 at 32
-  (estimates), so three chains (``scan_in[2:0]``, ``scan_out[2:0]``) stay
-  under 800 at any depth. The bank's RTL ties ``scan_out`` to 0, and the
-  chains are stitched in its layout.
-- The spine has about 7,200 flops (estimate): 4,350 in the reorder buffers,
-  1,040 in the fill buffer, 580 in the pass-through stages, 540 in the return
-  registers and the rest in the skid buffers, request and fill registers and
-  control. Ten chains of about 720 hold them.
+- A bank has 1,932 flops at 32 victim entries, in three chains of 644
+  (``scan_in[2:0]``, ``scan_out[2:0]``, run 006). The bank's RTL ties
+  ``scan_out`` to 0, and the chains are stitched in its layout.
+- The spine has 7,246 flops: 4,432 in the reorder buffers, 540 in the return
+  registers, 1,333 in the L2 arbiter (1,040 of them in the fill buffer), 578
+  in the pass-through stages, 298 in the skid buffers and 65 in the crossbar,
+  configuration, alarm and reset registers. Ten chains of 724 or 725 hold
+  them (run 007).
 - The top has 22 scan ports. Bits 3b+2 to 3b of ``scan_in`` and ``scan_out``
   belong to bank b (bits 0 to 11), and bits 12 to 21 are the spine chains.
   The top's RTL passes the bank chains through and ties the spine chain
   outputs to 0 until stitching.
 
-Clock gates are instances of ``tl1_clock_gate`` on the reorder buffer entries
-and on the pass-through data stages. Their test enable is ``scan_en``, so every
-gated register shifts in mode ``shift``.
+Clock gates are instances of ``tl1_clock_gate``. They gate the reorder buffer
+entries and return registers, the pass-through data stages (in four segments
+of 72 bits), the second skid entry of each port, the fill input register and
+fill buffer entries, and in each bank the fill register, the output register
+and the victim tag registers. Their test enable is ``scan_en``, so every gated
+register shifts in mode ``shift``.
 
 Floorplan
 =========
 
 The floorplan below refines the first cut in the Sintra-TL1 implementation
-plan, Floorplan, with the sizes derived from the kit's macros and grids.
+plan, Floorplan, with the sizes derived from the kit's macros and grids and
+the measured cell area.
 
 Bank outline
 ------------
+
+The first cut sized the bank for 22,000 cells, and the first placement of
+that outline was only 41% full (run 003), against the 53% that a partition
+starts at. We re-derived the outline from the measured area.
 
 .. list-table::
    :header-rows: 1
@@ -461,117 +557,162 @@ Bank outline
      - 175.6 um2
    * - SRAMs
      - 3,706.8 um2
-   * - 22,000 cells, hold buffers included (estimate)
-     - about 2,600 um2
-   * - outline needed at 53% utilization
-     - (3,707 + 2,600) / 0.53 = 11,900 um2
+   * - standard cells after the scan swap, 32 victim entries (run 005)
+     - 1,220 um2
+   * - tap cells
+     - 53 um2
+   * - core needed at 53% utilization
+     - (3,707 + 1,220 + 53) / 0.53 = 9,400 um2
    * - width at height:width 1.3:1
-     - (11,900 / 1.3)^0.5 = 95.7 um, nearest grid value 55 x 1.728 = 95.04 um
+     - (9,400 / 1.3)^0.5 = 85.0 um, rounded up to the grid, 50 x 1.728 = 86.4 um
    * - height
-     - 1.3 x 95.04 = 123.55 um, up to 644 x 0.192 = 123.648 um
+     - 1.3 x 86.4 = 112.32 um = 585 x 0.192 um
    * - outline
-     - 95.04 x 123.648 um = 11,751 um2, ratio 1.301
-
-At 53% this outline holds 2,521 um2 of cells beside the SRAMs, 3% under our
-estimate. The first synthesis gives the real count, and ``VICTIM_ENTRIES`` is
-then set to come nearest it.
+     - 86.4 x 112.32 um = 9,704 um2, ratio 1.300
+   * - core
+     - 8 sites and one row inside the outline, 85.536 x 111.78 um
+   * - utilization at the start
+     - 52.8% (run 006)
 
 The x grid of 1.728 um is the least common multiple of the 0.054 um site and
 the pitches of the vertical layers M1 and M3 (0.036 um), M5 (0.048 um) and M7
 (0.064 um). The y grid of 0.192 um is the least common multiple of the
 pitches of the horizontal layers M4 (0.048 um) and M6 (0.064 um), which carry
-the bank's pins. Every bank origin
-lies on both grids.
+the bank's pins. Every bank origin lies on both grids.
+
+The SRAMs are arranged as follows, from west to east:
+
+- a 16 um strip of logic at the pins (14 um of rows and the 2 um row halo),
+  because rows narrower than 14 um beside a macro get no tap cells,
+- the two tag SRAMs, stacked 2 um apart in the north-west corner (R0) with
+  their pins facing the request pins on the bank edge,
+- the west data SRAM (MY) on the south edge of the core, with the west victim
+  SRAM (MY) flush with the north edge above it,
+- the way-select channel, 21.466 um wide,
+- the east data SRAM (R0) and above it the east victim SRAM (R0), flush with
+  the east edge of the core.
+
+The data SRAMs face each other across the way-select channel, and each victim
+SRAM faces the same channel as the data SRAM below it, so a swap or an
+eviction runs from one pin edge to the one above. The 6.144 um gap between
+them is a plain channel of rows from the west strip into the way-select
+channel. Macro heights stay on the 0.048 um M4 grid, which puts the SRAM pins
+on tracks.
 
 The partition is drawn as the east copy (R0) with all signal pins on its west
 edge. The west copies are placed MY, which keeps every pin's y position, so
-one pin order serves both orientations. With the kit's track offsets of a
-quarter pitch on M1, M3 and M5, the R0 copies land on the top's tracks and the
-MY copies land half a pitch off. Their pins are on M4 and M6, which the
-mirror does not move, so only spacing at the partition edge is at stake, and
-we keep a one-pitch routing halo around every bank. Inside the bank the SRAM
-pin edges face the logic, and the two data SRAMs face each other across the
-way-select logic.
+one pin order serves both orientations. The R0 copies land on the top's
+tracks, and the MY copies land half a pitch off on the vertical layers (18 nm
+on M3, 24 nm on M5, 32 nm on M7, run 007). Their pins are on M4 and M6, which
+the mirror does not move, and the bank's abstract obstructs M1 to M6 over its
+whole area, so no top wire on those layers meets an offset track.
 
 Top and spine
 -------------
 
 The banks sit NW ``u_bank0`` (MY), NE ``u_bank1`` (R0), SW ``u_bank2`` (MY)
-and SE ``u_bank3`` (R0) around the vertical spine. A plain channel of at most
-12 um runs between the north and south banks on each side, and the west one
-carries the L2 pins to the spine centre.
+and SE ``u_bank3`` (R0) around the vertical spine. A plain channel runs
+between the north and south banks on each side, and the west one carries the
+L2 pins to the spine centre.
 
 The spine width is set by wiring past the sensor. The sensor and its keep-out
 take 20 + 2 x 3 = 26 um, nothing below M7 may cross the sensor, and at its
 height the spine must still carry north to south the pass-through bus between
 its stages (289 wires), the north banks' responses to the reorder buffers
 (2 x 134), the requests to the south banks (about 120) and clock, reset, scan
-and configuration (about 30), about 710 wires. Two lanes of 11.192 um beside
-the keep-out give 2 x (310 M3 + 233 M5) = 1,086 vertical tracks, and M7 over
-the keep-out gives about 400 less the power straps, so the wires take about
-half the tracks and leave the lanes room for the alarm register and the L2
-arbiter (estimate). The spine is 26 + 2 x 11.192 = 48.384 um = 28 x 1.728 um
-wide.
+and configuration (about 30), about 710 wires. The spine is 28 x 1.728 =
+48.384 um wide. The sensor sits on the 1.728 um grid as near the centre as
+it can (origin 101.952, 109.44 um), which leaves lanes of 10.824 um and
+11.560 um beside the keep-out. They give 300 + 321 tracks on M3 and 225 + 240
+on M5, 1,086 vertical tracks in all, and M7 over the keep-out gives about 400
+less the power straps. The wires take about half the tracks and leave the
+lanes room for the alarm register and the crossbar registers.
 
-The die is about 240 x 262 um. The banks and the spine take
-2 x 95.04 + 48.384 = 238.5 um across, and two bank rows and the channel
-2 x 123.648 + 12 = 259.3 um down. The rest is edge margin, which the
-floorplan script sets on the same grids.
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - width
+     - 1.728 + 86.4 + 48.384 + 86.4 + 1.728 = 224.64 um = 130 x 1.728 um
+   * - height
+     - 1.152 + 112.32 + 11.904 + 112.32 + 1.254 = 238.95 um = 885 rows of 0.27 um
+   * - bank origins
+     - x 1.728 and 136.512 um, y 1.152 and 125.376 um (on both grids)
+   * - channels between the north and south banks
+     - 11.904 um = 62 x 0.192 um
+   * - edge margins
+     - at least 1.08 um (four rows) north and south, one grid step east and west
+   * - die
+     - 224.64 x 238.95 um = 53,678 um2
 
 The spine's north half holds the skid buffers and ``tl1_cfg``, the centre the
-sensor, the alarm register, the crossbar arbiters, the L2 arbiter and fill
-buffer (at the mouth of the west channel) and the clock tree's centre tap,
-and the south half the reorder buffers and return registers. Pass-through
-stage 1 sits at the north pins and stage 2 at the south pins, and the bus
-between them runs on M7 over the sensor.
+sensor, the alarm register, the crossbar, the L2 arbiter and fill buffer (at
+the mouth of the west channel) and the clock tree's centre tap, and the south
+half the reorder buffers and return registers. The alarm register is held to
+a 4 um square outside the keep-out at the sensor's ``alarm`` pin, and the
+crossbar registers to a 4 um band across the spine just north of it, midway
+between the request pins of the north and south banks. The placer arranges the rest. In run 007
+(placement with ideal clocks) both pass-through stages landed in the north
+half, and the south half of the spine was 55% full.
 
 Pins
 ----
 
-Slots are counted at two-track spacing: M3 every 0.072 um, M5 every 0.096 um
-and M7 every 0.128 um on the north and south edges, M4 every 0.096 um and M6
-every 0.128 um on the west edge and on the bank's edge.
+Slots are counted on every other free track: M3 every 0.072 um, M5 every
+0.096 um and M7 every 0.128 um on the north and south edges, M4 every
+0.096 um and M6 every 0.128 um on the west edge. A track under or within two
+pitches of a supply strap of its layer that reaches within 5 um of the edge is
+not free. The north and south windows are the spine less 0.5 um at each end,
+and the west window is the channel less 0.5 um at each end. Pins go to the
+layers of their group in proportion to the slots, spread evenly.
 
-.. list-table::
+.. list-table:: Top pins (run 007)
    :header-rows: 1
-   :widths: 18 12 38 32
+   :widths: 18 10 40 32
 
    * - edge, window
      - pins
      - layers
      - slots used
-   * - top north, 48.384 um
+   * - north, 47.384 um
      - 459
-     - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (170) on M3 and M5, ``pt_in_*`` (289) on M7
-     - 170 of 1,176 and 289 of 378
-   * - top south, 48.384 um
+     - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (170)
+       on M3 and M5, ``pt_in_*`` (289) on M7
+     - 170 of 1,061 (M3 98 of 610, M5 72 of 451), 289 of 370
+   * - south, 47.384 um
      - 851
      - returns and ``scan_out`` (562) on M3 and M5, ``pt_out_*`` (289) on M7
-     - 562 of 1,176 and 289 of 378
-   * - top west, channel of 12 um
+     - 562 of 1,057 (M3 324 of 610, M5 238 of 447), 289 of 316
+   * - west, 10.904 um
      - 162
      - ``l2_*`` on M4 and M6
-     - 162 of 218 (125 + 93)
-   * - bank west, 123.648 um
-     - 342
-     - M4 and M6
-     - 342 of 2,254 (1,288 + 966)
+     - 162 of 183 (M4 100 of 113, M6 62 of 70)
 
-The south edge (851 pins against 672 slots on M3) and the west edge (162
-against 125 on M4) do not fit on one layer. The M7 power straps stay out
-of the north and south pin windows.
+The south edge (851 pins against 610 slots on M3) and the west edge (162
+against 113 on M4) do not fit on one layer. The west edge is 89% full, so the
+channel has little room to shrink.
+
+The bank has 342 signal pins on its west edge. They alternate between M4 and
+M6, at least 0.192 um apart on a layer and clear of the M6 supply straps, and
+run from south to north in the order of the data flow: responses beside the
+data SRAMs' read ports, clock and reset, fills beside their write ports, then
+requests next to the address pins and tag SRAMs, misses, configuration and
+scan. The 112.32 um edge has 585 such places on each layer, less the M6
+straps.
 
 Hold buffers
 ------------
 
 A bank has 494 SRAM input pins: 2 x 138 on the data SRAMs, 2 x 36 on the tag
-SRAMs and 2 x 73 on the victim SRAMs. At FF each needs about 50 ps of hold
-(the SRAM's 50 ps, 8 ps uncertainty and about 20 ps of skew, less about 28 ps
-of clock-to-output of the driving flop). A hold buffer (``HB1xp67``) gives
-10 to 12 ps at FF, so each pin takes 4 to 5 buffers, about 2,500 a bank, and
-at 0.058 um2 each they take about 146 um2. They are counted in the 22,000
-cells and the 2,600 um2 above. The SRAM hold figure comes from the abstract
-Liberty, so this is an estimate until the first placed run.
+SRAMs and 2 x 73 on the victim SRAMs. At FF each needs about 55 ps of hold
+(the SRAM's 55 ps, 8 ps uncertainty and about 20 ps of skew, less about 28 ps
+of clock-to-output of the driving flop). A hold buffer (``HB1xp67``) gives 10
+to 12 ps at FF, so each pin takes about 5 buffers, about 2,500 a bank. At
+0.058 um2 each they take about 146 um2, about 1.5 points of utilization above
+the 52.8% start. The SRAM hold figure comes from the abstract Liberty, so this
+is an estimate until the first bank with a clock tree.
 
 Clock
 =====
@@ -591,61 +732,71 @@ between the SRAM and registers of the same tree.
 Power grid and IR drop
 ======================
 
-- A bank uses M1 and M2 rails, M5 and M6 straps, and its supply pins are its
-  M6 straps. The SRAM supply pins are M4 stripes, which the M5 straps reach
-  over the macros.
-- The top adds M7 straps and an M8 and M9 mesh, fed from bump sites given to
-  the router as power sources. The sensor's M7 pins join the M8 straps above
-  it. The banks route signals on M1 to M6 and the top on M1 to M7, and M8 and
-  M9 carry power only.
+- A bank uses M1 and M2 rails, M5 straps and M6 straps at a 5.4 um pitch, and
+  its supply pins are its M6 straps. The SRAM supply pins are M4 bars across
+  each macro, which the M5 straps cross.
+- The top adds M7 straps at a 10.8 um pitch, which join the bank straps, and
+  an M8 and M9 mesh of VDD and VSS straps 12.5 um apart on a 25 um pitch. The
+  bumps sit on every other strap of a rail (50 um per rail), and the mesh is
+  placed so that one pair crosses the sensor, whose M7 supply pins join the M8
+  straps above it. The banks route signals up to M6 and the top up to M7, and
+  M8 and M9 carry power only.
 
 The static drop limit of 2.5% per rail is divided between the levels because
 their drops add. A bank takes 0.5% and the top 2.0%. A bank is fed over its
-whole M6 area and drops little, while the top carries about 2 W/mm2
+whole M6 area and drops little, while the top carries about 2.3 W/mm2
 (estimate: four banks at 21 mW of SRAM each, the sensor at 2 mW and about
-40 mW of logic over 0.063 mm2). With each rail's bumps 50 um apart we
-estimate the top's drop at about 1.6%, inside its 2.0%. The sensor pins are
-held to 1.0% by our own script, with a VDD and a VSS bump directly over the
-sensor. For IR analysis a ``fakeram_256x128`` draws 6 mW, a
-``fakeram7_128x64`` 3 mW, a ``fakeram7_64x28`` 1.5 mW and the sensor 2 mW.
-We model each bump as sources along its M9 straps, and the bump map we assume
-is stated in the Sintra-TL1 integration notes.
+40 mW of logic over 0.054 mm2). With each rail's bumps 50 um apart we
+estimate the top's drop at about 1.9%, just inside its 2.0%. The sensor pins
+must stay within 1.0%, with a VSS bump 6.25 um south-west and a VDD bump
+6.25 um north-east of the sensor's centre. For IR analysis a
+``fakeram_256x128`` draws 6 mW, a ``fakeram7_128x64`` 3 mW, a
+``fakeram7_64x28`` 1.5 mW and the sensor 2 mW. We model each bump as one
+source where an M8 and an M9 strap of its net cross, and the bump map we
+assume is stated in the Sintra-TL1 integration notes.
 
 Bank port budgets
 =================
 
-Every bank input is registered at the bank's pins and every bank output comes
-from a flop, so each budget splits one cycle between the spine and the bank.
-The figures below are the starting values. ``constraints/tl1_bank.sdc`` holds
-the values in force, and this table is kept equal to it.
+Every bank output comes from a flop. Every bank input is used only in the
+cycle in which it arrives and ends in a register of the bank at the next edge
+(``req_*`` in S1 or the replay queue, ``fill_*`` in the fill register and the
+sequencer, ``cfg_*`` and ``rst_n`` in plain registers). Each budget therefore
+splits one cycle between the spine and the bank. The bank
+constraints give every input an input delay of 500 ps and every output an
+output delay of 613 ps, both referred to the clock at the bank's registers,
+with minimum delays of 0. An input then has 888 - 500 - 25 = 363 ps inside
+the bank, and an output must reach its pin within 888 - 613 - 25 = 250 ps of
+the clock. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF,
+the spine wire up to its first buffer.
 
-.. list-table:: Bank ports (starting values, kept equal to the bank constraints)
+.. list-table:: Bank ports in mode ``func``
    :header-rows: 1
    :widths: 38 8 27 27
 
    * - ports
      - dir
      - at the bank pin
-     - left on the other side
+     - left on the spine side
    * - ``req_valid``, ``req_addr[25:0]``, ``req_quad[1:0]``, ``req_port[1:0]``, ``req_slot[2:0]``
      - in
-     - arrives 500 ps after the clock, 363 ps inside to S1
-     - 500 ps for the spine from its registers and ``req_ready``
+     - arrives 500 ps after the clock, 363 ps to S1
+     - 500 ps from the spine's registers through arbitration and the request select
    * - ``req_ready``
      - out
      - valid 250 ps after the clock
-     - 613 ps
+     - 250 ps to the bank's request pins through the arbiter (see below)
    * - ``resp_valid``, ``resp_data[127:0]``, ``resp_port[1:0]``, ``resp_slot[2:0]``
      - out
      - valid 250 ps after the clock
-     - 613 ps to the reorder buffer
+     - 613 ps to the reorder buffer, less setup
    * - ``miss_valid``, ``miss_addr[25:0]``
      - out
      - valid 250 ps after the clock
      - 613 ps to the pending flags
    * - ``fill_valid``, ``fill_data[127:0]``
      - in
-     - arrives 500 ps after the clock, 363 ps inside
+     - arrives 500 ps after the clock, 363 ps to the fill register and its clock gate
      - 500 ps from the fill buffer head
    * - ``fill_ready``
      - out
@@ -653,37 +804,60 @@ the values in force, and this table is kept equal to it.
      - 613 ps to the fill buffer pop and the credit register
    * - ``cfg_victim_en``, ``cfg_threshold[3:0]``, ``cfg_invalidate``
      - in
-     - arrives 500 ps after the clock, 363 ps inside
+     - arrives 500 ps after the clock, 363 ps
      - 500 ps
    * - ``idle``
      - out
      - valid 250 ps after the clock
      - 613 ps to the drain check
-   * - ``rst_n``, ``scan_en``, ``scan_in[2:0]``
+   * - ``rst_n``, ``scan_in[2:0]``
      - in
-     - arrives 500 ps after the clock, 363 ps inside
+     - arrives 500 ps after the clock, 363 ps
      - 500 ps
    * - ``scan_out[2:0]``
      - out
      - valid 250 ps after the clock
      - 613 ps
+   * - ``scan_en``
+     - in
+     - held at 0 in ``func`` and 1 in ``shift``
+     - static
 
-The tightest loop is dispatch. ``req_ready`` leaves the bank at 250 ps, and the
-spine must grant, select and drive the request back to the same bank's pins by
-500 ps, so the arbiter for each bank sits at that bank's pins. In mode
-``shift`` every bank port has 50% of 10 ns.
+In mode ``shift`` every bank port has 5,000 ps. The tightest loop is
+dispatch. ``req_ready`` leaves the bank at 250 ps, and the spine must grant,
+select and drive the request back to the same bank's pins by 500 ps, so the
+arbiter for each bank sits at that bank's pins. The 613 ps for outputs leaves
+the spine time for the reorder buffer's write decode and the L2 arbiter in the
+same cycle.
 
 Verification
 ============
 
 The reference model (``model/tl1_ref_pkg.sv``, SystemVerilog without DPI) and
 this specification come before the RTL. The self-checking testbench
-``tb/tl1_tb.sv`` is written from the specification by someone other than the
-RTL's author. It drives the four ports, an L2 model with random latency,
-ready and credit behaviour, the pass-through bus and the sensor model, and the
-reference model predicts every return (data, tag and port order) and the L2
-traffic. Every run also reads back a line right after its fill. A run ends
-with ``BENCH PASS`` or ``BENCH FAIL``.
+``tb/tl1_tb.sv`` is written from the specification. It drives the four ports,
+an L2 model with random latency, ready and credit behaviour, the pass-through
+bus and the sensor model, and the reference model predicts every return (data,
+tag and port order) and the L2 traffic. A run ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Every run checks these:
+
+- the data and tag of every return and each port's order, and in exact phases
+  (each bank read by one port) the hit or miss of every read and the order of
+  the L2 requests,
+- on the L2 side, that an id is never requested again before its four beats
+  have been taken, that a request stays stable until it is accepted, and that
+  credits never pass 8 and are all back at the end,
+- no return, L2 request or credit while the block holds its reset, and no
+  request taken at an edge where the north region is in reset,
+- reads of lines right after their fills, so an SRAM model that ORs writes
+  or drives X fails,
+- a bound of 9 cycles on uncontended hits, and a watchdog on progress.
+
+The bench counts a hit as uncontended only when no miss, bank conflict, reset,
+alarm or configuration change happened anywhere in the 16 cycles before it.
+That is a safe subset of the interface's definition.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -693,63 +867,125 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
      - content
    * - ``+test=workload``
      - rotating-permutation hit stream after warm-up, which prints
-       ``FIGURE hit_quads_per_cycle`` and ``FIGURE hit_latency_max_cycles``
-       and gives the activity for power
+       ``FIGURE hit_quads_per_cycle`` and ``FIGURE hit_latency_max_cycles``,
+       fails below 3.8 quads a cycle or on any L2 request, and gives the
+       activity for power
    * - ``+test=stream``
-     - each port streams to its own bank at one request a cycle
-   * - ``+test=random``
-     - random traffic, addresses, configuration and L2 behaviour, checked
-       against the reference model
-   * - ``+test=head_miss``
-     - a miss at a port's head while that port streams hits to the other banks
-   * - ``+test=conflict``
-     - two-, three- and four-way conflicts on one bank, with the latency of
-       each port checked against the interface specification
-   * - ``+test=hit_under_miss``
-     - a hit to a bank in which another port's miss is being served
-   * - ``+test=l2_ready``
-     - the L2 model holds ready high for long stretches and toggles it at
-       random, and no id may be requested again before its fill
-   * - ``+test=invalidate``
-     - invalidate-all during a miss, a swap and with requests in the bank
-       input registers, while the L2 model changes its data at the packet
-   * - ``+test=victim_toggle``
-     - victim enable switched off and on under traffic
-   * - ``+test=set_move``
-     - threshold crossings, with held requests to the moving set
+     - one port streaming to one bank, and each port to its own bank in all
+       four mappings, at one quad a cycle per port, then two-, three- and
+       four-way conflicts on an idle bank with the latency of each port checked
+       (6 to 9 cycles in round-robin order)
+   * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
+     - four segments of exact and loose random traffic, each with a head-miss
+       phase and ending in a reset. In the head-miss phase a miss waits at one
+       port's head while the port streams hits to the other banks, and the
+       port must take exactly 10 requests. The seed sets the L2, from ready in long stretches with short
+       fill latency to ready at random 30% of the time with long latency
+   * - ``+test=victim``
+     - conflict sets thrashed through the victim buffer at thresholds 1, 0, 3,
+       8 and 15, with set moves, held requests to the moving set, a spill that
+       overruns the buffer and an invalidate between passes, then every set of
+       every bank counted up to threshold 15 and moved
+   * - ``+test=config``
+     - configuration packets of every register amid traffic on all ports,
+       invalidate-all during a miss and during a swap while the L2 model
+       changes its data at each packet, and the victim buffer switched off and
+       on in every bank
    * - ``+test=parity``
-     - a tag bit flipped through the tag model's hook, then reads of the true
-       and the corrupted address
+     - a tag bit (0, 3, 10, 20, 26 or 27) flipped on one tag write in every
+       bank, then reads of the true address, a line of the same set and, for
+       an address bit, the address that the corrupted tag names
    * - ``+test=alarm``
-     - droop alarms during traffic, with configuration packets during the
-       alarm, printing ``FIGURE alarm_stall_cycles``
+     - the reset values held against full droop, three droop alarms during
+       traffic cleared by level, trim and droop, configuration packets during
+       the alarm, north ready during the stall, and an alarm that only reset
+       clears, printing ``FIGURE alarm_stall_cycles``
    * - ``+test=reset``
-     - resets of the minimum length in mid-traffic, from a random start state,
-       each followed by a request in the first cycle that ready allows
+     - random inputs before the first reset, the reset values (a set move at
+       threshold 8 through the victim buffer), and resets of 2 and 3 cycles in
+       mid-traffic, with an invalidate or an alarm in flight in some, each
+       followed by a request in the first cycle that ready allows
    * - ``+test=passthru``
-     - the pass-through bus with random gaps, through and right after reset
+     - the pass-through bus at rates from 0 to 100%, checked every cycle
+       through resets of 2 to 5 cycles and right after them
 
-The testbench asserts that every hit that meets no other request in its bank
-and no older miss in its port returns within 9 cycles, and measures the alarm
-stall from the return stream using the fixed dispatch-to-return latency.
-``tl1_alarm`` asserts the 2-cycle stall in RTL. The top's limits hold the
-three figures to at least 3.8, at most 9 and at most 2.
+``tl1_alarm`` asserts the 2-cycle stall in RTL, and the bench measures it from
+the return stream using the fixed dispatch-to-return latency. The top's limits
+hold the three figures to at least 3.8, at most 9 and at most 2.
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
-final netlists, checks coverage and mutants, and checks equivalence, timing,
-layout and IR drop at both levels. Mutant checks start with the first landing
-whose testbench passes, and a surviving mutant gets a better test. Our own
-scripts cover the rest: a scan shift simulation through every chain, a short
-four-state simulation in which no control output is unknown after reset, flat
-timing across both levels with extracted parasitics (sensor arcs and
-pass-through stages included), the SLVT share (at most 28% of cells),
+final netlists (from three random start states and from all ones), checks
+coverage and mutants, and checks equivalence, timing, layout and IR drop at
+both levels. Mutant checks start with the first landing whose testbench
+passes, and a surviving mutant gets a better test.
+
+Our own scripts are to cover the rest: a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown
+after reset, flat timing across both levels with extracted parasitics (sensor
+arcs and pass-through stages included), the SLVT share (at most 28% of cells),
 utilization, clock skew and insertion delay, the sensor keep-out and its M1 to
-M6 clearance, the drop at the sensor pins, and the alarm latency. A check of
-the placed design against this floorplan (utilization, keep-outs, pin sides
-and layers, macro orientation, chains, routing layers) runs in CI.
+M6 clearance, the drop at the sensor pins, and the alarm latency. So far the
+floorplan check exists. It checks the placed design against this floorplan
+(outline, utilization, macro places and orientation, channels, sensor
+keep-out and blockage, pin sides and layers, routing layers, scan flops and
+chains), runs in CI, and must fail on the bad cases in ``tests/cases/``.
+
+Protocol models
+---------------
 
 The in-order return across banks, the miss and fill sequence with credits,
-and the replay rule are model-checked in Murphi before their RTL is written
-(``model/murphi/``, run by ``make model`` outside CI). The models run at the
-smallest size at which requests collide and check data, order and deadlock.
-Each counterexample they give becomes a directed testbench case.
+and the replay rule were model-checked in Murphi before their RTL was written
+(``model/murphi/``, run by ``make model`` outside CI). The message model
+follows two ports, two banks and the L2 without a clock. The bank pipeline
+model is one bank cycle by cycle, with two sets, two ways, four lines, two
+victim entries and two beats a line. They check data and order, the L2 id
+and credit rules, that a line is held in one place at most, liveness and
+deadlock.
+
+.. list-table:: Protocol model results (4 threads)
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - model
+     - states
+     - time
+     - result
+   * - messages
+     - 1,738,016
+     - 51 to 61 s
+     - no error, liveness proved
+   * - bank pipeline
+     - 1,770,256
+     - 95 to 117 s
+     - no error, liveness proved
+
+The models found no counterexample on this specification. With the fix of
+DR3, DR4 or DR5 switched off, each ends in that item's counterexample
+(Sintra-TL1 design review). The bank pipeline model fixes the timing that the
+specification left open as follows, and passes:
+
+- the first held request enters S1 at the edge of the last write of the miss
+  work, and ``req_ready`` returns in the cycle after,
+- a swap takes two cycles a beat, and writes the tag, valid bit, LRU bit,
+  victim entry and counter with the last data write,
+- a fill beat is written one edge after it is taken, the last one with the
+  tag, valid bit and LRU bit,
+- a tag error is injected only into a tag write, as the tag SRAM model does,
+  and never changes a tag at rest,
+- the invalidate and the victim-enable toggle reach the bank only while it is
+  idle, which stands for the drain.
+
+Three of its choices differ from the RTL without a difference that a request
+can see, because nothing looks up the bank during miss work. The model clears
+the way's valid bit at the miss edge (the RTL one edge later), copies an
+evicted line at one beat per two cycles and clears the target entry's valid
+bit at its first write (the RTL copies a beat a cycle and writes the entry's
+tag and valid bit with the last), and registers ``fill_valid`` before use
+(the RTL does not, see Miss work).
+
+The models leave out reset in mid-traffic (with the fill beats ignored and
+credits withheld during reset), configuration packets other than the
+invalidate and the victim-enable toggle, threshold changes, the alarm stall,
+the pass-through bus, the north skid buffers, exact cycle counts, latency and
+throughput, and corruption of more than one tag bit or of a victim tag. The
+testbench covers all of these but the last, which no test reaches.
