@@ -1,0 +1,93 @@
+====
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at SS (hold at FF once a clock tree exists),
+in ps, from the flow's own timing at the stage reached, with 5% derates and 25 ps setup uncertainty. Overflow is
+global-route overflow and DRC the router's count; a dash means the stage did not produce the figure. Area is the
+die area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 8 8 8 8 8 10 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 001
+     - tl1_bank
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,751
+     - :doc:`001_first_synthesis`
+   * - 002
+     - tl1_top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 63,228
+     - :doc:`001_first_synthesis`
+   * - 003
+     - tl1_bank
+     - global placement
+     - +47.6
+     - 0
+     - -
+     - -
+     - -
+     - 11,751
+     - :doc:`003_first_placement`
+   * - 004
+     - tl1_top
+     - detailed placement
+     - -31.4
+     - -62.4
+     - -
+     - -
+     - -
+     - 63,228
+     - :doc:`003_first_placement`
+   * - 005
+     - tl1_bank
+     - synthesis, 8/16/32 victim entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,704
+     - :doc:`005_victim_depth_and_outline`
+   * - 006
+     - tl1_bank
+     - global placement
+     - +35.4
+     - 0
+     - -
+     - -
+     - -
+     - 9,704
+     - :doc:`005_victim_depth_and_outline`
+   * - 007
+     - tl1_top
+     - detailed placement
+     - +1.7
+     - 0
+     - -5.7 (ideal clock)
+     - -
+     - -
+     - 53,678
+     - :doc:`005_victim_depth_and_outline`
