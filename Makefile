@@ -30,3 +30,11 @@ check-floorplan-cases:
 	! FLOORPLAN_LEVEL=top FLOORPLAN_DEF=tests/cases/floorplan_top_bad.def \
 	  FLOORPLAN_BANK_LEF=tests/cases/floorplan_bank_outline.lef $(FLOORPLAN_CHECK)
 .PHONY: check-floorplan check-floorplan-cases
+
+# LAYOUT PICTURE
+# doc/layout_top_placed.png is generated here from the placed top's picture
+doc/layout_top_placed.png: build/tl1_top/place/top.png
+	convert $< -resize 480x480 -colors 64 $@
+
+picture: doc/layout_top_placed.png
+.PHONY: picture
