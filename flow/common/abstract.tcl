@@ -12,12 +12,21 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-load_design 3_3_place_gp.odb 3_views.sdc
+load_design $::env(VIEW_DB) 3_views.sdc
+
+# PARASITICS
+# A routed level is timed on its extracted wires through its own clock tree, a placed one on estimates with an
+# ideal clock.
+if {$::env(VIEW_DB) eq "6_final.odb"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # One corner a session, the one that CORNERS names: with several loaded, the fast view would take the slow
 # clock-to-output.
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
