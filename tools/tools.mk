@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 PYTHON ?= python3
 EQCHECK_BUDGET_S ?= 3600
+CTS_MAX_SKEW ?= 20
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 SYNTH_VTS := LVT RVT SLVT
@@ -45,10 +46,19 @@ $(1)_SDC ?= constraints/$(2).sdc
 $(1)_LIBS = $$(kit_libs) $$(foreach macro,$$($(1)_MACROS),$$(call macro_view,$$(macro),$$(KIT_LIB)/$$(macro).lib,_ss.lib))
 $(1)_LEFS = $$(kit_lefs) $$(foreach macro,$$($(1)_MACROS),$$(call macro_view,$$(macro),$$(KIT)/lef/$$(macro).lef,.lef))
 $(1)_OUTPUT_SCRIPTS = flow/common/place_outputs.tcl flow/common/abstract.tcl
-$(1)_FLOW_FILES = $$(filter-out $$($(1)_OUTPUT_SCRIPTS),$$(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl flow/common/*.tcl))
-$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$$(CURDIR)/$$($(1)_BUILD)/place FLOW_HOME=$$(FLOW_HOME) OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(NUM_CORES) \
-  SYNTH_NETLIST_FILES=$$(CURDIR)/$$($(1)_BUILD)/synth/$(2).v SDC_FILE=$$(CURDIR)/$$($(1)_SDC)
+$(1)_CTS_FILES = flow/$(1)/route.mk flow/common/cts_prepare.tcl flow/common/cts_repair.tcl
+$(1)_ROUTE_FILES = flow/$(1)/route.mk $$(wildcard flow/$(1)/sram_straps.tcl)
+$(1)_FINAL_FILES = flow/$(1)/route.mk flow/common/final_timing.tcl
+$(1)_FLOW_FILES = $$(filter-out $$($(1)_OUTPUT_SCRIPTS) $$($(1)_CTS_FILES) $$($(1)_ROUTE_FILES) $$($(1)_FINAL_FILES),\
+  $$(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl flow/common/*.tcl))
+$(1)_ORFS_ARGS = -f $$(FLOW_HOME)/Makefile WORK_HOME=$$(CURDIR)/$$($(1)_BUILD)/place FLOW_HOME=$$(FLOW_HOME) \
+  OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(NUM_CORES) SYNTH_NETLIST_FILES=$$(CURDIR)/$$($(1)_BUILD)/synth/$(2).v \
+  SDC_FILE=$$(CURDIR)/$$($(1)_SDC)
+$(1)_ORFS = $$(MAKE) --no-print-directory $$($(1)_ORFS_ARGS) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk
+# The stages from the clock tree on read flow/$(1)/route.mk, which adds their settings to the level's own, so that
+# a change there leaves the placement alone. The tree builder spends skew on setup unless -max_skew bounds it.
+$(1)_LATE_ORFS = $$(MAKE) --no-print-directory $$($(1)_ORFS_ARGS) DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/route.mk \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $$(CTS_MAX_SKEW)'
 $(1)_RESULTS = $$($(1)_BUILD)/place/results/asap7/$(2)/base
 $(1)_EQ = $$(realpath build)/$(2)/eqcheck
 
@@ -107,6 +117,47 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_BUILD)/place/3_place.def
 $(1)-place-full: $$($(1)_RESULTS)/3_place.odb
 
+# CLOCK TREE
+$$($(1)_BUILD)/place/cts.sha: FORCE
+	$$(call write_stamp,$$($(1)_CTS_FILES),$$(CTS_MAX_SKEW) $$(tool_versions))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/place/cts.sha
+	$$($(1)_LATE_ORFS) do-cts
+	grep -h -E '^clock tree:' $$($(1)_BUILD)/place/logs/asap7/$(2)/base/4_1_cts.log
+
+.PHONY: $(1)-cts
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+
+# ROUTING
+$$($(1)_BUILD)/place/route.sha: FORCE
+	$$(call write_stamp,$$($(1)_ROUTE_FILES),$$(tool_versions))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_BUILD)/place/route.sha
+	$$($(1)_LATE_ORFS) do-route
+	grep -h -E 'DRT-0199|Total wire length' $$($(1)_BUILD)/place/logs/asap7/$(2)/base/5_2_route.log | tail -3
+
+.PHONY: $(1)-route
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+
+# FINAL
+# The GDS is streamed from the final DEF with the platform's layer map, the cells kept as instances. Timing is
+# reported again with each corner's parasitics, as sign-off reads them.
+$$($(1)_BUILD)/final/inputs.sha: FORCE
+	$$(call write_stamp,$$($(1)_FINAL_FILES),$$(tool_versions))
+
+$$($(1)_BUILD)/final/$(2).def: $$($(1)_RESULTS)/5_route.odb $$($(1)_BUILD)/final/inputs.sha
+	rm -f $$($(1)_RESULTS)/6_* $$(@D)/$(2).* $$(@D)/timing.rpt
+	$$($(1)_LATE_ORFS) do-finish do-gds
+	! grep -E '^\[ERROR\]' $$($(1)_BUILD)/place/logs/asap7/$(2)/base/6_1_merge.log
+	$$($(1)_LATE_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/common/final_timing.tcl \
+	  TIMING_REPORT=$$(CURDIR)/$$(@D)/timing.rpt RUN_LOG_NAME_STEM=6_final_timing
+	$$(foreach kind,odb gds v,cp $$($(1)_RESULTS)/6_final.$$(kind) $$(@D)/$(2).$$(kind) &&) true
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	grep -E '^scene' $$(@D)/timing.rpt
+
+.PHONY: $(1)-final
+$(1)-final: $$($(1)_BUILD)/final/$(2).def
+
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real folder with its
 # inputs one below. Scan is held off, and the scan outputs, which only the layout drives, leave both sides.
@@ -134,24 +185,32 @@ $$($(1)_BUILD)/eqcheck/in/place.v: $$($(1)_BUILD)/place/3_place.def $$($(1)_BUIL
 	$$(PYTHON) tools/drop_port.py scan_out $$($(1)_BUILD)/place/3_place.v $$@
 
 .PHONY: $(1)-eqcheck $(1)-eqcheck-place $(1)-equiv
-$(1)-equiv: $(1)-eqcheck
+$(1)-equiv: $(1)-eqcheck $(1)-eqcheck-place
 $(1)-eqcheck: $$($(1)_BUILD)/eqcheck/synth.pass
 $(1)-eqcheck-place: $$($(1)_BUILD)/eqcheck/place.pass
 
 # VIEWS
-# One session a corner: with several loaded, the fast view takes the slow clock-to-output.
-$$($(1)_BUILD)/views/inputs.sha: FORCE
-	$$(call write_stamp,flow/common/abstract.tcl $$($(1)_SDC),)
+# One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views come from the
+# global placement, which CI reaches, or from the routed level with $(1)_VIEWS_FROM=final ($(1)-abstract-final).
+$(1)_VIEWS_FROM ?= place
+$(1)_VIEW_FINAL = $$(filter final,$$($(1)_VIEWS_FROM))
+$(1)_VIEW_SOURCE = $$(if $$($(1)_VIEW_FINAL),$$($(1)_BUILD)/final/$(2).def,$$($(1)_RESULTS)/3_3_place_gp.odb)
 
-$$($(1)_BUILD)/views/$(2).lef: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_BUILD)/views/inputs.sha
+$$($(1)_BUILD)/views/inputs.sha: FORCE
+	$$(call write_stamp,flow/common/abstract.tcl $$($(1)_SDC),$$($(1)_VIEWS_FROM))
+
+$$($(1)_BUILD)/views/$(2).lef: $$($(1)_VIEW_SOURCE) $$($(1)_BUILD)/views/inputs.sha
 	rm -f $$(@D)/$(2)*.lib $$@
-	$$(foreach corner,slow:ss typical:tt fast:ff,$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl \
+	$$(foreach corner,slow:ss typical:tt fast:ff,$$(if $$($(1)_VIEW_FINAL),$$($(1)_LATE_ORFS),$$($(1)_ORFS)) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl VIEW_DB=$$(if $$($(1)_VIEW_FINAL),6_final.odb,3_3_place_gp.odb) \
 	  CORNERS=$$(word 1,$$(subst :, ,$$(corner))) VIEW_LIB=$$(CURDIR)/$$(@D)/$(2)_$$(word 2,$$(subst :, ,$$(corner))).lib \
 	  VIEW_LEF=$$(CURDIR)/$$@ RUN_LOG_NAME_STEM=abstract_$$(word 2,$$(subst :, ,$$(corner))) &&) true
 	test -s $$@ && test -s $$(@D)/$(2)_ss.lib && test -s $$(@D)/$(2)_tt.lib && test -s $$(@D)/$(2)_ff.lib
 
-.PHONY: $(1)-abstract
+.PHONY: $(1)-abstract $(1)-abstract-final
 $(1)-abstract: $$($(1)_BUILD)/views/$(2).lef
+$(1)-abstract-final:
+	$$(MAKE) --no-print-directory $(1)-abstract $(1)_VIEWS_FROM=final
 endef
 
 $(eval $(call level_rules,bank,tl1_bank))
