@@ -3,7 +3,8 @@ design = "designs/tl1_bank.json"
 
 [files]
 synth = "build/tl1_bank/synth/tl1_bank.v"
-def = "build/tl1_bank/place/3_place.def"
+def = "build/tl1_bank/final/tl1_bank.def"
+gds = "build/tl1_bank/final/tl1_bank.gds"
 
 # MODES
 [[mode]]
