@@ -56,7 +56,8 @@
       "+test=parity",
       "+test=alarm",
       "+test=reset",
-      "+test=passthru"
+      "+test=passthru",
+      "+test=hit_behind_miss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,3 +66,8 @@ sources.VSS = [
     ["M9", 5.702, 163.190], ["M9", 55.702, 163.190], ["M9", 105.702, 163.190], ["M9", 155.702, 163.190], ["M9", 205.702, 163.190],
     ["M9", 5.702, 213.190], ["M9", 55.702, 213.190], ["M9", 105.702, 213.190], ["M9", 155.702, 213.190], ["M9", 205.702, 213.190],
 ]
+
+# OPEN BOUNDS
+[[goal]]
+figure = "bench_hit_behind_miss_cycles"     # a hit that enters its bank behind another port's miss
+max = 9

@@ -1401,6 +1401,72 @@ module tl1_tb;
       void'(push_read(port, chance(50) ? pick(hot) : pick(spill), random_gap(10, 3)));
   endtask
 
+  // Miss work with a fixed L2 latency of one cycle, each read alone on an idle bank. A fetch that
+  // evicts returns in cycle 19, also right after a swap into an empty way, a swap in cycle 17 and a
+  // set move followed by its swap in cycle 20.
+  task automatic timed_miss_work(int bank);
+    int set = $urandom_range(0, 63);
+    int other = (set + $urandom_range(1, 63)) % 64;
+    logic [25:0] p, q, r, u, v, w;
+    int unsigned id;
+    int evict_ref;
+    int move_latency;
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+    int keep_mode = l2_ready_mode;
+    int keep_idle = l2_fill_idle_pct;
+
+    do
+      p = random_line(bank, set);
+    while (int'(alternate_index(p)) == set || int'(alternate_index(p)) == other);
+    q = random_line(bank, set);
+    r = random_line(bank, set);
+    u = random_line(bank, other);
+    v = random_line(bank, other);
+    w = random_line(bank, other);
+    l2_lat_min = 1;
+    l2_lat_max = 1;
+    l2_ready_mode = 0;
+    l2_fill_idle_pct = 0;
+    set_cfg(1, 0);
+    warm1(u);
+    warm1(v);
+    warm1(p);
+    warm1(q);
+
+    // fetch that evicts p
+    id = push_read(bank, r);
+    wait_idle();
+    evict_ref = latency_of[id];
+    if (evict_ref != 19)
+      fail($sformatf("bank %0d: fetch with eviction took %0d cycles, expected 19", bank, evict_ref));
+
+    // p moves its set, then swaps into an empty way of the alternate set
+    id = push_read(bank, p);
+    wait_idle();
+    move_latency = latency_of[id];
+    if (move_latency != 20)
+      fail($sformatf("bank %0d: read served by a set move and a swap took %0d cycles, expected 20", bank, move_latency));
+
+    // fetch that evicts u, right after that swap
+    id = push_read(bank, w);
+    wait_idle();
+    if (latency_of[id] != evict_ref)
+      fail($sformatf("bank %0d: fetch with eviction after a swap took %0d cycles, %0d after a fetch", bank, latency_of[id], evict_ref));
+
+    // plain swap of u
+    set_cfg(1, 15);
+    id = push_read(bank, u);
+    wait_idle();
+    if (latency_of[id] != 17)
+      fail($sformatf("bank %0d: read served by a swap took %0d cycles, expected 17", bank, latency_of[id]));
+    $display("bank %0d miss work: fetch with eviction %0d cycles, set move %0d, swap %0d", bank, evict_ref, move_latency, latency_of[id]);
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    l2_ready_mode = keep_mode;
+    l2_fill_idle_pct = keep_idle;
+  endtask
+
   task automatic test_victim();
     int thresholds [5] = '{1, 0, 3, 8, 15};
     line_q_t hot [4];
@@ -1454,6 +1520,10 @@ module tl1_tb;
       end
     wait_idle(100000);
     ref_summary();
+
+    apply_reset(2);
+    for (int b = 0; b < 4; b++)
+      timed_miss_work(b);
   endtask
 
   // CONFIGURATION
@@ -1498,6 +1568,73 @@ module tl1_tb;
     void'(push_read(0, y));
     void'(push_read(0, z));
     fence();
+  endtask
+
+  // The read of y evicts x and sits in the bank while the invalidate drains, so x must come back
+  // from the L2 with the data of the new epoch.
+  task automatic inval_behind_read(int bank, int gap);
+    int set = $urandom_range(0, 63);
+    logic [25:0] x = random_line(bank, set);
+    logic [25:0] z = random_line(bank, set);
+    logic [25:0] y;
+    int previous;
+
+    do
+      y = random_line(bank, set);
+    while (y == x || y == z);
+    warm1(x);
+    warm1(z);
+    if (refc.banks[bank].way_hit(x) != refc.banks[bank].replace_way(refc.banks[bank].index_of(x)))
+      fail("bench: stale line is not in the replacement way");
+    previous = l2_accepted.exists(x) ? l2_accepted[x] : 0;
+    exact_mode = 1;
+    void'(push_read(1, y));
+    push_cfg(4, 0, gap);
+    fence();
+    warm1(x, 2);
+    warm1(y, 3);
+    if (l2_accepted[x] != previous + 1)
+      fail($sformatf("line %h not fetched again after an invalidate behind a read (gap %0d)", x, gap));
+  endtask
+
+  // With the victim buffer off, the line that a miss drops shows at the L2 when it is read again,
+  // so a wrong LRU bit in any set changes the request order.
+  task automatic lru_per_set();
+    logic [25:0] first [4][64];
+    logic [25:0] second [4][64];
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+    int keep_mode = l2_ready_mode;
+
+    apply_reset(2);
+    set_cfg(0, 0);
+    l2_lat_min = 2;
+    l2_lat_max = 6;
+    l2_ready_mode = 0;
+    exact_mode = 1;
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 64; set++) begin
+        first[b][set] = random_line(b, set);
+        second[b][set] = random_line(b, set);
+        void'(push_read(b, first[b][set]));
+        void'(push_read(b, second[b][set]));
+      end
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 64; set++)
+        void'(push_read(b, first[b][set]));
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 64; set++)
+        void'(push_read(b, random_line(b, set)));
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 64; set++) begin
+        void'(push_read(b, second[b][set]));
+        void'(push_read(b, first[b][set]));
+      end
+    wait_idle();
+    set_cfg(0, 1);
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    l2_ready_mode = keep_mode;
   endtask
 
   task automatic victim_off_on(int bank);
@@ -1574,9 +1711,15 @@ module tl1_tb;
       dr4_mid_swap(b);
     end
 
+    // invalidate behind a read that misses in the bank's input register
+    for (int b = 0; b < 4; b++)
+      for (int gap = 0; gap < 4; gap++)
+        inval_behind_read(b, gap);
+
     // victim buffer off and on
     for (int b = 0; b < 4; b++)
       victim_off_on(b);
+    lru_per_set();
 
     // registers without effect
     for (int sel = 5; sel < 8; sel++) begin
@@ -1823,9 +1966,25 @@ module tl1_tb;
   endtask
 
   // PASS-THROUGH
+  task automatic pt_after_reset(int rate_in_reset);
+    pt_rate = rate_in_reset;
+    reset_left = 2;
+    while (reset_left > 0)
+      @(posedge clk);
+    pt_rate = 100;
+    wait_cycles(3);
+    pt_rate = 0;
+    wait_cycles(4);
+    wait_idle();
+  endtask
+
   task automatic test_passthru();
     line_q_t pool [4];
     int rates [5] = '{100, 90, 50, 10, 0};
+
+    // words in the first cycles after a reset of minimum length
+    pt_after_reset(0);
+    pt_after_reset(100);
     for (int round = 0; round < 12; round++) begin
       pt_rate = rates[round % 5];
       for (int b = 0; b < 4; b++)
@@ -1844,7 +2003,62 @@ module tl1_tb;
       fail($sformatf("only %0d pass-through words checked", pt_words));
   endtask
 
+  // HIT BEHIND A MISS
+  // Ports 0 and 1 meet in bank 2 with a miss, so the pair runs outside the exact checks and a
+  // reset restores them for the next trial.
+  task automatic test_hit_behind_miss();
+    int worst = 0;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      int set = $urandom_range(0, 63);
+      logic [25:0] x = random_line(2, set);
+      logic [25:0] y = random_line(2, set);
+      logic [25:0] m;
+      logic [25:0] h;
+      int unsigned miss_id;
+      int unsigned hit_id;
+      int latency;
+
+      do
+        h = random_line(2, $urandom_range(0, 63));
+      while (int'(h[7:2]) == set);
+      do
+        m = random_line(2, set);
+      while (m == x || m == y);
+      warm1(x);
+      warm1(y);
+      warm1(h);
+      if (!refc.cached(x) || !refc.cached(y) || !refc.cached(h))
+        fail("bench: lines of the hit-behind-miss case were not cached");
+
+      exact_mode = 0;
+      miss_id = push_read(0, m);
+      hit_id = push_read(1, h, 1);
+      wait_returned(hit_id);
+      wait_returned(miss_id);
+      if (accepted_at[hit_id] != accepted_at[miss_id] + 1)
+        fail("bench: the hit was not taken one cycle after the miss");
+      latency = latency_of[hit_id];
+      $display("hit behind miss, trial %0d: miss %0d cycles, hit %0d cycles", trial, latency_of[miss_id], latency);
+      if (latency > worst)
+        worst = latency;
+      wait_idle();
+      apply_reset(2);
+    end
+    $display("FIGURE hit_behind_miss_cycles %0d", worst);
+  endtask
+
   // MAIN
+  // The design's assertions are guarded by its own registered resets, which hold
+  // random values in the first cycles of a run from a random start state, so they
+  // are switched on only once the first reset has reached every register.
+  initial begin
+    $assertoff;
+    wait (reset_count > 0);
+    @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     init_state();
     refc = new();
@@ -1876,6 +2090,7 @@ module tl1_tb;
       "alarm":    test_alarm();
       "reset":    test_reset();
       "passthru": test_passthru();
+      "hit_behind_miss": test_hit_behind_miss();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
