@@ -885,12 +885,15 @@ That is a safe subset of the interface's definition.
      - conflict sets thrashed through the victim buffer at thresholds 1, 0, 3,
        8 and 15, with set moves, held requests to the moving set, a spill that
        overruns the buffer and an invalidate between passes, then every set of
-       every bank counted up to threshold 15 and moved
+       every bank counted up to threshold 15 and moved, then the exact
+       latencies of an evicting fetch, a set move with its swap and a plain
+       swap at an L2 latency of one cycle
    * - ``+test=config``
      - configuration packets of every register amid traffic on all ports,
        invalidate-all during a miss and during a swap while the L2 model
-       changes its data at each packet, and the victim buffer switched off and
-       on in every bank
+       changes its data at each packet, an invalidate 0 to 3 cycles behind a
+       read that sits in a bank's input register, the victim buffer switched
+       off and on in every bank, and the LRU bit of every set
    * - ``+test=parity``
      - a tag bit (0, 3, 10, 20, 26 or 27) flipped on one tag write in every
        bank, then reads of the true address, a line of the same set and, for
@@ -907,7 +910,13 @@ That is a safe subset of the interface's definition.
        followed by a request in the first cycle that ready allows
    * - ``+test=passthru``
      - the pass-through bus at rates from 0 to 100%, checked every cycle
-       through resets of 2 to 5 cycles and right after them
+       through resets of 2 to 5 cycles and right after them, and words in the
+       first three cycles after a reset of the minimum length
+   * - ``+test=hit_behind_miss``
+     - a hit on port 1 one cycle behind port 0's miss in the same bank, four
+       times, printing ``FIGURE hit_behind_miss_cycles`` (25 cycles). No bound
+       is asserted here: the sign-off goal of at most 9 judges it, and it stays
+       open because a bank serves one miss at a time
 
 ``tl1_alarm`` asserts the 2-cycle stall in RTL, and the bench measures it from
 the return stream using the fixed dispatch-to-return latency. The top's limits

@@ -91,3 +91,13 @@ die area in um2.
      - -
      - 53,678
      - :doc:`005_victim_depth_and_outline`
+   * - 008
+     - tl1_bank
+     - routed, GDS, full sign-off
+     - +52.4
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 9,704
+     - :doc:`008_bank_routed_signoff`

@@ -19,29 +19,37 @@ The picture is generated (`make top-place picture`) from the placed top of run 0
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| hit stream, bank-balanced | at least 3.8 quads per cycle | FIGURE_QUADS | bench `+test=workload`, BENCH_COMMIT |
-| hit latency, uncontended | at most 9 cycles | FIGURE_LATENCY | bench `+test=workload`, BENCH_COMMIT |
-| alarm to no new request | at most 2 cycles | FIGURE_ALARM | bench `+test=alarm`, BENCH_COMMIT |
-| hit behind another port's miss in the same bank | at most 9 cycles | not met, see open items | - |
+| hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 | bench `+test=workload`, d885325 |
+| hit latency, uncontended | at most 9 cycles | 6 | bench `+test=workload`, d885325 |
+| alarm to no new request | at most 2 cycles | 2 | bench `+test=alarm`, d885325 |
+| hit behind another port's miss in the same bank | at most 9 cycles | 25, not met (open) | bench `+test=hit_behind_miss`, d885325 |
 | bank setup slack at SS, placed | WNS no worse than -44 ps (trial) | +35.4 ps | runs 006, b2289c2 |
 | top setup slack at SS, placed | WNS no worse than -44 ps (trial) | +1.7 ps | runs 007, b2289c2 |
 | bank outline | 1.3:1 at 53% | 86.4 x 112.32 um, 52.8% | run 006, b2289c2 |
 | top die | channels at most 12 um | 224.64 x 238.95 um, 11.9 um channels | run 007, b2289c2 |
 | bank cells | about 22,000 | 7,124 (32 victim entries) | run 005, d9250df |
 | spine cells | about 13,000 | 22,454 | run 004, b2289c2 |
-| flat sign-off, clock tree, routing, IR, sensor keep-out and IR | signed off | not yet run | - |
+| bank routed: setup at SS, hold at FF | 0 | +52.4 ps, +6.6 ps | run 008, a9a8c88 |
+| bank static IR drop | 0.5% (bank share) | 0.42% VDD, 0.31% VSS | run 008, a9a8c88 |
+| bank DRC and router violations | 0 | 0 and 0 | run 008, a9a8c88 |
+| top routing, flat timing, sensor keep-out and IR, full top sign-off | signed off | not yet run | - |
 
 The design is **not signed off**. Sign-off is the machine's `signoff` command (configurations in `signoff/`); only its
 SIGNOFF PASS counts, and no level has had a full run yet.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full sign-off at both levels are the next milestone; timing above is from
-  placement with ideal clocks.
+- The bank is routed to GDS and its full sign-off passes every layout, timing and deck check (run 008); its
+  first full run still failed gatesim and mutants for bench reasons since fixed, and has no recorded row yet.
+  The top's clock tree, routing, GDS, flat timing and full sign-off are the next milestone; the top's timing
+  above is from placement with ideal clocks.
 - A hit that arrives behind another port's miss in the same bank waits for the miss work, because a bank serves one
-  miss at a time in order. It can exceed 9 cycles; the specification counts it as contended, which leaves the
-  requirement's reading open. It is listed in `signoff/pending`.
+  miss at a time in order. The bench measures 25 cycles against the 9 of the requirements; the goal
+  `bench_hit_behind_miss_cycles` is listed in `signoff/pending`. Hit-under-miss is not built.
 - The bank holds 68% fewer cells than planned, and the spine 73% more (runs 001 and 005).
+- Five bank mutants survive; each is argued to change no port-visible behaviour (they touch idle SRAM pins, a
+  redundant term, or a state that a reset of the minimum length hides).
+- The protocol models fix the order of events, not the RTL's exact miss-work cycles (`model/murphi/README.rst`).
 - Figures that rest on the single typical SRAM timing view are estimates.
 
 ## Layout of the repository
