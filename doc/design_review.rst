@@ -181,7 +181,7 @@ fixes are in the specification, and one case stays open.
      - None. The bank works in order with one miss at a time, so such a hit
        is contended by definition here. Open, and listed as a miss against the
        latency target of the statement of work.
-     - own check: goal bench_hit_behind_miss_cycles (open)
+     - ``+test=hit_behind_miss`` held by the sign-off goal ``bench_hit_behind_miss_cycles`` (open, 25 cycles)
    * - DR18
      - serious
      - Pass-through words in the first two cycles after reset. With the valid
