@@ -93,7 +93,7 @@ die area in um2.
      - :doc:`005_victim_depth_and_outline`
    * - 008
      - tl1_bank
-     - routed, GDS, full sign-off
+     - routed, GDS, SIGNOFF PASS
      - +52.4
      - 0
      - +6.6 (FF)

@@ -35,13 +35,12 @@ The picture is generated (`make top-place picture`) from the placed top of run 0
 | top routing, flat timing, sensor keep-out and IR, full top sign-off | signed off | not yet run | - |
 
 The design is **not signed off**. Sign-off is the machine's `signoff` command (configurations in `signoff/`); only its
-SIGNOFF PASS counts, and no level has had a full run yet.
+SIGNOFF PASS counts. The bank partition has it (run 008); the top has had no full run yet.
 
 ## Open items
 
-- The bank is routed to GDS and its full sign-off passes every layout, timing and deck check (run 008); its
-  first full run still failed gatesim and mutants for bench reasons since fixed, and has no recorded row yet.
-  The top's clock tree, routing, GDS, flat timing and full sign-off are the next milestone; the top's timing
+- The bank partition alone is signed off: its full sign-off gives SIGNOFF PASS on the routed layout (run 008,
+  layout of commit a9a8c88, bench of commit d885325). The top's clock tree, routing, GDS, flat timing and full sign-off are the next milestone; the top's timing
   above is from placement with ideal clocks.
 - A hit that arrives behind another port's miss in the same bank waits for the miss work, because a bank serves one
   miss at a time in order. The bench measures 25 cycles against the 9 of the requirements; the goal
