@@ -191,8 +191,8 @@ $(1)-eqcheck-place: $$($(1)_BUILD)/eqcheck/place.pass
 
 # VIEWS
 # One session a corner: with several loaded, the fast view takes the slow clock-to-output. The views come from the
-# global placement, which CI reaches, or from the routed level with $(1)_VIEWS_FROM=final ($(1)-abstract-final).
-$(1)_VIEWS_FROM ?= place
+# routed level, or from the global placement with $(1)_VIEWS_FROM=place, which is as far as CI goes.
+$(1)_VIEWS_FROM ?= final
 $(1)_VIEW_FINAL = $$(filter final,$$($(1)_VIEWS_FROM))
 $(1)_VIEW_SOURCE = $$(if $$($(1)_VIEW_FINAL),$$($(1)_BUILD)/final/$(2).def,$$($(1)_RESULTS)/3_3_place_gp.odb)
 
@@ -207,10 +207,12 @@ $$($(1)_BUILD)/views/$(2).lef: $$($(1)_VIEW_SOURCE) $$($(1)_BUILD)/views/inputs.
 	  VIEW_LEF=$$(CURDIR)/$$@ RUN_LOG_NAME_STEM=abstract_$$(word 2,$$(subst :, ,$$(corner))) &&) true
 	test -s $$@ && test -s $$(@D)/$(2)_ss.lib && test -s $$(@D)/$(2)_tt.lib && test -s $$(@D)/$(2)_ff.lib
 
-.PHONY: $(1)-abstract $(1)-abstract-final
+.PHONY: $(1)-abstract $(1)-abstract-final $(1)-abstract-place
 $(1)-abstract: $$($(1)_BUILD)/views/$(2).lef
 $(1)-abstract-final:
 	$$(MAKE) --no-print-directory $(1)-abstract $(1)_VIEWS_FROM=final
+$(1)-abstract-place:
+	$$(MAKE) --no-print-directory $(1)-abstract $(1)_VIEWS_FROM=place
 endef
 
 $(eval $(call level_rules,bank,tl1_bank))

@@ -1,6 +1,6 @@
-# tl1_top through placement: gatesyn, then the OpenROAD flow scripts run by laypnr.
-# Targets: top-synth, top-floorplan, top-place. A stage is redone only when the content of
-# its inputs changes: each stage keeps a digest of its inputs and settings.
+# tl1_top: gatesyn, then the OpenROAD flow scripts run by laypnr.
+# Targets: top-synth, top-floorplan, top-place, top-cts, top-route, top-final. A stage is redone only when the
+# content of its inputs changes: each stage keeps a digest of its inputs and settings.
 
 FLOW_HOME    ?= /opt/orfs/flow
 LAYPNR       ?= /usr/local/bin/laypnr
@@ -108,3 +108,91 @@ $(TOP_DEF): $(TOP_RESULTS)/place.sha
 	  TOP_LEFS='$(abspath $(TOP_LEFS))' TOP_IMAGE=top.png openroad -no_splash -exit $(CURDIR)/flow/top/picture.tcl > picture.log 2>&1 \
 	  || { tail -20 picture.log; exit 1; }
 	@grep -h -E '^(wns|tns|utilization|routability)' $(TOP_REPORTS)/top_place.rpt
+
+# LATER STAGES
+# From the clock tree on, the flow reads flow/top/route.mk, which adds the stages' settings to the top's own, so that
+# a change there leaves the placement alone.
+TOP_LATE_ORFS = $(subst flow/top/config.mk,flow/top/route.mk,$(TOP_ORFS)) \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW)'
+TOP_LOGS     := $(TOP_WORK)/logs/asap7/tl1_top/base
+TOP_FINAL    := $(TOP_BUILD)/final
+BANK_FINAL   := build/tl1_bank/final
+
+.PHONY: top-place-full top-cts top-route top-final
+
+# DETAILED PLACEMENT
+top-place-full: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_DEF)
+	test -s $@
+
+# CLOCK TREE
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/cts.sha: FORCE
+	$(call top_digest,flow/top/route.mk flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,$(CTS_MAX_SKEW))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/cts.sha
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	/usr/bin/time -f 'top-cts: %e s, %M kB' $(TOP_LATE_ORFS) do-cts
+	grep -h -E '^clock tree:' $(TOP_LOGS)/4_1_cts.log
+
+# ROUTING
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/route.sha: FORCE
+	$(call top_digest,flow/top/route.mk,)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/route.sha
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	/usr/bin/time -f 'top-route: %e s, %M kB' $(TOP_LATE_ORFS) do-route
+	grep -h -E 'DRT-0199|Total wire length' $(TOP_LOGS)/5_2_route.log | tail -3
+
+# FINAL
+# The GDS is the top's layout with the bank's GDS merged in. Timing is reported again with each corner's parasitics,
+# as sign-off reads them.
+top-final: $(TOP_FINAL)/tl1_top.def
+
+$(TOP_FINAL)/inputs.sha: FORCE
+	$(call top_digest,flow/top/route.mk flow/common/final_timing.tcl flow/top/layer_rc.tcl $(BANK_FINAL)/tl1_bank.gds,)
+
+$(TOP_FINAL)/tl1_top.def: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL)/inputs.sha
+	rm -f $(TOP_RESULTS)/6_* $(@D)/tl1_top.* $(@D)/timing.rpt
+	/usr/bin/time -f 'top-final: %e s, %M kB' $(TOP_LATE_ORFS) do-finish do-gds
+	! grep -E '^\[ERROR\]' $(TOP_LOGS)/6_1_merge.log
+	$(TOP_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/final_timing.tcl \
+	  TIMING_REPORT=$(CURDIR)/$(@D)/timing.rpt RUN_LOG_NAME_STEM=6_final_timing
+	$(foreach kind,odb gds v spef,cp $(TOP_RESULTS)/6_final.$(kind) $(@D)/tl1_top.$(kind) &&) true
+	cp $(TOP_RESULTS)/6_final.def $@
+	grep -E '^scene' $(@D)/timing.rpt
+
+# HAND-OFF
+# The routed top's LEF and Liberty, one session a corner, and the files that chip integration takes: the assembled
+# GDS, netlists, parasitics, constraints and the sensor's and bank's views.
+TOP_VIEWS_ORFS = $(subst flow/top/config.mk,flow/top/views.mk,$(TOP_ORFS))
+HANDOFF := build/handoff
+
+.PHONY: top-abstract handoff
+top-abstract: $(TOP_FINAL)/views/tl1_top.lef
+
+$(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $(TOP_SDC)
+	rm -f $(@D)/*
+	mkdir -p $(@D)
+	$(foreach corner,slow:ss typical:tt fast:ff,$(TOP_VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  VIEW_DB=6_final.odb CORNERS=$(word 1,$(subst :, ,$(corner))) \
+	  VIEW_LIB=$(CURDIR)/$(@D)/tl1_top_$(word 2,$(subst :, ,$(corner))).lib VIEW_LEF=$(CURDIR)/$@ \
+	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
+	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
+
+handoff: $(TOP_FINAL)/views/tl1_top.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP_FINAL)/tl1_top.gds $(HANDOFF)/gds/
+	cp $(TOP_FINAL)/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(BANK_VIEWS)/tl1_bank.lef $(HANDOFF)/lef/
+	cp $(TOP_FINAL)/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(BANK_VIEWS)/tl1_bank_*.lib $(HANDOFF)/lib/
+	cp $(TOP_FINAL)/tl1_top.v $(BANK_FINAL)/tl1_bank.v $(HANDOFF)/netlist/
+	cp $(TOP_FINAL)/tl1_top.spef $(HANDOFF)/spef/
+	cp build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef $(HANDOFF)/spef/tl1_bank.spef
+	cp $(TOP_SDC) constraints/tl1_bank.sdc $(HANDOFF)/sdc/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off files in $(HANDOFF):" && cat $(HANDOFF)/MANIFEST | wc -l

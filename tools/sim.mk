@@ -1,0 +1,127 @@
+# SETTINGS
+POPPY ?= poppy
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+SIM_THREADS ?= 4
+SIM_TIMEOUT_S ?= 300
+SIM_SEED ?= 1
+SIM_BUILD := build/sim
+SIM_BANK_NETLIST ?= build/tl1_bank/final/tl1_bank.v
+SIM_TOP_NETLIST ?= build/tl1_top/final/tl1_top.v
+SCAN_BANK_OUT ?= $(SIM_BUILD)/scan_bank
+SCAN_TOP_OUT ?= $(SIM_BUILD)/scan_top
+RESET_RTL_OUT ?= $(SIM_BUILD)/reset_rtl
+RESET_GATE_OUT ?= $(SIM_BUILD)/reset_gate
+ALARM_GATE_OUT ?= $(SIM_BUILD)/alarm_gate
+
+# CELL MODELS
+# The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so their models are the RVT files
+# with the cell names changed, written under build/sim/cells at run time.
+SIM_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_FILES := $(sort $(wildcard $(SIM_KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(SIM_KIT_MODELS)/empty.v
+SIM_VT_FILES := $(foreach vt,L SL,$(addprefix $(SIM_BUILD)/cells/$(vt)_,$(notdir $(SIM_KIT_FILES))))
+
+$(SIM_BUILD)/cells/L_%.v: $(SIM_KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< >$@
+
+$(SIM_BUILD)/cells/SL_%.v: $(SIM_KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< >$@
+
+# SOURCES
+# Netlists run from X without specify blocks. The memories and the sensor are the bench's models.
+SIM_FLAGS = sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_RUN = timeout $(SIM_TIMEOUT_S) $(POPPY) $(SIM_FLAGS)
+SIM_MODELS := tb/tl1_sim_pkg.sv $(sort $(wildcard tb/models/*.sv))
+SIM_CELLS = $(SIM_KIT_FILES) $(SIM_VT_FILES)
+SIM_TOP_RTL = $(filter-out rtl/tl1_sensor.sv,$(call design_field,designs/tl1_top.json,files))
+SIM_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Fails with a message when a netlist is missing or empty
+define sim_need
+	@for netlist in $(1); do test -s $$netlist || { echo "FAIL no netlist $$netlist"; exit 1; }; done
+endef
+
+# Runs the simulator into $(2)/sim.log and shows its tail when it fails or times out
+define sim_run
+	@echo "$(POPPY) sim --top $(word 2,$(1)) >$(2)/sim.log"
+	@$(SIM_RUN) $(1) >$(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; echo "FAIL simulation in $(2)/sim.log"; exit 1; }
+endef
+
+.PHONY: scan-sim-bank scan-sim-top reset-xsim reset-xsim-rtl reset-xsim-gate alarm-gatesim sim-cases
+
+# SCAN SHIFT
+# $(1) level, $(2) netlists, $(3) output folder, $(4) testbench
+define scan_sim
+	$(call sim_need,$(2))
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(PYTHON) scripts/scan_chains.py --top $(1) --table $(3)/chains.txt $(2) | tee $(3)/trace.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(call sim_run,--top $(4) $(SIM_MODELS) $(SIM_CELLS) tb/scan/tl1_scan_shift.sv tb/scan/$(4).sv $(2) \
+	  +chains=$(3)/chains.txt +seed=$(SIM_SEED),$(3))
+	grep -E '^(PASS|FAIL) chain|^scan shift:' $(3)/sim.log
+	grep -q -E '^scan shift: [0-9]+ passed, 0 failed$$' $(3)/sim.log
+endef
+
+scan-sim-bank: $(SIM_VT_FILES)
+	$(call scan_sim,tl1_bank,$(SIM_BANK_NETLIST),$(SCAN_BANK_OUT),tl1_bank_scan_tb)
+
+scan-sim-top: $(SIM_VT_FILES)
+	$(call scan_sim,tl1_top,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST),$(SCAN_TOP_OUT),tl1_top_scan_tb)
+
+# RESET FROM X
+# $(1) design files, $(2) output folder
+define reset_sim
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call sim_run,--top tl1_reset_tb $(SIM_MODELS) $(SIM_CELLS) tb/reset/tl1_reset_tb.sv $(1),$(2))
+	grep -E '^(PASS|FAIL) |^reset from X' $(2)/sim.log
+	grep -q -E '^reset from X, .*: [0-9]+ passed, 0 failed$$' $(2)/sim.log
+endef
+
+reset-xsim: reset-xsim-rtl reset-xsim-gate
+
+reset-xsim-rtl: $(SIM_VT_FILES)
+	$(call reset_sim,$(SIM_TOP_RTL),$(RESET_RTL_OUT))
+
+reset-xsim-gate: $(SIM_VT_FILES)
+	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
+	$(call reset_sim,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST),$(RESET_GATE_OUT))
+
+# ALARM STALL AT GATE LEVEL
+alarm-gatesim: $(SIM_VT_FILES)
+	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
+	rm -rf $(ALARM_GATE_OUT)
+	mkdir -p $(ALARM_GATE_OUT)
+	$(call sim_run,--top tl1_tb $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_tb.sv \
+	  $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) +test=alarm +seed=$(SIM_SEED),$(ALARM_GATE_OUT))
+	$(PYTHON) scripts/check_figure.py $(ALARM_GATE_OUT)/sim.log alarm_stall_cycles 2
+
+# BAD CASES
+# Each case must fail, and for the reason named in its log.
+SIM_CASES := $(SIM_BUILD)/cases
+
+sim-cases:
+	rm -rf $(SIM_CASES)
+	mkdir -p $(SIM_CASES)
+	! $(SIM_MAKE) scan-sim-bank SIM_BANK_NETLIST=tests/cases/scan_bank_crossed.v \
+	  SCAN_BANK_OUT=$(SIM_CASES)/scan_bank_crossed >$(SIM_CASES)/scan_bank_crossed.log 2>&1
+	grep -F 'FAIL chain 1: scan_in[1] ends at scan_out[2]' $(SIM_CASES)/scan_bank_crossed.log
+	! $(SIM_MAKE) scan-sim-bank SIM_BANK_NETLIST=tests/cases/scan_bank_unclocked.v \
+	  SCAN_BANK_OUT=$(SIM_CASES)/scan_bank_unclocked >$(SIM_CASES)/scan_bank_unclocked.log 2>&1
+	grep -E '^PASS chain 1: 2 flops, inverting' $(SIM_CASES)/scan_bank_unclocked.log
+	grep -E '^FAIL chain 2: 2 flops' $(SIM_CASES)/scan_bank_unclocked.log
+	! $(SIM_MAKE) scan-sim-top SIM_TOP_NETLIST=tests/cases/scan_top_unreached.v \
+	  SIM_BANK_NETLIST=tests/cases/scan_bank_unclocked.v SCAN_TOP_OUT=$(SIM_CASES)/scan_top_unreached \
+	  >$(SIM_CASES)/scan_top_unreached.log 2>&1
+	grep -F 'FAIL 1 scan flops or level inputs on no chain, for example spare_q' $(SIM_CASES)/scan_top_unreached.log
+	! $(SIM_MAKE) reset-xsim-gate SIM_TOP_NETLIST=tests/cases/reset_top_unknown.v \
+	  SIM_BANK_NETLIST=tests/cases/scan_bank_unclocked.v RESET_GATE_OUT=$(SIM_CASES)/reset_top_unknown \
+	  >$(SIM_CASES)/reset_top_unknown.log 2>&1
+	grep -E '^FAIL l2_fill_credit: unknown' $(SIM_CASES)/reset_top_unknown.log
+	test $$(grep -c '^PASS ' $(SIM_CASES)/reset_top_unknown.log) -eq 10
+	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_stall_3.log alarm_stall_cycles 2
+	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_no_figure.log alarm_stall_cycles 2
+	@echo "sim-cases: every bad case failed as expected"
