@@ -2,7 +2,7 @@
 Sintra-TL1 integration notes
 ============================
 
-Each shader core gets one ``tl1_top``, a hard block of 224.64 x 238.95 um in
+Each shader core gets one ``tl1_top``, a hard block of 245.376 x 238.95 um in
 ASAP7 with one clock at 888 ps. Its request pins and the pass-through input
 are on the north edge of the spine, its returns, the pass-through output and
 the scan outputs on the south edge, and the L2 pins on the west edge in the
@@ -52,12 +52,13 @@ The IR figures rest on a bump map that the chip team owns, and we assume:
 
 - each rail's bumps on a 50 um grid over the block, 25 bumps per rail,
 - the grid placed so that one VSS bump lies 6.25 um south-west and one VDD
-  bump 6.25 um north-east of the sensor's centre (111.952, 119.44 um from the
-  block's origin).
+  bump 6.25 um north-east of the sensor's centre (122.32, 119.44 um from the
+  block's origin),
+- pads 16 um high over the M9 straps.
 
 The block's M8 and M9 mesh pairs VDD and VSS straps 12.5 um apart on a 25 um
-pitch, and each bump is modelled as one power source where an M8 and an M9
-strap of its net cross. The block holds 2.0% static drop at the top and 0.5%
+pitch, and each bump is modelled as five power sources spread over the pad
+along the M9 strap of its net. The block holds 2.0% static drop at the top and 0.5%
 inside each bank, 2.5% per rail in all, and 1.0% at the sensor pins. A coarser map, or one without the two bumps over
 the sensor, needs the IR analysis run again before these figures hold.
 

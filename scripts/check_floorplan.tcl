@@ -102,8 +102,8 @@ if {$level eq "bank"} {
         [format "%.3f x %.3f um, %.0f um2, height %.3f times the width (9,704 um2 within 10%%, 1.27 to 1.33, on 1.728 x 0.192 um)" \
             $die_width $die_height $area $ratio]
 } else {
-    report die [expr {abs($die_width - 224.64) <= 11.23 && abs($die_height - 238.95) <= 11.95}] \
-        [format "%.3f x %.3f um (224.64 x 238.95 um within 5%%)" $die_width $die_height]
+    report die [expr {abs($die_width - 245.376) <= 12.27 && abs($die_height - 238.95) <= 11.95}] \
+        [format "%.3f x %.3f um (245.376 x 238.95 um within 5%%)" $die_width $die_height]
 }
 set core_share [expr {100.0 * [$core area] / [$die area]}]
 report core [expr {[inside $core $die] && $core_share >= 90}] \

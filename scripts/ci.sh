@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
+
+# The bank's views come from its global placement here, not from its routed layout
+export bank_VIEWS_FROM=place
+
 passed=0
 failed=0
 failures=""
