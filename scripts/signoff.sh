@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the full sign-off at each level and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/make_signoff
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="build/make_signoff/$name.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log"
+  fi
+  grep -E '^SIGNOFF |^(PASS|FAIL|OPEN) ' "$log" | tail -n 40 || true
+}
+
+# LAYOUT
+step bank_layout make bank-final bank-abstract
+step top_layout make top-final
+
+# SIGN-OFF
+# Full runs, one at a time, into sign-off's own folders, where the top's levels check finds the bank's run.
+step bank_signoff signoff run signoff/tl1_bank.toml
+step top_signoff signoff run signoff/tl1_top.toml
+
+# OWN CHECKS
+step flat_timing make flat-timing
+step scan_bank make scan-sim-bank
+step scan_top make scan-sim-top
+step reset_four_state make reset-xsim
+step alarm_gate_level make alarm-gatesim
+step targets make check-targets
+step floorplan make check-floorplan
+
+# OWN CHECKS ON BAD INPUTS
+step flat_timing_cases make flat-timing-cases
+step sim_cases make sim-cases
+step targets_cases make check-targets-cases
+
+# HAND-OFF
+step handoff make handoff
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps:$failures"
+fi
+echo "make signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
