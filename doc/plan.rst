@@ -616,17 +616,23 @@ between the north and south banks on each side, and the west one carries the
 L2 pins to the spine centre.
 
 The spine width is set by wiring past the sensor. The sensor and its keep-out
-take 20 + 2 x 3 = 26 um, nothing below M7 may cross the sensor, and at its
-height the spine must still carry north to south the pass-through bus between
-its stages (289 wires), the north banks' responses to the reorder buffers
-(2 x 134), the requests to the south banks (about 120) and clock, reset, scan
-and configuration (about 30), about 710 wires. The spine is 28 x 1.728 =
-48.384 um wide. The sensor sits on the 1.728 um grid as near the centre as
-it can (origin 101.952, 109.44 um), which leaves lanes of 10.824 um and
-11.560 um beside the keep-out. They give 300 + 321 tracks on M3 and 225 + 240
-on M5, 1,086 vertical tracks in all, and M7 over the keep-out gives about 400
-less the power straps. The wires take about half the tracks and leave the
-lanes room for the alarm register and the crossbar registers.
+take 20 + 2 x 3 = 26 um, and nothing below M7 may cross the sensor. At its
+height the spine carries north to south the pass-through bus between its
+stages (289 wires), the north banks' responses to the reorder buffers
+(2 x 134), the fills and requests to the south banks, and clock, reset, scan
+and configuration. We first counted about 710 such wires and made the spine
+28 x 1.728 = 48.384 um wide, with lanes of 10.8 and 11.6 um beside the
+keep-out. The first global route of the top (run 009) found 1,585 nets that
+had to cross the line at the sensor's south edge and overflowed at the
+sensor's corners, because the fill broadcast, the crossbar's fan-out and the
+clock taps add to our count and the lanes also hold cells.
+
+The spine is now 40 x 1.728 = 69.12 um wide. The sensor sits on the 1.728 um
+grid as near the centre as it can (origin 112.32, 109.44 um), which leaves
+lanes of 21.192 um and 21.928 um beside the keep-out. They give 588 + 609
+tracks on M3 and 441 + 456 on M5, 2,094 vertical tracks in all, twice the
+first spine's, and M7 crosses the keep-out. With this spine the top routes
+with no global overflow (run 010).
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -635,17 +641,17 @@ lanes room for the alarm register and the crossbar registers.
    * - item
      - figure
    * - width
-     - 1.728 + 86.4 + 48.384 + 86.4 + 1.728 = 224.64 um = 130 x 1.728 um
+     - 1.728 + 86.4 + 69.12 + 86.4 + 1.728 = 245.376 um = 142 x 1.728 um
    * - height
      - 1.152 + 112.32 + 11.904 + 112.32 + 1.254 = 238.95 um = 885 rows of 0.27 um
    * - bank origins
-     - x 1.728 and 136.512 um, y 1.152 and 125.376 um (on both grids)
+     - x 1.728 and 157.248 um, y 1.152 and 125.376 um (on both grids)
    * - channels between the north and south banks
      - 11.904 um = 62 x 0.192 um
    * - edge margins
      - at least 1.08 um (four rows) north and south, one grid step east and west
    * - die
-     - 224.64 x 238.95 um = 53,678 um2
+     - 245.376 x 238.95 um = 58,633 um2
 
 The spine's north half holds the skid buffers and ``tl1_cfg``, the centre the
 sensor, the alarm register, the crossbar, the L2 arbiter and fill buffer (at
@@ -668,7 +674,7 @@ not free. The north and south windows are the spine less 0.5 um at each end,
 and the west window is the channel less 0.5 um at each end. Pins go to the
 layers of their group in proportion to the slots, spread evenly.
 
-.. list-table:: Top pins (run 007)
+.. list-table:: Top pins (run 010)
    :header-rows: 1
    :widths: 18 10 40 32
 
@@ -676,23 +682,24 @@ layers of their group in proportion to the slots, spread evenly.
      - pins
      - layers
      - slots used
-   * - north, 47.384 um
+   * - north, 68.12 um
      - 459
      - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (170)
        on M3 and M5, ``pt_in_*`` (289) on M7
-     - 170 of 1,061 (M3 98 of 610, M5 72 of 451), 289 of 370
-   * - south, 47.384 um
+     - 170 of 1,520 (M3 98 of 874, M5 72 of 646), 289 of 532
+   * - south, 68.12 um
      - 851
      - returns and ``scan_out`` (562) on M3 and M5, ``pt_out_*`` (289) on M7
-     - 562 of 1,057 (M3 324 of 610, M5 238 of 447), 289 of 316
+     - 562 of 1,520 (M3 323 of 874, M5 239 of 646), 289 of 453
    * - west, 10.904 um
      - 162
      - ``l2_*`` on M4 and M6
      - 162 of 183 (M4 100 of 113, M6 62 of 70)
 
-The south edge (851 pins against 610 slots on M3) and the west edge (162
-against 113 on M4) do not fit on one layer. The west edge is 89% full, so the
-channel has little room to shrink.
+The west edge (162 pins against 113 slots on M4) does not fit on one layer,
+and it is 89% full, so the channel has little room to shrink. The south edge
+(851 pins against 874 slots on M3) would now just fit on M3, and keeps two
+layers so that its wires spread over both.
 
 The bank has 342 signal pins on its west edge. They alternate between M4 and
 M6, at least 0.192 um apart on a layer and clear of the M6 supply straps, and

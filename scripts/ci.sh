@@ -30,8 +30,8 @@ step() {
   grep -E '^SIGNOFF |^(PASS|FAIL|OPEN|N/A) ' "$log" || true
 }
 
-step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants --out build/ci/bank_function
-step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
+step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step bank_place make bank-place
 step bank_equiv make bank-equiv
 step bank_early signoff run signoff/tl1_bank.toml --early build/tl1_bank/place/3_place.def --out build/ci/bank_early

@@ -11,19 +11,32 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # MESH ORIGIN
-# M8 and M9 carry VDD/VSS pairs 12.5 um apart at a 25 um pitch, placed so that one pair of
-# each crosses the sensor; the bumps sit on every other pair (50 um per rail). An offset
-# gives the centre of the first strap.
-set mesh_pitch 25.0
-set mesh_width 1.6
-set mesh_gap [expr {$mesh_pitch / 2 - $mesh_width}]
+# M8 and M9 alternate VSS and VDD straps, 2 um wide (the M8 maximum) about 4.167 um apart, so that each rail repeats
+# every 8.333 um and six of its straps span the 50 um bump pitch. The first VSS strap is centred 6.25 um south-west of the
+# sensor's centre, which puts a VSS and a VDD bump over the sensor. M7 to M9 are 0.4 ohm a square, so the straps
+# are as wide and as dense as the layers allow.
+set mesh_pitch [expr {25.0 / 3}]
+set mesh_width 2.0
+set mesh_gap [expr {floor(($mesh_pitch / 2 - $mesh_width) * 1000) / 1000 - 0.001}]
 set sensor_cx [expr {$::fp(sensor_x) + $::fp(sensor_w) / 2}]
 set sensor_cy [expr {$::fp(sensor_y) + $::fp(sensor_h) / 2}]
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr {double([$core xMin]) / $::fp(dbu)}]
 set core_y [expr {double([$core yMin]) / $::fp(dbu)}]
-set m9_offset [expr {fmod($sensor_cx - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
-set m8_offset [expr {fmod($sensor_cy - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
+set m9_offset [expr {fmod($sensor_cx - 6.25 - $core_x, $mesh_pitch)}]
+set m8_offset [expr {fmod($sensor_cy - 6.25 - $core_y, $mesh_pitch)}]
+
+# M7 PAIRS
+# Each bank draws its current through the middle of its M6 straps, which are 1.3 ohm/um. A VSS and a VDD strap on
+# M7 pass 0.4 um either side of every bank's centre line, and the pairs repeat every 5.184 um, a pitch that the
+# 155.52 um between the west and east bank centres divides.
+set m7_pitch 5.184
+set bank_cx [expr {$::fp(west_x) + $::fp(bank_w) / 2}]
+set m7_offset [expr {fmod($bank_cx - 0.4 - $core_x, $m7_pitch)}]
+set m7_rest [expr {fmod($::fp(east_x) - $::fp(west_x), $m7_pitch)}]
+if {min($m7_rest, $m7_pitch - $m7_rest) > 1e-6} {
+  utl::error FLW 905 "the bank columns are not a multiple of the M7 pitch apart"
+}
 
 # CORE GRID
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
@@ -31,7 +44,7 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.256} -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid {top} -layer {M8} -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
   -offset $m8_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
