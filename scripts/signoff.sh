@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/make_signoff
+SIGNOFF_CORES=${SIGNOFF_CORES:-8}
 passed=0
 failed=0
 failures=""
@@ -32,8 +33,8 @@ step top_layout make top-final
 
 # SIGN-OFF
 # Full runs, one at a time, into sign-off's own folders, where the top's levels check finds the bank's run.
-step bank_signoff signoff run signoff/tl1_bank.toml
-step top_signoff signoff run signoff/tl1_top.toml
+step bank_signoff signoff run signoff/tl1_bank.toml -j "$SIGNOFF_CORES"
+step top_signoff signoff run signoff/tl1_top.toml -j "$SIGNOFF_CORES"
 
 # OWN CHECKS
 step flat_timing make flat-timing
