@@ -192,6 +192,60 @@ fixes are in the specification, and one case stays open.
        known values from ``pt_in_valid`` within two clocks.
      - ``+test=passthru``, through and right after reset
 
+The floorplan and supply grid changed after the first layouts of the top
+(runs 009 to 011): a wider spine, a denser M8 and M9 mesh and M7 pairs over
+the banks. That change was reviewed in the same way, against the statement of
+work and the plan's floorplan, pin and grid sections.
+
+.. list-table:: Review of the floorplan and grid change
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR19
+     - serious
+     - The only IR run on the changed grid left out the banks' power (20 mW
+       of about 199). Sign-off takes a hardened block's power from the block's
+       own run, and the bank's run then on disk had no report, so the run
+       said nothing about the banks.
+     - The top's recorded run follows a finished full run of the bank on the
+       same layout, in that order in ``make signoff``. The run record checks
+       that the power figure holds the banks' 179 mW.
+     - run 012 (``power_mw``, ``ir``)
+   * - DR20
+     - moderate
+     - The plan and the integration notes still described 1.6 um straps
+       12.5 um apart on a 25 um pitch, one source a bump and an estimated
+       1.9% drop, against a grid of 2 um straps every 4.167 um that had
+       measured 5.28% before it was changed.
+     - The grid paragraphs are rewritten with the built geometry, the
+       measured power density and the drop of each step.
+     - this review
+   * - DR21
+     - moderate
+     - With 16 um pads the VSS and VDD bumps, 12.5 um apart in x and y,
+       overlap by 3.5 um, so the assumed bump map cannot be built.
+     - Square pads of at most 10.5 um. Sign-off's sources now spread each
+       bump over a 10 um pad.
+     - run 012 (``ir``)
+   * - DR22
+     - minor
+     - The pin table gave 532 and 453 M7 slots north and south, counted
+       before the M7 pairs became denser; the pin log gives 447 and 369.
+     - Table updated from the pin log. The 289 pass-through pins still fit.
+     - floorplan check (``pins``)
+   * - DR23
+     - minor
+     - The grid script said that the core's M7 straps stop at the sensor's
+       keep-out, but seven of them cross the sensor.
+     - Allowed, since only M1 to M6 must keep clear of the sensor. The
+       script's comment, the plan and the integration notes now say so.
+     - sensor check (``sensor_clearance``)
+
 Protocol model counterexamples
 ==============================
 

@@ -54,13 +54,18 @@ The IR figures rest on a bump map that the chip team owns, and we assume:
 - the grid placed so that one VSS bump lies 6.25 um south-west and one VDD
   bump 6.25 um north-east of the sensor's centre (122.32, 119.44 um from the
   block's origin),
-- pads 16 um high over the M9 straps.
+- square pads of 10 um over the M9 straps.
 
-The block's M8 and M9 mesh pairs VDD and VSS straps 12.5 um apart on a 25 um
-pitch, and each bump is modelled as five power sources spread over the pad
-along the M9 strap of its net. The block holds 2.0% static drop at the top and 0.5%
-inside each bank, 2.5% per rail in all, and 1.0% at the sensor pins. A coarser map, or one without the two bumps over
-the sensor, needs the IR analysis run again before these figures hold.
+The block's M8 and M9 mesh alternates VSS and VDD straps 2 um wide about
+4.167 um apart, so each rail repeats every 8.333 um and a bump lands on every
+sixth strap of its rail. Each bump is modelled as five power sources spread
+over its pad along the M9 strap of its net. The block holds 2.0% static drop
+at the top and 0.5% inside each bank, 2.5% per rail in all, and 1.0% at the
+sensor pins. A coarser map, larger pads that would touch (the VSS and VDD
+bumps stand 12.5 um apart in x and y, so a square pad must stay within
+10.5 um), or a map without the two bumps over the sensor, needs the IR
+analysis run again before these figures hold. M7 power straps cross the
+sensor's footprint, which only M1 to M6 must keep clear of.
 
 Clock
 =====

@@ -674,7 +674,7 @@ not free. The north and south windows are the spine less 0.5 um at each end,
 and the west window is the channel less 0.5 um at each end. Pins go to the
 layers of their group in proportion to the slots, spread evenly.
 
-.. list-table:: Top pins (run 010)
+.. list-table:: Top pins (run 012)
    :header-rows: 1
    :widths: 18 10 40 32
 
@@ -686,11 +686,11 @@ layers of their group in proportion to the slots, spread evenly.
      - 459
      - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (170)
        on M3 and M5, ``pt_in_*`` (289) on M7
-     - 170 of 1,520 (M3 98 of 874, M5 72 of 646), 289 of 532
+     - 170 of 1,520 (M3 98 of 874, M5 72 of 646), 289 of 447
    * - south, 68.12 um
      - 851
      - returns and ``scan_out`` (562) on M3 and M5, ``pt_out_*`` (289) on M7
-     - 562 of 1,520 (M3 323 of 874, M5 239 of 646), 289 of 453
+     - 562 of 1,520 (M3 323 of 874, M5 239 of 646), 289 of 369
    * - west, 10.904 um
      - 162
      - ``l2_*`` on M4 and M6
@@ -742,25 +742,37 @@ Power grid and IR drop
 - A bank uses M1 and M2 rails, M5 straps and M6 straps at a 5.4 um pitch, and
   its supply pins are its M6 straps. The SRAM supply pins are M4 bars across
   each macro, which the M5 straps cross.
-- The top adds M7 straps at a 10.8 um pitch, which join the bank straps, and
-  an M8 and M9 mesh of VDD and VSS straps 12.5 um apart on a 25 um pitch. The
-  bumps sit on every other strap of a rail (50 um per rail), and the mesh is
-  placed so that one pair crosses the sensor, whose M7 supply pins join the M8
-  straps above it. The banks route signals up to M6 and the top up to M7, and
-  M8 and M9 carry power only.
+- The top's M7 carries VSS and VDD straps 0.544 um wide. In the spine and
+  the channels a pair repeats every 5.184 um. Over each bank the pairs repeat
+  every 1.296 um, with a VSS and a VDD strap 0.324 um either side of the
+  bank's centre line, and stop 2.4 um short of the bank's edges, so that the
+  router still reaches the bank pins. The top routes no signal on M7 over a
+  bank. M7 straps also cross the sensor, which only M1 to M6 must keep clear
+  of, and its M7 supply pins join the M8 straps above it.
+- M8 and M9 alternate VSS and VDD straps 2 um wide (the M8 maximum) about
+  4.167 um apart, so each rail repeats every 8.333 um and six of its straps
+  span the 50 um bump pitch. The first VSS strap is centred 6.25 um
+  south-west of the sensor's centre. The banks route signals up to M6 and the
+  top up to M7, and M8 and M9 carry power only.
 
 The static drop limit of 2.5% per rail is divided between the levels because
 their drops add. A bank takes 0.5% and the top 2.0%. A bank is fed over its
-whole M6 area and drops little, while the top carries about 2.3 W/mm2
-(estimate: four banks at 21 mW of SRAM each, the sensor at 2 mW and about
-40 mW of logic over 0.054 mm2). With each rail's bumps 50 um apart we
-estimate the top's drop at about 1.9%, just inside its 2.0%. The sensor pins
-must stay within 1.0%, with a VSS bump 6.25 um south-west and a VDD bump
-6.25 um north-east of the sensor's centre. For IR analysis a
-``fakeram_256x128`` draws 6 mW, a ``fakeram7_128x64`` 3 mW, a
-``fakeram7_64x28`` 1.5 mW and the sensor 2 mW. We model each bump as one
-source where an M8 and an M9 strap of its net cross, and the bump map we
+whole M6 area and drops little (0.42% in run 008), while the top carries
+about 3.4 W/mm2: 199 mW over 0.0586 mm2 on the workload, of which the four
+banks take 179 mW. The sensor pins must stay within 1.0%, with a VSS bump
+6.25 um south-west and a VDD bump 6.25 um north-east of the sensor's centre.
+For IR analysis a ``fakeram_256x128`` draws 6 mW, a ``fakeram7_128x64`` 3 mW,
+a ``fakeram7_64x28`` 1.5 mW and the sensor 2 mW. We model each bump as five
+sources over its 10 um pad along the M9 strap of its net, and the bump map we
 assume is stated in the Sintra-TL1 integration notes.
+
+Sign-off takes 0.4 ohm a square on M7 to M9 and 6.3 to 8.2 ohm a cut on V6 to
+V9, and its solver draws a bank's current at the middle of each of the bank's
+M6 straps (1.3 ohm/um). The first grid, with 1.6 um M8 and M9 straps every
+25 um a rail and M7 every 10.8 um, dropped 5.3% at the banks' centres (run
+010). Wider and denser M8 and M9 straps gave 2.8%, and M7 pairs beside each
+bank's centre line 1.9% (run 011), which left too little margin, so the M7
+over the banks became the dense pairs above.
 
 Bank port budgets
 =================

@@ -101,3 +101,33 @@ die area in um2.
      - 0
      - 9,704
      - :doc:`008_bank_routed_signoff`
+   * - 009
+     - tl1_top
+     - clock tree, global route failed
+     - +14.7
+     - 0
+     - +15.0 (FF)
+     - 3,633
+     - -
+     - 53,678
+     - :doc:`009_top_first_route`
+   * - 010
+     - tl1_top
+     - routed, GDS, layout sign-off (ir failed)
+     - +40.4
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 58,633
+     - :doc:`010_top_routed`
+   * - 011
+     - tl1_top
+     - full sign-off (drc failed), grid reworked
+     - +31.7
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 58,633
+     - :doc:`011_top_grid_and_full_signoff`

@@ -50,63 +50,64 @@ stage = "layout"
 reason = "spine flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # SUPPLY
-# Written by scripts/bump_sources.py from the bump map of the integration notes. The mesh pairs VDD and VSS straps
-# 12.5 um apart on a 25 um pitch, with one pair 6.25 um either side of the sensor's centre (122.320, 119.440). Each bump
-# feeds its M9 strap at five points over a 16 um pad.
+# Written by scripts/bump_sources.py from the bump map of the integration notes. M8 and M9 alternate VSS
+# and VDD straps about 4.167 um apart, so each rail repeats every 8.333 um and a bump sits on every sixth strap of its
+# rail. The first VSS bump is 6.25 um south-west and the first VDD bump 6.25 um north-east of the sensor's centre
+# (122.320, 119.440). Each bump feeds its M9 strap at five points over a 10 um pad.
 [power]
 sources.VDD = [
-    ["M9", 28.570, 17.690], ["M9", 28.570, 21.690], ["M9", 28.570, 25.690], ["M9", 28.570, 29.690], ["M9", 28.570, 33.690],
-    ["M9", 78.570, 17.690], ["M9", 78.570, 21.690], ["M9", 78.570, 25.690], ["M9", 78.570, 29.690], ["M9", 78.570, 33.690],
-    ["M9", 128.570, 17.690], ["M9", 128.570, 21.690], ["M9", 128.570, 25.690], ["M9", 128.570, 29.690], ["M9", 128.570, 33.690],
-    ["M9", 178.570, 17.690], ["M9", 178.570, 21.690], ["M9", 178.570, 25.690], ["M9", 178.570, 29.690], ["M9", 178.570, 33.690],
-    ["M9", 228.570, 17.690], ["M9", 228.570, 21.690], ["M9", 228.570, 25.690], ["M9", 228.570, 29.690], ["M9", 228.570, 33.690],
-    ["M9", 28.570, 67.690], ["M9", 28.570, 71.690], ["M9", 28.570, 75.690], ["M9", 28.570, 79.690], ["M9", 28.570, 83.690],
-    ["M9", 78.570, 67.690], ["M9", 78.570, 71.690], ["M9", 78.570, 75.690], ["M9", 78.570, 79.690], ["M9", 78.570, 83.690],
-    ["M9", 128.570, 67.690], ["M9", 128.570, 71.690], ["M9", 128.570, 75.690], ["M9", 128.570, 79.690], ["M9", 128.570, 83.690],
-    ["M9", 178.570, 67.690], ["M9", 178.570, 71.690], ["M9", 178.570, 75.690], ["M9", 178.570, 79.690], ["M9", 178.570, 83.690],
-    ["M9", 228.570, 67.690], ["M9", 228.570, 71.690], ["M9", 228.570, 75.690], ["M9", 228.570, 79.690], ["M9", 228.570, 83.690],
-    ["M9", 28.570, 117.690], ["M9", 28.570, 121.690], ["M9", 28.570, 125.690], ["M9", 28.570, 129.690], ["M9", 28.570, 133.690],
-    ["M9", 78.570, 117.690], ["M9", 78.570, 121.690], ["M9", 78.570, 125.690], ["M9", 78.570, 129.690], ["M9", 78.570, 133.690],
-    ["M9", 128.570, 117.690], ["M9", 128.570, 121.690], ["M9", 128.570, 125.690], ["M9", 128.570, 129.690], ["M9", 128.570, 133.690],
-    ["M9", 178.570, 117.690], ["M9", 178.570, 121.690], ["M9", 178.570, 125.690], ["M9", 178.570, 129.690], ["M9", 178.570, 133.690],
-    ["M9", 228.570, 117.690], ["M9", 228.570, 121.690], ["M9", 228.570, 125.690], ["M9", 228.570, 129.690], ["M9", 228.570, 133.690],
-    ["M9", 28.570, 167.690], ["M9", 28.570, 171.690], ["M9", 28.570, 175.690], ["M9", 28.570, 179.690], ["M9", 28.570, 183.690],
-    ["M9", 78.570, 167.690], ["M9", 78.570, 171.690], ["M9", 78.570, 175.690], ["M9", 78.570, 179.690], ["M9", 78.570, 183.690],
-    ["M9", 128.570, 167.690], ["M9", 128.570, 171.690], ["M9", 128.570, 175.690], ["M9", 128.570, 179.690], ["M9", 128.570, 183.690],
-    ["M9", 178.570, 167.690], ["M9", 178.570, 171.690], ["M9", 178.570, 175.690], ["M9", 178.570, 179.690], ["M9", 178.570, 183.690],
-    ["M9", 228.570, 167.690], ["M9", 228.570, 171.690], ["M9", 228.570, 175.690], ["M9", 228.570, 179.690], ["M9", 228.570, 183.690],
-    ["M9", 28.570, 217.690], ["M9", 28.570, 221.690], ["M9", 28.570, 225.690], ["M9", 28.570, 229.690], ["M9", 28.570, 233.690],
-    ["M9", 78.570, 217.690], ["M9", 78.570, 221.690], ["M9", 78.570, 225.690], ["M9", 78.570, 229.690], ["M9", 78.570, 233.690],
-    ["M9", 128.570, 217.690], ["M9", 128.570, 221.690], ["M9", 128.570, 225.690], ["M9", 128.570, 229.690], ["M9", 128.570, 233.690],
-    ["M9", 178.570, 217.690], ["M9", 178.570, 221.690], ["M9", 178.570, 225.690], ["M9", 178.570, 229.690], ["M9", 178.570, 233.690],
-    ["M9", 228.570, 217.690], ["M9", 228.570, 221.690], ["M9", 228.570, 225.690], ["M9", 228.570, 229.690], ["M9", 228.570, 233.690],
+    ["M9", 28.570, 20.690], ["M9", 28.570, 23.190], ["M9", 28.570, 25.690], ["M9", 28.570, 28.190], ["M9", 28.570, 30.690],
+    ["M9", 78.570, 20.690], ["M9", 78.570, 23.190], ["M9", 78.570, 25.690], ["M9", 78.570, 28.190], ["M9", 78.570, 30.690],
+    ["M9", 128.570, 20.690], ["M9", 128.570, 23.190], ["M9", 128.570, 25.690], ["M9", 128.570, 28.190], ["M9", 128.570, 30.690],
+    ["M9", 178.570, 20.690], ["M9", 178.570, 23.190], ["M9", 178.570, 25.690], ["M9", 178.570, 28.190], ["M9", 178.570, 30.690],
+    ["M9", 228.570, 20.690], ["M9", 228.570, 23.190], ["M9", 228.570, 25.690], ["M9", 228.570, 28.190], ["M9", 228.570, 30.690],
+    ["M9", 28.570, 70.690], ["M9", 28.570, 73.190], ["M9", 28.570, 75.690], ["M9", 28.570, 78.190], ["M9", 28.570, 80.690],
+    ["M9", 78.570, 70.690], ["M9", 78.570, 73.190], ["M9", 78.570, 75.690], ["M9", 78.570, 78.190], ["M9", 78.570, 80.690],
+    ["M9", 128.570, 70.690], ["M9", 128.570, 73.190], ["M9", 128.570, 75.690], ["M9", 128.570, 78.190], ["M9", 128.570, 80.690],
+    ["M9", 178.570, 70.690], ["M9", 178.570, 73.190], ["M9", 178.570, 75.690], ["M9", 178.570, 78.190], ["M9", 178.570, 80.690],
+    ["M9", 228.570, 70.690], ["M9", 228.570, 73.190], ["M9", 228.570, 75.690], ["M9", 228.570, 78.190], ["M9", 228.570, 80.690],
+    ["M9", 28.570, 120.690], ["M9", 28.570, 123.190], ["M9", 28.570, 125.690], ["M9", 28.570, 128.190], ["M9", 28.570, 130.690],
+    ["M9", 78.570, 120.690], ["M9", 78.570, 123.190], ["M9", 78.570, 125.690], ["M9", 78.570, 128.190], ["M9", 78.570, 130.690],
+    ["M9", 128.570, 120.690], ["M9", 128.570, 123.190], ["M9", 128.570, 125.690], ["M9", 128.570, 128.190], ["M9", 128.570, 130.690],
+    ["M9", 178.570, 120.690], ["M9", 178.570, 123.190], ["M9", 178.570, 125.690], ["M9", 178.570, 128.190], ["M9", 178.570, 130.690],
+    ["M9", 228.570, 120.690], ["M9", 228.570, 123.190], ["M9", 228.570, 125.690], ["M9", 228.570, 128.190], ["M9", 228.570, 130.690],
+    ["M9", 28.570, 170.690], ["M9", 28.570, 173.190], ["M9", 28.570, 175.690], ["M9", 28.570, 178.190], ["M9", 28.570, 180.690],
+    ["M9", 78.570, 170.690], ["M9", 78.570, 173.190], ["M9", 78.570, 175.690], ["M9", 78.570, 178.190], ["M9", 78.570, 180.690],
+    ["M9", 128.570, 170.690], ["M9", 128.570, 173.190], ["M9", 128.570, 175.690], ["M9", 128.570, 178.190], ["M9", 128.570, 180.690],
+    ["M9", 178.570, 170.690], ["M9", 178.570, 173.190], ["M9", 178.570, 175.690], ["M9", 178.570, 178.190], ["M9", 178.570, 180.690],
+    ["M9", 228.570, 170.690], ["M9", 228.570, 173.190], ["M9", 228.570, 175.690], ["M9", 228.570, 178.190], ["M9", 228.570, 180.690],
+    ["M9", 28.570, 220.690], ["M9", 28.570, 223.190], ["M9", 28.570, 225.690], ["M9", 28.570, 228.190], ["M9", 28.570, 230.690],
+    ["M9", 78.570, 220.690], ["M9", 78.570, 223.190], ["M9", 78.570, 225.690], ["M9", 78.570, 228.190], ["M9", 78.570, 230.690],
+    ["M9", 128.570, 220.690], ["M9", 128.570, 223.190], ["M9", 128.570, 225.690], ["M9", 128.570, 228.190], ["M9", 128.570, 230.690],
+    ["M9", 178.570, 220.690], ["M9", 178.570, 223.190], ["M9", 178.570, 225.690], ["M9", 178.570, 228.190], ["M9", 178.570, 230.690],
+    ["M9", 228.570, 220.690], ["M9", 228.570, 223.190], ["M9", 228.570, 225.690], ["M9", 228.570, 228.190], ["M9", 228.570, 230.690],
 ]
 sources.VSS = [
-    ["M9", 16.070, 5.190], ["M9", 16.070, 9.190], ["M9", 16.070, 13.190], ["M9", 16.070, 17.190], ["M9", 16.070, 21.190],
-    ["M9", 66.070, 5.190], ["M9", 66.070, 9.190], ["M9", 66.070, 13.190], ["M9", 66.070, 17.190], ["M9", 66.070, 21.190],
-    ["M9", 116.070, 5.190], ["M9", 116.070, 9.190], ["M9", 116.070, 13.190], ["M9", 116.070, 17.190], ["M9", 116.070, 21.190],
-    ["M9", 166.070, 5.190], ["M9", 166.070, 9.190], ["M9", 166.070, 13.190], ["M9", 166.070, 17.190], ["M9", 166.070, 21.190],
-    ["M9", 216.070, 5.190], ["M9", 216.070, 9.190], ["M9", 216.070, 13.190], ["M9", 216.070, 17.190], ["M9", 216.070, 21.190],
-    ["M9", 16.070, 55.190], ["M9", 16.070, 59.190], ["M9", 16.070, 63.190], ["M9", 16.070, 67.190], ["M9", 16.070, 71.190],
-    ["M9", 66.070, 55.190], ["M9", 66.070, 59.190], ["M9", 66.070, 63.190], ["M9", 66.070, 67.190], ["M9", 66.070, 71.190],
-    ["M9", 116.070, 55.190], ["M9", 116.070, 59.190], ["M9", 116.070, 63.190], ["M9", 116.070, 67.190], ["M9", 116.070, 71.190],
-    ["M9", 166.070, 55.190], ["M9", 166.070, 59.190], ["M9", 166.070, 63.190], ["M9", 166.070, 67.190], ["M9", 166.070, 71.190],
-    ["M9", 216.070, 55.190], ["M9", 216.070, 59.190], ["M9", 216.070, 63.190], ["M9", 216.070, 67.190], ["M9", 216.070, 71.190],
-    ["M9", 16.070, 105.190], ["M9", 16.070, 109.190], ["M9", 16.070, 113.190], ["M9", 16.070, 117.190], ["M9", 16.070, 121.190],
-    ["M9", 66.070, 105.190], ["M9", 66.070, 109.190], ["M9", 66.070, 113.190], ["M9", 66.070, 117.190], ["M9", 66.070, 121.190],
-    ["M9", 116.070, 105.190], ["M9", 116.070, 109.190], ["M9", 116.070, 113.190], ["M9", 116.070, 117.190], ["M9", 116.070, 121.190],
-    ["M9", 166.070, 105.190], ["M9", 166.070, 109.190], ["M9", 166.070, 113.190], ["M9", 166.070, 117.190], ["M9", 166.070, 121.190],
-    ["M9", 216.070, 105.190], ["M9", 216.070, 109.190], ["M9", 216.070, 113.190], ["M9", 216.070, 117.190], ["M9", 216.070, 121.190],
-    ["M9", 16.070, 155.190], ["M9", 16.070, 159.190], ["M9", 16.070, 163.190], ["M9", 16.070, 167.190], ["M9", 16.070, 171.190],
-    ["M9", 66.070, 155.190], ["M9", 66.070, 159.190], ["M9", 66.070, 163.190], ["M9", 66.070, 167.190], ["M9", 66.070, 171.190],
-    ["M9", 116.070, 155.190], ["M9", 116.070, 159.190], ["M9", 116.070, 163.190], ["M9", 116.070, 167.190], ["M9", 116.070, 171.190],
-    ["M9", 166.070, 155.190], ["M9", 166.070, 159.190], ["M9", 166.070, 163.190], ["M9", 166.070, 167.190], ["M9", 166.070, 171.190],
-    ["M9", 216.070, 155.190], ["M9", 216.070, 159.190], ["M9", 216.070, 163.190], ["M9", 216.070, 167.190], ["M9", 216.070, 171.190],
-    ["M9", 16.070, 205.190], ["M9", 16.070, 209.190], ["M9", 16.070, 213.190], ["M9", 16.070, 217.190], ["M9", 16.070, 221.190],
-    ["M9", 66.070, 205.190], ["M9", 66.070, 209.190], ["M9", 66.070, 213.190], ["M9", 66.070, 217.190], ["M9", 66.070, 221.190],
-    ["M9", 116.070, 205.190], ["M9", 116.070, 209.190], ["M9", 116.070, 213.190], ["M9", 116.070, 217.190], ["M9", 116.070, 221.190],
-    ["M9", 166.070, 205.190], ["M9", 166.070, 209.190], ["M9", 166.070, 213.190], ["M9", 166.070, 217.190], ["M9", 166.070, 221.190],
-    ["M9", 216.070, 205.190], ["M9", 216.070, 209.190], ["M9", 216.070, 213.190], ["M9", 216.070, 217.190], ["M9", 216.070, 221.190],
+    ["M9", 16.070, 8.190], ["M9", 16.070, 10.690], ["M9", 16.070, 13.190], ["M9", 16.070, 15.690], ["M9", 16.070, 18.190],
+    ["M9", 66.070, 8.190], ["M9", 66.070, 10.690], ["M9", 66.070, 13.190], ["M9", 66.070, 15.690], ["M9", 66.070, 18.190],
+    ["M9", 116.070, 8.190], ["M9", 116.070, 10.690], ["M9", 116.070, 13.190], ["M9", 116.070, 15.690], ["M9", 116.070, 18.190],
+    ["M9", 166.070, 8.190], ["M9", 166.070, 10.690], ["M9", 166.070, 13.190], ["M9", 166.070, 15.690], ["M9", 166.070, 18.190],
+    ["M9", 216.070, 8.190], ["M9", 216.070, 10.690], ["M9", 216.070, 13.190], ["M9", 216.070, 15.690], ["M9", 216.070, 18.190],
+    ["M9", 16.070, 58.190], ["M9", 16.070, 60.690], ["M9", 16.070, 63.190], ["M9", 16.070, 65.690], ["M9", 16.070, 68.190],
+    ["M9", 66.070, 58.190], ["M9", 66.070, 60.690], ["M9", 66.070, 63.190], ["M9", 66.070, 65.690], ["M9", 66.070, 68.190],
+    ["M9", 116.070, 58.190], ["M9", 116.070, 60.690], ["M9", 116.070, 63.190], ["M9", 116.070, 65.690], ["M9", 116.070, 68.190],
+    ["M9", 166.070, 58.190], ["M9", 166.070, 60.690], ["M9", 166.070, 63.190], ["M9", 166.070, 65.690], ["M9", 166.070, 68.190],
+    ["M9", 216.070, 58.190], ["M9", 216.070, 60.690], ["M9", 216.070, 63.190], ["M9", 216.070, 65.690], ["M9", 216.070, 68.190],
+    ["M9", 16.070, 108.190], ["M9", 16.070, 110.690], ["M9", 16.070, 113.190], ["M9", 16.070, 115.690], ["M9", 16.070, 118.190],
+    ["M9", 66.070, 108.190], ["M9", 66.070, 110.690], ["M9", 66.070, 113.190], ["M9", 66.070, 115.690], ["M9", 66.070, 118.190],
+    ["M9", 116.070, 108.190], ["M9", 116.070, 110.690], ["M9", 116.070, 113.190], ["M9", 116.070, 115.690], ["M9", 116.070, 118.190],
+    ["M9", 166.070, 108.190], ["M9", 166.070, 110.690], ["M9", 166.070, 113.190], ["M9", 166.070, 115.690], ["M9", 166.070, 118.190],
+    ["M9", 216.070, 108.190], ["M9", 216.070, 110.690], ["M9", 216.070, 113.190], ["M9", 216.070, 115.690], ["M9", 216.070, 118.190],
+    ["M9", 16.070, 158.190], ["M9", 16.070, 160.690], ["M9", 16.070, 163.190], ["M9", 16.070, 165.690], ["M9", 16.070, 168.190],
+    ["M9", 66.070, 158.190], ["M9", 66.070, 160.690], ["M9", 66.070, 163.190], ["M9", 66.070, 165.690], ["M9", 66.070, 168.190],
+    ["M9", 116.070, 158.190], ["M9", 116.070, 160.690], ["M9", 116.070, 163.190], ["M9", 116.070, 165.690], ["M9", 116.070, 168.190],
+    ["M9", 166.070, 158.190], ["M9", 166.070, 160.690], ["M9", 166.070, 163.190], ["M9", 166.070, 165.690], ["M9", 166.070, 168.190],
+    ["M9", 216.070, 158.190], ["M9", 216.070, 160.690], ["M9", 216.070, 163.190], ["M9", 216.070, 165.690], ["M9", 216.070, 168.190],
+    ["M9", 16.070, 208.190], ["M9", 16.070, 210.690], ["M9", 16.070, 213.190], ["M9", 16.070, 215.690], ["M9", 16.070, 218.190],
+    ["M9", 66.070, 208.190], ["M9", 66.070, 210.690], ["M9", 66.070, 213.190], ["M9", 66.070, 215.690], ["M9", 66.070, 218.190],
+    ["M9", 116.070, 208.190], ["M9", 116.070, 210.690], ["M9", 116.070, 213.190], ["M9", 116.070, 215.690], ["M9", 116.070, 218.190],
+    ["M9", 166.070, 208.190], ["M9", 166.070, 210.690], ["M9", 166.070, 213.190], ["M9", 166.070, 215.690], ["M9", 166.070, 218.190],
+    ["M9", 216.070, 208.190], ["M9", 216.070, 210.690], ["M9", 216.070, 213.190], ["M9", 216.070, 215.690], ["M9", 216.070, 218.190],
 ]
 
 # OPEN BOUNDS

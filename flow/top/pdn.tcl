@@ -72,8 +72,9 @@ add_pdn_connect -grid {bank} -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid {bank} -layers {M7 M8}
 
 # SENSOR
-# Its supply pins are on M7, so the core's straps stop at its keep-out and M8 joins them.
-# Its signal pins face north on M7; the strap-free keep-out leaves room to reach them.
+# Its supply pins are on M7 and join the M8 straps above it. The core's M7 straps cross the sensor, which only M1
+# to M6 must keep clear of, and pdngen cuts the one that would meet a supply pin of the other net. The signal pins
+# face north on M7, between the straps.
 set halo $::fp(sensor_keepout)
 define_pdn_grid -name {sensor} -voltage_domains {CORE} -macro -cells {tl1_sensor} \
   -halo [list $halo $halo $halo $halo]
