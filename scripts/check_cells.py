@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from check_common import fail_now, read_text, report, tally
+
 SLVT_LIMIT = 28.0
 ASPECT = (1.27, 1.33)
 # One 1.728 um step of the bank width, with the height kept at 1.3:1, moves the start by about 2 points.
@@ -11,30 +13,6 @@ START = (51.0, 55.0)
 # The requirements set only the start. This ceiling keeps room for repair and routing after it.
 FINAL_LIMIT = 70.0
 
-passed = 0
-failed = 0
-
-
-def report(name, ok, detail):
-    global passed, failed
-    if ok:
-        passed += 1
-    else:
-        failed += 1
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-
-
-def fail_now(message):
-    print(f"FAIL setup: {message}")
-    sys.exit(1)
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail_now(f"cannot read {path} ({error.strerror})")
 
 
 # LEF
@@ -249,5 +227,5 @@ for level in ("bank", "top"):
            f"{FINAL_LIMIT:.0f}%), {share(cell_area + macro_area, core_area):.1f}% of the core with the macros")
 
 # RESULT
-print(f"cell check: {passed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+print(f"cell check: {tally['passed']} passed, {tally['failed']} failed")
+sys.exit(1 if tally["failed"] else 0)

@@ -5,34 +5,12 @@ import os
 import re
 import sys
 
+from check_common import fail_now, read_text, report, tally
+
 SUPPLY = 0.7
 LIMIT = 1.0
 SENSOR = "u_sensor"
 
-passed = 0
-failed = 0
-
-
-def report(name, ok, detail):
-    global passed, failed
-    if ok:
-        passed += 1
-    else:
-        failed += 1
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-
-
-def fail_now(message):
-    print(f"FAIL setup: {message}")
-    sys.exit(1)
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail_now(f"cannot read {path} ({error.strerror})")
 
 
 # SENSOR VIEW
@@ -158,5 +136,5 @@ for net in ("VDD", "VSS"):
     report(name, drops[worst] <= LIMIT and not stray, detail)
 
 # RESULT
-print(f"sensor IR check: {passed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+print(f"sensor IR check: {tally['passed']} passed, {tally['failed']} failed")
+sys.exit(1 if tally["failed"] else 0)

@@ -8,27 +8,9 @@ mkdir -p build/ci
 # The bank's views come from its global placement here, not from its routed layout
 export bank_VIEWS_FROM=place
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  local log="build/ci/$name.log"
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log"
-  fi
-  grep -E '^SIGNOFF |^(PASS|FAIL|OPEN|N/A) ' "$log" || true
-}
+STEP_LOGS=build/ci
+STEP_TAIL=30
+source scripts/steps.sh
 
 step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
 step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
@@ -39,8 +21,4 @@ step top_synth make top-synth
 step top_early signoff run signoff/tl1_top.toml --early build/tl1_top/synth/tl1_top.v --out build/ci/top_early
 step floorplan_check make check-floorplan
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps:$failures"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary "ci"

@@ -5,27 +5,9 @@ cd "$(dirname "$0")/.."
 
 mkdir -p build/make_signoff
 SIGNOFF_CORES=${SIGNOFF_CORES:-8}
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  local log="build/make_signoff/$name.log"
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 20 "$log"
-  fi
-  grep -E '^SIGNOFF |^(PASS|FAIL|OPEN) ' "$log" | tail -n 40 || true
-}
+STEP_LOGS=build/make_signoff
+STEP_TAIL=20
+source scripts/steps.sh
 
 # LAYOUT
 step bank_layout make bank-final bank-abstract
@@ -53,8 +35,4 @@ step targets_cases make check-targets-cases
 # HAND-OFF
 step handoff make handoff
 
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps:$failures"
-fi
-echo "make signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary "make signoff"
