@@ -88,7 +88,7 @@ $(TOP_RESULTS)/floorplan.sha: $(TOP_NETLIST) FORCE
 	  flow/top/pdn.tcl flow/top/pins.tcl,$(TOP_DONT_USE) $(TOP_VTS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.sha
-	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/place.sha $(TOP_DEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
