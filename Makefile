@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+
+# The own checks read the platform from the flow's folder.
+export FLOW_HOME
 -include model/murphi/model.mk
 
 help:

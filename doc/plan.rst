@@ -947,16 +947,46 @@ coverage and mutants, and checks equivalence, timing, layout and IR drop at
 both levels. Mutant checks start with the first landing whose testbench
 passes, and a surviving mutant gets a better test.
 
-Our own scripts are to cover the rest: a scan shift simulation through every
-chain, a short four-state simulation in which no control output is unknown
-after reset, flat timing across both levels with extracted parasitics (sensor
-arcs and pass-through stages included), the SLVT share (at most 28% of cells),
-utilization, clock skew and insertion delay, the sensor keep-out and its M1 to
-M6 clearance, the drop at the sensor pins, and the alarm latency. So far the
-floorplan check exists. It checks the placed design against this floorplan
-(outline, utilization, macro places and orientation, channels, sensor
-keep-out and blockage, pin sides and layers, routing layers, scan flops and
-chains), runs in CI, and must fail on the bad cases in ``tests/cases/``.
+Our own scripts cover the rest, each with bad inputs in ``tests/cases/`` that
+it must reject:
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - what passes
+   * - floorplan (CI)
+     - the placed design matches this floorplan: outline, utilization, macro
+       places and orientation, channels, sensor keep-out and blockage, pin
+       sides and layers, routing layers, scan flops and chains
+   * - flat timing
+     - both levels' final netlists with each copy's extracted parasitics, in
+       ``func`` and ``shift`` at SS and FF: no negative setup or hold slack,
+       the sensor's arcs and the pass-through stages included
+   * - clock skew and insertion
+     - over every register of both levels, in the flat run: latest arrival at
+       most half the period (444 ps) and all arrivals within a tenth of it
+       (88.8 ps), the budget that the 25 ps setup and 8 ps hold uncertainty
+       leave to the tree
+   * - scan shift
+     - a random pattern through every chain of the final netlists comes out
+       after the traced length, with the traced inversion, and every scan
+       flop is on exactly one chain
+   * - reset from X
+     - after a reset of 2 cycles from an unknown state, no ready, valid or
+       credit output of the routed top is unknown
+   * - alarm stall
+     - the bench's alarm run on the routed top netlist measures at most 2
+       cycles
+   * - SLVT and utilization
+     - SLVT at most 28% of the logic cells per level and over the design, the
+       bank at 1.3:1 and 53% (51 to 55%) at the start, at most 70% of the
+       core less macros after routing
+   * - sensor
+     - no cell within 3 um of the sensor and no wire or via on M1 to M6 over
+       it in the routed top, and at most 1.0% static drop at its pins in the
+       top's sign-off IR result
 
 Protocol models
 ---------------
