@@ -131,3 +131,23 @@ die area in um2.
      - 0
      - 58,633
      - :doc:`011_top_grid_and_full_signoff`
+   * - 012
+     - tl1_bank
+     - routed, GDS, SIGNOFF PASS (recorded)
+     - +33.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 9,704
+     - :doc:`012_full_signoff_both_levels`
+   * - 012
+     - tl1_top
+     - routed, GDS, SIGNOFF OPEN (goal pending, recorded)
+     - +40.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 58,633
+     - :doc:`012_full_signoff_both_levels`

@@ -11,71 +11,111 @@ Physically the bank `tl1_bank` is one hardened partition placed four times as mi
 SE R0) around a vertical spine that holds the crossbars, the L2 arbiter, configuration, the pass-through stages and
 the sensor (`tl1_top`).
 
-![Placed top level: four banks around the spine, the sensor at the centre](doc/layout_top_placed.png)
+![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel](doc/layout_top.png)
 
-The picture is generated (`make top-place picture`) from the placed top of run 007.
+The picture is generated (`make picture`) from the routed top of run 012.
 
 ## Targets and measured figures
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 | bench `+test=workload`, d885325 |
-| hit latency, uncontended | at most 9 cycles | 6 | bench `+test=workload`, d885325 |
-| alarm to no new request | at most 2 cycles | 2 | bench `+test=alarm`, d885325 |
-| hit behind another port's miss in the same bank | at most 9 cycles | 25, not met (open) | bench `+test=hit_behind_miss`, d885325 |
-| bank setup slack at SS, placed | WNS no worse than -44 ps (trial) | +35.4 ps | runs 006, b2289c2 |
-| top setup slack at SS, placed | WNS no worse than -44 ps (trial) | +1.7 ps | runs 007, b2289c2 |
-| bank outline | 1.3:1 at 53% | 86.4 x 112.32 um, 52.8% | run 006, b2289c2 |
-| top die | channels at most 12 um | 224.64 x 238.95 um, 11.9 um channels | run 007, b2289c2 |
-| bank cells | about 22,000 | 7,124 (32 victim entries) | run 005, d9250df |
-| spine cells | about 13,000 | 22,454 | run 004, b2289c2 |
-| bank routed: setup at SS, hold at FF | 0 | +52.4 ps, +6.6 ps | run 008, a9a8c88 |
-| bank static IR drop | 0.5% (bank share) | 0.42% VDD, 0.31% VSS | run 008, a9a8c88 |
-| bank DRC and router violations | 0 | 0 and 0 | run 008, a9a8c88 |
-| top routing, flat timing, sensor keep-out and IR, full top sign-off | signed off | not yet run | - |
+| hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 | sign-off bench, run 012, bbd3493 |
+| hit latency, uncontended | at most 9 cycles | 6 | sign-off bench, run 012, bbd3493 |
+| alarm to no new request | at most 2 cycles | 2 (RTL), 2 (routed top netlist) | run 012, bbd3493 |
+| hit behind another port's miss in the same bank | at most 9 cycles | **25, not met** (open) | run 012, bbd3493 |
+| setup at SS, 888 ps, 25 ps uncertainty | no negative slack | bank +52.4 ps, top +39.9 ps, flat +44.3 ps | run 012, bbd3493 |
+| hold at FF, 8 ps uncertainty | no negative slack | bank +6.6 ps, top +11.8 ps, flat +7.6 ps | run 012, bbd3493 |
+| scan shift at 100 MHz | no negative slack | met in mode `shift` at both levels and flat | run 012, bbd3493 |
+| port budgets (355, 400, 485, 445 ps) | as stated | held by sign-off's sdc and slack checks | run 012, bbd3493 |
+| static IR drop | 2.5% a rail (bank 0.5%, top 2.0%) | bank 0.44%, top 1.77% | run 012, bbd3493 |
+| IR drop at the sensor pins | at most 1.0% | 0.75% VDD, 0.77% VSS | run 012, bbd3493 |
+| sensor keep-out, M1 to M6 clearance | 3 um, none | no cell within 3 um, no wire or via | run 012, bbd3493 |
+| SLVT share | at most 28% of cells | bank 0.2%, top 6.1%, whole design 3.3% | run 012, bbd3493 |
+| clock skew and insertion, flat | within 88.8 ps, at most 444 ps | 26.7 ps, 379 ps (SS) | run 012, bbd3493 |
+| partition outline | 1.3:1 at 53% | 86.4 x 112.32 um, 1.300, 52.1% | run 012, bbd3493 |
+| plain channels | at most 12 um | 11.904 um | run 012, bbd3493 |
+| layers | bank M1-M6, top M1-M7, M8 and M9 power | as required | run 012, bbd3493 |
+| DRC, LVS | no error class beyond a stock block's | none judged at either level | run 012, bbd3493 |
+| scan chains, reset from X | every chain shifts, no unknown control output | 22 of 22 chains, 11 of 11 outputs | run 012, bbd3493 |
+| bank cells | about 22,000 | 7,118 (32 victim entries) | run 012, bbd3493 |
+| spine cells | about 13,000 | 22,480 | run 012, bbd3493 |
 
-The design is **not signed off**. Sign-off is the machine's `signoff` command (configurations in `signoff/`); only its
-SIGNOFF PASS counts. The bank partition has it (run 008); the top has had no full run yet.
+Flat figures come from the project's own flat timing across both levels (`make flat-timing`), the rest of the
+timing and layout figures from sign-off's full runs of each level.
+
+The design is **not signed off**. Sign-off is the machine's `signoff` command (configurations in `signoff/`);
+only its SIGNOFF PASS counts. In run 012 the bank gives SIGNOFF PASS, and the top SIGNOFF OPEN: all 28 of its
+checks pass, and its one open item is the goal of a hit behind another port's miss (25 cycles against 9), listed in
+`signoff/pending`. Every own check passes on that layout.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit d9250df, the RTL of every run since run 005, with the outlines below. Later RTL changes need a reason from a report, a review or a failing test.
+
+| level | die (width x height, area) | core (width x height, area) | utilization |
+|---|---|---|---|
+| `tl1_bank` | 86.4 x 112.32 um, 9,704.4 um2 | 85.536 x 111.78 um, 9,561.2 um2 | 52.1% of the core at the start with the SRAMs; routed 54.2% with the SRAMs, 25.3% of the core less the SRAMs |
+| `tl1_top` | 245.376 x 238.95 um, 58,632.6 um2 | 244.512 x 237.87 um, 58,162.1 um2 | routed 32.5% of the core less the banks and the sensor |
 
 ## Open items
 
-- The bank partition alone is signed off: its full sign-off gives SIGNOFF PASS on the routed layout (run 008,
-  layout of commit a9a8c88, bench of commit d885325). The top's clock tree, routing, GDS, flat timing and full sign-off are the next milestone; the top's timing
-  above is from placement with ideal clocks.
-- A hit that arrives behind another port's miss in the same bank waits for the miss work, because a bank serves one
-  miss at a time in order. The bench measures 25 cycles against the 9 of the requirements; the goal
-  `bench_hit_behind_miss_cycles` is listed in `signoff/pending`. Hit-under-miss is not built.
+- A hit that arrives behind another port's miss in the same bank waits for the miss work (25 cycles against 9),
+  because a bank serves one miss at a time in order. Hit-under-miss is not built; the goal
+  `bench_hit_behind_miss_cycles` is listed in `signoff/pending`.
 - The bank holds 68% fewer cells than planned, and the spine 73% more (runs 001 and 005).
-- Five bank mutants survive; each is argued to change no port-visible behaviour (they touch idle SRAM pins, a
-  redundant term, or a state that a reset of the minimum length hides).
+- The top's static drop of 1.77% leaves 0.23% to its 2.0%, and rests on the bump map we assume (integration
+  notes); the sensor's power is only its stated 2 mW, and the SRAMs' their stated figures, so both are estimates.
+- The bank's FF hold margin is thin: +6.6 ps alone, +7.6 ps in flat timing, on a shift path inside the bank.
+- The DRC deck runs on a sample of windows (36 of 108 in the bank, 120 of 600 in the top). The bank passed three
+  draws and the top the full run's draw; two further draws of the top are in `runs/excerpts/`.
+- Mutants pass at both levels. Five bank mutants survive the bench; one of them (the miss unit's phase registers
+  without reset) could be caught by a reset aimed into a victim swap, which the bench does not aim at yet.
+- The bench never sets trim bit 4 of the sensor, and the fill buffer never holds more than 3 beats (toggle
+  coverage, outside sign-off's line and branch figures, which are 100% at both levels).
 - The protocol models fix the order of events, not the RTL's exact miss-work cycles (`model/murphi/README.rst`).
 - Figures that rest on the single typical SRAM timing view are estimates.
+- Pass-through stage 2 is placed in the north half of the spine, not at the south pins.
+- Weaknesses of the bench: the L2 model changes its data when an invalidate packet is accepted, not when it is
+  consumed; the 9-cycle check on uncontended hits uses a cautious subset of the definition; hits are predicted
+  exactly only where each bank is read by one port; runs start from zero state (random starts are judged in
+  gate-level simulation); return data while `retP_valid` is low and `scan_out` are not checked by the bench (the
+  scan shift simulation checks the chains).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/` | testbench, macro models, reference model, Murphi protocol models (`model/murphi/`) |
+| `tb/`, `model/` | testbench, scan and reset benches, macro models, reference model, Murphi protocol models |
 | `constraints/` | SDC by level, for modes `func` and `shift` |
-| `flow/` | floorplan, pin, grid, scan and placement scripts (OpenROAD commands and flow variables) |
+| `flow/` | floorplan, pin, grid, scan, placement, clock-tree and routing scripts (OpenROAD commands and flow variables) |
 | `tools/` | everything that names the tools themselves, with their versions (`tools/README.rst`) |
 | `views/` | the sensor's LEF and Liberty |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `scripts/` | own checks (floorplan and scan) and the CI runner |
+| `scripts/` | own checks (floorplan, flat timing, scan chains, cells, sensor, IR at the sensor) and the CI and sign-off runners |
+| `tests/cases/` | bad inputs that each own check must reject |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and short sign-off report excerpts |
 
 ## Building and testing
 
 Tools needed: the machine's synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`),
-OpenROAD-flow-scripts with ASAP7, Verilator, Yosys, OpenROAD, and the `signoff` command. `rumur` (Debian) runs the
-protocol models.
+OpenROAD-flow-scripts with ASAP7, Verilator, Yosys, OpenROAD and OpenSTA, KLayout, ImageMagick (`convert`, for the
+picture), and the `signoff` command, which is the project's sign-off. `rumur` (Debian) runs the protocol models.
 
 The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutants checks on both levels, the bank through global placement, the
-equivalence proof of the bank's synthesized netlist against the RTL, `signoff run --early` on both levels, and the
-floorplan check with its bad cases. Other targets: `make bank-place`, `make top-place`, `make model`.
+It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the bank through global
+placement, the equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run
+--early` on both levels, and the floorplan check with its bad cases. It takes about 15 minutes.
+
+    make signoff
+
+rebuilds both levels from the checkout to GDS, runs the full sign-off of the bank and then of the top, and the own
+checks with their bad cases: flat timing (`make flat-timing`), the scan shift through every chain, the reset from X,
+the alarm stall on the routed netlist, SLVT share, utilization, the sensor's keep-out, clearance and IR, and the
+floorplan check. It ends with `make handoff`, which writes the assembled GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF and SDC to `build/handoff/`. On 15 cores it takes about two hours, most of it in sign-off.
+Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`.
