@@ -920,13 +920,17 @@ That is a safe subset of the interface's definition.
    * - ``+test=alarm``
      - the reset values held against full droop, three droop alarms during
        traffic cleared by level, trim and droop, configuration packets during
-       the alarm, north ready during the stall, and an alarm that only reset
-       clears, printing ``FIGURE alarm_stall_cycles``
+       the alarm, north ready during the stall, an alarm that only reset
+       clears, and trim 48 with level 30 (no alarm at droop 14, an alarm at
+       15), printing ``FIGURE alarm_stall_cycles``
    * - ``+test=reset``
      - random inputs before the first reset, the reset values (a set move at
        threshold 8 through the victim buffer), and resets of 2 and 3 cycles in
        mid-traffic, with an invalidate or an alarm in flight in some, each
-       followed by a request in the first cycle that ready allows
+       followed by a request in the first cycle that ready allows, and resets
+       of 2 cycles aimed 0 to 16 cycles after a miss into a fill, an evicting
+       fetch and a victim swap, after which no L2 request comes without a read
+       and every interrupted line is fetched again exactly once
    * - ``+test=passthru``
      - the pass-through bus at rates from 0 to 100%, checked every cycle
        through resets of 2 to 5 cycles and right after them, and words in the

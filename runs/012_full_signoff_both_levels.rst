@@ -51,8 +51,14 @@ includes the banks (DR19). The M7 pairs over the banks took the top from 1.93% t
 sources spread over 10 um pads instead of 16 um (DR21). The sensor pins drop 0.75% (VDD) and 0.77% (VSS),
 against 1.0%.
 
-The deck ran on 120 of the top's 600 windows in the full run. Two further draws (``--seed 2``, ``--seed 3``) are
-recorded in ``runs/excerpts/`` as well.
+The deck ran on 120 of the top's 600 windows in the full run. A second draw (``--seed 2``) is in
+``runs/excerpts/`` if it finished; a third was stopped for time, after 10 of its 120 windows.
 
 The single open item is the goal of a hit behind another port's miss, listed in ``signoff/pending``: a bank serves
 one miss at a time, in order, and hit-under-miss is not built.
+
+After these runs the bench gained two directed cases, resets aimed into the bank's miss work and a sensor trim
+with bit 4 set. On the new bench sign-off's design, bench, coverage, mutants and gatesim checks pass at both levels
+and the goals at the top keep their figures (quads 4.0, latency 6, alarm stall 2, hit behind a miss 25), and the
+alarm stall on the routed netlist is still 2 cycles. The recorded full runs above used the bench before that
+change.

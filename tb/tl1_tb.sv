@@ -1775,20 +1775,20 @@ module tl1_tb;
   endtask
 
   // ALARM
-  task automatic alarm_episode(int clear_kind, output int stall);
+  task automatic alarm_episode(int clear_kind, int droop, int trim, int level, output int stall);
     int resumed;
 
     for (int p = 1; p < 4; p++)
       rotate_port[p] = 1;
     wait_cycles(60);
     alarm_arm = 1;
-    droop_next = 6'd13;
+    droop_next = 6'(droop);
     wait_cycles(40);
 
     // configuration packets are consumed during the alarm
     push_cfg(1, $urandom_range(0, 15));
     push_cfg(6, 0);
-    push_cfg(2, 40);
+    push_cfg(2, trim);
     wait_cycles(20);
     alarm_until = edge_count;
     stall = (alarm_last_issue < 0) ? 0 : alarm_last_issue - alarm_edge + 1;
@@ -1816,14 +1816,15 @@ module tl1_tb;
     wait_idle();
     droop_next = 6'd0;
     fence();
-    set_cfg(3, 20);
-    set_cfg(2, 40);
+    set_cfg(3, level);
+    set_cfg(2, trim);
   endtask
 
   task automatic test_alarm();
     line_q_t lines;
     int stall;
     int worst = 0;
+    int hits_before;
 
     l2_lat_min = 2;
     l2_lat_max = 10;
@@ -1853,10 +1854,28 @@ module tl1_tb;
     set_cfg(2, 40);
     set_cfg(3, 20);
     for (int kind = 0; kind < 3; kind++) begin
-      alarm_episode(kind, stall);
+      alarm_episode(kind, 13, 40, 20, stall);
       if (stall > worst)
         worst = stall;
     end
+
+    // trim 48 and level 30: droop 14 reads exactly the level, droop 15 reads one above it
+    set_cfg(2, 48);
+    set_cfg(3, 30);
+    hits_before = clean_count;
+    droop_next = 6'd14;
+    for (int p = 1; p < 4; p++)
+      rotate_port[p] = 1;
+    wait_cycles(120);
+    for (int p = 1; p < 4; p++)
+      rotate_port[p] = 0;
+    wait_idle();
+    droop_next = 6'd0;
+    if (clean_count - hits_before < 200)
+      fail($sformatf("alarm raised at trim 48, level 30 and droop 14 (%0d uncontended hits)", clean_count - hits_before));
+    alarm_episode(1, 15, 48, 30, stall);
+    if (stall > worst)
+      worst = stall;
     $display("FIGURE alarm_stall_cycles %0d", worst);
 
     // a reset clears an alarm that no packet can reach
@@ -1914,6 +1933,74 @@ module tl1_tb;
       void'(push_read(bank, hot[i % 3]));
   endtask
 
+  // A reset of minimum length lands in the miss work of bank 0. At offset 0 the bank's first reset
+  // edge is the one that captures the miss. Afterwards every line of that work must miss again, and
+  // no L2 request may come before those reads.
+  task automatic reset_into_miss(int kind, int offset);
+    int set = $urandom_range(0, 63);
+    logic [25:0] lines [3];
+    logic [25:0] target;
+    int touched;
+    int unsigned id;
+    int requests;
+    int fetched [3];
+
+    for (int i = 0; i < 3; i++)
+      do
+        lines[i] = random_line(0, set);
+      while (i > 0 && (lines[i] == lines[0] || lines[i] == lines[i - 1]));
+    apply_reset(2);
+    exact_mode = 1;
+
+    // kind 0 fills an empty way, kind 1 evicts lines[0] and fills, kind 2 swaps lines[0] back in
+    case (kind)
+      0: begin
+        target = lines[0];
+        touched = 1;
+      end
+      1: begin
+        warm1(lines[0]);
+        warm1(lines[1]);
+        target = lines[2];
+        touched = 3;
+        if (!refc.banks[0].keeps(refc.banks[0].replace_way(set), set))
+          fail("bench: the fetch of the reset case evicts nothing");
+      end
+      default: begin
+        warm1(lines[0]);
+        warm1(lines[1]);
+        warm1(lines[2]);
+        target = lines[0];
+        touched = 3;
+        if (refc.banks[0].victim_hit(target) < 0)
+          fail("bench: the line of the reset case is not in the victim buffer");
+      end
+    endcase
+
+    id = push_read(0, target);
+    while (!accepted_at.exists(id))
+      @(posedge clk);
+    wait_cycles(offset);
+    reset_left = 2;
+    while (!in_reset)
+      @(posedge clk);
+    while (in_reset)
+      @(posedge clk);
+
+    // no L2 request without a read
+    requests = l2_requests;
+    wait_cycles(24);
+    if (l2_requests != requests)
+      fail($sformatf("reset at offset %0d of miss work %0d: L2 request after the reset with no read", offset, kind));
+
+    for (int i = 0; i < touched; i++) begin
+      fetched[i] = l2_accepted.exists(lines[i]) ? l2_accepted[lines[i]] : 0;
+      warm1(lines[i]);
+      if (!l2_accepted.exists(lines[i]) || l2_accepted[lines[i]] != fetched[i] + 1)
+        fail($sformatf("reset at offset %0d of miss work %0d: line %h was not fetched again", offset, kind, lines[i]));
+    end
+  endtask
+
   task automatic test_reset();
     line_q_t pool [4];
 
@@ -1962,6 +2049,15 @@ module tl1_tb;
       wait_idle();
       exact_phase(pool, 20, 20);
     end
+    ref_summary();
+
+    // resets from the miss edge until the read has returned, at an L2 latency of one cycle
+    l2_lat_min = 1;
+    l2_lat_max = 1;
+    l2_ready_mode = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 16; offset++)
+        reset_into_miss(kind, offset);
     ref_summary();
   endtask
 

@@ -68,10 +68,13 @@ The RTL is frozen as it stands since commit d9250df, the RTL of every run since 
 - The bank's FF hold margin is thin: +6.6 ps alone, +7.6 ps in flat timing, on a shift path inside the bank.
 - The DRC deck runs on a sample of windows (36 of 108 in the bank, 120 of 600 in the top). The bank passed three
   draws and the top the full run's draw; two further draws of the top are in `runs/excerpts/`.
-- Mutants pass at both levels. Five bank mutants survive the bench; one of them (the miss unit's phase registers
-  without reset) could be caught by a reset aimed into a victim swap, which the bench does not aim at yet.
-- The bench never sets trim bit 4 of the sensor, and the fill buffer never holds more than 3 beats (toggle
-  coverage, outside sign-off's line and branch figures, which are 100% at both levels).
+- Mutants pass at both levels. Five bank mutants survive the bench. Each is argued to change nothing at the ports
+  under legal inputs: idle SRAM pins, an unused read, a redundant term, and two states that a reset of the minimum
+  length clears (one of them, the miss unit's `phase_start` without reset, shows only after a 1-cycle reset, which
+  the specification forbids). The bench aims resets into the miss work, and catches a copy with all of the miss
+  unit's phase registers left out of the reset.
+- The fill buffer never holds more than 3 beats in the bench (toggle coverage, outside sign-off's line and branch
+  figures, which are 100% at both levels).
 - The protocol models fix the order of events, not the RTL's exact miss-work cycles (`model/murphi/README.rst`).
 - Figures that rest on the single typical SRAM timing view are estimates.
 - Pass-through stage 2 is placed in the north half of the spine, not at the south pins.
