@@ -53,7 +53,7 @@ against 1.0%.
 
 The deck ran on 120 of the top's 600 windows in the full run, and a second draw (``--seed 2``, 42 minutes on
 five threads) passed as well (``runs/excerpts/tl1_top_drc_seed2.txt``). A third draw was stopped for time after
-10 of its 120 windows, so about 40% of the top's windows have been checked.
+10 of its 120 windows, so at most 40% of the top's windows have been checked.
 
 The single open item is the goal of a hit behind another port's miss, listed in ``signoff/pending``: a bank serves
 one miss at a time, in order, and hit-under-miss is not built.

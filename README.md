@@ -67,7 +67,7 @@ The RTL is frozen as it stands since commit d9250df, the RTL of every run since 
   notes); the sensor's power is only its stated 2 mW, and the SRAMs' their stated figures, so both are estimates.
 - The bank's FF hold margin is thin: +6.6 ps alone, +7.6 ps in flat timing, on a shift path inside the bank.
 - The DRC deck runs on a sample of windows (36 of 108 in the bank, 120 of 600 in the top). The bank passed three
-  draws and the top two, so about 40% of the top's windows have been checked (`runs/excerpts/`).
+  draws and the top two, so at most 40% of the top's windows have been checked (`runs/excerpts/`).
 - Mutants pass at both levels. Five bank mutants survive the bench. Each is argued to change nothing at the ports
   under legal inputs: idle SRAM pins, an unused read, a redundant term, and two states that a reset of the minimum
   length clears (one of them, the miss unit's `phase_start` without reset, shows only after a 1-cycle reset, which
