@@ -63,3 +63,9 @@ with bit 4 set. On the new bench sign-off's design, bench, coverage, mutants and
 and the goals at the top keep their figures (quads 4.0, latency 6, alarm stall 2, hit behind a miss 25), and the
 alarm stall on the routed netlist is still 2 cycles. The recorded full runs above used the bench before that
 change.
+
+``make signoff`` on a clean clone of commit a22ee89, with an empty environment and HOME, rebuilt both levels to
+GDS, ran both full sign-offs (the bank SIGNOFF PASS, the top SIGNOFF OPEN on the same goal, both with their record
+checks passing against ``runs/signoff.csv``), every own check and its bad cases, and the hand-off views: 15 steps
+passed, none failed, in 65 minutes (``runs/excerpts/make_signoff_clean_clone.txt``). It ran on the bench before
+the two directed cases.

@@ -120,5 +120,6 @@ rebuilds both levels from the checkout to GDS, runs the full sign-off of the ban
 checks with their bad cases: flat timing (`make flat-timing`), the scan shift through every chain, the reset from X,
 the alarm stall on the routed netlist, SLVT share, utilization, the sensor's keep-out, clearance and IR, and the
 floorplan check. It ends with `make handoff`, which writes the assembled GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF and SDC to `build/handoff/`. On 15 cores it takes about two hours, most of it in sign-off.
+netlists, SPEF and SDC to `build/handoff/`. On a clean clone of commit a22ee89 it passed all 15 steps in 65
+minutes on 15 cores, most of it in sign-off (`runs/excerpts/make_signoff_clean_clone.txt`).
 Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`.
