@@ -43,12 +43,12 @@ west ports. P is the port number 0 to 3.
      - static
      - 1 in mode ``shift``, 0 in ``func``, constant in each mode
    * - ``scan_in``
-     - 22
+     - 26
      - in
      - 355 ps
      - scan chain inputs
    * - ``scan_out``
-     - 22
+     - 26
      - out
      - 355 ps
      - scan chain outputs
@@ -173,8 +173,9 @@ Requests
   at edge t+2 at the earliest. A port whose head is dispatched every cycle
   takes a request every cycle.
 - Each port has at most 8 reads outstanding, counted from dispatch until the
-  read's return. At that limit the head waits, and ``reqP_ready`` falls once
-  both skid entries are full.
+  read's return, and at most 4 in any one bank, counted from dispatch until
+  the bank answers. At either limit the head waits, and ``reqP_ready`` falls
+  once both skid entries are full.
 
 Returns
 =======
@@ -342,8 +343,8 @@ drop their traffic at the same edge (Sintra-TL1 integration notes, Reset).
 Scan
 ====
 
-Bits 3b+2 to 3b of ``scan_in`` and ``scan_out`` are the three chains of bank b
-(bits 0 to 11), and bits 12 to 21 are the ten spine chains. In mode ``shift``
+Bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` are the four chains of bank b
+(bits 0 to 15), and bits 16 to 25 are the ten spine chains. In mode ``shift``
 ``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open. In
 mode ``func`` ``scan_en`` is 0.
 
@@ -351,49 +352,80 @@ Latency
 =======
 
 Latency is counted from the cycle in which a read is taken at the north pins
-to the cycle in which its return is on ``retP_*``. A hit that meets no other
-request in its bank and no older miss in its own port takes 6 cycles, and a
-read that enters its bank's input register at edge e returns in cycle e+4 at
-the earliest.
+to the cycle in which its return is on ``retP_*``. A read taken in cycle t
+into an empty skid buffer is at its port's head in cycle t+1. From then on the
+port offers it to its bank's arbiter in every cycle until it is dispatched. A
+read dispatched at edge d that hits at its lookup returns in cycle d+4, or in
+the cycle after its port's previous return if that is later.
 
-.. list-table:: What adds to the 6 cycles of a hit
+A hit taken in cycle t that is at its port's head in cycle t+1 and is not held
+behind its port's previous return therefore returns in cycle t+6+c+g+s:
+
+- c is the number of reads of other ports that the bank's arbiter grants ahead
+  of it from cycle t+1 on. Round robin gives c at most 3.
+- g is the number of cycles in that time in which its bank's ``req_ready`` is
+  0 for the guard. The guard fires at most once in 10 cycles in one bank, so g
+  is at most 1.
+- s is the number of cycles in that time in which dispatch is stopped for the
+  alarm or a configuration drain, or the port has 8 reads outstanding, or 4 in
+  that bank.
+
+Miss work, fill beats and replays of its bank, for any port, add nothing else
+to such a hit, because a dispatched read's lookup always goes first. The
+latency rule is:
+
+- A hit with c + g + s at most 3 returns within 9 cycles. That includes a hit
+  that meets a guard cycle and nothing else (7 cycles), and a single collision
+  of four hits at one bank that meets no guard cycle (at most 9), during miss
+  work or not.
+- A hit that meets a four-way collision and a guard cycle takes 10, and is
+  contention, like a collision.
+
+.. list-table:: Hit latency under sustained contention, every read a hit, in steady state
    :header-rows: 1
-   :widths: 55 45
+   :widths: 64 36
 
-   * - situation
-     - added cycles
-   * - k reads of different ports (k = 2 to 4) reach one bank's arbiter in the
-       same cycle
-     - 0 to k-1 by round-robin position, so 9 in total at most for k = 4
-   * - the read waits behind an older read of its own port at the head
-     - that read's wait, then its own arbitration
-   * - the bank's ``req_ready`` is 0 for miss work of any port
-     - the rest of the miss work, then one cycle per held request ahead of it
-       in the replay
-   * - the port has 8 reads outstanding
-     - until the oldest returns
-   * - the alarm stall or a configuration drain
-     - the length of the stall
-   * - an older read of the same port has not returned
-     - the return leaves after it, one return per port per cycle
+   * - traffic
+     - latency of each read
+   * - one port streams reads to one bank, one a cycle
+     - 6 cycles, one quad a cycle
+   * - k ports (k = 2 to 4) each stream reads to one bank without pause
+     - 6 + 2(k-1) cycles: 8, 10 and 12
+   * - as above, with miss work waiting in that bank
+     - one more for a guard cycle in the read's wait, so at most 13 for k = 4
+   * - the bank-balanced stream
+     - 6 cycles, four quads a cycle, no guard
 
-.. list-table:: Miss work in the bank
+Under sustained contention a port's skid buffer is full. A new read is taken
+one cycle after the read two ahead of it is dispatched, and waits for the
+dispatch of the read ahead of it and its own, each of which takes k cycles.
+
+Reads that miss
+---------------
+
+A read that misses at its lookup (edge d+2, its miss edge) is parked in its
+bank's miss queue and returns after its bank's miss work for it, and the
+miss work of every read parked ahead of it, and its replay. The bank works on
+one miss at a time, in the order in which the reads missed. A bank can answer
+its reads out of order, and the reorder buffer restores each port's order.
+
+.. list-table:: Miss work in a bank without lookups, from the miss edge E of the read at the queue's head
    :header-rows: 1
    :widths: 20 80
 
    * - kind
      - duration
    * - set move
-     - the first held read enters the bank input register one edge after the
-       miss edge, misses at the alternate index and swaps
+     - one edge, then the read looks up again at E+2, misses at the alternate
+       index and swaps
    * - swap
-     - 8 cycles of beat moves, and the first held read enters the bank input
-       register nine edges after the miss edge, so an uncontended read served
-       by a swap returns in cycle 17
+     - 8 edges of SRAM work, and the read looks up again at E+10, so an
+       uncontended read served by a swap returns in cycle 18
    * - fetch
-     - the terms below, then the replay
+     - the terms below, then the read looks up again one edge after its
+       last fill write
 
-.. list-table:: Fetch terms, from the edge at which the bank records the miss (edge 4 for an uncontended read)
+.. list-table:: Fetch terms, from the miss edge E (edge 4 for an uncontended read)
    :header-rows: 1
    :widths: 45 55
 
@@ -410,17 +442,22 @@ the earliest.
      - one a cycle at best, as the L2 sends them within its credits
    * - a beat from the pins to the bank
      - 3 edges (input register, fill buffer, bank), more while the buffer's
-       head waits for another bank
+       head waits for a bank
    * - moving the replaced line to the victim buffer
-     - the bank takes beats from the sixth cycle after the miss edge instead
-       of the first, in parallel with the L2 round trip
-   * - after the fourth beat
-     - the first held read enters the bank input register one edge after the
-       bank takes the fourth beat
+     - the bank takes beats from cycle E+6 instead of E+1, in parallel with
+       the L2 round trip
+   * - a beat in the bank's fill register
+     - written at the next free edge
 
-Miss latency has no bound inside the block because it depends on the L2. The
-bound of 9 cycles holds for every hit that meets no other request in its bank
-and no older miss in its own port.
+Lookups of other reads delay miss work by one edge for every edge that they
+take, and the guard limits that. Every SRAM operation of miss work waits
+through at most 9 lookups, and the head waits through at most 8 dispatches
+before it looks up again, so a bank under any traffic adds at most 80 cycles
+to a swap, at most 80 to an eviction and fill besides the L2's time, and at
+most 10 to each replay. A parked read waits for the work and replays of every
+read parked ahead of it in its bank, at most 15.
+
+Miss latency has no bound inside the block because it depends on the L2.
 
 Where requests meet
 ===================
@@ -432,27 +469,63 @@ A line always belongs to one bank. When two ports send reads of one line in
 the same cycle, the bank's arbiter orders them round robin. Both get the
 line's data, and each return leaves in its own port's order. If the line is
 present both hit, one cycle apart. If it is missing, the first read fetches
-it, the second is held and replayed after the fill and hits, and the L2 sees
-one request for the line unless the line is replaced in between.
+it, the second misses, is parked behind it and hits on its replay, and the L2
+sees one request for the line unless the line is replaced in between.
 
-A hit behind a miss
--------------------
+Hits while a bank works on a miss
+---------------------------------
 
-- In the same bank, a hit of any port that arrives during miss work waits for
-  the miss work and the replay. It is held in the replay queue, or waits at its
-  port's head until ``req_ready`` returns, and it returns after the missing
-  read's bank work. Such a hit exceeds 9 cycles and is outside the bound.
-- A port's younger hits to other banks complete in their banks and are written
-  into the reorder buffer, but they return only after the port's older miss,
-  in request order. Other ports are not held by it.
+- A hit of any port in a bank that is working on a miss, or holds parked
+  reads, returns by the latency rule. Miss work, fill beats and replays take
+  only the edges that no lookup uses, and add a guard cycle at most once in 10
+  cycles.
+- A port's younger hits complete in their banks and are written into its
+  reorder buffer, but they leave only after the port's older reads, in request
+  order. Other ports are not held.
+- A read that misses while its bank works on another miss is parked and waits.
+  Its line is fetched, swapped or moved only when it reaches the head of the
+  queue and misses again on its replay.
 
-A set move against reads of that set
-------------------------------------
+Reads of a line that miss work changes
+--------------------------------------
 
-The set move runs as the miss work of the read that crossed the threshold.
-Reads held in the replay queue replay after it and look up at the new
-(alternate) index, and so do reads of that set that are dispatched later. The
-lines that were in the old set are dropped and are fetched again when read.
+Let E be the miss edge of the read at the queue's head, and let another read
+look up in the same bank with the SRAM read at edge r (the edge that ends its
+S1 cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - the other read asks for
+     - outcome
+   * - the line being fetched or swapped in
+     - a miss, parked behind the head, a hit on its replay
+   * - the line being replaced in way w
+     - a hit on the old data if r is E+1 or earlier. Otherwise a miss, parked,
+       and on its replay a victim hit and a swap if the line was kept, or a
+       fetch if it was dropped.
+   * - the line that a victim entry held before it takes an evicted line, or
+       the line that a swap takes out of an entry
+     - a victim hit, so a miss, parked. On its replay the line is in a way
+       (the swapped line), or gone from the bank and fetched (the line that an
+       eviction overwrote).
+   * - another line of the same set
+     - a hit if it is valid in the other way, else a miss, parked and worked
+       on after the head
+   * - a line of a set that moves
+     - a hit on unchanged rows if r is E+1 or earlier and the line was valid,
+       else a miss, parked, and a lookup at the alternate index on its replay
+
+In every case a hit returns rows that no miss work is writing.
+
+Order among parked reads
+------------------------
+
+A bank parks its misses in the order of their miss edges and works on them in
+that order, so reads of one port in one bank leave the queue in the order in
+which they missed. The slot travels with each read, so order at the port does
+not depend on it.
 
 Invalidate against misses and swaps
 -----------------------------------

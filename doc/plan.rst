@@ -122,7 +122,8 @@ cells. It contains:
   crossbar, or to ``tl1_cfg`` when it is a configuration packet (port 0 only).
 - ``tl1_req_xbar`` has one round-robin arbiter per bank over the ports whose
   head addresses that bank. A head is dispatched when it is a read, its port
-  has fewer than 8 reads outstanding, the bank's ``req_ready`` is 1, neither
+  has fewer than 8 reads outstanding and fewer than R = 4 in that bank (see
+  Admission and the queue depth), the bank's ``req_ready`` is 1, neither
   the alarm stall nor a configuration drain holds dispatch, and the bank's
   arbiter grants it. After a grant to port p the next priority order starts
   at p+1, and after reset at port 0. The request carries its port and reorder
@@ -172,7 +173,7 @@ repair after the clock tree. It contains:
 - ``tl1_bank_conflict`` holds a 4-bit counter and a mode bit for each of the
   64 normal indices.
 - ``tl1_bank_miss`` is the sequencer for misses, fills, evictions, swaps and
-  set moves, and owns the replay queue.
+  set moves, and owns the miss queue and the guard.
 
 The wrappers ``tl1_sram_256x128``, ``tl1_sram_64x28`` and ``tl1_sram_128x64``
 hold the kit macros, and ``tl1_clock_gate`` holds the kit's ICG cell with its
@@ -297,31 +298,174 @@ bank takes exactly those three.
 Misses, fills and the victim buffer
 ===================================
 
-A bank works in order and has one miss at a time.
+Lookups go on while a bank works on a miss. A read that misses is parked in
+the bank's miss queue, the reads behind it keep looking up, and the bank works
+on one miss at a time, for the read at the head of the queue. When that work
+ends the head looks up again (replays) and sees the new state. This is
+revision 2 of the bank. Revision 1 held every later read of the bank until the
+miss work and a replay were done, which cost a hit of another port 25 cycles.
 
-Replay
-------
+Lookup, miss and the miss queue
+-------------------------------
 
-A request in S2 during cycle 3 that hits in neither way is a miss. At edge 4,
-the miss edge, the bank records the miss and moves three requests into its
-3-entry replay queue, oldest first: the missing request, the request in S1,
-and the request that arrives at that edge (from the pins, or from the replay
-queue during a replay). S1 and S2 are then empty and ``req_ready`` is 0.
+S1 is loaded at every edge, in this order of priority:
 
-When the miss work ends, the queue is replayed through S1, one request a
-cycle. The first held request enters S1 at the edge of the last write of the
-miss work, so its mode lookup, valid lookup and victim compare in S1 see the
-new state, and its SRAM read follows one edge later, never at the same edge as
-a sequencer access. ``req_ready`` is 1 in the cycle in which the last held
-request sits in S1, so a new request can follow it at the next edge. A
-replayed request that misses again starts the same sequence. By then every
-other held request is in S1 or arriving, so the queue never holds more than
-three.
+1. with the read dispatched to the bank in the cycle before (``req_valid``),
+2. else with the queue head, when the head waits to replay (a replay),
+3. else it is empty.
 
-The younger requests are held and replayed because they read the mode bits,
-valid bits and LRU bits before the miss work changed them. Nothing enters S1
-between the miss edge and the replay, so the edge at which the sequencer
-changes that state in between is not visible to any request.
+A read in S1 carries a replay flag. A read in S2 that hits in either way is a
+hit. Its data goes to the bank output register at the end of that cycle, and
+if it is a replay the head leaves the queue at that edge. A read in S2 that
+hits in neither way is a miss, whether or not it hits in the victim buffer,
+and the edge at the end of that cycle is its miss edge E.
+
+- A miss that is not a replay is written to the queue's tail at E. If the
+  queue was empty, it is the head and its miss work starts at E.
+- A replay that misses stays at the head, and its miss work starts at E.
+
+Miss work therefore runs only for the head, and only one at a time. A miss
+work ends at its last edge L (below). The head waits to replay from cycle L,
+the cycle that starts at L, and enters S1 at the first later edge at which no
+read is dispatched. When
+a replay hits and the head leaves, the next entry, if any, is the new head and
+waits to replay from the next cycle. A later read of a line that is being
+fetched, swapped or evicted misses in the set and in the victim buffer, is
+parked behind, and hits on its replay.
+
+The queue is a FIFO of 16 entries, each holding a read's address, quad, port
+and slot. Every read that reaches S2 other than a replay is written into the
+tail entry, and only the tail pointer and the count wait for the hit result.
+The tail entry is always free then, because of the admission limit below.
+
+Admission and the queue depth
+-----------------------------
+
+The request crossbar counts, for each port and bank, the reads dispatched to
+that bank and not yet answered by it (``resp_valid`` with the port's number),
+parked reads included. A port's head is not offered to a bank where its count
+is R = 4. A bank then holds at most 4R = 16 reads in S1, S2, the queue and its
+output register together, so the 16-entry queue never overflows and no port's
+misses can stop another port's hits.
+
+R is the loop from dispatch to the freed count. A read dispatched at edge 2 is
+answered at edge 4, the crossbar's count falls at edge 5, and the registered
+free flag lets the next read go at edge 6. Reads dispatched at edges 2 to 5
+are counted together, so R = 4 lets one port stream hits to one bank at one a
+cycle, and R = 3 would cost one cycle in four.
+
+SRAM cycles and the guard
+-------------------------
+
+A lookup reads all four SRAMs of the set at the edge that ends its S1 cycle.
+Miss work needs the replaced way's data and tag SRAMs, and the victim SRAMs are
+the sequencer's alone. The sequencer keeps its next SRAM operation in a
+command register. The operation executes at the first edge that ends a cycle
+in which S1 is empty (a free edge), and the register then takes the next
+operation. At an edge that ends a cycle with S1 valid the lookup goes first
+and the operation waits. So a new read's lookup goes first, and miss-work
+operations and replays take the edges without one.
+
+The operations are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - operation
+     - at a free edge A
+   * - eviction read k
+     - read row {idx, k} of way w. At A+1, whatever that edge carries, the
+       data is written to victim row {ptr, k}.
+   * - swap read k
+     - read row {idx, k} of way w and victim row {e, k}. At A+1 the way's data
+       is written to victim row {e, k}. The victim SRAM keeps its read output
+       through that write.
+   * - swap write k
+     - write the victim data read for beat k to row {idx, k} of way w. It is
+       offered from A+1 of its read.
+   * - fill write k
+     - write the fill register to row {idx, k} of way w. It is offered from
+       the edge after beat k crosses.
+
+The last write (swap write 3 or fill write 3) also writes the way's tag SRAM
+with the line address and its parity. That edge is L.
+
+So that miss work always ends, a guard drops ``req_ready``. A waiting count W
+counts the consecutive edges at which an operation in the command register
+found the edge taken by a lookup, or at which the waiting head found a read
+dispatched in its place. W is cleared at an edge where the operation executes,
+the head enters S1, or nothing waits. When W reaches G = 8 at edge g,
+``req_ready`` is 0 in cycle g. No read is dispatched at g+1, so a waiting head
+enters S1 at g+1, and a waiting operation executes at g+2, since S1 is empty in
+cycle g+1. Because ``req_ready`` is a flop, the guard cannot see a collision
+coming, so a guard cycle counts as contention, like a collision. Its bounds:
+
+- An operation waits through at most G + 1 = 9 lookups, and a head waits
+  through at most G = 8 dispatches.
+- The guard fires only after G lookups in a row in one bank with miss work
+  waiting, so at most once in G + 2 = 10 cycles, and only in a bank that takes
+  a read in nearly every cycle. Under the bank-balanced stream there is no
+  miss work and it never fires.
+- Miss work has at most 8 SRAM operations (a swap, or an eviction and a fill),
+  so contention adds at most 8 x 10 = 80 cycles to its own work, and at most 10
+  to the wait of each replay. The rest of a fetch is the L2's.
+
+The fill register and ``fill_ready``
+------------------------------------
+
+A fill beat crosses at the edge f that ends a cycle in which ``fill_valid``
+and ``fill_ready`` are both 1. The beat goes into the bank's fill register at
+f, and its fill write is offered from f+1. While the register holds a beat
+that is not yet written, the next beat must not cross. ``fill_ready`` is a
+flop, and it is 1 in cycle t when all of these hold:
+
+- the miss work is a fetch, past its eviction if it has one,
+- fewer than four beats of the line have crossed,
+- the fill register is empty after edge t, or S1 is empty in cycle t, so its
+  beat is written at t+1.
+
+So ``fill_ready`` falls at a crossing f exactly when S1 is valid in cycle f,
+and beats cross back to back when the bank has free edges. A credit leaves as
+before, the cycle after a beat leaves the L2 arbiter's fill buffer for its
+bank. A beat waiting in a bank's fill register holds no buffer entry and no
+credit.
+
+The fill buffer is in order. While a bank's ``fill_ready`` is 0, its beat at
+the buffer's head also holds the beats of other banks behind it. A beat waits
+in the fill register for at most 9 lookups, so a bank holds the buffer's head
+for at most 9 cycles a beat and 36 cycles a line, and then only while it takes
+a read in nearly every cycle. The L2 sees this as credits returned late.
+
+Safety of the lookups
+---------------------
+
+No lookup reads rows that miss work is writing:
+
+- For a fetch and a swap alike, ``valid[w][idx]`` of the replaced way is cleared
+  at E+1. The first write to way w is at E+3 or later. A read whose S1 cycle
+  ends at E or E+1 takes the old valid bit and reads rows that are still
+  unchanged, so it returns the old line if it hits. A read whose S1 cycle ends
+  at E+2 or later misses in way w.
+- The valid bit is set at L, with the last data write and the tag write. A
+  lookup whose S1 cycle ends after L reads the new tag and data. No lookup's S1
+  cycle ends at L, because L is a free edge.
+- A victim entry that takes an evicted line gets its tag and valid bit with its
+  last write (the victim write of eviction read 3, or L of a swap). Until then
+  it keeps the tag of the line that it held, whose rows are being overwritten.
+  A read that matches that entry is a victim hit, so it misses, is parked and
+  looks up again. Victim data goes only to a swap, never to a return.
+- A set move changes both valid bits of the set, ``mode[n]`` and
+  ``counter[n]`` at E+1. A read that looked up the old state hits a line whose
+  rows are unchanged, which is correct in a read-only cache, or misses and is
+  parked.
+- Only the head has miss work, so a set's second miss is worked only after the
+  first ends, and a way is never chosen twice.
+
+A hit writes ``lru[idx]`` at the edge that ends its S2 cycle, and the last
+write of miss work writes ``lru[idx]`` of its set at L. When both fall on one
+edge for different sets, both are written. For the same set the miss work's
+value wins, so the line just written is the most recent.
 
 Hits and replacement
 --------------------
@@ -330,12 +474,11 @@ Way w hits when ``valid[w][idx]`` is set, the stored address equals the
 request's and the parity is good. Both ways never hit at once. A hit sets
 ``lru[idx]`` to the other way, so ``lru`` names the way to replace next.
 
-The way to replace on a miss is the first invalid way (way 0 before way 1),
-else the first way with bad parity, else ``lru[idx]``. Its line moves to the
-victim buffer only if it is valid, has good parity and the victim buffer is
-enabled. Otherwise it is dropped. A line with bad parity is never moved,
-because its address cannot be trusted. Whether the line is kept is decided at
-the miss edge.
+The way to replace is chosen from the head's lookup at E: the first invalid way
+(way 0 before way 1), else the first way with bad parity, else ``lru[idx]``.
+Its line moves to the victim buffer only if it is valid, has good parity and
+the victim buffer is enabled. Otherwise it is dropped. A line with bad parity
+is never moved, because its address cannot be trusted.
 
 Victim buffer
 -------------
@@ -344,73 +487,61 @@ The victim buffer has ``VICTIM_ENTRIES`` entries, fully associative, with the
 26-bit address and a valid bit per entry in flops and the data in the two
 128x64 SRAMs. New evictions take the entry named by a round-robin pointer,
 which advances after each use and wraps at ``VICTIM_ENTRIES``. A line is
-never in a way and in the victim buffer at once, and at most one entry
+never valid in a way and in the victim buffer at once, and at most one entry
 matches any address.
 
 Miss work
 ---------
 
-The state at the miss edge decides which of three kinds of miss work runs.
+The head's lookup at E decides which of three kinds of miss work runs.
 
-1. Set move. The request hit in the victim buffer, the buffer is enabled,
-   ``mode[n]`` is 0 and ``counter[n]`` + 1 > threshold. The bank clears both
-   valid bits of set idx, sets ``mode[n]``, clears ``counter[n]`` and moves
-   no data. The replayed request then looks up at the alternate index, misses
-   there, hits in the victim buffer and swaps. The other lines of the old set
-   are dropped, which costs only refetches in a read-only cache.
-2. Swap. The request hit victim entry e in any other case. For beats k = 0 to
-   3 the bank reads the way's row {idx, k} and the victim rows {e, k} in one
-   cycle and writes both in the next, crossed over, so the swap takes 8
-   cycles. The way's tag SRAM gets the request's address with parity, the
-   valid bit is set, ``lru[idx]`` is set to the other way, and entry e takes
-   the evicted line's address if that line was kept, or is made invalid.
-   ``counter[n]`` counts up while ``mode[n]`` is 0. Then the queue is
-   replayed.
-3. Fetch. The request missed in the victim buffer, or the buffer is disabled.
-   The bank sends a ``miss_valid`` pulse with the line address at once and
-   clears ``valid[w][idx]``. If the way's line is kept, its four beats move to
-   victim entry ``ptr``, one a cycle (the read of beat k overlaps the victim
-   write of beat k-1), and that entry's tag and valid bit are written with the
-   last beat and ``ptr`` advances. ``fill_ready`` is 1 only after this
-   eviction and until four beats have been taken. Beat k, in order 0 to 3, is
-   written to row {idx, k} of way w. The fourth beat is written together with
-   the tag (address with parity), the valid bit and ``lru[idx]`` (the other
-   way), and the queue is replayed.
+1. Set move. The read hit in the victim buffer, the buffer is enabled,
+   ``mode[n]`` is 0 and ``counter[n]`` + 1 > threshold. At E+1 the bank clears
+   both valid bits of set idx, sets ``mode[n]`` and clears ``counter[n]``, and
+   moves no data. L is E+1. The replay then looks up at the alternate index,
+   misses there, hits in the victim buffer and swaps. The other lines of the
+   old set are dropped, which costs only refetches in a read-only cache.
+2. Swap. The read hit victim entry e in any other case. ``valid[w][idx]`` is
+   cleared at E+1. For beats k = 0 to 3 in turn the bank runs swap read k and
+   swap write k. At L the way's tag SRAM gets the read's address, the valid bit
+   is set, ``lru[idx]`` is set to the other way, entry e takes the evicted
+   line's address if that line was kept or is made invalid, and
+   ``counter[n]`` counts up while ``mode[n]`` is 0.
+3. Fetch. The read missed in the victim buffer, or the buffer is disabled.
+   The bank sends a ``miss_valid`` pulse with the line address in cycle E and
+   clears ``valid[w][idx]`` at E+1. If the way's line is kept, the
+   bank runs eviction reads 0 to 3 into victim entry ``ptr``, and the victim
+   write of beat 3 also writes that entry's tag and valid bit and advances
+   ``ptr``. The fill writes of beats 0 to 3 follow, in order. At L the tag,
+   the valid bit and ``lru[idx]`` (the other way) are written.
 
-.. list-table:: Timing of the miss work, from the miss edge E (edge 4 for an uncontended read)
+.. list-table:: Timing of the miss work from the miss edge E, in a bank without lookups
    :header-rows: 1
-   :widths: 12 64 24
+   :widths: 12 60 28
 
    * - kind
-     - writes
-     - first held request in S1
+     - edges
+     - head in S1 again
    * - set move
-     - both valid bits of the set, ``mode[n]`` and ``counter[n]`` at E+1
-     - E+1
+     - valid bits, ``mode[n]`` and ``counter[n]`` at E+1 = L
+     - E+2
    * - swap
-     - beat k read from both at E+2+2k and written crossed at E+3+2k, the
-       tag, valid bit, LRU bit, victim entry and counter with the last write
-       at E+9
-     - E+9
+     - swap read k at E+2+2k, its victim write and swap write k at E+3+2k,
+       L = E+9
+     - E+10
    * - fetch
-     - ``miss_valid`` in cycle E, ``valid[w][idx]`` cleared at E+1, a kept
-       line's beat k read at E+2+k and written to the victim rows at E+3+k
-       with the entry's tag, valid bit and pointer at E+6, a fill beat taken
-       at edge f written at f+1
-     - one edge after the fourth beat is taken
+     - ``miss_valid`` in cycle E, ``valid[w][idx]`` cleared at E+1, eviction
+       read k at E+2+k and its victim write at E+3+k, the entry's tag at E+6,
+       ``fill_ready`` from cycle E+1 (nothing kept) or E+6, a beat crossing at
+       f written at f+1, L at the write of beat 3
+     - L+1
 
-``fill_ready`` is a flop. It is 1 from cycle E+1 when nothing is evicted and
-from cycle E+6 after an eviction. ``fill_valid`` is not registered in the
-bank. A beat crosses at the edge that ends a cycle in which ``fill_valid`` and
-``fill_ready`` are both 1, ``fill_data`` is captured in the bank's fill
-register at that edge, and ``fill_ready`` falls at the edge of the fourth
-crossing, so beats can cross back to back and never one too many.
-
-A set therefore moves on its (threshold + 1)-th victim hit while in normal
-mode. In normal mode a swap happens only while ``counter[n]`` + 1 does not
-exceed the threshold, so the counter never passes 15 and needs no saturation.
-Counters count only while ``mode[n]`` is 0, and mode bits are cleared only by
-reset.
+Each free edge that a lookup takes instead delays the operations behind it by
+one edge. A set therefore moves on its (threshold + 1)-th victim hit while in
+normal mode. In normal mode a swap happens only while ``counter[n]`` + 1 does
+not exceed the threshold, so the counter never passes 15 and needs no
+saturation. Counters count only while ``mode[n]`` is 0, and mode bits are
+cleared only by reset.
 
 Configuration in the bank
 -------------------------
@@ -422,18 +553,21 @@ and held clear. A ``cfg_invalidate`` pulse clears the valid bits of both ways
 and of the victim buffer one edge after the pin register and keeps mode bits,
 counters and LRU bits. In the cycle in between, the registered pulse masks the
 valid lookup and the victim compare. The spine changes victim enable and
-pulses invalidate only while the whole block is drained.
+pulses invalidate only while the whole block is drained, parked reads
+included.
 
 The registered ``idle`` output is 1 when, in the cycle before, S1, S2 and the
-replay queue were empty and no request arrived at the pins. Miss work always
-holds at least its own request in the queue, so it keeps ``idle`` at 0.
+miss queue were empty and no read arrived at the pins. Miss work always holds
+at least its own read at the head of the queue, and a beat in the fill
+register belongs to miss work, so both keep ``idle`` at 0.
 
 Ordering
 ========
 
 Each port's returns leave in its request order. A port dispatches in its own
-order into the slots of its reorder buffer, each bank answers in its own
-acceptance order, and the slot travels with the request. The slot is
+order into the slots of its reorder buffer, and the slot travels with the
+request. A bank may answer out of order, since a hit passes parked misses, and
+the reorder buffer puts each port's returns back in order. The slot is
 reserved before dispatch, so a bank never waits for space and the ports
 cannot deadlock, and a port has at most 8 reads outstanding. The reorder
 buffer covers the 5-cycle loop from dispatch (edge 2) to drain (edge 6), so
@@ -484,8 +618,9 @@ so no request is taken into a buffer that is being reset and no credit leaves
 for a beat that the reset drops.
 
 Reset clears every valid flag and control register: valid, mode, counter and
-LRU bits (LRU to way 0), victim valid bits and pointer, the replay queue
-count, the sequencer, the skid buffer and reorder slot flags, the fill buffer
+LRU bits (LRU to way 0), victim valid bits and pointer, the miss queue's
+pointers and count, the sequencer with its command register, fill register
+flag and waiting count, the admission counts, the skid buffer and reorder slot flags, the fill buffer
 pointers, pending flags, arbiters and the configuration registers with their
 copies in the banks. Data registers behind a cleared flag keep their contents,
 and so do the SRAMs. The pass-through stages have no reset at all. Their valid
@@ -779,7 +914,7 @@ Bank port budgets
 
 Every bank output comes from a flop. Every bank input is used only in the
 cycle in which it arrives and ends in a register of the bank at the next edge
-(``req_*`` in S1 or the replay queue, ``fill_*`` in the fill register and the
+(``req_*`` in S1, ``fill_*`` in the fill register and the
 sequencer, ``cfg_*`` and ``rst_n`` in plain registers). Each budget therefore
 splits one cycle between the spine and the bank. The bank
 constraints give every input an input delay of 500 ps and every output an
@@ -829,11 +964,11 @@ the spine wire up to its first buffer.
      - out
      - valid 250 ps after the clock
      - 613 ps to the drain check
-   * - ``rst_n``, ``scan_in[2:0]``
+   * - ``rst_n``, ``scan_in[3:0]``
      - in
      - arrives 500 ps after the clock, 363 ps
      - 500 ps
-   * - ``scan_out[2:0]``
+   * - ``scan_out[3:0]``
      - out
      - valid 250 ps after the clock
      - 613 ps
