@@ -109,8 +109,3 @@ sources.VSS = [
     ["M9", 166.070, 208.190], ["M9", 166.070, 210.690], ["M9", 166.070, 213.190], ["M9", 166.070, 215.690], ["M9", 166.070, 218.190],
     ["M9", 216.070, 208.190], ["M9", 216.070, 210.690], ["M9", 216.070, 213.190], ["M9", 216.070, 215.690], ["M9", 216.070, 218.190],
 ]
-
-# OPEN BOUNDS
-[[goal]]
-figure = "bench_hit_behind_miss_cycles"     # a hit that enters its bank behind another port's miss
-max = 9
