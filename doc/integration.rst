@@ -140,9 +140,8 @@ assumes.
 Scan
 ====
 
-The block has 22 scan chains, three in each bank and ten in the spine, with
-644 flops in a bank chain and 724 or 725 in a spine chain, as stitched after
-global placement. Bits 3b+2 to 3b of ``scan_in`` and ``scan_out`` belong to
-bank b, and bits 12 to 21 to the spine. In shift ``scan_en`` is 1,
+The block has 26 scan chains, four in each bank and ten in the spine, as
+stitched after global placement. Bits 4b+3 to 4b of ``scan_in`` and
+``scan_out`` belong to bank b, and bits 16 to 25 to the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
 period. In normal operation ``scan_en`` must be 0.

@@ -273,7 +273,8 @@ takes no reorder slot, gets no return, and the registers cannot be read back.
      - ``CONFLICT_THRESHOLD``
      - ``value[3:0]``
      - 8
-     - applied at once (a set moves on its (threshold + 1)-th victim hit)
+     - applied at once (a set in normal mode moves at a missing read's victim
+       hit after ``threshold`` swaps)
    * - 2
      - ``SENSOR_TRIM``
      - ``value[5:0]``
@@ -365,7 +366,7 @@ behind its port's previous return therefore returns in cycle t+6+c+g+s:
   of it from cycle t+1 on. Round robin gives c at most 3.
 - g is the number of cycles in that time in which its bank's ``req_ready`` is
   0 for the guard. The guard fires at most once in 10 cycles in one bank, so g
-  is at most 1.
+  is at most 1 while c + s is at most 8.
 - s is the number of cycles in that time in which dispatch is stopped for the
   alarm or a configuration drain, or the port has 8 reads outstanding, or 4 in
   that bank.
@@ -419,8 +420,8 @@ its reads out of order, and the reorder buffer restores each port's order.
      - one edge, then the read looks up again at E+2, misses at the alternate
        index and swaps
    * - swap
-     - 8 edges of SRAM work, and the read looks up again at E+10, so an
-       uncontended read served by a swap returns in cycle 18
+     - 8 SRAM operations over 12 edges, and the read looks up again at E+14,
+       so an uncontended read served by a swap returns in cycle 22
    * - fetch
      - the terms below, then the read looks up again one edge after its
        last fill write
@@ -448,12 +449,16 @@ its reads out of order, and the reorder buffer restores each port's order.
        the L2 round trip
    * - a beat in the bank's fill register
      - written at the next free edge
+   * - another bank's eviction and fill under a hit stream
+     - up to about 70 cycles while that bank's beats hold the fill buffer's
+       head (Sintra-TL1 specification, The fill register and fill_ready)
 
 Lookups of other reads delay miss work by one edge for every edge that they
 take, and the guard limits that. Every SRAM operation of miss work waits
 through at most 9 lookups, and the head waits through at most 8 dispatches
 before it looks up again, so a bank under any traffic adds at most 80 cycles
-to a swap, at most 80 to an eviction and fill besides the L2's time, and at
+to a swap, at most 80 to an eviction and fill besides the L2's time and
+another bank's hold of the fill buffer, and at
 most 10 to each replay. A parked read waits for the work and replays of every
 read parked ahead of it in its bank, at most 15.
 
@@ -491,7 +496,11 @@ Reads of a line that miss work changes
 
 Let E be the miss edge of the read at the queue's head, and let another read
 look up in the same bank with the SRAM read at edge r (the edge that ends its
-S1 cycle).
+S1 cycle). The table gives the outcome for the first such read with no other
+miss work between. A replay always looks up the state that the miss work of
+every read parked ahead of it has left, so a second parked read of the same
+line hits where the first fetched or swapped it, and work ahead of a read can
+also evict or drop the line that it finds.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +527,16 @@ S1 cycle).
        else a miss, parked, and a lookup at the alternate index on its replay
 
 In every case a hit returns rows that no miss work is writing.
+
+Versions of a line seen by one port
+-----------------------------------
+
+A hit can pass a parked read of the same port, so without ``INVALIDATE_ALL``
+the order of versions is free: if the L2 changes a line while a port's older
+read of it is parked and the line is dropped before that read's replay, the
+older read can return the newer version and a younger hit the older one. Each
+return is data that the L2 delivered for that line, and after an
+``INVALIDATE_ALL`` every read sees only data delivered after it.
 
 Order among parked reads
 ------------------------

@@ -331,7 +331,8 @@ read is dispatched. When
 a replay hits and the head leaves, the next entry, if any, is the new head and
 waits to replay from the next cycle. A later read of a line that is being
 fetched, swapped or evicted misses in the set and in the victim buffer, is
-parked behind, and hits on its replay.
+parked behind, and looks up again on its replay. A replay sees the state that
+the miss work of every read ahead of it has left.
 
 The queue is a FIFO of 16 entries, each holding a read's address, quad, port
 and slot. Every read that reaches S2 other than a replay is written into the
@@ -379,24 +380,27 @@ The operations are:
        data is written to victim row {ptr, k}.
    * - swap read k
      - read row {idx, k} of way w and victim row {e, k}. At A+1 the way's data
-       is written to victim row {e, k}. The victim SRAM keeps its read output
-       through that write.
+       is written to victim row {e, k}, and the victim data goes into the fill
+       register, which a swap does not otherwise use.
    * - swap write k
-     - write the victim data read for beat k to row {idx, k} of way w. It is
-       offered from A+1 of its read.
+     - write the fill register to row {idx, k} of way w. It is offered from
+       A+2 of its read.
    * - fill write k
      - write the fill register to row {idx, k} of way w. It is offered from
        the edge after beat k crosses.
 
-The last write (swap write 3 or fill write 3) also writes the way's tag SRAM
+An SRAM's read output is used only at the edge after its read, so no output
+has to hold across lookups. The last write (swap write 3 or fill write 3) also
+writes the way's tag SRAM
 with the line address and its parity. That edge is L.
 
 So that miss work always ends, a guard drops ``req_ready``. A waiting count W
 counts the consecutive edges at which an operation in the command register
 found the edge taken by a lookup, or at which the waiting head found a read
 dispatched in its place. W is cleared at an edge where the operation executes,
-the head enters S1, or nothing waits. When W reaches G = 8 at edge g,
-``req_ready`` is 0 in cycle g. No read is dispatched at g+1, so a waiting head
+the head enters S1, or nothing waits. When W becomes G = 8 at edge g,
+``req_ready`` is 0 in cycle g and only then. At g+1 W counts on to 9, which
+does not fire the guard again, and it is cleared at g+1 or g+2. No read is dispatched at g+1, so a waiting head
 enters S1 at g+1, and a waiting operation executes at g+2, since S1 is empty in
 cycle g+1. Because ``req_ready`` is a flop, the guard cannot see a collision
 coming, so a guard cycle counts as contention, like a collision. Its bounds:
@@ -432,10 +436,16 @@ bank. A beat waiting in a bank's fill register holds no buffer entry and no
 credit.
 
 The fill buffer is in order. While a bank's ``fill_ready`` is 0, its beat at
-the buffer's head also holds the beats of other banks behind it. A beat waits
-in the fill register for at most 9 lookups, so a bank holds the buffer's head
-for at most 9 cycles a beat and 36 cycles a line, and then only while it takes
-a read in nearly every cycle. The L2 sees this as credits returned late.
+the buffer's head also holds the beats of other banks behind it. Under a read
+in every cycle of that bank, each eviction read executes within 10 edges of
+being offered, so ``fill_ready`` rises by E+42 at the latest, and each beat
+then waits in the fill register for at most 9 lookups, so beat 3 crosses by
+E+73. A bank can therefore hold the buffer's head for about 70 cycles a line
+(about 30 without an eviction), and only while it takes a read in nearly every
+cycle. The other banks' beats wait as long, and the L2 sees their credits
+returned late. We accept this rather than a fill queue per bank, because the
+hold needs a bank hammered by hits in the middle of its own fetch, and it ends
+by itself.
 
 Safety of the lookups
 ---------------------
@@ -475,7 +485,9 @@ request's and the parity is good. Both ways never hit at once. A hit sets
 ``lru[idx]`` to the other way, so ``lru`` names the way to replace next.
 
 The way to replace is chosen from the head's lookup at E: the first invalid way
-(way 0 before way 1), else the first way with bad parity, else ``lru[idx]``.
+(way 0 before way 1), else the first way with bad parity, else ``lru[idx]``
+as it stands in the head's S2 cycle, which includes the write of a hit at the
+edge that starts that cycle.
 Its line moves to the victim buffer only if it is valid, has good parity and
 the victim buffer is enabled. Otherwise it is dropped. A line with bad parity
 is never moved, because its address cannot be trusted.
@@ -503,7 +515,7 @@ The head's lookup at E decides which of three kinds of miss work runs.
    old set are dropped, which costs only refetches in a read-only cache.
 2. Swap. The read hit victim entry e in any other case. ``valid[w][idx]`` is
    cleared at E+1. For beats k = 0 to 3 in turn the bank runs swap read k and
-   swap write k. At L the way's tag SRAM gets the read's address, the valid bit
+   swap write k, through the fill register. At L the way's tag SRAM gets the read's address, the valid bit
    is set, ``lru[idx]`` is set to the other way, entry e takes the evicted
    line's address if that line was kept or is made invalid, and
    ``counter[n]`` counts up while ``mode[n]`` is 0.
@@ -526,9 +538,9 @@ The head's lookup at E decides which of three kinds of miss work runs.
      - valid bits, ``mode[n]`` and ``counter[n]`` at E+1 = L
      - E+2
    * - swap
-     - swap read k at E+2+2k, its victim write and swap write k at E+3+2k,
-       L = E+9
-     - E+10
+     - swap read k at E+2+3k, its victim write and the fill register at
+       E+3+3k, swap write k at E+4+3k, L = E+13
+     - E+14
    * - fetch
      - ``miss_valid`` in cycle E, ``valid[w][idx]`` cleared at E+1, eviction
        read k at E+2+k and its victim write at E+3+k, the entry's tag at E+6,
@@ -537,9 +549,11 @@ The head's lookup at E decides which of three kinds of miss work runs.
      - L+1
 
 Each free edge that a lookup takes instead delays the operations behind it by
-one edge. A set therefore moves on its (threshold + 1)-th victim hit while in
-normal mode. In normal mode a swap happens only while ``counter[n]`` + 1 does
-not exceed the threshold, so the counter never passes 15 and needs no
+one edge. The counter counts swaps, not victim hits, since a parked read can
+victim-hit and then hit on its replay after a swap ahead of it. A set in normal
+mode therefore moves at the head's victim hit after ``threshold`` swaps. In
+normal mode a swap happens only while ``counter[n]`` + 1 does not exceed the
+threshold, so the counter never passes 15 and needs no
 saturation. Counters count only while ``mode[n]`` is 0, and mode bits are
 cleared only by reset.
 

@@ -48,9 +48,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY          ?= 0.60
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scan_stitch.tcl
-# spine chains on scan_in[21:12]; the lower bits belong to the banks
+# spine chains on scan_in[25:16]; the lower bits belong to the banks
 export SCAN_CHAINS             = 10
-export SCAN_FIRST_PORT         = 12
+export SCAN_FIRST_PORT         = 16
 export POST_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/place_report.tcl
 
 # FINAL REPORT
