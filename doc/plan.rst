@@ -690,9 +690,10 @@ Bank outline
 
 The first cut sized the bank for 22,000 cells, and the first placement of
 that outline was only 41% full (run 003), against the 53% that a partition
-starts at. We re-derived the outline from the measured area.
+starts at. We derived the outline from the measured area instead, and derived
+it again for revision 2, whose miss queue adds 465 flops.
 
-.. list-table::
+.. list-table:: Bank outline of revision 2 (synthesis and floorplan of run 013)
    :header-rows: 1
    :widths: 52 48
 
@@ -706,22 +707,25 @@ starts at. We re-derived the outline from the measured area.
      - 175.6 um2
    * - SRAMs
      - 3,706.8 um2
-   * - standard cells after the scan swap, 32 victim entries (run 005)
-     - 1,220 um2
-   * - tap cells
-     - 53 um2
+   * - standard cells after the scan swap and taps, 7,990 cells with 2,397
+       flops at synthesis
+     - 1,488 um2
    * - core needed at 53% utilization
-     - (3,707 + 1,220 + 53) / 0.53 = 9,400 um2
-   * - width at height:width 1.3:1
-     - (9,400 / 1.3)^0.5 = 85.0 um, rounded up to the grid, 50 x 1.728 = 86.4 um
+     - (3,707 + 1,488) / 0.53 = 9,802 um2
+   * - width at height:width 1.3:1, core 0.864 um narrower and 0.54 um lower
+       than the outline
+     - 87.4 um, rounded up to the grid, 51 x 1.728 = 88.128 um
    * - height
-     - 1.3 x 86.4 = 112.32 um = 585 x 0.192 um
+     - 1.3 x 88.128 = 114.566 um, to the grid 597 x 0.192 = 114.624 um
    * - outline
-     - 86.4 x 112.32 um = 9,704 um2, ratio 1.300
+     - 88.128 x 114.624 um = 10,101.6 um2, ratio 1.301
    * - core
-     - 8 sites and one row inside the outline, 85.536 x 111.78 um
+     - 8 sites and one row inside the outline, 87.264 x 114.084 um = 9,955.5 um2
    * - utilization at the start
-     - 52.8% (run 006)
+     - 52.2% (run 013)
+
+With 50 grid steps the bank would start at 54.3%, so 51 steps are the
+nearest to 53% at the ratio of 1.3, and the height follows the ratio.
 
 The x grid of 1.728 um is the least common multiple of the 0.054 um site and
 the pitches of the vertical layers M1 and M3 (0.036 um), M5 (0.048 um) and M7
@@ -776,31 +780,35 @@ had to cross the line at the sensor's south edge and overflowed at the
 sensor's corners, because the fill broadcast, the crossbar's fan-out and the
 clock taps add to our count and the lanes also hold cells.
 
-The spine is now 40 x 1.728 = 69.12 um wide. The sensor sits on the 1.728 um
-grid as near the centre as it can (origin 112.32, 109.44 um), which leaves
-lanes of 21.192 um and 21.928 um beside the keep-out. They give 588 + 609
-tracks on M3 and 441 + 456 on M5, 2,094 vertical tracks in all, twice the
-first spine's, and M7 crosses the keep-out. With this spine the top routes
-with no global overflow (run 010).
+The spine was then made 40 x 1.728 = 69.12 um wide, and with it the top
+routed with no global overflow (run 010). For revision 2 it is 42 x 1.728 =
+72.576 um. The wider bank alone would have put the east and west bank columns
+91 x 1.728 um apart, which is not a multiple of the 5.184 um pitch of the
+top's M7 pairs, so that the banks would meet different strap patterns. Two
+more grid steps give 93 x 1.728 = 160.704 um = 31 x 5.184 um, and more room
+for wiring. The sensor sits on the 1.728 um grid as near the centre as it can
+(origin 115.776, 111.744 um), which leaves lanes of 22.92 um and 23.656 um
+beside the keep-out. They give 636 + 657 tracks on M3 and 477 + 492 on M5,
+2,262 vertical tracks in all, and M7 crosses the keep-out.
 
-.. list-table:: Top outline
+.. list-table:: Top outline (revision 2)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - figure
    * - width
-     - 1.728 + 86.4 + 69.12 + 86.4 + 1.728 = 245.376 um = 142 x 1.728 um
+     - 1.728 + 88.128 + 72.576 + 88.128 + 1.728 = 252.288 um = 146 x 1.728 um
    * - height
-     - 1.152 + 112.32 + 11.904 + 112.32 + 1.254 = 238.95 um = 885 rows of 0.27 um
+     - 1.152 + 114.624 + 11.904 + 114.624 + 1.236 = 243.54 um = 902 rows of 0.27 um
    * - bank origins
-     - x 1.728 and 157.248 um, y 1.152 and 125.376 um (on both grids)
+     - x 1.728 and 162.432 um, y 1.152 and 127.68 um (on both grids)
    * - channels between the north and south banks
      - 11.904 um = 62 x 0.192 um
    * - edge margins
      - at least 1.08 um (four rows) north and south, one grid step east and west
    * - die
-     - 245.376 x 238.95 um = 58,633 um2
+     - 252.288 x 243.54 um = 61,442 um2
 
 The spine's north half holds the skid buffers and ``tl1_cfg``, the centre the
 sensor, the alarm register, the crossbar, the L2 arbiter and fill buffer (at
@@ -808,9 +816,20 @@ the mouth of the west channel) and the clock tree's centre tap, and the south
 half the reorder buffers and return registers. The alarm register is held to
 a 4 um square outside the keep-out at the sensor's ``alarm`` pin, and the
 crossbar registers to a 4 um band across the spine just north of it, midway
-between the request pins of the north and south banks. The placer arranges the rest. In run 007
-(placement with ideal clocks) both pass-through stages landed in the north
-half, and the south half of the spine was 55% full.
+between the request pins of the north and south banks. The placer arranges the
+rest, except the two pass-through stages, which are placed by design.
+
+Each pin segment of the pass-through bus has 418 ps (Port budgets), and the
+segment between the stages a whole cycle less uncertainty, 863 ps. The bus
+runs the whole height of the die from its north pins to its south pins, about
+240 um. We therefore put stage 1 at the north pins and stage 2 at the south
+pins, so that each pin segment is a few microns of wire and the long run falls
+in the cycle between the stages, where repeaters take about a third of it. Each
+stage's 288 data registers are held in a band across the spine at its edge of
+the core, sized for the registers at 30% density (5.13 um tall), which leaves
+room for the repair buffers beside them. At half density the band was so full
+that legalization after global routing failed (run 013). In run 007, with no
+bands, both stages landed in the north half of the spine.
 
 Pins
 ----

@@ -65,7 +65,8 @@ hold_in_region crossbar $crossbar_box u_req_xbar.*
 # PASS-THROUGH STAGES
 # Each pin segment has 418 ps and the segment between the stages a whole cycle, so stage 1
 # sits at the north pins, stage 2 at the south pins, and the bus runs the die's height between
-# them. Each stage's band spans the spine and is sized for its registers at half density.
+# them. Each stage's band spans the spine and is sized for its registers at 30% density, which leaves room
+# for the repair buffers that the placer must put beside them.
 proc stage_band {name pattern edge} {
   set block [ord::get_db_block]
   set dbu $::fp(dbu)
@@ -80,7 +81,7 @@ proc stage_band {name pattern edge} {
   set core [$block getCoreArea]
   set x0 [expr {$::fp(spine_x0) + 1.0}]
   set x1 [expr {$::fp(spine_x1) - 1.0}]
-  set height [expr {ceil($area / 0.5 / ($x1 - $x0) / $row) * $row}]
+  set height [expr {ceil($area / 0.3 / ($x1 - $x0) / $row) * $row}]
   if {$edge eq "north"} {
     set y1 [expr {double([$core yMax]) / $dbu}]
     set y0 [expr {$y1 - $height}]
