@@ -112,9 +112,9 @@ Spine
 
 The spine was planned at about 13,000 cells. Its flops and multiplexers alone
 came to about 15,000 (Design review of the implementation plan, DR12). The
-first synthesis gave 22,066 cells (run 002), and the spine now synthesizes to
-about 22,450 cells with 7,246 flops, within the top's limit of 26,000 planned
-cells. It contains:
+first synthesis gave 22,066 cells (run 002), and the spine of revision 2
+synthesizes to 22,911 cells with 7,310 flops (run 013), within the top's
+limit of 45,000. It contains:
 
 - ``tl1_port_in``, one per port, is a two-entry skid buffer holding
   {addr, quad, tag, cfg}. Its ready output is a flop that is 1 when the second
@@ -156,11 +156,12 @@ cells. It contains:
 Bank
 ----
 
-The plan set a bank at about 22,000 cells. A bank synthesizes to 7,124 cells
-with 1,932 flops at 32 victim entries (run 005). Line data lives in the six
-SRAMs, so the logic is the tag compare, the victim tags, the conflict counters
-and the sequencer, and the hold buffers on the SRAM inputs come only with
-repair after the clock tree. It contains:
+The plan set a bank at about 22,000 cells. Revision 1 synthesized to 7,124
+cells with 1,932 flops at 32 victim entries (run 005), and revision 2 to 7,990
+cells with 2,397 flops (run 013), within the bank's limit of 18,000. Line
+data lives in the six SRAMs, so the logic is the tag compare, the victim tags,
+the conflict counters, the miss queue and the sequencer, and the hold buffers
+on the SRAM inputs come only with repair after the clock tree. It contains:
 
 - ``tl1_bank_index`` reads the set's mode bit, forms the XOR hash and selects
   the index in time for the SRAM address pins.
@@ -658,16 +659,14 @@ The block has full scan. Flops are swapped for scan flops after the
 floorplan and stitched by location after global placement, in each bank and
 in the top. Chains are balanced and kept to about 800 flops or fewer.
 
-- A bank has 1,932 flops at 32 victim entries, in three chains of 644
-  (``scan_in[2:0]``, ``scan_out[2:0]``, run 006). The bank's RTL ties
+- A bank has 2,397 flops at 32 victim entries, 465 more than revision 1 for
+  the miss queue and its control, in four chains of 599 or 600
+  (``scan_in[3:0]``, ``scan_out[3:0]``, run 013). The bank's RTL ties
   ``scan_out`` to 0, and the chains are stitched in its layout.
-- The spine has 7,246 flops: 4,432 in the reorder buffers, 540 in the return
-  registers, 1,333 in the L2 arbiter (1,040 of them in the fill buffer), 578
-  in the pass-through stages, 298 in the skid buffers and 65 in the crossbar,
-  configuration, alarm and reset registers. Ten chains of 724 or 725 hold
-  them (run 007).
-- The top has 22 scan ports. Bits 3b+2 to 3b of ``scan_in`` and ``scan_out``
-  belong to bank b (bits 0 to 11), and bits 12 to 21 are the spine chains.
+- The spine has 7,310 flops, 64 more than revision 1 for the admission counts
+  and their free flags, in ten chains of 731 (run 013).
+- The top has 26 scan ports. Bits 4b+3 to 4b of ``scan_in`` and ``scan_out``
+  belong to bank b (bits 0 to 15), and bits 16 to 25 are the spine chains.
   The top's RTL passes the bank chains through and ties the spine chain
   outputs to 0 until stitching.
 

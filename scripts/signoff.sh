@@ -15,8 +15,10 @@ step top_layout make top-final
 
 # SIGN-OFF
 # Full runs, one at a time, into sign-off's own folders, where the top's levels check finds the bank's run.
-step bank_signoff signoff run signoff/tl1_bank.toml -j "$SIGNOFF_CORES"
-step top_signoff signoff run signoff/tl1_top.toml -j "$SIGNOFF_CORES"
+# SIGNOFF_RECORD=1 writes their figures to runs/signoff.csv.
+record=${SIGNOFF_RECORD:+--record}
+step bank_signoff signoff run signoff/tl1_bank.toml -j "$SIGNOFF_CORES" $record
+step top_signoff signoff run signoff/tl1_top.toml -j "$SIGNOFF_CORES" $record
 
 # OWN CHECKS
 step flat_timing make flat-timing
