@@ -246,39 +246,203 @@ work and the plan's floorplan, pin and grid sections.
        script's comment, the plan and the integration notes now say so.
      - sensor check (``sensor_clearance``)
 
+Revision 2 of the bank (hits under a miss) changed how a bank orders its
+work. The change was reviewed first against the plan's own rows HR1 to HR5,
+and then by one reviewer with no part in it, who had only the statement of
+work and the new specification and worked concrete cases through it edge by
+edge (rows RV1 to RV10). Every fix is in the specification.
+
+.. list-table:: Review of revision 2
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - HR1
+     - serious
+     - A guard that waits for a cycle with no read still lands on waiting
+       reads, because ``req_ready`` is a flop. Port 0 streams hits to bank 0
+       while a fill beat waits, the guard drops ready, and a four-hit
+       collision after it takes 10 cycles.
+     - A guard cycle counts as contention. It fires only after G = 8 lookups
+       in a row with miss work waiting, at most once in 10 cycles. A hit with
+       a guard cycle and nothing else takes 7, a four-hit collision without
+       one at most 9.
+     - @HR1@
+   * - HR2
+     - serious
+     - With one fill register and ``fill_ready`` falling only at the fourth
+       crossing, beat 1 crosses while a lookup holds the SRAMs and overwrites
+       beat 0, so a row never gets its quad or the work never ends.
+     - ``fill_ready`` is a flop that falls at a crossing exactly when S1 is
+       valid in that cycle, so a beat that cannot be written at the next edge
+       stays in the fill register and no beat follows it.
+     - @HR2@
+   * - HR3
+     - minor
+     - The miss queue takes a bank from 1,932 to 2,397 flops, about 800 in
+       each of three chains.
+     - Four chains a bank (599 or 600 flops) and 26 top scan ports.
+     - scan shift simulation of all 26 chains, floorplan check (``scan_chains``)
+   * - HR4
+     - minor
+     - The in-order fill buffer lets a beat held by one bank under a hit
+       stream block every other bank's beats and the L2's credits.
+     - The longest hold is stated: about 70 cycles a line with an eviction,
+       and only under a read in nearly every cycle of that bank.
+     - @HR4@
+   * - HR5
+     - minor
+     - A read of the line being replaced hits old data or misses depending on
+       its offset from the miss edge, and the reference model must know
+       which.
+     - Stated in the interface: an old-data hit when its SRAM read is at E+1
+       or earlier, else parked, then swapped or fetched again.
+     - @HR5@
+   * - RV1
+     - serious
+     - The protocol models still checked revision 1, whose reads were held
+       during miss work. A read at E+1 hits the old line in the RTL but misses
+       in the model.
+     - The bank pipeline model is redone for revision 2 with the queue,
+       admission, command register, guard and fill register, with fault
+       switches.
+     - ``make model`` (Protocol model counterexamples)
+   * - RV2
+     - serious
+     - The added flops were not carried into the outline, the chains or the
+       pin counts.
+     - The bank outline is derived again from the synthesized area (88.128 x
+       114.624 um, 52.2% at the start), with four chains and 26 top scan
+       ports.
+     - run 013, floorplan check
+   * - RV3
+     - minor
+     - The stated fill-buffer hold of 36 cycles a line left out the eviction:
+       with a read every cycle, eviction reads wait 9 lookups each and the
+       head is held about 67 cycles.
+     - The bound includes the eviction (``fill_ready`` by E+42, beat 3 by
+       E+73), and the interface lists it as a term of another bank's fetch.
+     - @HR4@
+   * - RV4
+     - minor
+     - If ``req_ready`` stays 0 while W is at or above G, guard cycles come in
+       pairs and each latency figure grows by one.
+     - ``req_ready`` is 0 only in the cycle that starts where W becomes 8. W
+       counts on to 9 and is cleared at the next execution.
+     - @HR1@
+   * - RV5
+     - minor
+     - A swap write that waits 9 lookups relies on the victim SRAM holding its
+       read output through a write and eight idle edges, which the kit's view
+       does not promise.
+     - The victim beat goes into the fill register at the edge after its read,
+       and the swap write takes it from there. No SRAM output is used later
+       than the edge after its read.
+     - @RV5@
+   * - RV6
+     - minor
+     - With two parked reads of one line the stated replay outcomes were wrong
+       for the second read, and one sentence contradicted the safety rules.
+     - A replay sees the state left by all work ahead of it, and the table
+       gives outcomes for the first such read.
+     - @RV6@
+   * - RV7
+     - minor
+     - "A set moves on its (threshold + 1)-th victim hit" fails when a parked
+       read victim-hits and then hits after a swap ahead of it.
+     - The counter counts swaps, and a set moves at the head's victim hit
+       after ``threshold`` swaps.
+     - ``+test=victim``
+   * - RV8
+     - minor
+     - When the replacement reads ``lru[idx]`` was not stated: a hit one cycle
+       ahead in the same set changes the way chosen.
+     - Replacement uses ``lru[idx]`` as it stands in the head's S2 cycle,
+       including a hit's write at the edge that starts it.
+     - @RV8@
+   * - RV9
+     - minor
+     - The testbench plan still expected 25 cycles behind a miss and asserted
+       no bound on hits during miss work.
+     - The bench asserts the latency rule on every covered hit, with the
+       directed runs listed under Verification in the specification.
+     - @RV9@
+   * - RV10
+     - minor
+     - One port can get a newer version of a line for an older read and an
+       older one for a younger read, and the interface did not say so.
+     - The order of versions is stated to be free without
+       ``INVALIDATE_ALL``. No change to the hardware.
+     - interface specification (Versions of a line seen by one port)
+
 Protocol model counterexamples
 ==============================
 
 Each protocol model has a switch per fix, and with the switch set the model
-must end in the counterexample below (``make model-faults``). Each trace is
-also a case in the bench (DR3 in ``+test=random``, DR4 in ``+test=config``,
-DR5 in ``+test=parity``).
+must end in the counterexample below (``make model``, which fails if a
+variant passes). The traces are written out as directed bench cases in
+``model/murphi/README.rst`` (Bench cases), and the bench run that covers each
+is named here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 62
+   :widths: 28 8 44 20
 
    * - model, switch
      - item
      - counterexample
+     - bench
    * - messages, ``REGISTERED_READY``
      - DR3
      - A bank misses and the request register loads while ready is low. Ready
-       is then high for two edges. The L2 accepts at the first, the register
-       sees the flopped ready only at the second, and the L2 accepts the same
-       id again.
-   * - messages, ``UNDRAINED_INVALIDATE``
+       is then high for two edges, and the L2 accepts the same id twice.
+     - ``+test=random``
+   * - messages and bank pipeline, ``UNDRAINED_INVALIDATE``
      - DR4
-     - A fetch has taken its first beat when the invalidate is applied, and
-       the second beat carries the new version of the line.
-   * - bank pipeline, ``UNDRAINED_INVALIDATE``
-     - DR4
-     - The invalidate reaches the bank at the edge where S2 misses. The fetch
-       goes ahead, sets the valid bit after the clear, and the replayed
-       request hits stale data.
+     - The invalidate lands during a fetch, the fetch sets the valid bit after
+       the clear, and a later read hits stale data.
+     - ``+test=config``
    * - bank pipeline, ``EVICT_BAD_PARITY``
      - DR5
-     - Line 0 is filled into way 0, and a parity error on the tag write of
-       line 1 into way 1 of the same set turns that tag into line 0. The
-       replayed request misses again, the bad way is moved to the victim
-       buffer as line 0, and line 0 is then held twice.
+     - A parity error turns one line's tag into another line, the bad way is
+       moved to the victim buffer, and a line is held twice.
+     - ``+test=parity``
+   * - bank pipeline, ``VALID_CLEAR=4``
+     - HR5
+     - The replaced way's valid bit cleared at E+4: a read looking up at E+4
+       still sees the way valid and returns a row that swap write 0 wrote.
+     - @CX_CLEAR@
+   * - bank pipeline, ``VALID_CLEAR_AFTER_WRITE``
+     - HR5
+     - The valid bit cleared after the first fill write: the evicted line is
+       valid in its way while it also takes the victim entry.
+     - @CX_CLEAR@
+   * - bank pipeline, ``QUEUE_SHORT``
+     - RV2
+     - A queue of one entry fewer than the admission limit allows: the last
+       read to miss finds no free tail entry.
+     - @CX_QUEUE@
+   * - bank pipeline, ``FILL_READY_LATE``
+     - HR2
+     - ``fill_ready`` falls only after the last beat: a lookup takes the edge
+       after a crossing and the next beat overwrites the one not yet written.
+     - @CX_FILL@
+   * - bank pipeline, ``FILL_READY_IN_EVICTION``
+     - HR2
+     - ``fill_ready`` also during the eviction: the free edge goes to an
+       eviction read and the next beat overwrites the waiting one.
+     - @CX_FILL@
+   * - bank pipeline, ``NO_GUARD``
+     - HR1
+     - ``req_ready`` never dropped: a waiting head is passed over by more than
+       G dispatches.
+     - @CX_GUARD@
+   * - bank pipeline, ``VICTIM_WRITE_THROUGH``
+     - RV5
+     - A victim SRAM that shows written data on its output: the swap writes
+       the evicted line's data back into the way.
+     - @CX_SWAP@

@@ -1164,57 +1164,63 @@ Protocol models
 
 The in-order return across banks, the miss and fill sequence with credits,
 and the replay rule were model-checked in Murphi before their RTL was written
-(``model/murphi/``, run by ``make model`` outside CI). The message model
-follows two ports, two banks and the L2 without a clock. The bank pipeline
-model is one bank cycle by cycle, with two sets, two ways, four lines, two
-victim entries and two beats a line. They check data and order, the L2 id
-and credit rules, that a line is held in one place at most, liveness and
-deadlock.
+(``model/murphi/``, run by ``make model`` outside CI), and both models were
+redone for revision 2 before its RTL was integrated. The message model
+follows two ports, two banks and the L2 without a clock, with hits that pass
+a parked miss and R reads a port and bank. The bank pipeline model is one
+bank edge by edge, with two ports, R = 2, a queue of four, G = 2, two sets,
+two ways, four lines, one victim entry and two beats a line, and with S1 and
+S2, the replay flag, the command register and its free edges, the victim
+write after a read, the fill register rule, the guard, the valid clear and
+set, the set move, the swap and the fetch. They check that no hit returns
+rows under a write, that every read is answered once with its line, that the
+queue and the fill register never overflow, that a line is held in one place
+at most, bounded waits of G + 1 lookups and G dispatches, liveness (in a
+smaller bank run) and deadlock.
 
-.. list-table:: Protocol model results (4 threads)
+.. list-table:: Protocol model results of revision 2 (4 threads)
    :header-rows: 1
-   :widths: 24 18 18 40
+   :widths: 30 18 18 34
 
    * - model
      - states
      - time
      - result
    * - messages
-     - 1,738,016
-     - 51 to 61 s
+     - 7,383,264
+     - 145 to 149 s
      - no error, liveness proved
    * - bank pipeline
-     - 1,770,256
-     - 95 to 117 s
+     - 9,721,586
+     - 143 to 203 s
+     - no error
+   * - bank pipeline, one set, drain
+     - 1,184,316
+     - 65 to 100 s
      - no error, liveness proved
+   * - bank pipeline, invalidate and victim enable
+     - 5,304,348
+     - 83 to 91 s
+     - no error
+   * - bank pipeline, tag parity
+     - 2,776,609
+     - 45 to 51 s
+     - no error
 
-The models found no counterexample on this specification. With the fix of
-DR3, DR4 or DR5 switched off, each ends in that item's counterexample
-(Sintra-TL1 design review). The bank pipeline model fixes the timing that the
-specification left open as follows, and passes:
+The models found no counterexample on this specification. With a fix
+switched off, each ends in its counterexample (Sintra-TL1 design review,
+Protocol model counterexamples). The valid clear of the replaced way has a
+margin: it still passes at E+3, and fails at E+4, where the swap's first
+write meets it. Where the specification was silent, the model writes the
+queue's tail at the edge that ends S2, lets W count only an operation that
+is offered, fires the guard only in the cycle in which W becomes G, and
+chooses the way to replace from the valid bits registered into S2. The RTL
+does the same.
 
-- the first held request enters S1 at the edge of the last write of the miss
-  work, and ``req_ready`` returns in the cycle after,
-- a swap takes two cycles a beat, and writes the tag, valid bit, LRU bit,
-  victim entry and counter with the last data write,
-- a fill beat is written one edge after it is taken, the last one with the
-  tag, valid bit and LRU bit,
-- a tag error is injected only into a tag write, as the tag SRAM model does,
-  and never changes a tag at rest,
-- the invalidate and the victim-enable toggle reach the bank only while it is
-  idle, which stands for the drain.
-
-Three of its choices differ from the RTL without a difference that a request
-can see, because nothing looks up the bank during miss work. The model clears
-the way's valid bit at the miss edge (the RTL one edge later), copies an
-evicted line at one beat per two cycles and clears the target entry's valid
-bit at its first write (the RTL copies a beat a cycle and writes the entry's
-tag and valid bit with the last), and registers ``fill_valid`` before use
-(the RTL does not, see Miss work).
-
-The models leave out reset in mid-traffic (with the fill beats ignored and
-credits withheld during reset), configuration packets other than the
-invalidate and the victim-enable toggle, threshold changes, the alarm stall,
-the pass-through bus, the north skid buffers, exact cycle counts, latency and
-throughput, and corruption of more than one tag bit or of a victim tag. The
-testbench covers all of these but the last, which no test reaches.
+The models leave out reset in mid-traffic, the alarm stall, threshold
+changes, the north skid buffers, the pass-through bus, exact latency and
+throughput beyond the bounds G and G + 1, starvation without the guard (which
+needs more ports than the model has), more than one tag bit in error, and
+the swap's path through the fill register (the model takes the swap data
+from the victim SRAM's held output, as this specification stood before the
+review row RV5, one edge earlier a beat). The testbench covers these.

@@ -151,3 +151,23 @@ die area in um2.
      - 0
      - 58,633
      - :doc:`012_full_signoff_both_levels`
+   * - 013
+     - tl1_bank
+     - routed, GDS, layout and logic sign-off checks
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`013_revision2_layout`
+   * - 013
+     - tl1_top
+     - routed, GDS, layout and logic sign-off checks
+     - +75.2
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`013_revision2_layout`

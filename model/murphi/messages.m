@@ -7,8 +7,9 @@ const
   CREDITS        : 2;      -- fill buffer entries and L2 credits (8 in the design)
   BEATS          : 2;      -- fill beats per line (4 in the design)
   VERSIONS       : 2;
-  INFLIGHT       : 3;      -- bank pin request, S1 and S2
-  QUEUE          : 3;
+  R              : 2;      -- admission count per port and bank (4 in the design)
+  INFLIGHT       : PORTS * R;
+  QUEUE          : PORTS * R;
 
   -- Fault switches. Setting REGISTERED_READY loads the L2 request register from
   -- a flopped l2_req_ready; setting UNDRAINED_INVALIDATE applies an invalidate
@@ -21,6 +22,7 @@ type
   Port    : 0..PORTS-1;
   Bank    : 0..BANKS-1;
   Line    : 0..BANKS*LINES_PER_BANK-1;
+  Address : 0..BANKS*LINES_PER_BANK+BANKS-1;   -- and one line per bank that always hits
   Slot    : 0..SLOTS-1;
   Tag     : 0..1;
   Version : 0..VERSIONS-1;
@@ -44,7 +46,7 @@ type
   Request : record
     port : Port;
     slot : Slot;
-    line : Line;
+    line : Address;
   end;
 
   Work  : enum { NONE, SWAP, EVICT, FILL };
@@ -56,7 +58,7 @@ type
   end;
 
   BankState : record
-    inflight       : array [0..INFLIGHT-1] of Request;
+    inflight       : array [0..INFLIGHT-1] of Request;   -- dispatched, not looked up
     inflight_count : 0..INFLIGHT;
     queue          : array [0..QUEUE-1] of Request;
     queue_count    : 0..QUEUE;
@@ -95,7 +97,7 @@ var
   credits      : -1..CREDITS+1;
 
 -- HELPERS
-function bank_of(line : Line) : Bank;
+function bank_of(line : Address) : Bank;
 begin
   return line % BANKS;
 end;
@@ -124,9 +126,21 @@ begin
   return true;
 end;
 
-function accepts(b : Bank) : boolean;
+-- Reads of port p that bank b has not answered yet
+function in_bank(p : Port; b : Bank) : 0..SLOTS;
+var count : 0..SLOTS;
 begin
-  return banks[b].work = NONE & banks[b].queue_count = 0 & banks[b].inflight_count < INFLIGHT;
+  count := 0;
+  for i := 0 to SLOTS-1 do
+    if i < ports[p].count then
+      alias e : ports[p].slots[(ports[p].drain + i) % SLOTS] do
+        if !e.written then
+          if e.bank = b then count := count + 1; end;
+        end;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function fifo_beats(b : Bank) : 0..CREDITS;
@@ -210,9 +224,9 @@ begin
   config_head := true;
 end;
 
-ruleset p : Port; l : Line do
+ruleset p : Port; l : Address do
   rule "crossbar issues"
-    ports[p].count < SLOTS & !stalled() & accepts(bank_of(l))
+    ports[p].count < SLOTS & !stalled() & in_bank(p, bank_of(l)) < R
   ==>
   var b : Bank;
       s : Slot;
@@ -252,102 +266,100 @@ ruleset p : Port do
 end;
 
 -- BANK ACCEPTANCE
-ruleset b : Bank do
-  rule "bank answers a hit"
-    banks[b].work = NONE & banks[b].inflight_count > 0
-    & cache[banks[b].inflight[0].line].place = IN_WAY
-  ==>
-  var r : Request;
-  begin
-    r := banks[b].inflight[0];
+-- A line past the tracked ones stands for the other lines of the bank, which
+-- are present and never change.
+function present(a : Address) : boolean;
+begin
+  if a > BANKS*LINES_PER_BANK-1 then return true; end;
+  return cache[a].place = IN_WAY;
+end;
+
+procedure answer(b : Bank; r : Request);
+begin
+  if r.line <= BANKS*LINES_PER_BANK-1 then
     if isundefined(cache[r.line].version) then
       error "hit on a line that holds no data";
     end;
     assert cache[r.line].version = memory[r.line] "hit returns stale data";
+  end;
 
-    alias e : ports[r.port].slots[r.slot] do
-      if isundefined(e.written) then
-        error "answer for a free reorder slot";
-      end;
-      if e.written then
-        error "second answer for one reorder slot";
-      end;
-      if e.bank != b then
-        error "answer from a bank other than the one issued to";
-      end;
-      e.written := true;
-      undefine e.bank;
+  alias e : ports[r.port].slots[r.slot] do
+    if isundefined(e.written) then
+      error "answer for a free reorder slot";
     end;
+    if e.written then
+      error "second answer for one reorder slot";
+    end;
+    if e.bank != b then
+      error "answer from a bank other than the one issued to";
+    end;
+    e.written := true;
+    undefine e.bank;
+  end;
+end;
 
+procedure start_work(b : Bank; x : Line);
+begin
+  assert banks[b].work = NONE "miss work for a second read";
+  banks[b].miss_line := x;
+  if cache[x].place = IN_VICTIM then
+    banks[b].work := SWAP;
+  else
+    if pending[b] then
+      error "miss pulse while the previous one is pending";
+    end;
+    pending[b] := true;
+    banks[b].work := EVICT;
+    banks[b].beats := 0;
+  end;
+end;
+
+-- A read looks up in dispatch order. A hit is answered at once, also while
+-- the bank works on a miss, and a miss is parked at the queue's tail. Miss
+-- work runs only for the queue's head.
+ruleset b : Bank do
+  rule "bank looks up a read"
+    banks[b].inflight_count > 0
+  ==>
+  var r : Request;
+  begin
+    r := banks[b].inflight[0];
     for i := 0 to INFLIGHT-2 do
       banks[b].inflight[i] := banks[b].inflight[i+1];
     end;
     undefine banks[b].inflight[INFLIGHT-1];
     banks[b].inflight_count := banks[b].inflight_count - 1;
-  end;
 
-  -- A miss moves everything in flight, and whatever is still waiting to be
-  -- replayed, into the replay queue in order.
-  rule "bank takes a miss"
-    banks[b].work = NONE & banks[b].inflight_count > 0
-    & cache[banks[b].inflight[0].line].place != IN_WAY
-  ==>
-  var held  : array [0..INFLIGHT+QUEUE-1] of Request;
-      count : 0..INFLIGHT+QUEUE;
-      x     : Line;
-  begin
-    x := banks[b].inflight[0].line;
-    count := 0;
-    undefine held;
-    for i := 0 to INFLIGHT-1 do
-      if i < banks[b].inflight_count then
-        held[count] := banks[b].inflight[i];
-        count := count + 1;
-      end;
-    end;
-    for i := 0 to QUEUE-1 do
-      if i < banks[b].queue_count then
-        held[count] := banks[b].queue[i];
-        count := count + 1;
-      end;
-    end;
-    if count > QUEUE then
-      error "replay queue overflow";
-    end;
-    undefine banks[b].queue;
-    for i := 0 to QUEUE-1 do
-      if i < count then
-        banks[b].queue[i] := held[i];
-      end;
-    end;
-    banks[b].queue_count := count;
-    undefine banks[b].inflight;
-    banks[b].inflight_count := 0;
-
-    banks[b].miss_line := x;
-    if cache[x].place = IN_VICTIM then
-      banks[b].work := SWAP;
+    if present(r.line) then
+      answer(b, r);
     else
-      if pending[b] then
-        error "miss pulse while the previous one is pending";
+      if banks[b].queue_count >= QUEUE then
+        error "miss queue overflow";
       end;
-      pending[b] := true;
-      banks[b].work := EVICT;
-      banks[b].beats := 0;
+      banks[b].queue[banks[b].queue_count] := r;
+      banks[b].queue_count := banks[b].queue_count + 1;
+      if banks[b].queue_count = 1 then
+        start_work(b, r.line);
+      end;
     end;
   end;
 
-  rule "bank replays"
-    banks[b].work = NONE & banks[b].queue_count > 0 & banks[b].inflight_count < INFLIGHT
+  rule "bank replays the head"
+    banks[b].work = NONE & banks[b].queue_count > 0
   ==>
+  var r : Request;
   begin
-    banks[b].inflight[banks[b].inflight_count] := banks[b].queue[0];
-    banks[b].inflight_count := banks[b].inflight_count + 1;
-    for i := 0 to QUEUE-2 do
-      banks[b].queue[i] := banks[b].queue[i+1];
+    r := banks[b].queue[0];
+    if present(r.line) then
+      answer(b, r);
+      for i := 0 to QUEUE-2 do
+        banks[b].queue[i] := banks[b].queue[i+1];
+      end;
+      undefine banks[b].queue[QUEUE-1];
+      banks[b].queue_count := banks[b].queue_count - 1;
+    else
+      start_work(b, r.line);
     end;
-    undefine banks[b].queue[QUEUE-1];
-    banks[b].queue_count := banks[b].queue_count - 1;
   end;
 end;
 
@@ -532,7 +544,15 @@ invariant "at most one line of beats per fetch"
 cover "fill buffer out of credits" credits = 0;
 cover "beats of two lines interleaved" fifo_count = 2 & fifo[0].id != fifo[1].id;
 cover "both banks fetching" fill_open[0] & fill_open[1];
-cover "replay queue full" exists b : Bank do banks[b].queue_count = QUEUE endexists;
+cover "miss queue full" exists b : Bank do banks[b].queue_count = QUEUE endexists;
+cover "younger read of a port answered first"
+  exists p : Port do
+    ports[p].count = SLOTS & !ports[p].slots[ports[p].drain].written
+    & ports[p].slots[(ports[p].drain + 1) % SLOTS].written
+  endexists;
+cover "hit while its bank works on a miss"
+  exists b : Bank do banks[b].work != NONE & banks[b].inflight_count > 0
+    & present(banks[b].inflight[0].line) endexists;
 cover "swap" exists b : Bank do banks[b].work = SWAP endexists;
 cover "every reorder slot in use" forall p : Port do ports[p].count = SLOTS endforall;
 cover "invalidated" memory[0] != 0;
