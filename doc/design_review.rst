@@ -271,7 +271,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        in a row with miss work waiting, at most once in 10 cycles. A hit with
        a guard cycle and nothing else takes 7, a four-hit collision without
        one at most 9.
-     - @HR1@
+     - model ``NO_GUARD``, RTL assertions ``head_bound`` and ``operation_bound`` (in revision 2's RTL); the bench run is open
    * - HR2
      - serious
      - With one fill register and ``fill_ready`` falling only at the fourth
@@ -280,20 +280,20 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - ``fill_ready`` is a flop that falls at a crossing exactly when S1 is
        valid in that cycle, so a beat that cannot be written at the next edge
        stays in the fill register and no beat follows it.
-     - @HR2@
+     - model ``FILL_READY_LATE``, RTL assertion ``fill_kept`` (in revision 2's RTL); the bench run is open
    * - HR3
      - minor
      - The miss queue takes a bank from 1,932 to 2,397 flops, about 800 in
        each of three chains.
      - Four chains a bank (599 or 600 flops) and 26 top scan ports.
-     - scan shift simulation of all 26 chains, floorplan check (``scan_chains``)
+     - run 013 (scan shift simulation of all 26 chains of revision 2)
    * - HR4
      - minor
      - The in-order fill buffer lets a beat held by one bank under a hit
        stream block every other bank's beats and the L2's credits.
      - The longest hold is stated: about 70 cycles a line with an eviction,
        and only under a read in nearly every cycle of that bank.
-     - @HR4@
+     - stated bound; the bench run is open
    * - HR5
      - minor
      - A read of the line being replaced hits old data or misses depending on
@@ -301,7 +301,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        which.
      - Stated in the interface: an old-data hit when its SRAM read is at E+1
        or earlier, else parked, then swapped or fetched again.
-     - @HR5@
+     - model ``VALID_CLEAR=4``; the directed read at each offset from the miss edge is open
    * - RV1
      - serious
      - The protocol models still checked revision 1, whose reads were held
@@ -318,7 +318,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - The bank outline is derived again from the synthesized area (88.128 x
        114.624 um, 52.2% at the start), with four chains and 26 top scan
        ports.
-     - run 013, floorplan check
+     - run 013
    * - RV3
      - minor
      - The stated fill-buffer hold of 36 cycles a line left out the eviction:
@@ -326,14 +326,14 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        head is held about 67 cycles.
      - The bound includes the eviction (``fill_ready`` by E+42, beat 3 by
        E+73), and the interface lists it as a term of another bank's fetch.
-     - @HR4@
+     - stated bound; the bench run is open
    * - RV4
      - minor
      - If ``req_ready`` stays 0 while W is at or above G, guard cycles come in
        pairs and each latency figure grows by one.
      - ``req_ready`` is 0 only in the cycle that starts where W becomes 8. W
        counts on to 9 and is cleared at the next execution.
-     - @HR1@
+     - model ``NO_GUARD``, RTL assertions ``head_bound`` and ``operation_bound`` (in revision 2's RTL); the bench run is open
    * - RV5
      - minor
      - A swap write that waits 9 lookups relies on the victim SRAM holding its
@@ -342,35 +342,35 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - The victim beat goes into the fill register at the edge after its read,
        and the swap write takes it from there. No SRAM output is used later
        than the edge after its read.
-     - @RV5@
+     - model ``VICTIM_WRITE_THROUGH``; the bench on revision 2 is open
    * - RV6
      - minor
      - With two parked reads of one line the stated replay outcomes were wrong
        for the second read, and one sentence contradicted the safety rules.
      - A replay sees the state left by all work ahead of it, and the table
        gives outcomes for the first such read.
-     - @RV6@
+     - open (bench of revision 2)
    * - RV7
      - minor
      - "A set moves on its (threshold + 1)-th victim hit" fails when a parked
        read victim-hits and then hits after a swap ahead of it.
      - The counter counts swaps, and a set moves at the head's victim hit
        after ``threshold`` swaps.
-     - ``+test=victim``
+     - open (bench of revision 2)
    * - RV8
      - minor
      - When the replacement reads ``lru[idx]`` was not stated: a hit one cycle
        ahead in the same set changes the way chosen.
      - Replacement uses ``lru[idx]`` as it stands in the head's S2 cycle,
        including a hit's write at the edge that starts it.
-     - @RV8@
+     - open (bench of revision 2)
    * - RV9
      - minor
      - The testbench plan still expected 25 cycles behind a miss and asserted
        no bound on hits during miss work.
      - The bench asserts the latency rule on every covered hit, with the
        directed runs listed under Verification in the specification.
-     - @RV9@
+     - open: revision 2's bench is not finished (Verification in the specification)
    * - RV10
      - minor
      - One port can get a newer version of a line for an older read and an
@@ -415,34 +415,34 @@ is named here.
      - HR5
      - The replaced way's valid bit cleared at E+4: a read looking up at E+4
        still sees the way valid and returns a row that swap write 0 wrote.
-     - @CX_CLEAR@
+     - open
    * - bank pipeline, ``VALID_CLEAR_AFTER_WRITE``
      - HR5
      - The valid bit cleared after the first fill write: the evicted line is
        valid in its way while it also takes the victim entry.
-     - @CX_CLEAR@
+     - open
    * - bank pipeline, ``QUEUE_SHORT``
      - RV2
      - A queue of one entry fewer than the admission limit allows: the last
        read to miss finds no free tail entry.
-     - @CX_QUEUE@
+     - open
    * - bank pipeline, ``FILL_READY_LATE``
      - HR2
      - ``fill_ready`` falls only after the last beat: a lookup takes the edge
        after a crossing and the next beat overwrites the one not yet written.
-     - @CX_FILL@
+     - open
    * - bank pipeline, ``FILL_READY_IN_EVICTION``
      - HR2
      - ``fill_ready`` also during the eviction: the free edge goes to an
        eviction read and the next beat overwrites the waiting one.
-     - @CX_FILL@
+     - open
    * - bank pipeline, ``NO_GUARD``
      - HR1
      - ``req_ready`` never dropped: a waiting head is passed over by more than
        G dispatches.
-     - @CX_GUARD@
+     - open
    * - bank pipeline, ``VICTIM_WRITE_THROUGH``
      - RV5
      - A victim SRAM that shows written data on its output: the swap writes
        the evicted line's data back into the way.
-     - @CX_SWAP@
+     - open

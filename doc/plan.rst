@@ -1045,6 +1045,26 @@ The bench counts a hit as uncontended only when no miss, bank conflict, reset,
 alarm or configuration change happened anywhere in the 16 cycles before it.
 That is a safe subset of the interface's definition.
 
+The testbench below is revision 1's, and the RTL that it runs on in the
+repository is revision 1's as well. Revision 2's RTL (hits under a miss) was
+written and laid out (run 013), and then taken back out of the repository,
+because its testbench is not finished. On revision 2 the revision 1 bench
+fails four runs. Its reference model works each bank in dispatch order, but
+with two misses parked in a bank a hit between them moves the LRU bit before
+the second chooses its way, and the set's counter counts swaps, so the
+bank's fetches leave the reference's order. Adjusted to give up a bank's
+exact prediction at the first such fetch, the bench passed its 12 runs on
+revision 2 with the latencies of the victim run at the new figures (20, 26
+and 22 cycles) and 6 cycles behind a miss, but it let 7 of 30 bank mutants
+live (76.7%, against 85%), among them a guard that never fires, and one
+coverage run failed on a hit that the reference wrongly took as uncontended.
+Revision 2 needs the bench that its specification asks for: the latency rule
+on every covered hit, and directed runs of the guard, a four-hit collision
+during miss work, fill beats against hits, sustained contention, the
+replaced line at each offset, parked reads against invalidate, victim
+enable, parity, the alarm and reset, and the protocol models'
+counterexamples.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 26 74
