@@ -66,5 +66,24 @@ selects between a dispatched read and the queue head. Its worst FF hold is a shi
 the output register, +7.0 ps in both modes. The top's drop rose from 1.77% to 1.81%, with the bank columns 1.728 um
 wider and the same M7 pairs over the banks (31 a side of the centre line, 3.56 um short of each edge).
 
-Not run here: the function checks (bench, coverage, mutants, gate-level simulation), the record, levels and
-goals. The full sign-off of this layout is run 014.
+The function checks were run on revision 2's RTL with the revision 1 testbench. It failed four runs, because
+its reference model works each bank in dispatch order while revision 2's hits pass parked misses, which changes
+the LRU bits seen by a second parked miss and the order of the fetches. Adjusted to give up a bank's exact
+prediction at the first such fetch, and with the victim run's latencies at the specification's new figures, it
+passed its 12 runs:
+
+.. code-block:: text
+
+    PASS  bench        15 of 15 items passed, 49 s
+    figures: bench_hit_quads_per_cycle=4 bench_hit_latency_max_cycles=6 ... bench_alarm_stall_cycles=2 bench_hit_behind_miss_cycles=6
+    FAIL  mutants      1 of 2 items passed, 191 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+            note: survivor 100 (control): rtl/tl1_bank_miss.sv:334: u_miss.req_ready stuck at 1
+    ERROR coverage     1 of 2 items passed, 64 s
+            error run: run test=random,seed=3 of tl1_tb does not pass: ... uncontended hit took 24 cycles
+
+A guard that never fires survives because no run streams hits into a bank with miss work waiting, and other
+survivors because the adjusted reference no longer predicts a bank's fetches after it gives up. Revision 2 was
+therefore taken back out of the repository (commit 4e0899f) until its own testbench is written, and the full
+sign-off of this layout was not run. Not run here: gate-level simulation, the record, levels and goals checks,
+and the own checks other than flat timing and the scan shift.

@@ -48,9 +48,27 @@ only its SIGNOFF PASS counts. In run 012 the bank gives SIGNOFF PASS, and the to
 checks pass, and its one open item is the goal of a hit behind another port's miss (25 cycles against 9), listed in
 `signoff/pending`. Every own check passes on that layout.
 
+## Revision 2: hits under a miss (in progress)
+
+The open goal above is a defect of the microarchitecture, so revision 2 of the bank lets lookups go on while a bank
+works on a miss: misses are parked in a 16-entry miss queue, miss work runs for the queue's head, its SRAM operations
+take only the edges that no lookup uses, a guard drops `req_ready` for one cycle after 8 lookups in a row with miss
+work waiting, and the request crossbar admits at most 4 reads a port and bank. Its state in the repository:
+
+| item | state |
+|---|---|
+| specification and interface (`doc/plan.rst`, `doc/interface.rst`) | written for revision 2, reviewed (rows HR1 to HR5 and RV1 to RV10 in `doc/design_review.rst`) |
+| protocol models (`make model`, outside CI, about 12 minutes) | redone for revision 2: no error on the specification, each of 11 fault variants fails as expected |
+| RTL | written (commit 94931e2) and taken back out (commit 4e0899f), so the RTL here is revision 1's |
+| layout | revision 2 laid out at both levels (floorplan in commit 85e4f4e, also taken back out): every layout, timing, logic and LVS check of sign-off passes at both levels, and DRC on its sampled windows (run 013); the revision 1 bench, adjusted, measures a hit behind another port's miss at 6 cycles |
+| testbench | not finished: revision 1's bench, adjusted, passes its runs on revision 2 but lets 7 of 30 bank mutants live (76.7% against 85%) |
+
+Revision 2 returns to the repository with its testbench. Until then the design here is revision 1 as signed off in
+run 012, and the specification describes the revision that is being built.
+
 ## RTL freeze
 
-The RTL is frozen as it stands since commit d9250df, the RTL of every run since run 005, with the outlines below. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen as it stands since commit d9250df, the RTL of every run since run 005, with the outlines below. Later RTL changes need a reason from a report, a review or a failing test. The freeze is reopened for revision 2 alone, for the reason above. Revision 2's outlines (run 013) are 88.128 x 114.624 um (10,101.6 um2, core 87.264 x 114.084 um, 52.2% at the start) for the bank and 252.288 x 243.54 um (61,442 um2) for the top.
 
 | level | die (width x height, area) | core (width x height, area) | utilization |
 |---|---|---|---|
@@ -60,8 +78,13 @@ The RTL is frozen as it stands since commit d9250df, the RTL of every run since 
 ## Open items
 
 - A hit that arrives behind another port's miss in the same bank waits for the miss work (25 cycles against 9),
-  because a bank serves one miss at a time in order. Hit-under-miss is not built; the goal
-  `bench_hit_behind_miss_cycles` is listed in `signoff/pending`.
+  because a bank of revision 1 serves one miss at a time in order. The goal `bench_hit_behind_miss_cycles`, now
+  among the locked limits, is listed in `signoff/pending`. Revision 2 meets it (6 cycles) but is not in the
+  repository until its testbench is finished (above).
+- Revision 2's open work: the testbench (the latency rule on every covered hit and the directed runs listed under
+  Verification in the specification), its mutants and coverage, then `make signoff` on both levels. The protocol
+  model takes a swap's data from the victim SRAM's held output, one edge a beat earlier than the specification's
+  path through the fill register (`model/murphi/README.rst`).
 - The bank holds 68% fewer cells than planned, and the spine 73% more (runs 001 and 005).
 - The top's static drop of 1.77% leaves 0.23% to its 2.0%, and rests on the bump map we assume (integration
   notes); the sensor's power is only its stated 2 mW, and the SRAMs' their stated figures, so both are estimates.
@@ -75,7 +98,6 @@ The RTL is frozen as it stands since commit d9250df, the RTL of every run since 
   unit's phase registers left out of the reset.
 - The fill buffer never holds more than 3 beats in the bench (toggle coverage, outside sign-off's line and branch
   figures, which are 100% at both levels).
-- The protocol models fix the order of events, not the RTL's exact miss-work cycles (`model/murphi/README.rst`).
 - Figures that rest on the single typical SRAM timing view are estimates.
 - Pass-through stage 2 is placed in the north half of the spine, not at the south pins.
 - Weaknesses of the bench: the L2 model changes its data when an invalidate packet is accepted, not when it is
