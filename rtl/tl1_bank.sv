@@ -6,9 +6,9 @@ module tl1_bank #(
   input  logic         rst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0]   scan_in,                     // chains are stitched in layout
+  input  logic [3:0]   scan_in,                     // chains are stitched in layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0]   scan_out,
+  output logic [3:0]   scan_out,
   input  logic         req_valid,
   input  logic [25:0]  req_addr,
   input  logic [1:0]   req_quad,
@@ -32,7 +32,7 @@ module tl1_bank #(
 
   localparam int ENTRY_BITS = (VICTIM_ENTRIES > 16) ? 5 : ((VICTIM_ENTRIES > 8) ? 4 : 3);
 
-  assign scan_out = 3'b000;
+  assign scan_out = 4'b0000;
 
   // RESET AND CONFIGURATION
   logic       reset_n;
@@ -58,8 +58,8 @@ module tl1_bank #(
 
   // UNIT SIGNALS
   logic                  next_valid;
+  logic                  next_replay;
   logic [32:0]           next_request;
-  logic                  flush;
   logic [63:0]           mode;
   logic                  s1_mode;
   logic [5:0]            s1_index;
@@ -80,7 +80,7 @@ module tl1_bank #(
   logic [1:0]            data_ce;
   logic [1:0]            data_we;
   logic [1:0]            data_beat;
-  logic                  data_from_victim;
+  logic                  fill_from_victim;
   logic [1:0]            tag_write;
   logic                  victim_ce;
   logic                  victim_we;
@@ -100,13 +100,16 @@ module tl1_bank #(
 
   // S1 INPUT REGISTER
   logic        s1_valid;
+  logic        s1_replay;                           // the queue head looking up again
   logic [32:0] s1_request;                          // {addr, quad, port, slot}
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s1_valid <= 1'b0;
+      s1_valid  <= 1'b0;
+      s1_replay <= 1'b0;
     end else begin
-      s1_valid <= next_valid & ~flush;
+      s1_valid  <= next_valid;
+      s1_replay <= next_replay;
     end
   end
 
@@ -116,15 +119,18 @@ module tl1_bank #(
 
   // S2 REGISTER
   logic        s2_valid;
+  logic        s2_replay;
   logic [32:0] s2_request;
   logic [5:0]  s2_index;
   logic        s2_mode;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s2_valid <= 1'b0;
+      s2_valid  <= 1'b0;
+      s2_replay <= 1'b0;
     end else begin
-      s2_valid <= s1_valid & ~flush;
+      s2_valid  <= s1_valid;
+      s2_replay <= s1_replay;
     end
   end
 
@@ -160,6 +166,7 @@ module tl1_bank #(
     .s2_valid   (s2_valid),
     .s2_index   (s2_index),
     .s2_addr    (s2_request[32:7]),
+    .data_write (data_we),
     .hit        (hit),
     .replace_way   (replace_way),
     .replace_clean (replace_clean),
@@ -177,7 +184,7 @@ module tl1_bank #(
     .s1_valid     (s1_valid),
     .miss_ce       (data_ce),
     .miss_we       (data_we),
-    .from_victim  (data_from_victim),
+    .from_victim  (fill_from_victim),
     .victim_rdata (victim_rdata),
     .evict_way    (miss_way),
     .evict_data   (evict_data),
@@ -237,6 +244,7 @@ module tl1_bank #(
   ) u_miss (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_request      ({req_addr, req_quad, req_port, req_slot}),
     .req_ready        (req_ready),
@@ -248,8 +256,8 @@ module tl1_bank #(
     .idle             (idle),
     .victim_enable    (victim_en_q),
     .s1_valid         (s1_valid),
-    .s1_request       (s1_request),
     .s2_valid         (s2_valid),
+    .s2_replay        (s2_replay),
     .s2_request       (s2_request),
     .s2_index         (s2_index),
     .s2_mode          (s2_mode),
@@ -263,14 +271,14 @@ module tl1_bank #(
     .set_count        (set_count),
     .set_due          (set_due),
     .next_valid       (next_valid),
+    .next_replay      (next_replay),
     .next_request     (next_request),
-    .flush            (flush),
     .miss_index        (miss_index),
     .miss_way          (miss_way),
     .data_ce          (data_ce),
     .data_we          (data_we),
     .data_beat        (data_beat),
-    .data_from_victim (data_from_victim),
+    .fill_from_victim (fill_from_victim),
     .tag_write        (tag_write),
     .victim_ce        (victim_ce),
     .victim_we        (victim_we),

@@ -27,25 +27,23 @@ module tl1_bank_data (
 );
 
   // FILL REGISTER
+  // Holds a fill beat, or during a swap the victim beat read at the edge before, until its write.
   logic         fill_clk;
   logic [127:0] fill_q;
 
   tl1_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (fill_take),
+    .enable      (fill_take | from_victim),
     .test_enable (scan_en),
     .gclk        (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_q <= fill_data;
+    fill_q <= from_victim ? victim_rdata : fill_data;
   end
 
   // DATA SRAMS
-  logic [127:0] write_data;
   logic [127:0] way_data [2];
-
-  assign write_data = from_victim ? victim_rdata : fill_q;
 
   for (genvar w = 0; w < 2; w++) begin : g_way
     tl1_sram_256x128 u_data (
@@ -53,7 +51,7 @@ module tl1_bank_data (
       .ce    (s1_valid | miss_ce[w]),
       .we    (miss_we[w]),
       .addr  (row),
-      .wdata (write_data),
+      .wdata (fill_q),
       .rdata (way_data[w])
     );
   end

@@ -1,9 +1,10 @@
-// Bank miss sequencer with replay queue, set move, swap, eviction and fill.
+// Bank miss sequencer with the miss queue, the SRAM command register and the guard.
 module tl1_bank_miss #(
   parameter int ENTRY_BITS = 4
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   input  logic                  req_valid,
   input  logic [32:0]           req_request,      // {addr, quad, port, slot}
@@ -17,8 +18,8 @@ module tl1_bank_miss #(
   input  logic                  victim_enable,
 
   input  logic                  s1_valid,
-  input  logic [32:0]           s1_request,
   input  logic                  s2_valid,
+  input  logic                  s2_replay,
   input  logic [32:0]           s2_request,
   input  logic [5:0]            s2_index,
   input  logic                  s2_mode,
@@ -32,15 +33,15 @@ module tl1_bank_miss #(
   input  logic [3:0]            set_count,
   input  logic                  set_due,
   output logic                  next_valid,
+  output logic                  next_replay,
   output logic [32:0]           next_request,
-  output logic                  flush,
 
   output logic [5:0]            miss_index,
   output logic                  miss_way,
   output logic [1:0]            data_ce,
   output logic [1:0]            data_we,
   output logic [1:0]            data_beat,
-  output logic                  data_from_victim,
+  output logic                  fill_from_victim,
   output logic [1:0]            tag_write,
   output logic                  victim_ce,
   output logic                  victim_we,
@@ -57,80 +58,115 @@ module tl1_bank_miss #(
   output logic [3:0]            bump_count
 );
 
-  // MISS DETECTION
+  localparam int         DEPTH = 16;
+  localparam logic [3:0] GUARD = 4'd8;
+
+  // LOOKUP RESULT
+  logic hit_any;
   logic miss;
+  logic park;                                       // a new read misses and joins the tail
+  logic leave;                                      // the head's replay hits
+  logic queue_empty;
+  logic work_q;                                     // from the miss edge to the last edge of the work
+  logic work_begin;
+  logic work_end;
 
-  assign miss = s2_valid & ~hit[0] & ~hit[1];
-  assign flush = miss;
+  assign hit_any = hit[0] | hit[1];
+  assign miss = s2_valid & ~hit_any;
+  assign park = miss & ~s2_replay;
+  assign leave = s2_replay & hit_any;
+  assign work_begin = miss & (s2_replay | queue_empty);
 
-  // PHASES
-  logic       phase_start;                          // decision cycle after the miss
-  logic       phase_swap;
-  logic       phase_evict;
-  logic       phase_fill;
-  logic       last_command;                         // final write executes at the next edge
-  logic       busy;
-  logic       done;
-  logic       evict_end;
-  logic [2:0] step;
+  // MISS QUEUE
+  // Every new read in S2 is written into the tail entry, hit or miss, so the hit result moves only the pointers and
+  // the count. The admission limit of the request crossbar keeps that entry free.
+  logic [3:0]             head_q;
+  logic [3:0]             tail_q;
+  logic [4:0]             count_q;
+  logic [DEPTH-1:0][32:0] queue_entry;
+  logic [32:0]            head_request;
+  logic                   tail_load;
 
-  assign busy = phase_start | phase_swap | phase_evict | phase_fill;
-  assign evict_end = phase_evict & (step == 3'd4);
+  assign tail_load = s2_valid & ~s2_replay;
+  assign queue_empty = count_q == 5'd0;
+  assign head_request = queue_entry[head_q];
 
-  // REPLAY QUEUE
-  logic [1:0]  queue_count;
-  logic [32:0] queue0;
-  logic [32:0] queue1;
-  logic [32:0] queue2;
-  logic        pop;
-  logic        drained;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [32:0] request_q;
 
-  assign pop = (queue_count != 2'd0) & (~busy | done);
-  assign drained = (queue_count == 2'd0) | ((queue_count == 2'd1) & pop);
+    tl1_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tail_load & (tail_q == 4'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
 
-  assign next_valid = pop | req_valid;
-  assign next_request = pop ? queue0 : req_request;
-
-  // A miss always finds the queue drained, so the entries load on every S2 request while drained
-  // and only the count waits for the late hit result.
-  always_ff @(posedge clk) begin
-    if (s2_valid & drained) begin
-      queue0 <= s2_request;
-      queue1 <= s1_valid ? s1_request : next_request;
-      queue2 <= next_request;
-    end else if (pop) begin
-      queue0 <= queue1;
-      queue1 <= queue2;
+    always_ff @(posedge entry_clk) begin
+      request_q <= s2_request;
     end
+
+    assign queue_entry[i] = request_q;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_count <= 2'd0;
-    end else if (miss) begin
-      queue_count <= 2'd1 + 2'(s1_valid) + 2'(next_valid);
-    end else if (pop) begin
-      queue_count <= queue_count - 2'd1;
+      head_q  <= 4'd0;
+      tail_q  <= 4'd0;
+      count_q <= 5'd0;
+    end else begin
+      if (park) begin
+        tail_q  <= tail_q + 4'd1;
+        count_q <= count_q + 5'd1;
+      end
+      if (leave) begin
+        head_q  <= head_q + 4'd1;
+        count_q <= count_q - 5'd1;
+      end
     end
   end
 
-  assign miss_addr = queue0[32:7];
+  // REPLAY
+  // A dispatched read takes S1 ahead of the waiting head. The unwritten queue entries stay off S1, so that no unknown
+  // value reaches the victim compare after reset.
+  logic head_wait_q;                                // the head waits to replay
+  logic head_enter;
+
+  assign head_enter = head_wait_q & ~req_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_wait_q <= 1'b0;
+    end else if (work_end | (leave & (count_q != 5'd1))) begin
+      head_wait_q <= 1'b1;
+    end else if (head_enter) begin
+      head_wait_q <= 1'b0;
+    end
+  end
+
+  assign next_valid = req_valid | head_wait_q;
+  assign next_replay = head_enter;
+  assign next_request = head_enter ? head_request : req_request;
 
   // MISS CAPTURE
-  // Loaded from every S2 request, which keeps the hit result off the enable. Nothing enters S2
-  // while busy, so the values of the missing request stay.
+  // Loaded from every S2 read while no miss work runs, which keeps the hit result off the enable. The read that
+  // starts the work is the last one loaded.
+  logic                  capture;
   logic                  way_q;
-  logic                  keep_q;                    // evicted line goes to the victim buffer
+  logic                  keep_q;                    // the replaced line goes to the victim buffer
   logic                  victim_hit_q;
   logic                  move_q;
   logic                  mode_q;
   logic [3:0]            set_count_q;
   logic [5:0]            index_q;
-  logic [ENTRY_BITS-1:0] entry_q;
-  logic [25:0]           evict_line;
+  logic [ENTRY_BITS-1:0] victim_q;                  // entry hit, or the pointer for an eviction
+  logic [25:0]           evict_line_q;
+  logic [25:0]           line_q;
+
+  assign capture = s2_valid & ~work_q;
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
+    if (capture) begin
       way_q        <= replace_way;
       keep_q       <= replace_clean & victim_enable;
       victim_hit_q <= victim_hit;
@@ -138,8 +174,9 @@ module tl1_bank_miss #(
       mode_q       <= s2_mode;
       set_count_q  <= set_count;
       index_q      <= s2_index;
-      entry_q      <= victim_hit ? victim_entry : victim_pointer;
-      evict_line   <= evict_addr;
+      victim_q     <= victim_hit ? victim_entry : victim_pointer;
+      evict_line_q <= evict_addr;
+      line_q       <= s2_request[32:7];
     end
   end
 
@@ -148,160 +185,150 @@ module tl1_bank_miss #(
 
   assign way_mask = way_q ? 2'b10 : 2'b01;
   assign fetch = ~victim_hit_q;
-  assign done = last_command | (phase_start & move_q);
+
+  // COMMAND REGISTER
+  // The operation executes at the end of a cycle in which S1 is empty. A fill write is offered only while its beat
+  // is in the fill register.
+  logic       start_q;                              // the cycle that starts at the miss edge
+  logic       ops_q;
+  logic       swap_q;
+  logic [2:0] step_q;                               // swap: read and write by beat; fetch: evictions, then fills
+  logic       fill_full_q;                          // the fill register holds a beat not yet written
+  logic       cmd_valid;
+  logic       cmd_write;
+  logic       cmd_last;
+  logic [1:0] cmd_beat;
+  logic       copy_q;                               // victim write of the last read at this edge
+  logic       exec;                                 // the operation executes at the next edge
+
+  assign cmd_write = swap_q ? step_q[0] : step_q[2];
+  assign cmd_beat = swap_q ? step_q[2:1] : step_q[1:0];
+  assign cmd_last = step_q == 3'd7;
+  assign cmd_valid = ops_q & (swap_q ? ~(step_q[0] & copy_q) : (~step_q[2] | fill_full_q));
+  assign exec = cmd_valid & ~s1_valid;
+
+  // A set move has no SRAM operation and ends at the edge after its miss edge.
+  assign work_end = (exec & cmd_last) | (start_q & move_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_q <= 1'b0;
+      work_q  <= 1'b0;
+      ops_q   <= 1'b0;
+      swap_q  <= 1'b0;
+      step_q  <= 3'd0;
+    end else begin
+      start_q <= work_begin;
+      if (work_begin) begin
+        work_q <= 1'b1;
+      end else if (work_end) begin
+        work_q <= 1'b0;
+      end
+      if (start_q & ~move_q) begin
+        ops_q  <= 1'b1;
+        swap_q <= victim_hit_q;
+        step_q <= (victim_hit_q | keep_q) ? 3'd0 : 3'd4;
+      end else if (exec) begin
+        ops_q  <= ~cmd_last;
+        step_q <= step_q + 3'd1;
+      end
+    end
+  end
+
+  assign data_ce = exec ? way_mask : 2'b00;
+  assign data_we = (exec & cmd_write) ? way_mask : 2'b00;
+  assign tag_write = (exec & cmd_last) ? way_mask : 2'b00;
+  assign data_beat = cmd_beat;
+  assign miss_index = index_q;
+  assign miss_way = way_q;
+  assign miss_addr = line_q;
+
+  // VICTIM WRITE
+  // The way's row read by an eviction or swap read is written to the victim rows at the next edge, whatever that edge
+  // carries, because a lookup may replace the data SRAM output after it.
+  logic [1:0] copy_beat_q;
+  logic       copy_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copy_q <= 1'b0;
+    end else begin
+      copy_q <= exec & ~cmd_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      copy_beat_q <= cmd_beat;
+    end
+  end
+
+  assign copy_last = copy_q & ~swap_q & (copy_beat_q == 2'd3);
+
+  // A swap's victim data goes into the fill register at the same edge, so the swap write waits for no SRAM output.
+  assign fill_from_victim = copy_q & swap_q;
+  assign victim_ce = copy_q | (exec & swap_q & ~cmd_write);
+  assign victim_we = copy_q;
+  assign victim_beat = copy_q ? copy_beat_q : cmd_beat;
+  assign victim_select = victim_q;
+  assign victim_tag_write = copy_last | (exec & cmd_last & swap_q);
+  assign victim_tag_valid = keep_q;
+  assign victim_advance = copy_last;
+  assign victim_tag = evict_line_q;
+
+  // STATE UPDATES
+  assign line_clear = !start_q ? 2'b00 : (move_q ? 2'b11 : way_mask);
+  assign line_set = tag_write;
+  assign set_move = start_q & move_q;
+  assign set_bump = exec & cmd_last & swap_q & ~mode_q;
+
+  // A swap only counts while count + 1 does not exceed the 4-bit threshold, so the counter never needs to saturate.
+  assign bump_count = set_count_q + 4'd1;
 
   // FILL HANDSHAKE
-  logic [1:0] beats_taken;
+  // A beat may cross while the fill register is empty after the edge, or while S1 is empty in that cycle, so that the
+  // beat in the register is written at the next edge.
+  logic [2:0] crossed_q;                            // beats of the line taken, 0 to 4
+  logic [2:0] crossed_next;
+  logic       fill_write;
+  logic       fill_full_next;
+  logic       fill_stage;
 
   assign fill_take = fill_valid & fill_ready;
+  assign fill_write = exec & ~swap_q & step_q[2];
+  assign fill_full_next = (fill_full_q & ~fill_write) | fill_take;
+  assign crossed_next = crossed_q + 3'(fill_take);
+  assign fill_stage = (start_q & fetch & ~keep_q) | (ops_q & ~swap_q & step_q[2]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_ready  <= 1'b0;
-      beats_taken <= 2'd0;
+      fill_full_q <= 1'b0;
+      crossed_q   <= 3'd0;
     end else begin
-      if ((phase_start & fetch & ~keep_q) | evict_end) begin
-        fill_ready <= 1'b1;
-      end else if (fill_take & (beats_taken == 2'd3)) begin
-        fill_ready <= 1'b0;
-      end
-      if (fill_take) begin
-        beats_taken <= beats_taken + 2'd1;
-      end
+      fill_ready  <= fill_stage & ~crossed_next[2] & (~fill_full_next | ~next_valid);
+      fill_full_q <= fill_full_next;
+      crossed_q   <= work_end ? 3'd0 : crossed_next;
     end
   end
 
-  // PHASE REGISTERS
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase_start <= 1'b0;
-      phase_swap  <= 1'b0;
-      phase_evict <= 1'b0;
-      phase_fill  <= 1'b0;
-    end else begin
-      phase_start <= miss;
-      phase_swap  <= (phase_start & victim_hit_q & ~move_q) | (phase_swap & ~last_command);
-      phase_evict <= (phase_start & fetch & keep_q) | (phase_evict & ~evict_end);
-      phase_fill  <= (phase_start & fetch & ~keep_q) | evict_end | (phase_fill & ~last_command);
-    end
-  end
+  // GUARD
+  // Counts the edges in a row that a dispatched read took from the operation or the waiting head. At 8, req_ready is
+  // 0 for one cycle, so the head enters S1 at the next edge and an operation executes at the one after.
+  logic [3:0] wait_q;
+  logic [3:0] wait_next;
+  logic       waiting;
 
-  always_ff @(posedge clk) begin
-    if (phase_start) begin
-      step <= 3'd0;
-    end else if (phase_swap | phase_evict) begin
-      step <= step + 3'd1;
-    end
-  end
-
-  // SRAM COMMANDS
-  // Commands are registered one cycle ahead, so the SRAM pins see flops behind the row mux. A swap
-  // reads and then cross-writes each beat, and an eviction reads beat k while beat k-1 is written
-  // into the victim rows.
-  logic [1:0] data_ce_d;
-  logic [1:0] data_we_d;
-  logic [1:0] data_beat_d;
-  logic [1:0] tag_write_d;
-  logic       victim_ce_d;
-  logic       victim_we_d;
-  logic [1:0] victim_beat_d;
-  logic       last_command_d;
-  logic [2:0] swap_next;
-
-  assign swap_next = step + 3'd1;
-
-  always_comb begin
-    data_ce_d      = 2'b00;
-    data_we_d      = 2'b00;
-    data_beat_d    = 2'd0;
-    tag_write_d    = 2'b00;
-    victim_ce_d    = 1'b0;
-    victim_we_d    = 1'b0;
-    victim_beat_d  = 2'd0;
-    last_command_d = 1'b0;
-
-    // first read of swap or eviction
-    if (phase_start & ~move_q & (victim_hit_q | keep_q)) begin
-      data_ce_d   = way_mask;
-      victim_ce_d = victim_hit_q;
-    end
-
-    // swap
-    if (phase_swap & ~last_command) begin
-      data_ce_d     = way_mask;
-      data_we_d     = swap_next[0] ? way_mask : 2'b00;
-      data_beat_d   = swap_next[2:1];
-      victim_ce_d   = 1'b1;
-      victim_we_d   = swap_next[0];
-      victim_beat_d = swap_next[2:1];
-      if (swap_next == 3'd7) begin
-        tag_write_d    = way_mask;
-        last_command_d = 1'b1;
-      end
-    end
-
-    // eviction
-    if (phase_evict & ~evict_end) begin
-      data_ce_d     = (step == 3'd3) ? 2'b00 : way_mask;
-      data_beat_d   = step[1:0] + 2'd1;
-      victim_ce_d   = 1'b1;
-      victim_we_d   = 1'b1;
-      victim_beat_d = step[1:0];
-    end
-
-    // fill beat
-    if (fill_take) begin
-      data_ce_d   = way_mask;
-      data_we_d   = way_mask;
-      data_beat_d = beats_taken;
-      if (beats_taken == 2'd3) begin
-        tag_write_d    = way_mask;
-        last_command_d = 1'b1;
-      end
-    end
-  end
+  assign waiting = (cmd_valid & s1_valid) | (head_wait_q & req_valid);
+  assign wait_next = waiting ? wait_q + 4'd1 : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      data_ce      <= 2'b00;
-      data_we      <= 2'b00;
-      tag_write    <= 2'b00;
-      victim_ce    <= 1'b0;
-      victim_we    <= 1'b0;
-      last_command <= 1'b0;
+      wait_q <= 4'd0;
     end else begin
-      data_ce      <= data_ce_d;
-      data_we      <= data_we_d;
-      tag_write    <= tag_write_d;
-      victim_ce    <= victim_ce_d;
-      victim_we    <= victim_we_d;
-      last_command <= last_command_d;
+      wait_q <= wait_next;
     end
   end
-
-  always_ff @(posedge clk) begin
-    data_beat   <= data_beat_d;
-    victim_beat <= victim_beat_d;
-  end
-
-  assign miss_index = index_q;
-  assign miss_way = way_q;
-  assign data_from_victim = phase_swap;
-  assign victim_select = entry_q;
-  assign victim_tag = evict_line;
-
-  // STATE UPDATES
-  assign line_clear = (phase_start & move_q) ? 2'b11 : ((phase_start & fetch) ? way_mask : 2'b00);
-  assign line_set = last_command ? way_mask : 2'b00;
-  assign victim_tag_write = evict_end | (last_command & phase_swap);
-  assign victim_tag_valid = keep_q;
-  assign victim_advance = evict_end;
-  assign set_move = phase_start & move_q;
-  assign set_bump = last_command & phase_swap & ~mode_q;
-
-  // A swap only counts while count + 1 does not exceed the 4-bit threshold, so the counter never
-  // needs to saturate.
-  assign bump_count = set_count_q + 4'd1;
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -310,22 +337,34 @@ module tl1_bank_miss #(
       miss_valid <= 1'b0;
       idle       <= 1'b1;
     end else begin
-      req_ready  <= ~miss & drained;
-      miss_valid <= miss & ~victim_hit;
-      idle       <= (queue_count == 2'd0) & ~s1_valid & ~s2_valid & ~req_valid;
+      req_ready  <= wait_next != GUARD;
+      miss_valid <= work_begin & ~victim_hit;
+      idle       <= queue_empty & ~s1_valid & ~s2_valid & ~req_valid;
     end
   end
 
   // CHECKS
   queue_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !miss || drained);
-  busy_queued: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    queue_count != 2'd0 || !busy);
+    count_q <= 5'(DEPTH) && !(park && count_q == 5'(DEPTH)));
+  queue_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !leave || count_q != 5'd0);
+  lookup_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !s1_valid || (data_ce == 2'b00 && data_we == 2'b00 && tag_write == 2'b00));
+  fill_kept: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !fill_take || !fill_full_q || fill_write);
+  fill_offer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !fill_valid || (work_q && fetch));
+  head_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(head_wait_q && wait_q == GUARD) || !req_valid);
+  operation_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(cmd_valid && wait_q == GUARD + 4'd1) || !s1_valid);
+  guard_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    wait_q <= GUARD + 4'd1);
+  head_only: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !work_q || (count_q != 5'd0 && head_request[32:7] == line_q && !head_wait_q && !s2_replay));
+  one_work: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !work_begin || !work_q);
   request_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !req_valid || req_ready);
-  fill_offer: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !fill_valid || (phase_start && fetch) || phase_evict || fill_ready);
-  sram_owner: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !s1_valid || (data_ce == 2'b00 && tag_write == 2'b00 && !victim_ce));
 
 endmodule

@@ -13,6 +13,7 @@ module tl1_bank_tags (
   input  logic        s2_valid,
   input  logic [5:0]  s2_index,
   input  logic [25:0] s2_addr,
+  input  logic [1:0]  data_write,
   output logic [1:0]  hit,
   output logic        replace_way,
   output logic        replace_clean,
@@ -59,20 +60,29 @@ module tl1_bank_tags (
     end
   end
 
+  // Every S2 read rewrites its set's bit, unchanged on a miss, so the late hit result reaches
+  // only the data of the bit. The last write of miss work wins on the same set.
+  logic lru_next;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lru_q <= '0;
-    end else if (line_set != 2'b00) begin
-      lru_q[miss_index] <= line_set[0];
-    end else if (hit != 2'b00) begin
-      lru_q[s2_index] <= hit[0];
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        if (line_set != 2'b00 && miss_index == 6'(s)) begin
+          lru_q[s] <= line_set[0];
+        end else if (s2_valid && s2_index == 6'(s)) begin
+          lru_q[s] <= lru_next;
+        end
+      end
     end
   end
 
   // VALID LOOKUP
   // The valid bits are looked up in S1 and registered, which keeps the 64:1 multiplexer off the
-  // hit path. No valid bit changes while a request sits in S1, except through the registered
-  // invalidate, which masks the lookup.
+  // hit path. Miss work clears a bit at the edge after its miss edge, two edges before its first
+  // write to the way, and sets it at a free edge, which ends no S1 cycle. The registered
+  // invalidate masks the lookup.
   logic [1:0] line_valid;
 
   always_ff @(posedge clk) begin
@@ -88,6 +98,7 @@ module tl1_bank_tags (
 
   assign expect_word = {^s2_addr[25:13], ^s2_addr[12:0], s2_addr};
   assign lru = lru_q[s2_index];
+  assign lru_next = hit[0] | (~hit[1] & lru);
 
   for (genvar w = 0; w < 2; w++) begin : g_compare
     assign hit[w] = s2_valid & line_valid[w] & (tag_word[w] == expect_word);
@@ -116,5 +127,10 @@ module tl1_bank_tags (
 
   // CHECKS
   single_way: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(hit[0] && hit[1]));
+
+  invalid_when_written0: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(data_write[0] || write_way[0]) || !valid0_q[miss_index]);
+  invalid_when_written1: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(data_write[1] || write_way[1]) || !valid1_q[miss_index]);
 
 endmodule

@@ -13,6 +13,8 @@ module tl1_req_xbar (
   input  logic [3:0]       slot_drain,   // [port] oldest reorder slot leaves this cycle
 
   input  logic [3:0]       bank_ready,
+  input  logic [3:0]       resp_valid,   // [bank] the bank answers a read
+  input  logic [3:0][1:0]  resp_port,
   output logic [3:0]       bank_valid,
   output logic [3:0][25:0] bank_addr,
   output logic [3:0][1:0]  bank_quad,
@@ -20,22 +22,28 @@ module tl1_req_xbar (
   output logic [3:0][2:0]  bank_slot
 );
 
-  logic [3:0][1:0] start_q;   // [bank] first port in priority order
-  logic [3:0][2:0] alloc_q;
-  logic [3:0][3:0] count_q;   // [port] reorder slots in use
-  logic [3:0]      free_q;    // [port] registered: a reorder slot is free
-  logic [3:0][3:0] request;   // [bank][port]
-  logic [3:0][3:0] grant;     // [bank][port]
-  logic [3:0]      go;
-  logic [3:0][3:0] count_up;
-  logic [3:0][3:0] count_hold;
-  logic [3:0][3:0] count_next;
+  logic [3:0][1:0]      start_q;       // [bank] first port in priority order
+  logic [3:0][2:0]      alloc_q;
+  logic [3:0][3:0]      count_q;       // [port] reorder slots in use
+  logic [3:0]           free_q;        // [port] registered: a reorder slot is free
+  logic [3:0][3:0]      request;       // [bank][port]
+  logic [3:0][3:0]      grant;         // [bank][port]
+  logic [3:0]           go;
+  logic [3:0][3:0]      count_up;
+  logic [3:0][3:0]      count_hold;
+  logic [3:0][3:0]      count_next;
+  logic [3:0][3:0][2:0] admit_q;       // [port][bank] reads dispatched and not yet answered
+  logic [3:0][3:0]      admit_free_q;  // [port][bank] registered: fewer than four counted
+  logic [3:0][3:0]      answer;        // [port][bank]
+  logic [3:0][3:0][2:0] admit_up;
+  logic [3:0][3:0][2:0] admit_hold;
+  logic [3:0][3:0][2:0] admit_next;
 
   // REQUESTS
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 4; p++) begin
-        request[b][p] = head_bank[p][b] & free_q[p];
+        request[b][p] = head_bank[p][b] & free_q[p] & admit_free_q[p][b];
       end
     end
   end
@@ -126,6 +134,34 @@ module tl1_req_xbar (
 
   assign alloc_slot = alloc_q;
 
+  // ADMISSION
+  // A read counts against its port and bank from dispatch until the bank answers it, parked misses included. As for the
+  // slots, the free flags are formed ahead of the late dispatch decision.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        answer[p][b]     = resp_valid[b] & (resp_port[b] == 2'(p));
+        admit_up[p][b]   = answer[p][b] ? admit_q[p][b] : admit_q[p][b] + 3'd1;
+        admit_hold[p][b] = answer[p][b] ? admit_q[p][b] - 3'd1 : admit_q[p][b];
+        admit_next[p][b] = (grant[b][p] & go[b]) ? admit_up[p][b] : admit_hold[p][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_q      <= '0;
+      admit_free_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < 4; b++) begin
+          admit_q[p][b]      <= admit_next[p][b];
+          admit_free_q[p][b] <= ~admit_next[p][b][2];
+        end
+      end
+    end
+  end
+
   // CHECKS
   for (genvar b = 0; b < 4; b++) begin : g_check
     one_grant: assert property (@(posedge clk) disable iff (!rst_n)
@@ -138,6 +174,11 @@ module tl1_req_xbar (
   for (genvar p = 0; p < 4; p++) begin : g_port_check
     slot_count: assert property (@(posedge clk) disable iff (!rst_n)
       count_q[p] <= 4'd8 && !(slot_drain[p] && count_q[p] == 4'd0));
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      admit_count: assert property (@(posedge clk) disable iff (!rst_n)
+        admit_q[p][b] <= 3'd4 && !(answer[p][b] && admit_q[p][b] == 3'd0));
+    end
   end
 
 endmodule

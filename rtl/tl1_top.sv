@@ -4,9 +4,9 @@ module tl1_top (
   input  logic          rst_n,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [21:0]   scan_in,        // bits 21:12 feed spine chains, stitched in layout
+  input  logic [25:0]   scan_in,        // bits 25:16 feed spine chains, stitched in layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [21:0]   scan_out,
+  output logic [25:0]   scan_out,
 
   input  logic          req0_valid,
   input  logic [25:0]   req0_addr,
@@ -204,6 +204,8 @@ module tl1_top (
   logic [3:0][1:0]  bank_req_quad;
   logic [3:0][1:0]  bank_req_port;
   logic [3:0][2:0]  bank_req_slot;
+  logic [3:0]       bank_resp_valid;
+  logic [3:0][1:0]  bank_resp_port;
 
   tl1_req_xbar u_req_xbar (
     .clk         (clk),
@@ -217,6 +219,8 @@ module tl1_top (
     .alloc_slot  (alloc_slot),
     .slot_drain  (slot_drain),
     .bank_ready  (bank_req_ready),
+    .resp_valid  (bank_resp_valid),
+    .resp_port   (bank_resp_port),
     .bank_valid  (bank_req_valid),
     .bank_addr   (bank_req_addr),
     .bank_quad   (bank_req_quad),
@@ -243,9 +247,7 @@ module tl1_top (
   );
 
   // RETURN CROSSBAR
-  logic [3:0]        bank_resp_valid;
   logic [3:0][127:0] bank_resp_data;
-  logic [3:0][1:0]   bank_resp_port;
   logic [3:0][2:0]   bank_resp_slot;
   logic [3:0][1:0]   dispatch_bank;
   logic [3:0]        ret_valid;
@@ -333,8 +335,8 @@ module tl1_top (
     .clk            (clk),
     .rst_n          (rst_n_pin_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[2:0]),
-    .scan_out       (scan_out[2:0]),
+    .scan_in        (scan_in[3:0]),
+    .scan_out       (scan_out[3:0]),
     .req_valid      (bank_req_valid[0]),
     .req_addr       (bank_req_addr[0]),
     .req_quad       (bank_req_quad[0]),
@@ -360,8 +362,8 @@ module tl1_top (
     .clk            (clk),
     .rst_n          (rst_n_pin_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:3]),
-    .scan_out       (scan_out[5:3]),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4]),
     .req_valid      (bank_req_valid[1]),
     .req_addr       (bank_req_addr[1]),
     .req_quad       (bank_req_quad[1]),
@@ -387,8 +389,8 @@ module tl1_top (
     .clk            (clk),
     .rst_n          (rst_n_pin_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8:6]),
-    .scan_out       (scan_out[8:6]),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8]),
     .req_valid      (bank_req_valid[2]),
     .req_addr       (bank_req_addr[2]),
     .req_quad       (bank_req_quad[2]),
@@ -414,8 +416,8 @@ module tl1_top (
     .clk            (clk),
     .rst_n          (rst_n_pin_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:9]),
-    .scan_out       (scan_out[11:9]),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12]),
     .req_valid      (bank_req_valid[3]),
     .req_addr       (bank_req_addr[3]),
     .req_quad       (bank_req_quad[3]),
@@ -438,6 +440,6 @@ module tl1_top (
   );
 
   // Spine chains are stitched in layout.
-  assign scan_out[21:12] = '0;
+  assign scan_out[25:16] = '0;
 
 endmodule

@@ -2,8 +2,8 @@
 import argparse
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--sensor-centre", nargs=2, type=float, default=[122.320, 119.440])
-parser.add_argument("--die", nargs=2, type=float, default=[245.376, 238.950])
+parser.add_argument("--sensor-centre", nargs=2, type=float, default=[125.776, 121.744])
+parser.add_argument("--die", nargs=2, type=float, default=[252.288, 243.540])
 parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=10.0)
 parser.add_argument("--points", type=int, default=5)

@@ -71,13 +71,13 @@ puts "floorplan check of $level: $def_file, $config_file"
 if {$level eq "bank"} {
     set ratio [expr {$die_height / $die_width}]
     set area [expr {$die_width * $die_height}]
-    report die [expr {$area >= 8734 && $area <= 10674 && $ratio >= 1.27 && $ratio <= 1.33
+    report die [expr {$area >= 9091 && $area <= 11112 && $ratio >= 1.27 && $ratio <= 1.33
         && [on_grid $die_width 1.728] && [on_grid $die_height 0.192]}] \
-        [format "%.3f x %.3f um, %.0f um2, height %.3f times the width (9,704 um2 within 10%%, 1.27 to 1.33, on 1.728 x 0.192 um)" \
+        [format "%.3f x %.3f um, %.0f um2, height %.3f times the width (10,102 um2 within 10%%, 1.27 to 1.33, on 1.728 x 0.192 um)" \
             $die_width $die_height $area $ratio]
 } else {
-    report die [expr {abs($die_width - 245.376) <= 12.27 && abs($die_height - 238.95) <= 11.95}] \
-        [format "%.3f x %.3f um (245.376 x 238.95 um within 5%%)" $die_width $die_height]
+    report die [expr {abs($die_width - 252.288) <= 12.61 && abs($die_height - 243.54) <= 12.18}] \
+        [format "%.3f x %.3f um (252.288 x 243.54 um within 5%%)" $die_width $die_height]
 }
 set core_share [expr {100.0 * [$core area] / [$die area]}]
 report core [expr {[inside $core $die] && $core_share >= 90}] \

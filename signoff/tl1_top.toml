@@ -53,59 +53,59 @@ reason = "spine flops are swapped for scan flops after the floorplan and stitche
 # Written by scripts/bump_sources.py from the bump map of the integration notes. M8 and M9 alternate VSS
 # and VDD straps about 4.167 um apart, so each rail repeats every 8.333 um and a bump sits on every sixth strap of its
 # rail. The first VSS bump is 6.25 um south-west and the first VDD bump 6.25 um north-east of the sensor's centre
-# (122.320, 119.440). Each bump feeds its M9 strap at five points over a 10 um pad.
+# (125.776, 121.744). Each bump feeds its M9 strap at five points over a 10 um pad.
 [power]
 sources.VDD = [
-    ["M9", 28.570, 20.690], ["M9", 28.570, 23.190], ["M9", 28.570, 25.690], ["M9", 28.570, 28.190], ["M9", 28.570, 30.690],
-    ["M9", 78.570, 20.690], ["M9", 78.570, 23.190], ["M9", 78.570, 25.690], ["M9", 78.570, 28.190], ["M9", 78.570, 30.690],
-    ["M9", 128.570, 20.690], ["M9", 128.570, 23.190], ["M9", 128.570, 25.690], ["M9", 128.570, 28.190], ["M9", 128.570, 30.690],
-    ["M9", 178.570, 20.690], ["M9", 178.570, 23.190], ["M9", 178.570, 25.690], ["M9", 178.570, 28.190], ["M9", 178.570, 30.690],
-    ["M9", 228.570, 20.690], ["M9", 228.570, 23.190], ["M9", 228.570, 25.690], ["M9", 228.570, 28.190], ["M9", 228.570, 30.690],
-    ["M9", 28.570, 70.690], ["M9", 28.570, 73.190], ["M9", 28.570, 75.690], ["M9", 28.570, 78.190], ["M9", 28.570, 80.690],
-    ["M9", 78.570, 70.690], ["M9", 78.570, 73.190], ["M9", 78.570, 75.690], ["M9", 78.570, 78.190], ["M9", 78.570, 80.690],
-    ["M9", 128.570, 70.690], ["M9", 128.570, 73.190], ["M9", 128.570, 75.690], ["M9", 128.570, 78.190], ["M9", 128.570, 80.690],
-    ["M9", 178.570, 70.690], ["M9", 178.570, 73.190], ["M9", 178.570, 75.690], ["M9", 178.570, 78.190], ["M9", 178.570, 80.690],
-    ["M9", 228.570, 70.690], ["M9", 228.570, 73.190], ["M9", 228.570, 75.690], ["M9", 228.570, 78.190], ["M9", 228.570, 80.690],
-    ["M9", 28.570, 120.690], ["M9", 28.570, 123.190], ["M9", 28.570, 125.690], ["M9", 28.570, 128.190], ["M9", 28.570, 130.690],
-    ["M9", 78.570, 120.690], ["M9", 78.570, 123.190], ["M9", 78.570, 125.690], ["M9", 78.570, 128.190], ["M9", 78.570, 130.690],
-    ["M9", 128.570, 120.690], ["M9", 128.570, 123.190], ["M9", 128.570, 125.690], ["M9", 128.570, 128.190], ["M9", 128.570, 130.690],
-    ["M9", 178.570, 120.690], ["M9", 178.570, 123.190], ["M9", 178.570, 125.690], ["M9", 178.570, 128.190], ["M9", 178.570, 130.690],
-    ["M9", 228.570, 120.690], ["M9", 228.570, 123.190], ["M9", 228.570, 125.690], ["M9", 228.570, 128.190], ["M9", 228.570, 130.690],
-    ["M9", 28.570, 170.690], ["M9", 28.570, 173.190], ["M9", 28.570, 175.690], ["M9", 28.570, 178.190], ["M9", 28.570, 180.690],
-    ["M9", 78.570, 170.690], ["M9", 78.570, 173.190], ["M9", 78.570, 175.690], ["M9", 78.570, 178.190], ["M9", 78.570, 180.690],
-    ["M9", 128.570, 170.690], ["M9", 128.570, 173.190], ["M9", 128.570, 175.690], ["M9", 128.570, 178.190], ["M9", 128.570, 180.690],
-    ["M9", 178.570, 170.690], ["M9", 178.570, 173.190], ["M9", 178.570, 175.690], ["M9", 178.570, 178.190], ["M9", 178.570, 180.690],
-    ["M9", 228.570, 170.690], ["M9", 228.570, 173.190], ["M9", 228.570, 175.690], ["M9", 228.570, 178.190], ["M9", 228.570, 180.690],
-    ["M9", 28.570, 220.690], ["M9", 28.570, 223.190], ["M9", 28.570, 225.690], ["M9", 28.570, 228.190], ["M9", 28.570, 230.690],
-    ["M9", 78.570, 220.690], ["M9", 78.570, 223.190], ["M9", 78.570, 225.690], ["M9", 78.570, 228.190], ["M9", 78.570, 230.690],
-    ["M9", 128.570, 220.690], ["M9", 128.570, 223.190], ["M9", 128.570, 225.690], ["M9", 128.570, 228.190], ["M9", 128.570, 230.690],
-    ["M9", 178.570, 220.690], ["M9", 178.570, 223.190], ["M9", 178.570, 225.690], ["M9", 178.570, 228.190], ["M9", 178.570, 230.690],
-    ["M9", 228.570, 220.690], ["M9", 228.570, 223.190], ["M9", 228.570, 225.690], ["M9", 228.570, 228.190], ["M9", 228.570, 230.690],
+    ["M9", 32.026, 22.994], ["M9", 32.026, 25.494], ["M9", 32.026, 27.994], ["M9", 32.026, 30.494], ["M9", 32.026, 32.994],
+    ["M9", 82.026, 22.994], ["M9", 82.026, 25.494], ["M9", 82.026, 27.994], ["M9", 82.026, 30.494], ["M9", 82.026, 32.994],
+    ["M9", 132.026, 22.994], ["M9", 132.026, 25.494], ["M9", 132.026, 27.994], ["M9", 132.026, 30.494], ["M9", 132.026, 32.994],
+    ["M9", 182.026, 22.994], ["M9", 182.026, 25.494], ["M9", 182.026, 27.994], ["M9", 182.026, 30.494], ["M9", 182.026, 32.994],
+    ["M9", 232.026, 22.994], ["M9", 232.026, 25.494], ["M9", 232.026, 27.994], ["M9", 232.026, 30.494], ["M9", 232.026, 32.994],
+    ["M9", 32.026, 72.994], ["M9", 32.026, 75.494], ["M9", 32.026, 77.994], ["M9", 32.026, 80.494], ["M9", 32.026, 82.994],
+    ["M9", 82.026, 72.994], ["M9", 82.026, 75.494], ["M9", 82.026, 77.994], ["M9", 82.026, 80.494], ["M9", 82.026, 82.994],
+    ["M9", 132.026, 72.994], ["M9", 132.026, 75.494], ["M9", 132.026, 77.994], ["M9", 132.026, 80.494], ["M9", 132.026, 82.994],
+    ["M9", 182.026, 72.994], ["M9", 182.026, 75.494], ["M9", 182.026, 77.994], ["M9", 182.026, 80.494], ["M9", 182.026, 82.994],
+    ["M9", 232.026, 72.994], ["M9", 232.026, 75.494], ["M9", 232.026, 77.994], ["M9", 232.026, 80.494], ["M9", 232.026, 82.994],
+    ["M9", 32.026, 122.994], ["M9", 32.026, 125.494], ["M9", 32.026, 127.994], ["M9", 32.026, 130.494], ["M9", 32.026, 132.994],
+    ["M9", 82.026, 122.994], ["M9", 82.026, 125.494], ["M9", 82.026, 127.994], ["M9", 82.026, 130.494], ["M9", 82.026, 132.994],
+    ["M9", 132.026, 122.994], ["M9", 132.026, 125.494], ["M9", 132.026, 127.994], ["M9", 132.026, 130.494], ["M9", 132.026, 132.994],
+    ["M9", 182.026, 122.994], ["M9", 182.026, 125.494], ["M9", 182.026, 127.994], ["M9", 182.026, 130.494], ["M9", 182.026, 132.994],
+    ["M9", 232.026, 122.994], ["M9", 232.026, 125.494], ["M9", 232.026, 127.994], ["M9", 232.026, 130.494], ["M9", 232.026, 132.994],
+    ["M9", 32.026, 172.994], ["M9", 32.026, 175.494], ["M9", 32.026, 177.994], ["M9", 32.026, 180.494], ["M9", 32.026, 182.994],
+    ["M9", 82.026, 172.994], ["M9", 82.026, 175.494], ["M9", 82.026, 177.994], ["M9", 82.026, 180.494], ["M9", 82.026, 182.994],
+    ["M9", 132.026, 172.994], ["M9", 132.026, 175.494], ["M9", 132.026, 177.994], ["M9", 132.026, 180.494], ["M9", 132.026, 182.994],
+    ["M9", 182.026, 172.994], ["M9", 182.026, 175.494], ["M9", 182.026, 177.994], ["M9", 182.026, 180.494], ["M9", 182.026, 182.994],
+    ["M9", 232.026, 172.994], ["M9", 232.026, 175.494], ["M9", 232.026, 177.994], ["M9", 232.026, 180.494], ["M9", 232.026, 182.994],
+    ["M9", 32.026, 222.994], ["M9", 32.026, 225.494], ["M9", 32.026, 227.994], ["M9", 32.026, 230.494], ["M9", 32.026, 232.994],
+    ["M9", 82.026, 222.994], ["M9", 82.026, 225.494], ["M9", 82.026, 227.994], ["M9", 82.026, 230.494], ["M9", 82.026, 232.994],
+    ["M9", 132.026, 222.994], ["M9", 132.026, 225.494], ["M9", 132.026, 227.994], ["M9", 132.026, 230.494], ["M9", 132.026, 232.994],
+    ["M9", 182.026, 222.994], ["M9", 182.026, 225.494], ["M9", 182.026, 227.994], ["M9", 182.026, 230.494], ["M9", 182.026, 232.994],
+    ["M9", 232.026, 222.994], ["M9", 232.026, 225.494], ["M9", 232.026, 227.994], ["M9", 232.026, 230.494], ["M9", 232.026, 232.994],
 ]
 sources.VSS = [
-    ["M9", 16.070, 8.190], ["M9", 16.070, 10.690], ["M9", 16.070, 13.190], ["M9", 16.070, 15.690], ["M9", 16.070, 18.190],
-    ["M9", 66.070, 8.190], ["M9", 66.070, 10.690], ["M9", 66.070, 13.190], ["M9", 66.070, 15.690], ["M9", 66.070, 18.190],
-    ["M9", 116.070, 8.190], ["M9", 116.070, 10.690], ["M9", 116.070, 13.190], ["M9", 116.070, 15.690], ["M9", 116.070, 18.190],
-    ["M9", 166.070, 8.190], ["M9", 166.070, 10.690], ["M9", 166.070, 13.190], ["M9", 166.070, 15.690], ["M9", 166.070, 18.190],
-    ["M9", 216.070, 8.190], ["M9", 216.070, 10.690], ["M9", 216.070, 13.190], ["M9", 216.070, 15.690], ["M9", 216.070, 18.190],
-    ["M9", 16.070, 58.190], ["M9", 16.070, 60.690], ["M9", 16.070, 63.190], ["M9", 16.070, 65.690], ["M9", 16.070, 68.190],
-    ["M9", 66.070, 58.190], ["M9", 66.070, 60.690], ["M9", 66.070, 63.190], ["M9", 66.070, 65.690], ["M9", 66.070, 68.190],
-    ["M9", 116.070, 58.190], ["M9", 116.070, 60.690], ["M9", 116.070, 63.190], ["M9", 116.070, 65.690], ["M9", 116.070, 68.190],
-    ["M9", 166.070, 58.190], ["M9", 166.070, 60.690], ["M9", 166.070, 63.190], ["M9", 166.070, 65.690], ["M9", 166.070, 68.190],
-    ["M9", 216.070, 58.190], ["M9", 216.070, 60.690], ["M9", 216.070, 63.190], ["M9", 216.070, 65.690], ["M9", 216.070, 68.190],
-    ["M9", 16.070, 108.190], ["M9", 16.070, 110.690], ["M9", 16.070, 113.190], ["M9", 16.070, 115.690], ["M9", 16.070, 118.190],
-    ["M9", 66.070, 108.190], ["M9", 66.070, 110.690], ["M9", 66.070, 113.190], ["M9", 66.070, 115.690], ["M9", 66.070, 118.190],
-    ["M9", 116.070, 108.190], ["M9", 116.070, 110.690], ["M9", 116.070, 113.190], ["M9", 116.070, 115.690], ["M9", 116.070, 118.190],
-    ["M9", 166.070, 108.190], ["M9", 166.070, 110.690], ["M9", 166.070, 113.190], ["M9", 166.070, 115.690], ["M9", 166.070, 118.190],
-    ["M9", 216.070, 108.190], ["M9", 216.070, 110.690], ["M9", 216.070, 113.190], ["M9", 216.070, 115.690], ["M9", 216.070, 118.190],
-    ["M9", 16.070, 158.190], ["M9", 16.070, 160.690], ["M9", 16.070, 163.190], ["M9", 16.070, 165.690], ["M9", 16.070, 168.190],
-    ["M9", 66.070, 158.190], ["M9", 66.070, 160.690], ["M9", 66.070, 163.190], ["M9", 66.070, 165.690], ["M9", 66.070, 168.190],
-    ["M9", 116.070, 158.190], ["M9", 116.070, 160.690], ["M9", 116.070, 163.190], ["M9", 116.070, 165.690], ["M9", 116.070, 168.190],
-    ["M9", 166.070, 158.190], ["M9", 166.070, 160.690], ["M9", 166.070, 163.190], ["M9", 166.070, 165.690], ["M9", 166.070, 168.190],
-    ["M9", 216.070, 158.190], ["M9", 216.070, 160.690], ["M9", 216.070, 163.190], ["M9", 216.070, 165.690], ["M9", 216.070, 168.190],
-    ["M9", 16.070, 208.190], ["M9", 16.070, 210.690], ["M9", 16.070, 213.190], ["M9", 16.070, 215.690], ["M9", 16.070, 218.190],
-    ["M9", 66.070, 208.190], ["M9", 66.070, 210.690], ["M9", 66.070, 213.190], ["M9", 66.070, 215.690], ["M9", 66.070, 218.190],
-    ["M9", 116.070, 208.190], ["M9", 116.070, 210.690], ["M9", 116.070, 213.190], ["M9", 116.070, 215.690], ["M9", 116.070, 218.190],
-    ["M9", 166.070, 208.190], ["M9", 166.070, 210.690], ["M9", 166.070, 213.190], ["M9", 166.070, 215.690], ["M9", 166.070, 218.190],
-    ["M9", 216.070, 208.190], ["M9", 216.070, 210.690], ["M9", 216.070, 213.190], ["M9", 216.070, 215.690], ["M9", 216.070, 218.190],
+    ["M9", 19.526, 10.494], ["M9", 19.526, 12.994], ["M9", 19.526, 15.494], ["M9", 19.526, 17.994], ["M9", 19.526, 20.494],
+    ["M9", 69.526, 10.494], ["M9", 69.526, 12.994], ["M9", 69.526, 15.494], ["M9", 69.526, 17.994], ["M9", 69.526, 20.494],
+    ["M9", 119.526, 10.494], ["M9", 119.526, 12.994], ["M9", 119.526, 15.494], ["M9", 119.526, 17.994], ["M9", 119.526, 20.494],
+    ["M9", 169.526, 10.494], ["M9", 169.526, 12.994], ["M9", 169.526, 15.494], ["M9", 169.526, 17.994], ["M9", 169.526, 20.494],
+    ["M9", 219.526, 10.494], ["M9", 219.526, 12.994], ["M9", 219.526, 15.494], ["M9", 219.526, 17.994], ["M9", 219.526, 20.494],
+    ["M9", 19.526, 60.494], ["M9", 19.526, 62.994], ["M9", 19.526, 65.494], ["M9", 19.526, 67.994], ["M9", 19.526, 70.494],
+    ["M9", 69.526, 60.494], ["M9", 69.526, 62.994], ["M9", 69.526, 65.494], ["M9", 69.526, 67.994], ["M9", 69.526, 70.494],
+    ["M9", 119.526, 60.494], ["M9", 119.526, 62.994], ["M9", 119.526, 65.494], ["M9", 119.526, 67.994], ["M9", 119.526, 70.494],
+    ["M9", 169.526, 60.494], ["M9", 169.526, 62.994], ["M9", 169.526, 65.494], ["M9", 169.526, 67.994], ["M9", 169.526, 70.494],
+    ["M9", 219.526, 60.494], ["M9", 219.526, 62.994], ["M9", 219.526, 65.494], ["M9", 219.526, 67.994], ["M9", 219.526, 70.494],
+    ["M9", 19.526, 110.494], ["M9", 19.526, 112.994], ["M9", 19.526, 115.494], ["M9", 19.526, 117.994], ["M9", 19.526, 120.494],
+    ["M9", 69.526, 110.494], ["M9", 69.526, 112.994], ["M9", 69.526, 115.494], ["M9", 69.526, 117.994], ["M9", 69.526, 120.494],
+    ["M9", 119.526, 110.494], ["M9", 119.526, 112.994], ["M9", 119.526, 115.494], ["M9", 119.526, 117.994], ["M9", 119.526, 120.494],
+    ["M9", 169.526, 110.494], ["M9", 169.526, 112.994], ["M9", 169.526, 115.494], ["M9", 169.526, 117.994], ["M9", 169.526, 120.494],
+    ["M9", 219.526, 110.494], ["M9", 219.526, 112.994], ["M9", 219.526, 115.494], ["M9", 219.526, 117.994], ["M9", 219.526, 120.494],
+    ["M9", 19.526, 160.494], ["M9", 19.526, 162.994], ["M9", 19.526, 165.494], ["M9", 19.526, 167.994], ["M9", 19.526, 170.494],
+    ["M9", 69.526, 160.494], ["M9", 69.526, 162.994], ["M9", 69.526, 165.494], ["M9", 69.526, 167.994], ["M9", 69.526, 170.494],
+    ["M9", 119.526, 160.494], ["M9", 119.526, 162.994], ["M9", 119.526, 165.494], ["M9", 119.526, 167.994], ["M9", 119.526, 170.494],
+    ["M9", 169.526, 160.494], ["M9", 169.526, 162.994], ["M9", 169.526, 165.494], ["M9", 169.526, 167.994], ["M9", 169.526, 170.494],
+    ["M9", 219.526, 160.494], ["M9", 219.526, 162.994], ["M9", 219.526, 165.494], ["M9", 219.526, 167.994], ["M9", 219.526, 170.494],
+    ["M9", 19.526, 210.494], ["M9", 19.526, 212.994], ["M9", 19.526, 215.494], ["M9", 19.526, 217.994], ["M9", 19.526, 220.494],
+    ["M9", 69.526, 210.494], ["M9", 69.526, 212.994], ["M9", 69.526, 215.494], ["M9", 69.526, 217.994], ["M9", 69.526, 220.494],
+    ["M9", 119.526, 210.494], ["M9", 119.526, 212.994], ["M9", 119.526, 215.494], ["M9", 119.526, 217.994], ["M9", 119.526, 220.494],
+    ["M9", 169.526, 210.494], ["M9", 169.526, 212.994], ["M9", 169.526, 215.494], ["M9", 169.526, 217.994], ["M9", 169.526, 220.494],
+    ["M9", 219.526, 210.494], ["M9", 219.526, 212.994], ["M9", 219.526, 215.494], ["M9", 219.526, 217.994], ["M9", 219.526, 220.494],
 ]

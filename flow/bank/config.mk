@@ -29,10 +29,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 
 # FLOORPLAN
-# 50 x 1.728 um wide and 585 x 0.192 um tall, so that sites and the M4 to M6 tracks line up in the mirrored copies.
+# 51 x 1.728 um wide and 597 x 0.192 um tall, so that sites and the M4 to M6 tracks line up in the mirrored copies.
 # The core stands one row and 8 sites inside, so that no rail ends on the edge as a supply pin.
-export DIE_AREA = 0 0 86.4 112.32
-export CORE_AREA = 0.432 0.27 85.968 112.05
+export DIE_AREA = 0 0 88.128 114.624
+export CORE_AREA = 0.432 0.27 87.696 114.354
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

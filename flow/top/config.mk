@@ -29,10 +29,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/tl1_bank_ss.lib $(SEN
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/tl1_bank_ff.lib $(SENSOR_VIEWS)/tl1_sensor_ff.lib
 
 # FLOORPLAN
-# Die of 142 x 1.728 um by 885 rows of 0.27 um; the banks and the spine fill it. The core
+# Die of 146 x 1.728 um by 902 rows of 0.27 um; the banks and the spine fill it. The core
 # stands two rows and 8 sites inside, so that no rail or strap ends on the edge as a supply pin.
-export DIE_AREA  = 0 0 245.376 238.95
-export CORE_AREA = 0.432 0.54 244.944 238.41
+export DIE_AREA  = 0 0 252.288 243.54
+export CORE_AREA = 0.432 0.54 251.856 243.0
 
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
@@ -48,9 +48,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY          ?= 0.60
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scan_stitch.tcl
-# spine chains on scan_in[21:12]; the lower bits belong to the banks
+# spine chains on scan_in[25:16]; the lower bits belong to the banks
 export SCAN_CHAINS             = 10
-export SCAN_FIRST_PORT         = 12
+export SCAN_FIRST_PORT         = 16
 export POST_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/place_report.tcl
 
 # FINAL REPORT

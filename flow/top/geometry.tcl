@@ -1,7 +1,7 @@
 # FLOORPLAN GEOMETRY
 # Shared by the floorplan hooks. x is on 1.728 um, which every vertical track pitch and the
 # site width divide; y is on 0.192 um, the common pitch of M4 and M6, where the banks have
-# their pins. The spine is 40 x 1.728 um wide.
+# their pins. The spine is 42 x 1.728 um wide.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -25,7 +25,7 @@ set ::fp(sensor_h) [expr {double([$sensor_master getHeight]) / $dbu}]
 set margin 1.08
 set ::fp(west_x) $::fp(x_grid)
 set ::fp(spine_x0) [expr {$::fp(west_x) + $::fp(bank_w)}]
-set ::fp(spine_x1) [expr {$::fp(spine_x0) + 40 * $::fp(x_grid)}]
+set ::fp(spine_x1) [expr {$::fp(spine_x0) + 42 * $::fp(x_grid)}]
 set ::fp(east_x) $::fp(spine_x1)
 set ::fp(south_y) [expr {ceil($margin / $::fp(y_grid) - 1e-6) * $::fp(y_grid)}]
 set ::fp(north_y) [expr {floor(($::fp(die_h) - $margin - $::fp(bank_h)) / $::fp(y_grid) + 1e-6) * $::fp(y_grid)}]

@@ -27,7 +27,7 @@ set m9_offset [expr {fmod($sensor_cx - 6.25 - $core_x, $mesh_pitch)}]
 set m8_offset [expr {fmod($sensor_cy - 6.25 - $core_y, $mesh_pitch)}]
 
 # M7 PAIRS
-# In the spine and the channels M7 pairs repeat every 5.184 um. The pitch divides the 155.52 um between the west
+# In the spine and the channels M7 pairs repeat every 5.184 um. The pitch divides the 160.704 um between the west
 # and east bank columns, so every bank sees the same pattern at its edges.
 set m7_pitch 5.184
 set bank_cx [expr {$::fp(west_x) + $::fp(bank_w) / 2}]
@@ -60,11 +60,11 @@ add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 # BANKS
 # The bank's supply pins are its M6 straps, joined from M7 pairs every 1.296 um over the bank, which no signal of
 # the top crosses on M7. A VSS and a VDD strap stand 0.324 um either side of the bank's centre line, where each M6
-# strap takes its share of the bank's current. The pairs stop 2.4 um short of either edge, so that the router can
+# strap takes its share of the bank's current. The pairs stop at least 2.4 um short of either edge, so that the router can
 # still reach the pins from M7. Over a bank these replace the core grid's M7 straps.
 define_pdn_grid -name {bank} -voltage_domains {CORE} -macro -cells {tl1_bank} -halo {0 0 0 0}
 set bank_pitch 1.296
-set bank_pairs 31
+set bank_pairs [expr {int(floor(($::fp(bank_w) / 2 - 0.324 - 2.4) / $bank_pitch))}]
 set bank_offset [expr {$::fp(bank_w) / 2 - 0.324 - $bank_pairs * $bank_pitch}]
 add_pdn_stripe -grid {bank} -layer {M7} -width {0.544} -spacing {0.104} -pitch $bank_pitch -offset $bank_offset \
   -number_of_straps [expr {2 * $bank_pairs + 1}]

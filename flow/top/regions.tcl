@@ -61,3 +61,35 @@ set band_y0 [expr {$ky1 + 2 * $half}]
 set crossbar_box [list [expr {round($::fp(spine_x0) * $dbu)}] $band_y0 \
   [expr {round($::fp(spine_x1) * $dbu)}] [expr {$band_y0 + 4 * $dbu}]]
 hold_in_region crossbar $crossbar_box u_req_xbar.*
+
+# PASS-THROUGH STAGES
+# Each pin segment has 418 ps and the segment between the stages a whole cycle, so stage 1
+# sits at the north pins, stage 2 at the south pins, and the bus runs the die's height between
+# them. Each stage's band spans the spine and is sized for its registers at 30% density, which leaves room
+# for the repair buffers that the placer must put beside them.
+proc stage_band {name pattern edge} {
+  set block [ord::get_db_block]
+  set dbu $::fp(dbu)
+  set area 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set row 0.27
+  set core [$block getCoreArea]
+  set x0 [expr {$::fp(spine_x0) + 1.0}]
+  set x1 [expr {$::fp(spine_x1) - 1.0}]
+  set height [expr {ceil($area / 0.3 / ($x1 - $x0) / $row) * $row}]
+  if {$edge eq "north"} {
+    set y1 [expr {double([$core yMax]) / $dbu}]
+    set y0 [expr {$y1 - $height}]
+  } else {
+    set y0 [expr {double([$core yMin]) / $dbu}]
+    set y1 [expr {$y0 + $height}]
+  }
+  hold_in_region $name [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}] $pattern
+}
+stage_band passthru_stage1 u_passthru.*stage1* north
+stage_band passthru_stage2 u_passthru.*stage2* south

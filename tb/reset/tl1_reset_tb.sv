@@ -21,7 +21,7 @@ module tl1_reset_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .scan_in        (22'd0),
+    .scan_in        (26'd0),
     .scan_out       (),
     .req0_valid     (1'b0),
     .req0_addr      (26'd0),

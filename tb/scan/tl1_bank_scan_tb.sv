@@ -2,11 +2,11 @@ module tl1_bank_scan_tb;
 
   logic       clk;
   logic       scan_en;
-  logic [2:0] scan_in;
-  logic [2:0] scan_out;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
 
   tl1_scan_shift #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_shift (
     .clk      (clk),
     .scan_en  (scan_en),

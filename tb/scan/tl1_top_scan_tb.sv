@@ -2,11 +2,11 @@ module tl1_top_scan_tb;
 
   logic        clk;
   logic        scan_en;
-  logic [21:0] scan_in;
-  logic [21:0] scan_out;
+  logic [25:0] scan_in;
+  logic [25:0] scan_out;
 
   tl1_scan_shift #(
-    .WIDTH (22)
+    .WIDTH (26)
   ) u_shift (
     .clk      (clk),
     .scan_en  (scan_en),

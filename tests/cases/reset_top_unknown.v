@@ -96,8 +96,8 @@ module tl1_top (clk,
  output [5:0] ret2_tag;
  output [127:0] ret3_data;
  output [5:0] ret3_tag;
- input [21:0] scan_in;
- output [21:0] scan_out;
+ input [25:0] scan_in;
+ output [25:0] scan_out;
 
  wire zero;
  wire quiet_n;

@@ -44,8 +44,8 @@ module tl1_bank (cfg_invalidate,
  output [127:0] resp_data;
  output [1:0] resp_port;
  output [2:0] resp_slot;
- input [2:0] scan_in;
- output [2:0] scan_out;
+ input [3:0] scan_in;
+ output [3:0] scan_out;
 
  wire chain0_1;
  wire chain0_2;
@@ -54,6 +54,8 @@ module tl1_bank (cfg_invalidate,
  wire chain1_2;
  wire chain2_1;
  wire chain2_2;
+ wire chain3_1;
+ wire chain3_2;
 
  SDFHx1_ASAP7_75t_R \chain0_first_q  (.CLK(clk),
     .QN(chain0_1),
@@ -93,4 +95,16 @@ module tl1_bank (cfg_invalidate,
     .SI(chain2_1));
  BUFx2_ASAP7_75t_R scan_out_driver_2 (.A(chain2_2),
     .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_R \chain3_first_q  (.CLK(clk),
+    .QN(chain3_1),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(scan_in[3]));
+ SDFHx1_ASAP7_75t_R \chain3_last_q  (.CLK(clk),
+    .QN(chain3_2),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(chain3_1));
+ BUFx2_ASAP7_75t_R scan_out_driver_3 (.A(chain3_2),
+    .Y(scan_out[3]));
 endmodule

@@ -96,79 +96,79 @@ module tl1_top (clk,
  output [5:0] ret2_tag;
  output [127:0] ret3_data;
  output [5:0] ret3_tag;
- input [21:0] scan_in;
- output [21:0] scan_out;
+ input [25:0] scan_in;
+ output [25:0] scan_out;
 
  tl1_bank u_bank0 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .scan_in({scan_in[2], scan_in[1], scan_in[0]}),
-    .scan_out({scan_out[2], scan_out[1], scan_out[0]}));
+    .scan_in({scan_in[3], scan_in[2], scan_in[1], scan_in[0]}),
+    .scan_out({scan_out[3], scan_out[2], scan_out[1], scan_out[0]}));
  tl1_bank u_bank1 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .scan_in({scan_in[5], scan_in[4], scan_in[3]}),
-    .scan_out({scan_out[5], scan_out[4], scan_out[3]}));
+    .scan_in({scan_in[7], scan_in[6], scan_in[5], scan_in[4]}),
+    .scan_out({scan_out[7], scan_out[6], scan_out[5], scan_out[4]}));
  tl1_bank u_bank2 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .scan_in({scan_in[8], scan_in[7], scan_in[6]}),
-    .scan_out({scan_out[8], scan_out[7], scan_out[6]}));
+    .scan_in({scan_in[11], scan_in[10], scan_in[9], scan_in[8]}),
+    .scan_out({scan_out[11], scan_out[10], scan_out[9], scan_out[8]}));
  tl1_bank u_bank3 (.clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .scan_in({scan_in[11], scan_in[10], scan_in[9]}),
-    .scan_out({scan_out[11], scan_out[10], scan_out[9]}));
+    .scan_in({scan_in[15], scan_in[14], scan_in[13], scan_in[12]}),
+    .scan_out({scan_out[15], scan_out[14], scan_out[13], scan_out[12]}));
  SDFHx1_ASAP7_75t_R \spine12_q  (.CLK(clk),
-    .QN(scan_out[12]),
-    .D(rst_n),
-    .SE(scan_en),
-    .SI(scan_in[12]));
- SDFHx1_ASAP7_75t_R \spine13_q  (.CLK(clk),
-    .QN(scan_out[13]),
-    .D(rst_n),
-    .SE(scan_en),
-    .SI(scan_in[13]));
- SDFHx1_ASAP7_75t_R \spine14_q  (.CLK(clk),
-    .QN(scan_out[14]),
-    .D(rst_n),
-    .SE(scan_en),
-    .SI(scan_in[14]));
- SDFHx1_ASAP7_75t_R \spine15_q  (.CLK(clk),
-    .QN(scan_out[15]),
-    .D(rst_n),
-    .SE(scan_en),
-    .SI(scan_in[15]));
- SDFHx1_ASAP7_75t_R \spine16_q  (.CLK(clk),
     .QN(scan_out[16]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[16]));
- SDFHx1_ASAP7_75t_R \spine17_q  (.CLK(clk),
+ SDFHx1_ASAP7_75t_R \spine13_q  (.CLK(clk),
     .QN(scan_out[17]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[17]));
- SDFHx1_ASAP7_75t_R \spine18_q  (.CLK(clk),
+ SDFHx1_ASAP7_75t_R \spine14_q  (.CLK(clk),
     .QN(scan_out[18]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[18]));
- SDFHx1_ASAP7_75t_R \spine19_q  (.CLK(clk),
+ SDFHx1_ASAP7_75t_R \spine15_q  (.CLK(clk),
     .QN(scan_out[19]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[19]));
- SDFHx1_ASAP7_75t_R \spine20_q  (.CLK(clk),
+ SDFHx1_ASAP7_75t_R \spine16_q  (.CLK(clk),
     .QN(scan_out[20]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[20]));
- SDFHx1_ASAP7_75t_R \spine21_q  (.CLK(clk),
+ SDFHx1_ASAP7_75t_R \spine17_q  (.CLK(clk),
     .QN(scan_out[21]),
     .D(rst_n),
     .SE(scan_en),
     .SI(scan_in[21]));
+ SDFHx1_ASAP7_75t_R \spine18_q  (.CLK(clk),
+    .QN(scan_out[22]),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(scan_in[22]));
+ SDFHx1_ASAP7_75t_R \spine19_q  (.CLK(clk),
+    .QN(scan_out[23]),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(scan_in[23]));
+ SDFHx1_ASAP7_75t_R \spine20_q  (.CLK(clk),
+    .QN(scan_out[24]),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(scan_in[24]));
+ SDFHx1_ASAP7_75t_R \spine21_q  (.CLK(clk),
+    .QN(scan_out[25]),
+    .D(rst_n),
+    .SE(scan_en),
+    .SI(scan_in[25]));
  wire spare_n;
 
  SDFHx1_ASAP7_75t_R \spare_q  (.CLK(clk),
