@@ -54,10 +54,36 @@ package tl1_ref_pkg;
     HIT,
     SWAP,
     FETCH,
-    MOVE
+    MOVE,
+    PARKED
   } step_t;
 
+  // A read parked in a bank's miss queue
+  typedef struct {
+    int unsigned id;
+    logic [25:0] line;
+    logic [1:0]  quad;
+  } parked_t;
+
+  // Miss work of the queue head, from its miss edge E to its last edge L
+  typedef struct {
+    bit          active;
+    step_t       kind;
+    int          way;
+    logic [5:0]  idx;
+    logic [5:0]  n;
+    logic [25:0] line;
+    int          entry;
+    bit          keep;                      // the replaced line moves to the victim buffer
+    logic [25:0] old_line;
+    int          miss_edge;
+    bit          cleared;                   // valid bits changed at E+1
+  } work_t;
+
   // ONE BANK
+  // Lookups are applied in the order in which the bank makes them, each at the edge that ends its
+  // S1 cycle (r). Miss work changes the valid bits or the set at E+1 and writes the line at L, and
+  // a lookup sees a change only from the edge after it.
   class tl1_ref_bank;
     logic [27:0] tags [WAYS][SETS];
     bit          valid [WAYS][SETS];
@@ -69,10 +95,17 @@ package tl1_ref_pkg;
     int unsigned pointer;
     bit          victim_en;
     int unsigned threshold;
+    int unsigned threshold_before;          // in force until the change reaches the bank
+    int          threshold_from;            // first miss edge that may use the new value
+    int          threshold_until;           // first miss edge that must use it
     logic [27:0] flip_mask;                 // applied to the next tag write only
     logic [25:0] fetches [$];                // L2 requests still to be seen, in order
-    step_t       steps [$];                 // outcome of every lookup of the last access
-    int unsigned hits, swaps, fetch_count, moves, evictions, drops;
+    parked_t     queue [$];                 // miss queue, head first
+    work_t       work;
+    int          replay_from;               // cycle from which the head waits to replay, -1 while it has work
+    int          last_edge;                 // L of the last miss work
+    bit          uncertain;                 // a miss chose between two settings that the bank may have had
+    int unsigned hits, swaps, fetch_count, moves, evictions, drops, parks;
 
     function new();
       reset();
@@ -87,6 +120,7 @@ package tl1_ref_pkg;
       moves = 0;
       evictions = 0;
       drops = 0;
+      parks = 0;
     endfunction
 
     function void reset();
@@ -102,8 +136,20 @@ package tl1_ref_pkg;
       pointer = 0;
       victim_en = 1;
       threshold = 8;
+      threshold_before = 8;
+      threshold_from = 0;
+      threshold_until = 0;
       flip_mask = '0;
       fetches.delete();
+      queue.delete();
+      work.active = 0;
+      replay_from = -1;
+      last_edge = -1;
+      uncertain = 0;
+    endfunction
+
+    function bit busy();
+      return queue.size() > 0;
     endfunction
 
     function void invalidate();
@@ -120,6 +166,14 @@ package tl1_ref_pkg;
       if (!enable)
         for (int e = 0; e < VICTIM_ENTRIES; e++)
           victim_valid[e] = 0;
+    endfunction
+
+    // The packet is consumed at edge consumed; the bank's pin register takes it a few edges later.
+    function void set_threshold(int unsigned value, int consumed);
+      threshold_before = (consumed < threshold_until) ? threshold_before : threshold;
+      threshold = value;
+      threshold_from = consumed + 1;
+      threshold_until = consumed + 5;
     endfunction
 
     function logic [5:0] index_of(logic [25:0] line);
@@ -165,72 +219,123 @@ package tl1_ref_pkg;
       return valid[w][idx] && parity_ok(tags[w][idx]);
     endfunction
 
-    // One read, with every replay, until it hits. Returns the outcome of its
-    // first lookup; steps holds them all.
-    function step_t access(logic [25:0] line);
-      steps.delete();
-      for (int round = 0; round < 8; round++) begin
-        logic [5:0] n = normal_index(line);
-        logic [5:0] idx = index_of(line);
-        int hit_way = way_hit(line);
-        int entry;
-        int w;
+    function bit moves_set(int entry, logic [5:0] n, int unsigned limit);
+      return entry >= 0 && !mode[n] && counter[n] + 1 > limit;
+    endfunction
 
-        if (hit_way >= 0) begin
-          lru[idx] = (hit_way == 0);
-          hits++;
-          steps.push_back(HIT);
-          return steps[0];
-        end
-
-        entry = victim_hit(line);
-
-        // set move
-        if (entry >= 0 && !mode[n] && counter[n] + 1 > threshold) begin
-          valid[0][idx] = 0;
-          valid[1][idx] = 0;
-          mode[n] = 1;
-          counter[n] = 0;
-          moves++;
-          steps.push_back(MOVE);
-          continue;
-        end
-
-        w = replace_way(idx);
-
-        // swap with the victim entry
-        if (entry >= 0) begin
-          if (keeps(w, idx)) begin
-            victim_line[entry] = tags[w][idx][25:0];
-            victim_valid[entry] = 1;
-          end else begin
-            victim_valid[entry] = 0;
-          end
-          write_tag(w, idx, line);
-          if (!mode[n] && counter[n] < COUNTER_MAX)
-            counter[n]++;
-          swaps++;
-          steps.push_back(SWAP);
-          continue;
-        end
-
-        // fetch from L2
-        if (keeps(w, idx) && victim_en) begin
-          victim_line[pointer] = tags[w][idx][25:0];
-          victim_valid[pointer] = 1;
-          pointer = (pointer + 1) % VICTIM_ENTRIES;
-          evictions++;
-        end else if (valid[w][idx]) begin
-          drops++;
-        end
-        valid[w][idx] = 0;
-        fetches.push_back(line);
-        fetch_count++;
-        write_tag(w, idx, line);
-        steps.push_back(FETCH);
+    // changes at E+1, seen by lookups whose S1 cycle ends at E+2 or later
+    function void settle(int r);
+      if (!work.active || work.cleared || r < work.miss_edge + 2)
+        return;
+      work.cleared = 1;
+      if (work.kind == MOVE) begin
+        valid[0][work.idx] = 0;
+        valid[1][work.idx] = 0;
+        mode[work.n] = 1;
+        counter[work.n] = 0;
+        work.active = 0;
+        last_edge = work.miss_edge + 1;
+        replay_from = last_edge;
+      end else begin
+        valid[work.way][work.idx] = 0;
       end
-      $display("ERROR reference: line %h did not settle", line);
-      return steps[0];
+    endfunction
+
+    // the head's lookup at E-1 decides its miss work
+    function step_t start_work(logic [25:0] line, int miss_edge);
+      logic [5:0] n = normal_index(line);
+      logic [5:0] idx = index_of(line);
+      int entry = victim_hit(line);
+      bit moving = moves_set(entry, n, threshold);
+
+      if (miss_edge >= threshold_from && miss_edge < threshold_until
+          && moving != moves_set(entry, n, threshold_before))
+        uncertain = 1;
+      work.active = 1;
+      work.cleared = 0;
+      work.miss_edge = miss_edge;
+      work.line = line;
+      work.n = n;
+      work.idx = idx;
+      work.entry = entry;
+      replay_from = -1;
+      if (moving) begin
+        work.kind = MOVE;
+        moves++;
+        return MOVE;
+      end
+      work.way = replace_way(idx);
+      work.old_line = tags[work.way][idx][25:0];
+      if (entry >= 0) begin
+        work.kind = SWAP;
+        work.keep = keeps(work.way, idx);
+        swaps++;
+        return SWAP;
+      end
+      work.kind = FETCH;
+      work.keep = keeps(work.way, idx) && victim_en;
+      if (work.keep)
+        evictions++;
+      else if (valid[work.way][idx])
+        drops++;
+      fetches.push_back(line);
+      fetch_count++;
+      return FETCH;
+    endfunction
+
+    // A lookup whose S1 cycle ends at edge r: a read just dispatched, or the head's replay.
+    function step_t lookup(int unsigned id, logic [25:0] line, logic [1:0] quad, int r, bit replay);
+      int hit_way;
+      parked_t entry;
+
+      settle(r);
+      hit_way = way_hit(line);
+      if (hit_way >= 0) begin
+        lru[index_of(line)] = (hit_way == 0);
+        hits++;
+        if (replay) begin
+          void'(queue.pop_front());
+          replay_from = r + 1;
+        end
+        return HIT;
+      end
+      if (replay)
+        return start_work(line, r + 1);
+      entry.id = id;
+      entry.line = line;
+      entry.quad = quad;
+      queue.push_back(entry);
+      parks++;
+      if (queue.size() == 1)
+        return start_work(line, r + 1);
+      return PARKED;
+    endfunction
+
+    // the last write of a swap or a fetch, with the tag, at edge L
+    function void finish(int edge_l);
+      settle(edge_l + 2);
+      if (work.kind == SWAP) begin
+        if (work.keep) begin
+          victim_line[work.entry] = work.old_line;
+          victim_valid[work.entry] = 1;
+        end else begin
+          victim_valid[work.entry] = 0;
+        end
+        if (!mode[work.n] && counter[work.n] < COUNTER_MAX)
+          counter[work.n]++;
+      end else if (work.keep) begin
+        victim_line[pointer] = work.old_line;
+        victim_valid[pointer] = 1;
+        pointer = (pointer + 1) % VICTIM_ENTRIES;
+      end
+      write_tag(work.way, work.idx, work.line);
+      work.active = 0;
+      last_edge = edge_l;
+      replay_from = edge_l;
+    endfunction
+
+    function bit waits_to_replay();
+      return queue.size() > 0 && !work.active && replay_from >= 0;
     endfunction
   endclass
 
@@ -258,13 +363,16 @@ package tl1_ref_pkg;
         banks[b].set_victim_en(enable);
     endfunction
 
-    function void set_threshold(int unsigned value);
+    function void set_threshold(int unsigned value, int consumed);
       for (int b = 0; b < BANKS; b++)
-        banks[b].threshold = value;
+        banks[b].set_threshold(value, consumed);
     endfunction
 
-    function step_t access(logic [25:0] line);
-      return banks[bank_of(line)].access(line);
+    function bit busy();
+      for (int b = 0; b < BANKS; b++)
+        if (banks[b].busy())
+          return 1;
+      return 0;
     endfunction
 
     function bit cached(logic [25:0] line);

@@ -6,5 +6,71 @@ package tl1_sim_pkg;
 
   // SENSOR STIMULUS
   logic [5:0] sensor_droop = '0;
+  bit         sensor_alarm = 1'b0;        // the model's alarm output after the last edge
+
+  // SRAM ACCESSES
+  // The memory models add every access to the record of their bank at the rising edge, and the
+  // testbench reads and clears the records at the falling edge.
+  typedef enum int {
+    TAG_SRAM,
+    DATA_SRAM,
+    VICTIM_SRAM
+  } sram_kind_t;
+
+  typedef struct {
+    int unsigned reads;
+    int unsigned writes;
+    int          read_row;
+    int          read_row_other;          // a second row read at the same edge, else -1
+    int          write_row;
+    logic [127:0] write_data;
+  } sram_record_t;
+
+  sram_record_t sram_edge [4][3];
+  int unsigned  sram_models [4];          // models found in each bank
+  int unsigned  sram_lost = 0;            // models outside any bank
+
+  function automatic int bank_of_path(string path);
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_bank" && path[i + 6] >= "0" && path[i + 6] <= "3")
+        return int'(path[i + 6]) - int'("0");
+    return -1;
+  endfunction
+
+  function automatic int register_sram(string path);
+    int bank = bank_of_path(path);
+    if (bank < 0)
+      sram_lost++;
+    else
+      sram_models[bank]++;
+    return bank;
+  endfunction
+
+  function automatic void clear_sram_edge();
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 3; k++) begin
+        sram_edge[b][k].reads = 0;
+        sram_edge[b][k].writes = 0;
+        sram_edge[b][k].read_row = -1;
+        sram_edge[b][k].read_row_other = -1;
+        sram_edge[b][k].write_row = -1;
+      end
+  endfunction
+
+  function automatic void note_sram(int bank, sram_kind_t kind, bit write, int row, logic [127:0] data);
+    if (bank < 0)
+      return;
+    if (write) begin
+      sram_edge[bank][kind].writes++;
+      sram_edge[bank][kind].write_row = row;
+      sram_edge[bank][kind].write_data = data;
+    end else begin
+      sram_edge[bank][kind].reads++;
+      if (sram_edge[bank][kind].read_row < 0)
+        sram_edge[bank][kind].read_row = row;
+      else if (sram_edge[bank][kind].read_row != row)
+        sram_edge[bank][kind].read_row_other = row;
+    end
+  endfunction
 
 endpackage

@@ -15,8 +15,8 @@ module tl1_tb;
   // DEVICE UNDER TEST
   logic         rst_n;
   logic         scan_en;
-  logic [21:0]  scan_in;
-  logic [21:0]  scan_out;
+  logic [25:0]  scan_in;
+  logic [25:0]  scan_out;
   logic         req_valid [4];
   logic [25:0]  req_addr [4];
   logic [1:0]   req_quad [4];
@@ -104,19 +104,34 @@ module tl1_tb;
     int          gap;
   } packet_t;
 
+  // A read or configuration packet from its acceptance to its return. Edges and cycles follow the
+  // interface: cycle t ends at edge t+1.
   typedef struct {
     int unsigned id;
+    int          port;
+    int          bank;
+    bit          cfg;
     logic [25:0] addr;
     logic [1:0]  quad;
     logic [5:0]  tag;
-    int          accepted;
+    int          accepted;        // edge at which it was taken
+    int          head;            // first cycle at its port's head, -1 while unknown
+    int          dispatched;      // edge at which it entered S1, -1 before
+    int          first_lookup;    // edge that ends its S1 cycle
+    int          final_lookup;    // the lookup that hit
+    int          answered;        // edge of its bank's answer
+    int          returned;
+    step_t       outcome;         // of its first lookup
+    bit          exact;           // its bank's model was exact from dispatch to answer
+    bit          judged;          // its wait at the head was classified
+    int          others;          // c: reads of other ports granted ahead of it
+    int          guards;          // g
+    int          stalls;          // s
+    int          phase;           // miss work of its bank at its first lookup, -1 for none
     int unsigned epoch_min;
     int unsigned order;
-    bit          exact;
-    bit          hit;
-    bit          clean;
     int          want_latency;
-  } read_t;
+  } item_t;
 
   typedef struct {
     logic [25:0] addr;
@@ -126,14 +141,54 @@ module tl1_tb;
     int          beats;
   } fill_t;
 
+  typedef struct {
+    int          bank;
+    int          sent;            // cycle in which the L2 drove it
+    logic [25:0] line;
+  } beat_t;
+
+  // Miss work of one bank as seen at its SRAM pins
+  typedef struct {
+    bit          active;
+    step_t       kind;
+    bit          keep;
+    int          miss_edge;
+    logic [5:0]  idx;
+    int          free_edges;      // free edges from E+2 on
+    int          swap_ops;        // swap operations executed: read k is 2k, write k is 2k+1
+    int          swap_offered;    // edge from which the next swap operation is offered
+    int          swap_read_edge;  // edge of the last swap read, -1 before the first
+    int          evict_reads;
+    int          victim_beats;
+    int          ready_from;      // first cycle of fill_ready, -1 while unknown
+    int          crossed;         // beats that entered the bank
+    int          written;         // fill writes
+    int          last_write;
+    int          waiting [$];     // crossing edges of beats not yet written
+  } bank_work_t;
+
+  typedef struct {
+    int unsigned id;
+    int          sel;
+    int          value;
+    int          head;            // cycle X in which it reached the head, -1 while unknown
+  } drain_t;
+
+  localparam int RING = 1024;
+  localparam int PHASES = 7;
+  localparam string PHASE_NAME [PHASES] = '{"eviction", "L2 wait", "fill beats", "fill beats with the buffer holding several",
+                                           "swap", "set move", "replay"};
+
   // RUN STATE
   string       test_name;
   int          seed;
   int          max_cycles;
+  int          max_errors;
   int          edge_count;
   int          errors;
   bit          verbose;
   tl1_ref_cache refc;
+  bit          model_valid;         // the reference holds the state since the last reset
 
   // north ports
   packet_t     port_queue [4][$];
@@ -141,7 +196,12 @@ module tl1_tb;
   bit          presenting [4];
   bit          waiting [4];
   int          gap_left [4];
-  read_t       outstanding [4][$];
+  item_t       items [int unsigned];
+  int unsigned skid [4][$];          // taken and not yet dispatched or consumed
+  int unsigned outstanding [4][$];   // reads still to return, oldest first
+  int unsigned recent [4][$];        // the port's last reads, for its admission counts
+  int          last_leave [4];       // edge at which the port's last item left its head
+  int          last_return [4];
   int unsigned next_id;
   int          latency_of [int unsigned];
   int          accepted_at [int unsigned];
@@ -150,17 +210,22 @@ module tl1_tb;
   bit          rotate_port [4];
   line_q_t     rotate_pool [4];
   bit          junk_on;
-
-  // exactness and contention
-  bit          exact_mode;
-  bit          bank_exact [4];
-  int          bank_port_out [4][4];
-  int          bank_nonhit [4];
-  int          contention_edge;     // last miss or bank conflict seen anywhere
-  int          disturb_edge;        // last reset, alarm or sensor change
-  int          rr_next [4];
-  bit          rr_known [4];
   int          outstanding_lines [logic [25:0]];
+
+  // bank observation
+  int          rr_next [4];
+  int          lookup_ring [4][RING];    // 0 none, 1 a dispatched read, 2 a replay
+  int          dispatch_ring [4][RING];  // port whose read entered S1 at that edge, else -1
+  bit          busy_ring [4][RING];      // miss work or parked reads in that cycle
+  bit          alarm_ring [RING];        // sensor alarm after that edge
+  bank_work_t  work [4];
+  int          guard_cycle [4];
+  int          guard_count [4];
+  int          guard_cycles [4][$];      // cycles of the guard in each bank, in order
+  int          lookups_seen;
+  drain_t      drains [$];
+  int          drain_from [$];
+  int          drain_to [$];
 
   // configuration shadows
   int unsigned shadow_trim;
@@ -170,7 +235,6 @@ module tl1_tb;
   int          cfg_unconfirmed;
   int unsigned port0_order;
   int unsigned cfg_last_order;
-  int          cfg_confirm_edge;
   int          cfg_seen [8];
 
   // returns and figures
@@ -178,8 +242,9 @@ module tl1_tb;
   int          window_to;
   int          window_returns;
   int          window_port_returns [4];
-  int          clean_latency_max;
-  int          clean_count;
+  int          covered_latency_max;
+  int          covered_count;
+  int          judged_count;
   int          returns_total;
   int          last_progress;
   int          idle_streak;
@@ -189,10 +254,17 @@ module tl1_tb;
   bit          alarm_arm;
   int          alarm_base [4];
   int          accepted_prev [4];
+  int          alarm_cycles;
+  int          phase_worst [PHASES];
+  int          phase_count [PHASES];
+  int          phase_other [PHASES];    // hits in that phase with c + g + s above 3 or not timed by the rule
+  int          port_hit_worst [4];
 
   // L2 model
   fill_t       l2_fills [$];
-  logic [1:0]  l2_in_block [$];
+  beat_t       fill_fifo [$];       // beats in the block's input register and fill buffer
+  int          fill_pop_edge;       // edge at which the last beat left the buffer
+  int          fill_held_max;       // most beats in the block at once
   int          credits;
   bit          credit_seen;
   bit          l2_hold_check;
@@ -238,7 +310,7 @@ module tl1_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d (%0t): %s", edge_count, $realtime, message);
-    if (errors >= 5) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -250,14 +322,40 @@ module tl1_tb;
   endfunction
 
   // INITIAL STATE
+  function automatic void clear_tracking();
+    for (int p = 0; p < 4; p++) begin
+      skid[p].delete();
+      outstanding[p].delete();
+      recent[p].delete();
+      last_leave[p] = -100;
+      last_return[p] = -100;
+    end
+    items.delete();
+    outstanding_lines.delete();
+    for (int b = 0; b < 4; b++) begin
+      rr_next[b] = 0;
+      guard_cycle[b] = -100;
+      work[b].active = 0;
+      work[b].waiting.delete();
+      for (int i = 0; i < RING; i++) begin
+        lookup_ring[b][i] = 0;
+        dispatch_ring[b][i] = -1;
+        busy_ring[b][i] = 0;
+      end
+    end
+    drains.delete();
+    drain_from.delete();
+    drain_to.delete();
+    fill_fifo.delete();
+    fill_pop_edge = -100;
+  endfunction
+
   function automatic void init_state();
     edge_count = 0;
     errors = 0;
     next_id = 1;
     junk_on = 0;
-    exact_mode = 1;
-    disturb_edge = 0;
-    contention_edge = 0;
+    model_valid = 0;
     shadow_trim = 32;
     shadow_level = 63;
     inval_accepted = 0;
@@ -265,12 +363,12 @@ module tl1_tb;
     cfg_unconfirmed = 0;
     port0_order = 0;
     cfg_last_order = 0;
-    cfg_confirm_edge = 0;
     window_from = -1;
     window_to = -1;
     window_returns = 0;
-    clean_latency_max = 0;
-    clean_count = 0;
+    covered_latency_max = 0;
+    covered_count = 0;
+    judged_count = 0;
     returns_total = 0;
     last_progress = 0;
     idle_streak = 0;
@@ -278,6 +376,9 @@ module tl1_tb;
     alarm_until = -1;
     alarm_last_issue = -1;
     alarm_arm = 0;
+    alarm_cycles = 0;
+    lookups_seen = 0;
+    fill_held_max = 0;
     credits = 8;
     credit_seen = 0;
     l2_hold_check = 0;
@@ -309,6 +410,16 @@ module tl1_tb;
     flip_request = 0;
     flip_active = 0;
     flip_base = 0;
+    clear_tracking();
+    for (int i = 0; i < RING; i++)
+      alarm_ring[i] = 0;
+    for (int b = 0; b < 4; b++)
+      guard_count[b] = 0;
+    for (int i = 0; i < PHASES; i++) begin
+      phase_worst[i] = 0;
+      phase_count[i] = 0;
+      phase_other[i] = 0;
+    end
     for (int p = 0; p < 4; p++) begin
       presenting[p] = 0;
       waiting[p] = 0;
@@ -318,12 +429,7 @@ module tl1_tb;
       alarm_base[p] = 0;
       rotate_port[p] = 0;
       window_port_returns[p] = 0;
-      bank_exact[p] = 1;
-      bank_nonhit[p] = 0;
-      rr_next[p] = 0;
-      rr_known[p] = 1;
-      for (int q = 0; q < 4; q++)
-        bank_port_out[p][q] = 0;
+      port_hit_worst[p] = 0;
       pt_hist_valid[p] = 0;
       pt_hist_data[p] = '0;
     end
@@ -365,38 +471,26 @@ module tl1_tb;
     return $urandom_range(0, 99) < pct;
   endfunction
 
-  function automatic bit alarm_expected(logic [5:0] droop);
-    int reading = int'(droop) + int'(shadow_trim) - 32;
-    if (reading < 0)
-      reading = 0;
-    if (reading > 63)
-      reading = 63;
-    return reading > int'(shadow_level);
+  function automatic int ring(int edge_index);
+    return ((edge_index % RING) + RING) % RING;
+  endfunction
+
+  function automatic bit exact_bank(int b);
+    return model_valid && !refc.banks[b].uncertain;
   endfunction
 
   // RESET TRACKING
   // rst_n is registered at the pin and once more per region, so the state
   // of the device only reflects the reset from the second edge on.
   function automatic void flush_after_reset();
-    for (int p = 0; p < 4; p++) begin
-      outstanding[p].delete();
-      bank_exact[p] = 1;
-      bank_nonhit[p] = 0;
-      rr_next[p] = 0;
-      rr_known[p] = 1;
-      for (int q = 0; q < 4; q++)
-        bank_port_out[p][q] = 0;
-    end
-    outstanding_lines.delete();
+    clear_tracking();
     refc.reset();
+    model_valid = 1;
     shadow_trim = 32;
     shadow_level = 63;
     inval_known = inval_accepted;
     cfg_unconfirmed = 0;
-    cfg_confirm_edge = edge_count;
-    disturb_edge = edge_count;
     l2_fills.delete();
-    l2_in_block.delete();
     credits = 8;
     l2_hold_check = 0;
     if (!checks_on && pt_check_from > edge_count)
@@ -420,46 +514,589 @@ module tl1_tb;
       in_reset = 0;
   endfunction
 
-  // RETURN CHECK
-  function automatic void check_return(int p, read_t r);
-    int  lat = edge_count - r.accepted + 1;
-    bit  data_ok = 0;
-    int  b = int'(r.addr[1:0]);
+  // BANK OBSERVATION
+  // The SRAM models report every access. A lookup reads both tag SRAMs and both data SRAMs at the
+  // edge r that ends its S1 cycle, so the read in S1 entered it at r-1: a read dispatched at r-1, or
+  // the head of the miss queue replaying. Every other access is miss work at a free edge.
 
-    for (int unsigned e = r.epoch_min; e <= inval_accepted; e++)
-      if (ret_data[p] == line_data(r.addr, r.quad, e))
+  // dispatch stopped in cycle x for the alarm or a drain
+  function automatic bit stalled(int x);
+    if (alarm_ring[ring(x - 1)])
+      return 1;
+    foreach (drain_from[i])
+      if (x >= drain_from[i] && (drain_to[i] < 0 || x <= drain_to[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Reads of port p in bank b that hold its admission count for a dispatch at edge d: the count
+  // falls at the edge after the bank's answer, and a registered flag frees the next dispatch one
+  // edge later.
+  function automatic int bank_count(int p, int b, int d);
+    int count = 0;
+    foreach (recent[p][i]) begin
+      int unsigned id = recent[p][i];
+      if (items.exists(id) && items[id].bank == b && items[id].dispatched >= 0 && items[id].dispatched < d
+          && (items[id].answered < 0 || items[id].answered >= d - 1))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Reads of port p outstanding for a dispatch at edge d, counted up to and including the cycle
+  // of their return (slack 0), or a cycle longer.
+  function automatic int port_count(int p, int d, int slack);
+    int count = 0;
+    foreach (recent[p][i]) begin
+      int unsigned id = recent[p][i];
+      if (items.exists(id) && items[id].dispatched >= 0 && items[id].dispatched < d
+          && (items[id].returned < 0 || items[id].returned >= d - slack))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // The port may have had 8 reads outstanding, or had 4 in the bank, in cycle x. When the
+  // reorder slot of a returned read is free again is not stated, so that count is generous.
+  function automatic bit port_limited(int p, int b, int x);
+    return port_count(p, x + 1, 1) >= 8 || bank_count(p, b, x + 1) >= 4;
+  endfunction
+
+  // A cycle in which a waiting read was neither granted nor held back must be a guard cycle: its bank
+  // made 8 lookups in a row up to it while miss work waited, at least 10 cycles after the last one.
+  function automatic void judge_guard(int b, int x, int unsigned id);
+    int run = 0;
+    if (guard_cycle[b] == x)
+      return;
+    for (int y = x - 7; y <= x; y++)
+      if (lookup_ring[b][ring(y)] != 0)
+        run++;
+    if (run < 8 || !busy_ring[b][ring(x)] || x - guard_cycle[b] < 10)
+      fail($sformatf("read %0d of port %0d waited in cycle %0d with no grant to another port in bank %0d and no stall, and no guard fits there (%0d of 8 lookups before it, miss work %0d, last guard cycle %0d)",
+                     id, items[id].port, x, b, run, busy_ring[b][ring(x)], guard_cycle[b]));
+    guard_cycle[b] = x;
+    guard_count[b]++;
+    guard_cycles[b].push_back(x);
+  endfunction
+
+  // every cycle at the head before dispatch is a grant to another port (c), a stall (s) or a guard cycle (g)
+  function automatic void judge_wait(int unsigned id);
+    int b = items[id].bank;
+    if (items[id].head < 0 || items[id].dispatched - items[id].head > RING / 2)
+      return;
+    for (int x = items[id].head; x <= items[id].dispatched - 2; x++) begin
+      int q = dispatch_ring[b][ring(x + 1)];
+      int p = items[id].port;
+      if (port_count(p, x + 1, 0) >= 8 || bank_count(p, b, x + 1) >= 4)
+        items[id].stalls++;
+      else if (q >= 0 && q != p)
+        items[id].others++;
+      else if (stalled(x) || port_limited(p, b, x))
+        items[id].stalls++;
+      else begin
+        items[id].guards++;
+        judge_guard(b, x, id);
+      end
+    end
+    items[id].judged = 1;
+    judged_count++;
+    if (items[id].others > 3)
+      fail($sformatf("read %0d of port %0d waited through %0d grants of other ports in bank %0d; round robin allows 3",
+                     id, items[id].port, items[id].others, b));
+  endfunction
+
+  // CONFIGURATION PACKETS AT THE HEAD OF PORT 0
+  function automatic void set_head(int unsigned id, int cycle);
+    items[id].head = (cycle > items[id].accepted) ? cycle : items[id].accepted;
+  endfunction
+
+  function automatic void leave_head(int q, int edge_left);
+    last_leave[q] = edge_left;
+    if (skid[q].size() > 0 && items[skid[q][0]].head < 0)
+      set_head(skid[q][0], edge_left);
+    if (q == 0)
+      take_packets();
+  endfunction
+
+  // A packet that applies at once is consumed at the end of the cycle X in which it reaches the head.
+  // One that needs a drain stops dispatch from X+1 and is applied to the reference at the first
+  // dispatch after that.
+  function automatic void take_packets();
+    while (skid[0].size() > 0 && items[skid[0][0]].cfg && items[skid[0][0]].head >= 0) begin
+      int unsigned id = skid[0][0];
+      int sel = int'(items[id].addr[10:8]);
+      int value = int'(items[id].addr[5:0]);
+      int x = items[id].head;
+      if (sel == 0 || sel == 4) begin
+        drain_t drain;
+        if (drains.size() > 0 && drains[$].id == id)
+          return;
+        drain.id = id;
+        drain.sel = sel;
+        drain.value = value;
+        drain.head = x;
+        drains.push_back(drain);
+        drain_from.push_back(x + 1);
+        drain_to.push_back(-1);
+        if (drain_from.size() > 16) begin
+          void'(drain_from.pop_front());
+          void'(drain_to.pop_front());
+        end
+        return;
+      end
+      if (sel == 1)
+        refc.set_threshold(value[3:0], x + 1);
+      void'(skid[0].pop_front());
+      items.delete(id);
+      last_leave[0] = x + 1;
+      if (skid[0].size() > 0 && items[skid[0][0]].head < 0)
+        set_head(skid[0][0], x + 1);
+    end
+  endfunction
+
+  // The first dispatch after a drain's stop ends the stall.
+  function automatic void close_drains(int d);
+    foreach (drain_from[i])
+      if (drain_to[i] < 0 && d >= drain_from[i] + 1)
+        drain_to[i] = d - 2;
+  endfunction
+
+  // drains whose dispatch stop began before edge d-1; d < 0 when the block is idle
+  function automatic void apply_drains(int d);
+    while (drains.size() > 0 && drains[0].head >= 0
+           && ((d < 0 && edge_count >= drains[0].head + 2) || (d >= 0 && d >= drains[0].head + 2))) begin
+      drain_t drain = drains.pop_front();
+      int done = (d < 0) ? edge_count : d - 1;
+      note($sformatf("drain of register %0d, at the head in cycle %0d, applied before edge %0d", drain.sel, drain.head, done + 1));
+      if (drain.sel == 4)
+        refc.invalidate();
+      else
+        refc.set_victim_en(drain.value[0]);
+      if (skid[0].size() > 0 && items[skid[0][0]].cfg) begin
+        items.delete(skid[0][0]);
+        void'(skid[0].pop_front());
+      end
+      // D is not seen at the pins, so the next item's head is known only if it is another packet
+      last_leave[0] = done;
+      if (skid[0].size() > 0 && items[skid[0][0]].cfg) begin
+        set_head(skid[0][0], done);
+        take_packets();
+      end
+    end
+  endfunction
+
+  // DISPATCH
+  // The oldest read of port q may have entered S1 of bank b at edge e-1 with the row looked up at e.
+  function automatic bit offered(int q, int b, int e, int idx, int quad);
+    foreach (skid[q][i]) begin
+      int unsigned id = skid[q][i];
+      if (items[id].cfg)
+        continue;
+      if (items[id].bank != b || items[id].accepted > e - 2 || last_leave[q] > e - 2)
+        return 0;
+      if (items[id].head >= 0 && items[id].head > e - 2)
+        return 0;
+      if (bank_count(q, b, e - 1) >= 4 || port_count(q, e - 1, 0) >= 8)
+        return 0;
+      return (idx == int'(normal_index(items[id].addr)) || idx == int'(alternate_index(items[id].addr)))
+             && quad == int'(items[id].quad);
+    end
+    return 0;
+  endfunction
+
+  // the arbiter grants in round-robin order, so of two heads with the same row the earlier one went
+  function automatic int granted_port(int b, int e, int idx, int quad);
+    // no grant between the drain's stop and its end, which needs every bank idle
+    if (drains.size() > 0 && drains[0].head >= 0 && e - 2 >= drains[0].head + 1 && refc.busy())
+      return -1;
+    for (int k = 0; k < 4; k++) begin
+      int q = (rr_next[b] + k) % 4;
+      if (offered(q, b, e, idx, quad))
+        return q;
+    end
+    return -1;
+  endfunction
+
+  function automatic int unsigned take_dispatch(int q, int b, int e);
+    int unsigned id;
+    // a packet ahead of a dispatched read has been consumed, at the latest in cycle e-3
+    while (items[skid[q][0]].cfg) begin
+      int unsigned front = skid[q][0];
+      if (items[front].head < 0) begin
+        set_head(front, e - 3);
+        take_packets();
+      end
+      if (skid[q][0] == front) begin
+        if (drains.size() > 0 && drains[0].head > e - 3)
+          drains[0].head = e - 3;
+        apply_drains(e - 1);
+      end
+      if (skid[q][0] == front) begin
+        items.delete(front);
+        void'(skid[q].pop_front());
+      end
+    end
+    id = skid[q].pop_front();
+    if (alarm_ring[ring(e - 3)])
+      fail($sformatf("read %0d of port %0d entered bank %0d at edge %0d, but the alarm held dispatch in cycle %0d",
+                     id, q, b, e - 1, e - 2));
+    items[id].dispatched = e - 1;
+    dispatch_ring[b][ring(e - 1)] = q;
+    rr_next[b] = (q + 1) % 4;
+    leave_head(q, e - 1);
+    return id;
+  endfunction
+
+  // MISS-WORK PHASE SEEN BY A LOOKUP OF ANOTHER PORT
+  function automatic int miss_phase(int b, int r, int port);
+    int buffered = fill_fifo.size();
+    tl1_ref_bank m = refc.banks[b];
+    m.settle(r);
+    if (m.queue.size() == 0 || !items.exists(m.queue[0].id) || items[m.queue[0].id].port == port)
+      return -1;
+    if (m.work.active) begin
+      if (r <= m.work.miss_edge)
+        return -1;
+      case (m.work.kind)
+        MOVE: return 5;
+        SWAP: return 4;
+        default: begin
+          if (work[b].crossed > 0)
+            return (buffered >= 2) ? 3 : 2;
+          if (work[b].keep && work[b].victim_beats < 4)
+            return 0;
+          return 1;
+        end
+      endcase
+    end
+    if (m.waits_to_replay())
+      return 6;
+    return -1;
+  endfunction
+
+  // MISS WORK AT THE SRAM PINS
+  function automatic void start_work(int b, int e, step_t kind);
+    tl1_ref_bank m = refc.banks[b];
+    work[b].active = (kind != MOVE);
+    work[b].kind = kind;
+    work[b].keep = m.work.keep;
+    work[b].miss_edge = e + 1;
+    work[b].idx = m.work.idx;
+    work[b].free_edges = 0;
+    work[b].swap_ops = 0;
+    work[b].swap_offered = e + 3;
+    work[b].swap_read_edge = -1;
+    work[b].evict_reads = 0;
+    work[b].victim_beats = 0;
+    work[b].ready_from = (kind == FETCH && !m.work.keep) ? e + 2 : -1;
+    work[b].crossed = 0;
+    work[b].written = 0;
+    work[b].last_write = -1;
+    work[b].waiting.delete();
+  endfunction
+
+  function automatic void finish_work(int b, int e);
+    work[b].active = 0;
+    if (refc.banks[b].work.active && refc.banks[b].work.kind != MOVE)
+      refc.banks[b].finish(e);
+  endfunction
+
+  function automatic void check_work(int b, int e, bit lookup);
+    tl1_sim_pkg::sram_record_t tags = tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::TAG_SRAM];
+    tl1_sim_pkg::sram_record_t data = tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::DATA_SRAM];
+    tl1_sim_pkg::sram_record_t victim = tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::VICTIM_SRAM];
+    int  data_reads = lookup ? int'(data.reads) - 2 : int'(data.reads);
+    bit  exact = exact_bank(b);
+    bit  free_edge = !lookup;
+    bit  used = 0;
+    string what = "";
+
+    if (!work[b].active || e < work[b].miss_edge + 2) begin
+      if (exact && (tags.writes > 0 || data.writes > 0 || data_reads > 0 || victim.reads > 0 || victim.writes > 0))
+        fail($sformatf("bank %0d used its SRAMs at edge %0d with no miss work at a free edge (tag writes %0d, data reads %0d and writes %0d, victim reads %0d and writes %0d)",
+                       b, e, tags.writes, data_reads, data.writes, victim.reads, victim.writes));
+      return;
+    end
+
+    // swap: read k at the first free edge A from its offer; at A+1 its victim write, whatever that edge
+    // carries; write k offered from A+2 and executed at the first free edge from there; read k+1 offered
+    // from the edge after write k; the tag write with write 3 at L
+    if (work[b].kind == SWAP) begin
+      int k = work[b].swap_ops / 2;
+      bit victim_due = work[b].swap_read_edge >= 0 && e == work[b].swap_read_edge + 1;
+      bit due = free_edge && e >= work[b].swap_offered && work[b].swap_ops < 8;
+      if (free_edge)
+        work[b].free_edges++;
+      if (exact && victim_due != (victim.writes == 2))
+        fail($sformatf("bank %0d: victim write of swap read %0d %s at edge %0d (victim writes %0d, read at edge %0d)",
+                       b, (work[b].swap_ops - 1) / 2, victim_due ? "missing" : "not expected", e, victim.writes,
+                       work[b].swap_read_edge));
+      if (exact && !victim_due && victim.writes != 0)
+        fail($sformatf("bank %0d: victim writes at edge %0d outside a swap step", b, e));
+      if (due && work[b].swap_ops % 2 == 0) begin
+        used = data_reads == 1 && victim.reads == 2 && data.read_row == {work[b].idx, 2'(k)} && data.writes == 0;
+        what = $sformatf("swap read %0d", k);
+        work[b].swap_read_edge = e;
+        work[b].swap_offered = e + 2;
+        work[b].swap_ops++;
+      end else if (due) begin
+        used = data.writes == 1 && victim.reads == 0 && data_reads == 0 && data.write_row == {work[b].idx, 2'(k)};
+        what = $sformatf("swap write %0d", k);
+        work[b].swap_offered = e + 1;
+        work[b].swap_ops++;
+      end else begin
+        used = 1;
+        if (exact && (data_reads > 0 || data.writes > 0 || victim.reads > 0))
+          fail($sformatf("bank %0d: SRAM access at edge %0d that is no step of its swap (data reads %0d writes %0d, victim reads %0d, free %0d, next operation offered from %0d)",
+                         b, e, data_reads, data.writes, victim.reads, free_edge, work[b].swap_offered));
+      end
+      if (exact && !used)
+        fail($sformatf("bank %0d: %s not at free edge %0d (data reads %0d writes %0d row %0d, victim reads %0d writes %0d)",
+                       b, what, e, data_reads, data.writes, data.write_row, victim.reads, victim.writes));
+      if (tags.writes > 0 || (due && work[b].swap_ops == 8)) begin
+        if (exact && (!due || work[b].swap_ops != 8 || tags.writes != 1 || tags.write_row != int'(work[b].idx)))
+          fail($sformatf("bank %0d: swap with E = %0d has its tag write at edge %0d? %0d, after %0d operations; expected with swap write 3",
+                         b, work[b].miss_edge, e, tags.writes, work[b].swap_ops));
+        if (tags.writes > 0 || work[b].swap_ops == 8)
+          finish_work(b, e);
+      end
+      return;
+    end
+
+    // fetch: eviction reads, their victim writes, then one fill write for each beat that crossed
+    if (victim.writes == 2 && work[b].keep && work[b].victim_beats < 4) begin
+      work[b].victim_beats++;
+      if (work[b].victim_beats == 4)
+        work[b].ready_from = e;
+    end else if (victim.writes > 0 || victim.reads > 0) begin
+      if (exact)
+        fail($sformatf("bank %0d: victim SRAM access at edge %0d outside an eviction", b, e));
+    end
+    if (free_edge && work[b].keep && work[b].evict_reads < 4) begin
+      if (exact && !(data_reads == 1 && data.read_row == {work[b].idx, 2'(work[b].evict_reads)}))
+        fail($sformatf("bank %0d: eviction read %0d not at free edge %0d", b, work[b].evict_reads, e));
+      work[b].evict_reads++;
+    end else if (free_edge && work[b].waiting.size() > 0 && work[b].waiting[0] + 1 <= e) begin
+      int crossed = work[b].waiting.pop_front();
+      if (exact && !(data.writes == 1 && data.write_row == {work[b].idx, 2'(work[b].written)}))
+        fail($sformatf("bank %0d: fill write %0d of the beat that crossed at edge %0d is missing at free edge %0d",
+                       b, work[b].written, crossed, e));
+      if (exact && e - crossed > 10)
+        fail($sformatf("bank %0d: a fill beat waited in the fill register from edge %0d to %0d, through more than 9 lookups",
+                       b, crossed, e));
+      work[b].written++;
+      work[b].last_write = e;
+      if (work[b].written == 4) begin
+        if (exact && (tags.writes != 1 || tags.write_row != int'(work[b].idx)))
+          fail($sformatf("bank %0d: no tag write with the last fill write at edge %0d", b, e));
+        finish_work(b, e);
+      end
+    end else if (exact && (data.writes > 0 || data_reads > 0 || tags.writes > 0)) begin
+      fail($sformatf("bank %0d: SRAM access at edge %0d that is no step of its fetch (data reads %0d writes %0d, tag writes %0d, free %0d)",
+                     b, e, data_reads, data.writes, tags.writes, free_edge));
+    end
+    if (tags.writes > 0 && work[b].active) begin
+      if (exact)
+        fail($sformatf("bank %0d: tag write at edge %0d before the last fill write", b, e));
+      finish_work(b, e);
+    end
+  endfunction
+
+  // EVERY EDGE
+  function automatic void observe_banks();
+    int  row [4];
+    int  quad [4];
+    bit  lookup [4];
+    int  port [4];
+    int unsigned took [4];
+    int  e = edge_count;
+
+    if (!checks_on || in_reset) begin
+      tl1_sim_pkg::clear_sram_edge();
+      return;
+    end
+
+    // what each bank read at edge e
+    for (int b = 0; b < 4; b++) begin
+      tl1_sim_pkg::sram_record_t tags = tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::TAG_SRAM];
+      tl1_sim_pkg::sram_record_t data = tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::DATA_SRAM];
+      lookup[b] = tags.reads > 0;
+      row[b] = tags.read_row;
+      quad[b] = data.read_row % 4;
+      port[b] = -1;
+      if (lookup[b] && (tags.reads != 2 || tags.read_row_other >= 0 || data.reads < 2 || data.read_row_other >= 0
+                        || data.read_row / 4 != tags.read_row))
+        fail($sformatf("bank %0d: SRAM reads at edge %0d are not one lookup (tag reads %0d rows %0d %0d, data reads %0d rows %0d %0d)",
+                       b, e, tags.reads, tags.read_row, tags.read_row_other, data.reads, data.read_row, data.read_row_other));
+      if (verbose && tags.reads + tags.writes + data.reads + data.writes
+                     + tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::VICTIM_SRAM].reads + tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::VICTIM_SRAM].writes > 0)
+        note($sformatf("bank %0d SRAMs: tag reads %0d row %0d writes %0d, data reads %0d row %0d writes %0d row %0d, victim reads %0d writes %0d",
+                       b, tags.reads, tags.read_row, tags.writes, data.reads, data.read_row, data.writes, data.write_row,
+                       tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::VICTIM_SRAM].reads, tl1_sim_pkg::sram_edge[b][tl1_sim_pkg::VICTIM_SRAM].writes));
+      if (lookup[b]) begin
+        lookups_seen++;
+        port[b] = granted_port(b, e, row[b], quad[b]);
+      end
+    end
+
+    // a drain is applied before the first lookup of a read dispatched after it
+    for (int b = 0; b < 4; b++)
+      if (port[b] >= 0) begin
+        apply_drains(e - 1);
+        close_drains(e - 1);
+        break;
+      end
+
+    for (int b = 0; b < 4; b++) begin
+      tl1_ref_bank m = refc.banks[b];
+      took[b] = 0;
+      if (lookup[b] && port[b] >= 0) begin
+        int unsigned id = take_dispatch(port[b], b, e);
+        step_t step;
+        took[b] = id;
+        items[id].phase = miss_phase(b, e, port[b]);
+        step = m.lookup(id, items[id].addr, items[id].quad, e, 0);
+        items[id].first_lookup = e;
+        items[id].outcome = step;
+        items[id].exact = exact_bank(b);
+        if (step == HIT) begin
+          items[id].final_lookup = e;
+          items[id].answered = e + 1;
+        end else if (step != PARKED) begin
+          start_work(b, e, step);
+        end
+        note($sformatf("bank %0d edge %0d: read %0d of port %0d row %0d quad %0d, %s", b, e, id, port[b], row[b], quad[b], step.name()));
+      end else if (lookup[b]) begin
+        int unsigned id;
+        step_t step;
+        m.settle(e);
+        if (!m.waits_to_replay() || int'(m.index_of(m.queue[0].line)) != row[b] || int'(m.queue[0].quad) != quad[b]) begin
+          if (exact_bank(b))
+            fail($sformatf("bank %0d looked up row %0d quad %0d at edge %0d with no read dispatched and no head waiting to replay it (%0d parked)",
+                           b, row[b], quad[b], e, m.queue.size()));
+          m.uncertain = 1;
+        end else begin
+          id = m.queue[0].id;
+          for (int x = m.replay_from + 1; x <= e - 2; x++)
+            if (dispatch_ring[b][ring(x)] < 0 && exact_bank(b))
+              fail($sformatf("bank %0d: the head waited to replay from cycle %0d, but entered S1 only at edge %0d while edge %0d was free",
+                             b, m.replay_from, e - 1, x));
+          if (e - 1 < m.replay_from + 1 && exact_bank(b))
+            fail($sformatf("bank %0d: the head replayed at edge %0d, before its miss work ended at edge %0d", b, e - 1, m.replay_from));
+          step = m.lookup(id, m.queue[0].line, m.queue[0].quad, e, 1);
+          if (items.exists(id)) begin
+            if (step == HIT) begin
+              items[id].final_lookup = e;
+              items[id].answered = e + 1;
+              items[id].exact = items[id].exact && exact_bank(b);
+            end
+          end
+          if (step != HIT)
+            start_work(b, e, step);
+          note($sformatf("bank %0d edge %0d: replay of read %0d row %0d, %s", b, e, id, row[b], step.name()));
+        end
+      end
+      check_work(b, e, lookup[b]);
+      lookup_ring[b][ring(e)] = !lookup[b] ? 0 : (port[b] >= 0) ? 1 : 2;
+      if (port[b] < 0)
+        dispatch_ring[b][ring(e - 1)] = -1;
+      busy_ring[b][ring(e)] = m.busy();
+    end
+    alarm_ring[ring(e)] = tl1_sim_pkg::sensor_alarm;
+    if (tl1_sim_pkg::sensor_alarm)
+      alarm_cycles++;
+
+    for (int b = 0; b < 4; b++)
+      if (took[b] != 0)
+        judge_wait(took[b]);
+    tl1_sim_pkg::clear_sram_edge();
+  endfunction
+
+  // RETURN CHECK
+  // A read returns three edges after the lookup that hit, or in the cycle after its port's previous
+  // return if that is later. A hit taken in cycle t that was at its port's head in cycle t+1 and not
+  // held behind that return takes 6 + c + g + s cycles.
+  function automatic void check_return(int p, int unsigned id);
+    int  lat = edge_count - items[id].accepted + 1;
+    int  b = items[id].bank;
+    int  first = items[id].first_lookup;
+    int  sum = items[id].others + items[id].guards + items[id].stalls;
+    bit  data_ok = 0;
+    bit  hit;
+    bit  ruled;
+    int  expected;
+
+    for (int unsigned e = items[id].epoch_min; e <= inval_accepted; e++)
+      if (ret_data[p] == line_data(items[id].addr, items[id].quad, e))
         data_ok = 1;
-    if (ret_tag[p] != r.tag)
-      fail($sformatf("port %0d read %0d: tag %h, expected %h", p, r.id, ret_tag[p], r.tag));
+    if (ret_tag[p] != items[id].tag)
+      fail($sformatf("port %0d read %0d: tag %h, expected %h", p, id, ret_tag[p], items[id].tag));
     if (!data_ok)
       fail($sformatf("port %0d read %0d line %h quad %0d: data %h, expected %h (epoch %0d..%0d)",
-                     p, r.id, r.addr, r.quad, ret_data[p], line_data(r.addr, r.quad, inval_accepted),
-                     r.epoch_min, inval_accepted));
-    if (r.want_latency != 0 && lat != r.want_latency)
-      fail($sformatf("port %0d read %0d to bank %0d: latency %0d, expected %0d", p, r.id, b, lat, r.want_latency));
-    if (r.clean) begin
-      if (lat > 9)
-        fail($sformatf("port %0d read %0d to bank %0d: uncontended hit took %0d cycles", p, r.id, b, lat));
-      if (lat > clean_latency_max)
-        clean_latency_max = lat;
-      clean_count++;
+                     p, id, items[id].addr, items[id].quad, ret_data[p],
+                     line_data(items[id].addr, items[id].quad, inval_accepted), items[id].epoch_min, inval_accepted));
+
+    // return cycle
+    if (first < 0) begin
+      fail($sformatf("port %0d read %0d to bank %0d returned, but its lookup was never seen", p, id, b));
+    end else if (items[id].exact && items[id].final_lookup >= 0) begin
+      expected = items[id].final_lookup + 3;
+      if (last_return[p] + 1 > expected)
+        expected = last_return[p] + 1;
+      if (edge_count != expected)
+        fail($sformatf("port %0d read %0d to bank %0d returned in cycle %0d, expected %0d (lookup that hit at edge %0d, previous return in cycle %0d)",
+                       p, id, b, edge_count, expected, items[id].final_lookup, last_return[p]));
+    end else if (edge_count < first + 3) begin
+      fail($sformatf("port %0d read %0d to bank %0d returned in cycle %0d, less than three edges after its lookup at edge %0d",
+                     p, id, b, edge_count, first));
     end
-    latency_of[r.id] = lat;
+    if (items[id].exact)
+      hit = items[id].outcome == HIT;
+    else
+      hit = first >= 0 && edge_count == ((first + 3 > last_return[p] + 1) ? first + 3 : last_return[p] + 1);
+    if (items[id].want_latency != 0 && lat != items[id].want_latency)
+      fail($sformatf("port %0d read %0d to bank %0d: latency %0d, expected %0d", p, id, b, lat, items[id].want_latency));
+
+    // latency rule
+    ruled = hit && items[id].judged && items[id].head == items[id].accepted && last_return[p] + 1 <= first + 3;
+    if (ruled) begin
+      if (lat != 6 + sum)
+        fail($sformatf("port %0d hit %0d to bank %0d took %0d cycles, 6 + c + g + s is %0d (c %0d, g %0d, s %0d)",
+                       p, id, b, lat, 6 + sum, items[id].others, items[id].guards, items[id].stalls));
+      if (items[id].guards > 1)
+        fail($sformatf("port %0d hit %0d to bank %0d met %0d guard cycles", p, id, b, items[id].guards));
+      if (sum <= 3) begin
+        if (lat > 9)
+          fail($sformatf("port %0d hit %0d to bank %0d took %0d cycles with c + g + s = %0d (c %0d, g %0d, s %0d)",
+                         p, id, b, lat, sum, items[id].others, items[id].guards, items[id].stalls));
+        if (lat > covered_latency_max)
+          covered_latency_max = lat;
+        if (lat > port_hit_worst[p])
+          port_hit_worst[p] = lat;
+        covered_count++;
+      end
+    end
+    // hits of other ports during miss work, among those that the latency rule covers
+    if (hit && items[id].phase >= 0) begin
+      if (ruled && sum <= 3) begin
+        phase_count[items[id].phase]++;
+        if (lat > phase_worst[items[id].phase])
+          phase_worst[items[id].phase] = lat;
+      end else begin
+        phase_other[items[id].phase]++;
+      end
+    end
+    latency_of[id] = lat;
 
     // bookkeeping
-    outstanding_lines[r.addr]--;
-    bank_port_out[b][p]--;
-    if (!(r.exact && r.hit)) begin
-      bank_nonhit[b]--;
-      contention_edge = edge_count;
-    end
+    items[id].returned = edge_count;
+    last_return[p] = edge_count;
+    outstanding_lines[items[id].addr]--;
     if (p == 0) begin
-      if (cfg_unconfirmed > 0 && r.order > cfg_last_order) begin
+      if (cfg_unconfirmed > 0 && items[id].order > cfg_last_order)
         cfg_unconfirmed = 0;
-        cfg_confirm_edge = edge_count;
-      end
-      if (r.epoch_min > inval_known)
-        inval_known = r.epoch_min;
+      if (items[id].epoch_min > inval_known)
+        inval_known = items[id].epoch_min;
     end
     returns_total++;
     last_progress = edge_count;
@@ -467,9 +1104,9 @@ module tl1_tb;
       window_returns++;
       window_port_returns[p]++;
     end
-    if (alarm_edge >= 0 && edge_count - 4 >= alarm_edge && edge_count - 4 <= alarm_until)
-      if (edge_count - 4 > alarm_last_issue)
-        alarm_last_issue = edge_count - 4;
+    if (alarm_edge >= 0 && items[id].dispatched >= alarm_edge && items[id].dispatched <= alarm_until)
+      if (items[id].dispatched > alarm_last_issue)
+        alarm_last_issue = items[id].dispatched;
   endfunction
 
   function automatic void observe_returns();
@@ -510,100 +1147,88 @@ module tl1_tb;
   endfunction
 
   // NORTH ACCEPTANCE
-  function automatic void accept_cfg(packet_t pkt);
+  function automatic item_t new_item(int p, packet_t pkt, int at);
+    item_t it;
+    it.id = pkt.id;
+    it.port = p;
+    it.bank = int'(pkt.addr[1:0]);
+    it.cfg = pkt.cfg;
+    it.addr = pkt.addr;
+    it.quad = pkt.quad;
+    it.tag = pkt.tag;
+    it.accepted = at;
+    it.head = -1;
+    it.dispatched = -1;
+    it.first_lookup = -1;
+    it.final_lookup = -1;
+    it.answered = -1;
+    it.returned = -1;
+    it.outcome = PARKED;
+    it.exact = 0;
+    it.judged = 0;
+    it.others = 0;
+    it.guards = 0;
+    it.stalls = 0;
+    it.phase = -1;
+    it.epoch_min = 0;
+    it.order = 0;
+    it.want_latency = 0;
+    return it;
+  endfunction
+
+  function automatic void enter_skid(int p, int unsigned id);
+    skid[p].push_back(id);
+    if (skid[p].size() == 1) begin
+      set_head(id, last_leave[p]);
+      if (p == 0)
+        take_packets();
+    end
+  endfunction
+
+  function automatic void accept_cfg(packet_t pkt, int at);
     int sel = int'(pkt.addr[10:8]);
     logic [5:0] value = pkt.addr[5:0];
     case (sel)
-      0: refc.set_victim_en(value[0]);
-      1: refc.set_threshold(int'(value[3:0]));
       2: shadow_trim = int'(value);
       3: shadow_level = int'(value);
-      4: begin
-        inval_accepted++;
-        refc.invalidate();
-      end
+      4: inval_accepted++;
       default: ;
     endcase
     cfg_seen[sel]++;
     cfg_unconfirmed++;
     port0_order++;
     cfg_last_order = port0_order;
+    items[pkt.id] = new_item(0, pkt, at);
+    enter_skid(0, pkt.id);
     note($sformatf("configuration %0d <= %0d", sel, value));
   endfunction
 
-  function automatic read_t accept_read(int p, packet_t pkt, int at, int group, int position, bit group_exact);
-    read_t r;
-    int    b = int'(pkt.addr[1:0]);
-    int    others = 0;
-    int    nonhit_total;
-    step_t step;
-
-    r.id = pkt.id;
-    r.addr = pkt.addr;
-    r.quad = pkt.quad;
-    r.tag = pkt.tag;
-    r.accepted = at;
-    r.want_latency = 0;
+  function automatic void accept_read(int p, packet_t pkt, int at, int position, bit group_exact);
+    item_t it = new_item(p, pkt, at);
     if (p == 0) begin
       port0_order++;
-      r.order = port0_order;
-      r.epoch_min = inval_accepted;
+      it.order = port0_order;
+      it.epoch_min = inval_accepted;
     end else begin
-      r.order = 0;
-      r.epoch_min = inval_known;
+      it.epoch_min = inval_known;
     end
-    for (int q = 0; q < 4; q++)
-      if (q != p)
-        others += bank_port_out[b][q];
-
-    if (exact_mode) begin
-      if (!bank_exact[b])
-        fail($sformatf("bench: exact read of line %h on bank %0d after loose traffic", pkt.addr, b));
-      step = refc.access(pkt.addr);
-      r.exact = 1;
-      r.hit = (step == HIT);
-      if (others > 0 && (!r.hit || bank_nonhit[b] > 0))
-        fail($sformatf("bench: ports share bank %0d with misses in an exact phase", b));
-    end else begin
-      bank_exact[b] = 0;
-      rr_known[b] = 0;
-      r.exact = 0;
-      r.hit = 0;
+    if (group_exact)
+      it.want_latency = 6 + position;
+    items[pkt.id] = it;
+    enter_skid(p, pkt.id);
+    outstanding[p].push_back(pkt.id);
+    recent[p].push_back(pkt.id);
+    if (recent[p].size() > 12) begin
+      int unsigned old = recent[p].pop_front();
+      if (items.exists(old) && items[old].returned >= 0)
+        items.delete(old);
     end
-
-    // Uncontended: a predicted hit with no miss, bank conflict, reset, alarm or
-    // configuration change anywhere in the block for the last 16 cycles. This
-    // is a safe subset of the interface's definition, not all of it.
-    nonhit_total = 0;
-    for (int q = 0; q < 4; q++)
-      nonhit_total += bank_nonhit[q];
-    if (!(r.exact && r.hit) || group > 1)
-      contention_edge = at;
-    r.clean = r.exact && r.hit && group == 1 && !in_reset && checks_on && nonhit_total == 0
-              && (at - contention_edge > 16) && (at - disturb_edge > 16)
-              && cfg_unconfirmed == 0 && at > cfg_confirm_edge + 1;
-
-    // arbitration order of a conflict on an idle bank
-    if (group > 1) begin
-      if (group_exact)
-        r.want_latency = 6 + position;
-    end else if (others == 0) begin
-      rr_next[b] = (p + 1) % 4;
-    end else begin
-      rr_known[b] = 0;
-    end
-
-    bank_port_out[b][p]++;
-    if (!(r.exact && r.hit))
-      bank_nonhit[b]++;
     if (outstanding_lines.exists(pkt.addr))
       outstanding_lines[pkt.addr]++;
     else
       outstanding_lines[pkt.addr] = 1;
     accepted_at[pkt.id] = at;
-    return r;
   endfunction
-
   function automatic packet_t rotation_packet(int p);
     packet_t pkt;
     int b = (p + edge_count) % 4;
@@ -687,46 +1312,35 @@ module tl1_tb;
     for (int b = 0; b < 4; b++) begin
       int members [$];
       bit group_exact;
-      int last;
       for (int i = 0; i < batch.size(); i++)
         if (!current[batch[i]].cfg && int'(current[batch[i]].addr[1:0]) == b)
           members.push_back(batch[i]);
       if (members.size() == 0)
         continue;
 
-      // a conflict on an idle bank with a known arbiter state has exact latencies
-      group_exact = exact_mode && members.size() > 1 && rr_known[b]
-                    && (at - disturb_edge > 12) && cfg_unconfirmed == 0;
+      // a collision on an idle bank: latencies 6, 7, ... in round-robin order from rr_next
+      group_exact = members.size() > 1 && exact_bank(b) && !refc.banks[b].busy() && cfg_unconfirmed == 0
+                    && !tl1_sim_pkg::sensor_alarm;
       foreach (members[i]) begin
         if (!refc.cached(current[members[i]].addr) || outstanding[members[i]].size() > 0)
           group_exact = 0;
         for (int q = 0; q < 4; q++)
-          if (bank_port_out[b][q] > 0)
-            group_exact = 0;
+          foreach (outstanding[q][j])
+            if (items[outstanding[q][j]].bank == b)
+              group_exact = 0;
       end
-      if (members.size() > 1) begin
-        contention_edge = at;
-        if (!group_exact)
-          rr_known[b] = 0;
-      end
-
-      last = members[0];
       foreach (members[i]) begin
         int p = members[i];
         int rank = 0;
         foreach (members[j])
           if ((members[j] - rr_next[b] + 4) % 4 < (p - rr_next[b] + 4) % 4)
             rank++;
-        if ((p - rr_next[b] + 4) % 4 > (last - rr_next[b] + 4) % 4)
-          last = p;
-        outstanding[p].push_back(accept_read(p, current[p], at, members.size(), rank, group_exact));
+        accept_read(p, current[p], at, rank, group_exact);
       end
-      if (members.size() > 1 && group_exact)
-        rr_next[b] = (last + 1) % 4;
     end
     for (int i = 0; i < batch.size(); i++)
       if (current[batch[i]].cfg)
-        accept_cfg(current[batch[i]]);
+        accept_cfg(current[batch[i]], at);
   endfunction
 
   // L2 MODEL
@@ -740,10 +1354,10 @@ module tl1_tb;
     foreach (l2_fills[i])
       if (l2_fills[i].id == id)
         fail($sformatf("L2 id %0d requested again (line %h) before the fill of line %h was sent", id, addr, l2_fills[i].addr));
-    foreach (l2_in_block[i])
-      if (l2_in_block[i] == id)
+    foreach (fill_fifo[i])
+      if (fill_fifo[i].bank == b)
         fail($sformatf("L2 id %0d requested again (line %h) before its fill beats were taken", id, addr));
-    if (bank_exact[b]) begin
+    if (exact_bank(b)) begin
       if (refc.banks[b].fetches.size() == 0) begin
         fail($sformatf("L2 request for line %h from bank %0d, but the reference predicts no miss", addr, b));
       end else begin
@@ -776,9 +1390,56 @@ module tl1_tb;
     credit_seen = l2_fill_credit;
   endfunction
 
+  // FILL PATH
+  // A beat sent in cycle s is at the fill buffer's head from cycle h = s+2, or from the edge at which
+  // the beat ahead of it left. It crosses into its bank at the first edge after h that the bank
+  // allows: after its eviction (or from E+2) for the first beat, else at or after the write of the
+  // beat before it. The credit pulse is in the cycle that starts at the crossing.
+  int fill_late_sent = -1;
+
+  function automatic int fill_gate(int b);
+    if (!exact_bank(b) || !work[b].active || work[b].kind != FETCH || work[b].crossed >= 4)
+      return -1;
+    if (work[b].crossed == 0)
+      return (work[b].ready_from < 0) ? (1 << 30) : work[b].ready_from + 1;
+    if (work[b].written < work[b].crossed)
+      return 1 << 30;
+    return work[b].last_write;
+  endfunction
+
+  function automatic void check_fill();
+    beat_t beat;
+    int    head;
+    int    gate;
+    int    expected;
+    if (fill_fifo.size() == 0)
+      return;
+    beat = fill_fifo[0];
+    head = (beat.sent + 2 > fill_pop_edge) ? beat.sent + 2 : fill_pop_edge;
+    gate = fill_gate(beat.bank);
+    expected = (gate < 0) ? -1 : (head + 1 > gate) ? head + 1 : gate;
+    if (credit_seen) begin
+      if (expected >= 0 && edge_count != expected)
+        fail($sformatf("fill beat %0d for bank %0d, sent in cycle %0d, crossed at edge %0d, expected %0d (buffer head from cycle %0d, bank open from edge %0d)",
+                       work[beat.bank].crossed, beat.bank, beat.sent, edge_count, expected, head, gate));
+      if (gate >= 0 && work[beat.bank].crossed > 0 && edge_count - head > 10)
+        fail($sformatf("bank %0d held the fill buffer's head from cycle %0d to edge %0d, more than 9 cycles", beat.bank, head, edge_count));
+      fill_pop_edge = edge_count;
+      if (work[beat.bank].active && work[beat.bank].kind == FETCH) begin
+        work[beat.bank].crossed++;
+        work[beat.bank].waiting.push_back(edge_count);
+      end
+    end else if (expected >= 0 && expected <= edge_count && fill_late_sent != beat.sent) begin
+      fill_late_sent = beat.sent;
+      fail($sformatf("fill beat %0d for bank %0d, sent in cycle %0d, did not cross at edge %0d (buffer head from cycle %0d, bank open from edge %0d)",
+                     work[beat.bank].crossed, beat.bank, beat.sent, expected, head, gate));
+    end
+  endfunction
+
   function automatic void drive_l2();
     bit ready;
     int ready_lines [$];
+    beat_t beat;
 
     l2_fill_valid = 1'b0;
     l2_fill_id = 2'($urandom);
@@ -822,7 +1483,12 @@ module tl1_tb;
         l2_fill_valid = 1'b1;
         l2_fill_id = l2_fills[i].id;
         l2_fill_data = line_data(l2_fills[i].addr, 2'(l2_fills[i].beats), l2_fills[i].epoch);
-        l2_in_block.push_back(l2_fills[i].id);
+        beat.bank = int'(l2_fills[i].id);
+        beat.sent = edge_count;
+        beat.line = l2_fills[i].addr;
+        fill_fifo.push_back(beat);
+        if (fill_fifo.size() > fill_held_max)
+          fill_held_max = fill_fifo.size();
         l2_fills[i].beats++;
         credits--;
         l2_beats++;
@@ -833,11 +1499,12 @@ module tl1_tb;
     end
 
     // credit seen at this edge is spent from the next one on
+    check_fill();
     if (credit_seen) begin
-      if (l2_in_block.size() == 0)
+      if (fill_fifo.size() == 0)
         fail("l2_fill_credit with no fill beat in the block");
       else
-        void'(l2_in_block.pop_front());
+        void'(fill_fifo.pop_front());
       credits++;
       if (credits > 8)
         fail("more than 8 fill credits returned");
@@ -915,7 +1582,7 @@ module tl1_tb;
   endfunction
 
   function automatic bit block_idle();
-    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || l2_in_block.size() > 0 || credits != 8)
+    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0 || credits != 8)
       return 0;
     for (int p = 0; p < 4; p++)
       if (port_queue[p].size() > 0 || presenting[p] || waiting[p] || outstanding[p].size() > 0 || rotate_port[p])
@@ -931,13 +1598,13 @@ module tl1_tb;
     track_reset();
     if (junk_on) begin
       drive_junk();
+      tl1_sim_pkg::clear_sram_edge();
     end else begin
+      observe_banks();
       observe_returns();
       observe_l2();
       observe_quiet();
       observe_pt();
-      if (droop_next != tl1_sim_pkg::sensor_droop || alarm_expected(droop_next))
-        disturb_edge = edge_count;
       for (int p = 0; p < 4; p++)
         accepted_prev[p] = accepted_count[p];
       drive_ports();
@@ -951,6 +1618,7 @@ module tl1_tb;
       if (idle_streak >= 20) begin
         cfg_unconfirmed = 0;
         inval_known = inval_accepted;
+        apply_drains(-1);
       end
     end else begin
       idle_streak = 0;
@@ -1033,7 +1701,7 @@ module tl1_tb;
       end
     end
     for (int b = 0; b < 4; b++)
-      if (bank_exact[b] && refc.banks[b].fetches.size() > 0) begin
+      if (exact_bank(b) && refc.banks[b].fetches.size() > 0) begin
         fail($sformatf("bank %0d never requested line %h that the reference predicts as a miss",
                        b, refc.banks[b].fetches[0]));
         refc.banks[b].fetches.delete();
@@ -1106,7 +1774,6 @@ module tl1_tb;
   // each bank read by one port, so bank order equals port order
   task automatic exact_phase(line_q_t pools [4], int reads, int gap_pct);
     int owner [4];
-    exact_mode = 1;
     for (int b = 0; b < 4; b++)
       owner[b] = $urandom_range(0, 3);
     for (int p = 0; p < 4; p++) begin
@@ -1125,23 +1792,19 @@ module tl1_tb;
   endtask
 
   task automatic loose_phase(line_q_t pools [4], int reads, int gap_pct);
-    exact_mode = 0;
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < reads; i++)
         void'(push_read(p, pick(pools[$urandom_range(0, 3)]), random_gap(gap_pct, 4)));
     wait_idle();
-    exact_mode = 1;
   endtask
 
   task automatic warm(line_q_t lines);
-    exact_mode = 1;
     foreach (lines[i])
       void'(push_read(int'(lines[i][1:0]), lines[i]));
     wait_idle();
   endtask
 
   task automatic warm1(logic [25:0] line, int port = -1);
-    exact_mode = 1;
     void'(push_read((port < 0) ? int'(line[1:0]) : port, line));
     wait_idle();
   endtask
@@ -1212,13 +1875,13 @@ module tl1_tb;
     if (l2_requests != requests_before)
       fail($sformatf("%0d L2 requests during an all-hit stream", l2_requests - requests_before));
     $display("FIGURE hit_quads_per_cycle %0.3f", rate);
-    $display("FIGURE hit_latency_max_cycles %0d", clean_latency_max);
+
     $display("FIGURE workload_from_ns %0.1f", from_ns);
     $display("FIGURE workload_to_ns %0.1f", to_ns);
     if (rate < 3.8)
       fail($sformatf("rotating hit stream returned %0.3f quads per cycle, below 3.8", rate));
-    if (clean_count < 8000)
-      fail($sformatf("only %0d hits counted as uncontended", clean_count));
+    if (covered_count < 8000)
+      fail($sformatf("only %0d hits judged by the latency rule", covered_count));
   endtask
 
   // STREAMS AND BANK CONFLICTS
@@ -1310,6 +1973,12 @@ module tl1_tb;
         $display("four-way conflict on bank %0d: last port after %0d cycles", b, lat[3]);
     end
     wait_idle();
+
+    // with miss work waiting
+    for (int b = 0; b < 4; b++)
+      guard_stream(b);
+    for (int b = 0; b < 4; b++)
+      contention_with_misses(b);
   endtask
 
   // RANDOM TRAFFIC
@@ -1321,7 +1990,6 @@ module tl1_tb;
     int keep_mode = l2_ready_mode;
     int start;
 
-    exact_mode = 1;
     for (int b = 0; b < 4; b++)
       if (b != miss_bank)
         for (int i = 0; i < 3; i++)
@@ -1402,8 +2070,9 @@ module tl1_tb;
   endtask
 
   // Miss work with a fixed L2 latency of one cycle, each read alone on an idle bank. A fetch that
-  // evicts returns in cycle 19, also right after a swap into an empty way, a swap in cycle 17 and a
-  // set move followed by its swap in cycle 20.
+  // evicts returns in cycle 20, also right after a swap into an empty way, a swap in cycle 22 (its
+  // replay looks up at E+14) and a set move followed by its swap in cycle 26 (the replay after the
+  // move looks up at E+2, four edges after the first lookup).
   task automatic timed_miss_work(int bank);
     int set = $urandom_range(0, 63);
     int other = (set + $urandom_range(1, 63)) % 64;
@@ -1438,15 +2107,15 @@ module tl1_tb;
     id = push_read(bank, r);
     wait_idle();
     evict_ref = latency_of[id];
-    if (evict_ref != 19)
-      fail($sformatf("bank %0d: fetch with eviction took %0d cycles, expected 19", bank, evict_ref));
+    if (evict_ref != 20)
+      fail($sformatf("bank %0d: fetch with eviction took %0d cycles, expected 20", bank, evict_ref));
 
     // p moves its set, then swaps into an empty way of the alternate set
     id = push_read(bank, p);
     wait_idle();
     move_latency = latency_of[id];
-    if (move_latency != 20)
-      fail($sformatf("bank %0d: read served by a set move and a swap took %0d cycles, expected 20", bank, move_latency));
+    if (move_latency != 26)
+      fail($sformatf("bank %0d: read served by a set move and a swap took %0d cycles, expected 26", bank, move_latency));
 
     // fetch that evicts u, right after that swap
     id = push_read(bank, w);
@@ -1458,8 +2127,8 @@ module tl1_tb;
     set_cfg(1, 15);
     id = push_read(bank, u);
     wait_idle();
-    if (latency_of[id] != 17)
-      fail($sformatf("bank %0d: read served by a swap took %0d cycles, expected 17", bank, latency_of[id]));
+    if (latency_of[id] != 22)
+      fail($sformatf("bank %0d: read served by a swap took %0d cycles, expected 22", bank, latency_of[id]));
     $display("bank %0d miss work: fetch with eviction %0d cycles, set move %0d, swap %0d", bank, evict_ref, move_latency, latency_of[id]);
     l2_lat_min = keep_min;
     l2_lat_max = keep_max;
@@ -1494,7 +2163,6 @@ module tl1_tb;
         for (int i = 0; i < 24; i++)
           spill[b].push_back(random_line(b, (set + 1 + i % 3) % 64));
       end
-      exact_mode = 1;
       for (int b = 0; b < 4; b++)
         thrash((b + round) % 4, hot[b], spill[b]);
       wait_idle();
@@ -1524,6 +2192,11 @@ module tl1_tb;
     apply_reset(2);
     for (int b = 0; b < 4; b++)
       timed_miss_work(b);
+
+    // the line that miss work takes out of its set, read at each offset
+    apply_reset(2);
+    for (int kind = 0; kind < 3; kind++)
+      replaced_line_offsets((kind + 1) % 4, kind);
   endtask
 
   // CONFIGURATION
@@ -1587,7 +2260,6 @@ module tl1_tb;
     if (refc.banks[bank].way_hit(x) != refc.banks[bank].replace_way(refc.banks[bank].index_of(x)))
       fail("bench: stale line is not in the replacement way");
     previous = l2_accepted.exists(x) ? l2_accepted[x] : 0;
-    exact_mode = 1;
     void'(push_read(1, y));
     push_cfg(4, 0, gap);
     fence();
@@ -1611,7 +2283,6 @@ module tl1_tb;
     l2_lat_min = 2;
     l2_lat_max = 6;
     l2_ready_mode = 0;
-    exact_mode = 1;
     for (int b = 0; b < 4; b++)
       for (int set = 0; set < 64; set++) begin
         first[b][set] = random_line(b, set);
@@ -1681,7 +2352,6 @@ module tl1_tb;
     for (int round = 0; round < 3; round++) begin
       for (int b = 0; b < 4; b++)
         pool[b] = conflict_pool(b, 2, 4, 10);
-      exact_mode = 0;
       for (int p = 0; p < 4; p++)
         for (int i = 0; i < 60; i++) begin
           void'(push_read(p, pick(pool[$urandom_range(0, 3)]), random_gap(30, 3)));
@@ -1709,6 +2379,13 @@ module tl1_tb;
     for (int b = 0; b < 4; b++) begin
       dr4_mid_miss(b);
       dr4_mid_swap(b);
+    end
+
+    // invalidate, victim buffer off and on, each while reads are parked behind a slow fetch
+    for (int b = 0; b < 4; b++) begin
+      parked_cfg(b, 4, 0);
+      parked_cfg(b, 0, 0);
+      parked_cfg(b, 0, 1);
     end
 
     // invalidate behind a read that misses in the bank's input register
@@ -1761,6 +2438,29 @@ module tl1_tb;
     warm1(a);
   endtask
 
+  // A tag error written by the fill of a read with reads of other ports parked behind it on the
+  // same set; all are read again afterwards
+  task automatic parity_parked(int bank, int bit_index);
+    int set = $urandom_range(0, 63);
+    logic [25:0] lines [4];
+    logic [27:0] mask = 28'(1) << bit_index;
+    for (int i = 0; i < 4; i++)
+      lines[i] = random_line(bank, set);
+    wait_idle();
+    refc.banks[bank].flip_mask = mask;
+    flip_next = mask;
+    flip_request = 1;
+    wait_cycles(2);
+    for (int p = 0; p < 4; p++)
+      void'(push_read(p, lines[p]));
+    wait_idle();
+    if (flip_active)
+      fail("bench: the armed tag error was never written");
+    for (int p = 0; p < 4; p++)
+      void'(push_read(p, lines[(p + 1) % 4]));
+    wait_idle();
+  endtask
+
   task automatic test_parity();
     int bits [6] = '{20, 3, 26, 27, 10, 0};
     l2_lat_min = 2;
@@ -1772,6 +2472,8 @@ module tl1_tb;
       ref_summary();
       apply_reset(2);
     end
+    for (int b = 0; b < 4; b++)
+      parity_parked(b, 5 + 7 * b);
   endtask
 
   // ALARM
@@ -1847,14 +2549,23 @@ module tl1_tb;
       rotate_port[p] = 0;
     wait_idle();
     droop_next = 6'd0;
-    if (clean_count < 400)
-      fail($sformatf("alarm raised with the reset values of trim and level (%0d uncontended hits)", clean_count));
+    if (alarm_cycles != 0 || covered_count < 400)
+      fail($sformatf("alarm raised with the reset values of trim and level (%0d alarm cycles, %0d hits within the rule)", alarm_cycles, covered_count));
 
     // trim 40 and level 20: droop 13 reads 21
     set_cfg(2, 40);
     set_cfg(3, 20);
     for (int kind = 0; kind < 3; kind++) begin
+      // in the second episode, reads of port 0 are parked in bank 0 behind slow fetches
+      if (kind == 1) begin
+        l2_lat_min = 60;
+        l2_lat_max = 60;
+        for (int i = 0; i < 3; i++)
+          void'(push_read(0, random_line(0, 20 * i + $urandom_range(0, 9))));
+      end
       alarm_episode(kind, 13, 40, 20, stall);
+      l2_lat_min = 2;
+      l2_lat_max = 10;
       if (stall > worst)
         worst = stall;
     end
@@ -1862,7 +2573,8 @@ module tl1_tb;
     // trim 48 and level 30: droop 14 reads exactly the level, droop 15 reads one above it
     set_cfg(2, 48);
     set_cfg(3, 30);
-    hits_before = clean_count;
+    hits_before = covered_count;
+    stall = alarm_cycles;
     droop_next = 6'd14;
     for (int p = 1; p < 4; p++)
       rotate_port[p] = 1;
@@ -1871,8 +2583,9 @@ module tl1_tb;
       rotate_port[p] = 0;
     wait_idle();
     droop_next = 6'd0;
-    if (clean_count - hits_before < 200)
-      fail($sformatf("alarm raised at trim 48, level 30 and droop 14 (%0d uncontended hits)", clean_count - hits_before));
+    if (alarm_cycles != stall || covered_count - hits_before < 200)
+      fail($sformatf("alarm raised at trim 48, level 30 and droop 14 (%0d alarm cycles, %0d hits within the rule)",
+                     alarm_cycles - stall, covered_count - hits_before));
     alarm_episode(1, 15, 48, 30, stall);
     if (stall > worst)
       worst = stall;
@@ -1884,7 +2597,7 @@ module tl1_tb;
     wait_cycles(10);
     apply_reset(2);
     warm(lines);
-    stall = clean_count;
+    stall = covered_count;
     for (int p = 1; p < 4; p++)
       rotate_port[p] = 1;
     wait_cycles(100);
@@ -1892,7 +2605,7 @@ module tl1_tb;
       rotate_port[p] = 0;
     wait_idle();
     droop_next = 6'd0;
-    if (clean_count - stall < 250)
+    if (covered_count - stall < 250)
       fail("stream after the reset did not run at full rate");
   endtask
 
@@ -1950,7 +2663,6 @@ module tl1_tb;
         lines[i] = random_line(0, set);
       while (i > 0 && (lines[i] == lines[0] || lines[i] == lines[i - 1]));
     apply_reset(2);
-    exact_mode = 1;
 
     // kind 0 fills an empty way, kind 1 evicts lines[0] and fills, kind 2 swaps lines[0] back in
     case (kind)
@@ -1978,6 +2690,9 @@ module tl1_tb;
     endcase
 
     id = push_read(0, target);
+    // reads of other ports parked behind it, dropped by the reset
+    for (int p = 1; p < 4; p++)
+      void'(push_read(p, random_line(0, (set + 7 * p) % 64)));
     while (!accepted_at.exists(id))
       @(posedge clk);
     wait_cycles(offset);
@@ -2013,7 +2728,6 @@ module tl1_tb;
     l2_lat_min = 4;
     l2_lat_max = 40;
     l2_ready_mode = 2;
-    exact_mode = 1;
     for (int b = 0; b < 4; b++)
       reset_defaults(b);
     wait_idle();
@@ -2032,7 +2746,6 @@ module tl1_tb;
     for (int round = 0; round < 6; round++) begin
       for (int b = 0; b < 4; b++)
         pool[b] = conflict_pool(b, 2, 4, 8);
-      exact_mode = 0;
       for (int p = 0; p < 4; p++)
         for (int i = 0; i < 30; i++)
           void'(push_read(p, pick(pool[$urandom_range(0, 3)]), random_gap(20, 3)));
@@ -2043,7 +2756,6 @@ module tl1_tb;
         droop_next = 6'd50;
       end
       wait_cycles($urandom_range(10, 60));
-      exact_mode = 1;
       first_access_after_reset(2 + (round % 2));
       droop_next = 6'd0;
       wait_idle();
@@ -2085,7 +2797,6 @@ module tl1_tb;
       pt_rate = rates[round % 5];
       for (int b = 0; b < 4; b++)
         pool[b] = conflict_pool(b, 2, 3, 4);
-      exact_mode = 1;
       for (int p = 0; p < 4; p++)
         for (int i = 0; i < 20; i++)
           void'(push_read(p, pick(pool[p]), random_gap(50, 5)));
@@ -2100,6 +2811,282 @@ module tl1_tb;
   endtask
 
   // HIT BEHIND A MISS
+  // MISS WORK AGAINST HITS OF OTHER PORTS
+  // Lines of bank b in distinct sets, none of them a set of the miss work or the alternate of one
+  function automatic line_q_t hot_lines(int b, int avoid_a, int avoid_b, int count);
+    line_q_t pool;
+    int used [int];
+    while (pool.size() < count) begin
+      int set = $urandom_range(0, 63);
+      logic [25:0] line = random_line(b, set);
+      int alt = int'(alternate_index(line));
+      if (used.exists(set) || set == avoid_a || set == avoid_b || alt == avoid_a || alt == avoid_b)
+        continue;
+      used[set] = 1;
+      pool.push_back(line);
+    end
+    return pool;
+  endfunction
+
+  // Prepares miss work of one kind in set 'set' of bank b and gives the line whose read starts it:
+  // 0 a fetch that evicts, 1 a swap, 2 a set move and its swap. 'replaced' is the line that the miss
+  // work takes out of the set (kind 2: a line of the set that the move drops).
+  task automatic miss_setup(int b, int kind, int set, output logic [25:0] line, output logic [25:0] replaced);
+    logic [25:0] x = random_line(b, set);
+    logic [25:0] y;
+    logic [25:0] z;
+    do
+      y = random_line(b, set);
+    while (y == x);
+    do
+      z = random_line(b, set);
+    while (z == x || z == y);
+    set_cfg(1, (kind == 2) ? 0 : 15);
+    warm1(x);
+    warm1(y);
+    if (kind == 0) begin
+      line = z;
+      replaced = x;
+      if (!refc.banks[b].keeps(refc.banks[b].replace_way(6'(set)), 6'(set)) || refc.banks[b].way_hit(x) < 0)
+        fail("bench: the fetch of the miss-work case evicts nothing");
+    end else begin
+      warm1(z);
+      line = x;
+      replaced = (kind == 1) ? y : z;
+      if (refc.banks[b].victim_hit(x) < 0 || refc.banks[b].way_hit(replaced) < 0)
+        fail("bench: the line of the swap case is not in the victim buffer");
+    end
+  endtask
+
+  // Port 0 misses in bank b while ports 1 to 3 send hits to bank b, one every 'spacing' + 1 cycles
+  // each, staggered so that at spacing 2 the bank looks up in every cycle and the guard fires. Every
+  // port then reads the line that the miss work wrote.
+  task automatic phase_case(int b, int kind, int spacing, int lat, int reads);
+    int set = $urandom_range(0, 63);
+    logic [25:0] m;
+    logic [25:0] gone;
+    line_q_t hot;
+    int unsigned miss_id;
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+
+    miss_setup(b, kind, set, m, gone);
+    hot = hot_lines(b, set, int'(alternate_index(m)), 6);
+    warm(hot);
+    l2_lat_min = lat;
+    l2_lat_max = lat;
+    miss_id = push_read(0, m);
+    for (int p = 1; p < 4; p++)
+      for (int i = 0; i < reads; i++)
+        void'(push_read(p, pick(hot), (i == 0) ? p : spacing));
+    wait_returned(miss_id);
+    wait_idle();
+    for (int p = 1; p < 4; p++)
+      for (int q = 0; q < 2; q++)
+        void'(push_read(p, m));
+    wait_idle();
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    apply_reset(2);
+  endtask
+
+  // A single collision of four hits at bank b while its miss work waits for the L2: no guard cycle,
+  // at most 9 cycles. Port 0's hit returns after its own miss, so the latencies of ports 1 to 3 are
+  // judged, and the bench's return check times all four.
+  task automatic collision_case(int b, output int worst);
+    int set = $urandom_range(0, 63);
+    logic [25:0] m;
+    logic [25:0] gone;
+    line_q_t hot;
+    int unsigned miss_id;
+    int unsigned ids [4];
+    int guards = guard_count[b];
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+
+    miss_setup(b, 0, set, m, gone);
+    hot = hot_lines(b, set, int'(alternate_index(m)), 4);
+    warm(hot);
+    l2_lat_min = 40;
+    l2_lat_max = 40;
+    miss_id = push_read(0, m);
+    wait_l2_request(m);
+    wait_cycles(3);
+    for (int p = 0; p < 4; p++)
+      ids[p] = push_read(p, hot[p]);
+    for (int p = 0; p < 4; p++)
+      wait_returned(ids[p]);
+    wait_returned(miss_id);
+    worst = 0;
+    for (int p = 1; p < 4; p++)
+      if (latency_of[ids[p]] > worst)
+        worst = latency_of[ids[p]];
+    $display("four-hit collision in bank %0d during its miss work: ports 1 to 3 in %0d, %0d and %0d cycles, port 0 behind its miss in %0d",
+             b, latency_of[ids[1]], latency_of[ids[2]], latency_of[ids[3]], latency_of[ids[0]]);
+    if (worst > 9)
+      fail($sformatf("four-hit collision in bank %0d during miss work: a hit took %0d cycles, more than 9", b, worst));
+    if (worst < 8)
+      fail($sformatf("bench: the four hits in bank %0d did not collide (worst %0d cycles)", b, worst));
+    if (guard_count[b] != guards)
+      fail($sformatf("bank %0d: a guard cycle during a single four-hit collision", b));
+    wait_idle();
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    apply_reset(2);
+  endtask
+
+  // One port streams hits to bank b, one a cycle, while the bank's fetch waits for free edges: the
+  // guard fires, each hit takes at most 7 cycles, and the miss work ends.
+  task automatic guard_stream(int b);
+    int set = $urandom_range(0, 63);
+    logic [25:0] m;
+    logic [25:0] gone;
+    line_q_t hot;
+    int unsigned miss_id;
+    int unsigned ids [$];
+    int guards = guard_count[b];
+    int worst = 0;
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+
+    miss_setup(b, 0, set, m, gone);
+    hot = hot_lines(b, set, int'(alternate_index(m)), 4);
+    warm(hot);
+    l2_lat_min = 4;
+    l2_lat_max = 4;
+    miss_id = push_read(0, m);
+    for (int i = 0; i < 160; i++)
+      ids.push_back(push_read(1, pick(hot), (i == 0) ? 1 : 0));
+    wait_returned(miss_id, 400);
+    wait_idle();
+    foreach (ids[i])
+      if (latency_of[ids[i]] > worst)
+        worst = latency_of[ids[i]];
+    $display("one-port hit stream in bank %0d with a fetch waiting: %0d guard cycles, hits in at most %0d cycles, miss in %0d",
+             b, guard_count[b] - guards, worst, latency_of[miss_id]);
+    if (guard_count[b] == guards)
+      fail($sformatf("bank %0d: no guard cycle under a one-port hit stream with a fetch waiting", b));
+    if (worst > 7)
+      fail($sformatf("bank %0d: a hit of the one-port stream took %0d cycles with a fetch waiting, more than 7", b, worst));
+    // Under a read in every cycle each SRAM operation and the replay wait G = 8 lookups from their
+    // offer, then the guard cycle and one free edge: guards 10 cycles apart. The first fill write is
+    // offered later: eviction read 3 executes at A, its victim write at A+1 lets fill_ready rise in
+    // cycle A+1, beat 0 crosses at A+2 and its write is offered from A+3, so that gap is 12.
+    begin
+      string gaps = "";
+      for (int i = guards + 1; i < guard_count[b]; i++) begin
+        int gap = guard_cycles[b][i] - guard_cycles[b][i - 1];
+        int want = (i - guards == 4) ? 12 : 10;
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        if (gap != want)
+          fail($sformatf("bank %0d: guard cycles %0d and %0d of the one-port stream are %0d cycles apart, expected %0d",
+                         b, guard_cycles[b][i - 1], guard_cycles[b][i], gap, want));
+      end
+      $display("bank %0d: cycles between guard cycles:%s", b, gaps);
+    end
+    if (guard_count[b] - guards != 9)
+      fail($sformatf("bank %0d: %0d guard cycles for an evicting fetch under a one-port stream, expected 9 (8 SRAM operations and the replay)",
+                     b, guard_count[b] - guards));
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    apply_reset(2);
+  endtask
+
+  // Four ports stream reads to bank b without pause while port 0 misses now and then: the hits of
+  // ports 1 to 3 take at most 6 + 2(4-1) + 1 = 13 cycles, and the miss work ends.
+  task automatic contention_with_misses(int b);
+    line_q_t hot = hot_lines(b, -1, -1, 8);
+    int hot_sets [int];
+    logic [25:0] misses [$];
+    int unsigned ids [$];
+    int unsigned miss_ids [$];
+    int guards = guard_count[b];
+    int worst = 0;
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+
+    foreach (hot[i]) begin
+      hot_sets[int'(normal_index(hot[i]))] = 1;
+      hot_sets[int'(alternate_index(hot[i]))] = 1;
+    end
+    while (misses.size() < 6) begin
+      int set = $urandom_range(0, 63);
+      logic [25:0] line = random_line(b, set);
+      if (!hot_sets.exists(set) && !hot_sets.exists(int'(alternate_index(line))))
+        misses.push_back(line);
+    end
+    set_cfg(1, 15);
+    warm(hot);
+    l2_lat_min = 10;
+    l2_lat_max = 30;
+    for (int i = 0; i < 120; i++)
+      for (int p = 0; p < 4; p++)
+        if (p == 0 && i % 20 == 5)
+          miss_ids.push_back(push_read(0, misses[i / 20]));
+        else if (p == 0)
+          void'(push_read(0, pick(hot)));
+        else
+          ids.push_back(push_read(p, pick(hot)));
+    wait_idle();
+    foreach (ids[i])
+      if (latency_of[ids[i]] > worst)
+        worst = latency_of[ids[i]];
+    $display("four ports streaming to bank %0d with misses of port 0: hits of ports 1 to 3 in at most %0d cycles, %0d guard cycles, %0d misses served",
+             b, worst, guard_count[b] - guards, miss_ids.size());
+    if (worst > 13)
+      fail($sformatf("bank %0d under sustained contention with misses: a hit took %0d cycles, more than 13", b, worst));
+    if (worst < 12)
+      fail($sformatf("bench: the contention case in bank %0d did not reach steady state (worst %0d cycles)", b, worst));
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    apply_reset(2);
+  endtask
+
+  // A read of another port of the line that miss work takes out of its set, with its lookup at each
+  // offset from the miss: the reference decides whether it hits the old line or misses, and the bench
+  // checks the return's data and cycle.
+  task automatic replaced_line_offsets(int b, int kind);
+    string lats = "";
+    for (int o = 0; o <= 22; o++) begin
+      int set = $urandom_range(0, 63);
+      logic [25:0] m;
+      logic [25:0] gone;
+      int unsigned id;
+      miss_setup(b, kind, set, m, gone);
+      void'(push_read(0, m));
+      id = push_read(1, gone, o);
+      wait_returned(id);
+      wait_idle();
+      lats = {lats, $sformatf(" %0d", latency_of[id])};
+      if (kind == 2)
+        apply_reset(2);
+    end
+    $display("bank %0d, miss work %0d: latency of the replaced line's read at gaps 0 to 22:%s", b, kind, lats);
+    apply_reset(2);
+  endtask
+
+  // Reads parked in bank b behind a slow fetch while a configuration packet is taken
+  task automatic parked_cfg(int b, int sel, int value);
+    line_q_t lines = hot_lines(b, -1, -1, 4);
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+    wait_idle();
+    l2_lat_min = 30;
+    l2_lat_max = 30;
+    for (int p = 1; p < 4; p++)
+      void'(push_read(p, lines[p]));
+    void'(push_read(1, lines[0], 2));
+    push_cfg(sel, value, 6);
+    void'(push_read(0, lines[1]));
+    void'(push_read(0, lines[2]));
+    fence();
+    for (int p = 0; p < 4; p++)
+      void'(push_read(p, lines[p]));
+    wait_idle();
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+  endtask
+
   // Ports 0 and 1 meet in bank 2 with a miss, so the pair runs outside the exact checks and a
   // reset restores them for the next trial.
   task automatic test_hit_behind_miss();
@@ -2127,7 +3114,6 @@ module tl1_tb;
       if (!refc.cached(x) || !refc.cached(y) || !refc.cached(h))
         fail("bench: lines of the hit-behind-miss case were not cached");
 
-      exact_mode = 0;
       miss_id = push_read(0, m);
       hit_id = push_read(1, h, 1);
       wait_returned(hit_id);
@@ -2140,6 +3126,27 @@ module tl1_tb;
         worst = latency;
       wait_idle();
       apply_reset(2);
+    end
+
+    // hits of ports 1 to 3 in every phase of the miss work of each kind, dense (the guard fires) and sparse
+    for (int kind = 0; kind < 3; kind++) begin
+      phase_case(kind + 1, kind, 2, 30, 50);
+      phase_case(kind, kind, 3, 30, 36);
+    end
+    phase_case(3, 0, 2, 2, 50);
+    for (int b = 0; b < 4; b++) begin
+      int c;
+      collision_case(b, c);
+      if (c > worst)
+        worst = c;
+    end
+    for (int i = 0; i < PHASES; i++) begin
+      $display("hits of other ports during %s: %0d with c + g + s of 3 or less, worst %0d cycles; %0d more with more contention",
+               PHASE_NAME[i], phase_count[i], phase_worst[i], phase_other[i]);
+      if (phase_count[i] == 0)
+        fail($sformatf("no hit of another port was seen during %s", PHASE_NAME[i]));
+      if (phase_worst[i] > worst)
+        worst = phase_worst[i];
     end
     $display("FIGURE hit_behind_miss_cycles %0d", worst);
   endtask
@@ -2164,9 +3171,19 @@ module tl1_tb;
       seed = 1;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 200000;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 5;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // the bench follows the banks through the SRAM models, six in each bank
+    #1;
+    for (int b = 0; b < 4; b++)
+      if (tl1_sim_pkg::sram_models[b] != 6)
+        fail($sformatf("bank %0d has %0d SRAM models with the access hook, expected 6", b, tl1_sim_pkg::sram_models[b]));
+    if (tl1_sim_pkg::sram_lost != 0)
+      fail($sformatf("%0d SRAM models outside any bank", tl1_sim_pkg::sram_lost));
 
     if (test_name == "passthru")
       pt_check_from = 3;
@@ -2194,8 +3211,12 @@ module tl1_tb;
     if (credits != 8)
       fail($sformatf("L2 holds %0d credits at the end", credits));
     $display("FIGURE cycles %0d", edge_count);
-    $display("%0d returns, %0d uncontended hits (worst %0d cycles), %0d L2 requests, %0d fill beats, %0d pass-through words, %0d resets",
-             returns_total, clean_count, clean_latency_max, l2_requests, l2_beats, pt_words, reset_count);
+    if (returns_total > 0 && lookups_seen == 0)
+      fail("the SRAM models reported no lookup");
+    $display("FIGURE hit_latency_max_cycles %0d", covered_latency_max);
+    $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets",
+             returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
+             l2_requests, l2_beats, fill_held_max, pt_words, reset_count);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -8,6 +8,9 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] mem [0:127];
+  int          bank;
+
+  initial bank = tl1_sim_pkg::register_sram($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in) begin
@@ -15,6 +18,7 @@ module fakeram7_128x64 (
         mem[addr_in] <= wd_in;
       else
         rd_out <= mem[addr_in];
+      tl1_sim_pkg::note_sram(bank, tl1_sim_pkg::VICTIM_SRAM, we_in, int'(addr_in), 128'(wd_in));
     end
   end
 

@@ -8,6 +8,9 @@ module fakeram7_64x28 (
 );
 
   logic [27:0] mem [0:63];
+  int          bank;
+
+  initial bank = tl1_sim_pkg::register_sram($sformatf("%m"));
 
   // Every instance bumps the shared count with a blocking update, so writes of
   // several instances at one edge are all counted.
@@ -19,6 +22,7 @@ module fakeram7_64x28 (
       end else begin
         rd_out <= mem[addr_in];
       end
+      tl1_sim_pkg::note_sram(bank, tl1_sim_pkg::TAG_SRAM, we_in, int'(addr_in), 128'(wd_in));
     end
   end
 

@@ -8,6 +8,9 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  int           bank;
+
+  initial bank = tl1_sim_pkg::register_sram($sformatf("%m"));
 
   always @(posedge clk) begin
     if (ce_in) begin
@@ -15,6 +18,7 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       else
         rd_out <= mem[addr_in];
+      tl1_sim_pkg::note_sram(bank, tl1_sim_pkg::DATA_SRAM, we_in, int'(addr_in), wd_in);
     end
   end
 

@@ -13,6 +13,7 @@ module tl1_sensor (
     if (reading > 63)
       reading = 63;
     alarm <= (reading > int'(level));
+    tl1_sim_pkg::sensor_alarm = (reading > int'(level));
   end
 
 endmodule
