@@ -2197,6 +2197,10 @@ module tl1_tb;
     apply_reset(2);
     for (int kind = 0; kind < 3; kind++)
       replaced_line_offsets((kind + 1) % 4, kind);
+    for (int b = 0; b < 4; b++) begin
+      queue_full_case(b);
+      fill_crossing_sweep(b);
+    end
   endtask
 
   // CONFIGURATION
@@ -3063,6 +3067,58 @@ module tl1_tb;
     end
     $display("bank %0d, miss work %0d: latency of the replaced line's read at gaps 0 to 22:%s", b, kind, lats);
     apply_reset(2);
+  endtask
+
+  // Sixteen reads of four ports miss in bank b at consecutive edges while the L2 takes no request:
+  // 15 are parked behind the head, and the queue has room for all (the protocol model's QUEUE_SHORT).
+  task automatic queue_full_case(int b);
+    line_q_t lines = hot_lines(b, -1, -1, 16);
+    int keep_mode = l2_ready_mode;
+    int keep_pct = l2_ready_pct;
+    int unsigned ids [$];
+    wait_idle();
+    l2_ready_mode = 1;
+    l2_ready_pct = 0;
+    for (int i = 0; i < 16; i++)
+      ids.push_back(push_read(i % 4, lines[i]));
+    wait_cycles(60);
+    l2_ready_mode = keep_mode;
+    l2_ready_pct = keep_pct;
+    foreach (ids[i])
+      wait_returned(ids[i]);
+    wait_idle();
+    for (int i = 0; i < 16; i++)
+      void'(push_read((i + 1) % 4, lines[i]));
+    wait_idle();
+  endtask
+
+  // A hit of port 1 dispatched to bank b at or near each crossing of a fill's beats, which arrive
+  // back to back: a beat must not cross while the one ahead of it waits in the fill register (the
+  // protocol model's FILL_READY_LATE). The line is read four times afterwards.
+  task automatic fill_crossing_sweep(int b);
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+    int keep_idle = l2_fill_idle_pct;
+    line_q_t hot = hot_lines(b, -1, -1, 2);
+    warm(hot);
+    l2_lat_min = 1;
+    l2_lat_max = 1;
+    l2_fill_idle_pct = 0;
+    for (int gap = 4; gap <= 16; gap++) begin
+      logic [25:0] a;
+      do
+        a = random_line(b, $urandom_range(0, 63));
+      while (refc.cached(a) || a == hot[0] || a == hot[1]);
+      void'(push_read(0, a));
+      void'(push_read(1, hot[gap % 2], gap));
+      wait_idle();
+      for (int q = 0; q < 4; q++)
+        void'(push_read(2 + q % 2, a));
+      wait_idle();
+    end
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+    l2_fill_idle_pct = keep_idle;
   endtask
 
   // Reads parked in bank b behind a slow fetch while a configuration packet is taken
