@@ -145,7 +145,7 @@ are named by their plusarg, and the protocol models by their fault switch.
        (conflicts of two to four ports)
 
 Four more cases were found by working the plan through after the review. The
-fixes are in the specification, and one case stays open.
+fixes are in the specification. DR17 needed revision 2 of the bank.
 
 .. list-table:: Further cases
    :header-rows: 1
@@ -178,10 +178,9 @@ fixes are in the specification, and one case stays open.
      - serious
      - A hit that waits behind another port's miss in the same bank takes
        more than 9 cycles.
-     - None. The bank works in order with one miss at a time, so such a hit
-       is contended by definition here. Open, and listed as a miss against the
-       latency target of the statement of work.
-     - ``+test=hit_behind_miss`` held by the sign-off goal ``bench_hit_behind_miss_cycles`` (open, 25 cycles)
+     - Revision 1 worked one miss at a time in order, so such a hit waited
+       25 cycles. Revision 2 serves hits under a miss (Review of revision 2).
+     - ``+test=hit_behind_miss`` held by the sign-off goal ``bench_hit_behind_miss_cycles``: 9 cycles on revision 2
    * - DR18
      - serious
      - Pass-through words in the first two cycles after reset. With the valid
@@ -271,7 +270,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        in a row with miss work waiting, at most once in 10 cycles. A hit with
        a guard cycle and nothing else takes 7, a four-hit collision without
        one at most 9.
-     - model ``NO_GUARD``, RTL assertions ``head_bound`` and ``operation_bound`` (in revision 2's RTL); the bench run is open
+     - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (a one-port hit stream with a fetch waiting in each bank: 9 guard cycles 10 apart, 12 before the first fill write, hits at most 7 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
    * - HR2
      - serious
      - With one fill register and ``fill_ready`` falling only at the fourth
@@ -280,7 +279,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - ``fill_ready`` is a flop that falls at a crossing exactly when S1 is
        valid in that cycle, so a beat that cannot be written at the next edge
        stays in the fill register and no beat follows it.
-     - model ``FILL_READY_LATE``, RTL assertion ``fill_kept`` (in revision 2's RTL); the bench run is open
+     - model ``FILL_READY_LATE``; RTL assertion ``fill_kept``; ``+test=victim`` (a hit at each crossing of four back-to-back beats, then the line read four times) and ``+test=hit_behind_miss`` (fill beats under a hit in every cycle, with several beats in the buffer); the bench checks the edge at which every beat crosses
    * - HR3
      - minor
      - The miss queue takes a bank from 1,932 to 2,397 flops, about 800 in
@@ -293,7 +292,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        stream block every other bank's beats and the L2's credits.
      - The longest hold is stated: about 70 cycles a line with an eviction,
        and only under a read in nearly every cycle of that bank.
-     - stated bound; the bench run is open
+     - stated bound. The bench checks every beat's crossing edge against the rule and fails a beat that holds the buffer's head for more than 10 edges after the one ahead of it was written; the whole hold of a line (about 70 cycles) is not measured
    * - HR5
      - minor
      - A read of the line being replaced hits old data or misses depending on
@@ -301,7 +300,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        which.
      - Stated in the interface: an old-data hit when its SRAM read is at E+1
        or earlier, else parked, then swapped or fetched again.
-     - model ``VALID_CLEAR=4``; the directed read at each offset from the miss edge is open
+     - model ``VALID_CLEAR=4``; ``+test=victim``: another port reads the line that a fetch, a swap and a set move take out of the set, at gaps 0 to 22 after the miss. It hits the old line at gaps 0 to 2 and is parked from gap 3 on, and the bench checks each outcome against the reference and the data and cycle of each return
    * - RV1
      - serious
      - The protocol models still checked revision 1, whose reads were held
@@ -326,14 +325,14 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        head is held about 67 cycles.
      - The bound includes the eviction (``fill_ready`` by E+42, beat 3 by
        E+73), and the interface lists it as a term of another bank's fetch.
-     - stated bound; the bench run is open
+     - stated bound; as HR4
    * - RV4
      - minor
      - If ``req_ready`` stays 0 while W is at or above G, guard cycles come in
        pairs and each latency figure grows by one.
      - ``req_ready`` is 0 only in the cycle that starts where W becomes 8. W
        counts on to 9 and is cleared at the next execution.
-     - model ``NO_GUARD``, RTL assertions ``head_bound`` and ``operation_bound`` (in revision 2's RTL); the bench run is open
+     - model ``NO_GUARD``; ``+test=stream``: guard cycles of a one-port stream 10 apart (12 before the first fill write), and every wait of a read at its port's head classified as a grant to another port, a stall or a single guard cycle
    * - RV5
      - minor
      - A swap write that waits 9 lookups relies on the victim SRAM holding its
@@ -342,35 +341,35 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - The victim beat goes into the fill register at the edge after its read,
        and the swap write takes it from there. No SRAM output is used later
        than the edge after its read.
-     - model ``VICTIM_WRITE_THROUGH``; the bench on revision 2 is open
+     - model ``VICTIM_WRITE_THROUGH``; ``+test=victim`` (swaps in every bank, with the SRAM operation of each edge checked and a swap's return in cycle 22) and ``+test=hit_behind_miss`` (swaps under a hit in every cycle, each operation waiting 9 lookups)
    * - RV6
      - minor
      - With two parked reads of one line the stated replay outcomes were wrong
        for the second read, and one sentence contradicted the safety rules.
      - A replay sees the state left by all work ahead of it, and the table
        gives outcomes for the first such read.
-     - open (bench of revision 2)
+     - ``+test=config`` (three ports read the line of a fetch in flight across an invalidate, and are parked behind it) and ``+test=random``; the reference replays each parked read against the state left by the work ahead of it
    * - RV7
      - minor
      - "A set moves on its (threshold + 1)-th victim hit" fails when a parked
        read victim-hits and then hits after a swap ahead of it.
      - The counter counts swaps, and a set moves at the head's victim hit
        after ``threshold`` swaps.
-     - open (bench of revision 2)
+     - ``+test=victim`` (thresholds 0, 1, 3, 8 and 15, and every set of every bank counted to 15 and moved); the reference counts swaps
    * - RV8
      - minor
      - When the replacement reads ``lru[idx]`` was not stated: a hit one cycle
        ahead in the same set changes the way chosen.
      - Replacement uses ``lru[idx]`` as it stands in the head's S2 cycle,
        including a hit's write at the edge that starts it.
-     - open (bench of revision 2)
+     - ``+test=random`` and ``+test=victim``, where the reference chooses the way by this rule and the bench checks every L2 request and every return. No directed case puts a hit one cycle ahead in the same set
    * - RV9
      - minor
      - The testbench plan still expected 25 cycles behind a miss and asserted
        no bound on hits during miss work.
      - The bench asserts the latency rule on every covered hit, with the
        directed runs listed under Verification in the specification.
-     - open: revision 2's bench is not finished (Verification in the specification)
+     - every run: the bench times every hit that the latency rule covers as 6 + c + g + s and fails one above 9; ``+test=hit_behind_miss`` prints ``FIGURE hit_behind_miss_cycles`` over hits of other ports in each phase of miss work
    * - RV10
      - minor
      - One port can get a newer version of a line for an older read and an
@@ -415,34 +414,34 @@ is named here.
      - HR5
      - The replaced way's valid bit cleared at E+4: a read looking up at E+4
        still sees the way valid and returns a row that swap write 0 wrote.
-     - open
+     - ``+test=victim`` (replaced line at each offset, swap)
    * - bank pipeline, ``VALID_CLEAR_AFTER_WRITE``
      - HR5
      - The valid bit cleared after the first fill write: the evicted line is
        valid in its way while it also takes the victim entry.
-     - open
+     - ``+test=victim`` (replaced line at each offset, fetch)
    * - bank pipeline, ``QUEUE_SHORT``
      - RV2
      - A queue of one entry fewer than the admission limit allows: the last
        read to miss finds no free tail entry.
-     - open
+     - ``+test=victim`` (sixteen misses in one bank with the L2 held)
    * - bank pipeline, ``FILL_READY_LATE``
      - HR2
      - ``fill_ready`` falls only after the last beat: a lookup takes the edge
        after a crossing and the next beat overwrites the one not yet written.
-     - open
+     - ``+test=victim`` (a hit at each crossing), ``+test=hit_behind_miss``
    * - bank pipeline, ``FILL_READY_IN_EVICTION``
      - HR2
      - ``fill_ready`` also during the eviction: the free edge goes to an
        eviction read and the next beat overwrites the waiting one.
-     - open
+     - ``+test=hit_behind_miss`` (hits in every cycle during an eviction, L2 at 2 and 30 cycles)
    * - bank pipeline, ``NO_GUARD``
      - HR1
      - ``req_ready`` never dropped: a waiting head is passed over by more than
        G dispatches.
-     - open
+     - ``+test=stream`` (one-port stream with a fetch waiting)
    * - bank pipeline, ``VICTIM_WRITE_THROUGH``
      - RV5
      - A victim SRAM that shows written data on its output: the swap writes
        the evicted line's data back into the way.
-     - open
+     - ``+test=victim``, ``+test=hit_behind_miss`` (swaps)
