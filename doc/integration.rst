@@ -2,7 +2,7 @@
 Sintra-TL1 integration notes
 ============================
 
-Each shader core gets one ``tl1_top``, a hard block of 245.376 x 238.95 um in
+Each shader core gets one ``tl1_top``, a hard block of 252.288 x 243.54 um in
 ASAP7 with one clock at 888 ps. Its request pins and the pass-through input
 are on the north edge of the spine, its returns, the pass-through output and
 the scan outputs on the south edge, and the L2 pins on the west edge in the
@@ -52,7 +52,7 @@ The IR figures rest on a bump map that the chip team owns, and we assume:
 
 - each rail's bumps on a 50 um grid over the block, 25 bumps per rail,
 - the grid placed so that one VSS bump lies 6.25 um south-west and one VDD
-  bump 6.25 um north-east of the sensor's centre (122.32, 119.44 um from the
+  bump 6.25 um north-east of the sensor's centre (125.776, 121.744 um from the
   block's origin),
 - square pads of 10 um over the M9 straps.
 
@@ -140,9 +140,8 @@ assumes.
 Scan
 ====
 
-The block has 22 scan chains, three in each bank and ten in the spine, with
-644 flops in a bank chain and 724 or 725 in a spine chain, as stitched after
-global placement. Bits 3b+2 to 3b of ``scan_in`` and ``scan_out`` belong to
-bank b, and bits 12 to 21 to the spine. In shift ``scan_en`` is 1,
+The block has 26 scan chains, four in each bank and ten in the spine, as
+stitched after global placement. Bits 4b+3 to 4b of ``scan_in`` and
+``scan_out`` belong to bank b, and bits 16 to 25 to the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
 period. In normal operation ``scan_en`` must be 0.
