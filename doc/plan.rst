@@ -1039,31 +1039,34 @@ Every run checks these:
   request taken at an edge where the north region is in reset,
 - reads of lines right after their fills, so an SRAM model that ORs writes
   or drives X fails,
-- a bound of 9 cycles on uncontended hits, and a watchdog on progress.
+- the bank at its SRAM pins: the SRAM models report every access, and the
+  bench follows each bank edge by edge with the reference. It checks that a
+  lookup reads all four SRAMs of one set, which read it is (the arbiter's
+  round robin among the offered heads, or the queue's head replaying at the
+  first free edge), and that each SRAM operation of miss work executes at the
+  first free edge from its offer (eviction reads, their victim writes at the
+  next edge, swap reads and writes through the fill register, fill writes,
+  the tag write at L), and that every fill beat crosses at the edge that the
+  ``fill_ready`` rule gives,
+- every cycle that a read waits at its port's head: a grant to another port
+  (c), a stall for the alarm, a drain or an admission count (s), or a guard
+  cycle (g), which must follow 8 lookups in a row with miss work waiting and
+  come at least 10 cycles after the last one,
+- the latency rule on every hit that it covers, in every run: a hit taken
+  into an empty skid buffer and not held behind its port's previous return
+  takes exactly 6 + c + g + s cycles, at most one of them a guard cycle, and
+  at most 9 when c + g + s is 3 or less,
+- the return cycle of every read (three edges after the lookup that hit, or
+  the cycle after its port's previous return), and a watchdog on progress.
 
-The bench counts a hit as uncontended only when no miss, bank conflict, reset,
-alarm or configuration change happened anywhere in the 16 cycles before it.
-That is a safe subset of the interface's definition.
-
-The testbench below is revision 1's, and the RTL that it runs on in the
-repository is revision 1's as well. Revision 2's RTL (hits under a miss) was
-written and laid out (run 013), and then taken back out of the repository,
-because its testbench is not finished. On revision 2 the revision 1 bench
-fails four runs. Its reference model works each bank in dispatch order, but
-with two misses parked in a bank a hit between them moves the LRU bit before
-the second chooses its way, and the set's counter counts swaps, so the
-bank's fetches leave the reference's order. Adjusted to give up a bank's
-exact prediction at the first such fetch, the bench passed its 12 runs on
-revision 2 with the latencies of the victim run at the new figures (20, 26
-and 22 cycles) and 6 cycles behind a miss, but it let 7 of 30 bank mutants
-live (76.7%, against 85%), among them a guard that never fires, and one
-coverage run failed on a hit that the reference wrongly took as uncontended.
-Revision 2 needs the bench that its specification asks for: the latency rule
-on every covered hit, and directed runs of the guard, a four-hit collision
-during miss work, fill beats against hits, sustained contention, the
-replaced line at each offset, parked reads against invalidate, victim
-enable, parity, the alarm and reset, and the protocol models'
-counterexamples.
+The reference (``model/tl1_ref_pkg.sv``) follows revision 2: the miss queue
+in miss order, the replaced way's valid bit cleared at E+1, the way chosen
+with ``lru`` as it stands in the head's S2 cycle, the counter counting swaps,
+and each replay against the state left by the work ahead of it. A bank's
+prediction is given up, and its checks at the SRAM pins with it, only where a
+``THRESHOLD`` packet lands in the window of edges in which the pins cannot
+tell when it applied and the choice of a set move depends on it, until the
+next reset.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1080,7 +1083,12 @@ counterexamples.
      - one port streaming to one bank, and each port to its own bank in all
        four mappings, at one quad a cycle per port, then two-, three- and
        four-way conflicts on an idle bank with the latency of each port checked
-       (6 to 9 cycles in round-robin order)
+       (6 to 9 cycles in round-robin order). Then, in each bank, one port
+       streams hits one a cycle while an evicting fetch waits: the guard fires
+       9 times, 10 cycles apart and 12 before the first fill write, and each
+       hit takes at most 7 cycles. Last, four ports stream to one bank without
+       pause while port 0 misses every 20 reads: the hits of ports 1 to 3 take
+       at most 13 cycles and every miss is served
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - four segments of exact and loose random traffic, each with a head-miss
        phase and ending in a reset. In the head-miss phase a miss waits at one
@@ -1092,41 +1100,58 @@ counterexamples.
        8 and 15, with set moves, held requests to the moving set, a spill that
        overruns the buffer and an invalidate between passes, then every set of
        every bank counted up to threshold 15 and moved, then the exact
-       latencies of an evicting fetch, a set move with its swap and a plain
-       swap at an L2 latency of one cycle
+       latencies of an evicting fetch (20 cycles), a set move with its swap
+       (26) and a plain swap (22) at an L2 latency of one cycle. Then another
+       port reads the line that a fetch, a swap or a set move takes out of its
+       set, at gaps of 0 to 22 cycles after the miss; sixteen reads of four
+       ports miss in one bank while the L2 takes no request; and a hit meets
+       each crossing of four back-to-back fill beats
    * - ``+test=config``
      - configuration packets of every register amid traffic on all ports,
        invalidate-all during a miss and during a swap while the L2 model
        changes its data at each packet, an invalidate 0 to 3 cycles behind a
        read that sits in a bank's input register, the victim buffer switched
-       off and on in every bank, and the LRU bit of every set
+       off and on in every bank, the LRU bit of every set, and invalidate-all,
+       victim buffer off and victim buffer on, each while reads of three ports
+       are parked behind a slow fetch
    * - ``+test=parity``
      - a tag bit (0, 3, 10, 20, 26 or 27) flipped on one tag write in every
        bank, then reads of the true address, a line of the same set and, for
-       an address bit, the address that the corrupted tag names
+       an address bit, the address that the corrupted tag names; then in each
+       bank a tag error written by a fill with reads of three other ports
+       parked on the same set
    * - ``+test=alarm``
      - the reset values held against full droop, three droop alarms during
        traffic cleared by level, trim and droop, configuration packets during
        the alarm, north ready during the stall, an alarm that only reset
        clears, and trim 48 with level 30 (no alarm at droop 14, an alarm at
-       15), printing ``FIGURE alarm_stall_cycles``
+       15), printing ``FIGURE alarm_stall_cycles``; in one episode, reads of
+       port 0 are parked behind slow fetches while the alarm stands
    * - ``+test=reset``
      - random inputs before the first reset, the reset values (a set move at
        threshold 8 through the victim buffer), and resets of 2 and 3 cycles in
        mid-traffic, with an invalidate or an alarm in flight in some, each
        followed by a request in the first cycle that ready allows, and resets
        of 2 cycles aimed 0 to 16 cycles after a miss into a fill, an evicting
-       fetch and a victim swap, after which no L2 request comes without a read
-       and every interrupted line is fetched again exactly once
+       fetch and a victim swap, with reads of three other ports parked behind
+       it, after which no L2 request comes without a read and every
+       interrupted line is fetched again exactly once
    * - ``+test=passthru``
      - the pass-through bus at rates from 0 to 100%, checked every cycle
        through resets of 2 to 5 cycles and right after them, and words in the
        first three cycles after a reset of the minimum length
    * - ``+test=hit_behind_miss``
      - a hit on port 1 one cycle behind port 0's miss in the same bank, four
-       times, printing ``FIGURE hit_behind_miss_cycles`` (25 cycles). No bound
-       is asserted here: the sign-off goal of at most 9 judges it, and it stays
-       open because a bank serves one miss at a time
+       times; then port 0 misses (an evicting fetch, a swap, a set move and
+       its swap) while ports 1 to 3 send hits to the same bank in every cycle
+       (the guard fires) or in three of four, with the L2 at 30 cycles and at
+       2; then a single collision of four hits at each bank while its fetch
+       waits for the L2 (at most 9 cycles, no guard cycle). It prints, for
+       each phase of the miss work (eviction, L2 wait, fill beats, fill beats
+       with several in the buffer, swap, set move, replay), the hits of other
+       ports that the latency rule covers and their worst latency, fails a
+       phase with none, and prints ``FIGURE hit_behind_miss_cycles`` over all
+       of them (9 cycles); the sign-off goal holds it to at most 9
 
 ``tl1_alarm`` asserts the 2-cycle stall in RTL, and the bench measures it from
 the return stream using the fixed dispatch-to-return latency. The top's limits
