@@ -841,7 +841,7 @@ not free. The north and south windows are the spine less 0.5 um at each end,
 and the west window is the channel less 0.5 um at each end. Pins go to the
 layers of their group in proportion to the slots, spread evenly.
 
-.. list-table:: Top pins (run 012)
+.. list-table:: Top pins (revision 2, from the pin step's log)
    :header-rows: 1
    :widths: 18 10 40 32
 
@@ -849,15 +849,15 @@ layers of their group in proportion to the slots, spread evenly.
      - pins
      - layers
      - slots used
-   * - north, 68.12 um
-     - 459
-     - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (170)
+   * - north, 71.576 um
+     - 463
+     - requests, ready, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` (174)
        on M3 and M5, ``pt_in_*`` (289) on M7
-     - 170 of 1,520 (M3 98 of 874, M5 72 of 646), 289 of 447
-   * - south, 68.12 um
-     - 851
-     - returns and ``scan_out`` (562) on M3 and M5, ``pt_out_*`` (289) on M7
-     - 562 of 1,520 (M3 323 of 874, M5 239 of 646), 289 of 369
+     - 174 of 1,593 (M3 100 of 916, M5 74 of 677), 289 of 384
+   * - south, 71.576 um
+     - 855
+     - returns and ``scan_out`` (566) on M3 and M5, ``pt_out_*`` (289) on M7
+     - 566 of 1,593 (M3 325 of 916, M5 241 of 677), 289 of 384
    * - west, 10.904 um
      - 162
      - ``l2_*`` on M4 and M6
@@ -865,8 +865,8 @@ layers of their group in proportion to the slots, spread evenly.
 
 The west edge (162 pins against 113 slots on M4) does not fit on one layer,
 and it is 89% full, so the channel has little room to shrink. The south edge
-(851 pins against 874 slots on M3) would now just fit on M3, and keeps two
-layers so that its wires spread over both.
+(566 pins against 916 slots on M3) would fit on M3, and keeps two layers so
+that its wires spread over both.
 
 The bank has 342 signal pins on its west edge. They alternate between M4 and
 M6, at least 0.192 um apart on a layer and clear of the M6 supply straps, and
