@@ -45,6 +45,85 @@ The Makefile builds every view from the checkout, and none of them is committed.
 The block uses every metal layer up to M9 (signals up to M7, its power mesh
 on M8 and M9), so the chip routes nothing over it.
 
+Pins
+====
+
+Every signal pin is on the spine's north or south edge or in the west channel,
+and no pin is on the banks' edges. Pins are spread evenly over every other
+free track of their layers (Sintra-TL1 specification, Pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - edge
+     - window
+     - layers
+     - pins
+   * - north
+     - 71.576 um, the spine less 0.5 um at each end
+     - M3 and M5, M7
+     - ``reqP_valid``, ``reqP_addr``, ``reqP_quad``, ``reqP_tag`` and
+       ``reqP_ready`` of the four ports, ``req0_cfg``,
+       ``clk``, ``rst_n``, ``scan_en`` and ``scan_in[25:0]`` (174 pins) on M3
+       and M5; ``pt_in_valid`` and ``pt_in_data[287:0]`` (289) on M7
+   * - south
+     - 71.576 um
+     - M3 and M5, M7
+     - ``retP_valid``, ``retP_data`` and ``retP_tag`` of the four ports and
+       ``scan_out[25:0]`` (566) on M3 and
+       M5; ``pt_out_valid`` and ``pt_out_data[287:0]`` (289) on M7
+   * - west
+     - 10.904 um, the west channel less 0.5 um at each end
+     - M4 and M6
+     - ``l2_req_*``, ``l2_req_ready``, ``l2_fill_*`` and ``l2_fill_credit``
+       (162)
+
+The supply pins are the M9 straps of the block's mesh (Power and bumps).
+
+Port budgets
+============
+
+Each budget is the part of the cycle that the neighbour may use, referred to
+the clock at the block's registers, in mode ``func`` (888 ps, 25 ps setup
+uncertainty). Every input lands in a register and every output leaves one,
+except ``l2_req_ready``, which enables the L2 request register. The block
+takes its inputs with a hold requirement of 0 ps after that clock and holds
+its outputs for at least 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - neighbour, ports
+     - budget
+     - the neighbour must
+   * - texture address unit, ``reqP_valid``, ``reqP_addr``, ``reqP_quad``, ``reqP_tag``, ``req0_cfg``
+     - 355 ps
+     - drive the pins within 355 ps of the clock
+   * - texture address unit, ``reqP_ready``
+     - 355 ps
+     - take ready in the last 355 ps of the cycle, pin to its register
+   * - filter unit, ``retP_valid``, ``retP_data``, ``retP_tag``
+     - 400 ps
+     - take the returns in the last 400 ps of the cycle
+   * - L2 interface, ``l2_req_ready``, ``l2_fill_*``
+     - 485 ps
+     - drive the pins within 485 ps of the clock
+   * - L2 interface, ``l2_req_*``, ``l2_fill_credit``
+     - 485 ps
+     - take the request and the credit in the last 485 ps of the cycle
+   * - shader core's load-return bus, ``pt_in_*`` and ``pt_out_*``
+     - 445 ps
+     - drive ``pt_in_*`` within 445 ps of the clock, and take ``pt_out_*``
+       in the last 445 ps; the words leave exactly 2 cycles after they enter
+   * - chip test logic, ``rst_n``, ``scan_in``, ``scan_out``
+     - 355 ps
+     - as the north inputs
+   * - every port in mode ``shift`` (10 ns)
+     - 5,000 ps
+     - half the period
+
 Power and bumps
 ===============
 
@@ -131,6 +210,30 @@ from these figures:
    * - alarm response
      - no new request reaches any bank from the second edge after the alarm
        rises
+
+The views are ours, written from those figures, and each assumes more than
+the figures state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content and assumptions
+   * - ``views/tl1_sensor.lef``
+     - a 20 x 20 um block, symmetric in x and y. The signal pins are M7
+       stubs at the north edge (32 nm wide, on the top's M7 tracks), and
+       ``VDD`` and ``VSS`` are two M7 straps each over the block. M1 to M6
+       are obstructed over the whole outline. The 3 um keep-out is not in the
+       view: the top's floorplan places it as a blockage.
+   * - ``views/tl1_sensor_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the kit's three corners (0.63 V at 100 C, 0.7 V at 25 C, 0.77 V at
+       0 C). The same figures at every corner, because the statement of work
+       gives one: setup 120 ps and an assumed hold of 10 ps on ``trim`` and
+       ``level``, and ``alarm`` 350 ps after the clock at any load, with a
+       transition that grows with load up to 46 fF. The 2 mW is given as
+       leakage, so that static IR analysis draws it at every corner. These
+       are estimates until the analog team's characterization replaces them.
 
 The analog team's layout must fit this outline and these pins. Its alarm
 rises at a clock edge when its reading exceeds ``level``, with ``trim``
