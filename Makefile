@@ -85,3 +85,55 @@ flat-timing-cases:
 	  FLAT_SDC=$(CURDIR)/tests/cases/flat_timing_tight.sdc $(FLAT_TIMING) > build/flat/case_tight.log 2>&1
 	grep -E '^FAIL all max: -[0-9]' build/flat/case_tight.log
 .PHONY: flat-timing flat-timing-cases
+
+# HAND-OFF CONSTRAINTS
+# Each written SDC is read into OpenSTA alone, with its level's final netlist and parasitics at SS, and must give the
+# worst setup slack of the project's own constraints within 1 ps.
+READBACK = sta -no_init -no_splash -threads 4 -exit scripts/sdc_readback.tcl
+READBACK_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+READBACK_CELLS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(READBACK_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+readback_libs.tl1_bank = $(READBACK_CELLS) \
+  $(foreach memory,fakeram_256x128 fakeram7_128x64 fakeram7_64x28,$(READBACK_KIT)/$(memory).lib)
+readback_libs.tl1_top = $(READBACK_CELLS) build/tl1_bank/views/tl1_bank_ss.lib views/tl1_sensor_ss.lib
+readback_spef.tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
+readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
+
+# $(1) is the level. The project's constraints give the reference slack of each mode, the written file is then judged.
+define readback_rules
+build/$(1)/sdc/readback.sha: FORCE
+	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
+
+build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def $$(readback_libs.$(1))
+	@echo "reference slack of $(1) $$*: $$@.log"
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$@ $$(READBACK) > $$@.log 2>&1 \
+	  || { rm -f $$@; tail -20 $$@.log; exit 1; }
+	grep '^slack ' $$@.log
+
+build/$(1)/sdc/%.pass: build/$(1)/sdc/$(1).%.sdc build/$(1)/sdc/%.reference
+	rm -f $$@
+	@echo "read-back of $$<: $$@.log"
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=build/$(1)/sdc/$$*.reference READBACK_SDC=$$< \
+	  $$(READBACK) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	grep -E '^(slack|PASS) ' $$@.log
+	touch $$@
+endef
+$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level))))
+
+READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(mode).pass))
+.SECONDARY: $(READBACK_PASSES:.pass=.reference)
+
+sdc-readback: $(READBACK_PASSES)
+
+# A copy of the bank's functional SDC with 5 ps more setup uncertainty must fail
+sdc-readback-cases: build/tl1_bank/sdc/func.reference
+	@echo "read-back of tests/cases/sdc_bank_uncertainty.sdc: build/tl1_bank/sdc/case_uncertainty.log"
+	@! READBACK_DESIGN=tl1_bank READBACK_MODE=func READBACK_NETLIST=build/tl1_bank/final/tl1_bank.v \
+	  READBACK_SPEF=$(readback_spef.tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
+	  READBACK_REFERENCE=build/tl1_bank/sdc/func.reference READBACK_SDC=tests/cases/sdc_bank_uncertainty.sdc \
+	  $(READBACK) > build/tl1_bank/sdc/case_uncertainty.log 2>&1
+	grep -E '^FAIL readback tl1_bank func: .* [4-6]\.[0-9]+ ps apart' build/tl1_bank/sdc/case_uncertainty.log
+.PHONY: sdc-readback sdc-readback-cases

@@ -33,6 +33,7 @@ step floorplan make check-floorplan
 step flat_timing_cases make flat-timing-cases
 step sim_cases make sim-cases
 step targets_cases make check-targets-cases
+step sdc_readback_cases make sdc-readback-cases
 
 # HAND-OFF
 step handoff make handoff

@@ -1,0 +1,118 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL setup: $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+proc need {path} {
+    if {![file exists $path] || [file size $path] == 0} {
+        puts "FAIL setup: missing $path"
+        exit 1
+    }
+    return $path
+}
+
+# INPUTS
+# One level and one mode a session, at SS. Without READBACK_SDC the session reads the project's constraints and
+# writes their worst setup slack to READBACK_REFERENCE, with it the session reads the written file and compares.
+set design [setting READBACK_DESIGN]
+set mode [setting READBACK_MODE]
+set netlist [need [setting READBACK_NETLIST]]
+set spef [need [setting READBACK_SPEF]]
+set reference_file [setting READBACK_REFERENCE]
+set work [file dirname $reference_file]
+file mkdir $work
+set written ""
+if {[info exists ::env(READBACK_SDC)] && $::env(READBACK_SDC) ne ""} {
+    set written [need $::env(READBACK_SDC)]
+}
+if {$mode ni {func shift}} {
+    puts "FAIL setup: READBACK_MODE must be func or shift, not $mode"
+    exit 1
+}
+
+# LIBRARIES
+# The clock gate's arcs carry a condition on ENA and SE, under which a gate held open would pass no edge. A run-time
+# copy of the sequential libraries drops that condition, as sign-off does, so that the gated registers are timed.
+suppress_msg 1212
+set copies [file join $work libraries_[pid]]
+file mkdir $copies
+foreach library [setting READBACK_LIBS] {
+    need $library
+    if {[string match *_SEQ_* [file tail $library]]} {
+        set copy [file join $copies [file tail $library]]
+        set in [open $library]
+        set out [open $copy w]
+        puts -nonewline $out [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} [read $in] ""]
+        close $in
+        close $out
+        set library $copy
+    }
+    read_liberty $library
+}
+file delete -force $copies
+
+# DESIGN
+read_verilog $netlist
+link_design $design
+read_spef $spef
+
+# CONSTRAINTS
+# The project's constraints as sign-off reads them, or the written file alone. A warning while the file is read
+# fails it as an error does, because OpenSTA only warns about an object that it cannot find and drops the constraint.
+if {$written eq ""} {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(SCAN_EN_FREE) 0
+    set ::clock_tree_built 1
+    read_sdc [need $root/constraints/$design.sdc]
+    set_propagated_clock [all_clocks]
+    set source "project constraints"
+} else {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $written} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        puts "FAIL read: $written: $message"
+        exit 1
+    }
+    set complaints [regexp -all -line -nocase {^\s*(\[)?(warning|error)} $text]
+    if {$complaints} {
+        puts "FAIL read: $complaints warnings or errors while reading $written"
+        exit 1
+    }
+    set source [file tail $written]
+}
+
+# WORST SETUP
+set paths [find_timing_paths -path_delay max -group_path_count 1]
+if {![llength $paths]} {
+    puts "FAIL slack: no setup path with $source"
+    exit 1
+}
+set path [lindex $paths 0]
+set slack [expr {[$path slack] * 1e12}]
+set endpoint [get_full_name [get_property $path endpoint]]
+puts [format "slack %s %s SS: %.2f ps at %s, %s" $design $mode $slack $endpoint $source]
+
+if {$written eq ""} {
+    set out [open $reference_file w]
+    puts $out [format %.3f $slack]
+    close $out
+    exit 0
+}
+
+# COMPARISON
+# Within 1 ps of the project's constraints on the same netlist and parasitics
+set in [open [need $reference_file]]
+set reference [string trim [read $in]]
+close $in
+set gap [expr {abs($slack - $reference)}]
+set verdict [expr {$gap <= 1.0 ? "PASS" : "FAIL"}]
+puts [format "%s readback %s %s: %.2f ps against %.2f ps, %.2f ps apart (at most 1)" \
+    $verdict $design $mode $slack $reference $gap]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
