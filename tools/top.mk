@@ -167,12 +167,12 @@ $(TOP_FINAL)/tl1_top.def: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL)/inputs.sha
 	grep -E '^scene' $(@D)/timing.rpt
 
 # HAND-OFF
-# The routed top's LEF and Liberty, one session a corner, and the files that chip integration takes: the assembled
-# GDS, netlists, parasitics, constraints and the sensor's and bank's views.
+# The routed top's LEF and Liberty, one session a corner, each level's constraints by mode, and the files that chip
+# integration takes: both levels' GDS, netlists, parasitics and views, and the sensor's views.
 TOP_VIEWS_ORFS = $(subst flow/top/config.mk,flow/top/views.mk,$(TOP_ORFS))
 HANDOFF := build/handoff
 
-.PHONY: top-abstract handoff
+.PHONY: top-abstract top-sdc handoff
 top-abstract: $(TOP_FINAL)/views/tl1_top.lef
 
 $(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $(TOP_SDC)
@@ -184,15 +184,33 @@ $(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tc
 	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
 	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
 
-handoff: $(TOP_FINAL)/views/tl1_top.lef
+# MODE CONSTRAINTS
+# Each mode's constraints as plain SDC, written from the routed top in a session of its own
+TOP_SDC_DIR := $(TOP_BUILD)/sdc
+
+$(TOP_SDC_DIR)/inputs.sha: FORCE
+	$(call top_digest,flow/common/mode_sdc.tcl $(TOP_SDC),)
+
+$(TOP_SDC_DIR)/tl1_top.%.sdc: $(TOP_FINAL)/tl1_top.def $(TOP_SDC_DIR)/inputs.sha
+	rm -f $@
+	$(TOP_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$* SDC_OUT=$(CURDIR)/$@ \
+	  RUN_LOG_NAME_STEM=sdc_$*
+	test -s $@
+
+top-sdc: $(TOP_SDC_DIR)/tl1_top.func.sdc $(TOP_SDC_DIR)/tl1_top.shift.sdc
+
+# The written constraints go out only once each has been read back against the project's own (sdc-readback).
+HANDOFF_SDC = $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(level).$(mode).sdc))
+
+handoff: $(TOP_FINAL)/views/tl1_top.lef $(BANK_VIEWS)/tl1_bank.lef $(BANK_FINAL)/tl1_bank.def sdc-readback
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/tl1_top.gds $(HANDOFF)/gds/
+	cp $(TOP_FINAL)/tl1_top.gds $(BANK_FINAL)/tl1_bank.gds $(HANDOFF)/gds/
 	cp $(TOP_FINAL)/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(BANK_VIEWS)/tl1_bank.lef $(HANDOFF)/lef/
 	cp $(TOP_FINAL)/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(BANK_VIEWS)/tl1_bank_*.lib $(HANDOFF)/lib/
 	cp $(TOP_FINAL)/tl1_top.v $(BANK_FINAL)/tl1_bank.v $(HANDOFF)/netlist/
 	cp $(TOP_FINAL)/tl1_top.spef $(HANDOFF)/spef/
 	cp build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef $(HANDOFF)/spef/tl1_bank.spef
-	cp $(TOP_SDC) constraints/tl1_bank.sdc $(HANDOFF)/sdc/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off files in $(HANDOFF):" && cat $(HANDOFF)/MANIFEST | wc -l
