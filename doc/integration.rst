@@ -12,38 +12,121 @@ ports and protocols are in the Sintra-TL1 interface specification.
 Views
 =====
 
-The Makefile builds every view from the checkout, and none of them is committed.
+``make handoff`` writes the files below to ``build/handoff/`` from the
+checkout, and makes the layout targets that they come from first. None of
+them is committed. Entries marked estimate rest on figures that the layout
+did not produce.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 17 53
 
-   * - view
-     - content
-   * - GDS
-     - ``tl1_top`` with the four ``tl1_bank`` layouts merged and the sensor
-       as an empty ``tl1_sensor`` cell (outline and pins) at the die centre,
-       to be replaced by the analog team's layout
-   * - LEF
-     - abstract of ``tl1_top``: outline, signal pins on their edges and
-       layers, obstructions on M1 to M7, supply pins on the M9 straps
-   * - Liberty SS, TT, FF
-     - interface timing of ``tl1_top`` in mode ``func`` at the kit's three
-       corners, with the clock pin's insertion delay
-   * - netlist
-     - final Verilog netlists of ``tl1_top`` and ``tl1_bank``, with the
-       sensor as a black box
-   * - SPEF
-     - extracted parasitics of ``tl1_top`` and ``tl1_bank``
-   * - SDC
-     - ``constraints/tl1_top.sdc``, modes ``func`` and ``shift``, with the
-       port budgets
-   * - sensor views
-     - ``views/tl1_sensor.lef`` and ``views/tl1_sensor_ss.lib``,
-       ``_tt.lib`` and ``_ff.lib``
+   * - file
+     - make step
+     - content, and what it rests on
+   * - ``gds/tl1_top.gds``
+     - ``top-final``
+     - the top with the four ``tl1_bank`` layouts placed (NW and SW
+       mirrored MY) and ``tl1_sensor`` as an empty cell at the die centre,
+       to be replaced by the analog team's layout. Its supply mesh rests on
+       the assumed bump map (Power and bumps) and on the sensor's stated
+       2 mW (estimate)
+   * - ``gds/tl1_bank.gds``
+     - ``bank-final``
+     - the bank, with its six SRAMs as empty cells of the kit's
+       ``fakeram`` names
+   * - ``lef/tl1_top.lef``
+     - ``top-abstract``
+     - outline, signal pins on their edges and layers, obstructions on M1
+       to M7, supply pins on the M9 straps
+   * - ``lef/tl1_bank.lef``
+     - ``bank-abstract``
+     - the bank's outline, pins and obstructions
+   * - ``lef/tl1_sensor.lef``
+     - copied from ``views/``
+     - the sensor's stated outline and pins (Sensor)
+   * - ``lib/tl1_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``top-abstract``
+     - interface timing of the top in mode ``func`` at the kit's three
+       corners, with the clock pin's insertion delay. It rests on the
+       SRAMs' single typical view and on the sensor's stated timing
+       (estimates)
+   * - ``lib/tl1_bank_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``bank-abstract``
+     - interface timing of the bank in mode ``func``, with its own clock
+       tree. It rests on the SRAMs' single typical view (estimate)
+   * - ``lib/tl1_sensor_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - copied from ``views/``
+     - the sensor's stated timing and power, the same figures at every
+       corner (estimate)
+   * - ``netlist/tl1_top.v``
+     - ``top-final``
+     - final netlist of the top, with the banks and the sensor as cells
+   * - ``netlist/tl1_bank.v``
+     - ``bank-final``
+     - final netlist of the bank, with the SRAMs as cells
+   * - ``spef/tl1_top.spef``
+     - ``top-final``
+     - parasitics of the top, one RC corner (below)
+   * - ``spef/tl1_bank.spef``
+     - ``bank-final``
+     - parasitics of one bank, one RC corner, read once for each of
+       ``u_bank0`` to ``u_bank3``
+   * - ``sdc/tl1_top.func.sdc``, ``sdc/tl1_top.shift.sdc``
+     - ``top-sdc``, then ``sdc-readback``
+     - the top's constraints in each mode as plain SDC (below)
+   * - ``sdc/tl1_bank.func.sdc``, ``sdc/tl1_bank.shift.sdc``
+     - ``bank-sdc``, then ``sdc-readback``
+     - the bank's constraints in each mode as plain SDC
+   * - ``MANIFEST``
+     - ``handoff``
+     - sha256 of every file above
+
+The kit's fakeram Liberty has one corner only, so every SRAM arc is the
+typical one at SS, TT and FF. Paths through an SRAM in the bank's and the
+top's timing views are therefore estimates, and the constraints derate the
+SRAMs by 10% for the same reason. The sensor's views are written from the
+figures of the statement of work (Sensor below), so every path through the
+sensor is an estimate until the analog team's views replace them.
 
 The block uses every metal layer up to M9 (signals up to M7, its power mesh
 on M8 and M9), so the chip routes nothing over it.
+
+Parasitics
+----------
+
+Both SPEF files come from the router's final stage, which extracts the
+routed wires with OpenRCX and the ASAP7 platform's rules. Those rules hold a
+single nominal RC corner, so each level has one SPEF, and it serves SS, TT and
+FF alike.
+
+Constraints
+-----------
+
+Each mode's SDC is written with OpenROAD's ``write_sdc`` from the routed
+level, in a session of its own, after the project's constraints were read in
+that mode as sign-off reads them, with the clock tree built and ``scan_en``
+held at 0 in ``func`` and at 1 in ``shift``. The files need neither this
+project's environment nor sign-off's procedures.
+
+- The port budgets start from the clock arrival at one register's clock pin
+  (``-reference_pin``), the register nearest the mean arrival of the level's
+  tree. The files therefore hold for this layout only, and a new layout
+  writes them again.
+- Tools differ in which arrival at that pin they take. OpenSTA takes the late
+  one at the setup check of an output, which gave the top's ``scan_out[6]``
+  81.4 ps of slack at SS where the router's own timing reports 36.9 ps.
+- The input driver (``BUFx4_ASAP7_75t_L``) names no library, so a session at
+  any corner can read the files.
+
+``make sdc-readback`` is a step of ``make handoff``. It reads each written
+file alone into OpenSTA with its level's final netlist and SPEF at SS, and
+the project's constraints into another session. The worst setup slacks of the
+two must agree within 1 ps, and a warning or error while the file is read
+fails it. They need not agree exactly, because each session picks the
+reference register again and may take a neighbour of the first one.
+``make sdc-readback-cases`` checks that a copy of the bank's ``func`` file
+with 5 ps more setup uncertainty fails.
 
 Power and bumps
 ===============

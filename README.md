@@ -141,7 +141,9 @@ placement, the equivalence proof of the bank's synthesized and placed netlists a
 rebuilds both levels from the checkout to GDS, runs the full sign-off of the bank and then of the top, and the own
 checks with their bad cases: flat timing (`make flat-timing`), the scan shift through every chain, the reset from X,
 the alarm stall on the routed netlist, SLVT share, utilization, the sensor's keep-out, clearance and IR, and the
-floorplan check. It ends with `make handoff`, which writes the assembled GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF and SDC to `build/handoff/`. On a clean clone of commit a22ee89 it passed all 15 steps in 65
-minutes on 15 cores, most of it in sign-off (`runs/excerpts/make_signoff_clean_clone.txt`).
+floorplan check. It ends with `make handoff`, which writes each level's GDS (the top's assembled), LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff/`, listed in the integration notes (Views).
+Each written SDC must first read back in OpenSTA with the worst setup slack of the project's constraints
+(`make sdc-readback`, and its bad case `make sdc-readback-cases`). On a clean clone of commit a22ee89 it passed all
+15 steps in 65 minutes on 15 cores, most of it in sign-off (`runs/excerpts/make_signoff_clean_clone.txt`).
 Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`.
