@@ -97,6 +97,8 @@ READBACK_CELLS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
 readback_libs.tl1_bank = $(READBACK_CELLS) \
   $(foreach memory,fakeram_256x128 fakeram7_128x64 fakeram7_64x28,$(READBACK_KIT)/$(memory).lib)
 readback_libs.tl1_top = $(READBACK_CELLS) build/tl1_bank/views/tl1_bank_ss.lib views/tl1_sensor_ss.lib
+# The bank's timing views have no rule of their own, so the top's read-back waits for their LEF.
+readback_views.tl1_top = build/tl1_bank/views/tl1_bank.lef
 readback_spef.tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
 readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
 
@@ -105,7 +107,8 @@ define readback_rules
 build/$(1)/sdc/readback.sha: FORCE
 	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
 
-build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def $$(readback_libs.$(1))
+build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
+  $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
 	@echo "reference slack of $(1) $$*: $$@.log"
 	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$@ $$(READBACK) > $$@.log 2>&1 \
