@@ -131,12 +131,18 @@ READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,bu
 
 sdc-readback: $(READBACK_PASSES)
 
-# A copy of the bank's functional SDC with 5 ps more setup uncertainty must fail
-sdc-readback-cases: build/tl1_bank/sdc/func.reference
-	@echo "read-back of tests/cases/sdc_bank_uncertainty.sdc: build/tl1_bank/sdc/case_uncertainty.log"
+# A copy of the bank's functional SDC with 5 ps more setup uncertainty must fail. The copy is made from the written
+# file at run time, so that it follows the layout's reference register.
+SDC_CASE := build/tl1_bank/sdc/case_uncertainty.sdc
+
+sdc-readback-cases: build/tl1_bank/sdc/func.reference build/tl1_bank/sdc/tl1_bank.func.sdc
+	sed -e 's/^set_clock_uncertainty -setup 25.0000 clk$$/set_clock_uncertainty -setup 30.0000 clk/' \
+	  build/tl1_bank/sdc/tl1_bank.func.sdc > $(SDC_CASE)
+	grep -q -x 'set_clock_uncertainty -setup 30.0000 clk' $(SDC_CASE)
+	@echo "read-back of $(SDC_CASE): build/tl1_bank/sdc/case_uncertainty.log"
 	@! READBACK_DESIGN=tl1_bank READBACK_MODE=func READBACK_NETLIST=build/tl1_bank/final/tl1_bank.v \
 	  READBACK_SPEF=$(readback_spef.tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
-	  READBACK_REFERENCE=build/tl1_bank/sdc/func.reference READBACK_SDC=tests/cases/sdc_bank_uncertainty.sdc \
+	  READBACK_REFERENCE=build/tl1_bank/sdc/func.reference READBACK_SDC=$(SDC_CASE) \
 	  $(READBACK) > build/tl1_bank/sdc/case_uncertainty.log 2>&1
 	grep -E '^FAIL readback tl1_bank func: .* [4-6]\.[0-9]+ ps apart' build/tl1_bank/sdc/case_uncertainty.log
 .PHONY: sdc-readback sdc-readback-cases
