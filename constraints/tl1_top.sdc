@@ -95,6 +95,15 @@ set_input_delay {*}$outside -max [dict get $budget control] $control_inputs
 set_output_delay {*}$outside -min 0 $control_outputs
 set_output_delay {*}$outside -max [dict get $budget control] $control_outputs
 
+# bank inputs
+# The banks are closed against an input budget of 500 ps, so the spine's side of that split is checked at the bank
+# pins where a bank is a macro: 888 - 500 - 25 = 363 ps are left to the bank.
+if {$mode eq "func" && [llength [get_lib_cells -quiet */tl1_bank]]} {
+    set bank_inputs [get_pins -quiet {u_bank*/req_valid u_bank*/req_addr[*] u_bank*/req_quad[*] u_bank*/req_port[*]
+        u_bank*/req_slot[*] u_bank*/fill_valid u_bank*/fill_data[*] u_bank*/cfg_* u_bank*/rst_n}]
+    set_output_delay {*}$outside -max 363 $bank_inputs
+}
+
 # The flow leaves scan_en free only for hold repair on the shift paths. It is static in the functional mode, where
 # sign-off holds it at 0, and sign-off times it in shift at 10 ns, so here its setup gets the whole cycle.
 if {$mode eq "func" && $scan_free} {
