@@ -142,8 +142,6 @@ foreach kind $kinds {
     judge pass_out $kind -to [get_ports {pt_out_valid pt_out_data[*]}]
 }
 
-# CLOCK ARRIVAL
-# Latency at every register clock pin, spine and banks apart, and the skew that the tree leaves between them.
 proc arrivals {pins} {
     set times {}
     foreach pin $pins {
@@ -154,6 +152,121 @@ proc arrivals {pins} {
     }
     return $times
 }
+
+# EACH BANK COPY
+# Worst paths into and out of each copy's registers, for the two orientations (u_bank0 and u_bank2 MY,
+# u_bank1 and u_bank3 R0).
+foreach bank $banks {
+    set into {}
+    foreach pin $bank_data {
+        if {[string match $bank/* [get_full_name $pin]]} { lappend into $pin }
+    }
+    set from {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[string match $bank/* [get_full_name $pin]]} { lappend from $pin }
+    }
+    foreach kind $kinds {
+        judge ${bank}_into $kind -to $into
+        judge ${bank}_from $kind -from $from
+    }
+}
+
+# BANK PORT GROUPS
+# Each group's worst flat path through the bank pins, over the four copies, against the split in the bank's
+# constraints: an input reaches its pin at most 500 ps after the clock at the bank's registers, and an output
+# leaves its pin within 250 ps of it (613 ps of output budget). The arrival is the latest at any pin of the
+# group, less the mean clock arrival at that copy's registers.
+set groups {
+    request_in  in  {req_valid req_addr[*] req_quad[*] req_port[*] req_slot[*]}
+    request_out out {req_ready resp_valid resp_data[*] resp_port[*] resp_slot[*]}
+    miss_out    out {miss_valid miss_addr[*] fill_ready}
+    fill_in     in  {fill_valid fill_data[*]}
+    config_in   in  {cfg_victim_en cfg_threshold[*] cfg_invalidate}
+    config_out  out {idle}
+    reset_in    in  {rst_n}
+}
+if {$mode eq "shift"} {
+    lappend groups scan_in in {scan_in[*]} scan_out out {scan_out[*]}
+}
+# Hierarchical pins carry no arrival, so an input is read at its loads inside the copy and an output at its loads on
+# the spine side, each a little after the pin.
+proc boundary_loads {bank port direction} {
+    set loads {}
+    foreach pin [get_pins $bank/$port] {
+        if {$direction eq "in"} {
+            set net [get_nets [get_full_name $pin]]
+        } else {
+            set net [get_nets -of_objects $pin]
+        }
+        foreach load [get_pins -of_objects $net] {
+            if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} { continue }
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+proc latest_arrival {pins} {
+    set late ""
+    set where ""
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        foreach {all rise fall} [regexp -all -inline {\(clk \^\) r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text] {
+            foreach value [list $rise $fall] {
+                if {$late eq "" || $value > $late} {
+                    set late $value
+                    set where [get_full_name $pin]
+                }
+            }
+        }
+    }
+    return [list $late $where]
+}
+foreach bank $banks {
+    set pins {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[string match $bank/* [get_full_name $pin]]} { lappend pins $pin }
+    }
+    set times [arrivals $pins]
+    set bank_clock($bank) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach {group direction ports} $groups {
+    set pins {}
+    foreach bank $banks {
+        foreach port $ports { lappend pins {*}[get_pins $bank/$port] }
+    }
+    foreach kind $kinds {
+        judge group_$group $kind -through $pins
+    }
+    if {$corner eq "SS"} {
+        set worst_offset ""
+        set worst_pin ""
+        foreach bank $banks {
+            set loads {}
+            foreach port $ports { lappend loads {*}[boundary_loads $bank $port $direction] }
+            lassign [latest_arrival $loads] late where
+            if {$late eq ""} { continue }
+            set offset [expr {$late - $bank_clock($bank)}]
+            if {$worst_offset eq "" || $offset > $worst_offset} {
+                set worst_offset $offset
+                set worst_pin $where
+            }
+        }
+        if {$worst_offset eq ""} {
+            line "FAIL budget $group: no arrival at its pins"
+            incr failures
+        } else {
+            set limit [expr {$direction eq "in" ? 500.0 : 250.0}]
+            if {$mode eq "shift"} { set limit 5000.0 }
+            set verdict [expr {$worst_offset <= $limit ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL"} { incr failures }
+            line [format "%s budget %s: latest arrival at the pins %.1f ps after the bank's clock (at most %.0f), at %s" \
+                $verdict $group $worst_offset $limit $worst_pin]
+        }
+    }
+}
+
+# CLOCK ARRIVAL
+# Latency at every register clock pin, spine and banks apart, and the skew that the tree leaves between them.
 
 set register_pins [all_registers -clock_pins -edge_triggered]
 set spine_pins {}
