@@ -78,12 +78,13 @@ flat-timing:
 	done; \
 	exit $$status
 
-# A setup uncertainty that no path meets must fail
+# A setup uncertainty that no path meets, and a bank input budget of 300 ps, must fail
 flat-timing-cases:
 	mkdir -p build/flat
-	! FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(CURDIR)/build/flat/case_tight.rpt \
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(CURDIR)/build/flat/case_tight.rpt FLAT_INPUT_BUDGET=300 \
 	  FLAT_SDC=$(CURDIR)/tests/cases/flat_timing_tight.sdc $(FLAT_TIMING) > build/flat/case_tight.log 2>&1
 	grep -E '^FAIL all max: -[0-9]' build/flat/case_tight.log
+	grep -E '^FAIL budget request_in: .* \(at most 300\)' build/flat/case_tight.log
 .PHONY: flat-timing flat-timing-cases
 
 # HAND-OFF CONSTRAINTS

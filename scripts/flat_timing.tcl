@@ -229,6 +229,11 @@ foreach bank $banks {
     set times [arrivals $pins]
     set bank_clock($bank) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+set input_budget 500.0
+set output_budget 250.0
+if {[info exists ::env(FLAT_INPUT_BUDGET)]} {
+    set input_budget $::env(FLAT_INPUT_BUDGET)
+}
 foreach {group direction ports} $groups {
     set pins {}
     foreach bank $banks {
@@ -255,7 +260,7 @@ foreach {group direction ports} $groups {
             line "FAIL budget $group: no arrival at its pins"
             incr failures
         } else {
-            set limit [expr {$direction eq "in" ? 500.0 : 250.0}]
+            set limit [expr {$direction eq "in" ? $input_budget : $output_budget}]
             if {$mode eq "shift"} { set limit 5000.0 }
             set verdict [expr {$worst_offset <= $limit ? "PASS" : "FAIL"}]
             if {$verdict eq "FAIL"} { incr failures }
