@@ -242,7 +242,8 @@ foreach {group direction ports} $groups {
     foreach kind $kinds {
         judge group_$group $kind -through $pins
     }
-    if {$corner eq "SS"} {
+    # In shift every port of both levels has half the period, so the split is judged in func alone.
+    if {$corner eq "SS" && $mode eq "func"} {
         set worst_offset ""
         set worst_pin ""
         foreach bank $banks {
@@ -261,7 +262,6 @@ foreach {group direction ports} $groups {
             incr failures
         } else {
             set limit [expr {$direction eq "in" ? $input_budget : $output_budget}]
-            if {$mode eq "shift"} { set limit 5000.0 }
             set verdict [expr {$worst_offset <= $limit ? "PASS" : "FAIL"}]
             if {$verdict eq "FAIL"} { incr failures }
             line [format "%s budget %s: latest arrival at the pins %.1f ps after the bank's clock (at most %.0f), at %s" \
