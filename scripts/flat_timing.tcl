@@ -1,20 +1,6 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "FAIL setup: $name is not set"
-        exit 1
-    }
-    return $::env($name)
-}
-
-proc need {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        puts "FAIL setup: missing $path"
-        exit 1
-    }
-    return $path
-}
+source [file join $root scripts sta_inputs.tcl]
 
 # INPUTS
 # Each level's final netlist and extracted parasitics as sign-off wrote them, one corner and one mode a session.
