@@ -147,3 +147,20 @@ sdc-readback-cases: build/tl1_bank/sdc/func.reference build/tl1_bank/sdc/tl1_ban
 	  $(READBACK) > build/tl1_bank/sdc/case_uncertainty.log 2>&1
 	grep -E '^FAIL readback tl1_bank func: .* [4-6]\.[0-9]+ ps apart' build/tl1_bank/sdc/case_uncertainty.log
 .PHONY: sdc-readback sdc-readback-cases
+
+# DRC DRAWS
+# The deck samples windows. More draws of one level's final layout, each with its own seed, and the share of the
+# die's windows that the full run and the draws covered together.
+DRC_SEEDS ?= 2 3 4
+DRC_LEVEL ?= tl1_bank
+DRC_CORES ?= 4
+
+drc-draws:
+	test -s build/signoff/$(DRC_LEVEL)/report.json
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j $(DRC_CORES) \
+	    --out build/drc/$(DRC_LEVEL)_seed$$seed > build/drc_$(DRC_LEVEL)_seed$$seed.log 2>&1 || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(DRC_LEVEL)/drc \
+	  $(foreach seed,$(DRC_SEEDS),build/drc/$(DRC_LEVEL)_seed$(seed)/drc)
+.PHONY: drc-draws
