@@ -9,6 +9,11 @@ first written, with its fix in the specification and the run or check that
 covers it now (Design review of the implementation plan). Testbench runs
 are named by their plusarg, and the protocol models by their fault switch.
 
+Every testbench run and own check named below passed on the release layout
+(run 015, commit 5a7052b), and under ``make model`` on that commit every
+protocol model passed and every fault switch gave its counterexample. Rows
+covered by a stated bound or a named run say so.
+
 .. list-table:: Review of the implementation plan
    :header-rows: 1
    :widths: 6 9 35 28 22

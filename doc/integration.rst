@@ -207,6 +207,62 @@ The supply pins are the M9 straps of the block's mesh (Power and bumps).
 
 Port budgets
 =====
+The bank in both orientations
+=============================
+
+``tl1_bank`` is one partition, closed once and placed four times: NE
+``u_bank1`` and SE ``u_bank3`` as drawn (R0), NW ``u_bank0`` and SW
+``u_bank2`` mirrored (MY).
+
+- One pin order serves both. Every signal pin is on the bank's west edge as
+  drawn, on M4 and M6, so the mirror puts it on the east edge of the west
+  copies, facing the spine in all four, at the same y position.
+- The R0 copies land on the top's tracks. The MY copies land half a pitch off
+  on the vertical layers (18 nm on M3, 24 nm on M5, 32 nm on M7). Their pins
+  are on the horizontal layers, which the mirror does not move, and the
+  bank's abstract obstructs M1 to M6 over its whole area, so no top wire on
+  those layers meets an offset track.
+- The top's DRC and LVS run on the assembled GDS with all four copies in
+  place, two of them mirrored (DRC on sampled windows, Sintra-TL1 run
+  records).
+- Flat timing reads the bank's netlist and parasitics once for each copy.
+  Each copy's worst paths in flat timing:
+
+.. list-table:: Each bank copy in flat timing (run 015)
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - copy
+     - orientation
+     - setup at SS, into and out of its registers
+     - hold at FF, into and out of its registers
+     - worst setup path
+   * - ``u_bank0``
+     - MY, NW
+     - +36.6 ps, +36.6 ps
+     - +10.0 ps, +10.0 ps
+     - ``u_tags.g_way[0].u_tag.u_ram/rd_out[19]`` to ``u_miss.count_q[4]$_SDFFE_PP0P_/D``
+   * - ``u_bank1``
+     - R0, NE
+     - +36.6 ps, +36.6 ps
+     - +10.0 ps, +10.0 ps
+     - ``u_tags.g_way[0].u_tag.u_ram/rd_out[19]`` to ``u_miss.count_q[4]$_SDFFE_PP0P_/D``
+   * - ``u_bank2``
+     - MY, SW
+     - +36.6 ps, +36.6 ps
+     - +10.0 ps, +10.0 ps
+     - ``u_tags.g_way[0].u_tag.u_ram/rd_out[19]`` to ``u_miss.count_q[4]$_SDFFE_PP0P_/D``
+   * - ``u_bank3``
+     - R0, SE
+     - +36.6 ps, +36.6 ps
+     - +10.0 ps, +10.0 ps
+     - ``u_tags.g_way[0].u_tag.u_ram/rd_out[19]`` to ``u_miss.count_q[4]$_SDFFE_PP0P_/D``
+
+The four copies have the same worst paths, because these lie inside the bank,
+from a tag SRAM's read data to the miss counter at SS and along the victim
+tags' scan chain at FF. Paths across the bank pins are in the Sintra-TL1
+specification (Bank port budgets).
+
 Power and bumps
 ===============
 
@@ -237,6 +293,13 @@ runs from there down the spine to a centre tap that feeds the banks and the
 spine's clusters. The Liberty view carries the insertion delay from that pin,
 and the chip's tree is balanced against it. There is no other clock and no
 clock-domain crossing. Scan shift runs the same pin at 10 ns.
+
+Each bank's view carries the bank's own insertion delay from its ``clk`` pin
+to its registers, 227 ps at SS and 124 ps at FF. The top's tree reaches each
+bank's ``clk`` pin about 160 ps after the block's ``clk`` pin at SS, so that
+the bank and spine registers are clocked together. In flat timing of run 015
+all 16,923 registers are clocked within 22.5 ps at SS (24.8 ps at FF), the
+latest 399.1 ps after the block's ``clk`` pin at SS and 229.6 ps at FF.
 
 Reset
 =====
@@ -327,7 +390,10 @@ Scan
 ====
 
 The block has 26 scan chains, four in each bank and ten in the spine, as
-stitched after global placement. Bits 4b+3 to 4b of ``scan_in`` and
+stitched after global placement. A bank chain holds 599 or 600 flops and a
+spine chain 731, through ports ``scan_in[25:0]``, ``scan_out[25:0]`` and
+``scan_en``. Each chain inverts or not as the stitch leaves it, and the scan
+shift simulation states which (Sintra-TL1 run records). Bits 4b+3 to 4b of ``scan_in`` and
 ``scan_out`` belong to bank b, and bits 16 to 25 to the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
 period. In normal operation ``scan_en`` must be 0.

@@ -1016,6 +1016,68 @@ arbiter for each bank sits at that bank's pins. The 613 ps for outputs leaves
 the spine time for the reorder buffer's write decode and the L2 arbiter in the
 same cycle.
 
+The top is timed with the bank's Liberty views, whose setup at each input pin
+is that pin's own path inside the bank, not the budget. Closed that way, the
+spine reached the request inputs 594.6 ps, the fill inputs 618.3 ps and
+``rst_n`` 518.6 ps after the bank's clock (run 014), on bits whose paths inside
+the bank are short, so flat timing passed while the split did not hold. The
+top's constraints therefore give every bank input pin an output delay of
+888 - 500 - 25 = 363 ps in mode ``func``, which holds the spine's side to
+500 ps as well. The outputs need no such constraint: the bank's own sign-off
+holds them to 250 ps, and the spine's side then has the flat slack of the
+group less the part of the 250 ps that the bank did not use.
+
+Flat timing checks the split on the final layout. For each group it reports
+the worst path through the bank pins at SS and FF, and at SS the latest
+arrival at the pins (at the first cells past each pin) less the mean clock
+arrival at that copy's registers, which must be at most 500 ps for inputs and
+250 ps for outputs.
+
+.. list-table:: Bank port groups in flat timing (run 015)
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - group
+     - setup at SS
+     - hold at FF
+     - latest arrival at the pins, SS
+     - spine's side
+   * - request inputs (``req_valid``, ``req_addr``, ``req_quad``, ``req_port``, ``req_slot``)
+     - +181.4 ps
+     - +83.8 ps
+     - 444.2 ps (at most 500)
+     - 55.8 ps to spare of 500
+   * - fill inputs (``fill_valid``, ``fill_data``)
+     - +148.7 ps
+     - +88.4 ps
+     - 456.5 ps (at most 500)
+     - 43.5 ps to spare of 500
+   * - configuration inputs (``cfg_*``)
+     - +335.4 ps
+     - +110.1 ps
+     - 361.8 ps (at most 500)
+     - 138.2 ps to spare of 500
+   * - ``rst_n``
+     - +286.1 ps
+     - +115.2 ps
+     - 393.3 ps (at most 500)
+     - 106.7 ps to spare of 500
+   * - request outputs (``req_ready``, ``resp_*``)
+     - +86.9 ps
+     - +38.5 ps
+     - 200.4 ps (at most 250)
+     - +37.3 ps (flat slack less 49.6 ps)
+   * - miss outputs (``miss_*``, ``fill_ready``)
+     - +112.5 ps
+     - +44.7 ps
+     - 207.2 ps (at most 250)
+     - +69.7 ps (flat slack less 42.8 ps)
+   * - ``idle``
+     - +110.0 ps
+     - +93.0 ps
+     - 179.5 ps (at most 250)
+     - +39.5 ps (flat slack less 70.5 ps)
+
 Verification
 ============
 

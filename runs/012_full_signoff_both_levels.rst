@@ -5,7 +5,7 @@
 Both levels were rebuilt with the bank's 72 nm SRAM via pads and the top's M7 pairs over the banks (layout of
 commit c2ced5d, sign-off sources of commit bbd3493), and run through the full sign-off with ``--record``, the bank
 first (17 minutes) and then the top (39 minutes), each on eight threads. Their figures are in
-``runs/signoff.csv``, and excerpts of the reports in ``runs/excerpts/``.
+``runs/signoff.csv``, and excerpts of the reports in ``runs/excerpts/`` (files starting 012).
 
 .. code-block:: text
 
@@ -52,7 +52,7 @@ sources spread over 10 um pads instead of 16 um (DR21). The sensor pins drop 0.7
 against 1.0%.
 
 The deck ran on 120 of the top's 600 windows in the full run, and a second draw (``--seed 2``, 42 minutes on
-five threads) passed as well (``runs/excerpts/tl1_top_drc_seed2.txt``). A third draw was stopped for time after
+five threads) passed as well (``runs/excerpts/012_tl1_top_drc_seed2.txt``). A third draw was stopped for time after
 10 of its 120 windows, so at most 40% of the top's windows have been checked.
 
 The single open item is the goal of a hit behind another port's miss, listed in ``signoff/pending``: a bank serves
@@ -67,5 +67,5 @@ change.
 ``make signoff`` on a clean clone of commit a22ee89, with an empty environment and HOME, rebuilt both levels to
 GDS, ran both full sign-offs (the bank SIGNOFF PASS, the top SIGNOFF OPEN on the same goal, both with their record
 checks passing against ``runs/signoff.csv``), every own check and its bad cases, and the hand-off views: 15 steps
-passed, none failed, in 65 minutes (``runs/excerpts/make_signoff_clean_clone.txt``). It ran on the bench before
+passed, none failed, in 65 minutes (``runs/excerpts/012_make_signoff_clean_clone.txt``). It ran on the bench before
 the two directed cases.

@@ -171,3 +171,43 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`013_revision2_layout`
+   * - 014
+     - tl1_bank
+     - full sign-off from a clean clone, SIGNOFF PASS
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`014_revision2_signoff`
+   * - 014
+     - tl1_top
+     - full sign-off from a clean clone, SIGNOFF PASS
+     - +75.2
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`014_revision2_signoff`
+   * - 015
+     - tl1_bank
+     - full sign-off from a clean clone, SIGNOFF PASS, release
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`015_release_signoff`
+   * - 015
+     - tl1_top
+     - full sign-off from a clean clone, SIGNOFF PASS, release
+     - +58.9
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`015_release_signoff`

@@ -3,9 +3,11 @@
 Sintra-TL1 is the texture L1 cache of one GPU shader core, built RTL to GDS in ASAP7 at 1.125 GHz (888 ps). Four
 valid/ready request ports read 128-bit quads of 64-byte lines from four banks. Each bank is two-way set-associative
 with a 32-entry victim buffer, per-set conflict counters that move a thrashing set to a hashed index, and tag parity.
-Misses leave on an L2 request port and return as credit-based fill beats; every port gets its data back in its own
-request order through an 8-entry reorder buffer. A 288-bit load-return bus passes through in two stages, and a
-thermal and droop sensor (a black box) at the die centre can stall new requests within two cycles.
+A bank keeps serving hits while it works on a miss: misses wait in a 16-entry miss queue, and the miss work takes
+only the SRAM cycles that no lookup uses. Misses leave on an L2 request port and return as credit-based fill beats,
+and every port gets its data back in its own request order through an 8-entry reorder buffer. A 288-bit
+load-return bus passes through in two stages, and a thermal and droop sensor (a black box) at the die centre can
+stall new requests within two cycles.
 
 Physically the bank `tl1_bank` is one hardened partition placed four times as mirrored pairs (NW and SW MY, NE and
 SE R0) around a vertical spine that holds the crossbars, the L2 arbiter, configuration, the pass-through stages and
@@ -13,98 +15,113 @@ the sensor (`tl1_top`).
 
 ![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel](doc/layout_top.png)
 
-The picture is generated (`make picture`) from the routed top of run 012.
+The picture is generated (`make picture`) from the routed top of run 015.
 
 ## Targets and measured figures
 
-| target | required | measured | run, commit |
-|---|---|---|---|
-| hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 | sign-off bench, run 012, bbd3493 |
-| hit latency, uncontended | at most 9 cycles | 6 | sign-off bench, run 012, bbd3493 |
-| alarm to no new request | at most 2 cycles | 2 (RTL), 2 (routed top netlist) | run 012, bbd3493 |
-| hit behind another port's miss in the same bank | at most 9 cycles | **25, not met** (open) | run 012, bbd3493 |
-| setup at SS, 888 ps, 25 ps uncertainty | no negative slack | bank +52.4 ps, top +39.9 ps, flat +44.3 ps | run 012, bbd3493 |
-| hold at FF, 8 ps uncertainty | no negative slack | bank +6.6 ps, top +11.8 ps, flat +7.6 ps | run 012, bbd3493 |
-| scan shift at 100 MHz | no negative slack | met in mode `shift` at both levels and flat | run 012, bbd3493 |
-| port budgets (355, 400, 485, 445 ps) | as stated | held by sign-off's sdc and slack checks | run 012, bbd3493 |
-| static IR drop | 2.5% a rail (bank 0.5%, top 2.0%) | bank 0.44%, top 1.77% | run 012, bbd3493 |
-| IR drop at the sensor pins | at most 1.0% | 0.75% VDD, 0.77% VSS | run 012, bbd3493 |
-| sensor keep-out, M1 to M6 clearance | 3 um, none | no cell within 3 um, no wire or via | run 012, bbd3493 |
-| SLVT share | at most 28% of cells | bank 0.2%, top 6.1%, whole design 3.3% | run 012, bbd3493 |
-| clock skew and insertion, flat | within 88.8 ps, at most 444 ps | 26.7 ps, 379 ps (SS) | run 012, bbd3493 |
-| partition outline | 1.3:1 at 53% | 86.4 x 112.32 um, 1.300, 52.1% | run 012, bbd3493 |
-| plain channels | at most 12 um | 11.904 um | run 012, bbd3493 |
-| layers | bank M1-M6, top M1-M7, M8 and M9 power | as required | run 012, bbd3493 |
-| DRC, LVS | no error class beyond a stock block's | none judged at either level | run 012, bbd3493 |
-| scan chains, reset from X | every chain shifts, no unknown control output | 22 of 22 chains, 11 of 11 outputs | run 012, bbd3493 |
-| bank cells | about 22,000 | 7,118 (32 victim entries) | run 012, bbd3493 |
-| spine cells | about 13,000 | 22,480 | run 012, bbd3493 |
+Every figure below comes from run 015, `make signoff` on a clean clone of commit 5a7052b with an empty `build/`,
+unless the row says otherwise.
 
-Flat figures come from the project's own flat timing across both levels (`make flat-timing`), the rest of the
-timing and layout figures from sign-off's full runs of each level.
+| target (statement of work) | required | measured |
+|---|---|---|
+| clock at SS (0.63 V, 100 C), setup uncertainty 25 ps | 888 ps, no negative slack | bank +21.2 ps, top +58.9 ps, flat +36.6 ps |
+| hold at FF, uncertainty 8 ps | no negative slack | bank +7.0 ps, top +12.6 ps, flat +10.0 ps |
+| scan shift at 100 MHz, full scan, clock gating | no negative slack | mode `shift`: bank +4,633 ps, top +4,547 ps, flat +4,548 ps setup; hold as in `func`; 26 of 26 chains shift |
+| north request and configuration inputs | 355 ps outside | held by sign-off's sdc and slack checks at the top |
+| south return outputs | 400 ps outside | as above |
+| west L2 request and fill | 485 ps outside | as above |
+| pass-through bus, in and out | 445 ps outside, exactly 2 cycles | flat slack +97.3 ps in, +230.8 ps out at SS; 2 cycles in `+test=passthru` |
+| partition outline | 1.3:1 at 53% starting utilization | 88.128 x 114.624 um, 1.301, 52.3% |
+| plain channels | at most 12 um | 11.904 um |
+| layers | partition M1-M6, top M1-M7, M8 and M9 power | as required |
+| SLVT share | at most 28% of cells | bank 0.3%, top 11.7%, whole design 6.1% |
+| static IR drop | 2.5% a rail (bank 0.5%, top 2.0%) | bank 0.41%, top 1.81% |
+| IR drop at the sensor pins | at most 1.0% | 0.71% VDD, 0.77% VSS |
+| sensor keep-out, M1 to M6 clearance | 3 um, no wire | no cell within 3 um, no wire or via on M1 to M6 |
+| alarm to no new request | at most 2 cycles | 2 (RTL and routed top netlist) |
+| hit latency | at most 9 cycles | 6 uncontended; every hit that the latency rule covers within 9 in every bench run |
+| hit behind another port's miss in the same bank | at most 9 cycles | 9 (over hits of other ports in every phase of miss work) |
+| sustained hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 |
+| DRC, LVS | no class of error beyond a stock block's | none judged at either level (DRC on 63% of the bank's windows and 31.7% of the top's) |
+| victim buffer | 16 entries, 8 to 32 accepted | 32 |
+| bank cells | about 22,000 | 7,979 (not met, see Open items) |
+| spine cells | about 13,000 | 22,882 (not met, see Open items) |
 
-The design is **not signed off**. Sign-off is the machine's `signoff` command (configurations in `signoff/`);
-only its SIGNOFF PASS counts. In run 012 the bank gives SIGNOFF PASS, and the top SIGNOFF OPEN: all 28 of its
-checks pass, and its one open item is the goal of a hit behind another port's miss (25 cycles against 9), listed in
-`signoff/pending`. Every own check passes on that layout.
+Own targets and checks on the same layout:
 
-## Revision 2: hits under a miss (in progress)
+| check | bound | measured |
+|---|---|---|
+| clock insertion and skew, flat, every register | at most 444 ps, within 88.8 ps | 399.1 ps, 22.5 ps (SS); 229.6 ps, 24.8 ps (FF) |
+| bank port split, flat (Bank port budgets) | inputs by 500 ps, outputs by 250 ps after the bank's clock | at most 456.5 ps and 207.2 ps |
+| reset from X | no unknown control output after a 2-cycle reset | 11 of 11 outputs, RTL and routed netlists |
+| power from the workload's activity | estimate | bank 44.9 mW (40.3 mW in its six SRAMs), top 200.2 mW with the four banks and the sensor's 2 mW |
 
-The open goal above is a defect of the microarchitecture, so revision 2 of the bank lets lookups go on while a bank
-works on a miss: misses are parked in a 16-entry miss queue, miss work runs for the queue's head, its SRAM operations
-take only the edges that no lookup uses, a guard drops `req_ready` for one cycle after 8 lookups in a row with miss
-work waiting, and the request crossbar admits at most 4 reads a port and bank. Its state in the repository:
+Power rests on the SRAMs' and the sensor's stated powers and the typical-only SRAM views, so it is an estimate.
 
-| item | state |
-|---|---|
-| specification and interface (`doc/plan.rst`, `doc/interface.rst`) | written for revision 2, reviewed (rows HR1 to HR5 and RV1 to RV10 in `doc/design_review.rst`) |
-| protocol models (`make model`, outside CI, about 12 minutes) | redone for revision 2: no error on the specification, each of 11 fault variants fails as expected |
-| RTL | written (commit 94931e2) and taken back out (commit 4e0899f), so the RTL here is revision 1's |
-| layout | revision 2 laid out at both levels (floorplan in commit 85e4f4e, also taken back out): every layout, timing, logic and LVS check of sign-off passes at both levels, and DRC on its sampled windows (run 013); the revision 1 bench, adjusted, measures a hit behind another port's miss at 6 cycles |
-| testbench | not finished: revision 1's bench, adjusted, passes its runs on revision 2 but lets 7 of 30 bank mutants live (76.7% against 85%) |
+The bank's figures come from sign-off's full run of `tl1_bank`, the top's from that of `tl1_top`, which times the
+banks and the sensor by their Liberty views. Flat figures come from the project's own flat timing across both levels
+with each copy's extracted parasitics (`make flat-timing`).
 
-Revision 2 returns to the repository with its testbench. Until then the design here is revision 1 as signed off in
-run 012, and the specification describes the revision that is being built.
+## Sign-off state
+
+The design is **signed off**. Sign-off is the machine's `signoff` command, with its configurations in `signoff/`;
+only its SIGNOFF PASS counts. In run 015 both levels gave SIGNOFF PASS (bank 27 checks, top 29), every own check
+passed, and `runs/signoff.csv` was recorded from that run:
+
+    SIGNOFF PASS tl1_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tl1_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: 16 passed, 0 failed
+
+Release 1.0 is commit 5a7052b: `make signoff` ran on a clean clone of it on 2026-12-23 and 2026-12-24 (run 015),
+followed by `signoff run --release` on each level, which gave SIGNOFF PASS for `tl1_bank` (28 checks) and for
+`tl1_top` (30 checks) on 2026-12-24.
+
+Run 014, the same command on commit 543eabc, gave SIGNOFF PASS at both levels too and closed revision 2. Short
+excerpts of the reports are in `runs/excerpts/`, and the run records in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit d9250df, the RTL of every run since run 005, with the outlines below. Later RTL changes need a reason from a report, a review or a failing test. The freeze is reopened for revision 2 alone, for the reason above. Revision 2's outlines (run 013) are 88.128 x 114.624 um (10,101.6 um2, core 87.264 x 114.084 um, 52.2% at the start) for the bank and 252.288 x 243.54 um (61,442 um2) for the top.
+The RTL is frozen as it stands since commit 9a15049 (revision 2, hits under a miss), the RTL of runs 013 to 015,
+with the outlines below. A later change needs a reason from a report, a review or a failing test.
 
 | level | die (width x height, area) | core (width x height, area) | utilization |
 |---|---|---|---|
-| `tl1_bank` | 86.4 x 112.32 um, 9,704.4 um2 | 85.536 x 111.78 um, 9,561.2 um2 | 52.1% of the core at the start with the SRAMs; routed 54.2% with the SRAMs, 25.3% of the core less the SRAMs |
-| `tl1_top` | 245.376 x 238.95 um, 58,632.6 um2 | 244.512 x 237.87 um, 58,162.1 um2 | routed 32.5% of the core less the banks and the sensor |
+| `tl1_bank` | 88.128 x 114.624 um, 10,101.6 um2 | 87.264 x 113.94 um, 9,942.9 um2 | 52.3% of the core at the start with the SRAMs; 54.5% routed with the SRAMs, 27.4% of the core less the SRAMs |
+| `tl1_top` | 252.288 x 243.54 um, 61,442.2 um2 | 251.424 x 242.46 um, 60,960.3 um2 | routed 31.5% of the core less the banks and the sensor |
 
 ## Open items
 
-- A hit that arrives behind another port's miss in the same bank waits for the miss work (25 cycles against 9),
-  because a bank of revision 1 serves one miss at a time in order. The goal `bench_hit_behind_miss_cycles`, now
-  among the locked limits, is listed in `signoff/pending`. Revision 2 meets it (6 cycles) but is not in the
-  repository until its testbench is finished (above).
-- Revision 2's open work: the testbench (the latency rule on every covered hit and the directed runs listed under
-  Verification in the specification), its mutants and coverage, then `make signoff` on both levels. The protocol
-  model takes a swap's data from the victim SRAM's held output, one edge a beat earlier than the specification's
-  path through the fill register (`model/murphi/README.rst`).
-- The bank holds 68% fewer cells than planned, and the spine 73% more (runs 001 and 005).
-- The top's static drop of 1.77% leaves 0.23% to its 2.0%, and rests on the bump map we assume (integration
-  notes); the sensor's power is only its stated 2 mW, and the SRAMs' their stated figures, so both are estimates.
-- The bank's FF hold margin is thin: +6.6 ps alone, +7.6 ps in flat timing, on a shift path inside the bank.
-- The DRC deck runs on a sample of windows (36 of 108 in the bank, 120 of 600 in the top). The bank passed three
-  draws and the top two, so at most 40% of the top's windows have been checked (`runs/excerpts/`).
-- Mutants pass at both levels. Five bank mutants survive the bench. Each is argued to change nothing at the ports
-  under legal inputs: idle SRAM pins, an unused read, a redundant term, and two states that a reset of the minimum
-  length clears (one of them, the miss unit's `phase_start` without reset, shows only after a 1-cycle reset, which
-  the specification forbids). The bench aims resets into the miss work, and catches a copy with all of the miss
-  unit's phase registers left out of the reset.
-- The fill buffer never holds more than 3 beats in the bench (toggle coverage, outside sign-off's line and branch
-  figures, which are 100% at both levels).
-- Figures that rest on the single typical SRAM timing view are estimates.
-- Pass-through stage 2 is placed in the north half of the spine, not at the south pins.
-- Weaknesses of the bench: the L2 model changes its data when an invalidate packet is accepted, not when it is
-  consumed; the 9-cycle check on uncontended hits uses a cautious subset of the definition; hits are predicted
-  exactly only where each bank is read by one port; runs start from zero state (random starts are judged in
-  gate-level simulation); return data while `retP_valid` is low and `scan_out` are not checked by the bench (the
-  scan shift simulation checks the chains).
+- Cell counts differ from the plan of the statement of work: the bank has 7,979 cells against about 22,000, because
+  its line data lives in the SRAMs, and the spine 22,882 against about 13,000, mostly the reorder buffers' write
+  muxes (runs 001 and 005).
+- Three mutants survive the bench, within sign-off's bars (bank 93.3% of all and 100% of control, top 100% and
+  95%). We argue that none changes an output under legal inputs, but none is proved:
+  - the bank's `mode_q` never captured (`tl1_bank_miss`): the counter then also counts in a moved set, whose mode
+    bit returns to 0 only with a reset that clears the counter too;
+  - the miss work's write of `lru` at L dropped (`tl1_bank_tags`): the head's replay hits the new line and writes
+    the same value before any other miss of the set is worked;
+  - the fill-beat count `crossed_q` never advancing (`tl1_bank_miss`): `fill_ready` then stays up after the fourth
+    beat, which matters only if the L2 sent a fifth beat for the line, which its protocol forbids.
+- The DRC deck samples windows. The bank's layout is the same in runs 014 and 015 (its DEF and every GDS layer
+  compared equal), and six draws cover 68 of its 108 windows (63%). Three draws of the top cover 206 of its 650
+  windows (31.7%). Every draw passed, and no claim is made beyond the windows drawn.
+- Margins: the top's static drop of 1.81% leaves 0.19% to its 2.0%, and rests on the bump map that we assume
+  (integration notes). The bank's FF hold is +7.0 ps alone, on shift and fill inputs with an input delay of 0 ps,
+  and +10.0 ps in flat timing.
+- Figures that rest on the single typical SRAM timing view, on the SRAMs' stated powers or on the sensor's stated
+  figures are estimates.
+- `make model` (outside CI) takes about 12 minutes, in runs of at most 4 minutes each. The protocol model takes a
+  swap's data from the victim SRAM's held output, one edge a beat earlier than the specification's path through the
+  fill register.
+- Weaknesses of the bench:
+  - the L2 model changes its data when an invalidate packet is accepted, not when it is consumed, so reads close to
+    an invalidate may return either content;
+  - runs start from zero state, and random starts are judged only in sign-off's gate-level runs;
+  - return data while `retP_valid` is low, and `scan_out`, are not checked by the bench (the scan shift simulation
+    checks the chains);
+  - the fill buffer's hold of a line across banks (about 70 cycles) is bounded per beat, not measured as a whole;
+  - no directed case puts a hit one cycle ahead of a miss in the same set, so the LRU rule for that case is checked
+    only where random traffic meets it.
 
 ## Layout of the repository
 
@@ -116,8 +133,8 @@ The RTL is frozen as it stands since commit d9250df, the RTL of every run since 
 | `flow/` | floorplan, pin, grid, scan, placement, clock-tree and routing scripts (OpenROAD commands and flow variables) |
 | `tools/` | everything that names the tools themselves, with their versions (`tools/README.rst`) |
 | `views/` | the sensor's LEF and Liberty |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `scripts/` | own checks (floorplan, flat timing, scan chains, cells, sensor, IR at the sensor) and the CI and sign-off runners |
+| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | own checks (floorplan, flat timing, scan chains, cells, sensor, IR at the sensor, SDC read-back, DRC windows) and the CI and sign-off runners |
 | `tests/cases/` | bad inputs that each own check must reject |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, and short sign-off report excerpts |
@@ -134,7 +151,8 @@ The test command, which CI runs:
 
 It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the bank through global
 placement, the equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run
---early` on both levels, and the floorplan check with its bad cases. It takes about 15 minutes.
+--early` on both levels, and the floorplan check with its bad cases. It took 7 minutes on a clean clone of commit
+5a7052b.
 
     make signoff
 
@@ -144,6 +162,6 @@ the alarm stall on the routed netlist, SLVT share, utilization, the sensor's kee
 floorplan check. It ends with `make handoff`, which writes each level's GDS (the top's assembled), LEF, Liberty at
 SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff/`, listed in the integration notes (Views).
 Each written SDC must first read back in OpenSTA with the worst setup slack of the project's constraints
-(`make sdc-readback`, and its bad case `make sdc-readback-cases`). On a clean clone of commit a22ee89 it passed all
-15 steps in 65 minutes on 15 cores, most of it in sign-off (`runs/excerpts/make_signoff_clean_clone.txt`).
-Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`.
+(`make sdc-readback`, and its bad case `make sdc-readback-cases`). `SIGNOFF_RECORD=1` records the sign-off figures.
+On a clean clone of commit 5a7052b it passed all 16 steps in 41 minutes on 15 cores (run 015).
+Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`, `make drc-draws`.
