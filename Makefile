@@ -161,6 +161,20 @@ drc-draws:
 	  signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j $(DRC_CORES) \
 	    --out build/drc/$(DRC_LEVEL)_seed$$seed > build/drc_$(DRC_LEVEL)_seed$$seed.log 2>&1 || exit 1; \
 	done
-	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$(DRC_LEVEL)/drc \
+	$(MAKE) --no-print-directory drc-windows
+
+# Counts the windows of the draws already run, and lists each with how often it was drawn
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --table build/drc/$(DRC_LEVEL)_windows.csv build/signoff/$(DRC_LEVEL)/drc \
 	  $(foreach seed,$(DRC_SEEDS),build/drc/$(DRC_LEVEL)_seed$(seed)/drc)
-.PHONY: drc-draws
+
+# A draw with one clip missing must fail the count
+drc-windows-cases:
+	test -s build/signoff/$(DRC_LEVEL)/report.json
+	rm -rf build/drc/case_missing
+	mkdir -p build/drc/case_missing/drc
+	cp build/signoff/$(DRC_LEVEL)/report.json build/drc/case_missing/
+	ln -s $(CURDIR)/build/signoff/$(DRC_LEVEL)/drc/window*.gds build/drc/case_missing/drc/
+	rm build/drc/case_missing/drc/window0.gds
+	! $(PYTHON_EXE) scripts/drc_windows.py build/drc/case_missing/drc
+.PHONY: drc-draws drc-windows drc-windows-cases
