@@ -310,7 +310,9 @@ its beats, the fill input register and fill buffer are empty, and every
 allocated reorder slot has been written. The bank idle flags are registered,
 so X+2 is the earliest such cycle. The packet is applied and consumed at the
 end of cycle D, and dispatch resumes in cycle D+2, once the banks hold the new
-setting. Packets are consumed during an alarm too.
+setting. A packet right behind it reaches the head in cycle D+1 but is handled
+in cycle D+2, which is then its cycle X. Packets are consumed during an alarm
+too.
 
 Reset
 =====
@@ -556,7 +558,16 @@ see the contents before it. Reads of port 0 younger than the packet, and every
 read dispatched after the drain on any port, find the ways and victim
 buffers empty and see only data that the L2 delivered after the packet. For ports 1 to 3, which reads fall before the
 packet depends on timing and is free, but each read falls wholly before or
-wholly after it.
+wholly after it. A read of any port falls before the packet when it is
+dispatched in cycle X or earlier, and after it otherwise.
+
+At the L2 port the invalidate takes effect at the end of cycle D. By then the
+L2 has taken every request of the reads before the packet and sent all four
+beats of each, and the first request of a read after it comes later than cycle
+D+2. A read before the packet returns data that the L2 sent before the end of
+cycle D, and a read after it data sent after that. A line that the L2
+changes while the block drains is therefore seen changed by the reads after
+the packet and by none before it.
 
 Configuration against reads
 ---------------------------

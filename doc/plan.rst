@@ -1119,7 +1119,12 @@ Every run checks these:
   takes exactly 6 + c + g + s cycles, at most one of them a guard cycle, and
   at most 9 when c + g + s is 3 or less,
 - the return cycle of every read (three edges after the lookup that hit, or
-  the cycle after its port's previous return), and a watchdog on progress.
+  the cycle after its port's previous return), and a watchdog on progress,
+- the end of every drain: the bench finds cycle D from the SRAM pins and the
+  L2 side, holds dispatch stopped from cycle X+1 to D+1 and expects it again
+  in D+2, and changes the L2 model's content and the reference at the end of
+  cycle D, so every read near an invalidate has one expected content, that of
+  the side of the drain on which it was dispatched.
 
 The reference (``model/tl1_ref_pkg.sv``) follows revision 2: the miss queue
 in miss order, the replaced way's valid bit cleared at E+1, the way chosen
@@ -1128,7 +1133,10 @@ and each replay against the state left by the work ahead of it. A bank's
 prediction is given up, and its checks at the SRAM pins with it, only where a
 ``THRESHOLD`` packet lands in the window of edges in which the pins cannot
 tell when it applied and the choice of a set move depends on it, until the
-next reset.
+next reset. The reference also counts the L2's content, which advances when
+an invalidate takes effect at the end of cycle D, and every read expects the
+content in force when it was dispatched. While a bank's prediction is given up, the bench takes D from the
+first dispatch after the stop instead.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1171,11 +1179,13 @@ next reset.
    * - ``+test=config``
      - configuration packets of every register amid traffic on all ports,
        invalidate-all during a miss and during a swap while the L2 model
-       changes its data at each packet, an invalidate 0 to 3 cycles behind a
-       read that sits in a bank's input register, the victim buffer switched
-       off and on in every bank, the LRU bit of every set, and invalidate-all,
-       victim buffer off and victim buffer on, each while reads of three ports
-       are parked behind a slow fetch
+       changes its data at the end of each drain, an invalidate 0 to 3 cycles
+       behind a read that sits in a bank's input register, and in every bank
+       reads of ports 1 to 3 at offsets of -4 to 8 cycles from an invalidate,
+       each with the content of its own side of the drain. Then the victim
+       buffer switched off and on in every bank, the LRU bit of every set, and
+       invalidate-all, victim buffer off and victim buffer on, each while
+       reads of three ports are parked behind a slow fetch
    * - ``+test=parity``
      - a tag bit (0, 3, 10, 20, 26 or 27) flipped on one tag write in every
        bank, then reads of the true address, a line of the same set and, for
@@ -1218,6 +1228,25 @@ next reset.
 ``tl1_alarm`` asserts the 2-cycle stall in RTL, and the bench measures it from
 the return stream using the fixed dispatch-to-return latency. The top's limits
 hold the three figures to at least 3.8, at most 9 and at most 2.
+
+A bad case is a plusarg that corrupts the bench's stimulus or expectation on
+purpose. Each must end in ``BENCH FAIL`` with the error given here, which shows
+that the check behind it can fail.
+
+.. list-table:: Testbench bad cases
+   :header-rows: 1
+   :widths: 36 64
+
+   * - plusargs
+     - expected failure
+   * - ``+test=config +bad=inval_at_accept``
+     - the L2 model changes its data when the invalidate is taken at the north
+       pins, so a read before the drain that fetches after that returns the
+       new content, and its data check fails
+   * - ``+test=config +bad=drain_early``
+     - the bench ends each drain one cycle early and expects a waiting read to
+       be dispatched in cycle D+1, which the bench then reports as a wait with
+       no grant, stall or guard
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks

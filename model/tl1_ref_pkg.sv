@@ -342,10 +342,12 @@ package tl1_ref_pkg;
   // THE FOUR BANKS
   class tl1_ref_cache;
     tl1_ref_bank banks [BANKS];
+    int unsigned epoch;                     // L2 content that a read dispatched now must return
 
     function new();
       for (int b = 0; b < BANKS; b++)
         banks[b] = new();
+      epoch = 0;
     endfunction
 
     function void reset();
@@ -353,9 +355,12 @@ package tl1_ref_pkg;
         banks[b].reset();
     endfunction
 
+    // Applied at the end of the drain's cycle D. No L2 request is outstanding then, so every read after it
+    // misses on its first access and returns the content that the L2 holds from D on.
     function void invalidate();
       for (int b = 0; b < BANKS; b++)
         banks[b].invalidate();
+      epoch++;
     endfunction
 
     function void set_victim_en(bit enable);

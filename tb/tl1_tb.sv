@@ -128,7 +128,7 @@ module tl1_tb;
     int          guards;          // g
     int          stalls;          // s
     int          phase;           // miss work of its bank at its first lookup, -1 for none
-    int unsigned epoch_min;
+    int unsigned epoch;           // L2 content when it was dispatched
     int unsigned order;
     int          want_latency;
   } item_t;
@@ -187,6 +187,7 @@ module tl1_tb;
   int          edge_count;
   int          errors;
   bit          verbose;
+  string       bad_case;            // +bad: a deliberately wrong stimulus or expectation
   tl1_ref_cache refc;
   bit          model_valid;         // the reference holds the state since the last reset
 
@@ -204,6 +205,7 @@ module tl1_tb;
   int          last_return [4];
   int unsigned next_id;
   int          latency_of [int unsigned];
+  int unsigned epoch_of [int unsigned];  // L2 content that each returned read showed
   int          accepted_at [int unsigned];
   int          accepted_count [4];
   bit          dropped [int unsigned];
@@ -226,12 +228,12 @@ module tl1_tb;
   drain_t      drains [$];
   int          drain_from [$];
   int          drain_to [$];
+  int          drain_length;             // D - X of the last drain that the bench followed
 
   // configuration shadows
   int unsigned shadow_trim;
   int unsigned shadow_level;
-  int unsigned inval_accepted;
-  int unsigned inval_known;
+  int unsigned l2_epoch;            // content of the L2 model, changed when an invalidate takes effect
   int          cfg_unconfirmed;
   int unsigned port0_order;
   int unsigned cfg_last_order;
@@ -346,6 +348,7 @@ module tl1_tb;
     drains.delete();
     drain_from.delete();
     drain_to.delete();
+    drain_length = -1;
     fill_fifo.delete();
     fill_pop_edge = -100;
   endfunction
@@ -358,8 +361,7 @@ module tl1_tb;
     model_valid = 0;
     shadow_trim = 32;
     shadow_level = 63;
-    inval_accepted = 0;
-    inval_known = 0;
+    l2_epoch = 0;
     cfg_unconfirmed = 0;
     port0_order = 0;
     cfg_last_order = 0;
@@ -488,7 +490,6 @@ module tl1_tb;
     model_valid = 1;
     shadow_trim = 32;
     shadow_level = 63;
-    inval_known = inval_accepted;
     cfg_unconfirmed = 0;
     l2_fills.delete();
     credits = 8;
@@ -661,6 +662,70 @@ module tl1_tb;
         drain_to[i] = d - 2;
   endfunction
 
+  function automatic void invalidate_now();
+    refc.invalidate();
+    if (bad_case != "inval_at_accept")
+      l2_epoch++;
+  endfunction
+
+  // DRAIN END
+  // Cycle D is the first from X+2 on in which every bank's registered idle flag is up (no lookup at edges
+  // D-1 and D, nothing parked) and the L2 side is quiet. The L2 model and the reference change together at
+  // edge D+1. Once a bank's prediction has been given up, D is taken from the first dispatch after the stop
+  // instead (apply_drains), which the L2 cannot tell apart because it has no request in between.
+  function automatic bit drain_tracked();
+    if (!model_valid)
+      return 0;
+    for (int b = 0; b < 4; b++)
+      if (refc.banks[b].uncertain)
+        return 0;
+    return 1;
+  endfunction
+
+  // dispatch is stopped in cycle x by a drain that the bench follows
+  function automatic bit drain_holds(int x);
+    foreach (drain_from[i])
+      if (x >= drain_from[i] && ((drain_to[i] >= 0) ? x <= drain_to[i] : drain_tracked()))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void watch_drain();
+    int d = edge_count;
+    drain_t drain;
+    if (!checks_on || in_reset || drains.size() == 0 || !drain_tracked() || drains[0].head < 0)
+      return;
+    if (d < drains[0].head + 2 || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0)
+      return;
+    for (int b = 0; b < 4; b++)
+      if (lookup_ring[b][ring(d)] != 0 || lookup_ring[b][ring(d - 1)] != 0 || refc.banks[b].busy())
+        return;
+
+    // with +bad=drain_early the bench expects dispatch one cycle before the block resumes it
+    if (bad_case == "drain_early")
+      d--;
+    drain = drains.pop_front();
+    foreach (drain_from[i])
+      if (drain_from[i] == drain.head + 1 && drain_to[i] < 0)
+        drain_to[i] = d + 1;
+    drain_length = d - drain.head;
+    note($sformatf("drain of register %0d, at the head in cycle %0d, ends in cycle %0d", drain.sel, drain.head, d));
+    if (drain.sel == 4)
+      invalidate_now();
+    else
+      refc.set_victim_en(drain.value[0]);
+
+    // the packet leaves the head at D+1, and a packet behind it is handled from D+2
+    if (skid[0].size() > 0 && skid[0][0] == drain.id) begin
+      items.delete(drain.id);
+      void'(skid[0].pop_front());
+    end
+    last_leave[0] = d + 1;
+    if (skid[0].size() > 0)
+      set_head(skid[0][0], items[skid[0][0]].cfg ? d + 2 : d + 1);
+    take_packets();
+  endfunction
+
   // drains whose dispatch stop began before edge d-1; d < 0 when the block is idle
   function automatic void apply_drains(int d);
     while (drains.size() > 0 && drains[0].head >= 0
@@ -669,7 +734,7 @@ module tl1_tb;
       int done = (d < 0) ? edge_count : d - 1;
       note($sformatf("drain of register %0d, at the head in cycle %0d, applied before edge %0d", drain.sel, drain.head, done + 1));
       if (drain.sel == 4)
-        refc.invalidate();
+        invalidate_now();
       else
         refc.set_victim_en(drain.value[0]);
       if (skid[0].size() > 0 && items[skid[0][0]].cfg) begin
@@ -709,6 +774,8 @@ module tl1_tb;
     // no grant between the drain's stop and its end, which needs every bank idle
     if (drains.size() > 0 && drains[0].head >= 0 && e - 2 >= drains[0].head + 1 && refc.busy())
       return -1;
+    if (drain_holds(e - 2))
+      return -1;
     for (int k = 0; k < 4; k++) begin
       int q = (rr_next[b] + k) % 4;
       if (offered(q, b, e, idx, quad))
@@ -741,6 +808,7 @@ module tl1_tb;
       fail($sformatf("read %0d of port %0d entered bank %0d at edge %0d, but the alarm held dispatch in cycle %0d",
                      id, q, b, e - 1, e - 2));
     items[id].dispatched = e - 1;
+    items[id].epoch = refc.epoch;
     dispatch_ring[b][ring(e - 1)] = q;
     rr_next[b] = (q + 1) % 4;
     leave_head(q, e - 1);
@@ -1021,20 +1089,22 @@ module tl1_tb;
     int  b = items[id].bank;
     int  first = items[id].first_lookup;
     int  sum = items[id].others + items[id].guards + items[id].stalls;
-    bit  data_ok = 0;
     bit  hit;
     bit  ruled;
     int  expected;
 
-    for (int unsigned e = items[id].epoch_min; e <= inval_accepted; e++)
-      if (ret_data[p] == line_data(items[id].addr, items[id].quad, e))
-        data_ok = 1;
     if (ret_tag[p] != items[id].tag)
       fail($sformatf("port %0d read %0d: tag %h, expected %h", p, id, ret_tag[p], items[id].tag));
-    if (!data_ok)
-      fail($sformatf("port %0d read %0d line %h quad %0d: data %h, expected %h (epoch %0d..%0d)",
+    epoch_of[id] = items[id].epoch;
+    if (ret_data[p] != line_data(items[id].addr, items[id].quad, items[id].epoch)) begin
+      fail($sformatf("port %0d read %0d line %h quad %0d: data %h, expected %h (content %0d, dispatched at edge %0d)",
                      p, id, items[id].addr, items[id].quad, ret_data[p],
-                     line_data(items[id].addr, items[id].quad, inval_accepted), items[id].epoch_min, inval_accepted));
+                     line_data(items[id].addr, items[id].quad, items[id].epoch), items[id].epoch, items[id].dispatched));
+      epoch_of[id] = '1;
+      for (int unsigned e = 0; e <= refc.epoch + 1; e++)
+        if (ret_data[p] == line_data(items[id].addr, items[id].quad, e))
+          epoch_of[id] = e;
+    end
 
     // return cycle
     if (first < 0) begin
@@ -1095,8 +1165,6 @@ module tl1_tb;
     if (p == 0) begin
       if (cfg_unconfirmed > 0 && items[id].order > cfg_last_order)
         cfg_unconfirmed = 0;
-      if (items[id].epoch_min > inval_known)
-        inval_known = items[id].epoch_min;
     end
     returns_total++;
     last_progress = edge_count;
@@ -1170,7 +1238,7 @@ module tl1_tb;
     it.guards = 0;
     it.stalls = 0;
     it.phase = -1;
-    it.epoch_min = 0;
+    it.epoch = 0;
     it.order = 0;
     it.want_latency = 0;
     return it;
@@ -1191,7 +1259,8 @@ module tl1_tb;
     case (sel)
       2: shadow_trim = int'(value);
       3: shadow_level = int'(value);
-      4: inval_accepted++;
+      4: if (bad_case == "inval_at_accept")
+           l2_epoch++;
       default: ;
     endcase
     cfg_seen[sel]++;
@@ -1208,9 +1277,6 @@ module tl1_tb;
     if (p == 0) begin
       port0_order++;
       it.order = port0_order;
-      it.epoch_min = inval_accepted;
-    end else begin
-      it.epoch_min = inval_known;
     end
     if (group_exact)
       it.want_latency = 6 + position;
@@ -1370,7 +1436,7 @@ module tl1_tb;
     end
     fill.addr = addr;
     fill.id = id;
-    fill.epoch = inval_accepted;
+    fill.epoch = l2_epoch;
     fill.due = edge_count + 1 + $urandom_range(l2_lat_min, l2_lat_max);
     fill.beats = 0;
     l2_fills.push_back(fill);
@@ -1610,6 +1676,7 @@ module tl1_tb;
       drive_ports();
       drive_l2();
       drive_pt();
+      watch_drain();
     end
     drive_misc();
 
@@ -1617,7 +1684,6 @@ module tl1_tb;
       idle_streak++;
       if (idle_streak >= 20) begin
         cfg_unconfirmed = 0;
-        inval_known = inval_accepted;
         apply_drains(-1);
       end
     end else begin
@@ -2273,6 +2339,73 @@ module tl1_tb;
       fail($sformatf("line %h not fetched again after an invalidate behind a read (gap %0d)", x, gap));
   endtask
 
+  // Port 0 reads a cached line, sends an invalidate 4 cycles later and reads the line again right behind it.
+  // Ports 1 and 3 read the cached line and port 2 a missing one, 'offset' cycles from the packet (port 3 one
+  // cycle later). A read dispatched by cycle X gets the content from before the drain, a later one the
+  // content from after it, and nothing else.
+  task automatic inval_gaps(int bank, output int ahead, output int behind, output string outcome);
+    int keep_min = l2_lat_min;
+    int keep_max = l2_lat_max;
+    int shortest = 1 << 30;
+    int longest = 0;
+
+    ahead = 0;
+    behind = 0;
+    outcome = "";
+    l2_lat_min = 2;
+    l2_lat_max = 6;
+    for (int offset = -4; offset <= 8; offset++) begin
+      logic [25:0] hot = random_line(bank, $urandom_range(0, 31));
+      logic [25:0] cold;
+      int unsigned older;
+      int unsigned ids [4];
+      int unsigned epoch;
+      string marks = "";
+
+      do
+        cold = random_line(bank, $urandom_range(32, 63));
+      while (refc.cached(cold));
+      warm1(hot);
+      epoch = refc.epoch;
+      older = push_read(0, hot);
+      push_cfg(4, 0, 3);
+      ids[0] = push_read(0, hot);
+      ids[1] = push_read(1, hot, 4 + offset);
+      ids[2] = push_read(2, cold, 4 + offset);
+      ids[3] = push_read(3, hot, 5 + offset);
+      fence();
+      if (drain_length < shortest)
+        shortest = drain_length;
+      if (drain_length > longest)
+        longest = drain_length;
+
+      if (!epoch_of.exists(older) || epoch_of[older] != epoch)
+        fail($sformatf("bank %0d, offset %0d: port 0's read older than the invalidate did not return the content before it", bank, offset));
+      if (!epoch_of.exists(ids[0]) || epoch_of[ids[0]] != epoch + 1)
+        fail($sformatf("bank %0d, offset %0d: port 0's read younger than the invalidate did not return the content after it", bank, offset));
+      for (int p = 1; p < 4; p++) begin
+        if (!epoch_of.exists(ids[p]))
+          fail($sformatf("bench: read %0d of port %0d has no return", ids[p], p));
+        else if (epoch_of[ids[p]] == epoch) begin
+          ahead++;
+          marks = {marks, "o"};
+        end else begin
+          behind++;
+          marks = {marks, "n"};
+        end
+      end
+      outcome = {outcome, $sformatf(" %0d:%s", offset, marks)};
+
+      // every line is fetched again after the invalidate
+      void'(push_read(1, hot));
+      void'(push_read(2, cold));
+      wait_idle();
+    end
+    outcome = {outcome, $sformatf(", D - X from %0d to %0d cycles", shortest, longest)};
+    l2_lat_min = keep_min;
+    l2_lat_max = keep_max;
+  endtask
+
   // With the victim buffer off, the line that a miss drops shows at the L2 when it is read again,
   // so a wrong LRU bit in any set changes the request order.
   task automatic lru_per_set();
@@ -2396,6 +2529,17 @@ module tl1_tb;
     for (int b = 0; b < 4; b++)
       for (int gap = 0; gap < 4; gap++)
         inval_behind_read(b, gap);
+
+    // reads of ports 1 to 3 at offsets around an invalidate, in every bank
+    for (int b = 0; b < 4; b++) begin
+      int ahead;
+      int behind;
+      string outcome;
+      inval_gaps(b, ahead, behind, outcome);
+      $display("invalidate in bank %0d, ports 1 to 3 at offsets -4 to 8 (o before the drain, n after):%s", b, outcome);
+      if (ahead == 0 || behind == 0)
+        fail($sformatf("bench: reads around the invalidate in bank %0d fell %0d before it and %0d after it", b, ahead, behind));
+    end
 
     // victim buffer off and on
     for (int b = 0; b < 4; b++)
@@ -3230,8 +3374,12 @@ module tl1_tb;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 5;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("bad=%s", bad_case))
+      bad_case = "";
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    if (bad_case != "")
+      $display("bad case %s", bad_case);
 
     // the bench follows the banks through the SRAM models, six in each bank
     #1;

@@ -114,8 +114,6 @@ with the outlines below. A later change needs a reason from a report, a review o
   swap's data from the victim SRAM's held output, one edge a beat earlier than the specification's path through the
   fill register.
 - Weaknesses of the bench:
-  - the L2 model changes its data when an invalidate packet is accepted, not when it is consumed, so reads close to
-    an invalidate may return either content;
   - runs start from zero state, and random starts are judged only in sign-off's gate-level runs;
   - return data while `retP_valid` is low, and `scan_out`, are not checked by the bench (the scan shift simulation
     checks the chains);
