@@ -186,6 +186,9 @@ Returns
   read's tag and ``retP_data`` equal to quad ``reqP_quad`` of line
   ``reqP_addr``, as the L2 delivered it in beat ``reqP_quad`` of that line's
   fill. Returns may follow each other in consecutive cycles.
+- While ``retP_valid`` is 0, ``retP_data`` and ``retP_tag`` keep the values of
+  the port's last return. They are unknown until the port's first return
+  after power-up, and a reset can change them once (see Reset).
 - There is no ready. The filter unit takes every return.
 - Configuration packets get no return.
 - The block does not snoop the L2. A change of a line in the L2 is seen only
@@ -330,6 +333,9 @@ registers ``rst_n`` twice before it reaches the logic, so:
 - In cycles c+3 to c+L+2 ``retP_valid`` and ``l2_req_valid`` are 0.
   ``l2_fill_credit`` stays 0 until a beat sent after the reset has left the
   fill buffer.
+- If a port's oldest read was due to return in cycle c+3, ``retP_data`` and
+  ``retP_tag`` show its data and tag from cycle c+3 on, with ``retP_valid`` at
+  0, and the read gets no return. Otherwise they keep their values.
 - ``reqP_ready`` is 0 in cycles c+2 to c+L+1 and 1 again in cycle c+L+2, so
   the first request after reset is taken at edge c+L+3.
 - SRAM contents are kept, but every valid bit of the ways and the victim
@@ -349,7 +355,10 @@ Scan
 Bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` are the four chains of bank b
 (bits 0 to 15), and bits 16 to 25 are the ten spine chains. In mode ``shift``
 ``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open. In
-mode ``func`` ``scan_en`` is 0.
+mode ``func`` ``scan_en`` is 0, and each bit of ``scan_out`` follows the
+state of the last flip-flop of its chain, so it carries nothing for the user
+and must be ignored. The RTL ties ``scan_out`` to 0 because the chains are
+stitched in layout.
 
 Latency
 =======

@@ -1124,7 +1124,10 @@ Every run checks these:
   L2 side, holds dispatch stopped from cycle X+1 to D+1 and expects it again
   in D+2, and changes the L2 model's content and the reference at the end of
   cycle D, so every read near an invalidate has one expected content, that of
-  the side of the drain on which it was dispatched.
+  the side of the drain on which it was dispatched,
+- ``retP_data`` and ``retP_tag`` in every cycle in which ``retP_valid`` is 0,
+  from the port's first return on: the values of its last return, or in cycle
+  c+3 of a reset those of the read that the reset drops if it was due then.
 
 The reference (``model/tl1_ref_pkg.sv``) follows revision 2: the miss queue
 in miss order, the replaced way's valid bit cleared at E+1, the way chosen
@@ -1247,6 +1250,10 @@ that the check behind it can fail.
      - the bench ends each drain one cycle early and expects a waiting read to
        be dispatched in cycle D+1, which the bench then reports as a wait with
        no grant, stall or guard
+   * - ``+test=reset +bad=reset_hold``
+     - the bench expects the return registers to hold through a reset, so a
+       reset that lands on a due return shows changed data while
+       ``retP_valid`` is low
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks

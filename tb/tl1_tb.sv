@@ -261,6 +261,14 @@ module tl1_tb;
   int          phase_count [PHASES];
   int          phase_other [PHASES];    // hits in that phase with c + g + s above 3 or not timed by the rule
   int          port_hit_worst [4];
+  bit          ret_known [4];           // a return was seen on the port since the checks began
+  logic [127:0] ret_last_data [4];
+  logic [5:0]  ret_last_tag [4];
+  int          ret_cut [4];             // oldest read due in cycle c+3 of a reset: 1 yes, 0 no, -1 not known
+  logic [127:0] ret_cut_data [4];
+  logic [5:0]  ret_cut_tag [4];
+  int          ret_quiet_cycles;
+  int          ret_cut_loads;
 
   // L2 model
   fill_t       l2_fills [$];
@@ -380,6 +388,8 @@ module tl1_tb;
     alarm_arm = 0;
     alarm_cycles = 0;
     lookups_seen = 0;
+    ret_quiet_cycles = 0;
+    ret_cut_loads = 0;
     fill_held_max = 0;
     credits = 8;
     credit_seen = 0;
@@ -432,6 +442,8 @@ module tl1_tb;
       rotate_port[p] = 0;
       window_port_returns[p] = 0;
       port_hit_worst[p] = 0;
+      ret_known[p] = 0;
+      ret_cut[p] = 0;
       pt_hist_valid[p] = 0;
       pt_hist_data[p] = '0;
     end
@@ -1193,6 +1205,61 @@ module tl1_tb;
     end
   endfunction
 
+  // RETURN REGISTERS WHILE VALID IS LOW
+  // A reset can load them once more, at its first reset edge, with the oldest read of the port if that read
+  // was due to return in cycle c+3. The reset drops the read.
+  function automatic void observe_ret_idle();
+    bit cut_cycle = in_reset && edge_count == reset_first + 2;
+    for (int p = 0; p < 4; p++) begin
+      if (!checks_on)
+        continue;
+      if (ret_valid[p]) begin
+        if (!held) begin
+          ret_known[p] = 1;
+          ret_last_data[p] = ret_data[p];
+          ret_last_tag[p] = ret_tag[p];
+        end
+        continue;
+      end
+      if (!ret_known[p])
+        continue;
+      if (cut_cycle && ret_cut[p] != 0 && bad_case != "reset_hold") begin
+        bit loaded = ret_data[p] === ret_cut_data[p] && ret_tag[p] === ret_cut_tag[p];
+        bit kept = ret_data[p] === ret_last_data[p] && ret_tag[p] === ret_last_tag[p];
+        if (ret_cut[p] > 0 ? !loaded : !loaded && !kept)
+          fail($sformatf("port %0d: in the first cycle of a reset ret%0d_data %h and tag %h are not the dropped read's %h and %h",
+                         p, p, ret_data[p], ret_tag[p], ret_cut_data[p], ret_cut_tag[p]));
+        if (loaded && !kept)
+          ret_cut_loads++;
+        ret_last_data[p] = ret_data[p];
+        ret_last_tag[p] = ret_tag[p];
+        continue;
+      end
+      ret_quiet_cycles++;
+      if (ret_data[p] !== ret_last_data[p] || ret_tag[p] !== ret_last_tag[p])
+        fail($sformatf("port %0d: ret%0d_data %h and tag %h while ret%0d_valid was low, last return %h and %h",
+                       p, p, ret_data[p], ret_tag[p], p, ret_last_data[p], ret_last_tag[p]));
+    end
+
+    // the oldest read of each port in cycle c+2, the last one before the south region resets
+    if (in_reset && edge_count == reset_first + 1)
+      for (int p = 0; p < 4; p++) begin
+        ret_cut[p] = 0;
+        if (outstanding[p].size() > 0 && items.exists(outstanding[p][0])) begin
+          int unsigned id = outstanding[p][0];
+          int due = items[id].final_lookup + 3;
+          if (last_return[p] + 1 > due)
+            due = last_return[p] + 1;
+          ret_cut_data[p] = line_data(items[id].addr, items[id].quad, items[id].epoch);
+          ret_cut_tag[p] = items[id].tag;
+          if (!items[id].exact)
+            ret_cut[p] = (items[id].first_lookup >= 0) ? -1 : 0;
+          else if (items[id].final_lookup >= 0 && due == edge_count + 1)
+            ret_cut[p] = 1;
+        end
+      end
+  endfunction
+
   // OUTPUTS WHILE RESET IS HELD
   function automatic void observe_quiet();
     if (!held)
@@ -1668,6 +1735,7 @@ module tl1_tb;
     end else begin
       observe_banks();
       observe_returns();
+      observe_ret_idle();
       observe_l2();
       observe_quiet();
       observe_pt();
@@ -3421,6 +3489,7 @@ module tl1_tb;
     $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets",
              returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
              l2_requests, l2_beats, fill_held_max, pt_words, reset_count);
+    $display("return registers held through %0d cycles with valid low, %0d resets loaded a dropped read", ret_quiet_cycles, ret_cut_loads);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -115,8 +115,8 @@ with the outlines below. A later change needs a reason from a report, a review o
   fill register.
 - Weaknesses of the bench:
   - runs start from zero state, and random starts are judged only in sign-off's gate-level runs;
-  - return data while `retP_valid` is low, and `scan_out`, are not checked by the bench (the scan shift simulation
-    checks the chains);
+  - `scan_out` is not checked in mode `func`, where it shows internal state (the scan shift simulation checks the
+    chains);
   - the fill buffer's hold of a line across banks (about 70 cycles) is bounded per beat, not measured as a whole;
   - no directed case puts a hit one cycle ahead of a miss in the same set, so the LRU rule for that case is checked
     only where random traffic meets it.
