@@ -1217,7 +1217,12 @@ first dispatch after the stop instead.
        first three cycles after a reset of the minimum length
    * - ``+test=hit_behind_miss``
      - a hit on port 1 one cycle behind port 0's miss in the same bank, four
-       times; then port 0 misses (an evicting fetch, a swap, a set move and
+       times; then in every bank, with the victim buffer on and off, a hit of
+       the way that ``lru`` names issued at offsets of -2 to 2 cycles from a
+       miss in the same set (at 0 in either round-robin order), where the
+       replaced way must follow the LRU rule: later reads of the kept line
+       and of the missed one hit, and the replaced line misses; then port 0
+       misses (an evicting fetch, a swap, a set move and
        its swap) while ports 1 to 3 send hits to the same bank in every cycle
        (the guard fires) or in three of four, with the L2 at 30 cycles and at
        2; then a single collision of four hits at each bank while its fetch
@@ -1254,6 +1259,10 @@ that the check behind it can fail.
      - the bench expects the return registers to hold through a reset, so a
        reset that lands on a due return shows changed data while
        ``retP_valid`` is low
+   * - ``+test=hit_behind_miss +bad=lru_race``
+     - the bench leaves out of the LRU rule a hit that looks up one edge ahead
+       of the miss, so at offsets -1 and 0 it expects the wrong line kept,
+       and that line's later read misses
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks

@@ -3355,6 +3355,103 @@ module tl1_tb;
     l2_lat_max = keep_max;
   endtask
 
+  // HIT AHEAD OF A MISS IN ONE SET
+  // Line a fills way 0 of an empty set and line c way 1, so lru names way 0. One port hits a and another
+  // misses on m in the same set, issued 'offset' cycles apart. The miss replaces the way that lru names in its
+  // S2 cycle, which includes the write of a hit that looked up at an earlier edge: c if the hit looked up
+  // first, else a. Later reads show which: the kept line and m hit in 6 cycles, and the replaced line misses,
+  // fetched again with the victim buffer off and swapped back without an L2 request with it on.
+  task automatic lru_race(int b, int set, int offset, bit hit_first, bit victim_on, output string outcome);
+    logic [25:0] a = random_line(b, set);
+    logic [25:0] c;
+    logic [25:0] m;
+    logic [25:0] kept;
+    logic [25:0] replaced;
+    int hit_port;
+    int miss_port;
+    int unsigned hit_id;
+    int unsigned miss_id;
+    int unsigned id;
+    int distance;
+    int requests;
+    bit hit_ahead;
+
+    do
+      c = random_line(b, set);
+    while (c == a);
+    do
+      m = random_line(b, set);
+    while (m == a || m == c);
+    warm1(a);
+    warm1(c);
+    if (refc.banks[b].way_hit(a) != 0 || refc.banks[b].way_hit(c) != 1 || refc.banks[b].replace_way(6'(set)) != 0)
+      fail($sformatf("bench: set %0d of bank %0d is not filled as the LRU case needs", set, b));
+
+    // at offset 0 the arbiter's round robin decides, so the first port in its order takes the read that
+    // should look up first
+    hit_port = hit_first ? rr_next[b] : (rr_next[b] + 1) % 4;
+    miss_port = hit_first ? (rr_next[b] + 1) % 4 : rr_next[b];
+    miss_id = push_read(miss_port, m, 2);
+    hit_id = push_read(hit_port, a, 2 + offset);
+    wait_returned(hit_id);
+    wait_returned(miss_id);
+    wait_idle();
+    if (!items.exists(hit_id) || !items.exists(miss_id)) begin
+      fail("bench: the reads of the LRU case are no longer tracked");
+      return;
+    end
+    distance = items[hit_id].first_lookup - items[miss_id].first_lookup;
+    if (distance != ((offset != 0) ? offset : hit_first ? -1 : 1))
+      fail($sformatf("bench: in bank %0d the hit issued at offset %0d looked up %0d edges from the miss", b, offset, distance));
+    if (items[hit_id].outcome != HIT)
+      fail($sformatf("bank %0d: the read of line a at offset %0d from the miss did not hit", b, offset));
+
+    // with +bad=lru_race the rule is misread as leaving out a hit whose write falls on the miss's S2 edge
+    hit_ahead = (bad_case == "lru_race") ? distance < -1 : distance < 0;
+    kept = hit_ahead ? a : c;
+    replaced = hit_ahead ? c : a;
+
+    requests = l2_accepted[kept];
+    id = push_read(hit_port, kept);
+    wait_idle();
+    if (latency_of[id] != 6 || l2_accepted[kept] != requests)
+      fail($sformatf("bank %0d, offset %0d, lookups %0d edges apart: line %s should have stayed, but its read took %0d cycles and %0d L2 requests",
+                     b, offset, distance, hit_ahead ? "a" : "c", latency_of[id], l2_accepted[kept] - requests));
+    id = push_read(miss_port, m);
+    wait_idle();
+    if (latency_of[id] != 6)
+      fail($sformatf("bank %0d, offset %0d: the missed line did not hit afterwards (%0d cycles)", b, offset, latency_of[id]));
+    requests = l2_accepted[replaced];
+    id = push_read(hit_port, replaced);
+    wait_idle();
+    if (victim_on ? (latency_of[id] == 6 || l2_accepted[replaced] != requests) : l2_accepted[replaced] != requests + 1)
+      fail($sformatf("bank %0d, offset %0d, lookups %0d edges apart: line %s should have been replaced, but its read took %0d cycles and %0d L2 requests",
+                     b, offset, distance, hit_ahead ? "c" : "a", latency_of[id], l2_accepted[replaced] - requests));
+    outcome = $sformatf(" %0d (lookups %0d apart) %s out,", offset, distance, hit_ahead ? "c" : "a");
+  endtask
+
+  task automatic lru_offsets(int b);
+    int sets [$];
+    for (int set = 0; set < 64; set++)
+      sets.push_back(set);
+    sets.shuffle();
+    apply_reset(2);
+    for (int victim_on = 1; victim_on >= 0; victim_on--) begin
+      string outcomes = "";
+      if (!victim_on)
+        set_cfg(0, 0);
+      for (int offset = -2; offset <= 2; offset++)
+        for (int order = 0; order < ((offset == 0) ? 2 : 1); order++) begin
+          string outcome;
+          lru_race(b, sets.pop_front(), offset, order == 0, victim_on, outcome);
+          outcomes = {outcomes, outcome};
+        end
+      $display("LRU in bank %0d, victim buffer %0s, hit of way 0 at offsets -2 to 2 from a miss in its set:%s",
+               b, victim_on ? "on" : "off", outcomes.substr(0, outcomes.len() - 2));
+    end
+    set_cfg(0, 1);
+  endtask
+
   // Ports 0 and 1 meet in bank 2 with a miss, so the pair runs outside the exact checks and a
   // reset restores them for the next trial.
   task automatic test_hit_behind_miss();
@@ -3395,6 +3492,10 @@ module tl1_tb;
       wait_idle();
       apply_reset(2);
     end
+
+    // a hit at offsets -2 to 2 from a miss in its set, in every bank
+    for (int b = 0; b < 4; b++)
+      lru_offsets(b);
 
     // hits of ports 1 to 3 in every phase of the miss work of each kind, dense (the guard fires) and sparse
     for (int kind = 0; kind < 3; kind++) begin

@@ -118,8 +118,9 @@ with the outlines below. A later change needs a reason from a report, a review o
   - `scan_out` is not checked in mode `func`, where it shows internal state (the scan shift simulation checks the
     chains);
   - the fill buffer's hold of a line across banks (about 70 cycles) is bounded per beat, not measured as a whole;
-  - no directed case puts a hit one cycle ahead of a miss in the same set, so the LRU rule for that case is checked
-    only where random traffic meets it.
+  - once a bank's prediction has been given up (a `THRESHOLD` packet in the edges where the pins cannot tell when it
+    applied), the bench takes the end of a drain from the first dispatch after it, so that cycle goes unchecked until
+    the next reset.
 
 ## Layout of the repository
 
