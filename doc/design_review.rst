@@ -59,8 +59,8 @@ covered by a stated bound or a named run say so.
        buffer empty, then clears. The outcome is stated in the interface
        specification.
      - ``+test=config`` (invalidate during a miss and a swap, with the L2
-       model's data changed at each packet), and ``UNDRAINED_INVALIDATE`` in
-       both models
+       model's data changed at the end of each drain, and reads of every port
+       around an invalidate), and ``UNDRAINED_INVALIDATE`` in both models
    * - DR5
      - serious
      - A tag parity error on the LRU way. The line is evicted into the victim
