@@ -186,6 +186,9 @@ Returns
   read's tag and ``retP_data`` equal to quad ``reqP_quad`` of line
   ``reqP_addr``, as the L2 delivered it in beat ``reqP_quad`` of that line's
   fill. Returns may follow each other in consecutive cycles.
+- While ``retP_valid`` is 0, ``retP_data`` and ``retP_tag`` keep the values of
+  the port's last return. They are unknown until the port's first return
+  after power-up, and a reset can change them once (see Reset).
 - There is no ready. The filter unit takes every return.
 - Configuration packets get no return.
 - The block does not snoop the L2. A change of a line in the L2 is seen only
@@ -310,7 +313,9 @@ its beats, the fill input register and fill buffer are empty, and every
 allocated reorder slot has been written. The bank idle flags are registered,
 so X+2 is the earliest such cycle. The packet is applied and consumed at the
 end of cycle D, and dispatch resumes in cycle D+2, once the banks hold the new
-setting. Packets are consumed during an alarm too.
+setting. A packet right behind it reaches the head in cycle D+1 but is handled
+in cycle D+2, which is then its cycle X. Packets are consumed during an alarm
+too.
 
 Reset
 =====
@@ -328,6 +333,9 @@ registers ``rst_n`` twice before it reaches the logic, so:
 - In cycles c+3 to c+L+2 ``retP_valid`` and ``l2_req_valid`` are 0.
   ``l2_fill_credit`` stays 0 until a beat sent after the reset has left the
   fill buffer.
+- If a port's oldest read was due to return in cycle c+3, ``retP_data`` and
+  ``retP_tag`` show its data and tag from cycle c+3 on, with ``retP_valid`` at
+  0, and the read gets no return. Otherwise they keep their values.
 - ``reqP_ready`` is 0 in cycles c+2 to c+L+1 and 1 again in cycle c+L+2, so
   the first request after reset is taken at edge c+L+3.
 - SRAM contents are kept, but every valid bit of the ways and the victim
@@ -347,7 +355,10 @@ Scan
 Bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` are the four chains of bank b
 (bits 0 to 15), and bits 16 to 25 are the ten spine chains. In mode ``shift``
 ``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open. In
-mode ``func`` ``scan_en`` is 0.
+mode ``func`` ``scan_en`` is 0, and each bit of ``scan_out`` follows the
+state of the last flip-flop of its chain, so it carries nothing for the user
+and must be ignored. The RTL ties ``scan_out`` to 0 because the chains are
+stitched in layout.
 
 Latency
 =======
@@ -556,7 +567,16 @@ see the contents before it. Reads of port 0 younger than the packet, and every
 read dispatched after the drain on any port, find the ways and victim
 buffers empty and see only data that the L2 delivered after the packet. For ports 1 to 3, which reads fall before the
 packet depends on timing and is free, but each read falls wholly before or
-wholly after it.
+wholly after it. A read of any port falls before the packet when it is
+dispatched in cycle X or earlier, and after it otherwise.
+
+At the L2 port the invalidate takes effect at the end of cycle D. By then the
+L2 has taken every request of the reads before the packet and sent all four
+beats of each, and the first request of a read after it comes later than cycle
+D+2. A read before the packet returns data that the L2 sent before the end of
+cycle D, and a read after it data sent after that. A line that the L2
+changes while the block drains is therefore seen changed by the reads after
+the packet and by none before it.
 
 Configuration against reads
 ---------------------------
