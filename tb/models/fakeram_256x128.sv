@@ -8,16 +8,32 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  bit           written [0:255];
   int           bank;
 
-  initial bank = tl1_sim_pkg::register_sram($sformatf("%m"));
+  initial begin
+    longint unsigned key;
+    bank = tl1_sim_pkg::register_sram($sformatf("%m"));
+    key = tl1_sim_pkg::start_key($sformatf("%m"));
+    for (int row = 0; row < 256; row++)
+      written[row] = 0;
+    if (key != 0) begin
+      for (int row = 0; row < 256; row++)
+        mem[row] = 128'(tl1_sim_pkg::start_word(key, row));
+      rd_out = 128'(tl1_sim_pkg::start_word(key, 256));
+    end
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      else
+        written[addr_in] = 1;
+      end else begin
         rd_out <= mem[addr_in];
+        if (tl1_sim_pkg::start_zero_check && !written[addr_in])
+          tl1_sim_pkg::check_unwritten($sformatf("%m"), int'(addr_in), 128'(mem[addr_in]));
+      end
       tl1_sim_pkg::note_sram(bank, tl1_sim_pkg::DATA_SRAM, we_in, int'(addr_in), wd_in);
     end
   end
