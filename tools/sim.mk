@@ -13,6 +13,9 @@ SCAN_TOP_OUT ?= $(SIM_BUILD)/scan_top
 RESET_RTL_OUT ?= $(SIM_BUILD)/reset_rtl
 RESET_GATE_OUT ?= $(SIM_BUILD)/reset_gate
 ALARM_GATE_OUT ?= $(SIM_BUILD)/alarm_gate
+START_SEEDS ?= 1 2
+START_TESTS ?= random reset
+START_OUT ?= $(SIM_BUILD)/random_start
 
 # CELL MODELS
 # The kit ships models of its RVT cells only. The LVT and SLVT cells behave alike, so their models are the RVT files
@@ -38,6 +41,11 @@ SIM_CELLS = $(SIM_KIT_FILES) $(SIM_VT_FILES)
 SIM_TOP_RTL = $(filter-out rtl/tl1_sensor.sv,$(call design_field,designs/tl1_top.json,files))
 SIM_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+define newline
+
+
+endef
+
 # Fails with a message when a netlist is missing or empty
 define sim_need
 	@for netlist in $(1); do test -s $$netlist || { echo "FAIL no netlist $$netlist"; exit 1; }; done
@@ -49,7 +57,8 @@ define sim_run
 	@$(SIM_RUN) $(1) >$(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; echo "FAIL simulation in $(2)/sim.log"; exit 1; }
 endef
 
-.PHONY: scan-sim-bank scan-sim-top reset-xsim reset-xsim-rtl reset-xsim-gate alarm-gatesim sim-cases
+.PHONY: scan-sim-bank scan-sim-top reset-xsim reset-xsim-rtl reset-xsim-gate alarm-gatesim sim-cases \
+  random-start random-start-cases
 
 # SCAN SHIFT
 # $(1) level, $(2) netlists, $(3) output folder, $(4) testbench
@@ -98,6 +107,48 @@ alarm-gatesim: $(SIM_VT_FILES)
 	$(call sim_run,--top tl1_tb $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_tb.sv \
 	  $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) +test=alarm +seed=$(SIM_SEED),$(ALARM_GATE_OUT))
 	$(PYTHON) scripts/check_figure.py $(ALARM_GATE_OUT)/sim.log alarm_stall_cycles 2
+
+# RANDOM START
+# The RTL bench from a random state. The simulator draws every flop and latch of the top, reset or not, from the
+# seed, and the SRAM models fill their rows from the same seed, which the log prints at the start. A single run is
+# repeated with START_SEEDS=N START_TESTS=NAME.
+# $(1) test, $(2) start state (random:N or 0), $(3) output folder, $(4) plusargs
+START_SIM = $(SIM_RUN) --top tl1_tb $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_tb.sv $(SIM_TOP_RTL) \
+  --two-state-module tl1_top
+
+define start_sim
+	@mkdir -p $(3)
+	@echo "$(POPPY) sim --two-state=$(2) +test=$(1) $(4) >$(3)/sim.log"
+	@$(START_SIM) --two-state=$(2) +test=$(1) $(4) >$(3)/sim.log 2>&1; echo "exit $$?" >>$(3)/sim.log
+endef
+
+# Passes when the simulator exits 0, which it does not after an \$$error or a failed assertion, and the bench
+# prints BENCH PASS with no error of its own
+define start_pass
+	@grep -E '^(random start|test |BENCH |exit )' $(1)/sim.log
+	@grep -q '^BENCH PASS$$' $(1)/sim.log && ! grep -q -E '^(BENCH FAIL|ERROR)' $(1)/sim.log \
+	  && grep -q '^exit 0$$' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "FAIL $(1)/sim.log"; exit 1; }
+endef
+
+random-start: $(SIM_VT_FILES)
+	rm -rf $(START_OUT)
+	$(foreach seed,$(START_SEEDS),$(foreach test,$(START_TESTS),\
+	  $(call start_sim,$(test),random:$(seed),$(START_OUT)/$(test).$(seed),+seed=$(seed) +start_seed=$(seed))$(newline)\
+	  $(call start_pass,$(START_OUT)/$(test).$(seed))$(newline)))
+	@echo "random-start: $(words $(START_SEEDS)) seeds of $(START_TESTS) passed"
+
+# The bad case expects 0 in every SRAM row that is read before its first write, which no reset clears. It passes
+# from a zero start and must fail from a random one.
+START_CASES := $(SIM_BUILD)/random_start_cases
+
+random-start-cases: $(SIM_VT_FILES)
+	rm -rf $(START_CASES)
+	$(call start_sim,random,0,$(START_CASES)/zero,+seed=1 +start_expect_zero)
+	$(call start_pass,$(START_CASES)/zero)
+	$(call start_sim,random,random:1,$(START_CASES)/random,+seed=1 +start_seed=1 +start_expect_zero)
+	! grep -q '^exit 0$$' $(START_CASES)/random/sim.log
+	grep -m1 -F 'read before its first write holds' $(START_CASES)/random/sim.log
+	@echo "random-start-cases: the bad case failed as expected"
 
 # BAD CASES
 # Each case must fail, and for the reason named in its log.
