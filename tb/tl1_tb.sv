@@ -1424,6 +1424,7 @@ module tl1_tb;
                        work[beat.bank].crossed, beat.bank, beat.sent, edge_count, expected, head, gate));
       if (gate >= 0 && work[beat.bank].crossed > 0 && edge_count - head > 10)
         fail($sformatf("bank %0d held the fill buffer's head from cycle %0d to edge %0d, more than 9 cycles", beat.bank, head, edge_count));
+      fill_hold_beat(beat.bank, head, gate >= 0);
       fill_pop_edge = edge_count;
       if (work[beat.bank].active && work[beat.bank].kind == FETCH) begin
         work[beat.bank].crossed++;
@@ -3205,7 +3206,12 @@ module tl1_tb;
         worst = phase_worst[i];
     end
     $display("FIGURE hit_behind_miss_cycles %0d", worst);
+    for (int b = 0; b < 4; b++)
+      fill_hold_case(b);
+    $display("FIGURE fill_hold_cycles %0d", fill_hold_worst);
   endtask
+
+  `include "tl1_tb_fill_hold.svh"
 
   // MAIN
   // The design's assertions are guarded by its own registered resets, which hold
