@@ -8,6 +8,9 @@ package tl1_sim_pkg;
   logic [5:0] sensor_droop = '0;
   bit         sensor_alarm = 1'b0;        // the model's alarm output after the last edge
 
+  // BANK MONITORS
+  int unsigned monitor_errors = 0;        // errors of the monitors bound to every bank
+
   // RANDOM START
   // With +start_seed=N every SRAM model starts from words drawn from N and its own instance path, so that a run
   // repeats from the same contents. Without it the models start as the simulator leaves them.

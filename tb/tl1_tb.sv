@@ -3279,6 +3279,7 @@ module tl1_tb;
     $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets",
              returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
              l2_requests, l2_beats, fill_held_max, pt_words, reset_count);
+    errors += int'(tl1_sim_pkg::monitor_errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
