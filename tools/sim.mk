@@ -58,7 +58,7 @@ define sim_run
 endef
 
 .PHONY: scan-sim-bank scan-sim-top reset-xsim reset-xsim-rtl reset-xsim-gate alarm-gatesim sim-cases \
-  random-start random-start-cases
+  random-start random-start-cases bench-monitor bench-monitor-gate bench-cases
 
 # SCAN SHIFT
 # $(1) level, $(2) netlists, $(3) output folder, $(4) testbench
@@ -104,37 +104,48 @@ alarm-gatesim: $(SIM_VT_FILES)
 	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
 	rm -rf $(ALARM_GATE_OUT)
 	mkdir -p $(ALARM_GATE_OUT)
-	$(call sim_run,--top tl1_tb $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_tb.sv \
-	  $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) +test=alarm +seed=$(SIM_SEED),$(ALARM_GATE_OUT))
+	$(call sim_run,--top tl1_tb $(SIM_BENCH) $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) +test=alarm +seed=$(SIM_SEED),\
+	  $(ALARM_GATE_OUT))
 	$(PYTHON) scripts/check_figure.py $(ALARM_GATE_OUT)/sim.log alarm_stall_cycles 2
 
-# RANDOM START
-# The RTL bench from a random state. The simulator draws every flop and latch of the top, reset or not, from the
-# seed, and the SRAM models fill their rows from the same seed, which the log prints at the start. A single run is
-# repeated with START_SEEDS=N START_TESTS=NAME.
-# $(1) test, $(2) start state (random:N or 0), $(3) output folder, $(4) plusargs
-START_SIM = $(SIM_RUN) --top tl1_tb $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_tb.sv $(SIM_TOP_RTL) \
-  --two-state-module tl1_top
+# THE TESTBENCH
+# tb/tl1_bank_monitor.sv binds a check of the fill_ready rule to every tl1_bank. Sign-off's bench must not reach
+# inside the design, so only the runs here load it. A run passes when the simulator exits 0, which it does not after
+# an \$$error or a failed assertion, and the bench prints BENCH PASS with no error of its own.
+SIM_BENCH = $(SIM_MODELS) $(SIM_CELLS) model/tl1_ref_pkg.sv tb/tl1_bank_monitor.sv tb/tl1_tb.sv
 
-define start_sim
-	@mkdir -p $(3)
-	@echo "$(POPPY) sim --two-state=$(2) +test=$(1) $(4) >$(3)/sim.log"
-	@$(START_SIM) --two-state=$(2) +test=$(1) $(4) >$(3)/sim.log 2>&1; echo "exit $$?" >>$(3)/sim.log
+# $(1) design files, $(2) output folder, $(3) options and plusargs
+define bench_sim
+	@mkdir -p $(2)
+	@echo "$(POPPY) sim $(3) >$(2)/sim.log"
+	@$(SIM_RUN) --top tl1_tb $(SIM_BENCH) $(1) $(3) >$(2)/sim.log 2>&1; echo "exit $$?" >>$(2)/sim.log
 endef
 
-# Passes when the simulator exits 0, which it does not after an \$$error or a failed assertion, and the bench
-# prints BENCH PASS with no error of its own
-define start_pass
-	@grep -E '^(random start|test |BENCH |exit )' $(1)/sim.log
+define bench_pass
+	@grep -E '^(random start|test |FIGURE fill_hold|BENCH |exit )' $(1)/sim.log
 	@grep -q '^BENCH PASS$$' $(1)/sim.log && ! grep -q -E '^(BENCH FAIL|ERROR)' $(1)/sim.log \
 	  && grep -q '^exit 0$$' $(1)/sim.log || { tail -30 $(1)/sim.log; echo "FAIL $(1)/sim.log"; exit 1; }
 endef
 
+# A bad case: the run in $(1) must fail, with a line that holds $(2)
+define bench_fail
+	@! { grep -q '^BENCH PASS$$' $(1)/sim.log && ! grep -q -E '^(BENCH FAIL|ERROR)' $(1)/sim.log \
+	  && grep -q '^exit 0$$' $(1)/sim.log; } || { echo "FAIL $(1)/sim.log passed"; exit 1; }
+	grep -m1 -F $(2) $(1)/sim.log
+endef
+
+# RANDOM START
+# The RTL bench from a random state. The simulator draws every flop, latch and memory word of the top, reset or
+# not, from the seed, and the SRAM models fill their rows from the same seed, which the log prints at the start. A
+# single run is repeated with START_SEEDS=N START_TESTS=NAME.
+START_STATE = $(SIM_TOP_RTL) --two-state-module tl1_top
+
 random-start: $(SIM_VT_FILES)
 	rm -rf $(START_OUT)
 	$(foreach seed,$(START_SEEDS),$(foreach test,$(START_TESTS),\
-	  $(call start_sim,$(test),random:$(seed),$(START_OUT)/$(test).$(seed),+seed=$(seed) +start_seed=$(seed))$(newline)\
-	  $(call start_pass,$(START_OUT)/$(test).$(seed))$(newline)))
+	  $(call bench_sim,$(START_STATE),$(START_OUT)/$(test).$(seed),\
+	    --two-state=random:$(seed) +test=$(test) +seed=$(seed) +start_seed=$(seed))$(newline)\
+	  $(call bench_pass,$(START_OUT)/$(test).$(seed))$(newline)))
 	@echo "random-start: $(words $(START_SEEDS)) seeds of $(START_TESTS) passed"
 
 # The bad case expects 0 in every SRAM row that is read before its first write, which no reset clears. It passes
@@ -143,12 +154,64 @@ START_CASES := $(SIM_BUILD)/random_start_cases
 
 random-start-cases: $(SIM_VT_FILES)
 	rm -rf $(START_CASES)
-	$(call start_sim,random,0,$(START_CASES)/zero,+seed=1 +start_expect_zero)
-	$(call start_pass,$(START_CASES)/zero)
-	$(call start_sim,random,random:1,$(START_CASES)/random,+seed=1 +start_seed=1 +start_expect_zero)
-	! grep -q '^exit 0$$' $(START_CASES)/random/sim.log
-	grep -m1 -F 'read before its first write holds' $(START_CASES)/random/sim.log
+	$(call bench_sim,$(START_STATE),$(START_CASES)/zero,--two-state=0 +test=random +seed=1 +start_expect_zero)
+	$(call bench_pass,$(START_CASES)/zero)
+	$(call bench_sim,$(START_STATE),$(START_CASES)/random,\
+	  --two-state=random:1 +test=random +seed=1 +start_seed=1 +start_expect_zero)
+	$(call bench_fail,$(START_CASES)/random,'read before its first write holds')
 	@echo "random-start-cases: the bad case failed as expected"
+
+# BANK MONITOR
+# Every run of the sign-off bench on the RTL but one, and some on the bank's synthesized netlist, where tl1_bank is
+# a netlist with the same ports. The alarm run is left out because the simulator fails the RTL's own assertion
+# stall_follows_alarm (tl1_alarm) at the release of a reset taken while the sensor's alarm stands: its disable iff
+# reads the centre region's reset after the edge, as the standard has it, while the alarm register is still being
+# reset. Sign-off's Verilator runs pass it. The RTL is frozen, so the run waits for that assertion to be mended.
+MONITOR_SKIP ?= +test=alarm
+MONITOR_OUT ?= $(SIM_BUILD)/bank_monitor
+MONITOR_GATE_OUT ?= $(SIM_BUILD)/bank_monitor_gate
+MONITOR_GATE_TESTS ?= victim hit_behind_miss reset
+SIM_BANK_SYNTH ?= build/tl1_bank/synth/tl1_bank.v
+SIM_SPINE_RTL = $(filter-out $(call design_field,designs/tl1_bank.json,files),$(SIM_TOP_RTL)) rtl/tl1_clock_gate.sv
+
+# the plusargs of each run, joined by commas
+bench_runs = $(shell $(PYTHON) -c 'import json, sys; \
+  print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+run_folder = $(subst +,,$(subst =,-,$(subst $(comma),.,$(1))))
+
+bench-monitor: $(SIM_VT_FILES)
+	rm -rf $(MONITOR_OUT)
+	$(foreach run,$(filter-out $(MONITOR_SKIP),$(call bench_runs,designs/tl1_top.json)),\
+	  $(call bench_sim,$(SIM_TOP_RTL),$(MONITOR_OUT)/$(call run_folder,$(run)),$(subst $(comma), ,$(run)))$(newline)\
+	  $(call bench_pass,$(MONITOR_OUT)/$(call run_folder,$(run)))$(newline))
+	@echo "bench-monitor: every run but $(MONITOR_SKIP) passed with the bank monitor"
+
+bench-monitor-gate: $(SIM_VT_FILES)
+	$(call sim_need,$(SIM_BANK_SYNTH))
+	rm -rf $(MONITOR_GATE_OUT)
+	$(foreach test,$(MONITOR_GATE_TESTS),\
+	  $(call bench_sim,$(SIM_SPINE_RTL) $(SIM_BANK_SYNTH),$(MONITOR_GATE_OUT)/$(test),+test=$(test))$(newline)\
+	  $(call bench_pass,$(MONITOR_GATE_OUT)/$(test))$(newline))
+	@echo "bench-monitor-gate: $(MONITOR_GATE_TESTS) passed on $(SIM_BANK_SYNTH) with the bank monitor"
+
+# BENCH BAD CASES
+# The directed fill hold case reaches its bound exactly, so a bound one cycle lower must fail it. A bank whose
+# fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report. Its
+# RTL is a copy of the bank's sequencer made here with that count held.
+BENCH_CASES := $(SIM_BUILD)/bench_cases
+BENCH_HELD_RTL := $(BENCH_CASES)/rtl/tl1_bank_miss.sv
+
+bench-cases: $(SIM_VT_FILES)
+	rm -rf $(BENCH_CASES)
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/fill_hold,+test=hit_behind_miss +fill_hold_less=1)
+	$(call bench_fail,$(BENCH_CASES)/fill_hold,"held the fill buffer's head for")
+	mkdir -p $(dir $(BENCH_HELD_RTL))
+	sed -e "s/crossed_q + 3'(fill_take)/crossed_q + 3'(1'b0)/" rtl/tl1_bank_miss.sv >$(BENCH_HELD_RTL)
+	grep -F "crossed_q + 3'(1'b0)" $(BENCH_HELD_RTL)
+	$(call bench_sim,$(filter-out rtl/tl1_bank_miss.sv,$(SIM_TOP_RTL)) $(BENCH_HELD_RTL),\
+	  $(BENCH_CASES)/crossed_held,+test=victim)
+	$(call bench_fail,$(BENCH_CASES)/crossed_held,'with no fetch pending')
+	@echo "bench-cases: every bad case failed as expected"
 
 # BAD CASES
 # Each case must fail, and for the reason named in its log.
