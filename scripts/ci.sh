@@ -15,7 +15,9 @@ source scripts/steps.sh
 step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
 step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step random_start make random-start random-start-cases
+step bank_monitor make bench-monitor bench-cases
 step bank_place make bank-place
+step bank_monitor_gate make bench-monitor-gate
 step bank_equiv make bank-equiv
 step bank_early signoff run signoff/tl1_bank.toml --early build/tl1_bank/place/3_place.def --out build/ci/bank_early
 step top_synth make top-synth
