@@ -448,6 +448,17 @@ returned late. We accept this rather than a fill queue per bank, because the
 hold needs a bank hammered by hits in the middle of its own fetch, and it ends
 by itself.
 
+We count a line's hold as the cycles in which one of its beats is at the
+buffer's head, from the cycle h in which beat 0 reaches the head to the edge
+at which beat 3 leaves, less any cycles in which a beat of another bank is at
+the head in between. Beat 0 leaves at h+1 without an eviction, and with one
+at h+1 or by E+43, whichever is later, and each later beat leaves within 10
+edges of reaching the head. The hold is
+therefore at most 31 cycles without an eviction, and at most E + 73 - h, or 31
+if that is more, with one. Since h is E+5 at the earliest (pending flag,
+request register, the L2 taking the request and sending beat 0 at once, input
+register, buffer), no line holds the head for more than 68 cycles.
+
 Safety of the lookups
 ---------------------
 
@@ -1110,6 +1121,8 @@ Every run checks these:
   next edge, swap reads and writes through the fill register, fill writes,
   the tag write at L), and that every fill beat crosses at the edge that the
   ``fill_ready`` rule gives,
+- the hold of the fill buffer's head by every line that it follows exactly,
+  against the bound of The fill register and ``fill_ready``,
 - every cycle that a read waits at its port's head: a grant to another port
   (c), a stall for the alarm, a drain or an admission count (s), or a guard
   cycle (g), which must follow 8 lookups in a row with miss work waiting and
@@ -1213,7 +1226,11 @@ next reset.
        with several in the buffer, swap, set move, replay), the hits of other
        ports that the latency rule covers and their worst latency, fails a
        phase with none, and prints ``FIGURE hit_behind_miss_cycles`` over all
-       of them (9 cycles); the sign-off goal holds it to at most 9
+       of them (9 cycles); the sign-off goal holds it to at most 9. Last, in
+       each bank, port 0's fetch evicts a line while ports 1 to 3 send hits to
+       that bank in every cycle and a fetch of the next bank sends its beats in
+       behind, and the run prints ``FIGURE fill_hold_cycles``, its worst hold
+       of the fill buffer (67 cycles, each of these lines at its bound)
 
 ``tl1_alarm`` asserts the 2-cycle stall in RTL, and the bench measures it from
 the return stream using the fixed dispatch-to-return latency. The top's limits
@@ -1224,6 +1241,17 @@ final netlists (from three random start states and from all ones), checks
 coverage and mutants, and checks equivalence, timing, layout and IR drop at
 both levels. Mutant checks start with the first landing whose testbench
 passes, and a surviving mutant gets a better test.
+
+Our own simulator runs add what sign-off's bench cannot hold. They run
+``+test=random`` and ``+test=reset`` on the RTL from random start states,
+with every flop, latch and SRAM row drawn from a seed that the log prints.
+They also load a monitor bound to the ports of every bank, which sign-off's
+design check refuses because it reaches inside the design. The monitor
+checks that ``fill_ready`` is 0 from the cycle after the fourth crossing of
+a line until the bank's next miss request, that no beat crosses while no
+fetch is pending and that no miss request comes while a fetch has beats to
+take. It runs in every bench run but ``+test=alarm`` on the RTL, and in
+three on the bank's synthesized netlist.
 
 Our own scripts cover the rest, each with bad inputs in ``tests/cases/`` that
 it must reject:
@@ -1257,6 +1285,15 @@ it must reject:
    * - alarm stall
      - the bench's alarm run on the routed top netlist measures at most 2
        cycles
+   * - random start (CI)
+     - ``+test=random`` and ``+test=reset`` pass from random start states
+       of seeds 1 and 2; a run that expects 0 in SRAM rows read before their
+       first write fails from one
+   * - bank monitor (CI)
+     - the bench's runs pass with the monitor on the RTL and on the bank's
+       synthesized netlist; a copy of the bank's sequencer whose count of
+       fill beats never advances fails, and so does a fill hold bound one
+       cycle lower
    * - SLVT and utilization
      - SLVT at most 28% of the logic cells per level and over the design, the
        bank at 1.3:1 and 53% (51 to 55%) at the start, at most 70% of the

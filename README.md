@@ -101,7 +101,14 @@ with the outlines below. A later change needs a reason from a report, a review o
   - the miss work's write of `lru` at L dropped (`tl1_bank_tags`): the head's replay hits the new line and writes
     the same value before any other miss of the set is worked;
   - the fill-beat count `crossed_q` never advancing (`tl1_bank_miss`): `fill_ready` then stays up after the fourth
-    beat, which matters only if the L2 sent a fifth beat for the line, which its protocol forbids.
+    beat, which no top port shows unless the L2 sent a fifth beat for the line, which its protocol forbids. The bank
+    monitor of our own simulator runs catches it (`make bench-cases`), but sign-off's bench may not reach inside the
+    design, so sign-off still counts it as a survivor.
+- The simulator fails `tl1_alarm`'s own assertion `stall_follows_alarm` in `+test=alarm`, from any start state, at
+  the release of a reset taken while the sensor's alarm stands: its `disable iff` reads the centre region's reset
+  after the edge at which the reset ends, while the alarm register is still reset at that edge. Verilator passes it,
+  and the design does what the specification asks, but the RTL is frozen, so the assertion waits for the next RTL
+  change and our monitor runs leave that run out (`tools/README.rst`).
 - The DRC deck samples windows. The bank's layout is the same in runs 014 and 015 (its DEF and every GDS layer
   compared equal), and six draws cover 68 of its 108 windows (63%). Three draws of the top cover 206 of its 650
   windows (31.7%). Every draw passed, and no claim is made beyond the windows drawn.
@@ -116,10 +123,11 @@ with the outlines below. A later change needs a reason from a report, a review o
 - Weaknesses of the bench:
   - the L2 model changes its data when an invalidate packet is accepted, not when it is consumed, so reads close to
     an invalidate may return either content;
-  - runs start from zero state, and random starts are judged only in sign-off's gate-level runs;
+  - random starts on the RTL cover `+test=random` and `+test=reset` at two seeds (`make random-start`), and the
+    other runs start from random states only in sign-off's gate-level runs;
+  - the bank monitor, which holds the bank's `fill_ready` rule at its ports, runs in our own simulator runs only;
   - return data while `retP_valid` is low, and `scan_out`, are not checked by the bench (the scan shift simulation
     checks the chains);
-  - the fill buffer's hold of a line across banks (about 70 cycles) is bounded per beat, not measured as a whole;
   - no directed case puts a hit one cycle ahead of a miss in the same set, so the LRU rule for that case is checked
     only where random traffic meets it.
 
@@ -149,10 +157,12 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the bank through global
-placement, the equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run
---early` on both levels, and the floorplan check with its bad cases. It took 7 minutes on a clean clone of commit
-5a7052b.
+It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the RTL bench from random
+start states and with the bank monitor (`make random-start`, `make bench-monitor`, also on the bank's synthesized
+netlist) with their bad cases, the bank through global placement, the equivalence proof of the bank's synthesized
+and placed netlists against the RTL, `signoff run --early` on both levels, and the floorplan check with its bad
+cases. It took 7 minutes on a clean clone of commit 5a7052b, before the random starts and the bank monitor, which
+add about a minute.
 
     make signoff
 
