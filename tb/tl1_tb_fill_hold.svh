@@ -1,10 +1,8 @@
   // FILL BUFFER HOLD
-  // A line holds the L2 arbiter's fill buffer in the cycles in which one of its beats is at the buffer's head: from
-  // the cycle h in which its first beat reaches the head to the edge at which its fourth beat leaves, less any
-  // cycles in which a beat of another bank is at the head in between. The first beat leaves at the first edge
-  // after fill_ready rises, which is by E+42 for a fetch that evicts and from E+1 for one that does not, and each
-  // later beat within 10 edges of reaching the head. So a line holds the head for at most 31 cycles without an
-  // eviction, and for at most E + 73 - h cycles, or 31 if that is more, with one.
+  // A line holds the L2 arbiter's fill buffer in the cycles in which one of its beats is at the buffer's head, from
+  // the cycle h in which beat 0 gets there to the edge at which beat 3 leaves, less the cycles of other banks' beats
+  // at the head in between. The bound is 31 cycles without an eviction, and E + 73 - h, or 31 if that is more, with
+  // one.
   int fill_hold [4];                // cycles held so far by the line of each bank
   int fill_hold_first [4];          // cycle h of that line
   bit fill_hold_known [4];          // every beat of it followed at the bank's pins
