@@ -9,9 +9,11 @@ module tl1_bank_monitor (
 
   // FETCH STATE
   // The bank registers rst_n once, so the rst_n of cycle c-1 decides whether the edge that ends cycle c resets the
-  // bank. Nothing is judged before the first such edge, since the start state is unknown.
+  // bank. Nothing is judged before the first such edge, since the start state is unknown. The monitor lies inside
+  // the design, which a random start may run in two states, so no flag here starts at X.
   int          cycle = 0;
-  logic        pin_before = 1'bx;
+  bit          sampled = 0;             // pin_before holds the rst_n of the cycle before
+  logic        pin_before;
   bit          armed = 0;
   bit          open = 0;                // a fetch was requested and fewer than four of its beats crossed
   int          crossed = 0;
@@ -38,12 +40,12 @@ module tl1_bank_monitor (
   // Sampled at the falling edge, like the testbench, so cycle c ends at edge c+1.
   always @(negedge clk) begin
     cycle++;
-    if (pin_before === 1'b0) begin
+    if (sampled && pin_before === 1'b0) begin
       armed = 1;
       open = 0;
       crossed = 0;
       request_cycle = -1;
-    end else if (armed && pin_before === 1'b1) begin
+    end else if (sampled && armed && pin_before === 1'b1) begin
 
       // fill_ready only while a fetch has beats to take
       if (fill_valid === 1'b1 && fill_ready === 1'b1 && !open)
@@ -69,6 +71,7 @@ module tl1_bank_monitor (
       end
     end
     pin_before = rst_n;
+    sampled = 1;
   end
 
 endmodule
