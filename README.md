@@ -123,8 +123,13 @@ with the outlines below. A later change needs a reason from a report, a review o
 - Weaknesses of the bench:
   - the L2 model changes its data when an invalidate packet is accepted, not when it is consumed, so reads close to
     an invalidate may return either content;
-  - random starts on the RTL cover `+test=random` and `+test=reset` at two seeds (`make random-start`), and the
-    other runs start from random states only in sign-off's gate-level runs;
+  - random starts on the RTL cover `+test=random` and `+test=reset` at two seeds in CI (`make random-start`);
+    outside CI, seeds 1 to 12 of every run but the alarm run pass from random starts (`START_SEEDS`,
+    `START_TESTS`), except `+test=random` at seeds 6 and 11, which fail from a zero start as well (next item);
+  - the exact latencies that the bench predicts for reads of several ports taken at one edge by an idle bank leave
+    out a read of another port taken an edge or two later, which the round robin may grant between them, so
+    `+test=random` fails at `+seed=6` in Verilator and in the simulator of `tools/`, and at `+seed=11` in the
+    latter (a latency of 8 or 9 where 7 was predicted); the sign-off seeds 1 to 3 do not meet the case;
   - the bank monitor, which holds the bank's `fill_ready` rule at its ports, runs in our own simulator runs only;
   - return data while `retP_valid` is low, and `scan_out`, are not checked by the bench (the scan shift simulation
     checks the chains);
