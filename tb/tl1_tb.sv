@@ -1557,6 +1557,7 @@ module tl1_tb;
                        work[beat.bank].crossed, beat.bank, beat.sent, edge_count, expected, head, gate));
       if (gate >= 0 && work[beat.bank].crossed > 0 && edge_count - head > 10)
         fail($sformatf("bank %0d held the fill buffer's head from cycle %0d to edge %0d, more than 9 cycles", beat.bank, head, edge_count));
+      fill_hold_beat(beat.bank, head, gate >= 0);
       fill_pop_edge = edge_count;
       if (work[beat.bank].active && work[beat.bank].kind == FETCH) begin
         work[beat.bank].crossed++;
@@ -3518,7 +3519,12 @@ module tl1_tb;
         worst = phase_worst[i];
     end
     $display("FIGURE hit_behind_miss_cycles %0d", worst);
+    for (int b = 0; b < 4; b++)
+      fill_hold_case(b);
+    $display("FIGURE fill_hold_cycles %0d", fill_hold_worst);
   endtask
+
+  `include "tl1_tb_fill_hold.svh"
 
   // MAIN
   // The design's assertions are guarded by its own registered resets, which hold
@@ -3591,6 +3597,7 @@ module tl1_tb;
              returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
              l2_requests, l2_beats, fill_held_max, pt_words, reset_count);
     $display("return registers held through %0d cycles with valid low, %0d resets loaded a dropped read", ret_quiet_cycles, ret_cut_loads);
+    errors += int'(tl1_sim_pkg::monitor_errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

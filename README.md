@@ -101,7 +101,14 @@ with the outlines below. A later change needs a reason from a report, a review o
   - the miss work's write of `lru` at L dropped (`tl1_bank_tags`): the head's replay hits the new line and writes
     the same value before any other miss of the set is worked;
   - the fill-beat count `crossed_q` never advancing (`tl1_bank_miss`): `fill_ready` then stays up after the fourth
-    beat, which matters only if the L2 sent a fifth beat for the line, which its protocol forbids.
+    beat, which no top port shows unless the L2 sent a fifth beat for the line, which its protocol forbids. The bank
+    monitor of our own simulator runs catches it (`make bench-cases`), but sign-off's bench may not reach inside the
+    design, so sign-off still counts it as a survivor.
+- The simulator fails `tl1_alarm`'s own assertion `stall_follows_alarm` in `+test=alarm`, from any start state, at
+  the release of a reset taken while the sensor's alarm stands: its `disable iff` reads the centre region's reset
+  after the edge at which the reset ends, while the alarm register is still reset at that edge. Verilator passes it,
+  and the design does what the specification asks, but the RTL is frozen, so the assertion waits for the next RTL
+  change and our monitor runs leave that run out (`tools/README.rst`).
 - The DRC deck samples windows. The bank's layout is the same in runs 014 and 015 (its DEF and every GDS layer
   compared equal), and six draws cover 68 of its 108 windows (63%). Three draws of the top cover 206 of its 650
   windows (31.7%). Every draw passed, and no claim is made beyond the windows drawn.
@@ -114,13 +121,19 @@ with the outlines below. A later change needs a reason from a report, a review o
   swap's data from the victim SRAM's held output, one edge a beat earlier than the specification's path through the
   fill register.
 - Weaknesses of the bench:
-  - runs start from zero state, and random starts are judged only in sign-off's gate-level runs;
   - `scan_out` is not checked in mode `func`, where it shows internal state (the scan shift simulation checks the
     chains);
-  - the fill buffer's hold of a line across banks (about 70 cycles) is bounded per beat, not measured as a whole;
   - once a bank's prediction has been given up (a `THRESHOLD` packet in the edges where the pins cannot tell when it
     applied), the bench takes the end of a drain from the first dispatch after it, so that cycle goes unchecked until
-    the next reset.
+    the next reset;
+  - random starts on the RTL cover `+test=random` and `+test=reset` at two seeds in CI (`make random-start`);
+    outside CI, seeds 1 to 12 of every run but the alarm run pass from random starts (`START_SEEDS`,
+    `START_TESTS`), except `+test=random` at seeds 6 and 11, which fail from a zero start as well (next item);
+  - the exact latencies that the bench predicts for reads of several ports taken at one edge by an idle bank leave
+    out a read of another port taken an edge or two later, which the round robin may grant between them, so
+    `+test=random` fails at `+seed=6` in Verilator and in the simulator of `tools/`, and at `+seed=11` in the
+    latter (a latency of 8 or 9 where 7 was predicted); the sign-off seeds 1 to 3 do not meet the case;
+  - the bank monitor, which holds the bank's `fill_ready` rule at its ports, runs in our own simulator runs only.
 
 ## Layout of the repository
 
@@ -148,10 +161,12 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the bank through global
-placement, the equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run
---early` on both levels, and the floorplan check with its bad cases. It took 7 minutes on a clean clone of commit
-5a7052b.
+It runs sign-off's lock, design, bench, coverage and mutants checks on both levels, the RTL bench from random
+start states and with the bank monitor (`make random-start`, `make bench-monitor`, also on the bank's synthesized
+netlist) with their bad cases, the bank through global placement, the equivalence proof of the bank's synthesized
+and placed netlists against the RTL, `signoff run --early` on both levels, and the floorplan check with its bad
+cases. It took 7 minutes on a clean clone of commit 5a7052b, before the random starts and the bank monitor, which
+add about a minute.
 
     make signoff
 
