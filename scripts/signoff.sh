@@ -28,12 +28,18 @@ step reset_four_state make reset-xsim
 step alarm_gate_level make alarm-gatesim
 step targets make check-targets
 step floorplan make check-floorplan
+step random_start make random-start
+step bank_monitor make bench-monitor
+step bank_monitor_routed make bench-monitor-gate SIM_BANK_SYNTH=build/tl1_bank/final/tl1_bank.v
 
 # OWN CHECKS ON BAD INPUTS
 step flat_timing_cases make flat-timing-cases
 step sim_cases make sim-cases
 step targets_cases make check-targets-cases
 step sdc_readback_cases make sdc-readback-cases
+step random_start_cases make random-start-cases
+step bench_cases make bench-cases
+step drc_windows_cases make drc-windows-cases
 
 # HAND-OFF
 step handoff make handoff
