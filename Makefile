@@ -4,13 +4,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include formal/formal.mk
 
 # The own checks read the platform from the flow's folder.
 export FLOW_HOME
 -include model/murphi/model.mk
 
 help:
-	@echo "make ci | bench | model | bank-place | top-place | signoff"
+	@echo "make ci | bench | model | formal-mutants | bank-place | top-place | signoff"
 .PHONY: help
 
 # SIGN-OFF
