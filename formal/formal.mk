@@ -55,6 +55,8 @@ $(FORMAL_BUILD)/%/pair.json: $(FORMAL_SOURCES) $(FORMAL_RTL) designs/tl1_bank.js
 	$(PYTHON) formal/pair_model.py $(@D)/pair_flat.json $@ --top tl1_bank_pair --keep '$(formal_keep.$*)' \
 	  | tee $(@D)/model.log
 
+.SECONDARY: $(foreach case,$(FORMAL_PROOFS) $(FORMAL_BAD) $(FORMAL_DEEP),$(FORMAL_BUILD)/$(case)/pair.json)
+
 # The proofs run again on every call. sby's log ends in DONE (PASS), DONE (FAIL) or DONE (UNKNOWN), and the result
 # file keeps that line, the failed assertions and the time.
 $(FORMAL_BUILD)/%/result: $(FORMAL_BUILD)/%/pair.json formal/pair.sby FORCE
