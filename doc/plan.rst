@@ -1265,6 +1265,10 @@ it must reject:
      - no cell within 3 um of the sensor and no wire or via on M1 to M6 over
        it in the routed top, and at most 1.0% static drop at its pins in the
        top's sign-off IR result
+   * - mutant proofs
+     - each surviving mutant of the bank that is argued harmless is proved
+       equal to the original at every bank output under the input rules of
+       Mutant proofs, and the bad cases end in a counterexample
 
 Protocol models
 ---------------
@@ -1331,3 +1335,63 @@ needs more ports than the model has), more than one tag bit in error, and
 the swap's path through the fill register (the model takes the swap data
 from the victim SRAM's held output, as this specification stood before the
 review row RV5, one edge earlier a beat). The testbench covers these.
+
+Mutant proofs
+-------------
+
+A mutant that survives the testbench is either given a better test or shown
+to change nothing at the bank's ports. For the second, ``make
+formal-mutants`` (outside CI) places the original bank and one mutant side by
+side in ``formal/tl1_bank_pair.sv``, on the same inputs, and proves by
+k-induction that every bank output is equal in every cycle. The mutant's
+copies of the changed modules are made at run time from ``rtl/``.
+
+- Every register of the mutant is merged into its twin in the original,
+  except the few that the mutation touches. An assertion then demands in
+  every cycle that the mutant's next value of each merged register equals the
+  original's, so the proof keeps the two copies equal register by register.
+  The kept registers have relations of their own, proved with the rest.
+- The two tag SRAMs are real memories, written and read through the
+  original's pins, with the read behaviour of Addressing and memories. The
+  data and victim SRAM outputs are free values, the same for both copies. The
+  mutant's SRAM pins must equal the original's whenever they matter (``ce``,
+  then address and ``we``, then write data).
+- A clock gate's register is read as a register with an enable on ``clk``,
+  ``scan_en`` is 0 (mode ``func``), and both copies start in one common,
+  unknown state with reset in progress.
+- Invariants of the original carry the proof: the reads held against the
+  admission count, the queue head's states, the sequencer and its fill beats,
+  the guard, and what S2 holds. They also prove the RTL's own checks of the
+  sequencer. The four checks that need a line to be held in one place at most
+  (``single_way``, ``invalid_when_written0`` and ``1``, ``single_match``) are
+  left out.
+
+The inputs follow these rules, and nothing else is assumed:
+
+.. list-table:: Input rules of the mutant proofs
+   :header-rows: 1
+   :widths: 52 48
+
+   * - rule
+     - source
+   * - ``rst_n`` is low in the first two cycles and, whenever it falls, for at
+       least two
+     - Sintra-TL1 interface specification, Reset
+   * - a read only while ``req_ready`` is 1
+     - Units, Spine (request crossbar)
+   * - a read only while the bank holds fewer than 16 reads, counted from
+       dispatch to ``resp_valid``; the spine's limit of 4 a port implies it
+     - Admission and the queue depth
+   * - ``fill_valid`` only while beats of the bank's line are due: four after
+       each ``miss_valid``, one fewer for each beat taken
+     - Sintra-TL1 interface specification, L2 requests, and Fills and credits
+   * - ``cfg_victim_en`` changes and ``cfg_invalidate`` is 1 only while the
+       bank holds no read and no beat is due, and no read is dispatched in
+       that cycle
+     - Configuration in the bank
+   * - counts of the spine and the L2 cleared at the bank's reset edges
+     - Reset
+
+``cfg_threshold``, the request fields, fill data and ``scan_in`` are free.
+The target also runs two bad cases, which it must refute with a
+counterexample from reset (run 016).

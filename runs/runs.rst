@@ -211,3 +211,13 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`015_release_signoff`
+   * - 016
+     - tl1_bank
+     - RTL, two surviving mutants proved equal to the original
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`016_mutant_proofs`

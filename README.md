@@ -95,13 +95,16 @@ with the outlines below. A later change needs a reason from a report, a review o
   its line data lives in the SRAMs, and the spine 22,882 against about 13,000, mostly the reorder buffers' write
   muxes (runs 001 and 005).
 - Three mutants survive the bench, within sign-off's bars (bank 93.3% of all and 100% of control, top 100% and
-  95%). We argue that none changes an output under legal inputs, but none is proved:
-  - the bank's `mode_q` never captured (`tl1_bank_miss`): the counter then also counts in a moved set, whose mode
-    bit returns to 0 only with a reset that clears the counter too;
-  - the miss work's write of `lru` at L dropped (`tl1_bank_tags`): the head's replay hits the new line and writes
-    the same value before any other miss of the set is worked;
-  - the fill-beat count `crossed_q` never advancing (`tl1_bank_miss`): `fill_ready` then stays up after the fourth
-    beat, which matters only if the L2 sent a fifth beat for the line, which its protocol forbids.
+  95%):
+  - the bank's `mode_q` never captured (`tl1_bank_miss`) is proved equal to the original at every bank output
+    under the bank's input rules (`make formal-mutants`, run 016);
+  - the miss work's write of `lru` at L dropped (`tl1_bank_tags`) is proved likewise, and so is that write forced
+    to the wrong way;
+  - the fill-beat count `crossed_q` never advancing (`tl1_bank_miss`) does change an output. The proofs' bad case
+    finds a legal fetch after which `fill_ready` is still 1 in the cycle after the fourth beat has crossed, which
+    the rule of the plan (The fill register and `fill_ready`) forbids. It would matter only if the L2 sent a fifth
+    beat, which its protocol forbids. The bench checks the edges at which beats cross, and no beat is offered
+    then, so this mutant still needs a check of `fill_ready` against that rule in every cycle.
 - The DRC deck samples windows. The bank's layout is the same in runs 014 and 015 (its DEF and every GDS layer
   compared equal), and six draws cover 68 of its 108 windows (63%). Three draws of the top cover 206 of its 650
   windows (31.7%). Every draw passed, and no claim is made beyond the windows drawn.
@@ -135,6 +138,7 @@ with the outlines below. A later change needs a reason from a report, a review o
 | `views/` | the sensor's LEF and Liberty |
 | `signoff/` | sign-off configuration and locked limits |
 | `scripts/` | own checks (floorplan, flat timing, scan chains, cells, sensor, IR at the sensor, SDC read-back, DRC windows) and the CI and sign-off runners |
+| `formal/` | the pair of the bank and a mutant for the mutant proofs, its model writer and the proof tasks |
 | `tests/cases/` | bad inputs that each own check must reject |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, and short sign-off report excerpts |
@@ -143,7 +147,8 @@ with the outlines below. A later change needs a reason from a report, a review o
 
 Tools needed: the machine's synthesis, place-and-route, simulation and equivalence tools (see `tools/README.rst`),
 OpenROAD-flow-scripts with ASAP7, Verilator, Yosys, OpenROAD and OpenSTA, KLayout, ImageMagick (`convert`, for the
-picture), and the `signoff` command, which is the project's sign-off. `rumur` (Debian) runs the protocol models.
+picture), and the `signoff` command, which is the project's sign-off. `rumur` (Debian) runs the protocol models,
+and SymbiYosys with Yices and Z3 the mutant proofs.
 
 The test command, which CI runs:
 
@@ -165,3 +170,9 @@ Each written SDC must first read back in OpenSTA with the worst setup slack of t
 (`make sdc-readback`, and its bad case `make sdc-readback-cases`). `SIGNOFF_RECORD=1` records the sign-off figures.
 On a clean clone of commit 5a7052b it passed all 16 steps in 41 minutes on 15 cores (run 015).
 Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`, `make drc-draws`.
+
+    make formal-mutants
+
+proves the bank's surviving mutants equal to the original at every port and refutes its two bad cases, in about
+1.5 minutes (outside CI, run 016). `make formal-mutants-deep` adds a bad case that only a trace of 58 cycles
+refutes, in about 14 minutes.
