@@ -31,6 +31,7 @@ step floorplan make check-floorplan
 step random_start make random-start
 step bank_monitor make bench-monitor
 step bank_monitor_routed make bench-monitor-gate SIM_BANK_SYNTH=build/tl1_bank/final/tl1_bank.v
+step mutant_proofs make formal-mutants
 
 # OWN CHECKS ON BAD INPUTS
 step flat_timing_cases make flat-timing-cases
