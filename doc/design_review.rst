@@ -297,7 +297,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        stream block every other bank's beats and the L2's credits.
      - The longest hold is stated: about 70 cycles a line with an eviction,
        and only under a read in nearly every cycle of that bank.
-     - stated bound. The bench checks every beat's crossing edge against the rule and fails a beat that holds the buffer's head for more than 10 edges after the one ahead of it was written; the whole hold of a line (about 70 cycles) is not measured
+     - stated bound. The bench checks every beat's crossing edge against the rule, and the whole hold of every line that it follows exactly against the plan's bound (``FIGURE fill_hold_cycles`` 67 against 68 in ``+test=hit_behind_miss``)
    * - HR5
      - minor
      - A read of the line being replaced hits old data or misses depending on
@@ -382,6 +382,88 @@ edge (rows RV1 to RV10). Every fix is in the specification.
      - The order of versions is stated to be free without
        ``INVALIDATE_ALL``. No change to the hardware.
      - interface specification (Versions of a line seen by one port)
+
+Release 1.0 left four gaps open in its own list: DRC sampled on part of each
+die, three surviving mutants argued but not shown, five weaknesses of the
+testbench, and the outlines outside the locked limits. Each is a row below,
+with what closed it and the run that covers it. The outlines are now goals of
+both levels' locked limits, which sign-off's goals check holds (run 018).
+
+.. list-table:: Open items of release 1.0
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - gap
+     - fix
+     - covered by
+   * - RG1
+     - minor
+     - The DRC deck checks a share of the die's 10 um windows in each draw,
+       and release 1.0 drew 68 of the bank's 108 and 206 of the top's 650.
+     - Further draws on the release layouts with their own seeds, each
+       window named by its clip's content. The draws favour windows with many
+       shapes, so the last windows come slowly. Every draw passed.
+     - run 017 (``make drc-windows``; the share reached at each level is
+       given there)
+   * - RG2
+     - minor
+     - Sign-off's bank mutant 14, ``mode_q`` never captured, survived.
+     - Proved equal to the original at every bank output by k-induction
+       under the bank's input rules.
+     - run 016 (``make formal-mutants``, case ``mode_capture``)
+   * - RG3
+     - minor
+     - Sign-off's bank mutant 29, the LRU write at L dropped, survived.
+     - Proved equal likewise, and so is that write forced to the wrong way.
+     - run 016 (cases ``lru_write`` and ``lru_wrong``)
+   * - RG4
+     - minor
+     - The fill-beat count never advancing survived at the top:
+       ``fill_ready`` stays 1 after the fourth beat of a line, which no
+       top port shows while the L2 keeps its protocol.
+     - A monitor on the ports of every bank holds the ``fill_ready`` rule in
+       every cycle. Sign-off's bench may not reach inside the design, so the
+       monitor runs in our own simulator runs, and sign-off still counts the
+       mutant.
+     - ``make bench-cases`` (the held count fails the monitor), the proofs'
+       bad case ``crossed_stuck``
+   * - RG5
+     - minor
+     - The L2 model changed its data when an invalidate was taken at the
+       pins, so reads near it were allowed either content.
+     - The L2 model and the reference change at the end of the drain, cycle
+       D, and every read has one expected content.
+     - ``+test=config`` (reads at -4 to 8 cycles from an invalidate in every
+       bank), bad cases ``+bad=inval_at_accept`` and ``+bad=drain_early``
+   * - RG6
+     - minor
+     - The RTL bench ran from zero state only.
+     - Runs from random start states, every flop, latch and SRAM row drawn
+       from a logged seed.
+     - ``make random-start`` (CI and ``make signoff``), bad case
+       ``make random-start-cases``
+   * - RG7
+     - minor
+     - Return data and tag while ``retP_valid`` is low were unchecked.
+     - The interface specification states that they hold the last return,
+       except in cycle c+3 of a reset, and the bench checks every cycle.
+     - every bench run, bad case ``+test=reset +bad=reset_hold``
+   * - RG8
+     - minor
+     - The fill buffer's hold of a line was bounded per beat only.
+     - The hold is measured over the whole line and checked against the
+       bound of the plan (at most 68 cycles).
+     - every bench run; ``+test=hit_behind_miss`` prints ``FIGURE
+       fill_hold_cycles`` (67); bad case ``+fill_hold_less=1``
+   * - RG9
+     - minor
+     - No directed case put a hit one cycle ahead of a miss in the same set.
+     - A hit of the LRU way at offsets -2 to 2 from a miss in the same set in
+       every bank, with the victim buffer on and off, checked against the LRU
+       rule by later reads.
+     - ``+test=hit_behind_miss``, bad case ``+bad=lru_race``
 
 Protocol model counterexamples
 ==============================
