@@ -1131,6 +1131,12 @@ Every run checks these:
   into an empty skid buffer and not held behind its port's previous return
   takes exactly 6 + c + g + s cycles, at most one of them a guard cycle, and
   at most 9 when c + g + s is 3 or less,
+- the latency of every hit of a collision on an idle bank (reads of several
+  ports taken at one edge with nothing else of the bank outstanding), from a
+  replay of the round robin over its reads and every later read of that bank,
+  which may be granted between them. Where a grant in the replay hangs on a
+  reorder slot that a return frees in that cycle, the hit is left to the
+  latency rule, because the interface leaves that cycle open,
 - the return cycle of every read (three edges after the lookup that hit, or
   the cycle after its port's previous return), and a watchdog on progress,
 - the end of every drain: the bench finds cycle D from the SRAM pins and the
@@ -1280,6 +1286,10 @@ that the check behind it can fail.
      - the bench leaves out of the LRU rule a hit that looks up one edge ahead
        of the miss, so at offsets -1 and 0 it expects the wrong line kept,
        and that line's later read misses
+   * - ``+test=random +seed=6 +bad=collision_order``
+     - the bench replays the round robin of a collision on an idle bank
+       without the reads taken after its members, so a member that the
+       arbiter grants behind such a read returns later than it expects
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks

@@ -131,6 +131,7 @@ module tl1_tb;
     int unsigned epoch;           // L2 content when it was dispatched
     int unsigned order;
     int          want_latency;
+    bit          passed;          // a read taken later was granted ahead of it in its collision
   } item_t;
 
   typedef struct {
@@ -174,6 +175,17 @@ module tl1_tb;
     int          head;            // cycle X in which it reached the head, -1 while unknown
   } drain_t;
 
+  // Reads of several ports taken at one edge by an idle bank, and every read of that bank taken after them while
+  // one of them may still wait at its head
+  typedef struct {
+    bit          open;
+    int          from;            // cycle in which the members reach their heads
+    int          start;           // first port of the arbiter's order in that cycle
+    int unsigned members [$];
+    int unsigned reads [$];       // members first, then in order of acceptance
+    int unsigned behind [$];      // read of this list right ahead of each at its port, else 0
+  } collision_t;
+
   localparam int RING = 1024;
   localparam int PHASES = 7;
   localparam string PHASE_NAME [PHASES] = '{"eviction", "L2 wait", "fill beats", "fill beats with the buffer holding several",
@@ -216,6 +228,9 @@ module tl1_tb;
 
   // bank observation
   int          rr_next [4];
+  collision_t  collisions [4];
+  int          collision_timed;          // collision members whose exact latency was checked
+  int          collision_passed;         // of them, those granted behind a read taken later
   int          lookup_ring [4][RING];    // 0 none, 1 a dispatched read, 2 a replay
   int          dispatch_ring [4][RING];  // port whose read entered S1 at that edge, else -1
   bit          busy_ring [4][RING];      // miss work or parked reads in that cycle
@@ -344,6 +359,7 @@ module tl1_tb;
     outstanding_lines.delete();
     for (int b = 0; b < 4; b++) begin
       rr_next[b] = 0;
+      collisions[b].open = 0;
       guard_cycle[b] = -100;
       work[b].active = 0;
       work[b].waiting.delete();
@@ -388,6 +404,8 @@ module tl1_tb;
     alarm_arm = 0;
     alarm_cycles = 0;
     lookups_seen = 0;
+    collision_timed = 0;
+    collision_passed = 0;
     ret_quiet_cycles = 0;
     ret_cut_loads = 0;
     fill_held_max = 0;
@@ -621,6 +639,8 @@ module tl1_tb;
   // CONFIGURATION PACKETS AT THE HEAD OF PORT 0
   function automatic void set_head(int unsigned id, int cycle);
     items[id].head = (cycle > items[id].accepted) ? cycle : items[id].accepted;
+    if (!items[id].cfg && collisions[items[id].bank].open)
+      replay_collision(items[id].bank);
   endfunction
 
   function automatic void leave_head(int q, int edge_left);
@@ -1136,8 +1156,13 @@ module tl1_tb;
       hit = items[id].outcome == HIT;
     else
       hit = first >= 0 && edge_count == ((first + 3 > last_return[p] + 1) ? first + 3 : last_return[p] + 1);
-    if (items[id].want_latency != 0 && lat != items[id].want_latency)
-      fail($sformatf("port %0d read %0d to bank %0d: latency %0d, expected %0d", p, id, b, lat, items[id].want_latency));
+    if (items[id].want_latency != 0) begin
+      collision_timed++;
+      if (items[id].passed)
+        collision_passed++;
+      if (lat != items[id].want_latency)
+        fail($sformatf("port %0d read %0d to bank %0d: latency %0d, expected %0d", p, id, b, lat, items[id].want_latency));
+    end
 
     // latency rule
     ruled = hit && items[id].judged && items[id].head == items[id].accepted && last_return[p] + 1 <= first + 3;
@@ -1281,6 +1306,136 @@ module tl1_tb;
            && (edge_count + 1 <= reset_last + 2 || reset_left > 0);
   endfunction
 
+  // COLLISIONS ON AN IDLE BANK
+  // The members' latencies follow from the bank's round robin over every read that reaches the arbiter before the
+  // last member is granted, so a read of another port taken an edge or two later can be granted between them. The
+  // bench replays that arbitration from what the ports show, at every edge until the members have returned, and
+  // never from the bank's own grants.
+  function automatic void join_collision(int b, int unsigned id, int unsigned ahead, bit member);
+    bit done = 1;
+    foreach (collisions[b].members[i])
+      if (items.exists(collisions[b].members[i]) && items[collisions[b].members[i]].returned < 0)
+        done = 0;
+    if (done && !member) begin
+      collisions[b].open = 0;
+      return;
+    end
+    if (member)
+      collisions[b].members.push_back(id);
+    collisions[b].reads.push_back(id);
+    collisions[b].behind.push_back(in_collision(b, ahead) ? ahead : 0);
+  endfunction
+
+  function automatic bit in_collision(int b, int unsigned id);
+    foreach (collisions[b].reads[i])
+      if (collisions[b].reads[i] == id)
+        return 1;
+    return 0;
+  endfunction
+
+  // Reorder slots that port q holds in cycle x, with its reads of the collision as the replay granted them. A read
+  // holds its slot from its dispatch up to the cycle of its return, or a cycle longer with slack 1.
+  function automatic int replay_slots(int b, int q, int x, int granted [int unsigned], int slack);
+    int count = 0;
+    foreach (recent[q][i]) begin
+      int unsigned id = recent[q][i];
+      if (!items.exists(id))
+        continue;
+      if (in_collision(b, id)) begin
+        if (granted.exists(id) && granted[id] < x)
+          count++;
+      end else if (items[id].dispatched >= 0 && items[id].dispatched <= x
+                   && (items[id].returned < 0 || items[id].returned >= x + 1 - slack)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void replay_collision(int b);
+    int granted [int unsigned];
+    int start = collisions[b].start;
+    int left = collisions[b].members.size();
+    int last = collisions[b].from + 16;
+    bit open_slot = 0;
+
+    if (edge_count + 8 > last)
+      last = edge_count + 8;
+
+    // one grant a cycle, first in port order from the port after the last grant
+    for (int x = collisions[b].from; left > 0 && x < last; x++) begin
+      int winner = -1;
+
+      // stalls are known only up to this edge, and none is assumed after it
+      if (x - 1 <= edge_count && stalled(x))
+        continue;
+
+      for (int k = 0; k < 4 && winner < 0; k++) begin
+        int q = (start + k) % 4;
+        foreach (collisions[b].reads[i]) begin
+          int unsigned id = collisions[b].reads[i];
+          int unsigned ahead = collisions[b].behind[i];
+          int head;
+          bit member = i < collisions[b].members.size();
+          if (!items.exists(id) || items[id].port != q || granted.exists(id))
+            continue;
+          if (ahead != 0)
+            head = !granted.exists(ahead) ? -1 : (granted[ahead] + 1 > items[id].accepted) ? granted[ahead] + 1
+                                                                                             : items[id].accepted;
+          else
+            head = items[id].head;
+
+          // with +bad=collision_order the reads taken after the members are left out
+          if (head >= 0 && head <= x && (member || bad_case != "collision_order")) begin
+            if (replay_slots(b, q, x, granted, 1) < 8) begin
+              winner = q;
+              granted[id] = x;
+              if (member)
+                left--;
+            end else if (replay_slots(b, q, x, granted, 0) < 8) begin
+              open_slot = 1;
+            end
+          end
+          break;
+        end
+      end
+      if (winner >= 0)
+        start = (winner + 1) % 4;
+    end
+
+    // a grant in cycle x is a lookup at edge x+2 and a return in cycle x+5
+    foreach (collisions[b].members[i]) begin
+      int unsigned id = collisions[b].members[i];
+      if (!items.exists(id))
+        continue;
+      items[id].passed = 0;
+      items[id].want_latency = 0;
+
+      // When a returned read's reorder slot is free again is open by a cycle, so a grant that hangs on it is left
+      // to the latency rule.
+      if (open_slot)
+        continue;
+      if (!granted.exists(id)) begin
+        fail($sformatf("bench: read %0d of port %0d is never granted in the replay of its collision in bank %0d", id, items[id].port, b));
+        continue;
+      end
+      items[id].want_latency = granted[id] + 6 - items[id].accepted;
+      for (int j = collisions[b].members.size(); j < collisions[b].reads.size(); j++)
+        if (granted.exists(collisions[b].reads[j]) && granted[collisions[b].reads[j]] < granted[id])
+          items[id].passed = 1;
+    end
+  endfunction
+
+  // replayed at every edge, since stalls and returns that free a reorder slot change it
+  function automatic void follow_collision(int b);
+    foreach (collisions[b].members[i])
+      if (items.exists(collisions[b].members[i]) && items[collisions[b].members[i]].returned < 0) begin
+        replay_collision(b);
+        return;
+      end
+    collisions[b].open = 0;
+  endfunction
+
   // NORTH ACCEPTANCE
   function automatic item_t new_item(int p, packet_t pkt, int at);
     item_t it;
@@ -1308,6 +1463,7 @@ module tl1_tb;
     it.epoch = 0;
     it.order = 0;
     it.want_latency = 0;
+    it.passed = 0;
     return it;
   endfunction
 
@@ -1339,14 +1495,12 @@ module tl1_tb;
     note($sformatf("configuration %0d <= %0d", sel, value));
   endfunction
 
-  function automatic void accept_read(int p, packet_t pkt, int at, int position, bit group_exact);
+  function automatic void accept_read(int p, packet_t pkt, int at);
     item_t it = new_item(p, pkt, at);
     if (p == 0) begin
       port0_order++;
       it.order = port0_order;
     end
-    if (group_exact)
-      it.want_latency = 6 + position;
     items[pkt.id] = it;
     enter_skid(p, pkt.id);
     outstanding[p].push_back(pkt.id);
@@ -1451,7 +1605,7 @@ module tl1_tb;
       if (members.size() == 0)
         continue;
 
-      // a collision on an idle bank: latencies 6, 7, ... in round-robin order from rr_next
+      // a collision on an idle bank: hits, nothing else of the bank outstanding
       group_exact = members.size() > 1 && exact_bank(b) && !refc.banks[b].busy() && cfg_unconfirmed == 0
                     && !tl1_sim_pkg::sensor_alarm;
       foreach (members[i]) begin
@@ -1462,14 +1616,23 @@ module tl1_tb;
             if (items[outstanding[q][j]].bank == b)
               group_exact = 0;
       end
+      if (group_exact) begin
+        collisions[b].open = 1;
+        collisions[b].from = at;
+        collisions[b].start = rr_next[b];
+        collisions[b].members.delete();
+        collisions[b].reads.delete();
+        collisions[b].behind.delete();
+      end
       foreach (members[i]) begin
         int p = members[i];
-        int rank = 0;
-        foreach (members[j])
-          if ((members[j] - rr_next[b] + 4) % 4 < (p - rr_next[b] + 4) % 4)
-            rank++;
-        accept_read(p, current[p], at, rank, group_exact);
+        int unsigned ahead = (skid[p].size() > 0) ? skid[p][$] : 0;
+        accept_read(p, current[p], at);
+        if (collisions[b].open)
+          join_collision(b, current[p].id, ahead, group_exact);
       end
+      if (collisions[b].open)
+        replay_collision(b);
     end
     for (int i = 0; i < batch.size(); i++)
       if (current[batch[i]].cfg)
@@ -1746,6 +1909,9 @@ module tl1_tb;
       drive_l2();
       drive_pt();
       watch_drain();
+      for (int b = 0; b < 4; b++)
+        if (collisions[b].open)
+          follow_collision(b);
     end
     drive_misc();
 
@@ -3593,9 +3759,9 @@ module tl1_tb;
     if (returns_total > 0 && lookups_seen == 0)
       fail("the SRAM models reported no lookup");
     $display("FIGURE hit_latency_max_cycles %0d", covered_latency_max);
-    $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets",
+    $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets, %0d collision reads timed exactly (collision_timed), %0d of them granted behind a later read of another port (collision_passed)",
              returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
-             l2_requests, l2_beats, fill_held_max, pt_words, reset_count);
+             l2_requests, l2_beats, fill_held_max, pt_words, reset_count, collision_timed, collision_passed);
     $display("return registers held through %0d cycles with valid low, %0d resets loaded a dropped read", ret_quiet_cycles, ret_cut_loads);
     errors += int'(tl1_sim_pkg::monitor_errors);
     if (errors == 0)
