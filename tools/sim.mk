@@ -197,7 +197,8 @@ bench-monitor-gate: $(SIM_VT_FILES)
 # BENCH BAD CASES
 # The directed fill hold case reaches its bound exactly, so a bound one cycle lower must fail it. A bank whose
 # fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report. Its
-# RTL is a copy of the bank's sequencer made here with that count held.
+# RTL is a copy of the bank's sequencer made here with that count held. Seed 6 of the random run has a collision in
+# which a read taken later is granted between the members, so leaving such reads out of the replay must fail it.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
 BENCH_HELD_RTL := $(BENCH_CASES)/rtl/tl1_bank_miss.sv
 
@@ -211,6 +212,8 @@ bench-cases: $(SIM_VT_FILES)
 	$(call bench_sim,$(filter-out rtl/tl1_bank_miss.sv,$(SIM_TOP_RTL)) $(BENCH_HELD_RTL),\
 	  $(BENCH_CASES)/crossed_held,+test=victim)
 	$(call bench_fail,$(BENCH_CASES)/crossed_held,'with no fetch pending')
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/collision_order,+test=random +seed=6 +bad=collision_order)
+	$(call bench_fail,$(BENCH_CASES)/collision_order,': latency ')
 	@echo "bench-cases: every bad case failed as expected"
 
 # BAD CASES
