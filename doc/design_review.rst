@@ -386,7 +386,8 @@ edge (rows RV1 to RV10). Every fix is in the specification.
 Release 1.0 left four gaps open in its own list: DRC sampled on part of each
 die, three surviving mutants argued but not shown, five weaknesses of the
 testbench, and the outlines outside the locked limits. Each is a row below,
-with what closed it and the run that covers it. The outlines are now goals of
+with what closed it and the run that covers it, and so is a fault of the
+testbench that the random starts found. The outlines are now goals of
 both levels' locked limits, which sign-off's goals check holds (run 018).
 
 .. list-table:: Open items of release 1.0
@@ -464,6 +465,16 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        every bank, with the victim buffer on and off, checked against the LRU
        rule by later reads.
      - ``+test=hit_behind_miss``, bad case ``+bad=lru_race``
+   * - RG10
+     - minor
+     - Random starts showed that the exact latencies of a collision on an
+       idle bank left out reads of other ports taken an edge or two later,
+       which the round robin may grant between the members (``+test=random``
+       failed at seeds 6 and 11).
+     - The bench replays the round robin over the members and every later
+       read of that bank at each edge until the members have returned.
+     - ``+test=random`` at seeds 1 to 40, bad case ``+test=random +seed=6
+       +bad=collision_order`` (``make bench-cases``)
 
 Protocol model counterexamples
 ==============================

@@ -1,6 +1,7 @@
 name,figure,value
 tl1_bank,bench_alarm_stall_cycles,2
 tl1_bank,bench_cycles,3237
+tl1_bank,bench_fill_hold_cycles,67
 tl1_bank,bench_hit_behind_miss_cycles,9
 tl1_bank,bench_hit_latency_max_cycles,6
 tl1_bank,bench_hit_quads_per_cycle,4
@@ -22,6 +23,7 @@ tl1_bank,timed_endpoints,11012
 tl1_bank,wire_length_um,110235
 tl1_top,bench_alarm_stall_cycles,2
 tl1_top,bench_cycles,3237
+tl1_top,bench_fill_hold_cycles,67
 tl1_top,bench_hit_behind_miss_cycles,9
 tl1_top,bench_hit_latency_max_cycles,6
 tl1_top,bench_hit_quads_per_cycle,4

@@ -15,12 +15,12 @@ the sensor (`tl1_top`).
 
 ![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel](doc/layout_top.png)
 
-The picture is generated (`make picture`) from the routed top of run 015.
+The picture is generated (`make picture`) from the routed top of run 015, whose layout run 018 rebuilt unchanged.
 
 ## Targets and measured figures
 
-Every figure below comes from run 015, `make signoff` on a clean clone of commit 5a7052b with an empty `build/`,
-unless the row says otherwise.
+Every figure below comes from run 018, `make signoff` on a clean clone of commit 0567189 with an empty `build/`,
+unless the row says otherwise. Its layouts are equal to those of run 015 (release 1.0), and so is every figure.
 
 | target (statement of work) | required | measured |
 |---|---|---|
@@ -65,19 +65,20 @@ with each copy's extracted parasitics (`make flat-timing`).
 ## Sign-off state
 
 The design is **signed off**. Sign-off is the machine's `signoff` command, with its configurations in `signoff/`;
-only its SIGNOFF PASS counts. In run 015 both levels gave SIGNOFF PASS (bank 27 checks, top 29), every own check
-passed, and `runs/signoff.csv` was recorded from that run:
+only its SIGNOFF PASS counts. In run 018 both levels gave SIGNOFF PASS (bank 28 checks, top 29), with the
+outlines as goals of the locked limits, every own check passed, and `runs/signoff.csv` was recorded from that run:
 
-    SIGNOFF PASS tl1_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tl1_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tl1_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff: 16 passed, 0 failed
+    make signoff: 23 passed, 0 failed
 
-Release 1.0 is commit 5a7052b: `make signoff` ran on a clean clone of it on 2026-12-23 and 2026-12-24 (run 015),
-followed by `signoff run --release` on each level, which gave SIGNOFF PASS for `tl1_bank` (28 checks) and for
-`tl1_top` (30 checks) on 2026-12-24.
+Release 1.1 is commit 0567189: `make signoff` ran on a clean clone of it on 2026-12-24 (run 018), followed by
+`signoff run --release` on each level, which gave SIGNOFF PASS for `tl1_bank` (29 checks) and for `tl1_top`
+(30 checks). It holds the design of release 1.0 unchanged and adds the testbench checks, mutant proofs and DRC
+draws that the design review lists (Open items of release 1.0, runs 016 to 018). No ECO was made.
 
-Run 014, the same command on commit 543eabc, gave SIGNOFF PASS at both levels too and closed revision 2. Short
-excerpts of the reports are in `runs/excerpts/`, and the run records in `runs/`.
+Release 1.0 is commit 5a7052b (run 015, SIGNOFF PASS with `--release` at both levels), and run 014, on commit
+543eabc, closed revision 2. Short excerpts of the reports are in `runs/excerpts/`, and the run records in `runs/`.
 
 ## RTL freeze
 
@@ -127,12 +128,18 @@ with the outlines below. A later change needs a reason from a report, a review o
     applied), the bench takes the end of a drain from the first dispatch after it, so that cycle goes unchecked until
     the next reset;
   - random starts on the RTL cover `+test=random` and `+test=reset` at two seeds in CI (`make random-start`);
-    outside CI, seeds 1 to 12 of every run but the alarm run pass from random starts (`START_SEEDS`,
-    `START_TESTS`), except `+test=random` at seeds 6 and 11, which fail from a zero start as well (next item);
-  - the exact latencies that the bench predicts for reads of several ports taken at one edge by an idle bank leave
-    out a read of another port taken an edge or two later, which the round robin may grant between them, so
-    `+test=random` fails at `+seed=6` in Verilator and in the simulator of `tools/`, and at `+seed=11` in the
-    latter (a latency of 8 or 9 where 7 was predicted); the sign-off seeds 1 to 3 do not meet the case;
+    outside CI, seeds 1 to 12 of every run but the alarm run passed from random starts with the bench of commit
+    0c6203a, except `+test=random` at seeds 6 and 11 (next item), and after the fix `+test=random` and
+    `+test=reset` passed at seeds 1 to 12 (`START_SEEDS`, `START_TESTS`); the other runs were not repeated;
+  - the exact latencies of a collision (reads of several ports taken at one edge by an idle bank) now come from a
+    replay of the round robin that includes each later read of that bank, which may be granted between the
+    members. Before commit 541f485 the bench left those reads out, and `+test=random` failed at seeds 6 and 11.
+    It now passes at seeds 1 to 40 in Verilator and in the simulator of `tools/`, and `+bad=collision_order`
+    fails seed 6 (`make bench-cases`). Only 4 to 8 collisions in those 40 seeds had a later read granted between
+    the members. A member whose grant hangs on a reorder slot freed in the cycle of a return is left to the
+    latency rule, since the interface leaves that cycle open, and that case and a stall during a collision did not
+    occur in the 40 seeds, so neither path has run. The replay leaves out the admission count (R = 4 for a port
+    and bank) and the guard, on the reasoning, not tested, that neither can act before the last member is granted;
   - the bank monitor, which holds the bank's `fill_ready` rule at its ports, runs in our own simulator runs only.
 
 ## Layout of the repository
@@ -179,7 +186,8 @@ floorplan check. It ends with `make handoff`, which writes each level's GDS (the
 SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff/`, listed in the integration notes (Views).
 Each written SDC must first read back in OpenSTA with the worst setup slack of the project's constraints
 (`make sdc-readback`, and its bad case `make sdc-readback-cases`). `SIGNOFF_RECORD=1` records the sign-off figures.
-On a clean clone of commit 5a7052b it passed all 16 steps in 41 minutes on 15 cores (run 015).
+On a clean clone of commit 0567189 it passed all 23 steps in 46 minutes on 15 cores, with other runs beside it
+(run 018).
 Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`, `make drc-draws`.
 
     make formal-mutants
