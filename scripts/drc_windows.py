@@ -87,6 +87,7 @@ def main():
     options = parser.parse_args()
     seen = {}
     total = None
+    added = []
     for folder in options.folders:
         ran, die = die_windows(folder)
         found = windows(folder)
@@ -105,6 +106,7 @@ def main():
         for key, place, path in found:
             entry = seen.setdefault(key, {"place": place, "first": path, "draws": 0})
             entry["draws"] += 1
+        added.append(new)
         print(f"{folder}: {ran} of {die} windows, {new} not in the folders before it, {len(seen)} together")
 
     # DRAWS BY SHAPE COUNT
@@ -115,6 +117,15 @@ def main():
         if counts:
             print(f"windows of {low} to {high} shapes: {len(counts)} drawn, {statistics.mean(counts):.1f} times "
                   f"in {draws} draws on average")
+
+    # HOW OFTEN EACH WINDOW WAS DRAWN
+    counts = [entry["draws"] for entry in seen.values()]
+    print(f"drawn in every draw: {counts.count(draws)} windows; in more than half: "
+          f"{sum(1 for count in counts if count > draws / 2)}; once: {counts.count(1)}; twice: {counts.count(2)}")
+    last = min(10, draws - 1)
+    if last > 0:
+        before = len(seen) - sum(added[-last:])
+        print(f"the last {last} draws added {sum(added[-last:])} windows, with {total - before} not drawn before them")
 
     if options.table:
         with open(options.table, "w", newline="") as handle:
