@@ -9,10 +9,11 @@ first written, with its fix in the specification and the run or check that
 covers it now (Design review of the implementation plan). Testbench runs
 are named by their plusarg, and the protocol models by their fault switch.
 
-Every testbench run and own check named below passed on the release layout
-(run 015, commit 5a7052b), and under ``make model`` on that commit every
-protocol model passed and every fault switch gave its counterexample. Rows
-covered by a stated bound or a named run say so.
+Every testbench run and own check named below passed on the layout of
+release 1.1 (run 018, commit 0567189), which is that of release 1.0. Under
+``make model`` on commit 5a7052b (run 015) every protocol model passed and
+every fault switch gave its counterexample, and the models have not changed
+since. Rows covered by a stated bound or a named run say so.
 
 .. list-table:: Review of the implementation plan
    :header-rows: 1
@@ -405,9 +406,10 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        and release 1.0 drew 68 of the bank's 108 and 206 of the top's 650.
      - Further draws on the release layouts with their own seeds, each
        window named by its clip's content. The draws favour windows with many
-       shapes, so the last windows come slowly. Every draw passed.
-     - run 017 (``make drc-windows``; the share reached at each level is
-       given there)
+       shapes, so the last windows come slowly. Every draw passed. The bank
+       reached 107 of 108 windows in 75 draws and the top 327 of 650 in 11,
+       and the other windows stay unchecked.
+     - run 017 (``scripts/drc_windows.py`` on each level's draws)
    * - RG2
      - minor
      - Sign-off's bank mutant 14, ``mode_q`` never captured, survived.
@@ -473,7 +475,8 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        failed at seeds 6 and 11).
      - The bench replays the round robin over the members and every later
        read of that bank at each edge until the members have returned.
-     - ``+test=random`` at seeds 1 to 40, bad case ``+test=random +seed=6
+     - ``+test=random`` at seeds 1 to 40 in both simulators (run outside
+       ``make signoff`` on commit 541f485), bad case ``+test=random +seed=6
        +bad=collision_order`` (``make bench-cases``)
 
 Protocol model counterexamples

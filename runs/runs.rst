@@ -221,3 +221,43 @@ die area in um2.
      - -
      - -
      - :doc:`016_mutant_proofs`
+   * - 017
+     - tl1_bank
+     - more sampled DRC draws on the release layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,102
+     - :doc:`017_drc_draws`
+   * - 017
+     - tl1_top
+     - more sampled DRC draws on the release layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,442
+     - :doc:`017_drc_draws`
+   * - 018
+     - tl1_bank
+     - full sign-off from a clean clone, SIGNOFF PASS, release 1.1
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`018_release_1_1`
+   * - 018
+     - tl1_top
+     - full sign-off from a clean clone, SIGNOFF PASS, release 1.1
+     - +58.9
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`018_release_1_1`

@@ -42,7 +42,7 @@ unless the row says otherwise. Its layouts are equal to those of run 015 (releas
 | hit latency | at most 9 cycles | 6 uncontended; every hit that the latency rule covers within 9 in every bench run |
 | hit behind another port's miss in the same bank | at most 9 cycles | 9 (over hits of other ports in every phase of miss work) |
 | sustained hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 |
-| DRC, LVS | no class of error beyond a stock block's | none judged at either level (DRC on 63% of the bank's windows and 31.7% of the top's) |
+| DRC, LVS | no class of error beyond a stock block's | none judged at either level (DRC on 107 of the bank's 108 windows and 327 of the top's 650, run 017) |
 | victim buffer | 16 entries, 8 to 32 accepted | 32 |
 | bank cells | about 22,000 | 7,979 (not met, see Open items) |
 | spine cells | about 13,000 | 22,882 (not met, see Open items) |
@@ -82,7 +82,7 @@ Release 1.0 is commit 5a7052b (run 015, SIGNOFF PASS with `--release` at both le
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 9a15049 (revision 2, hits under a miss), the RTL of runs 013 to 015,
+The RTL is frozen as it stands since commit 9a15049 (revision 2, hits under a miss), the RTL of runs 013 to 018,
 with the outlines below. A later change needs a reason from a report, a review or a failing test.
 
 | level | die (width x height, area) | core (width x height, area) | utilization |
@@ -110,9 +110,11 @@ with the outlines below. A later change needs a reason from a report, a review o
   after the edge at which the reset ends, while the alarm register is still reset at that edge. Verilator passes it,
   and the design does what the specification asks, but the RTL is frozen, so the assertion waits for the next RTL
   change and our monitor runs leave that run out (`tools/README.rst`).
-- The DRC deck samples windows. The bank's layout is the same in runs 014 and 015 (its DEF and every GDS layer
-  compared equal), and six draws cover 68 of its 108 windows (63%). Three draws of the top cover 206 of its 650
-  windows (31.7%). Every draw passed, and no claim is made beyond the windows drawn.
+- The DRC deck samples windows. On the release layouts, 75 draws of the bank cover 107 of its 108 windows (99.1%)
+  and 11 draws of the top 327 of its 650 (50.3%), every draw passing with no judged marker (run 017). The draws
+  favour windows with many shapes, so sparse windows, such as those over the SRAMs, come at a few percent a draw:
+  the bank's last 17 draws added none, and the top's last ones 12 to 17 each. No claim is made beyond the windows
+  drawn.
 - Margins: the top's static drop of 1.81% leaves 0.19% to its 2.0%, and rests on the bump map that we assume
   (integration notes). The bank's FF hold is +7.0 ps alone, on shift and fill inputs with an input delay of 0 ps,
   and +10.0 ps in flat timing.
@@ -174,8 +176,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on both leve
 start states and with the bank monitor (`make random-start`, `make bench-monitor`, also on the bank's synthesized
 netlist) with their bad cases, the bank through global placement, the equivalence proof of the bank's synthesized
 and placed netlists against the RTL, `signoff run --early` on both levels, and the floorplan check with its bad
-cases. It took 7 minutes on a clean clone of commit 5a7052b, before the random starts and the bank monitor, which
-add about a minute.
+cases. With an empty home folder it passed all 12 steps in 9 minutes on a clean clone of commit 0286182, with DRC
+draws running beside it.
 
     make signoff
 
