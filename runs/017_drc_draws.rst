@@ -46,9 +46,10 @@ draw, so it may need many more draws, and no claim is made for it.
 
 The top shows the same bias at a larger scale: 33 windows were drawn in every one of its 11 draws and 115 in more
 than half, while 140 were drawn only once. The first draw after sign-off's own added 47 windows and the later ones
-12 to 22 each, so the remaining 323 windows, most of them sparse (over the banks' SRAMs, the sensor and the
-channels), would take many more draws of about 27 minutes each. The top stopped at 50.3%, when the session's time
-for draws ran out.
+12 to 29 each. Only 72 of the windows drawn have fewer than 100,000 shapes, and each of them was drawn 1.1 to 1.2
+times on average, so the remaining 323 windows, among them the sparse ones over the banks' SRAMs, the sensor and
+the channels, would take many more draws of about 27 minutes each. The top stopped at 50.3%, when the time set
+aside for draws ran out.
 
 The clips keep whole every shape that crosses a window's edge, so the place that ``drc_windows.py`` gives a window
 is an estimate, and the undrawn windows cannot be listed by place. The command was not changed or worked round.
