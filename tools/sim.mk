@@ -166,9 +166,11 @@ random-start-cases: $(SIM_VT_FILES)
 # a netlist with the same ports. The alarm run is left out because the simulator fails the RTL's own assertion
 # stall_follows_alarm (tl1_alarm) at the release of a reset taken while the sensor's alarm stands: its disable iff
 # reads the centre region's reset after the edge, as the standard has it, while the alarm register is still being
-# reset. Sign-off's Verilator runs pass it. The RTL is frozen, so the run waits for that assertion to be mended.
+# reset. Sign-off's Verilator runs pass it. The RTL is frozen, so release 1.1's runs keep it out; revision 3's patch
+replaces the assertion, and eco-bench-monitor (tools/eco.mk) runs the alarm run on the patched copy.
 MONITOR_SKIP ?= +test=alarm
 MONITOR_OUT ?= $(SIM_BUILD)/bank_monitor
+MONITOR_DESIGN ?= designs/tl1_top.json
 MONITOR_GATE_OUT ?= $(SIM_BUILD)/bank_monitor_gate
 MONITOR_GATE_TESTS ?= victim hit_behind_miss reset
 SIM_BANK_SYNTH ?= build/tl1_bank/synth/tl1_bank.v
@@ -181,7 +183,7 @@ run_folder = $(subst +,,$(subst =,-,$(subst $(comma),.,$(1))))
 
 bench-monitor: $(SIM_VT_FILES)
 	rm -rf $(MONITOR_OUT)
-	$(foreach run,$(filter-out $(MONITOR_SKIP),$(call bench_runs,designs/tl1_top.json)),\
+	$(foreach run,$(filter-out $(MONITOR_SKIP),$(call bench_runs,$(MONITOR_DESIGN))),\
 	  $(call bench_sim,$(SIM_TOP_RTL),$(MONITOR_OUT)/$(call run_folder,$(run)),$(subst $(comma), ,$(run)))$(newline)\
 	  $(call bench_pass,$(MONITOR_OUT)/$(call run_folder,$(run)))$(newline))
 	@echo "bench-monitor: every run but $(MONITOR_SKIP) passed with the bank monitor"

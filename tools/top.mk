@@ -199,17 +199,19 @@ $(TOP_SDC_DIR)/tl1_top.%.sdc: $(TOP_FINAL)/tl1_top.def $(TOP_SDC_DIR)/inputs.sha
 
 top-sdc: $(TOP_SDC_DIR)/tl1_top.func.sdc $(TOP_SDC_DIR)/tl1_top.shift.sdc
 
-# The written constraints go out only once each has been read back against the project's own (sdc-readback).
-HANDOFF_SDC = $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(level).$(mode).sdc))
+# The top that goes out is the ECO's (revision 3) in build/eco; release 1.1's stays in build/tl1_top. The written
+# constraints go out only once each has been read back against the project's own (sdc-readback).
+HANDOFF_TOP := build/eco
+HANDOFF_SDC = $(foreach mode,func shift,build/tl1_bank/sdc/tl1_bank.$(mode).sdc $(HANDOFF_TOP)/sdc/tl1_top.$(mode).sdc)
 
-handoff: $(TOP_FINAL)/views/tl1_top.lef $(BANK_VIEWS)/tl1_bank.lef $(BANK_FINAL)/tl1_bank.def sdc-readback
+handoff: $(HANDOFF_TOP)/final/views/tl1_top.lef $(BANK_VIEWS)/tl1_bank.lef $(BANK_FINAL)/tl1_bank.def sdc-readback
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/tl1_top.gds $(BANK_FINAL)/tl1_bank.gds $(HANDOFF)/gds/
-	cp $(TOP_FINAL)/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(BANK_VIEWS)/tl1_bank.lef $(HANDOFF)/lef/
-	cp $(TOP_FINAL)/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(BANK_VIEWS)/tl1_bank_*.lib $(HANDOFF)/lib/
-	cp $(TOP_FINAL)/tl1_top.v $(BANK_FINAL)/tl1_bank.v $(HANDOFF)/netlist/
-	cp $(TOP_FINAL)/tl1_top.spef $(HANDOFF)/spef/
+	cp $(HANDOFF_TOP)/final/tl1_top.gds $(BANK_FINAL)/tl1_bank.gds $(HANDOFF)/gds/
+	cp $(HANDOFF_TOP)/final/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(BANK_VIEWS)/tl1_bank.lef $(HANDOFF)/lef/
+	cp $(HANDOFF_TOP)/final/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(BANK_VIEWS)/tl1_bank_*.lib $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP)/final/tl1_top.v $(BANK_FINAL)/tl1_bank.v $(HANDOFF)/netlist/
+	cp $(HANDOFF_TOP)/final/tl1_top.spef $(HANDOFF)/spef/
 	cp build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef $(HANDOFF)/spef/tl1_bank.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
