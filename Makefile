@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/eco.mk
 include formal/formal.mk
 
 # The own checks read the platform from the flow's folder.
@@ -68,14 +69,16 @@ FLAT_BANK_DIR ?= build/signoff/tl1_bank
 FLAT_TIMING = FLAT_TOP_DIR=$(CURDIR)/$(FLAT_TOP_DIR) FLAT_BANK_DIR=$(CURDIR)/$(FLAT_BANK_DIR) \
   sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
+FLAT_OUT ?= build/flat
+
 flat-timing:
-	mkdir -p build/flat
+	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/build/flat/$$mode.$$corner.rpt \
-	    $(FLAT_TIMING) > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|result|clock|tns) ' build/flat/$$mode.$$corner.log || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$$mode.$$corner.rpt \
+	    $(FLAT_TIMING) > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|result|clock|tns) ' $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -101,34 +104,37 @@ readback_libs.tl1_bank = $(READBACK_CELLS) \
 readback_libs.tl1_top = $(READBACK_CELLS) build/tl1_bank/views/tl1_bank_ss.lib views/tl1_sensor_ss.lib
 # The bank's timing views have no rule of their own, so the top's read-back waits for their LEF.
 readback_views.tl1_top = build/tl1_bank/views/tl1_bank.lef
-readback_spef.tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
-readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
+readback_spef.build/tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
+readback_spef.build/tl1_top = build/tl1_top/final/tl1_top.spef
+readback_spef.build/eco = build/eco/final/tl1_top.spef
 
-# $(1) is the level. The project's constraints give the reference slack of each mode, the written file is then judged.
+# $(1) is the level and $(2) its build folder, which holds the ECO's top as well. The project's constraints give the
+# reference slack of each mode, the written file is then judged.
 define readback_rules
-build/$(1)/sdc/readback.sha: FORCE
+$(2)/sdc/readback.sha: FORCE
 	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
 
-build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
+$(2)/sdc/%.reference: $(2)/sdc/readback.sha $(2)/final/$(1).def \
   $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
 	@echo "reference slack of $(1) $$*: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=$(2)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(2)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$@ $$(READBACK) > $$@.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$@.log; exit 1; }
 	grep '^slack ' $$@.log
 
-build/$(1)/sdc/%.pass: build/$(1)/sdc/$(1).%.sdc build/$(1)/sdc/%.reference
+$(2)/sdc/%.pass: $(2)/sdc/$(1).%.sdc $(2)/sdc/%.reference
 	rm -f $$@
 	@echo "read-back of $$<: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
-	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=build/$(1)/sdc/$$*.reference READBACK_SDC=$$< \
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=$(2)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(2)) \
+	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$(2)/sdc/$$*.reference READBACK_SDC=$$< \
 	  $$(READBACK) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 	grep -E '^(slack|PASS) ' $$@.log
 	touch $$@
 endef
-$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level))))
+$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level),build/$(level))))
+$(eval $(call readback_rules,tl1_top,build/eco))
 
-READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(mode).pass))
+READBACK_PASSES := $(foreach folder,build/tl1_bank build/tl1_top build/eco,$(foreach mode,func shift,$(folder)/sdc/$(mode).pass))
 .SECONDARY: $(READBACK_PASSES:.pass=.reference)
 
 sdc-readback: $(READBACK_PASSES)

@@ -10,6 +10,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("figure")
     parser.add_argument("limit", type=float)
+    parser.add_argument("--min", type=float, help="the figure must also be at least this")
     arguments = parser.parse_args()
 
     try:
@@ -29,6 +30,8 @@ def main():
         problems.append(f"{len(values)} FIGURE lines")
     elif values[0] > arguments.limit:
         problems.append(f"{values[0]:g} is above the limit of {arguments.limit:g}")
+    elif arguments.min is not None and values[0] < arguments.min:
+        problems.append(f"{values[0]:g} is below the least of {arguments.min:g}")
     if verdict != "BENCH PASS":
         problems.append(f"the bench ended with {verdict}")
     for line in errors[:5]:

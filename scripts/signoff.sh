@@ -42,7 +42,22 @@ step random_start_cases make random-start-cases
 step bench_cases make bench-cases
 step drc_windows_cases make drc-windows-cases
 
+# ECO
+# Revision 3 on release 1.1's routed top, its own sign-off and the same checks on its layout and patched bench
+step eco_layout make eco-layout
+step eco_signoff signoff run signoff/tl1_top_eco.toml -j "$SIGNOFF_CORES" $record
+step eco_flat_timing make eco-flat-timing
+step eco_scan make eco-scan
+step eco_reset_four_state make eco-reset
+step eco_alarm_gate_level make eco-alarm-gatesim
+step eco_targets make eco-targets
+step eco_floorplan make eco-floorplan
+step eco_bench_monitor make eco-bench-monitor
+step eco_random_start make eco-random-start
+step eco_bench_cases make eco-bench-cases
+
 # HAND-OFF
+# The ECO's top with release 1.1's bank
 step handoff make handoff
 
 summary "make signoff"
