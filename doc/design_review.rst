@@ -479,6 +479,101 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        ``make signoff`` on commit 541f485), bad case ``+test=random +seed=6
        +bad=collision_order`` (``make bench-cases``)
 
+Revision 3 (the alarm hold) changes the function of ``tl1_alarm`` and is
+built as an ECO on release 1.1's routed top. It was worked through case by
+case against the statement of work and the new rule (Sintra-TL1
+specification, Alarm hold) before its RTL, and each row below names the test
+or run that covers it (runs 019 and 020).
+
+.. list-table:: Review of revision 3
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV3-1
+     - serious
+     - The hold may be counted from the register's fall or from the sensor's,
+       which puts the resume one edge apart.
+     - The rule is written on the alarm register: an alarm that falls at edge
+       j resumes dispatch from edge j+18, provided that the register is 0
+       again at j+17.
+     - ``+test=alarm`` on the RTL and on the routed ECO netlist (pulses of one
+       and of many cycles, ``FIGURE alarm_hold_cycles`` 16, goal exactly 16);
+       ``make eco-bench-cases``: holds of 15 and 17 fail
+   * - RV3-2
+     - serious
+     - A hold restarted by every raise would never end under a chattering
+       alarm, and no read would pass.
+     - A raise during a hold stops dispatch by the onset rule but does not
+       restart the hold; only a fall with no hold running starts one.
+     - ``+test=alarm_chatter`` (periods 2 to 20 and phases, dispatch
+       checked at every edge, an ``ALARM_LEVEL`` packet behind a read at port
+       0's head consumed after the first hold that ends low, an alarm high at
+       the end of every hold recovered by reset); each part runs at the end
+       of ``+test=alarm`` in sign-off's bench
+   * - RV3-3
+     - serious
+     - A reset taken while the alarm stands, or inside a hold, could leave a
+       count or an assertion running into the first cycles after reset.
+     - The count resets with the alarm register, the sensor's alarm at reset
+       edges is ignored, and the assertions are written on the register and
+       the count and start at the first edge out of reset.
+     - ``+test=alarm_reset`` (level 0 with droop 40, resets at offsets inside a
+       hold) in both simulators with the bank monitor; ``make eco-reset``
+   * - RV3-4
+     - serious
+     - The ECO's windows lie beside the sensor, where sparse windows are
+       seldom drawn by the sampled DRC.
+     - The 10 um windows that hold a changed cell or a rerouted net are named,
+       and further seeds are drawn until each is drawn.
+     - run 019 (DRC draws of the ECO layout)
+   * - RV3-5
+     - minor
+     - A raise soon after a fall meets the hold at every offset.
+     - None needed beyond the rule.
+     - ``+test=alarm_raise`` (a raise at every offset 1 to 17 edges after a
+       fall, dispatch checked at every edge)
+   * - RV3-6
+     - minor
+     - An invalidate drain and a hold both stop dispatch and may end in either
+       order.
+     - Each stops dispatch on its own.
+     - ``+test=alarm_packets`` (an invalidate during a hold, both orders of
+       ending)
+   * - RV3-7
+     - minor
+     - ``stall_ends_with_alarm`` contradicts the hold, and the bench's resume
+       check, stall lookback and collision replay assume release 1.1's stall.
+     - The assertions are replaced, and the bench follows the hold state.
+     - the patched bench in every run; ``make eco-random-start``
+       (``+test=random`` and ``+test=reset`` from random starts)
+   * - RV3-8
+     - minor
+     - Removed fill, antenna diodes, hold buffers for the new scan hops and
+       the new clock sinks must each be allowed by the frozen check for a
+       reason.
+     - The new flops are the only changes that the frozen check counts (clock
+       tree), and they are under ``except``; no diode or hold buffer was
+       needed; the new cells join the alarm region's group.
+     - sign-off's frozen check (run 020)
+   * - RV3-9
+     - minor
+     - The alarm run was left out of the monitor runs because of an
+       assertion that fails at reset release in the project's simulator.
+     - ``stall_follows_alarm`` is replaced in the patch, and the alarm run
+       joins the monitor runs of the patched copy; the frozen targets stay.
+     - ``make eco-bench-monitor``
+   * - RV3-10
+     - minor
+     - The new flops must shift in mode ``shift``, and chain lengths change.
+     - They are stitched behind the alarm register on chain 21 (737 flops),
+       and functional mode is entered through reset after test.
+     - ``make eco-scan`` (every chain); integration notes (Scan)
+
 Protocol model counterexamples
 ==============================
 

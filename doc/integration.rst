@@ -17,6 +17,13 @@ checkout, and makes the layout targets that they come from first. None of
 them is committed. Entries marked estimate rest on figures that the layout
 did not produce.
 
+The top that goes out is revision 3, the ECO on release 1.1's routed top
+(Sintra-TL1 specification, ECO), with release 1.1's bank. Its files come from
+``build/eco/final`` and ``build/eco/sdc``, and the steps named ``top-*``
+below are then ``eco-layout``, ``eco-abstract`` and ``eco-sdc``. Release
+1.1's top stays buildable (``make top-final``) and differs only in the alarm
+hold and the 6 flops of chain 21.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 17 53
@@ -391,9 +398,13 @@ Scan
 
 The block has 26 scan chains, four in each bank and ten in the spine, as
 stitched after global placement. A bank chain holds 599 or 600 flops and a
-spine chain 731, through ports ``scan_in[25:0]``, ``scan_out[25:0]`` and
+spine chain 731, except chain 21, which holds 737 in revision 3 because the
+ECO stitched the alarm hold's 6 flops behind the alarm register, through ports ``scan_in[25:0]``, ``scan_out[25:0]`` and
 ``scan_en``. Each chain inverts or not as the stitch leaves it, and the scan
 shift simulation states which (Sintra-TL1 run records). Bits 4b+3 to 4b of ``scan_in`` and
 ``scan_out`` belong to bank b, and bits 16 to 25 to the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
-period. In normal operation ``scan_en`` must be 0.
+period. In normal operation ``scan_en`` must be 0, and functional mode is
+entered after test through a reset of at least 2 cycles, which clears the
+alarm register, the hold count and the stall flop with every other control
+register.

@@ -595,14 +595,25 @@ The alarm against traffic
 -------------------------
 
 If the sensor raises its alarm at edge k, no read is dispatched to any bank at
-edge k+2 or later until the alarm falls. Reads dispatched up to edge k+1
-complete, with their misses, L2 requests, fills and credits. ``reqP_ready`` is
-not affected and falls only when a port's skid buffer is full. Configuration
-packets at the head of port 0 are still consumed. If the sensor's alarm falls
-at edge j, dispatch resumes from edge j+2. The testbench measures the stall as
-``FIGURE alarm_stall_cycles``, at most 2. A read at the head of port 0 holds
-the packets behind it, so a level at which the alarm never clears is
-recovered only by reset.
+edge k+2 or later. Reads dispatched up to edge k+1 complete, with their
+misses, L2 requests, fills and credits. ``reqP_ready`` is not affected and
+falls only when a port's skid buffer is full. Configuration packets at the
+head of port 0 are still consumed. The testbench measures the onset as
+``FIGURE alarm_stall_cycles``, at most 2.
+
+From revision 3 on, the stall is held after the alarm falls (Sintra-TL1
+specification, Alarm hold, which gives the rule edge by edge). If the alarm
+falls at edge j and is still low at edge j+16, dispatch resumes from edge
+j+18; in release 1.1 it resumed from j+2. The testbench measures the
+difference as ``FIGURE alarm_hold_cycles``, exactly 16. An alarm raised again
+during a hold stops dispatch by the onset rule but does not restart the hold,
+so a chattering alarm still lets reads through after each hold that ends with
+the alarm low, and dispatch restarts at most once in 18 edges. Configuration
+packets at the head of port 0 are consumed during a hold as well. An alarm
+that is high at the end of every hold stops dispatch for good. A read at the
+head of port 0 holds the packets behind it, so a level at which the alarm
+never clears is recovered only by reset. After reset the first read is
+dispatched at the edge that Reset gives, whatever the alarm did before.
 
 Reset in mid-traffic
 --------------------

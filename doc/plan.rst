@@ -145,7 +145,9 @@ limit of 45,000. It contains:
   them at once or after a drain, and drives the configuration of the banks and
   the sensor (Sintra-TL1 interface specification, Configuration).
 - ``tl1_alarm`` registers the sensor's alarm next to the sensor and drives the
-  dispatch stall. It contains the assertions of the 2-cycle stall.
+  dispatch stall from a flop. From revision 3 on it also holds the stall for
+  16 edges after each fall of the alarm (Alarm hold). It contains the
+  assertions of the stall and the hold.
 - ``tl1_passthru`` holds the two stages of the pass-through bus. Stage 1 data
   is loaded when ``pt_in_valid`` is 1 and stage 2 data when stage 1's valid is
   1, both through clock gates. The two valid flops have no enable and no
@@ -619,12 +621,54 @@ clamped to 0 to 63, and the testbench sets the droop through that package
 variable.
 
 If the sensor raises ``alarm`` at edge k, ``tl1_alarm`` holds it from edge
-k+1 and no request is dispatched to any bank from edge k+2 until it falls.
-Requests already dispatched complete. North ready is not gated by the alarm
-and falls only when the skid buffers fill, and configuration packets are still
-consumed. A level so sensitive that the alarm never clears can hold a read at
-the head of port 0 ahead of the packet that would fix it, and that case is
-recovered by reset.
+k+1 and no request is dispatched to any bank from edge k+2. Requests already
+dispatched complete. North ready is not gated by the alarm and falls only when
+the skid buffers fill, and configuration packets are still consumed. In
+release 1.1 dispatch resumes two edges after the alarm falls, so an alarm that
+chatters around its level stops and restarts all four banks every cycle or
+two, and each restart is a current step at the sensor's supply. Revision 3
+holds the stall after each fall.
+
+Alarm hold
+----------
+
+Revision 3 changes ``tl1_alarm`` alone. Let s(e) be the sensor's ``alarm``
+after edge e. The alarm register ``alarm_q`` takes r(e) = s(e-1), the hold
+count ``hold_q`` (0 to 16) takes h(e), and the stall flop ``stall_q``, whose
+output is ``alarm_stall``, takes st(e). At every edge at which the centre
+region's reset is asserted, r, h and st are 0, so the sensor's alarm at those
+edges is ignored. At every other edge:
+
+- h(e) = h(e-1) - 1 if h(e-1) is not 0,
+- h(e) = 16 if h(e-1) is 0, r(e-1) = 1 and r(e) = 0 (the register falls and
+  no hold runs),
+- h(e) = 0 otherwise,
+- st(e) = 1 if r(e) = 1 or h(e) is not 0.
+
+No read is dispatched to any bank at edge e if st(e-1) = 1, and the
+configuration drain stops dispatch on its own as before. As the ports see it:
+
+- The onset is unchanged. An alarm raised at edge k stops dispatch from edge
+  k+2 (``FIGURE alarm_stall_cycles``, at most 2).
+- An alarm that falls at edge j lets dispatch resume from edge j+18, where
+  release 1.1 resumed at j+2, provided that the register is 0 again at j+17,
+  that is s(j+16) = 0. The testbench prints ``FIGURE alarm_hold_cycles``, the
+  resume edge less j+2, which must be exactly 16.
+- A raise during a hold stops dispatch by the onset rule but does not restart
+  the hold. A fall at an edge where the count is still not 0, the last edge of
+  a hold included, starts no hold. If the register is 1 when the hold ends,
+  dispatch waits for its fall, which starts the next hold.
+- An alarm that is high at the end of every hold stops dispatch for good, and
+  only reset recovers it. A level so sensitive that the alarm never clears can
+  hold a read at the head of port 0 ahead of the packet that would fix it.
+- Configuration packets at the head of port 0 are consumed during a hold, and
+  the first dispatch after reset comes at the edge that the interface
+  specification gives (Reset).
+
+``alarm_stall`` stays a flop output with the same sinks, so no dispatch path
+gains a logic level. The flops ``hold_q`` and ``stall_q`` are scan flops on
+chain 21 behind ``alarm_q``. Ports, pins, the banks and the floorplan are
+unchanged. Revision 3 is built as an ECO on release 1.1's routed top (ECO).
 
 Reset
 =====
@@ -1089,6 +1133,74 @@ arrival at that copy's registers, which must be at most 500 ps for inputs and
      - 179.5 ps (at most 250)
      - +39.5 ps (flat slack less 70.5 ps)
 
+ECO
+===
+
+Revision 3 is made as a functional ECO on release 1.1's routed top, so that
+release 1.1's RTL, tests and scripts stay as they are and ``make`` still
+rebuilds its database. The bank is release 1.1's, untouched.
+
+- ``eco/revision3.patch`` holds every source change of revision 3: the RTL of
+  ``tl1_alarm`` with its assertions, the testbench and the bench runs of the
+  design file. ``make eco-src`` copies ``rtl``, ``tb``, ``model`` and
+  ``designs`` to ``build/eco/src`` and applies it there.
+- ``make eco-synth`` synthesizes the patched RTL with release 1.1's script,
+  libraries and settings. Its netlist is the reference of the ECO's
+  equivalence check.
+- ``make eco-patch`` (``scripts/eco_cone.py``) compares the new netlist with
+  release 1.1's. Registers of ``u_alarm`` that are new, or whose next-state
+  cone differs in structure, are copied with their whole fan-in cone, which
+  ends on registers, the sensor's pin and ports. A released register whose
+  loads outside ``u_alarm`` pass to a new register is paired with it, with as
+  many loads on each side. For revision 3 that gives 6 new registers, 20
+  gates, ``alarm_q`` unchanged, and ``stall_q`` taking over the 4 loads of
+  ``alarm_q``.
+- ``make eco-layout`` (``flow/top/eco.tcl``) edits release 1.1's
+  ``6_final.odb``. ``alarm_q`` moves to a new net, and ``stall_q`` drives the
+  old one, so the stall keeps its buffers, sinks and scan hop. Each cone input
+  is taken from the copy of its driver's net, through buffers, nearest the
+  alarm region. The flops become the kit's scan twins, stitched behind
+  ``alarm_q`` on its clock leaf and scan enable. The fill and decap cells in
+  the alarm region's 4 um square are removed, the new cells join the region's
+  group and are legalized in it with every other cell locked, gates left
+  without a load are swept, the nets with a new or moved pin are routed again
+  incrementally with antenna repair, and the square is filled again
+  (``eco_fill_*``). The flow's final report and GDS merge then run on the
+  result as its variant ``eco``.
+- ``signoff/tl1_top_eco.toml`` includes the top's locked limits unchanged,
+  starts ``[frozen]`` from release 1.1's routed top with ports, pins, pin
+  order, outline, placement and clock tree kept, and adds the goal
+  ``bench_alarm_hold_cycles`` of exactly 16.
+
+The figures of the ECO come from sign-off's frozen check and the stage's own
+report (run 020).
+
+.. list-table:: ECO of revision 3
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.1
+     - ECO
+   * - cells added, removed, resized, moved
+     -
+     - 26, 0, 0, 0
+   * - nets rerouted
+     -
+     - 33
+   * - dead gates swept
+     -
+     - 0
+   * - top setup slack at SS, ``func``
+     - +58.9 ps
+     - +58.6 ps
+   * - top hold slack at FF, ``func``
+     - +12.6 ps
+     - +12.6 ps
+   * - scan chain 21
+     - 731 flops
+     - 737 flops
+
 Verification
 ============
 
@@ -1220,7 +1332,30 @@ first dispatch after the stop instead.
        the alarm, north ready during the stall, an alarm that only reset
        clears, and trim 48 with level 30 (no alarm at droop 14, an alarm at
        15), printing ``FIGURE alarm_stall_cycles``; in one episode, reads of
-       port 0 are parked behind slow fetches while the alarm stands
+       port 0 are parked behind slow fetches while the alarm stands. In
+       revision 3 it also measures the hold in each episode and after pulses
+       of 1, 2, 3, 8 and 30 cycles, prints ``FIGURE alarm_hold_cycles`` and
+       fails on any value but 16, and then runs the four parts below, which
+       also run alone
+   * - ``+test=alarm_chatter``
+     - revision 3: alarms of periods 2 to 20 at up to four phases and two high
+       times (135 cases, holds that end with the register low and high),
+       dispatch checked at every edge; an ``ALARM_LEVEL`` packet behind a read
+       at port 0's head, consumed after the first hold that ends low; an alarm
+       high at the end of each of 8 holds, which lets no read through until a
+       reset
+   * - ``+test=alarm_raise``
+     - revision 3: a raise of 1 or 4 cycles at every offset 1 to 17 edges
+       after a fall, the first dispatch at j+18 or after the next hold, and a
+       collision of four ports in one bank during a hold
+   * - ``+test=alarm_reset``
+     - revision 3: a reset with the alarm standing (level 0, droop 40) and
+       resets 1, 2, 5, 15, 16, 17, 18 and 25 edges after a fall, each
+       followed by the first request at the edge that the interface gives
+   * - ``+test=alarm_packets``
+     - revision 3: packets and a read behind them taken during a hold (the
+       read at exactly j+18), and an invalidate during a hold whose drain
+       ends inside the hold and, behind a slow fetch, after it
    * - ``+test=reset``
      - random inputs before the first reset, the reset values (a set move at
        threshold 8 through the victim buffer), and resets of 2 and 3 cycles in
@@ -1290,6 +1425,9 @@ that the check behind it can fail.
      - the bench replays the round robin of a collision on an idle bank
        without the reads taken after its members, so a member that the
        arbiter grants behind such a read returns later than it expects
+   * - ``+test=alarm_raise +bad=replay_no_hold``
+     - revision 3: the collision replay ignores the hold, so the collision
+       during a hold returns later than the replay expects
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks
@@ -1305,8 +1443,9 @@ design check refuses because it reaches inside the design. The monitor
 checks that ``fill_ready`` is 0 from the cycle after the fourth crossing of
 a line until the bank's next miss request, that no beat crosses while no
 fetch is pending and that no miss request comes while a fetch has beats to
-take. It runs in every bench run but ``+test=alarm`` on the RTL, and in
-three on the bank's synthesized netlist.
+take. It runs in every bench run but ``+test=alarm`` on release 1.1's RTL,
+in every run of the patched copy of revision 3 (``make eco-bench-monitor``),
+and in three on the bank's synthesized netlist.
 
 Our own scripts cover the rest, each with bad inputs in ``tests/cases/`` that
 it must reject:
@@ -1339,7 +1478,9 @@ it must reject:
        credit output of the routed top is unknown
    * - alarm stall
      - the bench's alarm run on the routed top netlist measures at most 2
-       cycles
+       cycles, and on the routed ECO netlist of revision 3 also a hold of
+       exactly 16; the patched RTL with holds of 15 and 17 and release 1.1's
+       alarm unit each fail the patched bench
    * - random start (CI)
      - ``+test=random`` and ``+test=reset`` pass from random start states
        of seeds 1 and 2; a run that expects 0 in SRAM rows read before their
