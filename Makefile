@@ -185,3 +185,17 @@ drc-windows-cases:
 	rm build/drc/case_missing/drc/window0.gds
 	! $(PYTHON_EXE) scripts/drc_windows.py build/drc/case_missing/drc
 .PHONY: drc-draws drc-windows drc-windows-cases
+
+# ECO WINDOWS
+# The windows of the top that the ECO changed, against release 1.1's layout, and which of them the draws of the ECO
+# layout in build/drc_eco reached.
+ECO_DRAWS ?= $(sort $(wildcard build/drc_eco/seed*/report.json))
+
+eco-windows:
+	$(PYTHON_EXE) scripts/eco_windows.py --out build/drc_eco/eco_windows.txt $(dir $(ECO_DRAWS))
+
+# The same DEF on both sides, and a missing DEF, must each fail
+eco-windows-cases:
+	! $(PYTHON_EXE) scripts/eco_windows.py --old build/eco/final/tl1_top.def --new build/eco/final/tl1_top.def
+	! $(PYTHON_EXE) scripts/eco_windows.py --old build/eco/final/none.def
+.PHONY: eco-windows eco-windows-cases
