@@ -261,3 +261,13 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`018_release_1_1`
+   * - 019
+     - tl1_top
+     - sampled DRC draws on the revision 3 ECO layout, all 7 changed windows drawn
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,442
+     - :doc:`019_eco_drc_windows`
