@@ -40,18 +40,7 @@ eco-synth: $(ECO_NETLIST)
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_SRC)/designs/tl1_top.json FORCE | $(BANK_VIEWS)/tl1_bank.lef
 	$(call top_digest,$(ECO_TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_LIBS) $(TOP_LEFS) tools/top_synth.tcl,$(TOP_SYNTH_DONT_USE))
 
-$(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha
-	rm -rf $(@D)/stages $(@D)/partial
-	mkdir -p $(@D)/partial
-	SYNTH_DIR=$(@D)/partial SYNTH_FILES='$(ECO_TOP_RTL)' SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(TOP_LEFS)' \
-	  SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
-	  SIGNOFF_MODE=func SCAN_EN_FREE=1 NUM_CORES=$(TOP_THREADS) \
-	  /usr/bin/time -f 'eco-synth: %e s, %M kB' gatesyn tools/top_synth.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001|^eco-synth' $(@D)/synth.log
-	mv $(@D)/partial/stages $(@D)/stages
-	mv $(@D)/partial/tl1_top.v $@
-	rmdir $(@D)/partial
+$(eval $(call top_synth_rule,$(ECO_NETLIST),ECO_TOP_RTL,eco-synth))
 
 # CONE PATCH
 eco-patch: $(ECO_DATA)
@@ -98,25 +87,8 @@ ECO_VIEWS_ORFS = $(TOP_VIEWS_ORFS) FLOW_VARIANT=eco
 .PHONY: eco-abstract eco-sdc
 eco-abstract: $(ECO_FINAL)/views/tl1_top.lef
 
-$(ECO_FINAL)/views/tl1_top.lef: $(ECO_FINAL)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $(TOP_SDC)
-	rm -f $(@D)/*
-	mkdir -p $(@D)
-	$(foreach corner,slow:ss typical:tt fast:ff,$(ECO_VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	  VIEW_DB=6_final.odb CORNERS=$(word 1,$(subst :, ,$(corner))) \
-	  VIEW_LIB=$(CURDIR)/$(@D)/tl1_top_$(word 2,$(subst :, ,$(corner))).lib VIEW_LEF=$(CURDIR)/$@ \
-	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
-	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
-
 ECO_SDC_DIR := $(ECO_BUILD)/sdc
-
-$(ECO_SDC_DIR)/inputs.sha: FORCE
-	$(call top_digest,flow/common/mode_sdc.tcl $(TOP_SDC),)
-
-$(ECO_SDC_DIR)/tl1_top.%.sdc: $(ECO_FINAL)/tl1_top.def $(ECO_SDC_DIR)/inputs.sha
-	rm -f $@
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$* SDC_OUT=$(CURDIR)/$@ \
-	  RUN_LOG_NAME_STEM=sdc_$*
-	test -s $@
+$(eval $(call top_view_rules,$(ECO_FINAL),$(ECO_SDC_DIR),ECO_VIEWS_ORFS,ECO_ORFS))
 
 eco-sdc: $(ECO_SDC_DIR)/tl1_top.func.sdc $(ECO_SDC_DIR)/tl1_top.shift.sdc
 

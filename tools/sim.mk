@@ -167,7 +167,7 @@ random-start-cases: $(SIM_VT_FILES)
 # stall_follows_alarm (tl1_alarm) at the release of a reset taken while the sensor's alarm stands: its disable iff
 # reads the centre region's reset after the edge, as the standard has it, while the alarm register is still being
 # reset. Sign-off's Verilator runs pass it. The RTL is frozen, so release 1.1's runs keep it out; revision 3's patch
-replaces the assertion, and eco-bench-monitor (tools/eco.mk) runs the alarm run on the patched copy.
+# replaces the assertion, and eco-bench-monitor (tools/eco.mk) runs the alarm run on the patched copy.
 MONITOR_SKIP ?= +test=alarm
 MONITOR_OUT ?= $(SIM_BUILD)/bank_monitor
 MONITOR_DESIGN ?= designs/tl1_top.json

@@ -65,18 +65,23 @@ top-synth: $(TOP_NETLIST)
 $(TOP_BUILD)/synth/inputs.sha: FORCE | $(BANK_VIEWS)/tl1_bank.lef
 	$(call top_digest,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_LIBS) $(TOP_LEFS) tools/top_synth.tcl,$(TOP_SYNTH_DONT_USE))
 
-$(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
-	rm -rf $(@D)/stages $(@D)/partial
-	mkdir -p $(@D)/partial
-	SYNTH_DIR=$(@D)/partial SYNTH_FILES='$(TOP_RTL)' SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(TOP_LEFS)' \
-	  SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
-	  SIGNOFF_MODE=func SCAN_EN_FREE=1 NUM_CORES=$(TOP_THREADS) \
-	  /usr/bin/time -f 'top-synth: %e s, %M kB' gatesyn tools/top_synth.tcl > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001|^top-synth' $(@D)/synth.log
-	mv $(@D)/partial/stages $(@D)/stages
-	mv $(@D)/partial/tl1_top.v $@
-	rmdir $(@D)/partial
+# $(1) the netlist, $(2) the name of the variable that lists its RTL, $(3) the step's name in the log. The ECO's
+# patched copy (tools/eco.mk) is synthesized by the same rule.
+define top_synth_rule
+$(1): $(dir $(1))inputs.sha
+	rm -rf $$(@D)/stages $$(@D)/partial
+	mkdir -p $$(@D)/partial
+	SYNTH_DIR=$$(@D)/partial SYNTH_FILES='$$($(2))' SYNTH_LIBS='$$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$$(TOP_LEFS)' \
+	  SYNTH_DONT_USE='$$(TOP_SYNTH_DONT_USE)' SYNTH_SDC=$$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	  SIGNOFF_MODE=func SCAN_EN_FREE=1 NUM_CORES=$$(TOP_THREADS) \
+	  /usr/bin/time -f '$(3): %e s, %M kB' gatesyn tools/top_synth.tcl > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001|^$(3)' $$(@D)/synth.log
+	mv $$(@D)/partial/stages $$(@D)/stages
+	mv $$(@D)/partial/tl1_top.v $$@
+	rmdir $$(@D)/partial
+endef
+$(eval $(call top_synth_rule,$(TOP_NETLIST),TOP_RTL,top-synth))
 
 # FLOORPLAN
 # A new netlist, constraints, view or hook throws away the flow's results from the floorplan on.
@@ -175,27 +180,32 @@ HANDOFF := build/handoff
 .PHONY: top-abstract top-sdc handoff
 top-abstract: $(TOP_FINAL)/views/tl1_top.lef
 
-$(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $(TOP_SDC)
-	rm -f $(@D)/*
-	mkdir -p $(@D)
-	$(foreach corner,slow:ss typical:tt fast:ff,$(TOP_VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	  VIEW_DB=6_final.odb CORNERS=$(word 1,$(subst :, ,$(corner))) \
-	  VIEW_LIB=$(CURDIR)/$(@D)/tl1_top_$(word 2,$(subst :, ,$(corner))).lib VIEW_LEF=$(CURDIR)/$@ \
-	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
-	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
-
 # MODE CONSTRAINTS
 # Each mode's constraints as plain SDC, written from the routed top in a session of its own
 TOP_SDC_DIR := $(TOP_BUILD)/sdc
 
-$(TOP_SDC_DIR)/inputs.sha: FORCE
-	$(call top_digest,flow/common/mode_sdc.tcl $(TOP_SDC),)
+# $(1) the final folder, $(2) the folder of the mode SDC, $(3) and $(4) the names of the flow commands that write the
+# views and the SDC. The ECO's top (tools/eco.mk) has the same rules.
+define top_view_rules
+$(1)/views/tl1_top.lef: $(1)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $$(TOP_SDC)
+	rm -f $$(@D)/*
+	mkdir -p $$(@D)
+	$$(foreach corner,slow:ss typical:tt fast:ff,$$($(3)) run RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl \
+	  VIEW_DB=6_final.odb CORNERS=$$(word 1,$$(subst :, ,$$(corner))) \
+	  VIEW_LIB=$$(CURDIR)/$$(@D)/tl1_top_$$(word 2,$$(subst :, ,$$(corner))).lib VIEW_LEF=$$(CURDIR)/$$@ \
+	  RUN_LOG_NAME_STEM=abstract_$$(word 2,$$(subst :, ,$$(corner))) &&) true
+	test -s $$@ && test -s $$(@D)/tl1_top_ss.lib && test -s $$(@D)/tl1_top_tt.lib && test -s $$(@D)/tl1_top_ff.lib
 
-$(TOP_SDC_DIR)/tl1_top.%.sdc: $(TOP_FINAL)/tl1_top.def $(TOP_SDC_DIR)/inputs.sha
-	rm -f $@
-	$(TOP_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$* SDC_OUT=$(CURDIR)/$@ \
-	  RUN_LOG_NAME_STEM=sdc_$*
-	test -s $@
+$(2)/inputs.sha: FORCE
+	$$(call top_digest,flow/common/mode_sdc.tcl $$(TOP_SDC),)
+
+$(2)/tl1_top.%.sdc: $(1)/tl1_top.def $(2)/inputs.sha
+	rm -f $$@
+	$$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$$* SDC_OUT=$$(CURDIR)/$$@ \
+	  RUN_LOG_NAME_STEM=sdc_$$*
+	test -s $$@
+endef
+$(eval $(call top_view_rules,$(TOP_FINAL),$(TOP_SDC_DIR),TOP_VIEWS_ORFS,TOP_LATE_ORFS))
 
 top-sdc: $(TOP_SDC_DIR)/tl1_top.func.sdc $(TOP_SDC_DIR)/tl1_top.shift.sdc
 
