@@ -55,6 +55,7 @@ step eco_floorplan make eco-floorplan
 step eco_bench_monitor make eco-bench-monitor
 step eco_random_start make eco-random-start
 step eco_bench_cases make eco-bench-cases
+step eco_windows_cases make eco-windows-cases
 
 # HAND-OFF
 # The ECO's top with release 1.1's bank
