@@ -149,7 +149,7 @@ sdc-readback-cases: build/tl1_bank/sdc/func.reference build/tl1_bank/sdc/tl1_ban
 	grep -q -x 'set_clock_uncertainty -setup 30.0000 clk' $(SDC_CASE)
 	@echo "read-back of $(SDC_CASE): build/tl1_bank/sdc/case_uncertainty.log"
 	@! READBACK_DESIGN=tl1_bank READBACK_MODE=func READBACK_NETLIST=build/tl1_bank/final/tl1_bank.v \
-	  READBACK_SPEF=$(readback_spef.tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
+	  READBACK_SPEF=$(readback_spef.build/tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
 	  READBACK_REFERENCE=build/tl1_bank/sdc/func.reference READBACK_SDC=$(SDC_CASE) \
 	  $(READBACK) > build/tl1_bank/sdc/case_uncertainty.log 2>&1
 	grep -E '^FAIL readback tl1_bank func: .* [4-6]\.[0-9]+ ps apart' build/tl1_bank/sdc/case_uncertainty.log
