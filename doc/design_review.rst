@@ -10,7 +10,9 @@ covers it now (Design review of the implementation plan). Testbench runs
 are named by their plusarg, and the protocol models by their fault switch.
 
 Every testbench run and own check named below passed on the layout of
-release 1.1 (run 018, commit 0567189), which is that of release 1.0. Under
+release 1.1 (run 018, commit 0567189), which is that of release 1.0, and
+again in run 020 (commit 6fcac48), which adds the rows of revision 3 on its
+patched copy and ECO layout. Under
 ``make model`` on commit 5a7052b (run 015) every protocol model passed and
 every fault switch gave its counterexample, and the models have not changed
 since. Rows covered by a stated bound or a named run say so.

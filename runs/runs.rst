@@ -271,3 +271,33 @@ die area in um2.
      - -
      - 61,442
      - :doc:`019_eco_drc_windows`
+   * - 020
+     - tl1_bank
+     - full sign-off from a clean clone, SIGNOFF PASS, release 1.2
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`020_release_1_2`
+   * - 020
+     - tl1_top
+     - release 1.1's top rebuilt in the same run, SIGNOFF PASS
+     - +58.9
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`020_release_1_2`
+   * - 020
+     - tl1_top_eco
+     - ECO of revision 3 on release 1.1's routed top, SIGNOFF PASS, release 1.2 hand-off
+     - +58.6
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`020_release_1_2`

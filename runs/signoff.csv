@@ -43,3 +43,26 @@ tl1_top,setup_slack_ns,0.058949
 tl1_top,synth_cells,22893
 tl1_top,timed_endpoints,32548
 tl1_top,wire_length_um,397556
+tl1_top_eco,bench_alarm_hold_cycles,16
+tl1_top_eco,bench_alarm_stall_cycles,2
+tl1_top_eco,bench_cycles,3237
+tl1_top_eco,bench_fill_hold_cycles,67
+tl1_top_eco,bench_hit_behind_miss_cycles,9
+tl1_top_eco,bench_hit_latency_max_cycles,6
+tl1_top_eco,bench_hit_quads_per_cycle,4
+tl1_top_eco,bench_stream_one_port_quads_per_cycle,1
+tl1_top_eco,bench_stream_quads_per_cycle,4
+tl1_top_eco,bench_workload_from_ns,734.8
+tl1_top_eco,bench_workload_to_ns,2866
+tl1_top_eco,cell_area_um2,6259.59
+tl1_top_eco,core_area_um2,60960.3
+tl1_top_eco,die_area_um2,61442.2
+tl1_top_eco,excepted_endpoints,0
+tl1_top_eco,exceptions,2
+tl1_top_eco,hold_slack_ns,0.012612
+tl1_top_eco,period_ns,0.888
+tl1_top_eco,power_mw,200.198
+tl1_top_eco,setup_slack_ns,0.058611
+tl1_top_eco,synth_cells,22917
+tl1_top_eco,timed_endpoints,32572
+tl1_top_eco,wire_length_um,397633
