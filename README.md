@@ -201,7 +201,7 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on both leve
 checks on the patched copy of revision 3 (`tl1_top_eco`), the RTL bench from random start states and with the bank monitor (`make random-start`, `make bench-monitor`, also on the bank's synthesized
 netlist) with their bad cases, the bank through global placement, the equivalence proof of the bank's synthesized
 and placed netlists against the RTL, `signoff run --early` on both levels, and the floorplan check with its bad
-cases. With an empty home folder it passed all 14 steps in 15 minutes on a clean clone of commit 8da2475, with a
+cases. With an empty home folder it passed all 14 steps in 13 minutes on a clean clone of commit 6fcac48, with a
 sign-off run beside it.
 
     make signoff
