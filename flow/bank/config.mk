@@ -40,6 +40,13 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BANK_FLOW)/pins.tcl
 
+# SPARE CELLS
+# Clusters for metal-only fixes, placed and fixed before global placement so that every register and pin is
+# within 20 um of one
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/spares.tcl
+export SPARE_BOUND = 20
+export SPARE_CLOCK_PORT = clk
+
 # PLACEMENT
 # Cells take a quarter of the rows before repair. Densities of 0.45 to 0.70 placed the bank within 50 ps of each
 # other, and 0.55 came out best.

@@ -44,6 +44,14 @@ export MACRO_PLACE_HALO  = 0 0
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
+# SPARE CELLS
+# Clusters for metal-only fixes, placed and fixed before global placement so that every register and pin is
+# within 25 um of one. The first stands 6 um outside the sensor at its alarm pin, just beyond the alarm region.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/spares.tcl
+export SPARE_BOUND = 25
+export SPARE_CLOCK_PORT = clk
+export SPARE_ANCHORS = u_sensor:alarm:6
+
 # PLACE
 export PLACE_DENSITY          ?= 0.60
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/regions.tcl
