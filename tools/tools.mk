@@ -51,7 +51,7 @@ $(1)_CTS_FILES = flow/$(1)/route.mk flow/common/cts_prepare.tcl flow/common/cts_
 $(1)_ROUTE_FILES = flow/$(1)/route.mk $$(wildcard flow/$(1)/sram_straps.tcl)
 $(1)_FINAL_FILES = flow/$(1)/route.mk flow/common/final_timing.tcl
 $(1)_FLOW_FILES = $$(filter-out $$($(1)_OUTPUT_SCRIPTS) $$($(1)_CTS_FILES) $$($(1)_ROUTE_FILES) $$($(1)_FINAL_FILES),\
-  $$(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl flow/common/*.tcl))
+  $$(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl flow/common/*.tcl flow/common/*.py))
 $(1)_ORFS_ARGS = -f $$(FLOW_HOME)/Makefile WORK_HOME=$$(CURDIR)/$$($(1)_BUILD)/place FLOW_HOME=$$(FLOW_HOME) \
   OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(NUM_CORES) SYNTH_NETLIST_FILES=$$(CURDIR)/$$($(1)_BUILD)/synth/$(2).v \
   SDC_FILE=$$(CURDIR)/$$($(1)_SDC)

@@ -103,7 +103,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.sha
 top-place: $(TOP_DEF)
 
 $(TOP_RESULTS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_digest,$(TOP_RESULTS)/2_floorplan.odb flow/top/regions.tcl flow/top/scan_stitch.tcl flow/top/place_report.tcl,$(TOP_DENSITY))
+	$(call top_digest,$(TOP_RESULTS)/2_floorplan.odb flow/common/spares.tcl flow/common/spare_cover.py \
+	  flow/top/regions.tcl flow/top/scan_stitch.tcl flow/top/place_report.tcl,$(TOP_DENSITY))
 
 $(TOP_DEF): $(TOP_RESULTS)/place.sha
 	rm -f $(TOP_RESULTS)/3_*
