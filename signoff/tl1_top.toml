@@ -6,6 +6,13 @@ synth = "build/tl1_top/synth/tl1_top.v"
 def = "build/tl1_top/final/tl1_top.def"
 gds = "build/tl1_top/final/tl1_top.gds"
 
+# ALARM HOLD
+# The onset goal stands in the locked limits.
+[[goal]]
+figure = "bench_alarm_hold_cycles"          # resume after the alarm falls, less release 1.1's: exactly 16
+min = 16
+max = 16
+
 # MODES
 [[mode]]
 name = "func"
