@@ -4,7 +4,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/eco.mk
 include formal/formal.mk
 
 # The own checks read the platform from the flow's folder.
@@ -69,16 +68,14 @@ FLAT_BANK_DIR ?= build/signoff/tl1_bank
 FLAT_TIMING = FLAT_TOP_DIR=$(CURDIR)/$(FLAT_TOP_DIR) FLAT_BANK_DIR=$(CURDIR)/$(FLAT_BANK_DIR) \
   sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
-FLAT_OUT ?= build/flat
-
 flat-timing:
-	mkdir -p $(FLAT_OUT)
+	mkdir -p build/flat
 	status=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$$mode.$$corner.rpt \
-	    $(FLAT_TIMING) > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|result|clock|tns) ' $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/build/flat/$$mode.$$corner.rpt \
+	    $(FLAT_TIMING) > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|result|clock|tns) ' build/flat/$$mode.$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -104,37 +101,34 @@ readback_libs.tl1_bank = $(READBACK_CELLS) \
 readback_libs.tl1_top = $(READBACK_CELLS) build/tl1_bank/views/tl1_bank_ss.lib views/tl1_sensor_ss.lib
 # The bank's timing views have no rule of their own, so the top's read-back waits for their LEF.
 readback_views.tl1_top = build/tl1_bank/views/tl1_bank.lef
-readback_spef.build/tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
-readback_spef.build/tl1_top = build/tl1_top/final/tl1_top.spef
-readback_spef.build/eco = build/eco/final/tl1_top.spef
+readback_spef.tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
+readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
 
-# $(1) is the level and $(2) its build folder, which holds the ECO's top as well. The project's constraints give the
-# reference slack of each mode, the written file is then judged.
+# $(1) is the level. The project's constraints give the reference slack of each mode, the written file is then judged.
 define readback_rules
-$(2)/sdc/readback.sha: FORCE
+build/$(1)/sdc/readback.sha: FORCE
 	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
 
-$(2)/sdc/%.reference: $(2)/sdc/readback.sha $(2)/final/$(1).def \
+build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
   $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
 	@echo "reference slack of $(1) $$*: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=$(2)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(2)) \
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$@ $$(READBACK) > $$@.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$@.log; exit 1; }
 	grep '^slack ' $$@.log
 
-$(2)/sdc/%.pass: $(2)/sdc/$(1).%.sdc $(2)/sdc/%.reference
+build/$(1)/sdc/%.pass: build/$(1)/sdc/$(1).%.sdc build/$(1)/sdc/%.reference
 	rm -f $$@
 	@echo "read-back of $$<: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=$(2)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(2)) \
-	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$(2)/sdc/$$*.reference READBACK_SDC=$$< \
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=build/$(1)/sdc/$$*.reference READBACK_SDC=$$< \
 	  $$(READBACK) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 	grep -E '^(slack|PASS) ' $$@.log
 	touch $$@
 endef
-$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level),build/$(level))))
-$(eval $(call readback_rules,tl1_top,build/eco))
+$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level))))
 
-READBACK_PASSES := $(foreach folder,build/tl1_bank build/tl1_top build/eco,$(foreach mode,func shift,$(folder)/sdc/$(mode).pass))
+READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(mode).pass))
 .SECONDARY: $(READBACK_PASSES:.pass=.reference)
 
 sdc-readback: $(READBACK_PASSES)
@@ -149,7 +143,7 @@ sdc-readback-cases: build/tl1_bank/sdc/func.reference build/tl1_bank/sdc/tl1_ban
 	grep -q -x 'set_clock_uncertainty -setup 30.0000 clk' $(SDC_CASE)
 	@echo "read-back of $(SDC_CASE): build/tl1_bank/sdc/case_uncertainty.log"
 	@! READBACK_DESIGN=tl1_bank READBACK_MODE=func READBACK_NETLIST=build/tl1_bank/final/tl1_bank.v \
-	  READBACK_SPEF=$(readback_spef.build/tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
+	  READBACK_SPEF=$(readback_spef.tl1_bank) READBACK_LIBS='$(readback_libs.tl1_bank)' \
 	  READBACK_REFERENCE=build/tl1_bank/sdc/func.reference READBACK_SDC=$(SDC_CASE) \
 	  $(READBACK) > build/tl1_bank/sdc/case_uncertainty.log 2>&1
 	grep -E '^FAIL readback tl1_bank func: .* [4-6]\.[0-9]+ ps apart' build/tl1_bank/sdc/case_uncertainty.log
@@ -187,15 +181,34 @@ drc-windows-cases:
 .PHONY: drc-draws drc-windows drc-windows-cases
 
 # ECO WINDOWS
-# The windows of the top that the ECO changed, against release 1.1's layout, and which of them the draws of the ECO
-# layout in build/drc_eco reached.
-ECO_DRAWS ?= $(sort $(wildcard build/drc_eco/seed*/report.json))
+# The windows of the top that a metal-only ECO changed against the routed top it started from, and which of them the
+# draws of the ECO layout in ECO_DIR reached. Each GDS is read from beside its DEF.
+ECO_START_DEF ?= build/tl1_top/final/tl1_top.def
+ECO_DEF ?=
+ECO_DIR ?= build/drc_eco
+ECO_DRAWS ?= $(sort $(wildcard $(ECO_DIR)/seed*/report.json))
+ECO_WINDOWS = $(PYTHON_EXE) scripts/eco_windows.py --cache $(ECO_DIR)/clip_windows.json
 
 eco-windows:
-	$(PYTHON_EXE) scripts/eco_windows.py --out build/drc_eco/eco_windows.txt $(dir $(ECO_DRAWS))
+	test -n "$(ECO_DEF)" || { echo "FAIL ECO_DEF names no ECO layout"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	$(ECO_WINDOWS) --old $(ECO_START_DEF) --new $(ECO_DEF) --out $(ECO_DIR)/eco_windows.txt $(dir $(ECO_DRAWS))
+
+# Every clip of one DRC draw must hold the whole of exactly one window of the grid
+ECO_GRID_DRAW ?= build/signoff/tl1_top
+ECO_GRID_DEF ?= build/tl1_top/final/tl1_top.def
+
+eco-windows-grid:
+	mkdir -p $(ECO_DIR)
+	$(ECO_WINDOWS) --grid-check $(ECO_GRID_DRAW) --new $(ECO_GRID_DEF) --out $(ECO_DIR)/grid_$(notdir $(ECO_GRID_DRAW)).txt
 
 # The same DEF on both sides, and a missing DEF, must each fail
+ECO_CASE_DEF := tests/cases/floorplan_top_bad.def
+
 eco-windows-cases:
-	! $(PYTHON_EXE) scripts/eco_windows.py --old build/eco/final/tl1_top.def --new build/eco/final/tl1_top.def
-	! $(PYTHON_EXE) scripts/eco_windows.py --old build/eco/final/none.def
-.PHONY: eco-windows eco-windows-cases
+	mkdir -p $(ECO_DIR)
+	! $(ECO_WINDOWS) --old $(ECO_CASE_DEF) --new $(ECO_CASE_DEF) > $(ECO_DIR)/case_same.log
+	grep -F 'FAIL $(ECO_CASE_DEF) and $(ECO_CASE_DEF) hold the same cells and nets' $(ECO_DIR)/case_same.log
+	! $(ECO_WINDOWS) --old $(ECO_DIR)/none.def --new $(ECO_CASE_DEF) > $(ECO_DIR)/case_missing.log
+	grep -F 'FAIL $(ECO_DIR)/none.def: no such DEF' $(ECO_DIR)/case_missing.log
+.PHONY: eco-windows eco-windows-grid eco-windows-cases

@@ -14,8 +14,6 @@ source scripts/steps.sh
 
 step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
 step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step eco_copy make eco-src
-step eco_function signoff run signoff/tl1_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 step random_start make random-start random-start-cases
 step bank_monitor make bench-monitor bench-cases
 step mutant_proofs make formal-mutants

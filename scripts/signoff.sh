@@ -28,7 +28,7 @@ step reset_four_state make reset-xsim
 step alarm_gate_level make alarm-gatesim
 step targets make check-targets
 step floorplan make check-floorplan
-step random_start make random-start
+step random_start make random-start START_SEEDS="$(seq -s ' ' 1 12)" START_TESTS='random reset alarm'
 step bank_monitor make bench-monitor
 step bank_monitor_routed make bench-monitor-gate SIM_BANK_SYNTH=build/tl1_bank/final/tl1_bank.v
 step mutant_proofs make formal-mutants
@@ -40,25 +40,9 @@ step targets_cases make check-targets-cases
 step sdc_readback_cases make sdc-readback-cases
 step random_start_cases make random-start-cases
 step bench_cases make bench-cases
-step drc_windows_cases make drc-windows-cases
-
-# ECO
-# Revision 3 on release 1.1's routed top, its own sign-off and the same checks on its layout and patched bench
-step eco_layout make eco-layout
-step eco_signoff signoff run signoff/tl1_top_eco.toml -j "$SIGNOFF_CORES" $record
-step eco_flat_timing make eco-flat-timing
-step eco_scan make eco-scan
-step eco_reset_four_state make eco-reset
-step eco_alarm_gate_level make eco-alarm-gatesim
-step eco_targets make eco-targets
-step eco_floorplan make eco-floorplan
-step eco_bench_monitor make eco-bench-monitor
-step eco_random_start make eco-random-start
-step eco_bench_cases make eco-bench-cases
-step eco_windows_cases make eco-windows-cases
+step drc_windows_cases make drc-windows-cases eco-windows-cases
 
 # HAND-OFF
-# The ECO's top with release 1.1's bank
 step handoff make handoff
 
 summary "make signoff"
