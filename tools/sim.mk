@@ -14,7 +14,7 @@ RESET_RTL_OUT ?= $(SIM_BUILD)/reset_rtl
 RESET_GATE_OUT ?= $(SIM_BUILD)/reset_gate
 ALARM_GATE_OUT ?= $(SIM_BUILD)/alarm_gate
 START_SEEDS ?= 1 2
-START_TESTS ?= random reset
+START_TESTS ?= random reset alarm
 START_OUT ?= $(SIM_BUILD)/random_start
 
 # CELL MODELS
@@ -99,7 +99,7 @@ reset-xsim-gate: $(SIM_VT_FILES)
 	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
 	$(call reset_sim,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST),$(RESET_GATE_OUT))
 
-# ALARM STALL AT GATE LEVEL
+# ALARM STALL AND HOLD AT GATE LEVEL
 alarm-gatesim: $(SIM_VT_FILES)
 	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
 	rm -rf $(ALARM_GATE_OUT)
@@ -107,6 +107,7 @@ alarm-gatesim: $(SIM_VT_FILES)
 	$(call sim_run,--top tl1_tb $(SIM_BENCH) $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) +test=alarm +seed=$(SIM_SEED),\
 	  $(ALARM_GATE_OUT))
 	$(PYTHON) scripts/check_figure.py $(ALARM_GATE_OUT)/sim.log alarm_stall_cycles 2
+	$(PYTHON) scripts/check_figure.py $(ALARM_GATE_OUT)/sim.log alarm_hold_cycles 16 --min 16
 
 # THE TESTBENCH
 # tb/tl1_bank_monitor.sv binds a check of the fill_ready rule to every tl1_bank. Sign-off's bench must not reach
@@ -162,15 +163,10 @@ random-start-cases: $(SIM_VT_FILES)
 	@echo "random-start-cases: the bad case failed as expected"
 
 # BANK MONITOR
-# Every run of the sign-off bench on the RTL but one, and some on the bank's synthesized netlist, where tl1_bank is
-# a netlist with the same ports. The alarm run is left out because the simulator fails the RTL's own assertion
-# stall_follows_alarm (tl1_alarm) at the release of a reset taken while the sensor's alarm stands: its disable iff
-# reads the centre region's reset after the edge, as the standard has it, while the alarm register is still being
-# reset. Sign-off's Verilator runs pass it. The RTL is frozen, so release 1.1's runs keep it out; revision 3's patch
-# replaces the assertion, and eco-bench-monitor (tools/eco.mk) runs the alarm run on the patched copy.
-MONITOR_SKIP ?= +test=alarm
+# Every run of the sign-off bench on the RTL, and some on the bank's synthesized netlist, where tl1_bank is a netlist
+# with the same ports. The simulator reads a disable iff on the reset after the edge, so an assertion that must not
+# start on the edge that releases the reset also needs the reset as sampled in its antecedent (tl1_alarm).
 MONITOR_OUT ?= $(SIM_BUILD)/bank_monitor
-MONITOR_DESIGN ?= designs/tl1_top.json
 MONITOR_GATE_OUT ?= $(SIM_BUILD)/bank_monitor_gate
 MONITOR_GATE_TESTS ?= victim hit_behind_miss reset
 SIM_BANK_SYNTH ?= build/tl1_bank/synth/tl1_bank.v
@@ -181,12 +177,14 @@ bench_runs = $(shell $(PYTHON) -c 'import json, sys; \
   print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
 run_folder = $(subst +,,$(subst =,-,$(subst $(comma),.,$(1))))
 
+MONITOR_RUNS = $(call bench_runs,designs/tl1_top.json)
+
 bench-monitor: $(SIM_VT_FILES)
 	rm -rf $(MONITOR_OUT)
-	$(foreach run,$(filter-out $(MONITOR_SKIP),$(call bench_runs,$(MONITOR_DESIGN))),\
+	$(foreach run,$(MONITOR_RUNS),\
 	  $(call bench_sim,$(SIM_TOP_RTL),$(MONITOR_OUT)/$(call run_folder,$(run)),$(subst $(comma), ,$(run)))$(newline)\
 	  $(call bench_pass,$(MONITOR_OUT)/$(call run_folder,$(run)))$(newline))
-	@echo "bench-monitor: every run but $(MONITOR_SKIP) passed with the bank monitor"
+	@echo "bench-monitor: all $(words $(MONITOR_RUNS)) runs of the sign-off bench passed with the bank monitor"
 
 bench-monitor-gate: $(SIM_VT_FILES)
 	$(call sim_need,$(SIM_BANK_SYNTH))
@@ -201,21 +199,36 @@ bench-monitor-gate: $(SIM_VT_FILES)
 # fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report. Its
 # RTL is a copy of the bank's sequencer made here with that count held. Seed 6 of the random run has a collision in
 # which a read taken later is granted between the members, so leaving such reads out of the replay must fail it.
+# The alarm run must fail an alarm unit with a hold of 15 or 17 edges and release 1.1's unit, which has none
+# (tests/cases/alarm_no_hold.sv), and a collision replay that ignores the hold must fail +test=alarm_raise.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
-BENCH_HELD_RTL := $(BENCH_CASES)/rtl/tl1_bank_miss.sv
+
+# $(1) case, $(2) RTL file, $(3) its line, $(4) the line in the copy, $(5) plusargs, $(6) the reason
+define changed_rtl_case
+	mkdir -p $(BENCH_CASES)/$(1)
+	sed -e "s/$(3)/$(4)/" $(2) >$(BENCH_CASES)/$(1)/$(notdir $(2))
+	grep -F "$(4)" $(BENCH_CASES)/$(1)/$(notdir $(2))
+	$(call bench_sim,$(filter-out $(2),$(SIM_TOP_RTL)) $(BENCH_CASES)/$(1)/$(notdir $(2)),$(BENCH_CASES)/$(1),$(5))
+	$(call bench_fail,$(BENCH_CASES)/$(1),$(6))
+endef
 
 bench-cases: $(SIM_VT_FILES)
 	rm -rf $(BENCH_CASES)
 	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/fill_hold,+test=hit_behind_miss +fill_hold_less=1)
 	$(call bench_fail,$(BENCH_CASES)/fill_hold,"held the fill buffer's head for")
-	mkdir -p $(dir $(BENCH_HELD_RTL))
-	sed -e "s/crossed_q + 3'(fill_take)/crossed_q + 3'(1'b0)/" rtl/tl1_bank_miss.sv >$(BENCH_HELD_RTL)
-	grep -F "crossed_q + 3'(1'b0)" $(BENCH_HELD_RTL)
-	$(call bench_sim,$(filter-out rtl/tl1_bank_miss.sv,$(SIM_TOP_RTL)) $(BENCH_HELD_RTL),\
-	  $(BENCH_CASES)/crossed_held,+test=victim)
-	$(call bench_fail,$(BENCH_CASES)/crossed_held,'with no fetch pending')
+	$(call changed_rtl_case,crossed_held,rtl/tl1_bank_miss.sv,crossed_q + 3'(fill_take),crossed_q + 3'(1'b0),\
+	  +test=victim,'with no fetch pending')
 	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/collision_order,+test=random +seed=6 +bad=collision_order)
 	$(call bench_fail,$(BENCH_CASES)/collision_order,': latency ')
+	$(call changed_rtl_case,hold_15,rtl/tl1_alarm.sv,HOLD = 5'd16;,HOLD = 5'd15;,+test=alarm,\
+	  'but the alarm held dispatch in cycle')
+	$(call changed_rtl_case,hold_17,rtl/tl1_alarm.sv,HOLD = 5'd16;,HOLD = 5'd17;,+test=alarm,\
+	  'dispatch may resume at edge')
+	$(call bench_sim,$(filter-out rtl/tl1_alarm.sv,$(SIM_TOP_RTL)) tests/cases/alarm_no_hold.sv,\
+	  $(BENCH_CASES)/alarm_no_hold,+test=alarm)
+	$(call bench_fail,$(BENCH_CASES)/alarm_no_hold,'a hold of 0 cycles')
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/replay_no_hold,+test=alarm_raise +bad=replay_no_hold)
+	$(call bench_fail,$(BENCH_CASES)/replay_no_hold,': latency ')
 	@echo "bench-cases: every bad case failed as expected"
 
 # BAD CASES
@@ -243,4 +256,10 @@ sim-cases:
 	test $$(grep -c '^PASS ' $(SIM_CASES)/reset_top_unknown.log) -eq 10
 	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_stall_3.log alarm_stall_cycles 2
 	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_no_figure.log alarm_stall_cycles 2
+	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_hold_15.log alarm_hold_cycles 16 --min 16 \
+	  >$(SIM_CASES)/alarm_hold_15.log
+	grep -F 'FAIL alarm_hold_cycles 15: 15 is below the least of 16' $(SIM_CASES)/alarm_hold_15.log
+	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_hold_17.log alarm_hold_cycles 16 --min 16 \
+	  >$(SIM_CASES)/alarm_hold_17.log
+	grep -F 'FAIL alarm_hold_cycles 17: 17 is above the limit of 16' $(SIM_CASES)/alarm_hold_17.log
 	@echo "sim-cases: every bad case failed as expected"

@@ -65,8 +65,7 @@ top-synth: $(TOP_NETLIST)
 $(TOP_BUILD)/synth/inputs.sha: FORCE | $(BANK_VIEWS)/tl1_bank.lef
 	$(call top_digest,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_LIBS) $(TOP_LEFS) tools/top_synth.tcl,$(TOP_SYNTH_DONT_USE))
 
-# $(1) the netlist, $(2) the name of the variable that lists its RTL, $(3) the step's name in the log. The ECO's
-# patched copy (tools/eco.mk) is synthesized by the same rule.
+# $(1) the netlist, $(2) the name of the variable that lists its RTL, $(3) the step's name in the log
 define top_synth_rule
 $(1): $(dir $(1))inputs.sha
 	rm -rf $$(@D)/stages $$(@D)/partial
@@ -186,7 +185,7 @@ top-abstract: $(TOP_FINAL)/views/tl1_top.lef
 TOP_SDC_DIR := $(TOP_BUILD)/sdc
 
 # $(1) the final folder, $(2) the folder of the mode SDC, $(3) and $(4) the names of the flow commands that write the
-# views and the SDC. The ECO's top (tools/eco.mk) has the same rules.
+# views and the SDC
 define top_view_rules
 $(1)/views/tl1_top.lef: $(1)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $$(TOP_SDC)
 	rm -f $$(@D)/*
@@ -210,9 +209,8 @@ $(eval $(call top_view_rules,$(TOP_FINAL),$(TOP_SDC_DIR),TOP_VIEWS_ORFS,TOP_LATE
 
 top-sdc: $(TOP_SDC_DIR)/tl1_top.func.sdc $(TOP_SDC_DIR)/tl1_top.shift.sdc
 
-# The top that goes out is the ECO's (revision 3) in build/eco; release 1.1's stays in build/tl1_top. The written
-# constraints go out only once each has been read back against the project's own (sdc-readback).
-HANDOFF_TOP := build/eco
+# The written constraints go out only once each has been read back against the project's own (sdc-readback).
+HANDOFF_TOP := $(TOP_BUILD)
 HANDOFF_SDC = $(foreach mode,func shift,build/tl1_bank/sdc/tl1_bank.$(mode).sdc $(HANDOFF_TOP)/sdc/tl1_top.$(mode).sdc)
 
 handoff: $(HANDOFF_TOP)/final/views/tl1_top.lef $(BANK_VIEWS)/tl1_bank.lef $(BANK_FINAL)/tl1_bank.def sdc-readback
