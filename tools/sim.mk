@@ -199,9 +199,11 @@ bench-monitor-gate: $(SIM_VT_FILES)
 # fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report. Its
 # RTL is a copy of the bank's sequencer made here with that count held. Seed 6 of the random run has a collision in
 # which a read taken later is granted between the members, so leaving such reads out of the replay must fail it.
-# The alarm run must fail an alarm unit with a hold of 15 or 17 edges and release 1.1's unit, which has none
-# (tests/cases/alarm_no_hold.sv), and a collision replay that ignores the hold must fail +test=alarm_raise.
+# The alarm run must fail an alarm unit with a hold of 15 or 17 edges and release 1.1's unit, which has none, and
+# a collision replay that ignores the hold must fail +test=alarm_raise. Release 1.1's unit is read from git, so that
+# case needs the checkout's history.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
+RELEASE_1_1_ALARM := $(BENCH_CASES)/alarm_no_hold/tl1_alarm.sv
 
 # $(1) case, $(2) RTL file, $(3) its line, $(4) the line in the copy, $(5) plusargs, $(6) the reason
 define changed_rtl_case
@@ -224,8 +226,11 @@ bench-cases: $(SIM_VT_FILES)
 	  'but the alarm held dispatch in cycle')
 	$(call changed_rtl_case,hold_17,rtl/tl1_alarm.sv,HOLD = 5'd16;,HOLD = 5'd17;,+test=alarm,\
 	  'dispatch may resume at edge')
-	$(call bench_sim,$(filter-out rtl/tl1_alarm.sv,$(SIM_TOP_RTL)) tests/cases/alarm_no_hold.sv,\
-	  $(BENCH_CASES)/alarm_no_hold,+test=alarm)
+	mkdir -p $(dir $(RELEASE_1_1_ALARM))
+	git show 6fcac48:rtl/tl1_alarm.sv >$(RELEASE_1_1_ALARM)
+	grep -F 'assign stall = alarm_q;' $(RELEASE_1_1_ALARM)
+	$(call bench_sim,$(filter-out rtl/tl1_alarm.sv,$(SIM_TOP_RTL)) $(RELEASE_1_1_ALARM),$(BENCH_CASES)/alarm_no_hold,\
+	  +test=alarm)
 	$(call bench_fail,$(BENCH_CASES)/alarm_no_hold,'a hold of 0 cycles')
 	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/replay_no_hold,+test=alarm_raise +bad=replay_no_hold)
 	$(call bench_fail,$(BENCH_CASES)/replay_no_hold,': latency ')
