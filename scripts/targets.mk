@@ -42,3 +42,81 @@ check-targets-cases:
 	! $(SENSOR_IR_CHECK) --ir tests/cases/targets_ir_missing --def tests/cases/targets_sensor_bad.def > $(CASES_LOG)/ir_missing.log
 	grep "^FAIL sensor_ir_vdd: no row" $(CASES_LOG)/ir_missing.log
 .PHONY: check-targets check-targets-cases
+
+# SPARE CLUSTERS
+# Clusters, their distances to every register and signal pin and the spare flops' clock leaves, read from each
+# level's final layout. The tables in build/spares are the ones the integration notes quote.
+SPARE_OUT := build/spares
+SPARE_CASES := $(SPARE_OUT)/cases
+SPARE_KIT := $(FLOW_HOME)/platforms/asap7/lef
+SPARE_CELL_LEFS := $(foreach vt,L R SL,--lef $(SPARE_KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare_lefs.tl1_bank := $(SPARE_CELL_LEFS) \
+  $(foreach memory,fakeram_256x128 fakeram7_128x64 fakeram7_64x28,--lef $(SPARE_KIT)/$(memory).lef)
+spare_lefs.tl1_top := $(SPARE_CELL_LEFS) --lef build/tl1_bank/views/tl1_bank.lef --lef views/tl1_sensor.lef
+spare_bounds.tl1_bank := --bound 20
+spare_bounds.tl1_top := --bound 25 --near u_alarm:10
+
+# $(1) is the level, $(2) the DEF and $(3) the netlist
+spare_check = python3 scripts/spare_ready.py --def $(2) --netlist $(3) $(spare_lefs.$(1)) $(spare_bounds.$(1))
+
+spare-ready:
+	mkdir -p $(SPARE_OUT)
+	status=0; \
+	$(foreach level,tl1_bank tl1_top,\
+	  $(call spare_check,$(level),build/$(level)/final/$(level).def,build/$(level)/final/$(level).v) \
+	    --table $(SPARE_OUT)/$(level).txt > $(SPARE_OUT)/$(level).log || status=1; \
+	  grep -E '^(FAIL|PASS (register_distance|pin_distance|near_|spare_use|spare_share)|spare check)' \
+	    $(SPARE_OUT)/$(level).log; ) \
+	exit $$status
+
+# Bad cases, copied from the bank's final layout at run time. Each must fail on its own item.
+SPARE_BANK := build/tl1_bank/final/tl1_bank
+SPARE_CLUSTER := spare_00
+
+# Drops the COMPONENTS statements whose line starts with prefix and mends the count; fails unless it drops
+# exactly the number wanted.
+SPARE_DROP = awk -v prefix="$(1)" -v wanted=$(2) ' \
+  FNR == NR { if (/^COMPONENTS /) inside = 1; if (/^END COMPONENTS/) inside = 0; \
+    if (inside && index($$0, prefix) == 1) dropped++; next } \
+  /^COMPONENTS / { inside = 1; print "COMPONENTS", $$2 - dropped, ";"; next } \
+  /^END COMPONENTS/ { inside = 0 } \
+  inside && index($$0, prefix) == 1 { if ($$NF != ";") bad = 1; next } \
+  { print } \
+  END { exit (bad || dropped != wanted) }'
+
+spare-ready-cases:
+	mkdir -p $(SPARE_CASES)
+	@echo "case: the first cluster that is the only one within the bound of some register or pin, removed"
+	$(call spare_check,tl1_bank,$(SPARE_BANK).def,$(SPARE_BANK).v) --table $(SPARE_CASES)/tl1_bank.txt \
+	  > $(SPARE_CASES)/tl1_bank.log || true
+	cluster=$$(awk '$$1 ~ /^spare_[0-9]+$$/ && $$NF > 0 { print $$1; exit }' $(SPARE_CASES)/tl1_bank.txt); \
+	test -n "$$cluster" || { echo "no cluster is the only cover of a register or pin"; exit 1; }; \
+	echo "removed $$cluster"; \
+	$(call SPARE_DROP,    - $${cluster}_,14) $(SPARE_BANK).def $(SPARE_BANK).def > $(SPARE_CASES)/removed.def && \
+	! $(call spare_check,tl1_bank,$(SPARE_CASES)/removed.def,$(SPARE_BANK).v) > $(SPARE_CASES)/removed.log && \
+	! grep "^PASS spare_cluster: $$cluster " $(SPARE_CASES)/removed.log && \
+	grep -E "^FAIL (register|pin)_distance: .* [1-9][0-9,]* of [0-9,]+ (register|pin)s beyond the bound" \
+	  $(SPARE_CASES)/removed.log
+	@echo "case: $(SPARE_CLUSTER)_flop clocked from the output of the bank's first clock gate"
+	gated=$$(awk '$$1 ~ /^ICG/ { inside = 1 } \
+	  inside && match($$0, /\.GCLK\([A-Za-z_][A-Za-z0-9_]*\)/) { print substr($$0, RSTART + 6, RLENGTH - 7); exit }' \
+	  $(SPARE_BANK).v); \
+	test -n "$$gated" && \
+	sed '/^ SDFH[^ ]* $(SPARE_CLUSTER)_flop (/,/;$$/ s/\.CLK([^)]*)/.CLK('"$$gated"')/' $(SPARE_BANK).v \
+	  > $(SPARE_CASES)/gated.v && \
+	grep -q " $(SPARE_CLUSTER)_flop (.CLK($$gated)" $(SPARE_CASES)/gated.v && \
+	! $(call spare_check,tl1_bank,$(SPARE_BANK).def,$(SPARE_CASES)/gated.v) > $(SPARE_CASES)/gated.log && \
+	grep -E "^FAIL spare_clock: $(SPARE_CLUSTER)_flop CLK on $$gated: clock gate " $(SPARE_CASES)/gated.log
+	@echo "case: $(SPARE_CLUSTER)_xor2 removed from the layout and the netlist"
+	$(call SPARE_DROP,    - $(SPARE_CLUSTER)_xor2 ,1) $(SPARE_BANK).def $(SPARE_BANK).def > $(SPARE_CASES)/kind.def
+	sed '/^ [A-Za-z0-9_]* $(SPARE_CLUSTER)_xor2 (/,/;$$/d' $(SPARE_BANK).v > $(SPARE_CASES)/kind.v
+	! grep -q " $(SPARE_CLUSTER)_xor2 " $(SPARE_CASES)/kind.v
+	! $(call spare_check,tl1_bank,$(SPARE_CASES)/kind.def,$(SPARE_CASES)/kind.v) > $(SPARE_CASES)/kind.log
+	grep -E "^FAIL spare_cluster: $(SPARE_CLUSTER) no xor2; " $(SPARE_CASES)/kind.log
+	@echo "case: a netlist statement that the reader does not take, and a missing DEF"
+	sed 's/^endmodule$$/ assign scan_out[0] = scan_in[0];\nendmodule/' $(SPARE_BANK).v > $(SPARE_CASES)/assign.v
+	! $(call spare_check,tl1_bank,$(SPARE_BANK).def,$(SPARE_CASES)/assign.v) > $(SPARE_CASES)/assign.log
+	grep -E "^FAIL read: .*'assign' not read" $(SPARE_CASES)/assign.log
+	! $(call spare_check,tl1_bank,$(SPARE_CASES)/none.def,$(SPARE_BANK).v) > $(SPARE_CASES)/missing.log
+	grep "^FAIL setup: cannot read $(SPARE_CASES)/none.def" $(SPARE_CASES)/missing.log
+.PHONY: spare-ready spare-ready-cases
