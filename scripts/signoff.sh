@@ -28,6 +28,7 @@ step reset_four_state make reset-xsim
 step alarm_gate_level make alarm-gatesim
 step targets make check-targets
 step floorplan make check-floorplan
+step spares make spare-ready
 step random_start make random-start START_SEEDS="$(seq -s ' ' 1 12)" START_TESTS='random reset alarm'
 step bank_monitor make bench-monitor
 step bank_monitor_routed make bench-monitor-gate SIM_BANK_SYNTH=build/tl1_bank/final/tl1_bank.v
@@ -40,6 +41,7 @@ step targets_cases make check-targets-cases
 step sdc_readback_cases make sdc-readback-cases
 step random_start_cases make random-start-cases
 step bench_cases make bench-cases
+step spares_cases make spare-ready-cases
 step drc_windows_cases make drc-windows-cases eco-windows-cases
 
 # HAND-OFF

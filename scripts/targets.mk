@@ -120,3 +120,17 @@ spare-ready-cases:
 	! $(call spare_check,tl1_bank,$(SPARE_CASES)/none.def,$(SPARE_BANK).v) > $(SPARE_CASES)/missing.log
 	grep "^FAIL setup: cannot read $(SPARE_CASES)/none.def" $(SPARE_CASES)/missing.log
 .PHONY: spare-ready spare-ready-cases
+
+# SPARE DRIVES
+# The table of the specification (Spare cells): each kind's transition at SS into the load of a fix at the bound
+SPARE_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,\
+  --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+SPARE_CANDIDATES := inv=INVx1:Y inv=INVx2:Y buf=BUFx2:Y buf=BUFx3:Y nand2=NAND2x1:Y nand2=NAND2x2:Y \
+  nor2=NOR2x1:Y nor2=NOR2x2:Y aoi22=AOI22x1:Y oai22=OAI22x1:Y xor2=XOR2x1:Y xor2=XOR2x2:Y ao22=AO22x1:Y \
+  ao22=AO22x2:Y flop=SDFHx1:QN flop=SDFHx2:QN
+
+spare-drives:
+	python3 scripts/spare_drives.py $(SPARE_LIBS) --limit 100 \
+	  $(foreach entry,$(SPARE_CANDIDATES),$(subst :,_ASAP7_75t_L:,$(entry)))
+.PHONY: spare-drives
