@@ -576,6 +576,109 @@ or run that covers it (runs 019 and 020).
        and functional mode is entered through reset after test.
      - ``make eco-scan`` (every chain); integration notes (Scan)
 
+Revision 4 adds spare clusters for metal-only ECOs to both levels and moves
+revision 3 from the ECO patch into the RTL, so both levels are laid out again
+(Sintra-TL1 specification, Spare cells). Each row below names the test or run
+that covers it (runs 021 and 022).
+
+.. list-table:: Review of revision 4
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV4-1
+     - serious
+     - A spare flop with its clock tied low is an unclocked register, which
+       sign-off's constraint check reports in ``--early`` and in every full
+       run, so no run could pass.
+     - The spare flop's clock is on the ungated clock tree as an ordinary
+       sink, and only its D input is tied.
+     - ``signoff run --early`` in CI and the full runs at both levels with
+       the spares in (run 021); ``make spare-ready`` (clock leaf of every
+       spare flop)
+   * - RV4-2
+     - serious
+     - The stitch scripts chain every scan flop by position, so a spare with a
+       tied scan enable breaks its chain, and one left out fails the floorplan
+       check's scan enable and chain counts.
+     - Spare flops are stitched like every other flop, with scan enable on
+       ``scan_en``, on the nearest chain.
+     - scan shift simulation through every chain (``make scan-sim-bank``,
+       ``make scan-sim-top``); the scan and floorplan checks with the spares
+       counted; chain lengths in the integration notes (Scan)
+   * - RV4-3
+     - serious
+     - At the south pin edge the nearest clock leaves are gated (reorder
+       entries, return registers, pass-through stage), so a fix on a spare
+       flop hung there updates only on that gate's enable, which scan shift
+       hides and the ECO's equivalence check then rejects.
+     - The spare flop's clock is taken from the clock port's net before the
+       tree is built, so its leaf is ungated.
+     - ``make spare-ready`` reports each spare flop's leaf, and its bad case
+       with a flop moved onto a clock gate's output fails
+       (``make spare-ready-cases``)
+   * - RV4-4
+     - serious
+     - Removing the ECO targets would remove the only own checks of the hold:
+       the routed-netlist hold figure, the alarm run among the monitor runs,
+       random starts of the new RTL and the hold's bad cases.
+     - Those checks move onto the main targets before the ECO targets go.
+     - ``make alarm-gatesim`` (hold 16, stall at most 2 on the routed
+       netlist), ``make bench-monitor`` with ``+test=alarm``,
+       ``make random-start``, ``make bench-cases`` and ``make sim-cases``
+       (holds of 15 and 17, release 1.1's unit, a replay that ignores the
+       hold, the 15 and 17 logs)
+   * - RV4-5
+     - serious
+     - "Draw until every window is drawn" has no end: 75 bank draws reached
+       107 of 108 windows and the last 17 added none (run 017).
+     - A draw budget per level, at least release 1.1's 75 bank and 11 top
+       draws, with the windows reached and missed named by the grid matching
+       of the window script.
+     - ``make drc-windows`` on the draws of both new layouts (run 022)
+   * - RV4-6
+     - minor
+     - Drives sized for 10 um of wire, while a fix runs out to a cluster up
+       to 25 um away and back (40 to 50 um, about 8 fF).
+     - Each kind takes the smallest drive that keeps the transition within
+       100 ps at SS with 8 fF and four loads.
+     - the derivation in the specification (``make spare-drives``); the
+       metal-only ECO's timing
+   * - RV4-7
+     - minor
+     - A spare wrapper in the RTL conflicts with "every cell serves the
+       function" and would need exclusions from coverage and mutants.
+     - The flow inserts the spares, not the RTL.
+     - sign-off's equivalence, rtl, coverage and mutants checks with no spare
+       exclusion (run 021)
+   * - RV4-8
+     - minor
+     - Sign-off's cell figures cannot count spares apart, and a share of
+       "about 2% of the sites" is wrong (about 2% of cells, far less of the
+       sites).
+     - Only the project's own figures split the spares out, and the share is
+       given by cells.
+     - README cell figures (``make spare-ready``)
+   * - RV4-9
+     - minor
+     - FF hold and IR cannot be read at placement, and setup has moved 20 to
+       45 ps between global route and the final run, more than the bank's
+       margin of +21.2 ps.
+     - Each margin is read at the stage that shows it: setup at global route
+       and after routing, hold after the clock tree and after routing, IR on
+       the routed database.
+     - run 021, before and after
+   * - RV4-10
+     - minor
+     - Tags made in a clone do not reach the repository, so the releases
+       named by tag cannot be found.
+     - Releases are named by their commits.
+     - README release lines
+
 Protocol model counterexamples
 ==============================
 

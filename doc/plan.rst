@@ -668,7 +668,8 @@ configuration drain stops dispatch on its own as before. As the ports see it:
 ``alarm_stall`` stays a flop output with the same sinks, so no dispatch path
 gains a logic level. The flops ``hold_q`` and ``stall_q`` are scan flops on
 chain 21 behind ``alarm_q``. Ports, pins, the banks and the floorplan are
-unchanged. Revision 3 is built as an ECO on release 1.1's routed top (ECO).
+unchanged. Release 1.2 built revision 3 as an ECO on release 1.1's routed top
+(ECO), and from release 1.3 it is in the RTL.
 
 Reset
 =====
@@ -943,6 +944,157 @@ to 12 ps at FF, so each pin takes about 5 buffers, about 2,500 a bank. At
 the 52.8% start. The SRAM hold figure comes from the abstract Liberty, so this
 is an estimate until the first bank with a clock tree.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry clusters of spare cells, so that a fault
+found after the base layers are fixed can be mended in metal and vias alone.
+A cluster holds the cells that the usual fixes need: an inverted or gated
+enable, a changed condition of two to four terms, a counter or state bit, or a
+retimed signal.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - cells
+     - master
+     - count
+     - inputs
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 2
+     - nets ``spare_NN_lo`` and ``spare_NN_hi``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2``
+     - 2
+     - low
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - low
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x2``
+     - 2
+     - high
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x2``
+     - 2
+     - low
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 2
+     - high
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - low
+   * - ``ao22`` (2:1 mux)
+     - ``AO22x2``
+     - 1
+     - low
+   * - ``flop``
+     - ``SDFHx2``
+     - 1
+     - D low, clock, scan enable and chain as any flop
+
+Every cell is LVT (``_ASAP7_75t_L``), the threshold of the design's flops.
+Instances are named ``spare_NN_kind``. Gate outputs are left open, and each
+gate input is tied to its own cluster's tie cells, so that a fix breaks only
+nets of that cluster.
+
+The spare flop is an ordinary clock and scan sink. Its clock pin is put on
+the clock port's net before the tree is built, so the tree builder makes it a
+leaf of the ungated tree. A gated leaf would update the flop only on that
+gate's enable, which scan shift hides. Its scan enable is ``scan_en``, and the
+stitching after global placement puts it on the nearest chain like any other
+scan flop. Only its D input is tied, so a fix rewires D and QN and nothing
+else.
+
+**Drives.** A fix runs from the logic out to a cluster up to the distance
+bound away and back, 40 to 50 um of wire, which is about 8 fF, and then
+drives up to four inputs. With four ``INVx2`` inputs (1.15 fF each) the load
+is 12.6 fF. Each kind takes the smallest drive whose output transition at SS,
+from a 40 ps input, stays within 100 ps, under a third of the kit's 320 ps
+limit, so that a fix leaves its sink's slew near that of an ordinary net.
+``make spare-drives`` (``scripts/spare_drives.py``) reads the SS Liberty and
+prints the table below.
+
+.. list-table:: Spare drives at 12.6 fF, SS
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - kind
+     - smallest drive
+     - transition
+     - chosen
+     - transition
+   * - inverter
+     - ``INVx1``
+     - 149.0 ps
+     - ``INVx2``
+     - 78.1 ps
+   * - buffer
+     - ``BUFx2``
+     - 77.1 ps
+     - ``BUFx2``
+     - 77.1 ps
+   * - NAND2, NOR2
+     - ``x1``
+     - 155.8, 146.9 ps
+     - ``x2``
+     - 85.4, 80.2 ps
+   * - XOR2
+     - ``XOR2x1``
+     - 150.5 ps
+     - ``XOR2x2``
+     - 78.8 ps
+   * - AO22
+     - ``AO22x1``
+     - 150.0 ps
+     - ``AO22x2``
+     - 78.8 ps
+   * - AOI22, OAI22
+     - ``x1`` (largest)
+     - 154.1, 156.8 ps
+     - ``x1``
+     - 154.1, 156.8 ps
+   * - scan flop
+     - ``SDFHx1``
+     - 154.8 ps
+     - ``SDFHx2``
+     - 90.1 ps
+
+The kit has no AOI22 or OAI22 above ``x1``. Those two stay within the 320 ps
+limit at the full load, and a fix that must drive the far end from one of
+them adds the cluster's buffer.
+
+**Where.** Clusters are placed and fixed after the macros, taps and pins and
+before global placement (``flow/common/spares.tcl``, as the first step of the
+placement stage). A cluster takes two stacked rows, at most 3.6 um long (2.0 um2 in
+all). Its place is chosen from candidate spots every 2 um along every pair of
+free rows, which already leave out the macros' halos and the sensor's 3 um
+keep-out. Every fourth row is sampled each micron and every signal pin at its
+centre, and clusters are chosen greedily, each time the spot that brings the
+most samples within the bound less 1 um of its centre, until every sample is
+(``flow/common/spare_cover.py``). The 1 um margin covers the rows and points
+between samples. The bound is 20 um in the bank and 25 um at the top. A plain
+square grid meets the same bound at a pitch of 19 x 1.414 = 26.9 um in the
+bank, but the bank's rows are strips between the SRAMs, so many grid points
+fall in a macro and the fill-in clusters beside them brought the count to 23,
+against 14 from the cover. At the top a first cluster stands 6 um outside the
+sensor at its ``alarm`` pin, beyond the alarm region's 4 um square, within
+10 um of every register of ``u_alarm``.
+
+SPARECOUNTS
+
+**Sign-off.** The spares lie outside every compared cone. Gate outputs are
+open, and the flop's QN reaches only the next flop's SI, which scan enable
+low leaves out, so sign-off's equivalence, rtl and coverage checks need no
+statement for them, and the RTL has no spare wrapper that coverage or mutants
+would need to leave out. Sign-off's cell figures count the spares with the
+function's cells. Our own figures give them apart (``make spare-ready``).
+
 Clock
 =====
 
@@ -1136,44 +1288,26 @@ arrival at that copy's registers, which must be at most 500 ps for inputs and
 ECO
 ===
 
-Revision 3 is made as a functional ECO on release 1.1's routed top, so that
-release 1.1's RTL, tests and scripts stay as they are and ``make`` still
-rebuilds its database. The bank is release 1.1's, untouched.
+Release 1.2 made revision 3 as a functional ECO on release 1.1's routed top,
+so that release 1.1's RTL, tests and scripts stayed as they were. Its stage
+copied the resynthesized cone of ``u_alarm``'s changed registers (6 new
+registers and 20 gates) into release 1.1's database, placed it in the alarm
+region with every other cell locked, stitched the new flops behind the alarm
+register and rerouted incrementally. Its sources are in release 1.2's commit
+6fcac48 (``eco/revision3.patch``, ``flow/top/eco.tcl``,
+``scripts/eco_cone.py``, ``tools/eco.mk``).
 
-- ``eco/revision3.patch`` holds every source change of revision 3: the RTL of
-  ``tl1_alarm`` with its assertions, the testbench and the bench runs of the
-  design file. ``make eco-src`` copies ``rtl``, ``tb``, ``model`` and
-  ``designs`` to ``build/eco/src`` and applies it there.
-- ``make eco-synth`` synthesizes the patched RTL with release 1.1's script,
-  libraries and settings. Its netlist is the reference of the ECO's
-  equivalence check.
-- ``make eco-patch`` (``scripts/eco_cone.py``) compares the new netlist with
-  release 1.1's. Registers of ``u_alarm`` that are new, or whose next-state
-  cone differs in structure, are copied with their whole fan-in cone, which
-  ends on registers, the sensor's pin and ports. A released register whose
-  loads outside ``u_alarm`` pass to a new register is paired with it, with as
-  many loads on each side. For revision 3 that gives 6 new registers, 20
-  gates, ``alarm_q`` unchanged, and ``stall_q`` taking over the 4 loads of
-  ``alarm_q``.
-- ``make eco-layout`` (``flow/top/eco.tcl``) edits release 1.1's
-  ``6_final.odb``. ``alarm_q`` moves to a new net, and ``stall_q`` drives the
-  old one, so the stall keeps its buffers, sinks and scan hop. Each cone input
-  is taken from the copy of its driver's net, through buffers, nearest the
-  alarm region. The flops become the kit's scan twins, stitched behind
-  ``alarm_q`` on its clock leaf and scan enable. The fill and decap cells in
-  the alarm region's 4 um square are removed, the new cells join the region's
-  group and are legalized in it with every other cell locked, gates left
-  without a load are swept, the nets with a new or moved pin are routed again
-  incrementally with antenna repair, and the square is filled again
-  (``eco_fill_*``). The flow's final report and GDS merge then run on the
-  result as its variant ``eco``.
-- ``signoff/tl1_top_eco.toml`` includes the top's locked limits unchanged,
-  starts ``[frozen]`` from release 1.1's routed top with ports, pins, pin
-  order, outline, placement and clock tree kept, and adds the goal
-  ``bench_alarm_hold_cycles`` of exactly 16.
+From release 1.3 revision 3 is in the RTL and both levels are laid out anew
+with spare cells (Spare cells), so the ECO stage, which applies only to
+release 1.1's database, is no longer built. The window script
+``scripts/eco_windows.py`` stays for the next ECO, which will use the spares:
+given the layout before and after, it names the 10 um windows of sign-off's
+DRC grid that hold a changed cell or net, and by the same grid it names the
+windows that the draws of a level have reached (``make eco-windows``,
+``make drc-windows``).
 
-The figures of the ECO come from sign-off's frozen check and the stage's own
-report (run 020).
+The figures of release 1.2's ECO came from sign-off's frozen check and the
+stage's own report (run 020).
 
 .. list-table:: ECO of revision 3
    :header-rows: 1
@@ -1443,9 +1577,8 @@ design check refuses because it reaches inside the design. The monitor
 checks that ``fill_ready`` is 0 from the cycle after the fourth crossing of
 a line until the bank's next miss request, that no beat crosses while no
 fetch is pending and that no miss request comes while a fetch has beats to
-take. It runs in every bench run but ``+test=alarm`` on release 1.1's RTL,
-in every run of the patched copy of revision 3 (``make eco-bench-monitor``),
-and in three on the bank's synthesized netlist.
+take. It runs in every bench run on the RTL (``make bench-monitor``) and in
+three on the bank's synthesized netlist.
 
 Our own scripts cover the rest, each with bad inputs in ``tests/cases/`` that
 it must reject:
@@ -1478,13 +1611,14 @@ it must reject:
        credit output of the routed top is unknown
    * - alarm stall
      - the bench's alarm run on the routed top netlist measures at most 2
-       cycles, and on the routed ECO netlist of revision 3 also a hold of
-       exactly 16; the patched RTL with holds of 15 and 17 and release 1.1's
-       alarm unit each fail the patched bench
+       cycles and a hold of exactly 16; the RTL with holds of 15 and 17,
+       release 1.1's alarm unit and a replay that ignores the hold each fail
+       the bench
    * - random start (CI)
-     - ``+test=random`` and ``+test=reset`` pass from random start states
-       of seeds 1 and 2; a run that expects 0 in SRAM rows read before their
-       first write fails from one
+     - ``+test=random``, ``+test=reset`` and ``+test=alarm`` pass from
+       random start states of seeds 1 and 2 (1 to 12 in ``make signoff``); a
+       run that expects 0 in SRAM rows read before their first write fails
+       from one
    * - bank monitor (CI)
      - the bench's runs pass with the monitor on the RTL and on the bank's
        synthesized netlist; a copy of the bank's sequencer whose count of
@@ -1498,6 +1632,14 @@ it must reject:
      - no cell within 3 um of the sensor and no wire or via on M1 to M6 over
        it in the routed top, and at most 1.0% static drop at its pins in the
        top's sign-off IR result
+   * - spare readiness
+     - every register and signal pin within 20 um (bank) or 25 um (top) of a
+       spare cluster's centre, a cluster within 10 um of every register of
+       ``u_alarm``, every cluster complete with its inputs on its own tie
+       cells, and every spare flop's clock traced through buffers to the
+       clock port with no clock gate on the way; a bank with a cluster
+       removed, a spare flop on a clock gate's output and a cluster without
+       one kind each fail
    * - mutant proofs
      - each surviving mutant of the bank that is argued harmless is proved
        equal to the original at every bank output under the input rules of
