@@ -17,12 +17,9 @@ checkout, and makes the layout targets that they come from first. None of
 them is committed. Entries marked estimate rest on figures that the layout
 did not produce.
 
-The top that goes out is revision 3, the ECO on release 1.1's routed top
-(Sintra-TL1 specification, ECO), with release 1.1's bank. Its files come from
-``build/eco/final`` and ``build/eco/sdc``, and the steps named ``top-*``
-below are then ``eco-layout``, ``eco-abstract`` and ``eco-sdc``. Release
-1.1's top stays buildable (``make top-final``) and differs only in the alarm
-hold and the 6 flops of chain 21.
+From release 1.3 both levels are laid out from the RTL of revision 3, with
+spare clusters for metal-only ECOs (Spare clusters). Releases 1.0 to 1.2 are
+rebuilt from their own commits (README).
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +394,55 @@ Scan
 ====
 
 The block has 26 scan chains, four in each bank and ten in the spine, as
-stitched after global placement. A bank chain holds 599 or 600 flops and a
-spine chain 731, except chain 21, which holds 737 in revision 3 because the
-ECO stitched the alarm hold's 6 flops behind the alarm register, through ports ``scan_in[25:0]``, ``scan_out[25:0]`` and
-``scan_en``. Each chain inverts or not as the stitch leaves it, and the scan
-shift simulation states which (Sintra-TL1 run records). Bits 4b+3 to 4b of ``scan_in`` and
-``scan_out`` belong to bank b, and bits 16 to 25 to the spine. In shift ``scan_en`` is 1,
+stitched after global placement, through ports ``scan_in[25:0]``,
+``scan_out[25:0]`` and ``scan_en``. A bank chain holds 602 or 603 flops
+(2,411 in a bank, its 14 spare flops among them) and a spine chain 734 or 735
+(7,346, with 30 spare flops and the alarm hold's 6). Each chain inverts or not
+as the stitch leaves it, and the scan shift simulation states which. Bits 4b+3
+to 4b of ``scan_in`` and ``scan_out`` belong to bank b, and bits 16 to 25 to
+the spine. In shift ``scan_en`` is 1,
 ``clk`` runs at 10 ns, every clock gate is open and every port has half the
 period. In normal operation ``scan_en`` must be 0, and functional mode is
 entered after test through a reset of at least 2 cycles, which clears the
 alarm register, the hold count and the stall flop with every other control
 register.
+
+Spare clusters
+==============
+
+Both levels carry clusters of spare cells for metal-only ECOs (Sintra-TL1
+specification, Spare cells): 14 in each bank and 30 in the spine and
+channels. A cluster ``spare_NN`` holds a ``TIELOx1`` and a ``TIEHIx1``, two
+``INVx2``, a ``BUFx2``, two ``NAND2x2``, two ``NOR2x2``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x2``, an ``AO22x2`` (a 2:1 mux) and an ``SDFHx2``, all
+LVT, placed and fixed in two stacked rows. Every gate input is on the
+cluster's ``spare_NN_lo`` or ``spare_NN_hi`` net and every gate output is
+open. The flop's D is on ``spare_NN_lo``, its clock on a leaf of the ungated
+tree, its scan enable on ``scan_en``, and it sits on a scan chain between two
+ordinary flops.
+
+- Every register and signal pin lies within 20 um (bank) or 25 um (top) of a
+  cluster's centre, and ``spare_00`` of the top lies within 2.0 um of every
+  register of ``u_alarm``.
+- A fix takes gates of one cluster, cuts their inputs off the tie nets and
+  connects them in metal. A fix that uses the flop rewires only its D and
+  QN. If it takes QN off the chain, the chain must be mended in the same ECO
+  (the flop's SI source to its QN sink), or the chain becomes one flop
+  shorter; the scan shift simulation shows which.
+- A metal-only ECO cannot add antenna diodes, so its antenna fixes are layer
+  jumps on the new wires.
+- Sign-off's cell figures count the spares with the function's cells. In
+  ``[frozen]`` tables of a later ECO they can be named by ``spare_*``.
+
+The tables below list each cluster's centre, tie nets, flop and clock leaf.
+They are written by ``make spare-ready`` (``scripts/spare_ready.py``) from
+the routed layouts of release 1.3 and copied here unchanged
+(``doc/spares_tl1_bank.txt``, ``doc/spares_tl1_top.txt``). A bank's clusters
+are given in the bank's own coordinates, so in the copies placed MY at the
+top they are mirrored.
+
+.. literalinclude:: spares_tl1_bank.txt
+   :language: text
+
+.. literalinclude:: spares_tl1_top.txt
+   :language: text

@@ -1086,7 +1086,37 @@ against 14 from the cover. At the top a first cluster stands 6 um outside the
 sensor at its ``alarm`` pin, beyond the alarm region's 4 um square, within
 10 um of every register of ``u_alarm``.
 
-SPARECOUNTS
+.. list-table:: Spare clusters of release 1.3 (``make spare-ready``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``tl1_bank``
+     - ``tl1_top``
+   * - bound
+     - 20 um
+     - 25 um
+   * - clusters
+     - 14
+     - 30
+   * - spare cells (14 a cluster)
+     - 196
+     - 420
+   * - farthest register
+     - 18.18 um
+     - 24.18 um
+   * - farthest signal pin
+     - 18.97 um
+     - 24.00 um
+   * - spare share of the synthesized cells
+     - 2.5% of 7,979
+     - 1.8% of 22,866
+   * - spare share of the core area
+     - 0.26%
+     - 0.09%
+
+At the top, ``spare_00`` lies within 2.0 um of all 7 registers of
+``u_alarm``.
 
 **Sign-off.** The spares lie outside every compared cone. Gate outputs are
 open, and the flop's QN reaches only the next flop's SI, which scan enable
