@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import hashlib
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -340,14 +342,22 @@ def run_verdict(drc):
 
 
 class Layout:
-    def __init__(self, path):
+    def __init__(self, path, merge=(), top=None):
         self.layout = db.Layout()
         self.layout.read(path)
-        self.top = self.layout.top_cell()
+        # A merged GDS replaces the cells of the same name rather than adding to them.
+        for extra in merge:
+            options = db.LoadLayoutOptions()
+            options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+            self.layout.read(extra, options)
+        self.top = self.layout.top_cell() if top is None else self.layout.cell(top)
+        if self.top is None:
+            fail(f"{path}: no cell {top}")
         self.layers = {}
         for index in self.layout.layer_indexes():
             info = self.layout.get_info(index)
             self.layers[(info.layer, info.datatype)] = index
+        self.regions = {}
 
     def dbox(self, box):
         unit = self.layout.dbu
@@ -360,9 +370,11 @@ class Layout:
         return region.inside(db.Region(self.dbox(box)))
 
     def region(self, layer):
-        region = db.Region(self.top.begin_shapes_rec(self.layers[layer]))
-        region.merged_semantics = False
-        return region
+        if layer not in self.regions:
+            region = db.Region(self.top.begin_shapes_rec(self.layers[layer]))
+            region.merged_semantics = False
+            self.regions[layer] = region
+        return self.regions[layer]
 
 
 CUT_LAYERS = [(number, 0) for number in (18, 21, 25, 35, 45, 55, 65, 75, 85)]
@@ -554,6 +566,268 @@ def gds_changes(old_path, new_path, grid):
     return windows
 
 
+# LEVEL DRAWS
+# The bank's GDS is merged into the top's. The flow's top GDS holds every shape of the standard cells that it shares
+# with the bank twice, and the merge leaves them once, which keeps the windows' shape counts true.
+LEVEL_MERGE = {"tl1_top": ["build/tl1_bank/final/tl1_bank.gds"]}
+BOUNDARY = (235, 0)
+SHAPE_BANDS = [(0, 5000), (5000, 20000), (20000, 50000), (50000, 100000), (100000, None)]
+SHARED = None
+
+
+def digest(path):
+    if not os.path.isfile(path):
+        fail(f"{path}: no such GDS")
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def draw_name(out):
+    folder = os.path.basename(out)
+    seed = re.search(r"seed(\d+)$", folder)
+    if seed:
+        return f"seed {seed.group(1)}"
+    if os.path.basename(os.path.dirname(out)) == "signoff":
+        return "signoff"
+    return folder
+
+
+def clip_number(path):
+    return int(re.findall(r"(\d+)\.gds$", path)[0])
+
+
+def level_draw(folder, level, hashes, grid):
+    drc = clip_folders([folder])[0]
+    out = os.path.dirname(os.path.normpath(drc))
+    report = os.path.join(out, "report.json")
+    if not os.path.isfile(report):
+        fail(f"{out}: no report.json, so the draw has not finished")
+    with open(report) as handle:
+        data = json.load(handle)
+    if data.get("top") != level:
+        fail(f"{report}: a run of {data.get('top')}, not of {level}")
+
+    # The draw must have run on the layouts that its clips are matched against.
+    inputs = {os.path.basename(name): sha for name, sha in data.get("inputs", {}).items()}
+    gds = next(iter(hashes))
+    if os.path.basename(gds) not in inputs:
+        fail(f"{report}: {os.path.basename(gds)} is not among the run's inputs")
+    for path, sha in hashes.items():
+        listed = inputs.get(os.path.basename(path), sha)
+        if listed != sha:
+            fail(f"{report}: the draw ran on another {os.path.basename(path)} "
+                 f"(sha256 {listed[:12]}, {path} is {sha[:12]})")
+
+    check = data.get("checks", {}).get("drc")
+    if check is None:
+        fail(f"{report}: no DRC check")
+    ran = die = None
+    for note in check.get("notes", []):
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            ran, die = int(found.group(1)), int(found.group(2))
+    if ran is None:
+        fail(f"{report}: no window count in the DRC check's notes")
+    if die != grid.columns * grid.rows:
+        fail(f"{report}: {die} windows on the die, the grid has {grid.columns} x {grid.rows}")
+    paths = sorted(glob.glob(os.path.join(drc, "window*.gds")), key=clip_number)
+    if len(paths) != ran:
+        fail(f"{drc}: {len(paths)} clips, the report says {ran}")
+    figures = check.get("figures", {})
+    return {
+        "name": draw_name(out),
+        "folder": out,
+        "clips": paths,
+        "verdict": data.get("verdict", "missing"),
+        "drc": check.get("status", "missing"),
+        "seconds": check.get("seconds"),
+        "judged": figures.get("drc_violations", {}).get("value"),
+        "stock": figures.get("drc_stock_markers", {}).get("value"),
+    }
+
+
+def clip_key(path):
+    stat = os.stat(path)
+    return f"{os.path.realpath(path)}:{stat.st_size}:{stat.st_mtime_ns}"
+
+
+def match_clip(path, grid, targets):
+    """Every window of the grid whose whole content the clip holds. The layers' bounding boxes rule out all but the
+    windows around the clip quickly, so the whole grid is searched rather than the place that the extent gives."""
+    clip = Layout(path)
+    extent = clip_extent(clip)
+    place = None if extent is None else grid.place((extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2)
+    found = [window for window, target in targets.items() if target.held_by(clip)]
+    reach = None
+    if len(found) == 1 and extent is not None:
+        box = grid.box(found[0])
+        reach = max(box[0] - extent[0], extent[2] - box[2], box[1] - extent[1], extent[3] - box[3])
+    return {"windows": [list(window) for window in found], "place": list(place) if place else None, "reach": reach}
+
+
+def match_clips(paths, grid, targets, jobs):
+    if jobs <= 1 or len(paths) < 2:
+        return [match_clip(path, grid, targets) for path in paths]
+    # Workers are forked so that they share the windows already cut, which are not picklable.
+    global SHARED
+    SHARED = (grid, targets)
+    with multiprocessing.get_context("fork").Pool(jobs) as pool:
+        return pool.map(match_shared, paths, chunksize=4)
+
+
+def match_shared(path):
+    return match_clip(path, *SHARED)
+
+
+def window_name(window):
+    return f"({window[0]},{window[1]})"
+
+
+def box_text(box):
+    return " ".join(f"{value:.3f}" for value in box)
+
+
+def level_main(options):
+    level = options.level
+    gds = options.gds or f"build/{level}/final/{level}.gds"
+    merge = options.merge or LEVEL_MERGE.get(level, [])
+    hashes = {path: digest(path) for path in [gds] + merge}
+    full = Layout(gds, merge, top=level)
+    if BOUNDARY not in full.layers:
+        fail(f"{gds}: no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+    for path in merge:
+        name = os.path.splitext(os.path.basename(path))[0]
+        if full.layout.cell(name) is None or full.layout.cell(name).bbox().empty():
+            fail(f"{gds}: no cell {name} with shapes after merging {path}")
+    unit = full.layout.dbu
+    boundary = full.top.bbox_per_layer(full.layers[BOUNDARY])
+    grid = Grid((boundary.left * unit, boundary.bottom * unit, boundary.right * unit, boundary.top * unit))
+    every = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
+
+    draws = [level_draw(folder, level, hashes, grid) for folder in options.folders]
+
+    cache_path = options.cache or f"build/drc_grid/{level}_clips.json"
+    cache = {}
+    if os.path.exists(cache_path):
+        with open(cache_path) as handle:
+            cache = json.load(handle)
+    if cache.get("layout") != hashes or cache.get("grid") != [grid.columns, grid.rows]:
+        cache = {"layout": hashes, "grid": [grid.columns, grid.rows], "windows": {}, "clips": {}}
+
+    # Windows are cut from the layout only when there are clips to match
+    keys = {path: clip_key(path) for draw in draws for path in draw["clips"]}
+    fresh = [path for path, key in keys.items() if key not in cache["clips"]]
+    if fresh or len(cache["windows"]) != len(every):
+        targets = {window: Window(full, grid.box(window)) for window in every}
+        cache["windows"] = {window_name(window): target.shapes for window, target in targets.items()}
+        for path, result in zip(fresh, match_clips(fresh, grid, targets, options.jobs)):
+            cache["clips"][keys[path]] = result
+        os.makedirs(os.path.dirname(os.path.abspath(cache_path)), exist_ok=True)
+        with open(cache_path, "w") as handle:
+            json.dump(cache, handle)
+    shapes = {window: cache["windows"][window_name(window)] for window in every}
+
+    # MATCHES
+    problems = []
+    reached = {}
+    moved = 0
+    reaches = []
+    for draw in draws:
+        draw["windows"] = set()
+        for path in draw["clips"]:
+            result = cache["clips"][keys[path]]
+            found = [tuple(window) for window in result["windows"]]
+            if not found:
+                problems.append(f"{path} holds no window of the {level} grid")
+                continue
+            if len(found) > 1:
+                problems.append(f"{path} holds the whole of {len(found)} windows of the {level} grid: "
+                                f"{' '.join(map(window_name, found))}")
+                continue
+            window = found[0]
+            if window in draw["windows"]:
+                problems.append(f"{path} holds {window_name(window)}, which another clip of the draw holds too")
+                continue
+            draw["windows"].add(window)
+            moved += result["place"] is not None and tuple(result["place"]) != window
+            if result["reach"] is not None:
+                reaches.append(result["reach"])
+        draw["new"] = len(draw["windows"] - set(reached))
+        for window in sorted(draw["windows"]):
+            reached.setdefault(window, []).append(draw["name"])
+        draw["together"] = len(reached)
+    if problems:
+        for problem in problems:
+            print(f"FAIL {problem}")
+        sys.exit(1)
+
+    # TOTALS
+    total = len(every)
+    clips = sum(len(draw["clips"]) for draw in draws)
+    merged = f" with {' '.join(merge)} merged" if merge else ""
+    head = [f"# generated by scripts/eco_windows.py --level {level} from {gds}{merged}"]
+    for path, sha in hashes.items():
+        head.append(f"layout {path}: sha256 {sha[:16]}")
+    head.append(f"grid: {grid.columns} x {grid.rows} windows of {grid.width:.4f} x {grid.height:.4f} um "
+                f"over the die {grid.die[2] - grid.die[0]:.3f} x {grid.die[3] - grid.die[1]:.3f} um")
+    head += ["", "TOTALS"]
+    head.append(f"reached: {len(reached)} of {total} windows ({100.0 * len(reached) / total:.1f}%) "
+                f"in {len(draws)} draws; undrawn: {total - len(reached)}")
+    if reaches:
+        reaches.sort()
+        head.append(f"clips: {clips}, each holding the whole of exactly one window ({moved} away from the estimated "
+                    f"place); their cut shapes reach {reaches[len(reaches) // 2]:.3f} um past the window edge in "
+                    f"the median clip and {reaches[-1]:.3f} um at most")
+    counts = [len(reached.get(window, [])) for window in every]
+    head.append(f"drawn in every draw: {counts.count(len(draws))}; in more than half: "
+                f"{sum(1 for count in counts if count > len(draws) / 2)}; once: {counts.count(1)}; "
+                f"twice: {counts.count(2)}")
+    last = min(10, len(draws) - 1)
+    if last > 0:
+        head.append(f"the last {last} draws added {sum(draw['new'] for draw in draws[-last:])} windows")
+    for low, high in SHAPE_BANDS:
+        band = [window for window in every if shapes[window] >= low and (high is None or shapes[window] < high)]
+        if not band:
+            continue
+        mean = sum(len(reached.get(window, [])) for window in band) / len(band)
+        label = f"{low} shapes or more" if high is None else f"{low} to {high} shapes"
+        head.append(f"windows of {label}: {sum(window in reached for window in band)} of {len(band)} reached, "
+                    f"{mean:.1f} draws each on average")
+
+    head += ["", "DRAWS"]
+    head.append(f"{'draw':<10} {'clips':>5} {'verdict':<7} {'drc':<5} {'judged':>6} {'stock':>7} {'seconds':>7} "
+                f"{'new':>4} {'together':>8}")
+    for draw in draws:
+        seconds = "-" if draw["seconds"] is None else f"{draw['seconds']:.0f}"
+        head.append(f"{draw['name']:<10} {len(draw['clips']):>5} {draw['verdict']:<7} {draw['drc']:<5} "
+                    f"{str(draw['judged']):>6} {str(draw['stock']):>7} {seconds:>7} {draw['new']:>4} "
+                    f"{draw['together']:>8}")
+
+    # WINDOWS
+    body = ["", "WINDOWS", f"{'window':<8} {'box (um)':<31} {'shapes':>7} {'draws':>5}  drawn by"]
+    for window in every:
+        names = [name.replace("seed ", "") for name in reached.get(window, [])]
+        body.append(f"{window_name(window):<8} {box_text(grid.box(window)):<31} {shapes[window]:>7} "
+                    f"{len(names):>5}  {' '.join(names) or '-'}")
+    body += ["", "REACHED"]
+    body += [f"{window_name(window)} {box_text(grid.box(window))}" for window in every if window in reached]
+    body += ["", "UNDRAWN"]
+    body += [f"{window_name(window)} {box_text(grid.box(window))}, {shapes[window]} shapes"
+             for window in every if window not in reached]
+
+    print("\n".join(head))
+    print(f"clips matched in this run: {len(fresh)}; taken from {cache_path}: {len(keys) - len(fresh)}")
+    if options.out:
+        os.makedirs(os.path.dirname(os.path.abspath(options.out)), exist_ok=True)
+        with open(options.out, "w") as handle:
+            handle.write("\n".join(head + body) + "\n")
+    else:
+        print("\n".join(body))
+
+
 # REPORT
 def write_report(lines, path):
     text = "\n".join(lines) + "\n"
@@ -566,15 +840,27 @@ def write_report(lines, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", default="build/tl1_top/final/tl1_top.def", help="DEF before the ECO")
-    parser.add_argument("--new", required=True, help="DEF after the ECO, or of the layout that --grid-check reads")
-    parser.add_argument("--gds", help="the layout that the draws ran on, by default the GDS beside --new")
+    parser.add_argument("--new", help="DEF after the ECO, or of the layout that --grid-check reads")
+    parser.add_argument("--gds", help="the layout that the draws ran on, by default the GDS beside --new, or the "
+                        "level's final GDS with --level")
     parser.add_argument("--old-gds", help="GDS before the ECO, by default the one beside --old")
     parser.add_argument("--lef", action="append", default=[], help="more LEF for cell sizes")
-    parser.add_argument("--cache", default="build/drc_eco/clip_windows.json", help="clip results kept between runs")
+    parser.add_argument("--cache", help="clip results kept between runs, by default build/drc_eco/clip_windows.json, "
+                        "or build/drc_grid/LEVEL_clips.json with --level")
+    parser.add_argument("--level", choices=["tl1_bank", "tl1_top"], help="match every clip of the draws to its "
+                        "window of this level's grid instead of naming an ECO's windows")
+    parser.add_argument("--merge", action="append", default=[], help="GDS merged into the level's GDS")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that match new clips with --level")
     parser.add_argument("--grid-check", metavar="FOLDER", help="test the grid on every clip of one run and stop")
     parser.add_argument("--out", help="write the results here too")
     parser.add_argument("folders", nargs="*", help="sign-off output folders of DRC draws")
     options = parser.parse_args()
+    if options.level:
+        level_main(options)
+        return
+    if not options.new:
+        parser.error("--new is needed unless --level is given")
+    options.cache = options.cache or "build/drc_eco/clip_windows.json"
     options.gds = options.gds or os.path.splitext(options.new)[0] + ".gds"
     options.old_gds = options.old_gds or os.path.splitext(options.old)[0] + ".gds"
 
