@@ -150,11 +150,13 @@ sdc-readback-cases: build/tl1_bank/sdc/func.reference build/tl1_bank/sdc/tl1_ban
 .PHONY: sdc-readback sdc-readback-cases
 
 # DRC DRAWS
-# The deck samples windows. More draws of one level's final layout, each with its own seed, and the share of the
-# die's windows that the full run and the draws covered together.
+# The deck samples windows. More draws of one level's final layout, each with its own seed, and the windows of the
+# die's grid that sign-off's own draw and the finished seeds reached together.
 DRC_SEEDS ?= 2 3 4
 DRC_LEVEL ?= tl1_bank
 DRC_CORES ?= 4
+DRC_GRID_JOBS ?= 2
+DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_windows.py --jobs $(DRC_GRID_JOBS)
 
 drc-draws:
 	test -s build/signoff/$(DRC_LEVEL)/report.json
@@ -164,20 +166,33 @@ drc-draws:
 	done
 	$(MAKE) --no-print-directory drc-windows
 
-# Counts the windows of the draws already run, and lists each with how often it was drawn
+# Matches every clip to its window and lists each window with the draws that reached it. A seed counts once its
+# report.json is written, because the clips appear while the deck runs.
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --table build/drc/$(DRC_LEVEL)_windows.csv build/signoff/$(DRC_LEVEL)/drc \
-	  $(foreach seed,$(DRC_SEEDS),build/drc/$(DRC_LEVEL)_seed$(seed)/drc)
+	mkdir -p build/drc_grid
+	$(DRC_WINDOWS) --level $(DRC_LEVEL) --out build/drc_grid/$(DRC_LEVEL)_windows.txt build/signoff/$(DRC_LEVEL) \
+	  $$(ls -d build/drc/$(DRC_LEVEL)_seed*/report.json 2>/dev/null | xargs -r -n 1 dirname | sort -V)
 
-# A draw with one clip missing must fail the count
+# A bank draw with one clip missing must fail its count, and one with a top clip in place of its first must fail
+# that clip as matching no window
+DRC_CASES := build/drc_grid/cases
+
 drc-windows-cases:
-	test -s build/signoff/$(DRC_LEVEL)/report.json
-	rm -rf build/drc/case_missing
-	mkdir -p build/drc/case_missing/drc
-	cp build/signoff/$(DRC_LEVEL)/report.json build/drc/case_missing/
-	ln -s $(CURDIR)/build/signoff/$(DRC_LEVEL)/drc/window*.gds build/drc/case_missing/drc/
-	rm build/drc/case_missing/drc/window0.gds
-	! $(PYTHON_EXE) scripts/drc_windows.py build/drc/case_missing/drc
+	test -s build/signoff/tl1_bank/report.json
+	test -s build/signoff/tl1_top/report.json
+	rm -rf $(DRC_CASES)
+	for case in missing other_level; do \
+	  mkdir -p $(DRC_CASES)/$$case/drc && cp build/signoff/tl1_bank/report.json $(DRC_CASES)/$$case/ && \
+	  ln -s $(CURDIR)/build/signoff/tl1_bank/drc/window*.gds $(DRC_CASES)/$$case/drc/ || exit 1; \
+	done
+	rm $(DRC_CASES)/missing/drc/window0.gds
+	ln -sf $(CURDIR)/build/signoff/tl1_top/drc/window0.gds $(DRC_CASES)/other_level/drc/window0.gds
+	! $(DRC_WINDOWS) --level tl1_bank --cache $(DRC_CASES)/clips.json $(DRC_CASES)/missing > $(DRC_CASES)/missing.log
+	grep -E '^FAIL $(DRC_CASES)/missing/drc: [0-9]+ clips, the report says [0-9]+$$' $(DRC_CASES)/missing.log
+	! $(DRC_WINDOWS) --level tl1_bank --cache $(DRC_CASES)/clips.json $(DRC_CASES)/other_level \
+	  > $(DRC_CASES)/other_level.log
+	grep -x 'FAIL $(DRC_CASES)/other_level/drc/window0.gds holds no window of the tl1_bank grid' \
+	  $(DRC_CASES)/other_level.log
 .PHONY: drc-draws drc-windows drc-windows-cases
 
 # ECO WINDOWS
