@@ -49,11 +49,16 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   build/tl1_bank/views/tl1_bank.lef views/tl1_sensor.lef
 
 build/tl1_top/final/top.png: build/tl1_top/final/tl1_top.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_LEFS='$(PICTURE_LEFS)' TOP_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_LEFS='$(PICTURE_LEFS)' TOP_IMAGE=$@ TOP_FRAMES=$(@D)/spare_frames.txt \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	test -s $(@D)/spare_frames.txt
 
+# The picture spans the die at 0.25 um a pixel, so a frame's corners in um map straight onto pixels.
 doc/layout_top.png: build/tl1_top/final/top.png
-	convert $< -resize 480x480 -colors 64 $@
+	height=$$(identify -format %h $<); \
+	frames=$$(awk -v h=$$height '{ printf "rectangle %d,%d %d,%d ", $$2 / 0.25, h - $$5 / 0.25, $$4 / 0.25, h - $$3 / 0.25 }' \
+	  build/tl1_top/final/spare_frames.txt); \
+	convert $< -fill none -stroke yellow -strokewidth 3 -draw "$$frames" -resize 480x480 -colors 64 $@
 
 picture: doc/layout_top.png
 .PHONY: picture
