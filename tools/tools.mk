@@ -46,7 +46,7 @@ $(1)_SDC ?= constraints/$(2).sdc
 $(1)_LIBS = $$(kit_libs) $$(foreach macro,$$($(1)_MACROS),$$(call macro_view,$$(macro),$$(KIT_LIB)/$$(macro).lib,_ss.lib))
 $(1)_LEFS = $$(kit_lefs) $$(foreach macro,$$($(1)_MACROS),$$(call macro_view,$$(macro),$$(KIT)/lef/$$(macro).lef,.lef))
 # Every other script in flow/common is a floorplan input, so one that only reads a finished stage goes here.
-$(1)_OUTPUT_SCRIPTS = flow/common/place_outputs.tcl flow/common/abstract.tcl flow/common/mode_sdc.tcl
+$(1)_OUTPUT_SCRIPTS = flow/common/place_outputs.tcl flow/common/abstract.tcl
 $(1)_CTS_FILES = flow/$(1)/route.mk flow/common/cts_prepare.tcl flow/common/cts_repair.tcl
 $(1)_ROUTE_FILES = flow/$(1)/route.mk $$(wildcard flow/$(1)/sram_straps.tcl)
 $(1)_FINAL_FILES = flow/$(1)/route.mk flow/common/final_timing.tcl
@@ -215,19 +215,6 @@ $(1)-abstract-final:
 $(1)-abstract-place:
 	$$(MAKE) --no-print-directory $(1)-abstract $(1)_VIEWS_FROM=place
 
-# MODE CONSTRAINTS
-# Each mode's constraints as plain SDC, written from the routed level in a session of its own
-$$($(1)_BUILD)/sdc/inputs.sha: FORCE
-	$$(call write_stamp,flow/common/mode_sdc.tcl $$($(1)_SDC),$$(tool_versions))
-
-$$($(1)_BUILD)/sdc/$(2).%.sdc: $$($(1)_BUILD)/final/$(2).def $$($(1)_BUILD)/sdc/inputs.sha
-	rm -f $$@
-	$$($(1)_LATE_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$$* SDC_OUT=$$(CURDIR)/$$@ \
-	  RUN_LOG_NAME_STEM=sdc_$$*
-	test -s $$@
-
-.PHONY: $(1)-sdc
-$(1)-sdc: $$($(1)_BUILD)/sdc/$(2).func.sdc $$($(1)_BUILD)/sdc/$(2).shift.sdc
 endef
 
 $(eval $(call level_rules,bank,tl1_bank))

@@ -172,42 +172,22 @@ $(TOP_FINAL)/tl1_top.def: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL)/inputs.sha
 	grep -E '^scene' $(@D)/timing.rpt
 
 # HAND-OFF
-# The routed top's LEF and Liberty, one session a corner, each level's constraints by mode, and the files that chip
+# The routed top's LEF and Liberty, one session a corner, each level's constraints by mode (Makefile), and the files that chip
 # integration takes: both levels' GDS, netlists, parasitics and views, and the sensor's views.
 TOP_VIEWS_ORFS = $(subst flow/top/config.mk,flow/top/views.mk,$(TOP_ORFS))
 HANDOFF := build/handoff
 
-.PHONY: top-abstract top-sdc handoff
+.PHONY: top-abstract handoff
 top-abstract: $(TOP_FINAL)/views/tl1_top.lef
 
-# MODE CONSTRAINTS
-# Each mode's constraints as plain SDC, written from the routed top in a session of its own
-TOP_SDC_DIR := $(TOP_BUILD)/sdc
-
-# $(1) the final folder, $(2) the folder of the mode SDC, $(3) and $(4) the names of the flow commands that write the
-# views and the SDC
-define top_view_rules
-$(1)/views/tl1_top.lef: $(1)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $$(TOP_SDC)
-	rm -f $$(@D)/*
-	mkdir -p $$(@D)
-	$$(foreach corner,slow:ss typical:tt fast:ff,$$($(3)) run RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl \
-	  VIEW_DB=6_final.odb CORNERS=$$(word 1,$$(subst :, ,$$(corner))) \
-	  VIEW_LIB=$$(CURDIR)/$$(@D)/tl1_top_$$(word 2,$$(subst :, ,$$(corner))).lib VIEW_LEF=$$(CURDIR)/$$@ \
-	  RUN_LOG_NAME_STEM=abstract_$$(word 2,$$(subst :, ,$$(corner))) &&) true
-	test -s $$@ && test -s $$(@D)/tl1_top_ss.lib && test -s $$(@D)/tl1_top_tt.lib && test -s $$(@D)/tl1_top_ff.lib
-
-$(2)/inputs.sha: FORCE
-	$$(call top_digest,flow/common/mode_sdc.tcl $$(TOP_SDC),)
-
-$(2)/tl1_top.%.sdc: $(1)/tl1_top.def $(2)/inputs.sha
-	rm -f $$@
-	$$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/mode_sdc.tcl SDC_MODE=$$* SDC_OUT=$$(CURDIR)/$$@ \
-	  RUN_LOG_NAME_STEM=sdc_$$*
-	test -s $$@
-endef
-$(eval $(call top_view_rules,$(TOP_FINAL),$(TOP_SDC_DIR),TOP_VIEWS_ORFS,TOP_LATE_ORFS))
-
-top-sdc: $(TOP_SDC_DIR)/tl1_top.func.sdc $(TOP_SDC_DIR)/tl1_top.shift.sdc
+$(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tcl flow/top/views.mk $(TOP_SDC)
+	rm -f $(@D)/*
+	mkdir -p $(@D)
+	$(foreach corner,slow:ss typical:tt fast:ff,$(TOP_VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  VIEW_DB=6_final.odb CORNERS=$(word 1,$(subst :, ,$(corner))) \
+	  VIEW_LIB=$(CURDIR)/$(@D)/tl1_top_$(word 2,$(subst :, ,$(corner))).lib VIEW_LEF=$(CURDIR)/$@ \
+	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
+	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
 
 # The written constraints go out only once each has been read back against the project's own (sdc-readback).
 HANDOFF_TOP := $(TOP_BUILD)
