@@ -109,10 +109,22 @@ readback_views.tl1_top = build/tl1_bank/views/tl1_bank.lef
 readback_spef.tl1_bank = build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef
 readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
 
-# $(1) is the level. The project's constraints give the reference slack of each mode, the written file is then judged.
+# $(1) is the level. Each mode's constraints are written as plain SDC in an OpenSTA session at SS on the routed
+# level. The router's own session chose a reference register for the port budgets whose arrival in OpenSTA lay
+# 1.24 ps from the mean, and the bank's read-back failed on it (run 021). The project's constraints give the
+# reference slack of each mode, and the written file is then judged.
 define readback_rules
 build/$(1)/sdc/readback.sha: FORCE
 	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
+
+build/$(1)/sdc/$(1).%.sdc: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
+  $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
+	rm -f $$@
+	@echo "constraints of $(1) $$*: $$@.log"
+	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$(@D)/$$*.reference READBACK_WRITE=$$@ \
+	  $$(READBACK) > $$@.log 2>&1 || { rm -f $$@; tail -20 $$@.log; exit 1; }
+	test -s $$@
 
 build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
   $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
@@ -137,6 +149,10 @@ READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,bu
 .SECONDARY: $(READBACK_PASSES:.pass=.reference)
 
 sdc-readback: $(READBACK_PASSES)
+
+bank-sdc: build/tl1_bank/sdc/tl1_bank.func.sdc build/tl1_bank/sdc/tl1_bank.shift.sdc
+top-sdc: build/tl1_top/sdc/tl1_top.func.sdc build/tl1_top/sdc/tl1_top.shift.sdc
+.PHONY: bank-sdc top-sdc
 
 # A copy of the bank's functional SDC with 5 ps more setup uncertainty must fail. The copy is made from the written
 # file at run time, so that it follows the layout's reference register.

@@ -148,10 +148,10 @@ FF alike.
 Constraints
 -----------
 
-Each mode's SDC is written with OpenROAD's ``write_sdc`` from the routed
-level, in a session of its own, after the project's constraints were read in
-that mode as sign-off reads them, with the clock tree built and ``scan_en``
-held at 0 in ``func`` and at 1 in ``shift``. The files need neither this
+Each mode's SDC is written with OpenSTA's ``write_sdc`` from the routed
+level's netlist and parasitics at SS, in a session of its own, after the
+project's constraints were read in that mode as sign-off reads them, with the
+clock tree built and ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``. The files need neither this
 project's environment nor sign-off's procedures.
 
 - The port budgets start from the clock arrival at one register's clock pin

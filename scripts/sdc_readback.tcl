@@ -16,6 +16,10 @@ set written ""
 if {[info exists ::env(READBACK_SDC)] && $::env(READBACK_SDC) ne ""} {
     set written [need $::env(READBACK_SDC)]
 }
+set write_to ""
+if {[info exists ::env(READBACK_WRITE)] && $::env(READBACK_WRITE) ne ""} {
+    set write_to $::env(READBACK_WRITE)
+}
 if {$mode ni {func shift}} {
     puts "FAIL setup: READBACK_MODE must be func or shift, not $mode"
     exit 1
@@ -47,8 +51,22 @@ read_verilog $netlist
 link_design $design
 read_spef $spef
 
+# HAND-OFF FILE
+# write_sdc names the library of the input driver, which a session at another corner does not read, so the name is
+# dropped again, as the project's constraints leave it out.
+proc strip_driver_library {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set file [open $path w]
+    puts -nonewline $file [regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1}]
+    close $file
+}
+
 # CONSTRAINTS
-# The project's constraints as sign-off reads them, or the written file alone. A warning while the file is read
+# The project's constraints as sign-off reads them, or the written file alone. With READBACK_WRITE the project's
+# constraints are written out as plain SDC from this same session, so that the port budgets hang on the register
+# that OpenSTA finds nearest the mean clock arrival. A warning while the file is read
 # fails it as an error does, because OpenSTA only warns about an object that it cannot find and drops the constraint.
 if {$written eq ""} {
     set ::env(SIGNOFF_MODE) $mode
@@ -57,6 +75,12 @@ if {$written eq ""} {
     read_sdc [need $root/constraints/$design.sdc]
     set_propagated_clock [all_clocks]
     set source "project constraints"
+    if {$write_to ne ""} {
+        write_sdc -no_timestamp $write_to
+        strip_driver_library $write_to
+        puts "wrote $write_to"
+        exit 0
+    }
 } else {
     sta::redirect_string_begin
     set failed [catch {read_sdc $written} message]
