@@ -10,9 +10,10 @@ covers it now (Design review of the implementation plan). Testbench runs
 are named by their plusarg, and the protocol models by their fault switch.
 
 Every testbench run and own check named below passed on the layout of
-release 1.1 (run 018, commit 0567189), which is that of release 1.0, and
-again in run 020 (commit 6fcac48), which adds the rows of revision 3 on its
-patched copy and ECO layout. Under
+release 1.1 (run 018, commit 0567189), which is that of release 1.0, again in
+run 020 (commit 6fcac48), which added the rows of revision 3 on its patched
+copy and ECO layout, and in run 021 on the layouts of release 1.3, where
+revision 3 is in the RTL. Under
 ``make model`` on commit 5a7052b (run 015) every protocol model passed and
 every fault switch gave its counterexample, and the models have not changed
 since. Rows covered by a stated bound or a named run say so.
@@ -482,7 +483,8 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        +bad=collision_order`` (``make bench-cases``)
 
 Revision 3 (the alarm hold) changes the function of ``tl1_alarm`` and is
-built as an ECO on release 1.1's routed top. It was worked through case by
+built as an ECO on release 1.1's routed top in release 1.2, and is in the RTL
+from release 1.3. It was worked through case by
 case against the statement of work and the new rule (Sintra-TL1
 specification, Alarm hold) before its RTL, and each row below names the test
 or run that covers it (runs 019 and 020).
@@ -503,9 +505,10 @@ or run that covers it (runs 019 and 020).
      - The rule is written on the alarm register: an alarm that falls at edge
        j resumes dispatch from edge j+18, provided that the register is 0
        again at j+17.
-     - ``+test=alarm`` on the RTL and on the routed ECO netlist (pulses of one
-       and of many cycles, ``FIGURE alarm_hold_cycles`` 16, goal exactly 16);
-       ``make eco-bench-cases``: holds of 15 and 17 fail
+     - ``+test=alarm`` on the RTL and on the routed netlist (pulses of one
+       and of many cycles, ``FIGURE alarm_hold_cycles`` 16, goal exactly 16,
+       ``make alarm-gatesim``); ``make bench-cases``: holds of 15 and 17
+       fail
    * - RV3-2
      - serious
      - A hold restarted by every raise would never end under a chattering
@@ -525,14 +528,14 @@ or run that covers it (runs 019 and 020).
        edges is ignored, and the assertions are written on the register and
        the count and start at the first edge out of reset.
      - ``+test=alarm_reset`` (level 0 with droop 40, resets at offsets inside a
-       hold) in both simulators with the bank monitor; ``make eco-reset``
+       hold) in both simulators with the bank monitor; ``make reset-xsim``
    * - RV3-4
      - serious
      - The ECO's windows lie beside the sensor, where sparse windows are
        seldom drawn by the sampled DRC.
      - The 10 um windows that hold a changed cell or a rerouted net are named,
        and further seeds are drawn until each is drawn.
-     - run 019 (DRC draws of the ECO layout)
+     - run 019 (DRC draws of the ECO layout of release 1.2)
    * - RV3-5
      - minor
      - A raise soon after a fall meets the hold at every offset.
@@ -551,8 +554,8 @@ or run that covers it (runs 019 and 020).
      - ``stall_ends_with_alarm`` contradicts the hold, and the bench's resume
        check, stall lookback and collision replay assume release 1.1's stall.
      - The assertions are replaced, and the bench follows the hold state.
-     - the patched bench in every run; ``make eco-random-start``
-       (``+test=random`` and ``+test=reset`` from random starts)
+     - the bench in every run; ``make random-start`` (``+test=random``,
+       ``+test=reset`` and ``+test=alarm`` from random starts)
    * - RV3-8
      - minor
      - Removed fill, antenna diodes, hold buffers for the new scan hops and
@@ -561,20 +564,21 @@ or run that covers it (runs 019 and 020).
      - The new flops are the only changes that the frozen check counts (clock
        tree), and they are under ``except``; no diode or hold buffer was
        needed; the new cells join the alarm region's group.
-     - sign-off's frozen check (run 020)
+     - sign-off's frozen check (run 020); from release 1.3 the new cells
+       are placed with the rest
    * - RV3-9
      - minor
      - The alarm run was left out of the monitor runs because of an
        assertion that fails at reset release in the project's simulator.
-     - ``stall_follows_alarm`` is replaced in the patch, and the alarm run
-       joins the monitor runs of the patched copy; the frozen targets stay.
-     - ``make eco-bench-monitor``
+     - ``stall_follows_alarm`` is replaced, and the alarm run joins the
+       monitor runs.
+     - ``make bench-monitor``
    * - RV3-10
      - minor
      - The new flops must shift in mode ``shift``, and chain lengths change.
-     - They are stitched behind the alarm register on chain 21 (737 flops),
-       and functional mode is entered through reset after test.
-     - ``make eco-scan`` (every chain); integration notes (Scan)
+     - They are stitched on the spine's chains like every other flop, and
+       functional mode is entered through reset after test.
+     - ``make scan-sim-top`` (every chain); integration notes (Scan)
 
 Revision 4 adds spare clusters for metal-only ECOs to both levels and moves
 revision 3 from the ECO patch into the RTL, so both levels are laid out again
