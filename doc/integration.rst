@@ -168,8 +168,10 @@ project's environment nor sign-off's procedures.
 file alone into OpenSTA with its level's final netlist and SPEF at SS, and
 the project's constraints into another session. The worst setup slacks of the
 two must agree within 1 ps, and a warning or error while the file is read
-fails it. They need not agree exactly, because each session picks the
-reference register again and may take a neighbour of the first one.
+fails it. Each session picks the reference register again. Written by the
+router's own session, the bank's ``func`` file hung its budgets on a register
+that arrives 1.24 ps from the one OpenSTA picks, and failed, so the files are
+now written by OpenSTA, and both levels agree to 0.01 ps.
 ``make sdc-readback-cases`` checks that a copy of the bank's ``func`` file
 with 5 ps more setup uncertainty fails.
 

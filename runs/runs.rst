@@ -301,3 +301,33 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`020_release_1_2`
+   * - 021
+     - tl1_bank
+     - laid out anew with 14 spare clusters, full sign-off from a clean clone, SIGNOFF PASS, release 1.3
+     - +17.7
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`021_release_1_3`
+   * - 021
+     - tl1_top
+     - revision 3 in the RTL, laid out anew with 30 spare clusters, SIGNOFF PASS, release 1.3
+     - +60.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`021_release_1_3`
+   * - 022
+     - both
+     - sampled DRC draws on the release 1.3 layouts, windows named by the die's grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`022_drc_draws`
