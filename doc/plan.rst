@@ -1083,7 +1083,8 @@ square grid meets the same bound at a pitch of 19 x 1.414 = 26.9 um in the
 bank, but the bank's rows are strips between the SRAMs, so many grid points
 fall in a macro and the fill-in clusters beside them brought the count to 23,
 against 14 from the cover. At the top a first cluster stands 6 um outside the
-sensor at its ``alarm`` pin, beyond the alarm region's 4 um square, within
+sensor at its ``alarm`` pin, inside the alarm region's 4 um square (3 to 7 um
+out), whose group holds only the alarm registers and lets other cells in, within
 10 um of every register of ``u_alarm``.
 
 .. list-table:: Spare clusters of release 1.3 (``make spare-ready``)

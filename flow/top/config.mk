@@ -46,7 +46,7 @@ export MACRO_ROWS_HALO_Y = 1
 
 # SPARE CELLS
 # Clusters for metal-only fixes, placed and fixed before global placement so that every register and pin is
-# within 25 um of one. The first stands 6 um outside the sensor at its alarm pin, just beyond the alarm region.
+# within 25 um of one. The first stands 6 um outside the sensor at its alarm pin, inside the alarm region.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/spares.tcl
 export SPARE_BOUND = 25
 export SPARE_CLOCK_PORT = clk
