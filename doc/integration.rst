@@ -136,7 +136,7 @@ its outputs for at least 0 ps.
    * - every port in mode ``shift`` (10 ns)
      - 5,000 ps
      - half the period
-=======
+
 Parasitics
 ----------
 
@@ -211,8 +211,6 @@ free track of their layers (Sintra-TL1 specification, Pins).
 
 The supply pins are the M9 straps of the block's mesh (Power and bumps).
 
-Port budgets
-=====
 The bank in both orientations
 =============================
 

@@ -1,6 +1,6 @@
-==============================================
+======================================================
 021 release 1.3: spare clusters, revision 3 in the RTL
-==============================================
+======================================================
 
 Release 1.3 lays both levels out anew with spare clusters for metal-only ECOs and with revision 3 (the alarm hold)
 in the RTL, where release 1.2 carried it as an ECO on release 1.1's routed top (Sintra-TL1 specification, Spare

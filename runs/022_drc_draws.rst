@@ -1,6 +1,6 @@
-=======================================
+========================================
 022 DRC draws on the release 1.3 layouts
-=======================================
+========================================
 
 Sign-off's DRC runs the deck on a sample of the die's windows, 36 of the bank's 108 and 130 of the top's 650 in a
 run, and ``--seed`` draws others. Both layouts of release 1.3 are new, so the draws started again, on a budget of at
@@ -22,22 +22,32 @@ window. The outputs are ``runs/excerpts/022_tl1_bank_windows.txt`` and ``022_tl1
      - time a draw
      - markers a draw, not judged
    * - ``tl1_bank``
-     - 45: sign-off's own and seeds 2 to 23 and 39 to 60
-     - 105 of 108 (97.2%)
-     - 206 to 474 s
-     - 13,545 to 15,307
+     - 78: sign-off's own and seeds 2 to 36, 39 to 73 and 77 to 83
+     - 107 of 108 (99.1%)
+     - 206 to 485 s
+     - 13,545 to 15,539
    * - ``tl1_top``
-     - 10: sign-off's own and seeds 2 to 8, 10 and 11
-     - 312 of 650 (48.0%)
-     - 1,419 to 2,348 s
-     - about 175,000 to 195,000
+     - 12: sign-off's own and seeds 2 to 12
+     - 334 of 650 (51.4%)
+     - 1,418 to 2,347 s
+     - 173,851 to 195,149
 
 Every draw passed, and sign-off judged no marker. The sign-off run of our own checkout counts as the default seed's
 draw; its verdict reads FAIL only because that run preceded the recording of the new figures (its record check),
 and run 021's sign-off draw of the same layout and seed passed.
 
-The draws ran four to a time on 15 cores beside the release run, and took longer the more they shared the machine.
-The budget of 75 bank draws and 11 top draws was not reached when this record was written; the excerpts list every
-draw that had finished.
+Why the draws stop adding windows
+=================================
 
-Not done: the windows that the excerpts list as undrawn were not drawn, so DRC on them is unchecked.
+As in run 017, the draws favour windows with many shapes. At the bank the 40 windows of 50,000 shapes or more were
+each drawn 56.6 times on average in 78 draws, and the 45 windows of fewer than 5,000 shapes, which lie over the
+SRAMs, 5.8 times. The last 10 draws added no window. The one window left, (2,11) at 19.584 105.072 29.376 114.624
+um with 1,221 shapes, lies over the tag SRAMs in the north-west corner.
+
+The top's 12 draws reached 334 windows, and the last 10 of them added 157. Of its 110 windows with fewer than 5,000
+shapes, over the banks and the sensor, 34 were reached, at 0.3 draws each on average, so the 316 windows left would
+take many more draws of 24 to 39 minutes each. The draws ran at four threads, two to four at a time beside the
+release run and CI, and took longer the more they shared the machine. They stopped once both budgets were met.
+
+Not done: the bank's window (2,11) and the top's 316 windows that ``022_tl1_top_windows.txt`` lists with no draw were
+not drawn, so DRC on them is unchecked.

@@ -47,7 +47,7 @@ with spare clusters.
 | hit latency | at most 9 cycles | 6 uncontended; every hit that the latency rule covers within 9 in every bench run |
 | hit behind another port's miss in the same bank | at most 9 cycles | 9 (over hits of other ports in every phase of miss work) |
 | sustained hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 |
-| DRC, LVS | no class of error beyond a stock block's | none judged at either level; DRC on the windows that run 022 names |
+| DRC, LVS | no class of error beyond a stock block's | none judged at either level; DRC on 107 of the bank's 108 windows and 334 of the top's 650 (run 022) |
 | victim buffer | 16 entries, 8 to 32 accepted | 32 |
 | bank cells | about 22,000 | 7,979 function cells and 196 spare cells (not met, see Open items) |
 | spine cells | about 13,000 | 22,866 function cells and 420 spare cells (not met, see Open items) |
@@ -133,11 +133,12 @@ the RTL. The outlines are unchanged:
     the cycle after the fourth beat has crossed, which the rule of the plan (The fill register and `fill_ready`)
     forbids. The bank monitor of our own simulator runs catches it (`make bench-cases`), and so does the proofs'
     bad case, but sign-off's bench may not reach inside the design, so sign-off still counts it as a survivor.
-- The DRC deck samples windows. On the layouts of release 1.3, 45 draws of the bank reached 105 of its 108 windows
-  (97.2%) and 10 draws of the top 312 of its 650 (48.0%), every draw passing with no judged marker (run 022). The
+- The DRC deck samples windows. On the layouts of release 1.3, 78 draws of the bank reached 107 of its 108 windows
+  (99.1%) and 12 draws of the top 334 of its 650 (51.4%), every draw passing with no judged marker (run 022). The
   draws favour windows with many shapes, so sparse windows, such as those over the SRAMs, come at a few percent a
-  draw. The windows left undrawn are named by column and row in `runs/excerpts/022_tl1_bank_windows.txt` and
-  `022_tl1_top_windows.txt`, and DRC on them is unchecked.
+  draw: the bank's last 10 draws added none. The windows left undrawn, the bank's (2,11) over the tag SRAMs and the
+  top's 316, are named by column and row in `runs/excerpts/022_tl1_bank_windows.txt` and `022_tl1_top_windows.txt`,
+  and DRC on them is unchecked.
 - Margins: the top's static drop of 1.81% leaves 0.19% to its 2.0%, and rests on the bump map that we assume
   (integration notes). The bank's setup slack is +17.7 ps alone and +30.2 ps in flat timing, and its FF hold +8.8
   ps alone and in flat timing.
