@@ -208,7 +208,8 @@ states and with the bank monitor (`make random-start`, `make bench-monitor`, als
 with their bad cases, the mutant proofs, the bank through global placement (spare clusters included), the
 equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run --early` on both
 levels, and the floorplan check with its bad cases. With an empty home folder it passed all 12 steps in 13 minutes on
-a clean clone of commit 6051f1f, with a sign-off run and DRC draws beside it.
+a clean clone of commit 6051f1f, with a sign-off run and DRC draws beside it, and again in 12 minutes on commit
+657c7af, whose later changes are records, docs and a comment.
 
     make signoff
 
