@@ -343,7 +343,8 @@ report routing_layers [expr {$top_layer eq $allowed}] \
 
 # SCAN
 # Flops of the kit are DFF* (no scan) and SDF* (scan). Chains are traced from each scan_in
-# through SI and QN, and through buffers, inverters and the bank partitions.
+# through SI and QN, and through buffers, inverters, the bank partitions and the AND-type
+# gates that scan_en opens.
 proc loads_of {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -354,7 +355,124 @@ proc loads_of {net} {
     return $found
 }
 
-proc next_stage {net} {
+# What drives a net, back through buffers and inverters: {kind detail inversion}, with kind
+# port, tie (detail 0 or 1 before the inversion), cell or none
+proc source_of {net} {
+    set parity 0
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $parity]
+            }
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return [list none [expr {[llength $drivers] ? "[llength $drivers] drivers" : "no driver"}] $parity]
+        }
+        set driver [lindex $drivers 0]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^TIE(HI|LO)} $master -> level]} {
+            return [list tie [expr {$level eq "HI"}] $parity]
+        }
+        if {![regexp {^(BUF|HB|INV)} $master -> kind] || [$driver findITerm A] eq "NULL"} {
+            return [list cell "[$driver getName] ($master)" $parity]
+        }
+        if {$kind eq "INV"} {
+            set parity [expr {!$parity}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list none "no net or a loop" $parity]
+}
+
+# A side input of a gate in shift: {enable text}, {0 text}, {1 text} or {bad reason}
+proc side_of {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return [list bad "$pin is open"]
+    }
+    set name [$net getName]
+    lassign [source_of $net] kind detail parity
+    switch $kind {
+        tie {
+            return [list [expr {$detail ^ $parity}] "$pin is on tie net $name"]
+        }
+        port {
+            if {$detail ne "scan_en"} {
+                return [list bad "$pin is on net $name, from the input $detail"]
+            } elseif {$parity} {
+                return [list bad "$pin is on net $name, which carries scan_en inverted"]
+            }
+            return [list enable "$pin follows scan_en"]
+        }
+        cell {
+            return [list bad "$pin is on the functional net $name, driven by $detail"]
+        }
+    }
+    return [list bad "$pin is on net $name, which has $detail"]
+}
+
+# An AND-type gate (AND, NAND, AO, AOI) passes the chain on one input while scan_en is 1
+# where that input's own term holds true scan_en and otherwise constant 1, and every other
+# term holds a constant 0. Gives {} or the reason.
+proc gate_blocks {inst pin} {
+    set master [[$inst getMaster] getName]
+    set grouped [regexp {^AO} $master]
+    set terms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set name [[$iterm getMTerm] getName]
+            dict lappend terms [expr {$grouped ? [string index $name 0] : ""}] $iterm
+        }
+    }
+    set own [expr {$grouped ? [string index $pin 0] : ""}]
+    set reasons {}
+    set enabled 0
+    set high {}
+    foreach iterm [dict get $terms $own] {
+        if {[[$iterm getMTerm] getName] eq $pin} continue
+        lassign [side_of $iterm] value text
+        if {$value eq "enable"} {
+            set enabled 1
+        } elseif {$value eq "1"} {
+            lappend high "$text, not on scan_en"
+        } else {
+            lappend reasons $text
+        }
+    }
+    if {!$enabled && ![llength $reasons]} {
+        lappend reasons {*}[expr {[llength $high] ? $high : [list "no input beside $pin follows scan_en"]}]
+    }
+    dict for {group members} $terms {
+        if {$group eq $own} continue
+        set low 0
+        set texts {}
+        foreach iterm $members {
+            lassign [side_of $iterm] value text
+            set low [expr {$low || $value eq "0"}]
+            lappend texts $text
+        }
+        if {!$low} {
+            lappend reasons "[join [lmap iterm $members {[$iterm getMTerm] getName}] { and }] hold no tie-low net ([join $texts {, }])"
+        }
+    }
+    if {[llength $reasons]} {
+        return "[$inst getName] ($master) does not pass it: [join $reasons {, }]"
+    }
+    return ""
+}
+
+# The next flops, bank inputs or ports of a chain net. With gates, the AND-type gates that
+# do not pass it but lead to one of these go to ::blocked.
+proc next_stage {net {gates 1}} {
     set pending [list $net]
     set seen {}
     set stages {}
@@ -381,6 +499,16 @@ proc next_stage {net} {
                 }
             } elseif {$master eq "tl1_bank" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                 lappend stages [list bank [$inst findITerm "scan_out\[$bit\]"]]
+            } elseif {$gates && [regexp {^(N?AND|AOI?)\d+x} $master]} {
+                set reason [gate_blocks $inst $pin]
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal]} continue
+                    if {$reason eq ""} {
+                        lappend pending [$output getNet]
+                    } elseif {[llength [next_stage [$output getNet] 0]]} {
+                        lappend ::blocked $reason
+                    }
+                }
             }
         }
     }
@@ -445,10 +573,14 @@ if {!$scan_checked} {
         set banks 0
         set end ""
         while {$end eq ""} {
+            set ::blocked {}
             set stages [next_stage $net]
             if {[llength $stages] != 1} {
-                set end "[llength $stages] next stages after $length flops"
+                set end "[join [concat [list "[llength $stages] next stages after $length flops"] $::blocked] {, }]"
                 break
+            }
+            foreach reason $::blocked {
+                lappend broken "scan_in\[$bit\] after $length flops, $reason"
             }
             lassign [lindex $stages 0] kind object
             switch $kind {

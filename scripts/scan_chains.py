@@ -3,13 +3,17 @@
 import argparse
 import re
 import sys
-from collections import deque
+from collections import deque, namedtuple
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+\w*_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^N?AND\d+x\w*_ASAP7_75t_\w+$")
+AND_OR_GATE = re.compile(r"^AOI?\d+x\w*_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(HI|LO)x\w*_ASAP7_75t_\w+$")
+CELL_OUTPUTS = ("Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN")
 
 TOKEN = re.compile(
     r"(?P<space>\s+)|(?P<comment>//[^\n]*|/\*.*?\*/|\(\*.*?\*\))|(?P<escaped>\\\S+)"
@@ -206,56 +210,161 @@ class Parser:
 
 
 # TRACING
-# One module with its loads, and the chains of the levels it instantiates
+# One module with its loads and drivers, and the chains of the levels it instantiates
 class Level:
-    def __init__(self, module, children):
+    def __init__(self, module, children, modules):
         self.module = module
         self.children = children
         self.loads = {}
+        self.drivers = {}
         for index, (master, name, pins) in enumerate(module.instances):
+            outputs = modules[master].ports if master in modules else {}
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((index, pin))
+                if outputs.get(port_bit(pin)[0], "output" if pin in CELL_OUTPUTS else "") == "output":
+                    self.drivers.setdefault(net, []).append((index, pin))
         for target, source in module.assigns:
             self.loads.setdefault(source, []).append((None, target))
+            self.drivers.setdefault(target, []).append((None, source))
 
     def kind(self, index):
         master = self.module.instances[index][0]
         if master in self.children:
             return "level"
         for kind, pattern in (("scan", SCAN_FLOP), ("plain", PLAIN_FLOP), ("gate", CLOCK_GATE),
-                              ("buffer", BUFFER), ("inverter", INVERTER)):
+                              ("buffer", BUFFER), ("inverter", INVERTER), ("and", AND_GATE),
+                              ("and", AND_OR_GATE), ("tie", TIE)):
             if pattern.match(master):
                 return kind
         return "other"
 
-    # Nets reached from start through buffers, inverters and assigns, each with its inversion, and the pins that
-    # stop the search
-    def forward(self, start, stop):
+    # What drives a net, back through buffers, inverters and assigns: (kind, detail, inversion) with kind port,
+    # tie (detail 0 or 1 before the inversion), cell or none
+    def source(self, net):
+        parity = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net.startswith("constant "):
+                return "tie", net[-1], parity
+            if self.module.ports.get(port_bit(net)[0]) == "input":
+                return "port", net, parity
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return "none", f"{len(drivers)} drivers" if drivers else "no driver that the tracer knows", parity
+            index, pin = drivers[0]
+            if index is None:
+                net = pin
+                continue
+            master, name, pins = self.module.instances[index]
+            kind = self.kind(index)
+            if kind == "tie":
+                return "tie", "1" if master.startswith("TIEHI") else "0", parity
+            if kind not in ("buffer", "inverter") or "A" not in pins:
+                return "cell", f"{name} ({master})", parity
+            parity ^= kind == "inverter"
+            net = pins["A"]
+        return "none", "a loop", parity
+
+    # How a side input of a gate behaves in shift: enable (true scan_en), a constant 0 or 1, or a reason
+    def side(self, pin, net):
+        kind, detail, parity = self.source(net)
+        if kind == "tie":
+            if detail in "01":
+                return int(detail) ^ parity, f"{pin} is on tie net {net}"
+            return None, f"{pin} is on net {net}, an unknown constant"
+        if kind == "port" and detail == "scan_en":
+            if parity:
+                return None, f"{pin} is on net {net}, which carries scan_en inverted"
+            return "enable", f"{pin} follows scan_en"
+        if kind == "port":
+            return None, f"{pin} is on net {net}, from the input {detail}"
+        if kind == "cell":
+            return None, f"{pin} is on the functional net {net}, driven by {detail}"
+        return None, f"{pin} is on net {net}, which has {detail}"
+
+    # An AND-type gate passes the chain on pin while scan_en is 1 where the pin's own term holds true scan_en
+    # and otherwise constant 1, and every other term holds a constant 0. Gives (True, inversion) or (False, reason).
+    def gate_pass(self, index, pin):
+        master, name, pins = self.module.instances[index]
+        terms = {}
+        for other, net in pins.items():
+            if other not in CELL_OUTPUTS:
+                terms.setdefault(other[0] if AND_OR_GATE.match(master) else "", []).append(other)
+        term = pin[0] if AND_OR_GATE.match(master) else ""
+        reasons = []
+        enabled = []
+        high = []
+        for other in terms[term]:
+            if other == pin:
+                continue
+            value, text = self.side(other, pins[other])
+            if value == "enable":
+                enabled.append(text)
+            elif value == 1:
+                high.append(text)
+            else:
+                reasons.append(text)
+        if not enabled and not reasons:
+            reasons += [f"{text}, not on scan_en" for text in high] or [f"no input beside {pin} follows scan_en"]
+        for group, members in sorted(terms.items()):
+            if group == term:
+                continue
+            sides = [self.side(other, pins[other]) for other in members]
+            if not any(value == 0 for value, _ in sides):
+                reasons.append(f"{' and '.join(members)} hold no tie-low net ({', '.join(text for _, text in sides)})")
+        if reasons:
+            return False, f"{name} ({master}) does not pass it: {', '.join(reasons)}"
+        return True, int(master.startswith(("NAND", "AOI")))
+
+    # Nets reached from start through buffers, inverters and assigns (and, with gates, the AND-type gates that
+    # scan_en opens), each with its inversion and the gates passed, the pins that stop the search, and the gates
+    # that would lead to a stop but do not pass
+    def forward(self, start, stop, gates=False):
         seen = {start: 0}
+        through = {start: ()}
         queue = deque([start])
         reached = []
+        blocked = []
         while queue:
             net = queue.popleft()
             parity = seen[net]
             for index, pin in self.loads.get(net, []):
+                passed = through[net]
                 if index is None:
                     following = [(pin, parity)]
                 else:
                     kind = self.kind(index)
-                    pins = self.module.instances[index][2]
+                    master, name, pins = self.module.instances[index]
                     if kind == "buffer" and pin == "A":
                         following = [(pins.get("Y"), parity)]
                     elif kind == "inverter" and pin == "A":
                         following = [(pins.get("Y"), parity ^ 1)]
+                    elif gates and kind == "and" and pin not in CELL_OUTPUTS:
+                        opens, detail = self.gate_pass(index, pin)
+                        if opens:
+                            following = [(pins.get("Y"), parity ^ detail)]
+                            passed = passed + (name,)
+                        else:
+                            following = []
+                            ahead, stops, _ = self.forward(pins.get("Y"), stop)
+                            if stops or any(port_bit(bit)[0] == "scan_out" for bit in ahead):
+                                blocked.append(detail)
                     else:
                         if stop(kind, pin):
-                            reached.append((index, pin, parity))
+                            reached.append((index, pin, parity, passed))
                         following = []
                 for after, inverted in following:
                     if after is not None and after not in seen:
                         seen[after] = inverted
+                        through[after] = passed
                         queue.append(after)
-        return seen, reached
+        return {net: (parity, through[net]) for net, parity in seen.items()}, reached, blocked
+
+
+# end is the scan_out bit or None, tail the inversion from the last flop's QN to scan_out, last the
+# instance path of that flop
+Chain = namedtuple("Chain", "end flops inverted tail last gates")
 
 
 def port_bit(name):
@@ -282,18 +391,26 @@ def trace(level, prefix, problems):
         net = f"scan_in[{chain}]"
         flops = 0
         inverted = 0
+        tail = 0
+        last = None
+        gates = ()
         end = None
         while True:
-            seen, reached = level.forward(net, is_stop)
-            outputs = [(bit, parity) for bit, parity in seen.items()
+            seen, reached, blocked = level.forward(net, is_stop, gates=True)
+            outputs = [(bit, parity, passed) for bit, (parity, passed) in seen.items()
                        if port_bit(bit)[0] == "scan_out" and module.ports.get("scan_out") == "output"]
-            steps = reached + [(None, bit, parity) for bit, parity in outputs]
+            steps = reached + [(None, bit, parity, passed) for bit, parity, passed in outputs]
             if len(steps) != 1:
                 what = "ends nowhere" if not steps else f"forks to {len(steps)} ends"
-                problems.append(f"{prefix}chain {chain}: {what} after {flops} flops at net {net}")
+                problems.append(f"{prefix}chain {chain}: {what} after {flops} flops at net {net}"
+                                + "".join(f", {reason}" for reason in blocked))
                 break
-            index, pin, parity = steps[0]
+            for reason in blocked:
+                problems.append(f"{prefix}chain {chain}: after {flops} flops at net {net}, {reason}")
+            index, pin, parity, passed = steps[0]
             inverted ^= parity
+            tail ^= parity
+            gates += passed
             if index is None:
                 end = port_bit(pin)[1]
                 break
@@ -306,22 +423,27 @@ def trace(level, prefix, problems):
             if level.kind(index) == "scan":
                 flops += 1
                 inverted ^= 1
+                tail = 0
+                last = (name,)
                 net = pins.get("QN")
                 if net is None:
                     problems.append(f"{prefix}chain {chain}: scan flop {name} has no QN net")
                     break
             else:
-                inner = level.children[master]
                 bit = port_bit(pin)[1]
-                out_bit, inner_flops, inner_inverted = inner.get(bit, (None, 0, 0))
-                if out_bit is None:
+                inner = level.children[master].get(bit)
+                if inner is None or inner.end is None:
                     problems.append(f"{prefix}chain {chain}: broken inside {name} ({master} scan_in[{bit}])")
                     break
-                flops += inner_flops
-                inverted ^= inner_inverted
-                net = pins.get(f"scan_out[{out_bit}]")
+                flops += inner.flops
+                inverted ^= inner.inverted
+                if inner.last is not None:
+                    tail = inner.tail
+                    last = (name,) + inner.last
+                gates += tuple(f"{name}.{gate}" for gate in inner.gates)
+                net = pins.get(f"scan_out[{inner.end}]")
                 if net is None:
-                    problems.append(f"{prefix}chain {chain}: {name} scan_out[{out_bit}] is open")
+                    problems.append(f"{prefix}chain {chain}: {name} scan_out[{inner.end}] is open")
                     break
         if end is not None:
             if end != chain:
@@ -331,7 +453,7 @@ def trace(level, prefix, problems):
             ended[end] = chain
             if flops == 0:
                 problems.append(f"{prefix}chain {chain}: holds no flop")
-        chains[chain] = (end, flops, inverted)
+        chains[chain] = Chain(end, flops, inverted, tail, last, gates)
 
     # every scan flop on a chain, every flop a scan flop
     unreached = []
@@ -350,9 +472,9 @@ def trace(level, prefix, problems):
         problems.append(f"{prefix}{len(plain)} flops without scan, for example {', '.join(plain[:3])}")
 
     # scan enable
-    seen, reached = level.forward("scan_en", lambda kind, pin: (kind in ("scan", "gate") and pin == "SE")
-                                  or (kind == "level" and pin == "scan_en"))
-    enabled = {(index, pin): parity for index, pin, parity in reached}
+    seen, reached, _ = level.forward("scan_en", lambda kind, pin: (kind in ("scan", "gate") and pin == "SE")
+                                     or (kind == "level" and pin == "scan_en"))
+    enabled = {(index, pin): parity for index, pin, parity, _ in reached}
     wrong = []
     counts = {"scan": 0, "gate": 0, "level": 0}
     for index, (master, name, pins) in enumerate(module.instances):
@@ -371,11 +493,17 @@ def trace(level, prefix, problems):
     return chains
 
 
+def verilog_name(part):
+    return part if re.fullmatch(r"[A-Za-z_][\w$]*", part) else f"\\{part} "
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a gate netlist.")
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--table", help="write 'bit flops inverted' lines for the testbench")
+    parser.add_argument("--table", help="write 'bit flops inverted tail last_flop' lines for the testbench")
+    parser.add_argument("--ends", help="write a module tl1_scan_ends that gives the QN of every chain's last flop")
+    parser.add_argument("--scope", default="dut", help="the instance of the top in the testbench")
     arguments = parser.parse_args()
 
     modules = {}
@@ -403,27 +531,42 @@ def main():
                 if child not in traced:
                     traced[child] = trace(level_of(child), f"{child}: ", problems)
                 children[child] = traced[child]
-        return Level(module, children)
+        return Level(module, children, modules)
 
     top = level_of(arguments.top)
     chains = trace(top, "", problems)
     for child, inner in traced.items():
-        lengths = ", ".join(str(flops) for _, flops, _ in inner.values())
+        lengths = ", ".join(str(found.flops) for found in inner.values())
         print(f"level {child}: {len(inner)} chains of {lengths} flops")
 
-    for chain, (end, flops, inverted) in sorted(chains.items()):
-        state = "ends" if end is not None else "broken"
-        print(f"chain {chain}: scan_in[{chain}] to scan_out[{end}], {flops} flops, "
-              f"{'inverting' if inverted else 'not inverting'} ({state})")
+    for chain, found in sorted(chains.items()):
+        state = "ends" if found.end is not None else "broken"
+        gated = f", gated by {', '.join(found.gates)}" if found.gates else ""
+        print(f"chain {chain}: scan_in[{chain}] to scan_out[{found.end}], {found.flops} flops, "
+              f"{'inverting' if found.inverted else 'not inverting'}{gated} ({state})")
     for problem in problems:
         print(f"FAIL {problem}")
 
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            for chain, (end, flops, inverted) in sorted(chains.items()):
-                handle.write(f"{chain} {flops} {inverted}\n")
+            for chain, found in sorted(chains.items()):
+                last = "/".join(found.last) if found.last else "-"
+                handle.write(f"{chain} {found.flops} {found.inverted} {found.tail} {last}\n")
 
-    total = sum(flops for _, flops, _ in chains.values())
+    if arguments.ends:
+        width = len(top.module.bits("scan_in")) if "scan_in" in top.module.ports else 1
+        with open(arguments.ends, "w") as handle:
+            handle.write(f"module tl1_scan_ends (\n  output logic [{width - 1}:0] chain_end\n);\n\n")
+            for chain in range(width):
+                found = chains.get(chain)
+                if found is None or found.last is None:
+                    source = "1'bx"
+                else:
+                    source = ".".join([arguments.scope] + [verilog_name(part) for part in found.last] + ["QN"])
+                handle.write(f"  assign chain_end[{chain}] = {source};\n")
+            handle.write("\nendmodule\n")
+
+    total = sum(found.flops for found in chains.values())
     print(f"scan chains of {arguments.top}: {len(chains)} chains, {total} flops, {len(problems)} problems")
     return 1 if problems else 0
 

@@ -4,14 +4,20 @@ module tl1_top_scan_tb;
   logic        scan_en;
   logic [25:0] scan_in;
   logic [25:0] scan_out;
+  logic [25:0] chain_end;
 
   tl1_scan_shift #(
     .WIDTH (26)
   ) u_shift (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .chain_end (chain_end)
+  );
+
+  tl1_scan_ends u_ends (
+    .chain_end (chain_end)
   );
 
   tl1_top dut (
