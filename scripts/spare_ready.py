@@ -23,6 +23,9 @@ SPARE_KINDS = {
     "ao22": "AO22x2_ASAP7_75t_L",
     "flop": "SDFHx2_ASAP7_75t_L",
 }
+# Constant on each gate's inputs as placed
+PLACED_TIE = {"inv_0": "lo", "inv_1": "lo", "buf": "lo", "nand2_0": "hi", "nand2_1": "hi", "nor2_0": "lo",
+              "nor2_1": "lo", "aoi22": "hi", "oai22": "hi", "xor2": "lo", "ao22": "lo", "flop": "lo"}
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
 REGISTER = re.compile(r"(SDFH|SDFL|DFF|ICG|DHL|DLL)")
 PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
@@ -68,7 +71,7 @@ def read_lef(path, masters, sites):
 
 
 # DEF
-SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS", "BLOCKAGES", "GROUPS", "REGIONS",
+SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "BLOCKAGES", "GROUPS", "REGIONS",
                     "PROPERTYDEFINITIONS", "STYLES", "FILLS", "SLOTS", "SCANCHAINS", "PINPROPERTIES"}
 HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "TRACKS",
                      "GCELLGRID", "UNITS", "DIEAREA", "ROW"}
@@ -190,9 +193,50 @@ def read_pin(words, path):
     return words[1], pin
 
 
+# Connections of each net, up to its first '+'; a port shows as ('PIN', name).
+def read_nets(lines, path, start, declared):
+    nets = {}
+    name = None
+    for number in range(start, len(lines)):
+        line = lines[number].strip()
+        if line == "END NETS":
+            if name is not None:
+                raise Unread(f"{path}:{number + 1}: net {name} without ';' before END NETS")
+            if len(nets) != declared:
+                raise Unread(f"{path}: NETS declares {declared:,} and holds {len(nets):,}")
+            return nets, number
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        index = 0
+        if name is None:
+            if words[0] != "-" or len(words) < 2:
+                raise Unread(f"{path}:{number + 1}: net statement '{line[:40]}' not read")
+            name = words[1].replace("\\", "")
+            if name in nets:
+                raise Unread(f"{path}:{number + 1}: net {name} given twice")
+            members = nets[name] = []
+            connecting = True
+            index = 2
+        while connecting and index < len(words):
+            if words[index] in ("+", ";"):
+                connecting = False
+            elif words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                members.append((words[index + 1].replace("\\", ""), words[index + 2]))
+                index += 4
+            else:
+                raise Unread(f"{path}:{number + 1}: connection of net {name} at '{' '.join(words[index:index + 4])}' "
+                             "not read")
+        if ";" in words[index:]:
+            if words.index(";", index) != len(words) - 1:
+                raise Unread(f"{path}:{number + 1}: text after the end of net {name}")
+            name = None
+    raise Unread(f"{path}: no END NETS")
+
+
 def read_def(path):
     lines = read_text(path).splitlines()
-    layout = {"dbu": None, "rows": [], "components": {}, "pins": {}, "design": None}
+    layout = {"dbu": None, "rows": [], "components": {}, "pins": {}, "nets": None, "design": None}
     number = 0
     while number < len(lines):
         line = lines[number].strip()
@@ -209,6 +253,12 @@ def read_def(path):
                 number += 1
             if number == len(lines):
                 raise Unread(f"{path}: no {end}")
+            number += 1
+            continue
+        if keyword == "NETS":
+            if len(words) < 2 or not words[1].isdigit():
+                raise Unread(f"{path}:{number + 1}: '{line}' not read")
+            layout["nets"], number = read_nets(lines, path, number + 1, int(words[1]))
             number += 1
             continue
         if keyword in ("COMPONENTS", "PINS"):
@@ -250,7 +300,7 @@ def read_def(path):
     else:
         raise Unread(f"{path}: no END DESIGN")
     for name, item in (("UNITS", layout["dbu"]), ("DESIGN", layout["design"]), ("ROW", layout["rows"]),
-                       ("COMPONENTS", layout["components"]), ("PINS", layout["pins"])):
+                       ("COMPONENTS", layout["components"]), ("PINS", layout["pins"]), ("NETS", layout["nets"])):
         if not item:
             raise Unread(f"{path}: no {name}")
     return layout
@@ -527,6 +577,32 @@ def area(names, components, masters):
                for name in names)
 
 
+# REPORT OF USE
+# One line 'use FIX CELL ...' for each fix, naming the spare cells that the fix takes. The ECO stage writes its
+# search for chain ends and reach into the same report, so other lines are counted and skipped. A line that
+# starts like a use line in another form is never skipped.
+def read_uses(path):
+    fixes = {}
+    skipped = 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] != "use":
+            if words[0].lower().startswith("use"):
+                raise Unread(f"{path}:{number}: '{line.strip()[:60]}' not read")
+            skipped += 1
+            continue
+        if len(words) < 3 or not all(re.fullmatch(r"[\w$.\[\]]+", word) for word in words[1:]):
+            raise Unread(f"{path}:{number}: '{line.strip()[:60]}' not read")
+        if words[1] in fixes:
+            raise Unread(f"{path}:{number}: fix {words[1]} given twice")
+        fixes[words[1]] = words[2:]
+    if not fixes:
+        raise Unread(f"{path} holds no use line")
+    return fixes, skipped
+
+
 # INPUTS
 def near_rule(text):
     unit, _, limit = text.partition(":")
@@ -546,6 +622,7 @@ parser.add_argument("--near", action="append", default=[], type=near_rule,
 parser.add_argument("--clock-port", default="clk")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--table")
+parser.add_argument("--used", help="report of the fixes and the spare cells that each takes")
 options = parser.parse_args()
 
 masters = {}
@@ -555,15 +632,17 @@ try:
     layout = read_def(options.def_path)
     core = core_box(layout, sites, options.def_path)
     netlist = read_netlist(options.netlist, masters)
+    fixes, skipped = read_uses(options.used) if options.used else ({}, 0)
 except Unread as error:
     report("read", False, str(error))
     sys.exit(1)
 dbu = layout["dbu"]
 design = layout["design"]
 components = layout["components"]
-report("read", True, f"{design}: {options.def_path} ({len(components):,} components, {len(layout['pins']):,} pins), "
-       f"{options.netlist} ({len(netlist['instances']):,} instances), {lef_count:,} masters from "
-       f"{len(options.lef)} LEF files")
+report("read", True, f"{design}: {options.def_path} ({len(components):,} components, {len(layout['pins']):,} pins, "
+       f"{len(layout['nets']):,} nets), {options.netlist} ({len(netlist['instances']):,} instances), {lef_count:,} "
+       f"masters from {len(options.lef)} LEF files" +
+       (f", {len(fixes)} fixes from {options.used} ({skipped} other lines skipped)" if options.used else ""))
 
 # PLACEMENT AND NETLIST AGREE
 unknown = {item["master"] for item in components.values() if item["master"] not in masters}
@@ -584,6 +663,34 @@ report("def_netlist", not (only_netlist or only_def or resized),
        f"cells of another master {listed(resized)}")
 
 boxes = {name: cell_box(item, masters[item["master"]], dbu) for name, item in components.items()}
+
+# The ECO edits both files, so the spare cells' nets are compared in full, every connection of every net that
+# touches a spare cell in either file.
+spare_names = {name for name in components if SPARE_NAME.fullmatch(name)}
+def_pins = {(name, pin): net for net, members in layout["nets"].items() for name, pin in members if name in spare_names}
+netlist_pins = {(name, pin): net for name in spare_names if name in netlist["instances"]
+                for pin, net in netlist["instances"][name]["pins"].items() if net is not None}
+moved = []
+for name, pin in sorted(set(def_pins) | set(netlist_pins)):
+    in_def, in_netlist = def_pins.get((name, pin), "nothing"), netlist_pins.get((name, pin), "nothing")
+    if in_def != in_netlist:
+        moved.append(f"{name} {pin} on {in_netlist} in the netlist, {in_def} in the DEF")
+unequal = []
+spare_nets = set(def_pins.values()) | set(netlist_pins.values())
+for net in sorted(spare_nets):
+    in_def = set(layout["nets"].get(net, []))
+    entry = netlist["nets"].get(net, {"drivers": [], "loads": []})
+    in_netlist = {(name or "PIN", pin) for name, pin in entry["drivers"] + entry["loads"]}
+    if in_def != in_netlist:
+        only = [" ".join(pair) for pair in sorted(in_netlist - in_def)[:2]]
+        extra = [" ".join(pair) for pair in sorted(in_def - in_netlist)[:2]]
+        unequal.append(f"{net} (only in the netlist {', '.join(only) or '-'}; "
+                       f"only in the DEF {', '.join(extra) or '-'})")
+report("def_spare_nets", not moved and not unequal,
+       f"{len(spare_nets):,} nets on {len(spare_names)} spare cells; spare pins on other nets {len(moved)}"
+       + (f" ({'; '.join(moved[:4])}{'; ...' if len(moved) > 4 else ''})" if moved else "")
+       + f", nets of other connections {len(unequal)}"
+       + (f" ({'; '.join(unequal[:4])}{'; ...' if len(unequal) > 4 else ''})" if unequal else ""))
 
 
 # CLUSTERS
@@ -613,6 +720,7 @@ for cluster in sorted(clusters):
 
 rows = []
 used_gates = []
+in_use = {}
 for cluster in sorted(clusters):
     cells = clusters[cluster]
     problems = []
@@ -646,10 +754,15 @@ for cluster in sorted(clusters):
             ties[side] = net
     tie_nets = set(ties.values())
     used = []
-    for net in sorted(tie_nets):
-        foreign = {name for name, _ in fanout(netlist, net) if name not in cells.values()}
+
+    def take(name, kind, reasons):
+        in_use[name] = {"cluster": cluster, "kind": kind, "reasons": reasons}
+        used.append(f"{name} ({reasons})")
+
+    for kind, side in (("tielo", "lo"), ("tiehi", "hi")):
+        foreign = {name for name, _ in fanout(netlist, ties.get(side)) if name not in cells.values()}
         if foreign:
-            used.append(f"{net} (also feeds {listed(foreign)})")
+            take(cells[kind], kind, f"{ties[side]} also feeds {listed(foreign)}")
 
     # Gates
     for kind, name in sorted(cells.items()):
@@ -657,6 +770,7 @@ for cluster in sorted(clusters):
             continue
         instance = netlist["instances"][name]
         cell_pins = masters[instance["master"]]["pins"]
+        placed = f"{cluster}_{PLACED_TIE[kind]}"
         reasons = []
         for pin, (direction, use) in sorted(cell_pins.items()):
             if use in ("POWER", "GROUND"):
@@ -667,12 +781,15 @@ for cluster in sorted(clusters):
                     problems.append(f"{name} {pin} open")
                 elif net in tie_owner and tie_owner[net] != cluster:
                     problems.append(f"{name} {pin} on {tie_owner[net]}'s tie net {net}")
-                elif net not in tie_nets:
+                elif net in tie_nets and net != placed:
+                    reasons.append(f"{pin} on {net}, placed on {placed}")
+                elif net != placed:
                     reasons.append(f"{pin} on {net}")
             elif fanout(netlist, net):
-                reasons.append(f"{pin} drives {len(fanout(netlist, net))} loads on {net}")
+                loads = len(fanout(netlist, net))
+                reasons.append(f"{pin} drives {loads} load{'s' if loads != 1 else ''} on {net}")
         if reasons:
-            used.append(f"{name} ({'; '.join(reasons)})")
+            take(name, kind, "; ".join(reasons))
 
     # Flop
     flop = cells.get("flop")
@@ -681,8 +798,8 @@ for cluster in sorted(clusters):
     if flop in netlist["instances"]:
         pins = netlist["instances"][flop]["pins"]
         clock = pins.get("CLK")
-        if pins.get("D") not in tie_nets:
-            used.append(f"{flop} (D on {pins.get('D')})")
+        if pins.get("D") != f"{cluster}_{PLACED_TIE['flop']}":
+            take(flop, "flop", f"D on {pins.get('D')}")
         enable_path, trouble = trace_back(netlist, masters, pins.get("SE"), options.scan_enable)
         if trouble:
             problems.append(f"{flop} SE on {pins.get('SE')}: {trouble}")
@@ -709,13 +826,42 @@ for cluster in sorted(clusters):
     report("spare_cluster", not problems, detail)
     rows.append({"name": cluster, "x": x, "y": y, "cells": len(cells), "ties": " ".join(sorted(tie_nets)) or "-",
                  "flop": f"{flop} {components[flop]['master']}" if flop else "-", "leaf": leaf, "used": len(used)})
+
+# USE AGAINST THE REPORT
+spare_cells = {name for cells in clusters.values() for name in cells.values()}
+taken_by = {}
+wrong = 0
+for fix, names in fixes.items():
+    for name in names:
+        if name in taken_by:
+            report("spare_fix", False, f"{name} listed for {taken_by[name]} and again for {fix}")
+            wrong += 1
+        taken_by.setdefault(name, fix)
+for name, entry in sorted(in_use.items()):
+    if name in taken_by:
+        report("spare_fix", True, f"{name} in use for {taken_by[name]}: {entry['reasons']}")
+    else:
+        report("spare_fix", False, f"{name} in use ({entry['reasons']}), and "
+               + (f"no use line of {options.used} lists it" if options.used else "no report of use (--used) is given"))
+        wrong += 1
+for name, fix in sorted(taken_by.items()):
+    if name in in_use:
+        continue
+    wrong += 1
+    if name not in spare_cells:
+        report("spare_fix", False, f"{name}, listed for {fix}, is no spare cell of {design}")
+    else:
+        report("spare_fix", False, f"{name}, listed for {fix}, is unused: every input on its placed tie net, "
+               "every output open")
 if clusters:
-    report("spare_use", True, f"{len(used_gates)} in use" +
-           (f": {', '.join(used_gates)}" if used_gates else ", every gate input on its own cluster's tie nets and "
-            "every gate output open"))
+    if not in_use and not fixes:
+        report("spare_use", True, "0 in use, every gate input on its own cluster's tie nets and every gate output open")
+    else:
+        report("spare_use", wrong == 0, f"{len(in_use)} in use, {len(fixes)} fixes in {options.used or 'no report'}, "
+               f"{wrong} disagreements"
+               + (f": {', '.join(used_gates)}" if used_gates else ""))
 
 # DISTANCES
-spare_cells = {name for cells in clusters.values() for name in cells.values()}
 centres = [(row["name"], row["x"], row["y"]) for row in rows]
 registers = [(name, centre(boxes[name])) for name, item in sorted(components.items())
              if REGISTER.match(item["master"]) and name not in spare_cells]
@@ -760,6 +906,44 @@ for unit, limit in options.near:
     report(f"near_{unit}", reach[0] <= limit, f"{reach[1]} within {reach[0]:.2f} um of all {len(members)} registers "
            f"of {unit} (bound {limit:g} um)")
 
+# LAST FREE GATES
+# Copies of a kind (inv_0 and inv_1 are two copies of inv) are pooled over the clusters within the bound of each
+# register and pin. Tie cells are left out, because one tie can feed any number of fixes.
+def gate_kind(kind):
+    return re.sub(r"_\d+$", "", kind)
+
+
+stock = {}
+for cluster, cells in clusters.items():
+    for kind, name in cells.items():
+        if kind not in ("tielo", "tiehi"):
+            entry = stock.setdefault(cluster, {}).setdefault(gate_kind(kind), [0, 0])
+            entry[0] += 1
+            entry[1] += name not in in_use
+taken_kinds = sorted({gate_kind(entry["kind"]) for entry in in_use.values() if entry["kind"] not in ("tielo", "tiehi")})
+lost = {"register": {}, "pin": {}}
+for label, targets in (("register", registers), ("pin", signal_pins)):
+    for name, (px, py) in targets:
+        near = [cluster for cluster, cx, cy in centres if math.hypot(px - cx, py - cy) <= options.bound]
+        for kind in taken_kinds:
+            copies = sum(stock[cluster].get(kind, [0, 0])[0] for cluster in near)
+            free = sum(stock[cluster].get(kind, [0, 0])[1] for cluster in near)
+            if copies and not free:
+                entry = lost[label].setdefault(name, {"kinds": set(), "near": set()})
+                entry["kinds"].add(kind)
+                entry["near"].update(near)
+if options.used:
+    by_kind = []
+    for kind in taken_kinds:
+        counts = [sum(kind in entry["kinds"] for entry in lost[label].values()) for label in ("register", "pin")]
+        if any(counts):
+            by_kind.append(f"{kind} for {counts[0]:,} registers and {counts[1]:,} pins")
+    print(f"figure spare_in_use: {len(in_use)} spare cells of {len(clusters)} clusters in use by {len(fixes)} "
+          f"fix{'es' if len(fixes) != 1 else ''}"
+          + (f" ({', '.join(sorted(in_use))})" if in_use else ""))
+    print(f"figure lost_last_free: {len(lost['register']):,} registers and {len(lost['pin']):,} pins lost their last "
+          f"free gate of a kind within {options.bound:g} um" + (f" ({', '.join(by_kind)})" if by_kind else ""))
+
 # COUNTS
 kind_counts = {kind: sum(kind in cells for cells in clusters.values()) for kind in SPARE_KINDS}
 function_cells = [name for name in components if name not in physical and name not in spare_cells]
@@ -786,16 +970,29 @@ report("physical_only", bool(physical),
        + ", ".join(f"{master} {count:,}" for master, count in sorted(physical_masters.items())))
 
 # TABLE
+def write_rows(handle, columns, lines):
+    widths = [max(len(entry[column]) for entry in [columns] + lines) for column in range(len(columns))]
+    for entry in [columns] + lines:
+        handle.write("  ".join(value.ljust(width) for value, width in zip(entry, widths)).rstrip() + "\n")
+
+
 if options.table:
     columns = ("cluster", "x um", "y um", "cells", "tie nets", "flop", "clock leaf", "in use", "sole cover")
     lines = [(row["name"], f"{row['x']:.3f}", f"{row['y']:.3f}", str(row["cells"]), row["ties"], row["flop"],
               row["leaf"], str(row["used"]), str(sole.get(row["name"], 0))) for row in rows]
-    widths = [max(len(entry[column]) for entry in [columns] + lines) for column in range(len(columns))]
     with open(options.table, "w") as handle:
         handle.write(f"# {design}: spare clusters, bound {options.bound:g} um; sole cover counts the registers and "
                      "signal pins that no other cluster reaches within the bound\n")
-        for entry in [columns] + lines:
-            handle.write("  ".join(value.ljust(width) for value, width in zip(entry, widths)).rstrip() + "\n")
+        write_rows(handle, columns, lines)
+        if options.used:
+            handle.write(f"\n# spare cells in use, with the fix that {options.used} names\n")
+            write_rows(handle, ("cell", "cluster", "fix", "connections"),
+                       [(name, entry["cluster"], taken_by.get(name, "-"), entry["reasons"])
+                        for name, entry in sorted(in_use.items())])
+            handle.write("\n# registers and signal pins that lost their last free gate of a kind within the bound\n")
+            write_rows(handle, ("type", "name", "kinds lost", "clusters within the bound"),
+                       [(label, name, " ".join(sorted(entry["kinds"])), " ".join(sorted(entry["near"])))
+                        for label in ("register", "pin") for name, entry in sorted(lost[label].items())])
 
 # RESULT
 print(f"spare check of {design}: {tally['passed']} passed, {tally['failed']} failed")

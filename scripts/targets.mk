@@ -119,7 +119,85 @@ spare-ready-cases:
 	grep -E "^FAIL read: .*'assign' not read" $(SPARE_CASES)/assign.log
 	! $(call spare_check,tl1_bank,$(SPARE_CASES)/none.def,$(SPARE_BANK).v) > $(SPARE_CASES)/missing.log
 	grep "^FAIL setup: cannot read $(SPARE_CASES)/none.def" $(SPARE_CASES)/missing.log
+	@echo "case: $(SPARE_CLUSTER)_nor2_0 B moved onto its cluster's other tie net, in the netlist and the DEF"
+	sed '/^ [A-Za-z0-9_]* $(SPARE_CLUSTER)_nor2_0 (/,/;$$/ s/\.B($(SPARE_CLUSTER)_lo)/.B($(SPARE_CLUSTER)_hi)/' \
+	  $(SPARE_BANK).v > $(SPARE_CASES)/other_tie.v
+	grep -q "^    .B($(SPARE_CLUSTER)_hi));" $(SPARE_CASES)/other_tie.v
+	sed -e 's/ ( $(SPARE_CLUSTER)_nor2_0 B )//' \
+	  -e 's/^    - $(SPARE_CLUSTER)_hi ( $(SPARE_CLUSTER)_tiehi H )/& ( $(SPARE_CLUSTER)_nor2_0 B )/' \
+	  $(SPARE_BANK).def > $(SPARE_CASES)/other_tie.def
+	test $$(grep -c " ( $(SPARE_CLUSTER)_nor2_0 B )" $(SPARE_CASES)/other_tie.def) = 1
+	! $(call spare_check,tl1_bank,$(SPARE_CASES)/other_tie.def,$(SPARE_CASES)/other_tie.v) \
+	  > $(SPARE_CASES)/other_tie.log
+	grep "^PASS def_spare_nets: " $(SPARE_CASES)/other_tie.log
+	grep "^FAIL spare_fix: $(SPARE_CLUSTER)_nor2_0 in use " $(SPARE_CASES)/other_tie.log | \
+	  grep -F "(B on $(SPARE_CLUSTER)_hi, placed on $(SPARE_CLUSTER)_lo)"
+	@echo "case: the same move in the netlist alone"
+	! $(call spare_check,tl1_bank,$(SPARE_BANK).def,$(SPARE_CASES)/other_tie.v) > $(SPARE_CASES)/netlist_only.log
+	grep "^FAIL def_spare_nets: " $(SPARE_CASES)/netlist_only.log | \
+	  grep -F "($(SPARE_CLUSTER)_nor2_0 B on $(SPARE_CLUSTER)_hi in the netlist, $(SPARE_CLUSTER)_lo in the DEF)"
 .PHONY: spare-ready spare-ready-cases
+
+# ECO LEVELS
+# The same check on the ECO's layouts, with the report of the spare cells that each fix takes. The files can be
+# pointed elsewhere on the command line.
+SPARE_ECO_OUT := build/spares_eco
+SPARE_ECO_BANK_DEF ?= build/tl1_bank_eco/final/tl1_bank.def
+SPARE_ECO_BANK_NETLIST ?= build/tl1_bank_eco/final/tl1_bank.v
+SPARE_ECO_BANK_USED ?= build/tl1_bank_eco/final/eco.rpt
+SPARE_ECO_BANK_LEF ?= build/tl1_bank_eco/views/tl1_bank.lef
+SPARE_ECO_TOP_DEF ?= build/tl1_top_eco/final/tl1_top.def
+SPARE_ECO_TOP_NETLIST ?= build/tl1_top_eco/final/tl1_top.v
+SPARE_ECO_TOP_USED ?= build/tl1_top_eco/final/eco.rpt
+spare_lefs.tl1_bank_eco = $(spare_lefs.tl1_bank)
+spare_lefs.tl1_top_eco = $(SPARE_CELL_LEFS) --lef $(SPARE_ECO_BANK_LEF) --lef views/tl1_sensor.lef
+spare_bounds.tl1_bank_eco = $(spare_bounds.tl1_bank)
+spare_bounds.tl1_top_eco = $(spare_bounds.tl1_top)
+SPARE_ECO_SHOWN := ^(FAIL|PASS ((register|pin)_distance|near_|def_spare_nets|spare_fix|spare_use)|figure|spare check)
+
+spare-ready-eco:
+	mkdir -p $(SPARE_ECO_OUT)
+	status=0; \
+	$(call spare_check,tl1_bank_eco,$(SPARE_ECO_BANK_DEF),$(SPARE_ECO_BANK_NETLIST)) --used $(SPARE_ECO_BANK_USED) \
+	  --table $(SPARE_ECO_OUT)/tl1_bank.txt > $(SPARE_ECO_OUT)/tl1_bank.log || status=1; \
+	grep -E '$(SPARE_ECO_SHOWN)' $(SPARE_ECO_OUT)/tl1_bank.log; \
+	$(call spare_check,tl1_top_eco,$(SPARE_ECO_TOP_DEF),$(SPARE_ECO_TOP_NETLIST)) --used $(SPARE_ECO_TOP_USED) \
+	  --table $(SPARE_ECO_OUT)/tl1_top.txt > $(SPARE_ECO_OUT)/tl1_top.log || status=1; \
+	grep -E '$(SPARE_ECO_SHOWN)' $(SPARE_ECO_OUT)/tl1_top.log; \
+	exit $$status
+
+# Bad cases, made from the bank's ECO report at run time
+SPARE_ECO_CASES := $(SPARE_ECO_OUT)/cases
+spare_eco_bank = $(call spare_check,tl1_bank_eco,$(SPARE_ECO_BANK_DEF),$(SPARE_ECO_BANK_NETLIST)) --used $(1)
+
+spare-ready-eco-cases:
+	mkdir -p $(SPARE_ECO_CASES)
+	@echo "case: the first use line dropped from the bank's report"
+	awk -v line=$(SPARE_ECO_CASES)/dropped.line '$$1 == "use" && !done { done = 1; print > line; next } { print }' \
+	  $(SPARE_ECO_BANK_USED) > $(SPARE_ECO_CASES)/dropped.rpt
+	test -s $(SPARE_ECO_CASES)/dropped.line
+	! $(call spare_eco_bank,$(SPARE_ECO_CASES)/dropped.rpt) > $(SPARE_ECO_CASES)/dropped.log
+	for cell in $$(awk '{ for (field = 3; field <= NF; field++) print $$field }' $(SPARE_ECO_CASES)/dropped.line); do \
+	  grep -E "^FAIL spare_fix: $$cell in use .*, and no use line of $(SPARE_ECO_CASES)/dropped.rpt lists it" \
+	    $(SPARE_ECO_CASES)/dropped.log || exit 1; \
+	done
+	@echo "case: a free xor2 and a cell of no cluster added to the first use line"
+	$(call spare_eco_bank,$(SPARE_ECO_BANK_USED)) --table $(SPARE_ECO_CASES)/tl1_bank.txt \
+	  > $(SPARE_ECO_CASES)/tl1_bank.log || true
+	free=$$(awk '$$1 ~ /^spare_[0-9]+$$/ { print $$1 "_xor2"; exit }' $(SPARE_ECO_CASES)/tl1_bank.txt); \
+	test -n "$$free" && ! grep -q "^$$free " $(SPARE_ECO_CASES)/tl1_bank.txt && \
+	awk -v extra="$$free spare_99_ao22" '$$1 == "use" && !done { done = 1; $$0 = $$0 " " extra } { print }' \
+	  $(SPARE_ECO_BANK_USED) > $(SPARE_ECO_CASES)/extra.rpt && \
+	! $(call spare_eco_bank,$(SPARE_ECO_CASES)/extra.rpt) > $(SPARE_ECO_CASES)/extra.log && \
+	grep -E "^FAIL spare_fix: $$free, listed for .*, is unused: " $(SPARE_ECO_CASES)/extra.log && \
+	grep -E "^FAIL spare_fix: spare_99_ao22, listed for .*, is no spare cell of tl1_bank" $(SPARE_ECO_CASES)/extra.log
+	@echo "case: a use line without a cell, and a missing report"
+	sed '$$a use scan_out[9]' $(SPARE_ECO_BANK_USED) > $(SPARE_ECO_CASES)/short.rpt
+	! $(call spare_eco_bank,$(SPARE_ECO_CASES)/short.rpt) > $(SPARE_ECO_CASES)/short.log
+	grep -E "^FAIL read: $(SPARE_ECO_CASES)/short.rpt:[0-9]+: 'use scan_out\[9\]' not read" $(SPARE_ECO_CASES)/short.log
+	! $(call spare_eco_bank,$(SPARE_ECO_CASES)/none.rpt) > $(SPARE_ECO_CASES)/missing.log
+	grep "^FAIL setup: cannot read $(SPARE_ECO_CASES)/none.rpt" $(SPARE_ECO_CASES)/missing.log
+.PHONY: spare-ready-eco spare-ready-eco-cases
 
 # SPARE DRIVES
 # The table of the specification (Spare cells): each kind's transition at SS into the load of a fix at the bound
