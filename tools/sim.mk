@@ -61,15 +61,19 @@ endef
   random-start random-start-cases bench-monitor bench-monitor-gate bench-cases
 
 # SCAN SHIFT
+# SCAN_GATED=1 also checks that every scan_out is 0 while scan_en is 0, as the release 1.4 ECO's gates hold it.
+# Release 1.3's scan_out follows the chain end in functional mode, so its netlists run without it.
+SCAN_GATED ?= 0
+
 # $(1) level, $(2) netlists, $(3) output folder, $(4) testbench
 define scan_sim
 	$(call sim_need,$(2))
 	rm -rf $(3)
 	mkdir -p $(3)
-	$(PYTHON) scripts/scan_chains.py --top $(1) --table $(3)/chains.txt $(2) | tee $(3)/trace.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/scan_chains.py --top $(1) --table $(3)/chains.txt --ends $(3)/chain_ends.sv $(2) \
+	  | tee $(3)/trace.log; test $${PIPESTATUS[0]} -eq 0
 	$(call sim_run,--top $(4) $(SIM_MODELS) $(SIM_CELLS) tb/scan/tl1_scan_shift.sv tb/scan/$(4).sv $(2) \
-	  +chains=$(3)/chains.txt +seed=$(SIM_SEED),$(3))
+	  $(3)/chain_ends.sv +chains=$(3)/chains.txt +seed=$(SIM_SEED) $(if $(filter 1,$(SCAN_GATED)),+scan_gated),$(3))
 	grep -E '^(PASS|FAIL) chain|^scan shift:' $(3)/sim.log
 	grep -q -E '^scan shift: [0-9]+ passed, 0 failed$$' $(3)/sim.log
 endef
@@ -237,8 +241,20 @@ bench-cases: $(SIM_VT_FILES)
 	@echo "bench-cases: every bad case failed as expected"
 
 # BAD CASES
-# Each case must fail, and for the reason named in its log.
+# Each case must fail, and for the reason named in its log. The gated bank of tests/cases must pass with
+# SCAN_GATED=1 first. Each copy of it changes one line: a gate's side input on a tie net, on a functional net or on
+# inverted scan_en must stop the trace, and a chain end left ungated must fail the check that scan_out is 0 while
+# scan_en is 0.
 SIM_CASES := $(SIM_BUILD)/cases
+SCAN_ECO_CASE := tests/cases/scan_bank_eco.v
+
+# $(1) case, $(2) the text in the gated bank, $(3) the text in the copy
+define scan_eco_case
+	sed -e 's/$(2)/$(3)/' $(SCAN_ECO_CASE) >$(SIM_CASES)/$(1).v
+	grep -F '$(3)' $(SIM_CASES)/$(1).v
+	! $(SIM_MAKE) scan-sim-bank SIM_BANK_NETLIST=$(SIM_CASES)/$(1).v SCAN_BANK_OUT=$(SIM_CASES)/$(1) SCAN_GATED=1 \
+	  >$(SIM_CASES)/$(1).log 2>&1
+endef
 
 sim-cases:
 	rm -rf $(SIM_CASES)
@@ -267,4 +283,23 @@ sim-cases:
 	! $(PYTHON) scripts/check_figure.py tests/cases/alarm_hold_17.log alarm_hold_cycles 16 --min 16 \
 	  >$(SIM_CASES)/alarm_hold_17.log
 	grep -F 'FAIL alarm_hold_cycles 17: 17 is above the limit of 16' $(SIM_CASES)/alarm_hold_17.log
+	$(SIM_MAKE) scan-sim-bank SIM_BANK_NETLIST=$(SCAN_ECO_CASE) SCAN_BANK_OUT=$(SIM_CASES)/scan_bank_eco SCAN_GATED=1 \
+	  >$(SIM_CASES)/scan_bank_eco.log 2>&1 || { tail -20 $(SIM_CASES)/scan_bank_eco.log; exit 1; }
+	grep -F 'chain 1: scan_in[1] to scan_out[1], 2 flops, inverting, gated by spare_01_nand2_0 (ends)' \
+	  $(SIM_CASES)/scan_bank_eco.log
+	grep -E '^scan shift: 4 passed, 0 failed$$' $(SIM_CASES)/scan_bank_eco.log
+	$(call scan_eco_case,scan_bank_eco_tie,.B(scan_en_1),.B(spare_01_hi))
+	grep -F 'FAIL chain 1: ends nowhere after 2 flops at net chain1_2, spare_01_nand2_0 (NAND2x2_ASAP7_75t_L) does not pass it: B is on tie net spare_01_hi, not on scan_en' \
+	  $(SIM_CASES)/scan_bank_eco_tie.log
+	$(call scan_eco_case,scan_bank_eco_functional,.A2(scan_en_0),.A2(idle))
+	grep -F 'FAIL chain 0: ends nowhere after 2 flops at net chain0_2, spare_00_ao22 (AO22x2_ASAP7_75t_L) does not pass it: A2 is on the functional net idle, driven by idle_gate (NOR2xp33_ASAP7_75t_R)' \
+	  $(SIM_CASES)/scan_bank_eco_functional.log
+	$(call scan_eco_case,scan_bank_eco_inverted,.B1(scan_en_1),.B1(scan_en_n))
+	grep -F 'FAIL chain 2: ends nowhere after 2 flops at net chain2_2, spare_02_ao22 (AO22x2_ASAP7_75t_L) does not pass it: B1 is on net scan_en_n, which carries scan_en inverted' \
+	  $(SIM_CASES)/scan_bank_eco_inverted.log
+	$(call scan_eco_case,scan_bank_eco_ungated,.A(eco_scan_out_3),.A(chain3_held))
+	grep -E '^scan chains of tl1_bank: 4 chains, 8 flops, 0 problems$$' $(SIM_CASES)/scan_bank_eco_ungated.log
+	grep -E '^FAIL chain 3: 2 flops, not inverting, [0-9]+ bits checked, scan_out\[3\] is 1 while scan_en is 0, before the capture edge$$' \
+	  $(SIM_CASES)/scan_bank_eco_ungated.log
+	test $$(grep -c '^PASS chain' $(SIM_CASES)/scan_bank_eco_ungated.log) -eq 3
 	@echo "sim-cases: every bad case failed as expected"
