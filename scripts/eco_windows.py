@@ -14,8 +14,9 @@ import klayout.db as db
 WINDOW_UM = 10.0
 PLATFORM_LEF = "$FLOW_HOME/platforms/asap7/lef"
 MACRO_LEFS = ["views/tl1_sensor.lef", "build/tl1_bank/views/tl1_bank.lef"]
-# A via is taken as a square of this half side around its point, which is wider than every cut and enclosure of
-# the kit, so a via right on a window edge is given to both windows.
+# A via is taken as a square of at least this half side around its point, which is wider than every cut and
+# enclosure of the kit's own vias, so a via right on a window edge is given to both windows. Vias that the DEF defines
+# get their own size when it is larger.
 VIA_HALF_UM = 0.05
 
 
@@ -110,6 +111,45 @@ def routing_items(words):
     return items
 
 
+def via_sizes(text):
+    """Half side of each via that the DEF defines, from its rectangles or its cut array and enclosures."""
+    sizes = {}
+    match = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.S | re.M)
+    if match is None:
+        return sizes
+    for part in match.group(1).split(";"):
+        words = part.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        half = 0
+        for at, word in enumerate(words):
+            if word == "RECT":
+                half = max([half] + [abs(int(words[at + offset])) for offset in (3, 4, 7, 8)])
+        if "CUTSIZE" in words:
+            at = words.index("CUTSIZE")
+            width, height = int(words[at + 1]), int(words[at + 2])
+            rows, columns = 1, 1
+            if "ROWCOL" in words:
+                rows, columns = (int(value) for value in words[words.index("ROWCOL") + 1:][:2])
+            space_x, space_y = 0, 0
+            if "CUTSPACING" in words:
+                space_x, space_y = (int(value) for value in words[words.index("CUTSPACING") + 1:][:2])
+            enclosure = 0
+            if "ENCLOSURE" in words:
+                enclosure = max(int(value) for value in words[words.index("ENCLOSURE") + 1:][:4])
+            half = max(half, (columns * width + (columns - 1) * space_x) // 2 + enclosure,
+                       (rows * height + (rows - 1) * space_y) // 2 + enclosure)
+        sizes[words[1]] = half
+    return sizes
+
+
+def statements(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}\b", text, re.S | re.M)
+    if match is None:
+        return frozenset()
+    return frozenset(" ".join(part.split()) for part in match.group(1).split(";") if part.strip())
+
+
 def read_def(path):
     if not os.path.isfile(path):
         fail(f"{path}: no such DEF")
@@ -117,8 +157,9 @@ def read_def(path):
         text = handle.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
-    if units is None or die is None:
-        fail(f"{path}: no UNITS or DIEAREA")
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if units is None or die is None or design is None:
+        fail(f"{path}: no DESIGN, UNITS or DIEAREA")
     scale = float(units.group(1))
 
     components = {}
@@ -147,14 +188,25 @@ def read_def(path):
                 items.update(routing_items(words[at + 1:]))
         nets[words[1]] = (frozenset(pins), frozenset(items))
 
+    # Pins and power wiring are not mapped to windows, so a change to them stops the comparison.
+    fixed = {name: statements(text, name) for name in ("PINS", "SPECIALNETS")}
+    vias = {name: half / scale for name, half in via_sizes(text).items()}
     box = tuple(int(die.group(group)) / scale for group in range(1, 5))
-    return {"path": path, "scale": scale, "die": box, "components": components, "nets": nets}
+    return {"path": path, "design": design.group(1), "scale": scale, "die": box, "components": components,
+            "nets": nets, "fixed": fixed, "vias": vias}
 
 
 # CHANGES
 def compare(old, new):
     if old["die"] != new["die"] or old["scale"] != new["scale"]:
         fail(f"{old['path']} and {new['path']} differ in die or units")
+    if old["design"] != new["design"]:
+        fail(f"{old['path']} holds {old['design']} and {new['path']} holds {new['design']}")
+    for name in old["fixed"]:
+        differ = old["fixed"][name] ^ new["fixed"][name]
+        if differ:
+            fail(f"{old['path']} and {new['path']} differ in {len(differ)} statements of {name}, "
+                 f"which are not mapped to windows")
     cells = []
     for name in sorted(set(old["components"]) | set(new["components"])):
         before = old["components"].get(name)
@@ -175,8 +227,6 @@ def compare(old, new):
         if before == after:
             continue
         nets.append((name, before[0] != after[0], after[1] - before[1], before[1] - after[1]))
-    if not cells and not nets:
-        fail(f"{old['path']} and {new['path']} hold the same cells and nets")
     return cells, nets
 
 
@@ -193,10 +243,11 @@ def cell_box(entry, sizes, scale):
     return (x / scale, y / scale, x / scale + width, y / scale + height)
 
 
-def item_box(item, widths, scale):
+def item_box(item, widths, vias, scale):
     if item[0] == "via":
         x, y = item[2] / scale, item[3] / scale
-        return (x - VIA_HALF_UM, y - VIA_HALF_UM, x + VIA_HALF_UM, y + VIA_HALF_UM)
+        half = max(VIA_HALF_UM, vias.get(item[1], 0.0))
+        return (x - half, y - half, x + half, y + half)
     x1, y1, x2, y2 = (value / scale for value in item[2:6])
     half = widths.get(item[1], 0.0) / 2 if item[0] == "wire" else 0.0
     return (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
@@ -229,20 +280,23 @@ class Grid:
         rows = span(box[1], box[3], self.die[1], self.height, self.rows)
         return [(column, row) for column in columns for row in rows]
 
+    def every(self):
+        return [(column, row) for row in range(self.rows) for column in range(self.columns)]
+
     def place(self, x, y):
         column = min(max(int((x - self.die[0]) // self.width), 0), self.columns - 1)
         row = min(max(int((y - self.die[1]) // self.height), 0), self.rows - 1)
         return column, row
 
 
-def net_changes(name, before, after, widths, scale):
+def net_changes(before, after, widths, vias, scale):
     """Pieces of a net's wires and vias that are in one DEF only, compared as merged shapes, so that a wire split
     at a new branch point counts as unchanged."""
     shapes = ({}, {})
     for side, items in enumerate((before, after)):
         for item in items:
             key = item[1]
-            box = tuple(round(value * scale) for value in item_box(item, widths, scale))
+            box = tuple(round(value * scale) for value in item_box(item, widths, vias, scale))
             shapes[side].setdefault(key, db.Region()).insert(db.Box(*box))
     pieces = []
     for key in set(shapes[0]) | set(shapes[1]):
@@ -255,28 +309,32 @@ def net_changes(name, before, after, widths, scale):
     return pieces
 
 
-def name_windows(old, new, lefs):
-    sizes, widths = read_lef(lef_paths(lefs))
-    cells, nets = compare(old, new)
-    grid = Grid(new["die"])
+def change_pieces(old, new, cells, nets, sizes, widths):
+    """Boxes in the level's own coordinates of every changed cell and every changed piece of wiring."""
     scale = new["scale"]
-    named = {}
-
-    def entry(window):
-        return named.setdefault(window, {"cells": {}, "nets": {}})
-
+    vias = dict(old["vias"], **new["vias"])
+    pieces = []
     for change, name, placed in cells:
-        for window in grid.windows(cell_box(placed, sizes, scale)):
-            entry(window)["cells"][name] = change
-    for name, repinned, added, removed in nets:
+        pieces.append((cell_box(placed, sizes, scale), "cell", name, change))
+    for name, repinned, _, _ in nets:
         before = old["nets"].get(name, (frozenset(), frozenset()))[1]
         after = new["nets"].get(name, (frozenset(), frozenset()))[1]
-        pieces = net_changes(name, before, after, widths, scale)
-        for sign, box in pieces:
-            for window in grid.windows(box):
-                counts = entry(window)["nets"].setdefault(name, {"added": 0, "removed": 0, "pins": repinned})
-                counts[sign] += 1
-    return grid, cells, nets, named
+        for sign, box in net_changes(before, after, widths, vias, scale):
+            pieces.append((box, "net", name, (sign, repinned)))
+    return pieces
+
+
+def entry(named, window):
+    return named.setdefault(window, {"cells": {}, "nets": {}, "bank": {}})
+
+
+def name_piece(named, window, kind, name, detail):
+    if kind == "cell":
+        entry(named, window)["cells"][name] = detail
+        return
+    sign, repinned = detail
+    counts = entry(named, window)["nets"].setdefault(name, {"added": 0, "removed": 0, "pins": repinned})
+    counts[sign] += 1
 
 
 def cell_groups(cells):
@@ -308,6 +366,60 @@ def net_text(nets):
     return parts
 
 
+# BANK INSTANCES
+# DEF orientations as KLayout's rotation in quarter turns and mirror at the x axis, which is applied first.
+ORIENTS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+           "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
+
+
+def bank_instances(top, bank, sizes):
+    """Each instance of the bank in the top DEF with the transformation from bank to top coordinates in um. The
+    placement point is the lower left corner of the placed cell's outline, whatever the orientation."""
+    macro = bank["design"]
+    die = db.DBox(*bank["die"])
+    if macro in sizes and any(abs(a - b) > 0.001 for a, b in zip(sizes[macro], (die.width(), die.height()))):
+        fail(f"the LEF gives {macro} {sizes[macro][0]:.3f} x {sizes[macro][1]:.3f} um, {bank['path']} a die of "
+             f"{die.width():.3f} x {die.height():.3f} um")
+    found = []
+    for name, (cell, place) in sorted(top["components"].items()):
+        if cell != macro:
+            continue
+        if place is None or place[2] not in ORIENTS:
+            fail(f"{top['path']}: {name} is not placed in a known orientation")
+        rotation, mirror = ORIENTS[place[2]]
+        turned = die.transformed(db.DTrans(rotation, mirror, 0.0, 0.0))
+        x, y = place[0] / top["scale"], place[1] / top["scale"]
+        trans = db.DTrans(rotation, mirror, x - turned.left, y - turned.bottom)
+        found.append({"name": name, "orient": place[2], "at": (x, y), "trans": trans})
+    if not found:
+        fail(f"{top['path']}: no instance of {macro}")
+    return found
+
+
+def check_instances(instances, layout, gds, bank):
+    """Every bank instance of the DEF must have one in the top GDS with the same transformation, and no other."""
+    macro = bank["design"]
+    corners = [db.DPoint(bank["die"][0], bank["die"][1]), db.DPoint(bank["die"][2], bank["die"][1]),
+               db.DPoint(bank["die"][0], bank["die"][3])]
+    placed = []
+    for instance in layout.top_cell().each_inst():
+        if instance.cell.name != macro:
+            continue
+        if instance.is_regular_array():
+            fail(f"{gds}: {macro} is placed as an array")
+        placed.append(instance.dcplx_trans)
+    for instance in instances:
+        for trans in placed:
+            if all((instance["trans"] * point).distance(trans * point) < 0.001 for point in corners):
+                instance["gds"] = trans
+                break
+        else:
+            fail(f"{instance['name']}: the DEF places {macro} {instance['orient']} at {instance['at'][0]:.3f} "
+                 f"{instance['at'][1]:.3f}, and no {macro} of {gds} is placed so")
+    if len(placed) != len(instances):
+        fail(f"{gds} places {macro} {len(placed)} times, the DEF {len(instances)} times")
+
+
 # CLIPS
 def clip_folders(folders):
     found = []
@@ -317,28 +429,6 @@ def clip_folders(folders):
             fail(f"{folder}: no drc folder")
         found.append(drc)
     return found
-
-
-def run_verdict(drc):
-    out = os.path.dirname(os.path.normpath(drc))
-    report = os.path.join(out, "report.json")
-    if not os.path.exists(report):
-        return {"status": "no report", "seconds": None, "windows": None, "violations": None, "stock": None}
-    with open(report) as handle:
-        check = json.load(handle)["checks"].get("drc", {})
-    windows = None
-    for note in check.get("notes", []):
-        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
-        if found:
-            windows = int(found.group(1))
-    figures = check.get("figures", {})
-    return {
-        "status": check.get("status", "missing"),
-        "seconds": check.get("seconds"),
-        "windows": windows,
-        "violations": figures.get("drc_violations", {}).get("value"),
-        "stock": figures.get("drc_stock_markers", {}).get("value"),
-    }
 
 
 class Layout:
@@ -430,45 +520,6 @@ class Window:
         return True
 
 
-def scan(folders, full, grid, named, cache_path):
-    targets = {window: Window(full, grid.box(window)) for window in named}
-    cache = {}
-    if cache_path and os.path.exists(cache_path):
-        with open(cache_path) as handle:
-            cache = json.load(handle)
-    draws = []
-    for drc in clip_folders(folders):
-        paths = glob.glob(os.path.join(drc, "window*.gds"))
-        paths.sort(key=lambda path: int(re.findall(r"(\d+)\.gds$", path)[0]))
-        verdict = run_verdict(drc)
-        if verdict["windows"] is not None and verdict["windows"] != len(paths):
-            fail(f"{drc}: {len(paths)} clips, the report says {verdict['windows']}")
-        covered = {}
-        for path in paths:
-            stat = os.stat(path)
-            key = f"{os.path.abspath(path)}:{stat.st_size}:{int(stat.st_mtime)}"
-            if key not in cache:
-                cache[key] = check_clip(path, grid, targets)
-            result = cache[key]
-            for column, row in result["windows"]:
-                covered.setdefault((column, row), []).append(os.path.basename(path))
-        draws.append({"folder": drc, "clips": len(paths), "verdict": verdict, "covered": covered})
-    if cache_path:
-        with open(cache_path, "w") as handle:
-            json.dump(cache, handle)
-    return draws
-
-
-def check_clip(path, grid, targets):
-    clip = Layout(path)
-    extent = clip_extent(clip)
-    place = None if extent is None else grid.place((extent[0] + extent[2]) / 2, (extent[1] + extent[3]) / 2)
-    found = [list(window) for window, target in targets.items() if target.held_by(clip)]
-    if len(found) > 1:
-        fail(f"{path} holds the whole of {len(found)} windows: {found}")
-    return {"place": place, "windows": found}
-
-
 def grid_check(folder, full, grid, lines):
     """Every clip must hold the whole of exactly one window among its estimated place and the eight around it."""
     drc = clip_folders([folder])[0]
@@ -511,30 +562,33 @@ def grid_check(folder, full, grid, lines):
     return good == len(paths)
 
 
-def gds_changes(old_path, new_path, grid):
-    """Windows where the two layouts' top cells differ in a placed cell or a shape, with the cells below them
-    compared by name, shape count and size."""
-    layouts = []
-    for path in (old_path, new_path):
-        if not os.path.isfile(path):
-            fail(f"{path}: no such GDS")
-        layout = db.Layout()
-        layout.read(path)
-        layouts.append(layout)
-    old, new = layouts
+# GDS
+def read_gds(path):
+    if not os.path.isfile(path):
+        fail(f"{path}: no such GDS")
+    layout = db.Layout()
+    layout.read(path)
+    return layout
+
+
+def masters(layout):
+    found = {}
+    for cell in layout.each_cell():
+        if cell.cell_index() != layout.top_cell().cell_index():
+            shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
+            found[cell.name] = (shapes, str(cell.bbox()))
+    return found
+
+
+def gds_changes(old, new, skip=()):
+    """Boxes in um where the two layouts' top cells differ in a placed cell or in drawn area, with the cells below
+    them compared by name, shape count and size. Shapes are compared as merged area by layer, so that a wire that is
+    only lengthened or split counts where it changed and not along its whole length."""
     unit = new.dbu
-
-    def masters(layout):
-        found = {}
-        for cell in layout.each_cell():
-            if cell.cell_index() != layout.top_cell().cell_index():
-                shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
-                found[cell.name] = (shapes, str(cell.bbox()))
-        return found
-
     old_masters = masters(old)
     new_masters = masters(new)
-    differ = sorted(name for name in set(old_masters) & set(new_masters) if old_masters[name] != new_masters[name])
+    differ = sorted(name for name in set(old_masters) & set(new_masters) - set(skip)
+                    if old_masters[name] != new_masters[name])
     if differ:
         fail(f"cells of the same name differ between the layouts: {' '.join(differ[:10])}")
 
@@ -545,25 +599,40 @@ def gds_changes(old_path, new_path, grid):
             found[key] = instance.bbox()
         return found
 
-    def drawn(layout):
-        found = {}
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            for shape in layout.top_cell().shapes(index).each():
-                found[(info.layer, info.datatype, str(shape))] = shape.bbox()
-        return found
+    def layers(layout):
+        return {(layout.get_info(index).layer, layout.get_info(index).datatype): index
+                for index in layout.layer_indexes()}
 
-    windows = {}
-    for kind, before, after in (("instances", placed(old), placed(new)), ("shapes", drawn(old), drawn(new))):
-        for sign, keys, source in (("added", after.keys() - before.keys(), after),
-                                   ("removed", before.keys() - after.keys(), before)):
-            for key in keys:
-                box = source[key]
-                edges = (box.left * unit, box.bottom * unit, box.right * unit, box.top * unit)
-                for window in grid.windows(edges):
-                    counts = windows.setdefault(window, {})
-                    counts[f"{kind} {sign}"] = counts.get(f"{kind} {sign}", 0) + 1
-    return windows
+    changes = []
+    before, after = placed(old), placed(new)
+    for sign, keys, source in (("added", after.keys() - before.keys(), after),
+                               ("removed", before.keys() - after.keys(), before)):
+        changes += [(f"instances {sign}", source[key]) for key in keys]
+    old_layers, new_layers = layers(old), layers(new)
+    for layer in sorted(set(old_layers) | set(new_layers)):
+        regions = []
+        for layout, found in ((old, old_layers), (new, new_layers)):
+            region = db.Region()
+            if layer in found:
+                region = db.Region(layout.top_cell().shapes(found[layer]))
+            regions.append(region)
+        for sign, region in (("added", regions[1] - regions[0]), ("removed", regions[0] - regions[1])):
+            changes += [(f"shapes {sign}", polygon.bbox()) for polygon in region.each()]
+    return [(kind, (box.left * unit, box.bottom * unit, box.right * unit, box.top * unit)) for kind, box in changes]
+
+
+def count_windows(changes, windows):
+    found = {}
+    for kind, box in changes:
+        for window in windows(box):
+            counts = found.setdefault(window, {})
+            counts[kind] = counts.get(kind, 0) + 1
+    return found
+
+
+def map_box(box, trans):
+    moved = db.DBox(*box).transformed(trans)
+    return (moved.left, moved.bottom, moved.right, moved.top)
 
 
 # LEVEL DRAWS
@@ -690,11 +759,8 @@ def box_text(box):
     return " ".join(f"{value:.3f}" for value in box)
 
 
-def level_main(options):
-    level = options.level
-    gds = options.gds or f"build/{level}/final/{level}.gds"
-    merge = options.merge or LEVEL_MERGE.get(level, [])
-    hashes = {path: digest(path) for path in [gds] + merge}
+def level_layout(level, gds, merge):
+    """The layout that a level's draws ran on, with the merged GDS in place, and the grid of its die boundary."""
     full = Layout(gds, merge, top=level)
     if BOUNDARY not in full.layers:
         fail(f"{gds}: no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
@@ -704,12 +770,12 @@ def level_main(options):
             fail(f"{gds}: no cell {name} with shapes after merging {path}")
     unit = full.layout.dbu
     boundary = full.top.bbox_per_layer(full.layers[BOUNDARY])
-    grid = Grid((boundary.left * unit, boundary.bottom * unit, boundary.right * unit, boundary.top * unit))
-    every = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
+    return full, Grid((boundary.left * unit, boundary.bottom * unit, boundary.right * unit, boundary.top * unit))
 
-    draws = [level_draw(folder, level, hashes, grid) for folder in options.folders]
 
-    cache_path = options.cache or f"build/drc_grid/{level}_clips.json"
+def match_draws(draws, full, grid, hashes, cache_path, jobs, level):
+    """Matches every clip of the draws to its window of the whole grid. Each draw gets the set of its windows."""
+    every = grid.every()
     cache = {}
     if os.path.exists(cache_path):
         with open(cache_path) as handle:
@@ -723,7 +789,7 @@ def level_main(options):
     if fresh or len(cache["windows"]) != len(every):
         targets = {window: Window(full, grid.box(window)) for window in every}
         cache["windows"] = {window_name(window): target.shapes for window, target in targets.items()}
-        for path, result in zip(fresh, match_clips(fresh, grid, targets, options.jobs)):
+        for path, result in zip(fresh, match_clips(fresh, grid, targets, jobs)):
             cache["clips"][keys[path]] = result
         os.makedirs(os.path.dirname(os.path.abspath(cache_path)), exist_ok=True)
         with open(cache_path, "w") as handle:
@@ -763,6 +829,23 @@ def level_main(options):
         for problem in problems:
             print(f"FAIL {problem}")
         sys.exit(1)
+    matched = {"fresh": len(fresh), "taken": len(keys) - len(fresh), "moved": moved, "reaches": reaches}
+    return shapes, reached, matched
+
+
+def level_main(options):
+    level = options.level
+    gds = options.gds or f"build/{level}/final/{level}.gds"
+    merge = options.merge or LEVEL_MERGE.get(level, [])
+    hashes = {path: digest(path) for path in [gds] + merge}
+    full, grid = level_layout(level, gds, merge)
+    every = grid.every()
+
+    draws = [level_draw(folder, level, hashes, grid) for folder in options.folders]
+
+    cache_path = options.cache or f"build/drc_grid/{level}_clips.json"
+    shapes, reached, matched = match_draws(draws, full, grid, hashes, cache_path, options.jobs, level)
+    fresh, moved, reaches = matched["fresh"], matched["moved"], matched["reaches"]
 
     # TOTALS
     total = len(every)
@@ -819,7 +902,7 @@ def level_main(options):
              for window in every if window not in reached]
 
     print("\n".join(head))
-    print(f"clips matched in this run: {len(fresh)}; taken from {cache_path}: {len(keys) - len(fresh)}")
+    print(f"clips matched in this run: {fresh}; taken from {cache_path}: {matched['taken']}")
     if options.out:
         os.makedirs(os.path.dirname(os.path.abspath(options.out)), exist_ok=True)
         with open(options.out, "w") as handle:
@@ -828,11 +911,223 @@ def level_main(options):
         print("\n".join(body))
 
 
+# ECO WINDOWS
+def beside(path):
+    return os.path.splitext(path)[0] + ".gds"
+
+
+def cell_digest(layout, name):
+    """A digest of one cell's own shapes and placements, which does not depend on the order they were written in."""
+    cell = layout.cell(name)
+    if cell is None:
+        return None
+    items = [f"{instance.cell.name} {instance.cplx_trans} {instance.size()}" for instance in cell.each_inst()]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        items += [f"{info.layer}/{info.datatype} {shape}" for shape in cell.shapes(index).each()]
+    return hashlib.sha256("\n".join(sorted(items)).encode()).hexdigest()
+
+
+def change_counts(cells, nets):
+    counts = {}
+    for change, _, _ in cells:
+        counts[change] = counts.get(change, 0) + 1
+    return (f"cells: {counts.get('added', 0)} added, {counts.get('removed', 0)} removed, "
+            f"{counts.get('moved', 0) // 2} moved; nets changed: {len(nets)}")
+
+
+def window_list(windows):
+    return " ".join(map(window_name, sorted(windows))) or "none"
+
+
+def cross_lines(found, named, grid_name):
+    lines = []
+    for window in sorted(found):
+        counts = ", ".join(f"{count} {kind}" for kind, count in sorted(found[window].items()))
+        lines.append(f"{window_name(window)} {counts}")
+    lines.append(f"GDS top cells differ in {len(found)} windows of the {grid_name} grid; not named from the DEF: "
+                 f"{window_list(set(found) - set(named))}; named but equal in the GDS: "
+                 f"{window_list(set(named) - set(found))}")
+    return lines
+
+
+def change_lines(named, window):
+    lines = [f"    cells {part}" for part in cell_groups(named[window]["cells"])]
+    if named[window]["nets"]:
+        lines.append(f"    nets {' '.join(net_text(named[window]['nets']))}")
+    return lines
+
+
+def eco_main(options):
+    old = read_def(options.old)
+    new = read_def(options.new)
+    level = new["design"]
+    gds = options.gds or beside(options.new)
+    old_gds = options.old_gds or beside(options.old)
+    bank = None
+    merge = options.merge or LEVEL_MERGE.get(level, [])
+    if options.bank_old or options.bank_new:
+        if not (options.bank_old and options.bank_new):
+            fail("--bank-old and --bank-new go together")
+        bank = {"old": read_def(options.bank_old), "new": read_def(options.bank_new)}
+        bank["gds"] = options.bank_gds or beside(options.bank_new)
+        bank["old_gds"] = options.bank_old_gds or beside(options.bank_old)
+        merge = [bank["gds"]]
+
+    # DEF CHANGES
+    grid = Grid(new["die"])
+    sizes, widths = read_lef(lef_paths(options.lef))
+    cells, nets = compare(old, new)
+    named = {}
+    for box, kind, name, detail in change_pieces(old, new, cells, nets, sizes, widths):
+        for window in grid.windows(box):
+            name_piece(named, window, kind, name, detail)
+    own_named = set(named)
+    if bank is None and not (cells or nets):
+        fail(f"{old['path']} and {new['path']} hold the same cells and nets")
+
+    # BANK CHANGES
+    # Each piece is cut to the bank windows that it reaches before it is mapped, so that a bank window lists only
+    # the top windows that its own part of the change lands in.
+    if bank:
+        bank_cells, bank_nets = compare(bank["old"], bank["new"])
+        if not (cells or nets or bank_cells or bank_nets):
+            fail(f"{old['path']} and {new['path']} hold the same cells and nets, and so do "
+                 f"{bank['old']['path']} and {bank['new']['path']}")
+        bank_grid = Grid(bank["new"]["die"])
+        instances = bank_instances(new, bank["new"], sizes)
+        bank["named"] = {}
+        pieces = change_pieces(bank["old"], bank["new"], bank_cells, bank_nets, sizes, widths)
+        for box, kind, name, detail in pieces:
+            for origin in bank_grid.windows(box):
+                name_piece(bank["named"], origin, kind, name, detail)
+                frame = bank_grid.box(origin)
+                part = (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3]))
+                for instance in instances:
+                    for window in grid.windows(map_box(part, instance["trans"])):
+                        entry(named, window)["bank"].setdefault(instance["name"], set()).add(origin)
+                        bank["named"][origin]["bank"].setdefault(instance["name"], set()).add(window)
+    mapped_named = {window for window in named if named[window]["bank"]}
+
+    # The draws are read before the GDS because a draw of another layout makes the cross-check pointless.
+    hashes = {path: digest(path) for path in [gds] + merge}
+    draws = [level_draw(folder, level, hashes, grid) for folder in options.folders]
+
+    # LAYOUT CROSS-CHECK
+    old_layout, new_layout = read_gds(old_gds), read_gds(gds)
+    if old_layout.dbu != new_layout.dbu:
+        fail(f"{old_gds} and {gds} differ in units")
+    macro = bank["new"]["design"] if bank else None
+    own_found = count_windows(gds_changes(old_layout, new_layout, [macro] if bank else []), grid.windows)
+    if bank:
+        check_instances(instances, new_layout, gds, bank["new"])
+        bank_old_layout, bank_new_layout = read_gds(bank["old_gds"]), read_gds(bank["gds"])
+        bank_changes = gds_changes(bank_old_layout, bank_new_layout)
+        bank_found = count_windows(bank_changes, bank_grid.windows)
+        mapped_found = count_windows([(kind, map_box(box, instance["gds"])) for kind, box in bank_changes
+                                      for instance in instances], grid.windows)
+
+    # DRAWS
+    reached = {}
+    if draws:
+        full, drawn_grid = level_layout(level, gds, merge)
+        if (drawn_grid.columns, drawn_grid.rows) != (grid.columns, grid.rows) or \
+                any(abs(a - b) > 0.001 for a, b in zip(drawn_grid.die, grid.die)):
+            fail(f"{gds}: the die boundary gives another grid than {new['path']}")
+        cache_path = options.cache or f"build/drc_eco/{level}_clips.json"
+        _, reached, _ = match_draws(draws, full, grid, hashes, cache_path, options.jobs, level)
+
+    # REPORT
+    source = f"{old['path']}, {new['path']} and {gds}"
+    if bank:
+        source += f", with the bank from {bank['old']['path']}, {bank['new']['path']} and {bank['gds']}"
+    lines = [f"# generated by scripts/eco_windows.py from {source}"]
+    lines.append(f"grid: {grid.columns} x {grid.rows} windows of {grid.width:.4f} x {grid.height:.4f} um "
+                 f"over the die {grid.die[2] - grid.die[0]:.3f} x {grid.die[3] - grid.die[1]:.3f} um")
+    lines.append(f"{level} {change_counts(cells, nets)}")
+    lines.append(f"{level} nets: {' '.join(name for name, *_ in nets) or 'none'}")
+    if bank:
+        lines.append(f"{macro} grid: {bank_grid.columns} x {bank_grid.rows} windows of {bank_grid.width:.4f} x "
+                     f"{bank_grid.height:.4f} um")
+        lines.append(f"{macro} {change_counts(bank_cells, bank_nets)}")
+        lines.append(f"{macro} nets: {' '.join(name for name, *_ in bank_nets) or 'none'}")
+    for path, sha in hashes.items():
+        lines.append(f"draws must have run on {path}: sha256 {sha[:16]}")
+
+    lines += ["", "LAYOUT CROSS-CHECK"]
+    lines += cross_lines(own_found, own_named, level)
+    if bank:
+        lines += [f"{macro}:"] + cross_lines(bank_found, bank["named"], macro)
+        lines.append(f"{macro} changes mapped through the placements of {gds}: {len(mapped_found)} windows of the "
+                     f"{level} grid; not mapped from the DEFs: {window_list(set(mapped_found) - mapped_named)}; "
+                     f"mapped from the DEFs only: {window_list(mapped_named - set(mapped_found))}")
+        held = cell_digest(new_layout, macro)
+        same = "equal to" if held == cell_digest(bank_new_layout, macro) else "unlike"
+        lines.append(f"{gds} holds a {macro} cell {same} the one of {bank['gds']} in its own shapes and "
+                     f"placements; the draws are read with {bank['gds']} merged over it")
+
+        lines += ["", "BANK INSTANCES"]
+        for instance in instances:
+            lines.append(f"{instance['name']} {instance['orient']} at {instance['at'][0]:.3f} "
+                         f"{instance['at'][1]:.3f}, placed as {instance['gds']} in {gds}")
+        lines += ["", "BANK WINDOWS"]
+        for origin in sorted(bank["named"]):
+            lines.append(f"{window_name(origin)} {box_text(bank_grid.box(origin))}")
+            lines += change_lines(bank["named"], origin)
+            for name, windows in sorted(bank["named"][origin]["bank"].items()):
+                lines.append(f"    {name}: {window_list(windows)}")
+
+    lines += ["", "CHANGED WINDOWS"]
+    for window in sorted(named):
+        lines.append(f"{window_name(window)} {box_text(grid.box(window))}")
+        lines += change_lines(named, window)
+        for name, origins in sorted(named[window]["bank"].items()):
+            lines.append(f"    {name} {macro} {window_list(origins)}")
+
+    lines += ["", "DRAWS"]
+    lines.append(f"{'draw':<10} {'clips':>5} {'verdict':<7} {'drc':<5} {'judged':>6} {'stock':>7} {'seconds':>7} "
+                 f"{'changed':>7}")
+    for draw in draws:
+        seconds = "-" if draw["seconds"] is None else f"{draw['seconds']:.0f}"
+        lines.append(f"{draw['name']:<10} {len(draw['clips']):>5} {draw['verdict']:<7} {draw['drc']:<5} "
+                     f"{str(draw['judged']):>6} {str(draw['stock']):>7} {seconds:>7} "
+                     f"{len(draw['windows'] & set(named)):>7}  {draw['folder']}")
+    if not draws:
+        lines.append("none")
+
+    lines += ["", "COVERAGE"]
+    for window in sorted(named):
+        names = [name.replace("seed ", "") for name in reached.get(window, [])]
+        lines.append(f"{window_name(window)}: {' '.join(names) or 'not drawn'}")
+    undrawn = [window for window in sorted(named) if window not in reached]
+    lines.append(f"reached: {len(named) - len(undrawn)} of {len(named)} changed windows in {len(draws)} draws")
+    lines.append(f"not yet reached: {window_list(undrawn)}")
+    write_report(lines, options.out)
+
+    problems = []
+    extra = set(own_found) - own_named
+    if extra:
+        problems.append(f"the GDS changed in windows that the DEF does not name: {window_list(extra)}")
+    if bank:
+        extra = set(bank_found) - set(bank["named"])
+        if extra:
+            problems.append(f"the {macro} GDS changed in windows that its DEF does not name: {window_list(extra)}")
+        extra = set(mapped_found) - mapped_named
+        if extra:
+            problems.append(f"the {macro} GDS changed in {level} windows that are not mapped from its DEF: "
+                            f"{window_list(extra)}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        sys.exit(1)
+
+
 # REPORT
 def write_report(lines, path):
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if path:
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
         with open(path, "w") as handle:
             handle.write(text)
 
@@ -844,13 +1139,19 @@ def main():
     parser.add_argument("--gds", help="the layout that the draws ran on, by default the GDS beside --new, or the "
                         "level's final GDS with --level")
     parser.add_argument("--old-gds", help="GDS before the ECO, by default the one beside --old")
+    parser.add_argument("--bank-old", help="the bank's DEF before the ECO, whose changes are mapped into the top")
+    parser.add_argument("--bank-new", help="the bank's DEF after the ECO")
+    parser.add_argument("--bank-old-gds", help="the bank's GDS before the ECO, by default the one beside --bank-old")
+    parser.add_argument("--bank-gds", help="the bank's GDS after the ECO, which the top's draws merged, by default "
+                        "the one beside --bank-new")
     parser.add_argument("--lef", action="append", default=[], help="more LEF for cell sizes")
-    parser.add_argument("--cache", help="clip results kept between runs, by default build/drc_eco/clip_windows.json, "
+    parser.add_argument("--cache", help="clip results kept between runs, by default build/drc_eco/LEVEL_clips.json, "
                         "or build/drc_grid/LEVEL_clips.json with --level")
     parser.add_argument("--level", choices=["tl1_bank", "tl1_top"], help="match every clip of the draws to its "
                         "window of this level's grid instead of naming an ECO's windows")
-    parser.add_argument("--merge", action="append", default=[], help="GDS merged into the level's GDS")
-    parser.add_argument("--jobs", type=int, default=1, help="processes that match new clips with --level")
+    parser.add_argument("--merge", action="append", default=[], help="GDS merged into the level's GDS, unless the "
+                        "bank's GDS is given")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that match new clips")
     parser.add_argument("--grid-check", metavar="FOLDER", help="test the grid on every clip of one run and stop")
     parser.add_argument("--out", help="write the results here too")
     parser.add_argument("folders", nargs="*", help="sign-off output folders of DRC draws")
@@ -860,12 +1161,10 @@ def main():
         return
     if not options.new:
         parser.error("--new is needed unless --level is given")
-    options.cache = options.cache or "build/drc_eco/clip_windows.json"
-    options.gds = options.gds or os.path.splitext(options.new)[0] + ".gds"
-    options.old_gds = options.old_gds or os.path.splitext(options.old)[0] + ".gds"
 
     # The grid check needs only the layout that was drawn and its die.
     if options.grid_check:
+        options.gds = options.gds or beside(options.new)
         grid = Grid(read_def(options.new)["die"])
         if not os.path.isfile(options.gds):
             fail(f"{options.gds}: no such GDS")
@@ -875,68 +1174,7 @@ def main():
         good = grid_check(options.grid_check, full, grid, lines)
         write_report(lines, options.out)
         sys.exit(0 if good else 1)
-
-    old = read_def(options.old)
-    new = read_def(options.new)
-    grid, cells, nets, named = name_windows(old, new, options.lef)
-
-    layout_windows = gds_changes(options.old_gds, options.gds, grid)
-
-    lines = [f"# generated by scripts/eco_windows.py from {options.old}, {options.new} and {options.gds}"]
-    lines.append(f"grid: {grid.columns} x {grid.rows} windows of {grid.width:.4f} x {grid.height:.4f} um "
-                 f"over the die {grid.die[2]:.3f} x {grid.die[3]:.3f} um")
-    counts = {}
-    for change, name, _ in cells:
-        counts[change] = counts.get(change, 0) + 1
-    lines.append(f"cells: {counts.get('added', 0)} added, {counts.get('removed', 0)} removed, "
-                 f"{counts.get('moved', 0) // 2} moved; nets changed: {len(nets)}")
-    lines.append(f"nets: {' '.join(name for name, *_ in nets)}")
-    lines.append("")
-    lines.append("LAYOUT CROSS-CHECK")
-    for window in sorted(layout_windows):
-        counts = ", ".join(f"{count} {kind}" for kind, count in sorted(layout_windows[window].items()))
-        lines.append(f"({window[0]},{window[1]}) {counts}")
-    extra = sorted(set(layout_windows) - set(named))
-    missing = sorted(set(named) - set(layout_windows))
-    lines.append(f"GDS top cells differ in {len(layout_windows)} windows; not named from the DEF: "
-                 f"{' '.join(map(str, extra)) or 'none'}; named but equal in the GDS: "
-                 f"{' '.join(map(str, missing)) or 'none'}")
-    lines.append("")
-    lines.append("NAMED WINDOWS")
-    for window in sorted(named):
-        box = grid.box(window)
-        lines.append(f"({window[0]},{window[1]}) {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}")
-        for part in cell_groups(named[window]["cells"]):
-            lines.append(f"    cells {part}")
-        if named[window]["nets"]:
-            lines.append(f"    nets {' '.join(net_text(named[window]['nets']))}")
-
-    if options.folders:
-        full = Layout(options.gds)
-        draws = scan(options.folders, full, grid, named, options.cache)
-        lines.append("")
-        lines.append("DRAWS")
-        for draw in draws:
-            verdict = draw["verdict"]
-            seconds = "-" if verdict["seconds"] is None else f"{verdict['seconds']:.0f} s"
-            windows = " ".join(f"({column},{row})" for column, row in sorted(draw["covered"])) or "none"
-            lines.append(f"{draw['folder']}: drc {verdict['status']}, {seconds}, {draw['clips']} clips, "
-                         f"{verdict['violations']} judged markers, {verdict['stock']} stock markers; "
-                         f"named windows drawn: {windows}")
-        lines.append("")
-        lines.append("COVERAGE")
-        undrawn = []
-        for window in sorted(named):
-            seen = [f"{os.path.basename(os.path.dirname(draw['folder']))} {clip}"
-                    for draw in draws for clip in draw["covered"].get(window, [])]
-            if not seen:
-                undrawn.append(window)
-            lines.append(f"({window[0]},{window[1]}): {', '.join(seen) if seen else 'not drawn'}")
-        lines.append(f"undrawn: {' '.join(f'({c},{r})' for c, r in undrawn) or 'none'} "
-                     f"({len(undrawn)} of {len(named)})")
-    write_report(lines, options.out)
-    if extra:
-        fail(f"the GDS changed in windows that the DEF does not name: {' '.join(map(str, extra))}")
+    eco_main(options)
 
 
 if __name__ == "__main__":
