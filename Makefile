@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/eco.mk
 include formal/formal.mk
 
 # The own checks read the platform from the flow's folder.
@@ -34,13 +35,31 @@ check-floorplan: bank-place bank-abstract
 	if [ -f build/tl1_top/place/3_place.def ]; then FLOORPLAN_LEVEL=top $(FLOORPLAN_CHECK); fi
 	$(MAKE) --no-print-directory check-floorplan-cases
 
-# Each bad case must fail the check
+# Each bad case must fail the check. In the gated banks chain 0's AO22 must pass and chain 1's NAND2 must stop the
+# trace, for the reason its side input gives.
+FLOORPLAN_CASES ?= build/floorplan_cases
+
 check-floorplan-cases:
 	! FLOORPLAN_LEVEL=bank FLOORPLAN_DEF=tests/cases/floorplan_bank_bad.def \
 	  FLOORPLAN_CONFIG=tests/cases/floorplan_bank_bad.mk $(FLOORPLAN_CHECK)
 	! FLOORPLAN_LEVEL=top FLOORPLAN_DEF=tests/cases/floorplan_top_bad.def \
 	  FLOORPLAN_BANK_LEF=tests/cases/floorplan_bank_outline.lef $(FLOORPLAN_CHECK)
-.PHONY: check-floorplan check-floorplan-cases
+	mkdir -p $(FLOORPLAN_CASES)
+	! FLOORPLAN_LEVEL=bank FLOORPLAN_DEF=tests/cases/floorplan_bank_eco_tie.def $(FLOORPLAN_CHECK) \
+	  >$(FLOORPLAN_CASES)/bank_eco_tie.log
+	grep -F 'FAIL scan_chains: 2 chains of 2/2 flops; scan_in[1] ends at 0 next stages after 2 flops, spare_01_nand2_0 (NAND2x2_ASAP7_75t_L) does not pass it: B is on tie net spare_01_hi, not on scan_en' \
+	  $(FLOORPLAN_CASES)/bank_eco_tie.log
+	! FLOORPLAN_LEVEL=bank FLOORPLAN_DEF=tests/cases/floorplan_bank_eco_functional.def $(FLOORPLAN_CHECK) \
+	  >$(FLOORPLAN_CASES)/bank_eco_functional.log
+	grep -F 'FAIL scan_chains: 2 chains of 2/2 flops; scan_in[1] ends at 0 next stages after 2 flops, spare_01_nand2_0 (NAND2x2_ASAP7_75t_L) does not pass it: B is on the functional net idle, driven by idle_gate (NOR2xp33_ASAP7_75t_R)' \
+	  $(FLOORPLAN_CASES)/bank_eco_functional.log
+
+# Both ECO layouts, the top with the ECO bank's LEF
+check-floorplan-eco:
+	FLOORPLAN_LEVEL=bank FLOORPLAN_DEF=build/tl1_bank_eco/final/tl1_bank.def $(FLOORPLAN_CHECK)
+	FLOORPLAN_LEVEL=top FLOORPLAN_DEF=build/tl1_top_eco/final/tl1_top.def \
+	  FLOORPLAN_BANK_LEF=build/tl1_bank_eco/views/tl1_bank.lef $(FLOORPLAN_CHECK)
+.PHONY: check-floorplan check-floorplan-cases check-floorplan-eco
 
 # LAYOUT PICTURE
 # doc/layout_top.png is generated here from the routed top's DEF: macros, cells and signal wires
@@ -65,6 +84,7 @@ picture: doc/layout_top.png
 
 # OWN TARGET CHECKS
 include scripts/targets.mk
+include scripts/eco.mk
 
 # FLAT TIMING
 # Both levels' final netlists with each copy's parasitics, from the full sign-off runs of each level
@@ -73,14 +93,16 @@ FLAT_BANK_DIR ?= build/signoff/tl1_bank
 FLAT_TIMING = FLAT_TOP_DIR=$(CURDIR)/$(FLAT_TOP_DIR) FLAT_BANK_DIR=$(CURDIR)/$(FLAT_BANK_DIR) \
   sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
+FLAT_OUT ?= build/flat
+
 flat-timing:
-	mkdir -p build/flat
+	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/build/flat/$$mode.$$corner.rpt \
-	    $(FLAT_TIMING) > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|result|clock|tns) ' build/flat/$$mode.$$corner.log || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$(FLAT_OUT)/$$mode.$$corner.rpt \
+	    $(FLAT_TIMING) > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|result|clock|tns) ' $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
 	done; \
 	exit $$status
 
@@ -115,35 +137,49 @@ readback_spef.tl1_top = build/tl1_top/final/tl1_top.spef
 # reference slack of each mode, and the written file is then judged.
 define readback_rules
 build/$(1)/sdc/readback.sha: FORCE
-	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(1).sdc,$$(readback_libs.$(1)))
+	$$(call write_stamp,scripts/sdc_readback.tcl constraints/$(2).sdc,$$(readback_libs.$(1)))
 
-build/$(1)/sdc/$(1).%.sdc: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
+build/$(1)/sdc/$(2).%.sdc: build/$(1)/sdc/readback.sha build/$(1)/final/$(2).def \
   $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
 	rm -f $$@
 	@echo "constraints of $(1) $$*: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	@READBACK_DESIGN=$(2) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(2).v READBACK_SPEF=$$(readback_spef.$(1)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$(@D)/$$*.reference READBACK_WRITE=$$@ \
 	  $$(READBACK) > $$@.log 2>&1 || { rm -f $$@; tail -20 $$@.log; exit 1; }
 	test -s $$@
 
-build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(1).def \
+build/$(1)/sdc/%.reference: build/$(1)/sdc/readback.sha build/$(1)/final/$(2).def \
   $$(filter-out build/%,$$(readback_libs.$(1))) $$(readback_views.$(1))
 	@echo "reference slack of $(1) $$*: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	@READBACK_DESIGN=$(2) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(2).v READBACK_SPEF=$$(readback_spef.$(1)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=$$@ $$(READBACK) > $$@.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$@.log; exit 1; }
 	grep '^slack ' $$@.log
 
-build/$(1)/sdc/%.pass: build/$(1)/sdc/$(1).%.sdc build/$(1)/sdc/%.reference
+build/$(1)/sdc/%.pass: build/$(1)/sdc/$(2).%.sdc build/$(1)/sdc/%.reference
 	rm -f $$@
 	@echo "read-back of $$<: $$@.log"
-	@READBACK_DESIGN=$(1) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(1).v READBACK_SPEF=$$(readback_spef.$(1)) \
+	@READBACK_DESIGN=$(2) READBACK_MODE=$$* READBACK_NETLIST=build/$(1)/final/$(2).v READBACK_SPEF=$$(readback_spef.$(1)) \
 	  READBACK_LIBS='$$(readback_libs.$(1))' READBACK_REFERENCE=build/$(1)/sdc/$$*.reference READBACK_SDC=$$< \
 	  $$(READBACK) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 	grep -E '^(slack|PASS) ' $$@.log
 	touch $$@
 endef
-$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level))))
+$(foreach level,tl1_bank tl1_top,$(eval $(call readback_rules,$(level),$(level))))
+
+# The ECO levels, the top on the ECO bank's views
+readback_libs.tl1_bank_eco = $(readback_libs.tl1_bank)
+readback_libs.tl1_top_eco = $(READBACK_CELLS) build/tl1_bank_eco/views/tl1_bank_ss.lib views/tl1_sensor_ss.lib
+readback_views.tl1_top_eco = build/tl1_bank_eco/views/tl1_bank.lef
+readback_spef.tl1_bank_eco = build/tl1_bank_eco/final/tl1_bank.spef
+readback_spef.tl1_top_eco = build/tl1_top_eco/final/tl1_top.spef
+$(eval $(call readback_rules,tl1_bank_eco,tl1_bank))
+$(eval $(call readback_rules,tl1_top_eco,tl1_top))
+ECO_READBACK_PASSES := $(foreach level,tl1_bank_eco tl1_top_eco,$(foreach mode,func shift,build/$(level)/sdc/$(mode).pass))
+.SECONDARY: $(ECO_READBACK_PASSES:.pass=.reference)
+
+sdc-readback-eco: $(ECO_READBACK_PASSES)
+.PHONY: sdc-readback-eco
 
 READBACK_PASSES := $(foreach level,tl1_bank tl1_top,$(foreach mode,func shift,build/$(level)/sdc/$(mode).pass))
 .SECONDARY: $(READBACK_PASSES:.pass=.reference)
@@ -185,7 +221,7 @@ drc-draws:
 	  signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j $(DRC_CORES) \
 	    --out build/drc/$(DRC_LEVEL)_seed$$seed > build/drc_$(DRC_LEVEL)_seed$$seed.log 2>&1 || exit 1; \
 	done
-	$(MAKE) --no-print-directory drc-windows
+	$(MAKE) --no-print-directory $(if $(filter %_eco,$(DRC_LEVEL)),eco-windows-$(DRC_LEVEL:tl1_%_eco=%),drc-windows)
 
 # Matches every clip to its window and lists each window with the draws that reached it. A seed counts once its
 # report.json is written, because the clips appear while the deck runs.
@@ -247,4 +283,63 @@ eco-windows-cases:
 	grep -F 'FAIL $(ECO_CASE_DEF) and $(ECO_CASE_DEF) hold the same cells and nets' $(ECO_DIR)/case_same.log
 	! $(ECO_WINDOWS) --old $(ECO_DIR)/none.def --new $(ECO_CASE_DEF) > $(ECO_DIR)/case_missing.log
 	grep -F 'FAIL $(ECO_DIR)/none.def: no such DEF' $(ECO_DIR)/case_missing.log
-.PHONY: eco-windows eco-windows-grid eco-windows-cases
+
+# Both levels of the ECO. The bank's windows are named on its own grid. The top's are its own changed windows and
+# the bank's changes mapped through every bank instance's placement onto the top's grid, and its draws must have run
+# with the ECO bank merged. A draw counts once its report.json is written.
+WINDOWS_BANK_START ?= build/tl1_bank/final/tl1_bank.def
+WINDOWS_BANK_DEF ?= build/tl1_bank_eco/final/tl1_bank.def
+WINDOWS_BANK_GDS ?= $(WINDOWS_BANK_DEF:.def=.gds)
+WINDOWS_TOP_START ?= build/tl1_top/final/tl1_top.def
+WINDOWS_TOP_DEF ?= build/tl1_top_eco/final/tl1_top.def
+WINDOWS_TOP_GDS ?= $(WINDOWS_TOP_DEF:.def=.gds)
+windows_draws = $$(ls -d build/signoff/$(1)_eco/report.json 2>/dev/null | xargs -r -n 1 dirname) \
+  $$(ls -d build/drc/$(1)_eco_seed*/report.json 2>/dev/null | xargs -r -n 1 dirname | sort -V)
+WINDOWS_BANK_DRAWS ?= $(call windows_draws,tl1_bank)
+WINDOWS_TOP_DRAWS ?= $(call windows_draws,tl1_top)
+LEVEL_WINDOWS = $(PYTHON_EXE) scripts/eco_windows.py --jobs $(DRC_GRID_JOBS)
+WINDOWS_BANK = --bank-old $(WINDOWS_BANK_START) --bank-new $(WINDOWS_BANK_DEF) --bank-gds $(WINDOWS_BANK_GDS)
+WINDOWS_TOP = --old $(WINDOWS_TOP_START) --new $(WINDOWS_TOP_DEF) --gds $(WINDOWS_TOP_GDS)
+
+eco-windows-bank:
+	mkdir -p $(ECO_DIR)
+	$(LEVEL_WINDOWS) --old $(WINDOWS_BANK_START) --new $(WINDOWS_BANK_DEF) --gds $(WINDOWS_BANK_GDS) \
+	  --cache $(ECO_DIR)/tl1_bank_clips.json --out $(ECO_DIR)/tl1_bank_windows.txt $(WINDOWS_BANK_DRAWS)
+
+eco-windows-top:
+	mkdir -p $(ECO_DIR)
+	$(LEVEL_WINDOWS) $(WINDOWS_TOP) $(WINDOWS_BANK) --cache $(ECO_DIR)/tl1_top_clips.json \
+	  --out $(ECO_DIR)/tl1_top_windows.txt $(WINDOWS_TOP_DRAWS)
+
+# Bad cases of the top: u_bank0 turned to the other orientation in both top DEFs must fail the placement check
+# against the top's GDS, a bank DEF that names no change beside a changed bank GDS must fail the cross-check, and
+# release 1.3's top sign-off draw with its report's top GDS set to the ECO top's must fail as run on another bank.
+WINDOWS_CASES = $(ECO_DIR)/cases
+WINDOWS_TURN = /^ *- u_bank0 /{s/ FN ;$$/ XX ;/;s/ N ;$$/ FN ;/;s/ XX ;$$/ N ;/}
+WINDOWS_OLD_BANK = $(WINDOWS_CASES)/old_bank
+windows_sha = $$(sha256sum $(1) | cut -c 1-64)
+WINDOWS_SHAS = \(sha256 [0-9a-f]{12}, [^ ]+ is [0-9a-f]{12}\)
+
+eco-windows-level-cases:
+	rm -rf $(WINDOWS_CASES)
+	mkdir -p $(WINDOWS_OLD_BANK)/drc
+	sed -e '$(WINDOWS_TURN)' $(WINDOWS_TOP_START) > $(WINDOWS_CASES)/start_turned.def
+	sed -e '$(WINDOWS_TURN)' $(WINDOWS_TOP_DEF) > $(WINDOWS_CASES)/eco_turned.def
+	! cmp -s $(WINDOWS_TOP_DEF) $(WINDOWS_CASES)/eco_turned.def
+	! $(LEVEL_WINDOWS) --old $(WINDOWS_CASES)/start_turned.def --old-gds $(WINDOWS_TOP_START:.def=.gds) \
+	  --new $(WINDOWS_CASES)/eco_turned.def --gds $(WINDOWS_TOP_GDS) $(WINDOWS_BANK) > $(WINDOWS_CASES)/turned.log
+	grep -E '^FAIL u_bank0: the DEF places tl1_bank F?N at [0-9.]+ [0-9.]+, and no tl1_bank of [^ ]+ is placed so$$' \
+	  $(WINDOWS_CASES)/turned.log
+	! $(LEVEL_WINDOWS) $(WINDOWS_TOP) --bank-old $(WINDOWS_BANK_START) --bank-new $(WINDOWS_BANK_START) \
+	  --bank-gds $(WINDOWS_BANK_GDS) > $(WINDOWS_CASES)/unnamed.log
+	grep -E '^FAIL the tl1_bank GDS changed in windows that its DEF does not name: \([0-9]+,[0-9]+\)' \
+	  $(WINDOWS_CASES)/unnamed.log
+	grep -E '^FAIL the tl1_bank GDS changed in tl1_top windows that are not mapped from its DEF: \([0-9]+,[0-9]+\)' \
+	  $(WINDOWS_CASES)/unnamed.log
+	sed -e "s/$(call windows_sha,build/tl1_top/final/tl1_top.gds)/$(call windows_sha,$(WINDOWS_TOP_GDS))/" \
+	  build/signoff/tl1_top/report.json > $(WINDOWS_OLD_BANK)/report.json
+	grep -q -F "$(call windows_sha,$(WINDOWS_TOP_GDS))" $(WINDOWS_OLD_BANK)/report.json
+	! $(LEVEL_WINDOWS) $(WINDOWS_TOP) $(WINDOWS_BANK) $(WINDOWS_OLD_BANK) > $(WINDOWS_CASES)/old_bank.log
+	grep -E '^FAIL $(WINDOWS_OLD_BANK)/report.json: the draw ran on another tl1_bank.gds $(WINDOWS_SHAS)$$' \
+	  $(WINDOWS_CASES)/old_bank.log
+.PHONY: eco-windows eco-windows-grid eco-windows-cases eco-windows-bank eco-windows-top eco-windows-level-cases

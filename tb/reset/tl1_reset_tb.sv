@@ -16,13 +16,14 @@ module tl1_reset_tb;
   logic         l2_req_valid;
   logic         l2_fill_credit;
   logic         pt_out_valid;
+  logic [25:0]  scan_out;
 
   tl1_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .scan_in        (26'd0),
-    .scan_out       (),
+    .scan_out       (scan_out),
     .req0_valid     (1'b0),
     .req0_addr      (26'd0),
     .req0_quad      (2'd0),
@@ -71,10 +72,13 @@ module tl1_reset_tb;
   );
 
   // CONTROL OUTPUTS
-  localparam int OUTPUTS = 11;
+  // scan_out counts only with +scan_out_known, since before release 1.4 it follows the chain ends in functional mode.
+  localparam int OUTPUTS = 12;
+  localparam int SCAN_OUT = 11;
 
   string names [OUTPUTS] = '{"req0_ready", "req1_ready", "req2_ready", "req3_ready", "ret0_valid", "ret1_valid",
-                              "ret2_valid", "ret3_valid", "l2_req_valid", "l2_fill_credit", "pt_out_valid"};
+                              "ret2_valid", "ret3_valid", "l2_req_valid", "l2_fill_credit", "pt_out_valid",
+                              "scan_out"};
   logic  values [OUTPUTS];
 
   always_comb begin
@@ -85,6 +89,7 @@ module tl1_reset_tb;
     values[8] = l2_req_valid;
     values[9] = l2_fill_credit;
     values[10] = pt_out_valid;
+    values[SCAN_OUT] = ^scan_out;
   end
 
   // RESET AND CHECK
@@ -98,6 +103,7 @@ module tl1_reset_tb;
   int unknown [OUTPUTS];
   int passed;
   int failed;
+  bit scan_out_known;
 
   initial begin
     rst_n = 1'bx;
@@ -105,6 +111,7 @@ module tl1_reset_tb;
       reset_cycles = 2;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles))
       idle_cycles = 20;
+    scan_out_known = $test$plusargs("scan_out_known");
     for (int i = 0; i < OUTPUTS; i++) begin
       first_known[i] = -1;
       from_edge[i] = (i >= 4 && i <= 8 && reset_cycles < 3) ? 3 : reset_cycles;
@@ -140,7 +147,10 @@ module tl1_reset_tb;
     passed = 0;
     failed = 0;
     for (int i = 0; i < OUTPUTS; i++) begin
-      if (unknown[i] != 0) begin
+      if (i == SCAN_OUT && !scan_out_known) begin
+        $display("NOT CHECKED %s: known from edge %0d on, not required without +scan_out_known", names[i],
+                 first_known[i]);
+      end else if (unknown[i] != 0) begin
         failed++;
         $display("FAIL %s: unknown in %0d cycles from edge %0d on", names[i], unknown[i], from_edge[i]);
       end else begin
