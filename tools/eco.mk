@@ -90,3 +90,18 @@ $(TOP_ECO)/final/views/tl1_top.lef: $(TOP_ECO)/final/tl1_top.def flow/common/abs
 
 # PATCHED TESTBENCH
 include tools/eco_bench.mk
+
+# BAD CASES OF THE SIMULATIONS
+# Release 1.3's netlists must fail the reset run that counts scan_out, and its bank the scan run that holds scan_out
+# at 0 while scan_en is low.
+ECO_SIM_CASES := $(SIM_BUILD)/eco/cases
+
+eco-sim-cases: $(SIM_VT_FILES)
+	mkdir -p $(ECO_SIM_CASES)
+	! $(SIM_MAKE) reset-xsim-gate RESET_SCAN_OUT=1 RESET_GATE_OUT=$(ECO_SIM_CASES)/reset_release_1_3 \
+	  > $(ECO_SIM_CASES)/reset_release_1_3.log 2>&1
+	grep -E '^FAIL scan_out: unknown in [0-9]+ cycles' $(ECO_SIM_CASES)/reset_release_1_3.log
+	! $(SIM_MAKE) scan-sim-bank SCAN_GATED=1 SCAN_BANK_OUT=$(ECO_SIM_CASES)/scan_release_1_3 \
+	  > $(ECO_SIM_CASES)/scan_release_1_3.log 2>&1
+	grep -E 'scan_out\[[0-9]+\] is [01x] while scan_en is 0' $(ECO_SIM_CASES)/scan_release_1_3.log
+.PHONY: eco-sim-cases

@@ -90,7 +90,7 @@ define reset_sim
 	rm -rf $(2)
 	mkdir -p $(2)
 	$(call sim_run,--top tl1_reset_tb $(SIM_MODELS) $(SIM_CELLS) tb/reset/tl1_reset_tb.sv $(1),$(2))
-	grep -E '^(PASS|FAIL) |^reset from X' $(2)/sim.log
+	grep -E '^(PASS|FAIL|NOT CHECKED) |^reset from X' $(2)/sim.log
 	grep -q -E '^reset from X, .*: [0-9]+ passed, 0 failed$$' $(2)/sim.log
 endef
 
@@ -99,9 +99,10 @@ reset-xsim: reset-xsim-rtl reset-xsim-gate
 reset-xsim-rtl: $(SIM_VT_FILES)
 	$(call reset_sim,$(SIM_TOP_RTL),$(RESET_RTL_OUT))
 
+# RESET_SCAN_OUT=1 counts scan_out among the outputs that must be known, as it must be once the scan outputs are gated.
 reset-xsim-gate: $(SIM_VT_FILES)
 	$(call sim_need,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST))
-	$(call reset_sim,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST),$(RESET_GATE_OUT))
+	$(call reset_sim,$(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) $(if $(filter 1,$(RESET_SCAN_OUT)),+scan_out_known),$(RESET_GATE_OUT))
 
 # ALARM STALL AND HOLD AT GATE LEVEL
 alarm-gatesim: $(SIM_VT_FILES)

@@ -189,19 +189,23 @@ $(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tc
 	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
 	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
 
-# The written constraints go out only once each has been read back against the project's own (sdc-readback).
-HANDOFF_TOP := $(TOP_BUILD)
-HANDOFF_SDC = $(foreach mode,func shift,build/tl1_bank/sdc/tl1_bank.$(mode).sdc $(HANDOFF_TOP)/sdc/tl1_top.$(mode).sdc)
+# The hand-off is release 1.4's: both ECO levels, whose written constraints go out only once each has been read back
+# against the project's own (sdc-readback-eco).
+HANDOFF_TOP  := build/tl1_top_eco
+HANDOFF_BANK := build/tl1_bank_eco
+HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_BANK)/sdc/tl1_bank.$(mode).sdc $(HANDOFF_TOP)/sdc/tl1_top.$(mode).sdc)
 
-handoff: $(HANDOFF_TOP)/final/views/tl1_top.lef $(BANK_VIEWS)/tl1_bank.lef $(BANK_FINAL)/tl1_bank.def sdc-readback
+handoff: $(HANDOFF_TOP)/final/views/tl1_top.lef $(HANDOFF_BANK)/views/tl1_bank.lef $(HANDOFF_BANK)/final/tl1_bank.def \
+  sdc-readback-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(HANDOFF_TOP)/final/tl1_top.gds $(BANK_FINAL)/tl1_bank.gds $(HANDOFF)/gds/
-	cp $(HANDOFF_TOP)/final/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(BANK_VIEWS)/tl1_bank.lef $(HANDOFF)/lef/
-	cp $(HANDOFF_TOP)/final/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(BANK_VIEWS)/tl1_bank_*.lib $(HANDOFF)/lib/
-	cp $(HANDOFF_TOP)/final/tl1_top.v $(BANK_FINAL)/tl1_bank.v $(HANDOFF)/netlist/
-	cp $(HANDOFF_TOP)/final/tl1_top.spef $(HANDOFF)/spef/
-	cp build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.spef $(HANDOFF)/spef/tl1_bank.spef
+	cp $(HANDOFF_TOP)/final/tl1_top.gds $(HANDOFF_BANK)/final/tl1_bank.gds $(HANDOFF)/gds/
+	cp $(HANDOFF_TOP)/final/views/tl1_top.lef $(SENSOR_VIEWS)/tl1_sensor.lef $(HANDOFF_BANK)/views/tl1_bank.lef \
+	  $(HANDOFF)/lef/
+	cp $(HANDOFF_TOP)/final/views/tl1_top_*.lib $(SENSOR_VIEWS)/tl1_sensor_*.lib $(HANDOFF_BANK)/views/tl1_bank_*.lib \
+	  $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP)/final/tl1_top.v $(HANDOFF_BANK)/final/tl1_bank.v $(HANDOFF)/netlist/
+	cp $(HANDOFF_TOP)/final/tl1_top.spef $(HANDOFF_BANK)/final/tl1_bank.spef $(HANDOFF)/spef/
 	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off files in $(HANDOFF):" && cat $(HANDOFF)/MANIFEST | wc -l
