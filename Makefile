@@ -62,22 +62,32 @@ check-floorplan-eco:
 .PHONY: check-floorplan check-floorplan-cases check-floorplan-eco
 
 # LAYOUT PICTURE
-# doc/layout_top.png is generated here from the routed top's DEF: macros, cells and signal wires
+# doc/layout_top.png is generated here from release 1.4's routed top: macros, cells and signal wires, with a frame
+# round every spare cluster of the top and of each bank copy, red where the ECO uses one of its gates
+PICTURE_TOP := build/tl1_top_eco/final
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  build/tl1_bank/views/tl1_bank.lef views/tl1_sensor.lef
+  build/tl1_bank_eco/views/tl1_bank.lef views/tl1_sensor.lef
 
-build/tl1_top/final/top.png: build/tl1_top/final/tl1_top.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_LEFS='$(PICTURE_LEFS)' TOP_IMAGE=$@ TOP_FRAMES=$(@D)/spare_frames.txt \
+$(PICTURE_TOP)/top.png: $(PICTURE_TOP)/tl1_top.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_LEFS='$(PICTURE_LEFS)' TOP_IMAGE=$@ \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
-	test -s $(@D)/spare_frames.txt
+
+$(PICTURE_TOP)/spare_frames.txt: $(PICTURE_TOP)/tl1_top.def build/tl1_bank_eco/final/tl1_bank.def scripts/picture_frames.py
+	$(PYTHON_EXE) scripts/picture_frames.py --top $< --bank build/tl1_bank_eco/final/tl1_bank.def \
+	  --top-report $(PICTURE_TOP)/eco.rpt --bank-report build/tl1_bank_eco/final/eco.rpt \
+	  --lef build/tl1_bank_eco/views/tl1_bank.lef --out $@
 
 # The picture spans the die at 0.25 um a pixel, so a frame's corners in um map straight onto pixels.
-doc/layout_top.png: build/tl1_top/final/top.png
+picture_frame = awk -v h=$$height -v kind=$(1) '$$6 == kind { printf "rectangle %d,%d %d,%d ", $$2 / 0.25, \
+  h - $$5 / 0.25, $$4 / 0.25, h - $$3 / 0.25 }' $(PICTURE_TOP)/spare_frames.txt
+
+doc/layout_top.png: $(PICTURE_TOP)/top.png $(PICTURE_TOP)/spare_frames.txt
 	height=$$(identify -format %h $<); \
-	frames=$$(awk -v h=$$height '{ printf "rectangle %d,%d %d,%d ", $$2 / 0.25, h - $$5 / 0.25, $$4 / 0.25, h - $$3 / 0.25 }' \
-	  build/tl1_top/final/spare_frames.txt); \
-	convert $< -fill none -stroke yellow -strokewidth 3 -draw "$$frames" -resize 480x480 -colors 64 $@
+	free=$$($(call picture_frame,free)); used=$$($(call picture_frame,used)); \
+	test -n "$$used" && \
+	convert $< -fill none -strokewidth 3 -stroke yellow -draw "$$free" -stroke red -draw "$$used" -resize 480x480 \
+	  -colors 64 $@
 
 picture: doc/layout_top.png
 .PHONY: picture

@@ -88,3 +88,18 @@ rebuild-check-cases:
 	! $(REBUILD_CHECK) --digests $(ECO_REPORT_OUT)/cases/unread.sha256 > $(ECO_REPORT_OUT)/cases/unread.log
 	grep -E '^FAIL .*unread.sha256:[0-9]+: not read: truncated$$' $(ECO_REPORT_OUT)/cases/unread.log
 .PHONY: rebuild-check rebuild-check-cases
+
+# HAND-OFF BANK
+# The handed-off top GDS must carry the handed-off ECO bank in all four places, and must not match release 1.3's bank.
+BANK_CHECK = $(PYTHON_EXE) scripts/gds_bank_check.py
+
+handoff-bank-check:
+	$(BANK_CHECK) --top build/handoff/gds/tl1_top.gds --bank build/handoff/gds/tl1_bank.gds
+
+handoff-bank-check-cases:
+	mkdir -p $(ECO_REPORT_OUT)/cases
+	! $(BANK_CHECK) --top build/handoff/gds/tl1_top.gds --bank build/tl1_bank/final/tl1_bank.gds \
+	  > $(ECO_REPORT_OUT)/cases/handoff_bank.log
+	grep -E '^FAIL the tl1_bank cell of .* differs from build/tl1_bank/final/tl1_bank.gds .*polygons differ' \
+	  $(ECO_REPORT_OUT)/cases/handoff_bank.log
+.PHONY: handoff-bank-check handoff-bank-check-cases

@@ -4,11 +4,10 @@ LayoutDiff with a reference build."""
 import argparse
 import hashlib
 import os
-import struct
 import sys
 
-# GDS records whose body is a date: BGNLIB and BGNSTR
-DATED_RECORDS = (0x01, 0x05)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_dates import undated  # noqa: E402
 
 
 def file_digest(path):
@@ -18,22 +17,8 @@ def file_digest(path):
 
 def gds_digest(path):
     """The digest of a GDS stream with the dates of its library and structures set to zero."""
-    digest = hashlib.sha256()
     with open(path, "rb") as handle:
-        data = handle.read()
-    position = 0
-    while position + 4 <= len(data):
-        length = struct.unpack(">H", data[position:position + 2])[0]
-        if length < 4:
-            break
-        record = data[position:position + length]
-        if data[position + 2] in DATED_RECORDS:
-            record = record[:4] + bytes(length - 4)
-        digest.update(record)
-        position += length
-    if position + 4 <= len(data) and any(data[position:]):
-        raise ValueError(f"{path}: stream ends in a record of length below 4 at byte {position}")
-    return digest.hexdigest()
+        return hashlib.sha256(undated(handle.read())).hexdigest()
 
 
 def digest(path):

@@ -77,6 +77,7 @@ step drc_windows_cases make drc-windows-cases eco-windows-cases
 step eco_cases make eco-bench-cases eco-sim-cases spare-ready-eco-cases eco-windows-level-cases rebuild-check-cases
 
 # HAND-OFF
-step handoff make handoff
+step handoff make handoff handoff-bank-check
+step handoff_cases make handoff-bank-check-cases
 
 summary "make signoff"
