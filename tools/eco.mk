@@ -1,5 +1,6 @@
 # Release 1.4: the scan-output gates as a metal-only ECO on release 1.3's routed levels, run by laypnr through the
 # flow, each level in a build folder of its own. Targets: bank-eco, bank-eco-abstract, top-eco, top-eco-abstract.
+# Each final GDS is written with its dates at zero, so that a rebuild gives the same file that the DRC draws read.
 
 ECO_SCRIPT := flow/eco/scan_gate.tcl
 
@@ -16,7 +17,7 @@ bank-eco: $(BANK_ECO)/final/tl1_bank.def
 bank-eco-abstract: $(BANK_ECO_VIEWS)/tl1_bank.lef
 
 $(BANK_ECO)/final/inputs.sha: FORCE
-	$(call write_stamp,$(ECO_SCRIPT) flow/bank/route.mk flow/bank/config.mk flow/common/final_timing.tcl \
+	$(call write_stamp,$(ECO_SCRIPT) scripts/gds_dates.py flow/bank/route.mk flow/bank/config.mk flow/common/final_timing.tcl \
 	  build/tl1_bank/final/tl1_bank.odb build/tl1_bank/place/results/asap7/tl1_bank/base/6_final.sdc,$(tool_versions))
 
 # $(1) the ECO's folder, $(2) the design, $(3) its flow call, $(4) its results, $(5) its logs, $(6) the start's
@@ -36,6 +37,7 @@ define eco_stage
 	$(3) run RUN_SCRIPT=$(CURDIR)/flow/common/final_timing.tcl TIMING_REPORT=$(CURDIR)/$(@D)/timing.rpt \
 	  RUN_LOG_NAME_STEM=6_final_timing > $(@D)/eco_timing.log 2>&1 || { tail -30 $(@D)/eco_timing.log; exit 1; }
 	$(foreach kind,odb gds v spef,cp $(4)/6_final.$(kind) $(@D)/$(2).$(kind) &&) true
+	$(PYTHON) scripts/gds_dates.py $(@D)/$(2).gds
 	cp $(4)/6_final.def $@
 	grep -E '^(gates needed|gate |use |antenna)' $(@D)/eco.rpt
 	grep -E '^scene' $(@D)/timing.rpt
@@ -70,7 +72,7 @@ top-eco: $(TOP_ECO)/final/tl1_top.def
 top-eco-abstract: $(TOP_ECO)/final/views/tl1_top.lef
 
 $(TOP_ECO)/final/inputs.sha: FORCE
-	$(call write_stamp,$(ECO_SCRIPT) flow/top/route.mk flow/top/config.mk flow/common/final_timing.tcl \
+	$(call write_stamp,$(ECO_SCRIPT) scripts/gds_dates.py flow/top/route.mk flow/top/config.mk flow/common/final_timing.tcl \
 	  flow/top/layer_rc.tcl $(TOP_FINAL)/tl1_top.odb $(TOP_RESULTS)/6_final.sdc $(ECO_BANK_GDS) \
 	  $(BANK_ECO_VIEWS)/tl1_bank_ss.lib $(BANK_ECO_VIEWS)/tl1_bank_ff.lib,$(tool_versions))
 
