@@ -13,7 +13,8 @@ Every testbench run and own check named below passed on the layout of
 release 1.1 (run 018, commit 0567189), which is that of release 1.0, again in
 run 020 (commit 6fcac48), which added the rows of revision 3 on its patched
 copy and ECO layout, and in run 021 on the layouts of release 1.3, where
-revision 3 is in the RTL. Under
+revision 3 is in the RTL. The rows of revision 5 name the checks of run 023
+on the ECO layouts of release 1.4. Under
 ``make model`` on commit 5a7052b (run 015) every protocol model passed and
 every fault switch gave its counterexample, and the models have not changed
 since. Rows covered by a stated bound or a named run say so.
@@ -682,6 +683,130 @@ that covers it (runs 021 and 022).
        named by tag cannot be found.
      - Releases are named by their commits.
      - README release lines
+
+Revision 5 holds every scan output at 0 while ``scan_en`` is 0, as a
+metal-only ECO on the routed levels of release 1.3 that uses only its spare
+cells (Sintra-TL1 specification, ECO of release 1.4). Two reviewers who had
+no part in the revision read it against the statement of work, the design as
+built and sign-off's notes, by reading alone. Each row below names the test
+or run that covers it in run 023, the release run of 1.4.
+
+.. list-table:: Review of revision 5
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV5-1
+     - serious
+     - The chain tracers of the scan chain check and the floorplan check
+       follow only buffers, hold buffers and inverters, so every gated chain
+       ends nowhere or breaks inside a bank, and both steps of ``make
+       signoff`` fail before any simulation. A gate whose ``scan_en`` input
+       sits on a tie net would pass every sign-off check, since all of them
+       hold ``scan_en`` at 0.
+     - The tracers pass a two-input gate only where its other input traces
+       to true ``scan_en``, and count its inversion.
+     - ``make scan-sim-bank`` and ``make scan-sim-top`` with
+       ``SCAN_GATED=1`` on the ECO netlists, ``make check-floorplan-eco``;
+       the gated bank with the side input on a tie net, on a functional net
+       and on inverted ``scan_en`` fails (``make sim-cases``), and so do the
+       first two in ``make check-floorplan-cases``
+   * - RV5-2
+     - serious
+     - A gate at the pins, not a buffer, would drive each switching
+       ``scan_out`` port, which sign-off's electrical check rejects at the 4
+       bank ports and the 10 spine ports.
+     - The gate goes between the last flop and the chain-end buffer that the
+       stitching placed, and only the chain-end branch moves.
+     - sign-off's electrical check of ``tl1_bank_eco`` and ``tl1_top_eco``
+   * - RV5-3
+     - serious
+     - Too few gates lie within the bound of the pins. In the bank only
+       ``spare_10`` is within 20 um of ``scan_out[3:0]`` (three ANDs for four
+       outputs), and at the top only ``spare_01`` and ``spare_24`` are within
+       25 um of the spine's scan outputs (six for ten). The other clusters
+       lie 31 to 35 um away, beyond the drives' derivation, and a readiness
+       bar over the free gates would then fail at both levels.
+     - The gates go at the chain ends, spread over the clusters. The ANDs
+       needed are counted against those in reach before any is chosen, and
+       readiness keeps its bar over the clusters and gives, as a figure, each
+       register and pin that lost its last free gate of a kind within the
+       bound.
+     - the gate choice in the ECO stage's report (4 needed, 18 in reach in
+       the bank; 10 needed, 12 in reach at the top); ``make
+       spare-ready-eco`` on both ECO layouts and its bad cases (``make
+       spare-ready-eco-cases``)
+   * - RV5-4
+     - serious
+     - The top's GDS merges release 1.3's bank by a fixed path, so the
+       handed-off top would carry four unfixed banks while its netlist and the
+       bank's sign-off show the fix. Merging the ECO bank instead stops the
+       window script on a bank cell that differs, and the bank's changed
+       windows in the four copies are never named.
+     - The ECO bank is built in its own folder, and its GDS is named by a
+       variable in the top ECO's merge, the window script and the top ECO
+       configuration's views. The top's changed windows include the bank's,
+       mapped through each instance's origin and orientation.
+     - the top ECO's sign-off (lvs, drc, macros); ``make eco-windows-top``
+       on draws of the top with the ECO bank merged, and its bad cases
+       (``make eco-windows-level-cases``)
+   * - RV5-5
+     - serious
+     - "The gate adds no timed path" is untrue at the top. The bank's Liberty
+       arcs carry no function, so the top still times ``scan_out[15:0]`` in
+       ``func`` through the bank's clock-to-``scan_out`` arc against 355 ps,
+       now longer by the gate and its detour.
+     - The claim is dropped, and the ECO report gives the top's ``func``
+       slack at SS on ``scan_out[15:0]`` before and after.
+     - sign-off's slack check of ``tl1_top_eco``; ``make eco-report``
+   * - RV5-6
+     - minor
+     - An inverting form (a NOR2 on a QN chain end with inverted
+       ``scan_en``) flips its chain, so which chains invert would hang on
+       which gate was free.
+     - Every chain keeps release 1.3's polarity, and an inverting form is
+       used only where that holds. Release 1.4 uses none.
+     - the polarity check of every chain in the scan shift simulation
+       (``make scan-sim-bank``, ``make scan-sim-top``)
+   * - RV5-7
+     - minor
+     - After a capture the first unload bit reaches ``scan_out`` only once
+       ``scan_en`` has risen through its tree and the gate, a path that is
+       untimed in both modes, and the scan shift simulation never captured.
+     - The interface gives the delay from ``scan_en`` to ``scan_out`` at SS
+       and the rule that ``scan_en`` rises at least one shift cycle before
+       the first unload strobe.
+     - the capture cycles of the scan shift simulation, which check the
+       first unload bit of every chain; the interface's rule (Sintra-TL1
+       interface specification, Scan)
+   * - RV5-8
+     - minor
+     - Judging release 1.3's netlists once by hand shows the fault in one run
+       only, and only in ``func``.
+     - Each ECO configuration has a ``[[fault]]`` that leaves one chain
+       ungated and must fail.
+     - ``chain_ungated`` in every full run of ``tl1_bank_eco`` and
+       ``tl1_top_eco``
+   * - RV5-9
+     - minor
+     - The router also moves neighbouring wires (two in release 1.2's ECO),
+       so "routes only the changed nets" is untrue.
+     - The ECO report lists every rerouted net.
+     - sign-off's ``nets_rerouted`` figure; ``make eco-report``
+       (``scripts/eco_nets.py``)
+   * - RV5-10
+     - minor
+     - Release 1.3's GDS files differ from run 021's in their header date, so
+       "byte for byte" is untrue for them.
+     - DEF and netlists are byte-equal, and the GDS is equal by KLayout's
+       LayoutDiff.
+     - ``make rebuild-check`` against the digests of run 021
+       (``runs/release_1_3.sha256``, GDS with the dates aside), and KLayout's
+       LayoutDiff against run 021's build in the release run (run 023)
 
 Protocol model counterexamples
 ==============================

@@ -17,9 +17,11 @@ checkout, and makes the layout targets that they come from first. None of
 them is committed. Entries marked estimate rest on figures that the layout
 did not produce.
 
-From release 1.3 both levels are laid out from the RTL of revision 3, with
-spare clusters for metal-only ECOs (Spare clusters). Releases 1.0 to 1.2 are
-rebuilt from their own commits (README).
+From release 1.4 the views are those of the ECO levels: the layouts of
+release 1.3, laid out from the RTL of revision 3, with the gates of the scan
+outputs made from their spare cells in metal (Spare clusters). The layouts
+of release 1.3 are rebuilt first, as the start of the ECO, and releases 1.0
+to 1.2 are rebuilt from their own commits (README).
 
 .. list-table::
    :header-rows: 1
@@ -29,58 +31,60 @@ rebuilt from their own commits (README).
      - make step
      - content, and what it rests on
    * - ``gds/tl1_top.gds``
-     - ``top-final``
-     - the top with the four ``tl1_bank`` layouts placed (NW and SW
+     - ``top-eco``
+     - the top with the four ECO ``tl1_bank`` layouts placed (NW and SW
        mirrored MY) and ``tl1_sensor`` as an empty cell at the die centre,
        to be replaced by the analog team's layout. Its supply mesh rests on
        the assumed bump map (Power and bumps) and on the sensor's stated
        2 mW (estimate)
    * - ``gds/tl1_bank.gds``
-     - ``bank-final``
+     - ``bank-eco``
      - the bank, with its six SRAMs as empty cells of the kit's
        ``fakeram`` names
    * - ``lef/tl1_top.lef``
-     - ``top-abstract``
+     - ``top-eco-abstract``
      - outline, signal pins on their edges and layers, obstructions on M1
        to M7, supply pins on the M9 straps
    * - ``lef/tl1_bank.lef``
-     - ``bank-abstract``
+     - ``bank-eco-abstract``
      - the bank's outline, pins and obstructions
    * - ``lef/tl1_sensor.lef``
      - copied from ``views/``
      - the sensor's stated outline and pins (Sensor)
    * - ``lib/tl1_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``top-abstract``
+     - ``top-eco-abstract``
      - interface timing of the top in mode ``func`` at the kit's three
-       corners, with the clock pin's insertion delay. It rests on the
+       corners, with the clock pin's insertion delay and the arc from
+       ``scan_en`` to each ``scan_out``. It rests on the
        SRAMs' single typical view and on the sensor's stated timing
        (estimates)
    * - ``lib/tl1_bank_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``bank-abstract``
+     - ``bank-eco-abstract``
      - interface timing of the bank in mode ``func``, with its own clock
-       tree. It rests on the SRAMs' single typical view (estimate)
+       tree and the arc from ``scan_en`` to each ``scan_out``. It rests on
+       the SRAMs' single typical view (estimate)
    * - ``lib/tl1_sensor_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - copied from ``views/``
      - the sensor's stated timing and power, the same figures at every
        corner (estimate)
    * - ``netlist/tl1_top.v``
-     - ``top-final``
+     - ``top-eco``
      - final netlist of the top, with the banks and the sensor as cells
    * - ``netlist/tl1_bank.v``
-     - ``bank-final``
+     - ``bank-eco``
      - final netlist of the bank, with the SRAMs as cells
    * - ``spef/tl1_top.spef``
-     - ``top-final``
+     - ``top-eco``
      - parasitics of the top, one RC corner (below)
    * - ``spef/tl1_bank.spef``
-     - ``bank-final``
+     - ``bank-eco``
      - parasitics of one bank, one RC corner, read once for each of
        ``u_bank0`` to ``u_bank3``
    * - ``sdc/tl1_top.func.sdc``, ``sdc/tl1_top.shift.sdc``
-     - ``top-sdc``, then ``sdc-readback``
+     - ``sdc-readback-eco``
      - the top's constraints in each mode as plain SDC (below)
    * - ``sdc/tl1_bank.func.sdc``, ``sdc/tl1_bank.shift.sdc``
-     - ``bank-sdc``, then ``sdc-readback``
+     - ``sdc-readback-eco``
      - the bank's constraints in each mode as plain SDC
    * - ``MANIFEST``
      - ``handoff``
@@ -164,7 +168,8 @@ project's environment nor sign-off's procedures.
 - The input driver (``BUFx4_ASAP7_75t_L``) names no library, so a session at
   any corner can read the files.
 
-``make sdc-readback`` is a step of ``make handoff``. It reads each written
+``make sdc-readback-eco`` is a step of ``make handoff``, and ``make
+sdc-readback`` does the same for release 1.3's layouts. It reads each written
 file alone into OpenSTA with its level's final netlist and SPEF at SS, and
 the project's constraints into another session. The worst setup slacks of the
 two must agree within 1 ps, and a warning or error while the file is read
@@ -407,6 +412,13 @@ entered after test through a reset of at least 2 cycles, which clears the
 alarm register, the hold count and the stall flop with every other control
 register.
 
+From release 1.4 every scan output is 0 while ``scan_en`` is 0, so the
+chip's test routes stay quiet in normal operation. Each chain end passes
+through an AND with ``scan_en`` made from spare cells (Spare clusters), and
+the chains keep the lengths and polarities above. After a capture,
+``scan_en`` must rise at least one shift cycle before the first unload bit
+is strobed (Sintra-TL1 interface specification, Scan).
+
 Spare clusters
 ==============
 
@@ -437,12 +449,154 @@ ordinary flops.
 The tables below list each cluster's centre, tie nets, flop and clock leaf.
 They are written by ``make spare-ready`` (``scripts/spare_ready.py``) from
 the routed layouts of release 1.3 and copied here unchanged
-(``doc/spares_tl1_bank.txt``, ``doc/spares_tl1_top.txt``). A bank's clusters
-are given in the bank's own coordinates, so in the copies placed MY at the
-top they are mirrored.
+(``doc/spares_tl1_bank.txt``, ``doc/spares_tl1_top.txt``), so they show no
+cell in use. The cells that release 1.4 uses are listed in Spares in use. A
+bank's clusters are given in the bank's own coordinates, so in the copies
+placed MY at the top they are mirrored.
 
 .. literalinclude:: spares_tl1_bank.txt
    :language: text
 
 .. literalinclude:: spares_tl1_top.txt
    :language: text
+
+Spares in use
+-------------
+
+Release 1.4 gates every scan output with ``scan_en`` as a metal-only ECO
+(Sintra-TL1 specification, ECO of release 1.4). Each gate sits between the
+chain's last flop and its chain-end buffer (``scan_out_driver_k`` in the
+bank, ``scan_out_K_buffer`` at the top), and only the buffer's branch of the
+chain-end net moved. A gate is either the cluster's AO22 (A1 on the chain
+end, A2 on ``scan_en``, B1 and B2 left on ``spare_NN_lo``) or a NAND2 (A on
+the chain end, B on ``scan_en``) into an inverter on the new net
+``eco_scan_nand_K``. Its output drives the new net ``eco_scan_out_K`` into
+the buffer's A pin. Its ``scan_en`` input is on a net of the ``scan_en``
+tree that carries true ``scan_en``, named here with its driver.
+
+.. list-table:: Spare cells in use in each bank, release 1.4
+   :header-rows: 1
+   :widths: 10 14 20 14 22 20
+
+   * - bit
+     - cluster
+     - cells
+     - chain end
+     - ``scan_en``
+     - new nets
+   * - 0
+     - ``spare_01``
+     - ``spare_01_ao22``
+     - ``_01283_``
+     - ``net1027`` (``rebuffer1027``)
+     - ``eco_scan_out_0``
+   * - 1
+     - ``spare_02``
+     - ``spare_02_ao22``
+     - ``_00884_``
+     - ``net1014`` (``rebuffer1014``)
+     - ``eco_scan_out_1``
+   * - 2
+     - ``spare_13``
+     - ``spare_13_ao22``
+     - ``_01032_``
+     - ``net1016`` (``rebuffer1016``)
+     - ``eco_scan_out_2``
+   * - 3
+     - ``spare_10``
+     - ``spare_10_ao22``
+     - ``_00940_``
+     - ``net871`` (``rebuffer871``)
+     - ``eco_scan_out_3``
+
+.. list-table:: Spare cells in use in the top, release 1.4
+   :header-rows: 1
+   :widths: 10 14 20 14 22 20
+
+   * - bit
+     - cluster
+     - cells
+     - chain end
+     - ``scan_en``
+     - new nets
+   * - 16
+     - ``spare_14``
+     - ``spare_14_ao22``
+     - ``_00501_``
+     - ``net6935`` (``rebuffer6935``)
+     - ``eco_scan_out_16``
+   * - 17
+     - ``spare_14``
+     - ``spare_14_nand2_0``, ``spare_14_inv_0``
+     - ``_00533_``
+     - ``net6935`` (``rebuffer6935``)
+     - ``eco_scan_nand_17``, ``eco_scan_out_17``
+   * - 18
+     - ``spare_14``
+     - ``spare_14_nand2_1``, ``spare_14_inv_1``
+     - ``_00557_``
+     - ``net6935`` (``rebuffer6935``)
+     - ``eco_scan_nand_18``, ``eco_scan_out_18``
+   * - 19
+     - ``spare_01``
+     - ``spare_01_nand2_1``, ``spare_01_inv_1``
+     - ``_00561_``
+     - ``net6983`` (``rebuffer6983``)
+     - ``eco_scan_nand_19``, ``eco_scan_out_19``
+   * - 20
+     - ``spare_01``
+     - ``spare_01_ao22``
+     - ``_00622_``
+     - ``net5938`` (``rebuffer5938``)
+     - ``eco_scan_out_20``
+   * - 21
+     - ``spare_01``
+     - ``spare_01_nand2_0``, ``spare_01_inv_0``
+     - ``_00637_``
+     - ``net16549`` (``load_slew16844``)
+     - ``eco_scan_nand_21``, ``eco_scan_out_21``
+   * - 22
+     - ``spare_24``
+     - ``spare_24_ao22``
+     - ``_00679_``
+     - ``net5938`` (``rebuffer5938``)
+     - ``eco_scan_out_22``
+   * - 23
+     - ``spare_24``
+     - ``spare_24_nand2_0``, ``spare_24_inv_0``
+     - ``_00678_``
+     - ``net5938`` (``rebuffer5938``)
+     - ``eco_scan_nand_23``, ``eco_scan_out_23``
+   * - 24
+     - ``spare_08``
+     - ``spare_08_nand2_0``, ``spare_08_inv_0``
+     - ``_00713_``
+     - ``net5983`` (``rebuffer5983``)
+     - ``eco_scan_nand_24``, ``eco_scan_out_24``
+   * - 25
+     - ``spare_08``
+     - ``spare_08_ao22``
+     - ``_00787_``
+     - ``net5983`` (``rebuffer5983``)
+     - ``eco_scan_out_25``
+
+The top's bits 0 to 15 come from the banks' own gates and pass straight to
+the ports. The spares left for later fixes are these:
+
+- In each bank, 4 of the 196 spare cells are in use, the AO22 of
+  ``spare_01``, ``spare_02``, ``spare_10`` and ``spare_13``. Every other
+  cell is free, including the NAND2 and inverters of those four clusters, so
+  38 of the bank's 42 ANDs are left. 240 registers and 96 pins lost their
+  last free AO22 within 20 um.
+- At the top, 16 of the 420 spare cells are in use. ``spare_01`` and
+  ``spare_14`` have no AO22, NAND2 or inverter left, while ``spare_08`` and
+  ``spare_24`` keep ``nand2_1`` and ``inv_1``. The other 26 clusters are
+  untouched, so 80 of the top's 90 ANDs are left, but only the two in
+  ``spare_08`` and ``spare_24`` lie within 25 um of the spine's chain ends.
+  1,641 registers and 855 pins lost their last free AO22 within 25 um, and
+  202 registers and 236 pins their last free NAND2 and inverter.
+
+The base flow's scan stitching does not yet make these gates. A new layout
+of either level from the RTL must add them to the stitch before it replaces
+this ECO, or its scan outputs will again follow the chain ends in mode
+``func``.

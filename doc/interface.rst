@@ -6,8 +6,8 @@ Sintra-TL1 interface specification
 edge. Cycle t is the clock period that ends at edge t+1, and a signal's value
 in cycle t is the value sampled at edge t+1. A valid/ready pair transfers at
 edge t+1 when both were 1 in cycle t. Every input lands in a flip-flop except
-``l2_req_ready``, and every output comes from a flip-flop. The module has no
-parameters.
+``l2_req_ready``, and every output comes from a flip-flop, ``scan_out``
+through a gate on ``scan_en`` (Scan). The module has no parameters.
 
 Ports
 =====
@@ -51,7 +51,7 @@ west ports. P is the port number 0 to 3.
      - 26
      - out
      - 355 ps
-     - scan chain outputs
+     - scan chain outputs, 0 while ``scan_en`` is 0 (Scan)
    * - ``reqP_valid``
      - 1
      - in
@@ -354,11 +354,32 @@ Scan
 
 Bits 4b+3 to 4b of ``scan_in`` and ``scan_out`` are the four chains of bank b
 (bits 0 to 15), and bits 16 to 25 are the ten spine chains. In mode ``shift``
-``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open. In
-mode ``func`` ``scan_en`` is 0, and each bit of ``scan_out`` follows the
-state of the last flip-flop of its chain, so it carries nothing for the user
-and must be ignored. The RTL ties ``scan_out`` to 0 because the chains are
-stitched in layout.
+``scan_en`` is 1 and ``clk`` runs at 10 ns, and every clock gate is open.
+
+From release 1.4 each bit of ``scan_out`` is ``scan_en`` AND the end of its
+chain, so it is 0 whenever ``scan_en`` is 0. It is 0
+throughout mode ``func``, as in the RTL, and also in the capture cycles of a
+test. In releases 1.0 to 1.3 each bit followed the last flip-flop of its
+chain in ``func`` and had to be ignored.
+
+The path from ``scan_en`` to ``scan_out`` is combinational and is timed in
+neither mode. Its delay at SS was measured on the layouts of release 1.4,
+from a change of ``scan_en`` at the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - scan outputs
+     - delay from ``scan_en`` at SS
+   * - ``scan_out[3:0]`` of ``tl1_bank``, at the bank's pins
+     - 489 to 669 ps
+   * - ``scan_out[25:0]`` of ``tl1_top``, at the top's ports
+     - not measured yet; the figure is to come from the top's ECO layout
+
+After a capture the first unload bit reaches ``scan_out`` only once
+``scan_en`` has risen through the block. ``scan_en`` must therefore rise at
+least one shift cycle (10 ns) before the first unload bit is strobed.
 
 Latency
 =======

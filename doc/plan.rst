@@ -726,6 +726,16 @@ in the top. Chains are balanced and kept to about 800 flops or fewer.
   The top's RTL passes the bank chains through and ties the spine chain
   outputs to 0 until stitching.
 
+The stitching ends each chain in a buffer beside its last flop, which drives
+the scan output, so in releases 1.0 to 1.3 each bit of ``scan_out`` follows
+its chain's last flop in mode ``func``. Revision 5 holds every scan output at
+0 while ``scan_en`` is 0. Each scan output is ``scan_en`` AND its chain end,
+and each chain keeps its length and polarity. Release 1.4 makes this as a
+metal-only ECO with the spare cells of release 1.3 (ECO of release 1.4), and
+the RTL is unchanged, since it already ties ``scan_out`` to 0. The delay from
+``scan_en`` to ``scan_out`` and the rule that it sets for the tester are given
+in the Sintra-TL1 interface specification (Scan).
+
 Clock gates are instances of ``tl1_clock_gate``. They gate the reorder buffer
 entries and return registers, the pass-through data stages (in four segments
 of 72 bits), the second skid entry of each port, the fill input register and
@@ -1126,6 +1136,10 @@ statement for them, and the RTL has no spare wrapper that coverage or mutants
 would need to leave out. Sign-off's cell figures count the spares with the
 function's cells. Our own figures give them apart (``make spare-ready``).
 
+**In use.** Release 1.4 takes 4 spare cells of each bank and 16 of the top
+for the gates of its scan outputs (ECO of release 1.4). Every other spare
+cell is as release 1.3 placed it.
+
 Clock
 =====
 
@@ -1319,6 +1333,9 @@ arrival at that copy's registers, which must be at most 500 ps for inputs and
 ECO
 ===
 
+ECO of release 1.2
+------------------
+
 Release 1.2 made revision 3 as a functional ECO on release 1.1's routed top,
 so that release 1.1's RTL, tests and scripts stayed as they were. Its stage
 copied the resynthesized cone of ``u_alarm``'s changed registers (6 new
@@ -1331,11 +1348,11 @@ register and rerouted incrementally. Its sources are in release 1.2's commit
 From release 1.3 revision 3 is in the RTL and both levels are laid out anew
 with spare cells (Spare cells), so the ECO stage, which applies only to
 release 1.1's database, is no longer built. The window script
-``scripts/eco_windows.py`` stays for the next ECO, which will use the spares:
-given the layout before and after, it names the 10 um windows of sign-off's
-DRC grid that hold a changed cell or net, and by the same grid it names the
-windows that the draws of a level have reached (``make eco-windows``,
-``make drc-windows``).
+``scripts/eco_windows.py`` stayed: given the layout before and after, it names
+the 10 um windows of sign-off's DRC grid that hold a changed cell or net, and
+by the same grid it names the windows that the draws of a level have reached
+(``make eco-windows``, ``make drc-windows``). Release 1.4 is the first ECO
+that uses the spares (ECO of release 1.4).
 
 The figures of release 1.2's ECO came from sign-off's frozen check and the
 stage's own report (run 020).
@@ -1365,6 +1382,153 @@ stage's own report (run 020).
    * - scan chain 21
      - 731 flops
      - 737 flops
+
+ECO of release 1.4
+------------------
+
+The fault is in every layout up to release 1.3. In mode ``func`` each bit of
+``scan_out`` follows the last flop of its chain, because the scan stitching
+drives each scan output from its chain end, while the RTL ties ``scan_out``
+to 0 and the interface told the user to ignore it. The routed netlists
+therefore differ from the RTL on 26 outputs in the functional mode. Sign-off's
+equivalence had to leave them out (``scan_out*`` among the inserted ports), no
+check of the function covers these pins, and at the chip the block's test
+routes toggle at the functional clock and carry internal state out of it.
+
+The fix holds every scan output at 0 while ``scan_en`` is 0. Each scan output
+becomes ``scan_en`` AND its chain end, made from spare cells alone as a
+metal-only ECO on release 1.3's routed databases of both levels. Release 1.3's
+RTL, base scripts and databases stay as they are, and ``make`` still rebuilds
+release 1.3 before the ECO runs on it. Its DEF and netlists must be byte-equal
+to those of run 021, and its GDS equal by KLayout's LayoutDiff, because the
+GDS header carries a date.
+
+- **Where the gate goes.** Each gate goes between the net that fed the
+  chain-end buffer and that buffer's A pin (``scan_out_driver_k`` in the bank,
+  ``scan_out_K_buffer`` at the top), so a buffer still drives every switching
+  port and only the chain-end branch moves. The last flop's other loads stay
+  on their net. Each bank gates its own four chains, so all four instances
+  carry the fix, and the top passes bits 0 to 15 from the banks as before. The
+  top gates its ten spine chains (bits 16 to 25).
+- **Form.** An AND is either the cluster's AO22 with A1 on the chain end, A2 on
+  ``scan_en`` and its second pair left on the cluster's tie-low net, or a
+  NAND2 (A on the chain end, B on ``scan_en``) into an inverter over the new
+  net ``eco_scan_nand_K``. Either drives the new net ``eco_scan_out_K`` into
+  the buffer, where K is the port bit. Both forms are non-inverting, so
+  every chain keeps release 1.3's polarity, and no inverting form is used. The
+  ``scan_en`` input takes the nearest driver of the ``scan_en`` tree that
+  carries true ``scan_en``, never a tie net or the port. The tree holds
+  inverter pairs, so the stage traces the polarity of every driver.
+- **The stage.** One stage per level runs on release 1.3's routed database,
+  made by release 1.3's rules, and writes to its own build folder, so release
+  1.3's databases and digests are untouched. It finds the chain ends, their
+  buffers, the ``scan_en`` drivers and the free spare gates by query, takes the
+  used gate inputs off their tie nets, connects them and routes the changed
+  nets incrementally on the existing routing. It runs no placement,
+  legalization, sizing, buffering or filler command. The bank's ECO runs
+  first. The top's ECO reads the ECO bank's views and merges the ECO bank's
+  GDS, named by a variable, and so do the window script and the top ECO's
+  sign-off configuration.
+- **Timing.** ``scan_en`` is a case constant in both modes. In the bank a
+  gated output is a constant 0 in ``func``, and in ``shift`` the gate adds one
+  stage to a path with more than 4.5 ns of slack. At the top the banks are timed
+  by their Liberty views, whose clock-to-``scan_out`` arc carries no function,
+  so the top still times ``scan_out[15:0]`` in ``func`` against 355 ps through
+  that arc, now longer by the gate and its detour. The ECO report
+  (``make eco-report``) gives before and after the top's ``func`` slack at SS
+  on ``scan_out[15:0]``, the ``shift`` slack of every scan output at SS and
+  FF, every rerouted net with its length, and the load and transition of each
+  spare that drives a new connection, against the 12.6 fF and 100 ps of Spare
+  cells. This is the first use of those drives. The path from ``scan_en`` to
+  ``scan_out`` is combinational and untimed in both modes.
+
+The stage counts, per level, the free ANDs within the distance bound of each
+chain's last flop before it chooses any. A cluster offers three: its AO22,
+and each of its two NAND2 with one of its inverters. The chain ends with the
+fewest ANDs in reach then choose first, each from the nearest cluster that
+has one left, the AO22 before a NAND2. The counts below are from the stage's
+report on both levels and from ``make spare-ready-eco``.
+
+.. list-table:: Gates of the scan outputs, release 1.4
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``tl1_bank``
+     - ``tl1_top``
+   * - chain ends to gate
+     - 4 (bits 0 to 3)
+     - 10 (bits 16 to 25)
+   * - bound from the last flop
+     - 20 um
+     - 25 um
+   * - clusters in reach of a chain end
+     - 6 of 14
+     - 4 of 30
+   * - free ANDs in reach, before the choice
+     - 18
+     - 12
+   * - ANDs used
+     - 4 AO22
+     - 4 AO22, 6 NAND2 with an inverter
+   * - spare cells used
+     - 4
+     - 16
+   * - clusters used
+     - ``spare_01``, ``spare_02``, ``spare_10``, ``spare_13``
+     - ``spare_01``, ``spare_08``, ``spare_14``, ``spare_24``
+   * - free ANDs left in the clusters used
+     - 2 in each
+     - none in ``spare_01`` and ``spare_14``, 1 in ``spare_08`` and
+       ``spare_24``
+   * - free ANDs left in the level
+     - 38 of 42
+     - 80 of 90
+   * - registers and pins that lost their last free gate of a kind within
+       the bound
+     - 240 registers and 96 pins (AO22)
+     - 1,641 registers and 855 pins (AO22), 202 registers and 236 pins
+       (NAND2 and inverter)
+
+In the bank every chain end took the AO22 of its nearest cluster, 8.35 to
+10.61 um from the last flop. At the top the ten chains end in stage 2 flops of
+the pass-through bus along the south edge, within reach of only four
+clusters. ``spare_14`` gave all three of its ANDs to bits 16 to 18 (2.25 to
+12.33 um), ``spare_01`` all three to bits 19 to 21 (15.05 to 22.99 um), and
+``spare_24`` and ``spare_08`` two each to bits 22 and 23 and bits 24 and 25
+(18.07 to 20.26 um). Two ANDs are left within reach of the spine's chain ends,
+one in ``spare_08`` and one in ``spare_24``, and ``spare_01`` and ``spare_14``
+have no NAND2 or inverter left. The cells and nets of every gate are listed
+in the Sintra-TL1 integration notes (Spare clusters).
+
+- **Sign-off.** Each level has an ECO configuration with the same locked
+  limits and a ``[frozen]`` table against release 1.3's routed database that
+  keeps ports, pins, pin order, outline, placement, base layers and clock
+  tree, with no exception. Its own goals are no cell added, removed, resized
+  or moved. Its ``[[inserted]]`` table lists ``scan_in*`` only, so sign-off's
+  equivalence and RTL checks compare ``scan_out`` with ``scan_en`` at 0
+  against the RTL's 0. The testbench patch in ``eco/``, applied to a copy,
+  checks in every run that all 26 bits of ``scan_out`` are 0 at every edge in
+  ``func``, so the gate-level runs on the ECO netlists check it too. Release
+  1.3's netlists still pass their own checks on main. Each ECO configuration
+  has a ``[[fault]]``, ``chain_ungated``, that puts one chain end back on its
+  buffer (bit 0 in the bank, bit 16 at the top) and must fail equivalence.
+- **Own checks.** Every own check of release 1.3 runs on both ECO layouts
+  (Verification), and every chain must keep release 1.3's length and
+  polarity. Only
+  the chain tracers and the scan shift simulation see mode ``shift``, because
+  sign-off's equivalence and gate-level runs hold ``scan_en`` at 0.
+- **DRC.** Every window that the ECO changed is drawn at each level. At the
+  top these are the top's own changed windows and the bank's changed windows
+  mapped through each instance's origin and orientation (two R0, two MY),
+  drawn on the top with the ECO bank merged (``make eco-windows-bank``,
+  ``make eco-windows-top``). The undrawn base windows stay as run 022 named
+  them.
+
+The base flow's scan stitching does not yet make these gates. A new layout of
+either level from the RTL must first add them to the stitch, so that the base
+flow and this ECO agree, before it can replace the ECO. Until then, release
+1.4 exists only as this ECO.
 
 Verification
 ============
@@ -1623,7 +1787,10 @@ it must reject:
    * - floorplan (CI)
      - the placed design matches this floorplan: outline, utilization, macro
        places and orientation, channels, sensor keep-out and blockage, pin
-       sides and layers, routing layers, scan flops and chains
+       sides and layers, routing layers, scan flops and chains. A two-input
+       gate on a chain passes only where its other input traces to true
+       ``scan_en`` (release 1.4), and a gated bank with that input on a tie
+       net or on a functional net fails
    * - flat timing
      - both levels' final netlists with each copy's extracted parasitics, in
        ``func`` and ``shift`` at SS and FF: no negative setup or hold slack,
@@ -1636,10 +1803,17 @@ it must reject:
    * - scan shift
      - a random pattern through every chain of the final netlists comes out
        after the traced length, with the traced inversion, and every scan
-       flop is on exactly one chain
+       flop is on exactly one chain. On the ECO netlists (``SCAN_GATED=1``)
+       every bit of ``scan_out`` is also 0 while ``scan_en`` is 0, and after
+       each of two captures (``scan_en`` low for one edge, then high for a
+       whole cycle with no edge) the first unload bit is the state that the
+       last flop captured. A gate whose other input is on a tie net, a
+       functional net or inverted ``scan_en`` stops the trace, and a chain
+       end left ungated fails
    * - reset from X
      - after a reset of 2 cycles from an unknown state, no ready, valid or
-       credit output of the routed top is unknown
+       credit output of the routed top is unknown, and on the ECO top no bit
+       of ``scan_out`` either, which release 1.3's top fails
    * - alarm stall
      - the bench's alarm run on the routed top netlist measures at most 2
        cycles and a hold of exactly 16; the RTL with holds of 15 and 17,
@@ -1670,7 +1844,18 @@ it must reject:
        cells, and every spare flop's clock traced through buffers to the
        clock port with no clock gate on the way; a bank with a cluster
        removed, a spare flop on a clock gate's output and a cluster without
-       one kind each fail
+       one kind each fail. On the ECO layouts every spare gate in use must
+       match a fix in the ECO stage's report, the DEF and netlist must agree
+       on every spare net, and the registers and pins that lost their last
+       free gate of a kind within the bound are given as a figure; a report
+       with a use line dropped, with an unused or unknown cell listed, or
+       missing, each fail
+   * - rebuild of release 1.3
+     - release 1.3's DEF and netlists byte-equal to the digests of run 021,
+       its GDS equal with the dates aside, and in the release run each GDS
+       equal to run 021's by KLayout's LayoutDiff; the ECO bank's GDS held
+       against release 1.3's digest fails, and so does a digest file with a
+       line it cannot read
    * - mutant proofs
      - each surviving mutant of the bank that is argued harmless is proved
        equal to the original at every bank output under the input rules of

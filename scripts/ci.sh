@@ -16,6 +16,7 @@ step bank_function signoff run signoff/tl1_bank.toml --only lock,design,bench,co
 step top_function signoff run signoff/tl1_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step random_start make random-start random-start-cases
 step bank_monitor make bench-monitor bench-cases
+step eco_bench make eco-bench
 step mutant_proofs make formal-mutants
 step bank_place make bank-place
 step bank_monitor_gate make bench-monitor-gate

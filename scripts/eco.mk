@@ -103,3 +103,28 @@ handoff-bank-check-cases:
 	grep -E '^FAIL the tl1_bank cell of .* differs from build/tl1_bank/final/tl1_bank.gds .*polygons differ' \
 	  $(ECO_REPORT_OUT)/cases/handoff_bank.log
 .PHONY: handoff-bank-check handoff-bank-check-cases
+
+# CHAIN TABLES
+# Every chain keeps release 1.3's length and polarity: the trace tables of the scan shift runs on both releases must
+# agree in chain, length and inversion.
+chain_columns = awk '{ print $$1, $$2, $$3 }' $(1)
+
+eco-chain-tables:
+	status=0; \
+	for level in bank top; do \
+	  if diff <($(call chain_columns,build/sim/scan_$$level/chains.txt)) \
+	    <($(call chain_columns,build/sim/eco/scan_$$level/chains.txt)); then \
+	    echo "PASS chains of $$level: $$(wc -l < build/sim/eco/scan_$$level/chains.txt) chains, lengths and polarities as in release 1.3"; \
+	  else echo "FAIL chains of $$level differ from release 1.3's"; status=1; fi; \
+	done; \
+	exit $$status
+
+# A table with chain 0's polarity turned must fail
+eco-chain-tables-cases:
+	mkdir -p $(ECO_REPORT_OUT)/cases/sim/eco/scan_bank $(ECO_REPORT_OUT)/cases/sim/scan_bank
+	awk 'NR == 1 { $$3 = 1 - $$3 } { print }' build/sim/eco/scan_bank/chains.txt \
+	  > $(ECO_REPORT_OUT)/cases/sim/eco/scan_bank/chains.txt
+	! diff <($(call chain_columns,build/sim/scan_bank/chains.txt)) \
+	  <($(call chain_columns,$(ECO_REPORT_OUT)/cases/sim/eco/scan_bank/chains.txt)) > $(ECO_REPORT_OUT)/cases/chains.log
+	grep -E '^> 0 [0-9]+ [01]$$' $(ECO_REPORT_OUT)/cases/chains.log
+.PHONY: eco-chain-tables eco-chain-tables-cases

@@ -52,6 +52,7 @@ step eco_flat_timing make flat-timing FLAT_TOP_DIR=build/signoff/tl1_top_eco FLA
 step eco_scan_bank make scan-sim-bank SIM_BANK_NETLIST=$eco_bank SCAN_BANK_OUT=build/sim/eco/scan_bank SCAN_GATED=1
 step eco_scan_top make scan-sim-top SIM_TOP_NETLIST=$eco_top SIM_BANK_NETLIST=$eco_bank \
   SCAN_TOP_OUT=build/sim/eco/scan_top SCAN_GATED=1
+step eco_chain_tables make eco-chain-tables
 step eco_reset_four_state make reset-xsim-gate SIM_TOP_NETLIST=$eco_top SIM_BANK_NETLIST=$eco_bank RESET_SCAN_OUT=1 \
   RESET_GATE_OUT=build/sim/eco/reset_gate
 step eco_alarm_gate_level make alarm-gatesim SIM_TOP_NETLIST=$eco_top SIM_BANK_NETLIST=$eco_bank \
@@ -74,7 +75,8 @@ step random_start_cases make random-start-cases
 step bench_cases make bench-cases
 step spares_cases make spare-ready-cases
 step drc_windows_cases make drc-windows-cases eco-windows-cases
-step eco_cases make eco-bench-cases eco-sim-cases spare-ready-eco-cases eco-windows-level-cases rebuild-check-cases
+step eco_cases make eco-bench-cases eco-sim-cases spare-ready-eco-cases eco-windows-level-cases rebuild-check-cases \
+  eco-chain-tables-cases
 
 # HAND-OFF
 step handoff make handoff handoff-bank-check
