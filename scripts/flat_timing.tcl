@@ -20,30 +20,18 @@ set speed [dict get {SS SS FF FF} $corner]
 set sensor_view [dict get {SS ss FF ff} $corner]
 
 # LIBRARIES
-# The clock gate's arcs carry a condition on ENA and SE, under which a gate held open would pass no edge. A run-time
-# copy of the sequential libraries drops that condition, as sign-off does, so that the gated registers are timed.
 set libraries {}
 foreach vt {L R SL} {
     foreach group {AO INVBUF OA SIMPLE} {
         lappend libraries [need [lindex [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${speed}_nldm_*.lib*] 0]]
     }
-    set source [need [lindex [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${speed}_nldm_*.lib] 0]]
-    set copy [file join $work [file tail $source]]
-    set in [open $source]
-    set out [open $copy w]
-    puts -nonewline $out [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} [read $in] ""]
-    close $in
-    close $out
-    lappend libraries $copy
+    lappend libraries [need [lindex [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${speed}_nldm_*.lib] 0]]
 }
 foreach memory {fakeram_256x128 fakeram7_128x64 fakeram7_64x28} {
     lappend libraries [need $kit/lib/NLDM/$memory.lib]
 }
 lappend libraries [need $root/views/tl1_sensor_$sensor_view.lib]
-suppress_msg 1212
-foreach library $libraries {
-    read_liberty $library
-}
+read_libraries $libraries $work
 
 # DESIGN
 read_verilog [need $bank_dir/layout/final.v]
