@@ -196,7 +196,7 @@ HANDOFF_BANK := build/tl1_bank_eco
 HANDOFF_SDC = $(foreach mode,func shift,$(HANDOFF_BANK)/sdc/tl1_bank.$(mode).sdc $(HANDOFF_TOP)/sdc/tl1_top.$(mode).sdc)
 
 handoff: $(HANDOFF_TOP)/final/views/tl1_top.lef $(HANDOFF_BANK)/views/tl1_bank.lef $(HANDOFF_BANK)/final/tl1_bank.def \
-  sdc-readback-eco
+  sdc-readback-eco $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	cp $(HANDOFF_TOP)/final/tl1_top.gds $(HANDOFF_BANK)/final/tl1_bank.gds $(HANDOFF)/gds/
