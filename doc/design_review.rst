@@ -751,8 +751,10 @@ or run that covers it in run 023, the release run of 1.4.
        variable in the top ECO's merge, the window script and the top ECO
        configuration's views. The top's changed windows include the bank's,
        mapped through each instance's origin and orientation.
-     - the top ECO's sign-off (lvs, drc, macros); ``make eco-windows-top``
-       on draws of the top with the ECO bank merged, and its bad cases
+     - the top ECO's sign-off (lvs, drc, macros); ``make handoff-bank-check``
+       (the handed-off top's bank cell against the ECO bank's GDS) and its bad
+       case against release 1.3's bank; ``make eco-windows-top`` on draws of
+       the top with the ECO bank merged, and its bad cases
        (``make eco-windows-level-cases``)
    * - RV5-5
      - serious

@@ -375,7 +375,7 @@ from a change of ``scan_en`` at the pin:
    * - ``scan_out[3:0]`` of ``tl1_bank``, at the bank's pins
      - 489 to 669 ps
    * - ``scan_out[25:0]`` of ``tl1_top``, at the top's ports
-     - not measured yet; the figure is to come from the top's ECO layout
+     - 463 to 963 ps (bits 16 to 25 at most 551 ps, bits 0 to 15 through the banks from 758 ps)
 
 After a capture the first unload bit reaches ``scan_out`` only once
 ``scan_en`` has risen through the block. ``scan_en`` must therefore rise at

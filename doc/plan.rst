@@ -1518,12 +1518,17 @@ in the Sintra-TL1 integration notes (Spare clusters).
   polarity. Only
   the chain tracers and the scan shift simulation see mode ``shift``, because
   sign-off's equivalence and gate-level runs hold ``scan_en`` at 0.
-- **DRC.** Every window that the ECO changed is drawn at each level. At the
-  top these are the top's own changed windows and the bank's changed windows
-  mapped through each instance's origin and orientation (two R0, two MY),
-  drawn on the top with the ECO bank merged (``make eco-windows-bank``,
-  ``make eco-windows-top``). The undrawn base windows stay as run 022 named
-  them.
+- **DRC.** The windows that the ECO changed are named at each level and
+  drawn. At the top these are the top's own changed windows and the bank's
+  changed windows mapped through each instance's origin and orientation (two
+  R0, two MY), drawn on the top with the ECO bank merged
+  (``make eco-windows-bank``, ``make eco-windows-top``). The bank's 12 changed
+  windows were all drawn. At the top, 81 windows changed (17 of the top's own,
+  64 mapped from the bank), and sign-off's draws reach a window over a bank
+  copy at a few percent a draw, so seeds were screened by their clips before
+  their decks ran (``scripts/drc_screen.py``) and the best drawn; the windows
+  left undrawn are named in run 023. The undrawn base windows stay as run 022
+  named them.
 
 The base flow's scan stitching does not yet make these gates. A new layout of
 either level from the RTL must first add them to the stitch, so that the base

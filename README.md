@@ -9,28 +9,32 @@ and every port gets its data back in its own request order through an 8-entry re
 load-return bus passes through in two stages, and a thermal and droop sensor (a black box) at the die centre can
 stall new requests within two cycles. From revision 3 on, the stall is held for 16 cycles after the alarm falls, so
 that a chattering alarm restarts the banks at most once in 18 cycles. From release 1.3 on, revision 3 is in the RTL,
-and both levels carry spare clusters (gates, tie cells and a scan flop) for metal-only ECOs.
+and both levels carry spare clusters (gates, tie cells and a scan flop) for metal-only ECOs. Release 1.4 holds every
+scan output at 0 while `scan_en` is 0 (revision 5), made from those spares as a metal-only ECO on release 1.3's
+routed levels.
 
 Physically the bank `tl1_bank` is one hardened partition placed four times as mirrored pairs (NW and SW MY, NE and
 SE R0) around a vertical spine that holds the crossbars, the L2 arbiter, configuration, the pass-through stages and
 the sensor (`tl1_top`).
 
-![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel, the spare clusters framed in yellow](doc/layout_top.png)
+![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel, the spare clusters framed, red where the ECO uses one](doc/layout_top.png)
 
-The picture is generated (`make picture`) from the routed top of run 021. The top's 30 spare clusters are framed in
-yellow; the banks are drawn as their abstracts, so their own 14 clusters each do not show.
+The picture is generated (`make picture`) from release 1.4's routed top (run 023). Every spare cluster is framed, the
+top's 30 and each bank copy's 14 (the banks are drawn as their abstracts, so the frames are placed from the bank's
+own layout): red where the ECO of release 1.4 uses one of its gates (4 at the top, 4 in each bank), yellow where all
+are free.
 
 ## Targets and measured figures
 
-Every figure below comes from run 021, `make signoff` on a clean clone of commit 6051f1f with an empty
-`build/`, unless the row says otherwise. Both levels are release 1.3's, laid out anew from the RTL of revision 3
-with spare clusters.
+Every figure below comes from run 023, `make signoff` on a clean clone of commit 0e1babc with an empty `build/`,
+unless the row says otherwise. The layouts are release 1.4's: release 1.3's levels, rebuilt equal to run 021's,
+with the scan-output gates made from spare cells by a metal-only ECO (`tl1_bank_eco`, `tl1_top_eco`).
 
 | target (statement of work) | required | measured |
 |---|---|---|
-| clock at SS (0.63 V, 100 C), setup uncertainty 25 ps | 888 ps, no negative slack | bank +17.7 ps, top +60.9 ps, flat +30.2 ps |
+| clock at SS (0.63 V, 100 C), setup uncertainty 25 ps | 888 ps, no negative slack | bank +17.2 ps, top +60.9 ps, flat +30.1 ps |
 | hold at FF, uncertainty 8 ps | no negative slack | bank +8.8 ps, top +12.9 ps, flat +8.8 ps |
-| scan shift at 100 MHz, full scan, clock gating | no negative slack | mode `shift`: bank +4,630 ps, top +4,582 ps, flat +4,586 ps setup; hold as in `func`; 26 of 26 chains shift |
+| scan shift at 100 MHz, full scan, clock gating | no negative slack | mode `shift`: bank +4,629 ps, top +4,554 ps, flat +4,557 ps setup; hold as in `func`; 26 of 26 chains shift, with a capture cycle |
 | north request and configuration inputs | 355 ps outside | held by sign-off's sdc and slack checks at the top |
 | south return outputs | 400 ps outside | as above |
 | west L2 request and fill | 485 ps outside | as above |
@@ -47,29 +51,47 @@ with spare clusters.
 | hit latency | at most 9 cycles | 6 uncontended; every hit that the latency rule covers within 9 in every bench run |
 | hit behind another port's miss in the same bank | at most 9 cycles | 9 (over hits of other ports in every phase of miss work) |
 | sustained hit stream, bank-balanced | at least 3.8 quads per cycle | 4.0 |
-| DRC, LVS | no class of error beyond a stock block's | none judged at either level; DRC on 107 of the bank's 108 windows and 334 of the top's 650 (run 022) |
+| DRC, LVS | no class of error beyond a stock block's | none judged at either level; every draw passed; DRC windows: see Open items |
 | victim buffer | 16 entries, 8 to 32 accepted | 32 |
 | bank cells | about 22,000 | 7,979 function cells and 196 spare cells (not met, see Open items) |
 | spine cells | about 13,000 | 22,866 function cells and 420 spare cells (not met, see Open items) |
+
+The ECO of release 1.4 (specification, ECO of release 1.4):
+
+| figure | bound | bank | top |
+|---|---|---|---|
+| `scan_out` while `scan_en` is 0 | 0 at every edge, equal to the RTL | sign-off's equiv and rtl with `scan_out` compared, the patched testbench at gate level | as the bank |
+| cells added, removed, resized, moved | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| spare cells used | from the clusters in reach | 4 AO22 in 4 clusters | 4 AO22 and 6 NAND2 with their inverters in 4 clusters |
+| nets rerouted | listed | 16, each one that gained or lost a pin | 39, likewise |
+| spare drives at SS | transition within 100 ps into 12.6 fF | at most 3.06 fF, 28.9 ps | at most 5.07 fF, 39.8 ps |
+| routed length of a gate's output net | | 12.4 to 15.3 um | 0.7 to 28.9 um |
+| `func` slack at SS on `scan_out[15:0]` (the bank's arc) | positive | untimed (0 in `func`) | +142.8 ps before, +89.4 ps after |
+| `shift` setup slack of the scan outputs, SS and FF | positive | +4,827.5 and +4,890.6 ps before, +4,774.8 and +4,867.6 ps after | +4,609.8 and +4,767.6 ps before, +4,556.4 and +4,740.6 ps after |
+| delay from `scan_en` to `scan_out` at SS | untimed, given in the interface | 489 to 669 ps at the bank pins | 463 to 963 ps at the ports |
 
 Own targets and checks on the same layout:
 
 | check | bound | measured |
 |---|---|---|
-| clock insertion and skew, flat, every register | at most 444 ps, within 88.8 ps | 413.3 ps, 34.0 ps (SS); 239.7 ps, 25.2 ps (FF) |
+| clock insertion and skew, flat, every register | at most 444 ps, within 88.8 ps | 413.3 ps, 34.0 ps (SS) |
 | bank port split, flat (Bank port budgets) | inputs by 500 ps, outputs by 250 ps after the bank's clock | at most 431.0 ps and 219.5 ps |
-| reset from X | no unknown control output after a 2-cycle reset | 11 of 11 outputs, RTL and routed netlists |
-| spare clusters (`make spare-ready`) | every register and signal pin within 20 um (bank) or 25 um (top) of one, one within 10 um of `u_alarm` | bank 14 clusters, farthest register 18.18 um, pin 18.97 um; top 30 clusters, 24.18 um and 24.00 um, `u_alarm` 2.0 um; every spare flop on an ungated leaf |
-| spare share | about 2% of the cells | bank 196 of 7,979 (2.5%), top 420 of 22,866 (1.8%); 0.26% and 0.09% of the core area |
+| reset from X | no unknown control output after a 2-cycle reset | 12 of 12 outputs, `scan_out` among them, on the ECO netlists; 11 of 11 on the RTL and release 1.3's netlists |
+| scan chains | lengths and polarities of release 1.3 | bank 602 and 603 flops, spine 734 and 735, every table equal to release 1.3's |
+| spare clusters (`make spare-ready-eco`) | every register and signal pin within 20 um (bank) or 25 um (top) of one, one within 10 um of `u_alarm` | bank 14 clusters, farthest register 18.18 um, pin 18.97 um; top 30 clusters, 24.18 um and 24.00 um, `u_alarm` 2.0 um; every spare flop on an ungated leaf; every gate in use matched to its fix |
+| registers and pins that lost their last free gate of a kind within the bound | reported | bank 240 registers and 96 pins (AO22); top 1,641 registers and 855 pins (AO22), 202 and 236 (NAND2, inverter) |
+| spare share, of placed cells less taps and fill | about 2% | bank 196 of 10,646 (1.8%), top 420 of 43,616 (1.0%); 0.26% and 0.09% of the core area |
 | power from the workload's activity | estimate | bank 44.8 mW (40.2 mW in its six SRAMs), top 200.3 mW with the four banks and the sensor's 2 mW |
 
 Power rests on the SRAMs' and the sensor's stated powers and the typical-only SRAM views, so it is an estimate.
+Run 021's README gave the spare share of synthesized function cells (2.5% and 1.8%); the figures above are the
+readiness check's own, of placed cells.
 
-The bank's figures come from sign-off's full run of `tl1_bank`, the top's from that of `tl1_top`, which times the
-banks and the sensor by their Liberty views. Flat figures come from the project's own flat timing across both levels
-with each copy's extracted parasitics (`make flat-timing`). Sign-off's cell figures count the spares with the
-function's cells (its `placed_cells`) or leave them out (its `logic_cells`, from the synthesized netlist); the
-split above is our own (`make spare-ready`).
+The bank's figures come from sign-off's full run of `tl1_bank_eco`, the top's from that of `tl1_top_eco`, which
+times the banks and the sensor by the ECO bank's Liberty views. Flat figures come from the project's own flat
+timing across both levels with each copy's extracted parasitics (`make flat-timing`). The ECO's figures come from
+its report (`make eco-report`), which reads the sign-off runs of release 1.3 and release 1.4 of each level. Sign-off's
+cell figures count the spares with the function's cells; the split above is our own.
 
 ## Sign-off state
 
@@ -120,9 +142,24 @@ the RTL. The outlines are unchanged:
   about 25. Two of them, `spare_01` and `spare_24`, stand 2 um apart, because the later one was taken for a few row
   samples at the edge of the first one's reach. A pruning or exchange pass would save a few clusters; it was left
   for the next layout, since extra clusters cost only area (run 021). The readiness check measures straight lines
-  from a cluster's centre, so a cluster across an SRAM counts as near, and it accepts a gate input on the other tie
-  net of its own cluster. No metal-only ECO has used the spares yet, so their drives rest on the derivation of the
-  specification (Spare cells) alone.
+  from a cluster's centre, so a cluster across an SRAM counts as near. The ECO of release 1.4 is the first use of
+  the spares' drives, and only those of the AO22, the NAND2 and the inverter have been used (16 cells at the top,
+  4 in the bank); the other kinds' drives still rest on the derivation of the specification (Spare cells).
+- The ECO of release 1.4 (run 023):
+  - the spine's ten chain ends lie along the south edge within reach of only four clusters, and the ECO left two
+    free ANDs there (one in `spare_08`, one in `spare_24`); `spare_01` and `spare_14` have no NAND2 or inverter
+    left, and a later fix near them must reach a farther cluster;
+  - the base flow's scan stitching does not make the gates, so a new layout from the RTL must add them to the stitch
+    before it replaces this ECO;
+  - the gate choice is greedy (fewest ANDs in reach first, nearest cluster), not an optimum;
+  - the patched testbench's check that `scan_out` is 0 bites only at gate level, since the RTL ties it to 0; the
+    scan shift run checks `scan_out` at 0 only just before and after each capture edge, and reads the captured bit
+    from the very flop that drives the chain end, so no bad netlist makes the first-unload check fail (only a
+    tampered trace table does, by hand);
+  - the chain tracers accept a gate whose side input sits on the `scan_en` port net itself, which the ECO's rule
+    forbids (the ECO takes it from a buffer of the tree, and the report names each one);
+  - the kit's cell models carry `timescale 1ns/10ps`, which the simulator applies to the testbench in the own
+    gate-level runs, so their clock is 0.88 ns rather than 0.888 ns; sign-off's own runs are not affected.
 - Three mutants survive the bench, within sign-off's bars (bank 93.3% of all and 100% of control, top 100% and
   95%):
   - the bank's `mode_q` never captured (`tl1_bank_miss`) is proved equal to the original at every bank output
@@ -138,7 +175,9 @@ the RTL. The outlines are unchanged:
   draws favour windows with many shapes, so sparse windows, such as those over the SRAMs, come at a few percent a
   draw: the bank's last 10 draws added none. The windows left undrawn, the bank's (2,11) over the tag SRAMs and the
   top's 316, are named by column and row in `runs/excerpts/022_tl1_bank_windows.txt` and `022_tl1_top_windows.txt`,
-  and DRC on them is unchecked.
+  and DRC on them is unchecked. Of the windows that the ECO of release 1.4 changed, the bank's 12 were all drawn;
+  at the top, DRAWN_TOP of 81 were drawn (17 of the top's own and 64 of the bank's changes mapped into the four
+  copies), and the rest are named in `runs/excerpts/023_tl1_top_eco_windows.txt` and unchecked at the top (run 023).
 - Margins: the top's static drop of 1.81% leaves 0.19% to its 2.0%, and rests on the bump map that we assume
   (integration notes). The bank's setup slack is +17.7 ps alone and +30.2 ps in flat timing, and its FF hold +8.8
   ps alone and in flat timing.
@@ -149,8 +188,6 @@ the RTL. The outlines are unchanged:
   protocol model takes a swap's data from the victim SRAM's held output, one edge a beat earlier than the
   specification's path through the fill register.
 - Weaknesses of the bench:
-  - `scan_out` is not checked in mode `func`, where it shows internal state (the scan shift simulation checks the
-    chains);
   - once a bank's prediction has been given up (a `THRESHOLD` packet in the edges where the pins cannot tell when it
     applied), the bench takes the end of a drain from the first dispatch after it, so that cycle goes unchecked until
     the next reset;
