@@ -596,6 +596,15 @@ the ports. The spares left for later fixes are these:
   1,641 registers and 855 pins lost their last free AO22 within 25 um, and
   202 registers and 236 pins their last free NAND2 and inverter.
 
+The readiness check's tables of release 1.4 (``make spare-ready-eco``, run
+023) give every cluster with its cells in use and the fix of each:
+
+.. literalinclude:: spares_tl1_bank_eco.txt
+   :language: text
+
+.. literalinclude:: spares_tl1_top_eco.txt
+   :language: text
+
 The base flow's scan stitching does not yet make these gates. A new layout
 of either level from the RTL must add them to the stitch before it replaces
 this ECO, or its scan outputs will again follow the chain ends in mode

@@ -331,3 +331,23 @@ die area in um2.
      - -
      - -
      - :doc:`022_drc_draws`
+   * - 023
+     - tl1_bank
+     - release 1.4: the scan-output gates as a metal-only ECO on release 1.3's bank, clean clone, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`023_release_1_4`
+   * - 023
+     - tl1_top
+     - release 1.4: the spine's scan-output gates as a metal-only ECO, on the ECO bank, SIGNOFF PASS
+     - +60.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`023_release_1_4`

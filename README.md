@@ -19,14 +19,14 @@ the sensor (`tl1_top`).
 
 ![Routed top level: four banks around the spine, the sensor at the centre, the L2 pins in the west channel, the spare clusters framed, red where the ECO uses one](doc/layout_top.png)
 
-The picture is generated (`make picture`) from release 1.4's routed top (run 023). Every spare cluster is framed, the
+The picture is generated (`make picture`) from release 1.4's routed top, in our checkout on a DEF byte-equal to run 023's. Every spare cluster is framed, the
 top's 30 and each bank copy's 14 (the banks are drawn as their abstracts, so the frames are placed from the bank's
 own layout): red where the ECO of release 1.4 uses one of its gates (4 at the top, 4 in each bank), yellow where all
 are free.
 
 ## Targets and measured figures
 
-Every figure below comes from run 023, `make signoff` on a clean clone of commit 0e1babc with an empty `build/`,
+Every figure below comes from run 023, `make signoff` on a clean clone of commit 000077e with an empty `build/`,
 unless the row says otherwise. The layouts are release 1.4's: release 1.3's levels, rebuilt equal to run 021's,
 with the scan-output gates made from spare cells by a metal-only ECO (`tl1_bank_eco`, `tl1_top_eco`).
 
@@ -96,33 +96,37 @@ cell figures count the spares with the function's cells; the split above is our 
 ## Sign-off state
 
 The design is **signed off**. Sign-off is the machine's `signoff` command, with its configurations in `signoff/`;
-only its SIGNOFF PASS counts. In run 021 both levels gave SIGNOFF PASS, every own check passed, and
+only its SIGNOFF PASS counts. In run 023 all four configurations gave SIGNOFF PASS, every own check passed, and
 `runs/signoff.csv` was recorded from that run:
 
     SIGNOFF PASS tl1_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tl1_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    make signoff: 25 passed, 0 failed
+    SIGNOFF PASS tl1_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS tl1_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+    make signoff: 46 passed, 0 failed
 
-Release 1.3 is commit 6051f1f: `make signoff` ran on a clean clone of it on 2026-12-24 (run 021), followed by
-`signoff run --release` at both levels, which gave SIGNOFF PASS for `tl1_bank` (29 checks) and for `tl1_top` (30 checks). It moves revision 3 into the RTL and lays both
-levels out anew with spare clusters; the hand-off (`make handoff`) is the new top with the new bank.
+Release 1.4 is commit 000077e: `make signoff` ran on a clean clone of it on 2026-12-25 (run 023), followed by
+`signoff run --release` on both ECO levels, which gave SIGNOFF PASS for `tl1_bank_eco` (31 checks) and for `tl1_top_eco` (32 checks). It rebuilds release 1.3's levels equal to
+run 021's and makes the scan-output gates on them as a metal-only ECO; the hand-off (`make handoff`) is the ECO top
+with the ECO bank.
 
 Earlier releases are named by their commits, and each is rebuilt by `make signoff` on a clean clone of its commit
 (with `SIGNOFF_RECORD=1` to write its own figures):
 
 | release | commit | content | run |
 |---|---|---|---|
+| 1.4 | 000077e | revision 5 (scan outputs 0 in `func`) as a metal-only ECO with the spare clusters of release 1.3 | 023 |
 | 1.3 | 6051f1f | revision 3 in the RTL, spare clusters in both levels | 021 |
 | 1.2 | 6fcac48 | revision 3 (alarm hold) as an ECO on release 1.1's routed top | 020 |
 | 1.1 | 0567189 | release 1.0's design with the review's testbench checks, mutant proofs and DRC draws | 018 |
 | 1.0 | 5a7052b | revision 2 (hits under a miss), first release | 015 |
 
-Each gave SIGNOFF PASS with `--release` at both levels in its run. Short excerpts of the reports are in
-`runs/excerpts/`, and the run records in `runs/`.
+Each gave SIGNOFF PASS with `--release` at both levels in its run (release 1.4 at its two ECO levels). Short
+excerpts of the reports are in `runs/excerpts/`, and the run records in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit 5a4399a, which brought revision 3 (specification, Alarm hold) from the
+The RTL is frozen as it stands since commit 5a4399a (release 1.4 changes no RTL), which brought revision 3 (specification, Alarm hold) from the
 ECO patch of release 1.2 into the sources, because release 1.3 lays the top out anew and the ECO stage applies only
 to release 1.1's database. Before it, the RTL was frozen since commit 9a15049 (revision 2, hits under a miss). A
 later change needs a reason from a report, a review or a failing test. The spare cells are added by the flow, not
@@ -176,8 +180,8 @@ the RTL. The outlines are unchanged:
   draw: the bank's last 10 draws added none. The windows left undrawn, the bank's (2,11) over the tag SRAMs and the
   top's 316, are named by column and row in `runs/excerpts/022_tl1_bank_windows.txt` and `022_tl1_top_windows.txt`,
   and DRC on them is unchecked. Of the windows that the ECO of release 1.4 changed, the bank's 12 were all drawn;
-  at the top, DRAWN_TOP of 81 were drawn (17 of the top's own and 64 of the bank's changes mapped into the four
-  copies), and the rest are named in `runs/excerpts/023_tl1_top_eco_windows.txt` and unchecked at the top (run 023).
+  at the top, 45 of 81 were drawn: all 17 of the top's own, and 28 of the 64 that the
+  bank's changes make in its four copies, whose content was drawn at the bank level. The other 36 are named in `runs/excerpts/023_tl1_top_eco_windows.txt` and unchecked at the top (run 023).
 - Margins: the top's static drop of 1.81% leaves 0.19% to its 2.0%, and rests on the bump map that we assume
   (integration notes). The bank's setup slack is +17.7 ps alone and +30.2 ps in flat timing, and its FF hold +8.8
   ps alone and in flat timing.
@@ -244,25 +248,31 @@ It runs sign-off's lock, design, bench, coverage and mutants checks on both leve
 states and with the bank monitor (`make random-start`, `make bench-monitor`, also on the bank's synthesized netlist)
 with their bad cases, the mutant proofs, the bank through global placement (spare clusters included), the
 equivalence proof of the bank's synthesized and placed netlists against the RTL, `signoff run --early` on both
-levels, and the floorplan check with its bad cases. With an empty home folder it passed all 12 steps in 13 minutes on
-a clean clone of commit 6051f1f, with a sign-off run and DRC draws beside it, and again in 12 minutes on commit
-657c7af, whose later changes are records, docs and a comment.
+levels, the patched testbench of release 1.4 on the RTL (`make eco-bench`), and the floorplan check with its bad
+cases. With an empty home folder it passed all 13 steps in 15 minutes on a clean clone of commit 000077e, with the
+release run and DRC draws beside it.
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, runs the full sign-off of the bank and then of the top, and the own
-checks with their bad cases: flat timing (`make flat-timing`), the scan shift through every chain, the reset from
-X, the alarm stall and hold on the routed netlist, SLVT share, utilization, the sensor's keep-out, clearance and
-IR, the floorplan check, the spare readiness check (`make spare-ready`), random starts at seeds 1 to 12, and the
-bank monitor runs. It ends with `make handoff`, which writes both levels' GDS (the top's assembled), LEF, Liberty at
-SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff/`, listed in the integration notes (Views).
-Each written SDC must first read back in OpenSTA with the worst setup slack of the project's constraints
-(`make sdc-readback`, and its bad case `make sdc-readback-cases`). `SIGNOFF_RECORD=1` records the sign-off figures.
-On a clean clone of commit 6051f1f it passed all 25 steps in 49 minutes on 15 cores, with DRC draws beside it
-(run 021).
+rebuilds release 1.3's levels from the checkout to GDS and checks them against run 021 (`make rebuild-check`),
+makes release 1.4's ECO on them (`make bank-eco top-eco`), runs the full sign-off of `tl1_bank`, `tl1_top`,
+`tl1_bank_eco` and `tl1_top_eco`, and the own checks with their bad cases: on release 1.3's levels flat timing
+(`make flat-timing`), the scan shift through every chain, the reset from X, the alarm stall and hold on the routed
+netlist, SLVT share, utilization, the sensor's keep-out, clearance and IR, the floorplan check, the spare readiness
+check (`make spare-ready`), random starts at seeds 1 to 12, and the bank monitor runs; on release 1.4's levels the
+ECO report (`make eco-report`), flat timing, the gated scan shift with its capture cycles and the chain tables, the
+reset from X with `scan_out`, the alarm stall and hold, the patched testbench, the target checks, the floorplan
+check, spare readiness (`make spare-ready-eco`), the SDC read-back and the DRC windows that the ECO changed. It
+ends with `make handoff`, which writes release 1.4's GDS of both levels (the top's assembled with the ECO bank),
+LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode to `build/handoff/`, listed in the
+integration notes (Views), and checks that the top GDS carries the ECO bank (`make handoff-bank-check`). Each
+written SDC must first read back in OpenSTA with the worst setup slack of the project's constraints
+(`make sdc-readback-eco`). `SIGNOFF_RECORD=1` records the sign-off figures. On a clean clone of commit 000077e it
+passed all 46 steps in 117 minutes on 15 cores, with DRC draws beside it (run 023).
 Other targets: `make bank-final`, `make top-final`, `make picture`, `make model`, `make drc-draws`,
 `make drc-windows` (the windows of the die's grid that the draws reached), `make spare-drives` (the spare cells'
-drive table) and `make eco-windows` (the windows that an ECO changed, for the next one).
+drive table), `make eco-windows-bank` and `make eco-windows-top` (the windows that the ECO changed, and the draws
+that reached them) and `scripts/drc_screen.py` (seeds picked by their clips before their decks run).
 
     make formal-mutants
 
