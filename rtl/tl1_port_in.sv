@@ -1,4 +1,4 @@
-// Two-entry skid buffer of one north request port.
+// Two-entry skid buffer of one north request port. Its ready register takes the request crossbar's take rule.
 module tl1_port_in #(
   parameter bit HAS_CFG = 1'b0
 ) (
@@ -19,7 +19,14 @@ module tl1_port_in #(
   output logic [25:0] head_addr,
   output logic [1:0]  head_quad,
   output logic [5:0]  head_tag,
-  input  logic        pop
+  input  logic        pop,
+
+  output logic        head_read,   // a read is at the head
+  output logic        head_any,    // a read or a configuration packet is at the head
+  output logic        second_valid,
+  output logic        push_now,    // a request is taken at this edge
+  output logic [3:0]  free_bank,   // one-hot bank of the read that enters a free head at this edge, 0 if none
+  input  logic        take_ok      // the crossbar's rule: the port may take a request in the next cycle
 );
 
   localparam int unsigned WIDTH = 34;
@@ -79,14 +86,33 @@ module tl1_port_in #(
 
   // CONTROL
   // Ready takes the earlier reset, so that it is low in every cycle in which rst_n is active and no request is taken
-  // into a buffer that is being reset.
+  // into a buffer that is being reset. Out of reset it follows the crossbar's take rule, which is formed from this
+  // cycle's state and pins without the late pop.
   always_ff @(posedge clk) begin
     if (!rst_n_early) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ~second_valid_next;
+      ready_q <= take_ok;
     end
   end
+
+  // TAKE RULE INPUTS
+  // The read that enters the head if the head is free at this edge: the second entry, else the request taken now.
+  logic [1:0] free_bank_num;
+
+  assign free_bank_num = second_valid_q ? second_q[1:0] : in_addr[1:0];
+
+  always_comb begin
+    free_bank = 4'b0000;
+    if (second_valid_q ? !second_cfg_q : (push && !in_is_cfg)) begin
+      free_bank[free_bank_num] = 1'b1;
+    end
+  end
+
+  assign head_read    = |head_bank_q;
+  assign head_any     = head_valid;
+  assign second_valid = second_valid_q;
+  assign push_now     = push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

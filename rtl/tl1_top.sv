@@ -86,6 +86,12 @@ module tl1_top (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       dispatch;
   logic             cfg_pop;
+  logic [3:0]       head_read;
+  logic [3:0]       head_any;
+  logic [3:0]       second_valid;
+  logic [3:0]       push_now;
+  logic [3:0][3:0]  free_bank;
+  logic [3:0]       take_ok;
 
   tl1_port_in #(
     .HAS_CFG     (1'b1)
@@ -105,7 +111,13 @@ module tl1_top (
     .head_addr   (head_addr[0]),
     .head_quad   (head_quad[0]),
     .head_tag    (head_tag[0]),
-    .pop         (dispatch[0] | cfg_pop)
+    .pop         (dispatch[0] | cfg_pop),
+    .head_read   (head_read[0]),
+    .head_any    (head_any[0]),
+    .second_valid(second_valid[0]),
+    .push_now    (push_now[0]),
+    .free_bank   (free_bank[0]),
+    .take_ok     (take_ok[0])
   );
 
   tl1_port_in u_port_in1 (
@@ -124,7 +136,13 @@ module tl1_top (
     .head_addr   (head_addr[1]),
     .head_quad   (head_quad[1]),
     .head_tag    (head_tag[1]),
-    .pop         (dispatch[1])
+    .pop         (dispatch[1]),
+    .head_read   (head_read[1]),
+    .head_any    (head_any[1]),
+    .second_valid(second_valid[1]),
+    .push_now    (push_now[1]),
+    .free_bank   (free_bank[1]),
+    .take_ok     (take_ok[1])
   );
 
   tl1_port_in u_port_in2 (
@@ -143,7 +161,13 @@ module tl1_top (
     .head_addr   (head_addr[2]),
     .head_quad   (head_quad[2]),
     .head_tag    (head_tag[2]),
-    .pop         (dispatch[2])
+    .pop         (dispatch[2]),
+    .head_read   (head_read[2]),
+    .head_any    (head_any[2]),
+    .second_valid(second_valid[2]),
+    .push_now    (push_now[2]),
+    .free_bank   (free_bank[2]),
+    .take_ok     (take_ok[2])
   );
 
   tl1_port_in u_port_in3 (
@@ -162,7 +186,13 @@ module tl1_top (
     .head_addr   (head_addr[3]),
     .head_quad   (head_quad[3]),
     .head_tag    (head_tag[3]),
-    .pop         (dispatch[3])
+    .pop         (dispatch[3]),
+    .head_read   (head_read[3]),
+    .head_any    (head_any[3]),
+    .second_valid(second_valid[3]),
+    .push_now    (push_now[3]),
+    .free_bank   (free_bank[3]),
+    .take_ok     (take_ok[3])
   );
 
   // CONFIGURATION
@@ -218,6 +248,13 @@ module tl1_top (
     .dispatch    (dispatch),
     .alloc_slot  (alloc_slot),
     .slot_drain  (slot_drain),
+    .head_read   (head_read),
+    .head_any    (head_any),
+    .second_valid(second_valid),
+    .push        (push_now),
+    .free_bank   (free_bank),
+    .cfg_pop     (cfg_pop),
+    .take_ok     (take_ok),
     .bank_ready  (bank_req_ready),
     .resp_valid  (bank_resp_valid),
     .resp_port   (bank_resp_port),
