@@ -164,18 +164,56 @@ Requests
 - In cycle t the requester drives ``reqP_valid`` = 1 with ``reqP_addr``,
   ``reqP_quad``, ``reqP_tag`` and, on port 0, ``req0_cfg``. If ``reqP_ready``
   is 1 in cycle t the request is taken at edge t+1.
-- ``reqP_ready`` is a register output. It is 1 in cycle t when at least one of
-  the port's two skid entries is free in cycle t. It never depends on
-  ``reqP_valid`` in the same cycle and is not lowered by the alarm.
+- ``reqP_ready`` is a register output, loaded at edge t+1 from the block's
+  state and pins in cycle t by the take rule below. It never depends on
+  ``reqP_valid`` in the same cycle and is not lowered by the alarm signal
+  itself.
 - While ``reqP_ready`` is 0 nothing is taken, and the requester may hold,
   change or withdraw its request.
 - A request taken at edge t+1 into an empty buffer is dispatched to its bank
-  at edge t+2 at the earliest. A port whose head is dispatched every cycle
-  takes a request every cycle.
+  at edge t+2 at the earliest.
 - Each port has at most 8 reads outstanding, counted from dispatch until the
-  read's return, and at most 4 in any one bank, counted from dispatch until
-  the bank answers. At either limit the head waits, and ``reqP_ready`` falls
-  once both skid entries are full.
+  edge that loads the read's return, so another read of the port can be
+  dispatched at the end of the return cycle, and at most 4 in any one bank,
+  counted from dispatch until the bank answers. A read at its port's head is
+  offered to its bank only while its port is below both limits.
+
+Take rule
+---------
+
+A read at a port's head is offered to its bank's arbiter in every cycle in
+which its port is below both limits, until it is dispatched. ``reqP_ready`` is
+1 in cycle t+1 when, in cycle t, all of these hold:
+
+1. every read offered in cycle t is dispatched at edge t+1: no two ports offer
+   reads to one bank, and no bank with an offered read has ``req_ready`` at 0
+   (its guard) or is held by the alarm stall or a configuration drain,
+2. no second skid entry of any port is in use after edge t+1,
+3. the reads that enter a head at edge t+1, each port's taken request or its
+   second entry moving up, lie in four different banks,
+4. port P's head after edge t+1 is empty, or is a read that enters at edge
+   t+1 and is offered in cycle t+1 (its port below both limits after edge
+   t+1), and
+5. if some bank holds a parked read in cycle t, P is not the port whose
+   number is ``turn``. A bank holds a parked read in cycle t when a read that
+   was dispatched to it at edge t-3 or earlier has not been answered by the
+   bank (``resp_valid`` with the read's port) in cycle t-1 or earlier.
+   ``turn`` is 0 in the first cycle after a reset in which ``reqP_ready`` can
+   be 1 (cycle c+L+2 in Reset) and counts up by one every cycle, modulo 4.
+
+Terms 1 to 3 are the same for all ports, so the ports take together. A read
+taken in cycle t+1 meets in its bank at most three other new reads and, while
+a bank holds a parked read, at most two, and no older read but one that was
+offered in cycle t+1 and not dispatched (a guard or a stall). The arbiter
+orders the offered reads of one bank in three classes: first a read offered
+in the cycle before and not dispatched, then reads that entered the head at
+the last edge, last a read that waited at the head without being offered
+since it entered (its port at a limit). Within a class it follows round robin:
+after a grant to port p the next order starts at p+1, and after reset at port
+0. The guard falls only in a bank with a parked read (Sintra-TL1
+specification, SRAM cycles and the guard), at most once in 9 cycles, so each
+read taken under the rule is dispatched within three cycles of entering its
+head, and a hit returns within 9 cycles.
 
 Returns
 =======
@@ -387,32 +425,41 @@ Latency
 Latency is counted from the cycle in which a read is taken at the north pins
 to the cycle in which its return is on ``retP_*``. A read taken in cycle t
 into an empty skid buffer is at its port's head in cycle t+1. From then on the
-port offers it to its bank's arbiter in every cycle until it is dispatched. A
-read dispatched at edge d that hits at its lookup returns in cycle d+4, or in
-the cycle after its port's previous return if that is later.
+port offers it to its bank's arbiter in every cycle in which the port is below
+its limits, until it is dispatched. A read dispatched at edge d that hits at
+its lookup returns in cycle d+4, or in the cycle after its port's previous
+return if that is later.
 
 A hit taken in cycle t that is at its port's head in cycle t+1 and is not held
 behind its port's previous return therefore returns in cycle t+6+c+g+s:
 
 - c is the number of reads of other ports that the bank's arbiter grants ahead
-  of it from cycle t+1 on. Round robin gives c at most 3.
+  of it from cycle t+1 on.
 - g is the number of cycles in that time in which its bank's ``req_ready`` is
-  0 for the guard. The guard fires at most once in 10 cycles in one bank, so g
-  is at most 1 while c + s is at most 8.
+  0 for the guard. The guard fires at most once in 9 cycles in one bank.
 - s is the number of cycles in that time in which dispatch is stopped for the
-  alarm or a configuration drain, or the port has 8 reads outstanding, or 4 in
-  that bank.
+  alarm or a configuration drain, or in which the read is not offered because
+  its port has 8 reads outstanding, or 4 in that bank.
 
-Miss work, fill beats and replays of its bank, for any port, add nothing else
-to such a hit, because a dispatched read's lookup always goes first. The
-latency rule is:
+A read that enters the second skid entry is at its head one or more cycles
+later, and the same count runs from the cycle in which it was taken. Miss
+work, fill beats and replays of its bank, for any port, add nothing else to a
+hit, because a dispatched read's lookup always goes first.
 
-- A hit with c + g + s at most 3 returns within 9 cycles. That includes a hit
-  that meets a guard cycle and nothing else (7 cycles), and a single collision
-  of four hits at one bank that meets no guard cycle (at most 9), during miss
-  work or not.
-- A hit that meets a four-way collision and a guard cycle takes 10, and is
-  contention, like a collision.
+The latency rule: every hit returns within 9 cycles of the cycle in which it
+was taken, except
+
+- a hit taken while an older read of its own port that missed has not yet
+  returned, since each port's order comes first (this includes every hit that
+  waits because its port is at a limit),
+- a hit that is taken, or waits to be dispatched, in a cycle in which the
+  alarm stall stops dispatch (the onset and the hold of Sensor alarm), and
+- a hit that is taken, or waits to be dispatched, in a cycle in which a
+  configuration drain that port 0 asked for stops dispatch.
+
+The take rule (Requests) is what bounds c + g: a read taken under it meets at
+most three other reads in its bank and no guard cycle, or at most two and one
+guard cycle, and is dispatched by the third cycle after it enters its head.
 
 .. list-table:: Hit latency under sustained contention, every read a hit, in steady state
    :header-rows: 1
@@ -423,15 +470,13 @@ latency rule is:
    * - one port streams reads to one bank, one a cycle
      - 6 cycles, one quad a cycle
    * - k ports (k = 2 to 4) each stream reads to one bank without pause
-     - 6 + 2(k-1) cycles: 8, 10 and 12
-   * - as above, with miss work waiting in that bank
-     - one more for a guard cycle in the read's wait, so at most 13 for k = 4
+     - 6 to 5 + k cycles (at most 9); the ports take together once in k + 1
+       cycles, so the bank answers k reads in k + 1 cycles
+   * - as above while some bank holds a parked read
+     - at most three ports take together, and a guard cycle can fall among
+       the reads; at most 9 cycles
    * - the bank-balanced stream
      - 6 cycles, four quads a cycle, no guard
-
-Under sustained contention a port's skid buffer is full. A new read is taken
-one cycle after the read two ahead of it is dispatched, and waits for the
-dispatch of the read ahead of it and its own, each of which takes k cycles.
 
 Reads that miss
 ---------------
@@ -514,7 +559,7 @@ Hits while a bank works on a miss
 
 - A hit of any port in a bank that is working on a miss, or holds parked
   reads, returns by the latency rule. Miss work, fill beats and replays take
-  only the edges that no lookup uses, and add a guard cycle at most once in 10
+  only the edges that no lookup uses, and add a guard cycle at most once in 9
   cycles.
 - A port's younger hits complete in their banks and are written into its
   reorder buffer, but they leave only after the port's older reads, in request
@@ -617,8 +662,10 @@ The alarm against traffic
 
 If the sensor raises its alarm at edge k, no read is dispatched to any bank at
 edge k+2 or later. Reads dispatched up to edge k+1 complete, with their
-misses, L2 requests, fills and credits. ``reqP_ready`` is not affected and
-falls only when a port's skid buffer is full. Configuration packets at the
+misses, L2 requests, fills and credits. The alarm does not drive
+``reqP_ready``, but a read that the stall keeps at its head fails term 1 of
+the take rule, so ``reqP_ready`` falls at all ports from the cycle after the
+first stalled cycle in which a read is offered. Configuration packets at the
 head of port 0 are still consumed. The testbench measures the onset as
 ``FIGURE alarm_stall_cycles``, at most 2.
 

@@ -117,17 +117,21 @@ synthesizes to 22,911 cells with 7,310 flops (run 013), within the top's
 limit of 45,000. It contains:
 
 - ``tl1_port_in``, one per port, is a two-entry skid buffer holding
-  {addr, quad, tag, cfg}. Its ready output is a flop that is 1 when the second
-  entry is free at the start of the cycle. The head is offered to the request
+  {addr, quad, tag, cfg}. Its ready output is a flop loaded with the request
+  crossbar's take rule (Taking requests). The head is offered to the request
   crossbar, or to ``tl1_cfg`` when it is a configuration packet (port 0 only).
-- ``tl1_req_xbar`` has one round-robin arbiter per bank over the ports whose
-  head addresses that bank. A head is dispatched when it is a read, its port
-  has fewer than 8 reads outstanding and fewer than R = 4 in that bank (see
-  Admission and the queue depth), the bank's ``req_ready`` is 1, neither
-  the alarm stall nor a configuration drain holds dispatch, and the bank's
-  arbiter grants it. After a grant to port p the next priority order starts
-  at p+1, and after reset at port 0. The request carries its port and reorder
-  slot to the bank, and the slot records the tag and the bank number.
+- ``tl1_req_xbar`` has one arbiter per bank over the ports whose head
+  addresses that bank. A head is offered when it is a read and its port has
+  fewer than 8 reads outstanding and fewer than R = 4 in that bank (see
+  Admission and the queue depth). It is dispatched when the bank's
+  ``req_ready`` is 1, neither the alarm stall nor a configuration drain holds
+  dispatch, and the bank's arbiter grants it. The arbiter grants by class
+  (a head offered and not granted in the cycle before, then a head that
+  entered at the last edge, then a head that waited at the head unoffered),
+  and within a class by round robin: after a grant to port p the next order
+  starts at p+1, and after reset at port 0. The request carries its port and
+  reorder slot to the bank, and the slot records the tag and the bank number.
+  The crossbar also forms the take rule that loads the ports' ready flops.
 - ``tl1_ret_xbar`` holds an 8-entry reorder buffer per port. A slot is
   allocated at dispatch (slots 0 to 7 in turn), written at edge 5 by the bank
   chosen at dispatch when that bank's ``resp_valid`` is 1 with a matching port
@@ -298,6 +302,43 @@ the two data SRAMs of the set are read in parallel, the data SRAMs at row
 9-cycle target are what contention may use, and a four-way conflict on one
 bank takes exactly those three.
 
+Taking requests
+---------------
+
+The 9-cycle target holds for every hit, contention included, outside the
+three exceptions of the statement of work (an older miss of the hit's own
+port, the alarm's stall, a configuration drain). A taken read therefore may
+wait at most three cycles for its bank, and the north ready flops are the
+only place where that can be enforced: the bank of the next request is not
+known when ready is set. Each ready flop is loaded with a take rule formed
+from the registers and pins of the cycle before (Sintra-TL1 interface
+specification, Requests, Take rule). The ports may take in cycle t+1 when
+every read offered in cycle t is dispatched at edge t+1, no second skid entry
+stays in use, the reads that enter the heads lie in different banks and can
+be offered at once, and the port's own head is then empty or such a read.
+Under that rule a bank meets at most four new reads at a time, and no older
+read but one that a guard or stall kept at its head, which the arbiter grants
+first. A read whose port sits at a limit waits unoffered and is granted last,
+so it cannot delay reads taken under the rule; it is excepted, since it waits
+for an older miss of its own port.
+
+The guard is the remaining hazard: its cycle cannot be seen coming. It can
+fall only in a bank with a parked read, at the earliest eight edges after the
+miss edge. The crossbar sees a parked read as a read that the bank's
+admission counts still hold three edges after its dispatch (the hit pipeline
+answers every read that hits exactly two edges after dispatch), and from
+then on leaves one port in turn out of the rule, so at most three reads meet
+and a guard cycle still fits in three. That costs a quarter of each port's
+takes while misses are parked, and nothing on the bank-balanced stream.
+Every term is formed without the late dispatch decision: where an offered
+read would stay, term 1 already makes the rule 0, so the rest may assume that
+each offered read leaves.
+
+Under contention the ports take together once in k + 1 cycles where k ports
+stream to one bank, so a k-way stream runs at k quads in k + 1 cycles with
+every hit within 9, where the two-entry skid buffer alone gave 6 + 2(k-1)
+cycles, 12 at k = 4.
+
 Misses, fills and the victim buffer
 ===================================
 
@@ -411,7 +452,7 @@ coming, so a guard cycle counts as contention, like a collision. Its bounds:
 - An operation waits through at most G + 1 = 9 lookups, and a head waits
   through at most G = 8 dispatches.
 - The guard fires only after G lookups in a row in one bank with miss work
-  waiting, so at most once in G + 2 = 10 cycles, and only in a bank that takes
+  waiting, so at most once in G + 1 = 9 cycles, and only in a bank that takes
   a read in nearly every cycle. Under the bank-balanced stream there is no
   miss work and it never fires.
 - Miss work has at most 8 SRAM operations (a swap, or an eviction and a fill),
@@ -622,8 +663,9 @@ variable.
 
 If the sensor raises ``alarm`` at edge k, ``tl1_alarm`` holds it from edge
 k+1 and no request is dispatched to any bank from edge k+2. Requests already
-dispatched complete. North ready is not gated by the alarm and falls only when
-the skid buffers fill, and configuration packets are still consumed. In
+dispatched complete. North ready is not gated by the alarm signal, but the
+take rule lowers it at every port once a stalled read stays at its head, and
+configuration packets are still consumed. In
 release 1.1 dispatch resumes two edges after the alarm falls, so an alarm that
 chatters around its level stops and restarts all four banks every cycle or
 two, and each restart is a current step at the sensor's supply. Revision 3
