@@ -1,5 +1,5 @@
-# Release 1.4: the scan-output gates as a metal-only ECO on release 1.3's routed levels, run by laypnr through the
-# flow, each level in a build folder of its own. Targets: bank-eco, bank-eco-abstract, top-eco, top-eco-abstract.
+# The scan-output gates as a metal-only ECO on the routed base levels (release 1.3's bank, the top laid out in
+# release 1.5), run by laypnr through the flow, each level in a build folder of its own. Targets: bank-eco, bank-eco-abstract, top-eco, top-eco-abstract.
 # Each final GDS is written with its dates at zero, so that a rebuild gives the same file that the DRC draws read.
 
 ECO_SCRIPT := flow/eco/scan_gate.tcl

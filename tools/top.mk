@@ -189,7 +189,7 @@ $(TOP_FINAL)/views/tl1_top.lef: $(TOP_FINAL)/tl1_top.def flow/common/abstract.tc
 	  RUN_LOG_NAME_STEM=abstract_$(word 2,$(subst :, ,$(corner))) &&) true
 	test -s $@ && test -s $(@D)/tl1_top_ss.lib && test -s $(@D)/tl1_top_tt.lib && test -s $(@D)/tl1_top_ff.lib
 
-# The hand-off is release 1.4's: both ECO levels, whose written constraints go out only once each has been read back
+# The hand-off is the ECO levels, whose written constraints go out only once each has been read back
 # against the project's own (sdc-readback-eco).
 HANDOFF_TOP  := build/tl1_top_eco
 HANDOFF_BANK := build/tl1_bank_eco
