@@ -62,7 +62,7 @@ check-floorplan-eco:
 .PHONY: check-floorplan check-floorplan-cases check-floorplan-eco
 
 # LAYOUT PICTURE
-# doc/layout_top.png is generated here from release 1.4's routed top: macros, cells and signal wires, with a frame
+# doc/layout_top.png is generated here from the routed ECO top: macros, cells and signal wires, with a frame
 # round every spare cluster of the top and of each bank copy, red where the ECO uses one of its gates
 PICTURE_TOP := build/tl1_top_eco/final
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

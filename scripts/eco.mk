@@ -52,8 +52,8 @@ $$(ECO_REPORT_OUT)/$(1).nets: build/$(1)/final/$(2).def build/$(2)/final/$(2).de
 $$(ECO_REPORT_OUT)/$(1).txt: build/$(1)/final/eco.rpt $$(ECO_REPORT_OUT)/$(1).nets $$(ECO_REPORT_OUT)/$(2).timing \
   $$(ECO_REPORT_OUT)/$(1).timing
 	{ echo "# $(1): gate choice"; cat build/$(1)/final/eco.rpt; echo "# $(1): rerouted nets"; \
-	  cat $$(ECO_REPORT_OUT)/$(1).nets; echo "# $(2), release 1.3"; cat $$(ECO_REPORT_OUT)/$(2).timing; \
-	  echo "# $(1), release 1.4"; cat $$(ECO_REPORT_OUT)/$(1).timing; } > $$@
+	  cat $$(ECO_REPORT_OUT)/$(1).nets; echo "# $(2), base layout"; cat $$(ECO_REPORT_OUT)/$(2).timing; \
+	  echo "# $(1), after the ECO"; cat $$(ECO_REPORT_OUT)/$(1).timing; } > $$@
 	test $$$$(grep -c '^drive .* SS:' $$@) -eq $$$$(awk '$$$$1 == "use" { count += NF - 2 } END { print count * 3 }' \
 	  build/$(1)/final/eco.rpt)
 	test $$$$(grep -c '^slack scan_out' $$(ECO_REPORT_OUT)/$(1).timing) -eq $$$$(grep -c '^slack scan_out' \
@@ -67,14 +67,21 @@ eco-report: $(ECO_REPORT_OUT)/tl1_bank_eco.txt $(ECO_REPORT_OUT)/tl1_top_eco.txt
 .PHONY: eco-report
 
 # REBUILD CHECK
-# Release 1.3's DEF and netlists rebuilt byte for byte, and its GDS equal with the dates aside, against the digests of
-# run 021. With REBUILD_REFERENCE naming that run's build folder, each GDS is also compared by KLayout's LayoutDiff.
+# The base bank is release 1.3's: its DEF and netlist rebuilt byte for byte, and its GDS equal with the dates aside,
+# against the digests of run 021. Release 1.3's top lines are left out, since the top is laid out anew from release
+# 1.5 on. With REBUILD_REFERENCE naming that run's build folder, the GDS is also compared by KLayout's LayoutDiff.
 REBUILD_DIGESTS := runs/release_1_3.sha256
+REBUILD_LEVELS ?= tl1_bank
 REBUILD_REFERENCE ?=
 REBUILD_CHECK = $(PYTHON_EXE) scripts/rebuild_check.py
 
-rebuild-check:
-	$(REBUILD_CHECK) --digests $(REBUILD_DIGESTS) $(if $(REBUILD_REFERENCE),--reference $(REBUILD_REFERENCE))
+$(ECO_REPORT_OUT)/rebuild.sha256: $(REBUILD_DIGESTS) FORCE
+	mkdir -p $(@D)
+	awk '/^#/ || $(foreach level,$(REBUILD_LEVELS),$$2 ~ "^build/$(level)/" ||) 0' $< > $@
+	grep -q -v '^#' $@
+
+rebuild-check: $(ECO_REPORT_OUT)/rebuild.sha256
+	$(REBUILD_CHECK) --digests $< $(if $(REBUILD_REFERENCE),--reference $(REBUILD_REFERENCE))
 
 # The ECO bank's GDS held against release 1.3's digest must fail, and so must an unread line
 rebuild-check-cases:
@@ -90,7 +97,7 @@ rebuild-check-cases:
 .PHONY: rebuild-check rebuild-check-cases
 
 # HAND-OFF BANK
-# The handed-off top GDS must carry the handed-off ECO bank in all four places, and must not match release 1.3's bank.
+# The handed-off top GDS must carry the handed-off ECO bank in all four places, and must not match the base bank.
 BANK_CHECK = $(PYTHON_EXE) scripts/gds_bank_check.py
 
 handoff-bank-check:
@@ -105,8 +112,8 @@ handoff-bank-check-cases:
 .PHONY: handoff-bank-check handoff-bank-check-cases
 
 # CHAIN TABLES
-# Every chain keeps release 1.3's length and polarity: the trace tables of the scan shift runs on both releases must
-# agree in chain, length and inversion.
+# Every chain keeps the base layout's length and polarity: the trace tables of the scan shift runs before and after the
+# ECO must agree in chain, length and inversion.
 chain_columns = awk '{ print $$1, $$2, $$3 }' $(1)
 
 eco-chain-tables:
@@ -114,8 +121,8 @@ eco-chain-tables:
 	for level in bank top; do \
 	  if diff <($(call chain_columns,build/sim/scan_$$level/chains.txt)) \
 	    <($(call chain_columns,build/sim/eco/scan_$$level/chains.txt)); then \
-	    echo "PASS chains of $$level: $$(wc -l < build/sim/eco/scan_$$level/chains.txt) chains, lengths and polarities as in release 1.3"; \
-	  else echo "FAIL chains of $$level differ from release 1.3's"; status=1; fi; \
+	    echo "PASS chains of $$level: $$(wc -l < build/sim/eco/scan_$$level/chains.txt) chains, lengths and polarities as in the base layout"; \
+	  else echo "FAIL chains of $$level differ from the base layout's"; status=1; fi; \
 	done; \
 	exit $$status
 

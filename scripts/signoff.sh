@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds release 1.3's levels to GDS, makes release 1.4's ECO on them, signs off all four configurations and runs
-# the project's own checks
+# Builds the base levels to GDS (release 1.3's bank, the top of release 1.5), makes the scan-output ECO on them, signs
+# off all four configurations and runs the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

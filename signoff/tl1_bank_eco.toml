@@ -7,7 +7,8 @@ def = "build/tl1_bank_eco/final/tl1_bank.def"
 gds = "build/tl1_bank_eco/final/tl1_bank.gds"
 
 # RELEASE 1.3
-# The ECO starts from release 1.3's routed bank and changes only metal and the pins of four spare gates.
+# The ECO starts from the base bank (release 1.3's routed bank) and changes only metal and the pins of four spare
+# gates.
 [frozen]
 start = "build/tl1_bank/final/tl1_bank.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]

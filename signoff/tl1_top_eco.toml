@@ -7,7 +7,8 @@ def = "build/tl1_top_eco/final/tl1_top.def"
 gds = "build/tl1_top_eco/final/tl1_top.gds"
 
 # RELEASE 1.3
-# The ECO starts from release 1.3's routed top and changes only metal and the pins of sixteen spare gates.
+# The ECO starts from the base top (laid out anew in release 1.5) and changes only metal and the pins of sixteen
+# spare gates.
 [frozen]
 start = "build/tl1_top/final/tl1_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
