@@ -4,7 +4,8 @@ module tl1_alarm (
   input  logic       rst_n,
   input  logic       alarm,      // sensor output, valid late in the cycle
   input  logic [3:0] dispatch,   // [bank] request leaving the crossbar
-  output logic       stall
+  output logic       stall,
+  output logic       stall_next  // stall in the next cycle, for the north ready flops
 );
 
   localparam logic [4:0] HOLD = 5'd16;
@@ -40,6 +41,7 @@ module tl1_alarm (
   end
 
   assign stall = stall_q;
+  assign stall_next = rst_n & (alarm | (hold_next != 5'd0));
 
   // CHECKS
   // Each check reads the reset as sampled at its first edge, so that none starts on the edge that releases it.

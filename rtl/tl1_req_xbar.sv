@@ -7,6 +7,7 @@ module tl1_req_xbar (
   input  logic [3:0][25:0] head_addr,
   input  logic [3:0][1:0]  head_quad,
   input  logic             alarm_stall,
+  input  logic             alarm_stall_next,
   input  logic             drain_stall,
   output logic [3:0]       dispatch,     // [port] head leaves this cycle
   output logic [3:0][2:0]  alloc_slot,   // [port] reorder slot of the next read
@@ -302,9 +303,19 @@ module tl1_req_xbar (
     end
   end
 
+  // A read taken while the alarm stall holds dispatch is held by the stall whatever the rule says, so then the ports
+  // take as long as their second entries are free. Without that a stalled read anywhere would keep port 0 from
+  // taking the packet that clears the alarm.
+  logic [3:0] stall_ok;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      take_ok[p] = ~stay_any & ~(|second_keep) & ~(|collide) & own_ok[p] & ~((|parked) & (turn_q == 2'(p)));
+      stall_ok[p] = ~(head_any[p] & ~((p == 0) & cfg_pop) & (second_valid[p] | push[p]));
+      if (alarm_stall_next) begin
+        take_ok[p] = stall_ok[p];
+      end else begin
+        take_ok[p] = ~stay_any & ~(|second_keep) & ~(|collide) & own_ok[p] & ~((|parked) & (turn_q == 2'(p)));
+      end
     end
   end
 

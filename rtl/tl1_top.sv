@@ -226,6 +226,7 @@ module tl1_top (
 
   // REQUEST CROSSBAR
   logic             alarm_stall;
+  logic             alarm_stall_next;
   logic [3:0][2:0]  alloc_slot;
   logic [3:0]       slot_drain;
   logic [3:0]       bank_req_ready;
@@ -244,6 +245,7 @@ module tl1_top (
     .head_addr   (head_addr),
     .head_quad   (head_quad),
     .alarm_stall (alarm_stall),
+    .alarm_stall_next (alarm_stall_next),
     .drain_stall (drain_stall),
     .dispatch    (dispatch),
     .alloc_slot  (alloc_slot),
@@ -280,7 +282,8 @@ module tl1_top (
     .rst_n    (rst_n_centre_q),
     .alarm    (sensor_alarm),
     .dispatch (bank_req_valid),
-    .stall    (alarm_stall)
+    .stall    (alarm_stall),
+    .stall_next (alarm_stall_next)
   );
 
   // RETURN CROSSBAR
