@@ -223,7 +223,8 @@ module tl1_req_xbar (
   // grants in four cycles, ahead of any read that waited unoffered. A guard cycle can fall only in a bank that holds
   // a parked read; while any bank does, one port in turn is left out, so that three reads and a guard cycle fit.
   // Every term is formed from this cycle's registers and pins: where an offered head would not leave, the rule is
-  // 0 whatever the grants are, so the rule may take the offered heads as leaving.
+  // 0 whatever the grants are, so the rule may take the offered heads as leaving. The turn moves on only in cycles
+  // in which the ports could take, so that rounds of equal length do not leave out the same port every time.
   logic [3:0]      stay;           // [bank] an offered head stays at this edge
   logic            stay_any;
   logic [3:0]      leaves;         // [port] the head leaves if no offered head stays
@@ -237,6 +238,7 @@ module tl1_req_xbar (
   logic [3:0][1:0] in_pipe;
   logic [3:0]      parked;         // [bank] the bank holds a read that missed
   logic [1:0]      turn_q;
+  logic            clear;          // the terms shared by all ports hold
 
   always_comb begin
     stay_any = 1'b0;
@@ -299,7 +301,9 @@ module tl1_req_xbar (
       for (int b = 0; b < 4; b++) begin
         sent_q[b] <= {sent_q[b][1:0], bank_valid[b]};
       end
-      turn_q <= turn_q + 2'd1;
+      if (clear) begin
+        turn_q <= turn_q + 2'd1;
+      end
     end
   end
 
@@ -308,13 +312,15 @@ module tl1_req_xbar (
   // taking the packet that clears the alarm.
   logic [3:0] stall_ok;
 
+  assign clear = ~stay_any & ~(|second_keep) & ~(|collide);
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       stall_ok[p] = ~(head_any[p] & ~((p == 0) & cfg_pop) & (second_valid[p] | push[p]));
       if (alarm_stall_next) begin
         take_ok[p] = stall_ok[p];
       end else begin
-        take_ok[p] = ~stay_any & ~(|second_keep) & ~(|collide) & own_ok[p] & ~((|parked) & (turn_q == 2'(p)));
+        take_ok[p] = clear & own_ok[p] & ~((|parked) & (turn_q == 2'(p)));
       end
     end
   end
