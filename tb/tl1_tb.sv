@@ -175,6 +175,15 @@ module tl1_tb;
     int          head;            // cycle X in which it reached the head, -1 while unknown
   } drain_t;
 
+  // A read or packet in its port's skid buffer, kept a few cycles after it leaves the head
+  typedef struct {
+    int unsigned id;
+    bit          cfg;
+    int          bank;
+    int          accepted;        // edge at which it was taken
+    int          left;            // edge at which it left the head, -1 while unknown
+  } passage_t;
+
   // Reads of several ports taken at one edge by an idle bank, and every read of that bank taken after them while
   // one of them may still wait at its head
   typedef struct {
@@ -218,6 +227,7 @@ module tl1_tb;
   int          last_return [4];
   int unsigned next_id;
   int          latency_of [int unsigned];
+  int          ruled_latency [int unsigned];  // latency of each hit under the latency rule
   int unsigned epoch_of [int unsigned];  // L2 content that each returned read showed
   int          accepted_at [int unsigned];
   int          accepted_count [4];
@@ -225,6 +235,11 @@ module tl1_tb;
   bit          rotate_port [4];
   line_q_t     rotate_pool [4];
   bit          junk_on;
+  bit          steer_port [4];           // ports of the steered stream
+  line_q_t     steer_pool;
+  int          steer_left;               // reads still to send
+  int          steer_next;
+  int unsigned steer_ids [$];
   int          outstanding_lines [logic [25:0]];
 
   // bank observation
@@ -232,6 +247,7 @@ module tl1_tb;
   collision_t  collisions [4];
   int          collision_timed;          // collision members whose exact latency was checked
   int          collision_passed;         // of them, those granted behind a read taken later
+  int          class_grants;             // lookups where the arbiter's classes overrode round robin
   int          lookup_ring [4][RING];    // 0 none, 1 a dispatched read, 2 a replay
   int          dispatch_ring [4][RING];  // port whose read entered S1 at that edge, else -1
   bit          busy_ring [4][RING];      // miss work or parked reads in that cycle
@@ -247,6 +263,21 @@ module tl1_tb;
   int          drain_from [$];
   int          drain_to [$];
   int          drain_length;             // D - X of the last drain that the bench followed
+
+  // take rule
+  passage_t    trail [4][$];             // each port's items in order
+  int          trail_left [4];           // edge at which the item ahead of the first in the trail left the head
+  bit          ready_seen [4][RING];     // reqP_ready in that cycle
+  int          take_unsure_until;        // last cycle in which the bench may not know every head
+  int          ready_checked;
+  int          ready_skipped;
+  int          ready_mismatches;
+  int          parked_cycles;
+  int          packet_cycles;            // a packet entered the head of port 0
+  int          stall_checked;            // cycles judged by the alarm stall's clause
+  int          stall_skipped;
+  bit [3:0]    turn_may;                 // values that turn may have in the next cycle to judge
+  int          turn_inferred;            // parked cycles in which ready had to narrow turn down
 
   // alarm unit
   bit          pin_low;                  // rst_n sampled low at the last edge
@@ -280,6 +311,9 @@ module tl1_tb;
   int          window_port_returns [4];
   int          covered_latency_max;
   int          covered_count;
+  int          slow_hits;               // hits above 9 cycles that no exception covers
+  int          excused_count [string];  // hits left out of the latency rule, by exception
+  int          miss_return [4];         // cycle of the port's last return of a read that missed
   int          judged_count;
   int          returns_total;
   int          last_progress;
@@ -293,7 +327,7 @@ module tl1_tb;
   int          alarm_cycles;
   int          phase_worst [PHASES];
   int          phase_count [PHASES];
-  int          phase_other [PHASES];    // hits in that phase with c + g + s above 3 or not timed by the rule
+  int          phase_other [PHASES];    // hits in that phase that an exception of the latency rule covers
   int          port_hit_worst [4];
   bit          ret_known [4];           // a return was seen on the port since the checks began
   logic [127:0] ret_last_data [4];
@@ -373,6 +407,7 @@ module tl1_tb;
       recent[p].delete();
       last_leave[p] = -100;
       last_return[p] = -100;
+      miss_return[p] = -100;
     end
     items.delete();
     outstanding_lines.delete();
@@ -392,6 +427,10 @@ module tl1_tb;
     drain_from.delete();
     drain_to.delete();
     drain_length = -1;
+    for (int p = 0; p < 4; p++) begin
+      trail[p].delete();
+      trail_left[p] = -100;
+    end
     fill_fifo.delete();
     fill_pop_edge = -100;
   endfunction
@@ -401,6 +440,8 @@ module tl1_tb;
     errors = 0;
     next_id = 1;
     junk_on = 0;
+    steer_left = 0;
+    steer_next = 0;
     model_valid = 0;
     shadow_trim = 32;
     shadow_level = 63;
@@ -413,6 +454,8 @@ module tl1_tb;
     window_returns = 0;
     covered_latency_max = 0;
     covered_count = 0;
+    slow_hits = 0;
+    excused_count.delete();
     judged_count = 0;
     returns_total = 0;
     last_progress = 0;
@@ -439,6 +482,17 @@ module tl1_tb;
     lookups_seen = 0;
     collision_timed = 0;
     collision_passed = 0;
+    class_grants = 0;
+    take_unsure_until = -1;
+    ready_checked = 0;
+    ready_skipped = 0;
+    ready_mismatches = 0;
+    parked_cycles = 0;
+    packet_cycles = 0;
+    stall_checked = 0;
+    stall_skipped = 0;
+    turn_may = 4'b1111;
+    turn_inferred = 0;
     ret_quiet_cycles = 0;
     ret_cut_loads = 0;
     fill_held_max = 0;
@@ -494,6 +548,7 @@ module tl1_tb;
       accepted_prev[p] = 0;
       alarm_base[p] = 0;
       rotate_port[p] = 0;
+      steer_port[p] = 0;
       window_port_returns[p] = 0;
       port_hit_worst[p] = 0;
       ret_known[p] = 0;
@@ -661,27 +716,21 @@ module tl1_tb;
     return count;
   endfunction
 
-  // Reads of port p outstanding for a dispatch at edge d, counted up to and including the cycle
-  // of their return (slack 0), or a cycle longer.
-  function automatic int port_count(int p, int d, int slack);
+  // Reads of port p that count against its 8 for a dispatch at edge d. A read counts until the edge that loads its
+  // return, so one returned in cycle d-1 no longer counts and another read can be dispatched at the end of that cycle.
+  function automatic int port_count(int p, int d);
     int count = 0;
     foreach (recent[p][i]) begin
       int unsigned id = recent[p][i];
       if (items.exists(id) && items[id].dispatched >= 0 && items[id].dispatched < d
-          && (items[id].returned < 0 || items[id].returned >= d - slack))
+          && (items[id].returned < 0 || items[id].returned >= d))
         count++;
     end
     return count;
   endfunction
 
-  // The port may have had 8 reads outstanding, or had 4 in the bank, in cycle x. When the
-  // reorder slot of a returned read is free again is not stated, so that count is generous.
-  function automatic bit port_limited(int p, int b, int x);
-    return port_count(p, x + 1, 1) >= 8 || bank_count(p, b, x + 1) >= 4;
-  endfunction
-
   // A cycle in which a waiting read was neither granted nor held back must be a guard cycle: its bank
-  // made 8 lookups in a row up to it while miss work waited, at least 10 cycles after the last one.
+  // made 8 lookups in a row up to it while miss work waited, at least 9 cycles after the last one.
   function automatic void judge_guard(int b, int x, int unsigned id);
     int run = 0;
     if (guard_cycle[b] == x)
@@ -689,7 +738,10 @@ module tl1_tb;
     for (int y = x - 7; y <= x; y++)
       if (lookup_ring[b][ring(y)] != 0)
         run++;
-    if (run < 8 || !busy_ring[b][ring(x)] || x - guard_cycle[b] < 10)
+    if (x - guard_cycle[b] < 9)
+      fail($sformatf("read %0d of port %0d waited for a guard cycle of bank %0d in cycle %0d, %0d cycles after the last one in cycle %0d; the guard falls at most once in 9 cycles",
+                     id, items[id].port, b, x, x - guard_cycle[b], guard_cycle[b]));
+    else if (run < 8 || !busy_ring[b][ring(x)])
       fail($sformatf("read %0d of port %0d waited in cycle %0d with no grant to another port in bank %0d and no stall, and no guard fits there (%0d of 8 lookups before it, miss work %0d, last guard cycle %0d)",
                      id, items[id].port, x, b, run, busy_ring[b][ring(x)], guard_cycle[b]));
     guard_cycle[b] = x;
@@ -705,11 +757,11 @@ module tl1_tb;
     for (int x = items[id].head; x <= items[id].dispatched - 2; x++) begin
       int q = dispatch_ring[b][ring(x + 1)];
       int p = items[id].port;
-      if (port_count(p, x + 1, 0) >= 8 || bank_count(p, b, x + 1) >= 4)
+      if (port_count(p, x + 1) >= 8 || bank_count(p, b, x + 1) >= 4)
         items[id].stalls++;
       else if (q >= 0 && q != p)
         items[id].others++;
-      else if (stalled(x) || port_limited(p, b, x))
+      else if (stalled(x))
         items[id].stalls++;
       else begin
         items[id].guards++;
@@ -719,7 +771,7 @@ module tl1_tb;
     items[id].judged = 1;
     judged_count++;
     if (items[id].others > 3)
-      fail($sformatf("read %0d of port %0d waited through %0d grants of other ports in bank %0d; round robin allows 3",
+      fail($sformatf("read %0d of port %0d waited through %0d grants of other ports in bank %0d; the take rule allows 3",
                      id, items[id].port, items[id].others, b));
   endfunction
 
@@ -737,12 +789,206 @@ module tl1_tb;
           continue;
         b = items[id].bank;
         if (items[id].accepted <= d - 1 && last_leave[q] <= d - 1 && items[id].head >= 0 && items[id].head <= d - 1
-            && bank_count(q, b, d) < 4 && port_count(q, d, 0) < 8 && exact_bank(b)
+            && bank_count(q, b, d) < 4 && port_count(q, d) < 8 && exact_bank(b)
             && !busy_ring[b][ring(d - 1)] && !busy_ring[b][ring(d)] && dispatch_ring[b][ring(d)] < 0)
           fail($sformatf("dispatch may resume at edge %0d after the stall (hold count %0d before it), but read %0d of port %0d, at its head from cycle %0d, did not enter bank %0d and no read did",
                          d, hold_ring[ring(d - 2)], id, q, items[id].head, b));
         break;
       end
+  endfunction
+
+  // TAKE RULE
+  // reqP_ready in cycle t+1 follows from cycle t: every offered read is dispatched at edge t+1, no second skid entry
+  // is in use after it, the reads that enter a head there lie in different banks, the port's own head after it is
+  // empty, such a read and offered, or at port 0 a packet that enters, and while a bank holds a parked read the port
+  // is not the one whose turn it is. When the alarm stall holds dispatch in cycle t+1 none of that applies, and ready
+  // is up where the second entry is free after edge t+1 counting every read of the port as staying at that edge.
+  // turn moves on only after a cycle in which terms 1 to 3 hold, so the bench loses it in a cycle that it cannot
+  // follow. It then keeps every value that the ready flops allow and narrows the set down in the parked cycles after.
+  // The dispatches at edge t+1 are seen at the lookups of edge t+2, so cycle t is judged in cycle t+2.
+  function automatic void trail_add(int p, int unsigned id, bit cfg, int bank, int at);
+    passage_t step;
+    step.id = id;
+    step.cfg = cfg;
+    step.bank = bank;
+    step.accepted = at;
+    step.left = -1;
+    trail[p].push_back(step);
+  endfunction
+
+  function automatic void trail_leave(int p, int unsigned id, int edge_left);
+    foreach (trail[p][i])
+      if (trail[p][i].id == id) begin
+        trail[p][i].left = edge_left;
+        return;
+      end
+  endfunction
+
+  // first cycle at the head, -1 while the item ahead has not left
+  function automatic int trail_head(int p, int i);
+    int ahead = (i == 0) ? trail_left[p] : trail[p][i - 1].left;
+    if (i > 0 && ahead < 0)
+      return -1;
+    return (ahead > trail[p][i].accepted) ? ahead : trail[p][i].accepted;
+  endfunction
+
+  function automatic bit parked_in(int t);
+    for (int q = 0; q < 4; q++)
+      foreach (recent[q][i]) begin
+        int unsigned id = recent[q][i];
+        if (items.exists(id) && items[id].dispatched >= 0 && items[id].dispatched <= t - 3
+            && (items[id].answered < 0 || items[id].answered >= t))
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void check_ready();
+    int  n = edge_count;
+    int  t = n - 2;
+    bit  offered_left = 1;
+    bit  seconds_free = 1;
+    bit  apart = 1;
+    bit  stall_next;
+    bit  parked;
+    bit  clear;
+    bit [3:0] turn_fit;
+    int  turn;
+    int  entering [4];
+    int  kept [4];
+    bit  own [4];
+    bit  want [4];
+    string heads [4];
+    string banks = "";
+
+    for (int p = 0; p < 4; p++)
+      ready_seen[p][ring(n)] = req_ready[p];
+    if (!checks_on)
+      return;
+
+    // around a reset: low from cycle c+2 to c+L+1, up in cycle c+L+2
+    if (t + 1 >= reset_first + 1 && t + 1 <= reset_last + 2) begin
+      for (int p = 0; p < 4; p++)
+        if (ready_seen[p][ring(t + 1)] != (t + 1 == reset_last + 2))
+          ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, %0d cycles after the pin's reset began (cycles %0d to %0d)",
+                               p, ready_seen[p][ring(t + 1)], t + 1, t + 2 - reset_first, reset_first - 1, reset_last - 1));
+      ready_checked++;
+      return;
+    end
+
+    // In cycles c and c+1 the block runs as before, but the bench stops following dispatches from edge c on. The
+    // stall's clause needs none of edge t+1 and, when the stall also held in cycle t-1, there is none at edge t.
+    stall_next = stall_ring[ring(t + 1)];
+    if (t == reset_last + 2)
+      turn_may = 4'b0001;
+    if (!drain_tracked() || t <= take_unsure_until
+        || (in_reset && t + 1 >= reset_first - 1 && !(stall_next && (t + 1 == reset_first - 1 || stall_ring[ring(t - 1)])))) begin
+      ready_skipped++;
+      if (stall_next)
+        stall_skipped++;
+      turn_may = 4'b1111;
+      return;
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      int now = -1;
+      int next = -1;
+      while (trail[q].size() > 1 && trail[q][0].left >= 0 && trail[q][0].left < t - 4) begin
+        trail_left[q] = trail[q][0].left;
+        void'(trail[q].pop_front());
+      end
+
+      // kept: entries in use after edge t+1 if no read of the port left at that edge
+      kept[q] = 0;
+      foreach (trail[q][i]) begin
+        int h = trail_head(q, i);
+        int gone = trail[q][i].left;
+        if (trail[q][i].accepted > t + 1)
+          break;
+        if (gone < 0 || gone > t + 1 || (gone == t + 1 && !trail[q][i].cfg))
+          kept[q]++;
+        if (h >= 0 && h <= t && (gone < 0 || gone > t))
+          now = i;
+        if (h >= 0 && h <= t + 1 && (gone < 0 || gone > t + 1))
+          next = i;
+        else if (h < 0 || h > t + 1)
+          seconds_free = 0;
+      end
+
+      // term 1: an offered head leaves
+      if (now >= 0 && !trail[q][now].cfg && below_limits(q, trail[q][now].bank, t) && trail[q][now].left != t + 1)
+        offered_left = 0;
+
+      // terms 3 and 4: the read that enters the head, and the head after the edge
+      entering[q] = -1;
+      own[q] = next < 0;
+      heads[q] = (next < 0) ? "empty" : {trail[q][next].cfg ? "a packet" : "a read",
+                                         (trail_head(q, next) == t + 1) ? " entering" : " held"};
+      if (next >= 0 && trail_head(q, next) == t + 1) begin
+        if (trail[q][next].cfg) begin
+          own[q] = 1;
+        end else begin
+          entering[q] = trail[q][next].bank;
+          own[q] = below_limits(q, trail[q][next].bank, t + 1);
+        end
+      end
+      banks = {banks, (entering[q] < 0) ? " -" : $sformatf(" %0d", entering[q])};
+    end
+    for (int q = 0; q < 4; q++)
+      for (int r = q + 1; r < 4; r++)
+        if (entering[q] >= 0 && entering[q] == entering[r])
+          apart = 0;
+
+    // term 5
+    parked = parked_in(t);
+    if (parked)
+      parked_cycles++;
+    clear = offered_left && seconds_free && apart;
+    turn_fit = turn_may;
+    if (parked && !stall_next)
+      for (int v = 0; v < 4; v++)
+        for (int p = 0; p < 4; p++)
+          if (ready_seen[p][ring(t + 1)] != (clear && own[p] && p != v))
+            turn_fit[v] = 0;
+    if ($countones(turn_may) > 1 && turn_fit != 0) begin
+      turn_inferred++;
+      turn_may = turn_fit;
+    end
+    turn = -1;
+    for (int v = 0; v < 4; v++)
+      if (turn_may[v])
+        turn = (turn < 0) ? v : turn;
+
+    ready_checked++;
+    if (stall_next)
+      stall_checked++;
+    for (int p = 0; p < 4; p++) begin
+      if (p == 0 && heads[p] == "a packet entering")
+        packet_cycles++;
+      if (stall_next) begin
+        want[p] = kept[p] < 2;
+        if (ready_seen[p][ring(t + 1)] != want[p])
+          ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, which the alarm stall holds (%s), and the port's second entry is %0s after edge %0d with its reads kept (%0d entries)",
+                               p, ready_seen[p][ring(t + 1)], t + 1, stall_cause(t + 1), want[p] ? "free" : "in use",
+                               t + 1, kept[p]));
+        continue;
+      end
+      want[p] = clear && own[p] && !(parked && p == turn);
+      if (ready_seen[p][ring(t + 1)] != want[p])
+        ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, the take rule gives %0d from cycle %0d: offered reads leave %0d, second entries free %0d, entering banks%s, own head %0d (%s), parked read %0d, turn %0d of %b",
+                             p, ready_seen[p][ring(t + 1)], t + 1, want[p], t, offered_left, seconds_free, banks, own[p],
+                             heads[p], parked, turn, turn_may));
+    end
+
+    // turn in cycle t+1
+    if (clear)
+      turn_may = {turn_may[2:0], turn_may[3]};
+  endfunction
+
+  function automatic void ready_fail(string message);
+    ready_mismatches++;
+    if (ready_mismatches <= 3)
+      fail(message);
   endfunction
 
   // CONFIGURATION PACKETS AT THE HEAD OF PORT 0
@@ -791,6 +1037,7 @@ module tl1_tb;
       void'(skid[0].pop_front());
       items.delete(id);
       last_leave[0] = x + 1;
+      trail_leave(0, id, x + 1);
       if (skid[0].size() > 0 && items[skid[0][0]].head < 0)
         set_head(skid[0][0], x + 1);
     end
@@ -864,6 +1111,7 @@ module tl1_tb;
       void'(skid[0].pop_front());
     end
     last_leave[0] = d + 1;
+    trail_leave(0, drain.id, d + 1);
     if (skid[0].size() > 0)
       set_head(skid[0][0], items[skid[0][0]].cfg ? d + 2 : d + 1);
     take_packets();
@@ -883,9 +1131,11 @@ module tl1_tb;
       else
         refc.set_victim_en(drain.value[0]);
       if (skid[0].size() > 0 && items[skid[0][0]].cfg) begin
+        trail_leave(0, skid[0][0], done);
         items.delete(skid[0][0]);
         void'(skid[0].pop_front());
       end
+      take_unsure_until = (d < 0) ? edge_count + 2 : d + 2;
       // D is not seen at the pins, so the next item's head is known only if it is another packet
       last_leave[0] = done;
       if (skid[0].size() > 0 && items[skid[0][0]].cfg) begin
@@ -896,37 +1146,98 @@ module tl1_tb;
   endfunction
 
   // DISPATCH
-  // The oldest read of port q may have entered S1 of bank b at edge e-1 with the row looked up at e.
-  function automatic bit offered(int q, int b, int e, int idx, int quad);
+  // The oldest read of port q, if it is at the head in cycle x and offered to bank b
+  function automatic bit below_limits(int q, int b, int x);
+    return bank_count(q, b, x + 1) < 4 && port_count(q, x + 1) < 8;
+  endfunction
+
+  function automatic int unsigned offered_read(int q, int b, int x);
     foreach (skid[q][i]) begin
       int unsigned id = skid[q][i];
       if (items[id].cfg)
         continue;
-      if (items[id].bank != b || items[id].accepted > e - 2 || last_leave[q] > e - 2)
+      if (items[id].bank != b || items[id].accepted > x || last_leave[q] > x)
         return 0;
-      if (items[id].head >= 0 && items[id].head > e - 2)
+      if (items[id].head >= 0 && items[id].head > x)
         return 0;
-      if (bank_count(q, b, e - 1) >= 4 || port_count(q, e - 1, 0) >= 8)
-        return 0;
-      return (idx == int'(normal_index(items[id].addr)) || idx == int'(alternate_index(items[id].addr)))
-             && quad == int'(items[id].quad);
+      return below_limits(q, b, x) ? id : 0;
     end
     return 0;
   endfunction
 
-  // the arbiter grants in round-robin order, so of two heads with the same row the earlier one went
-  function automatic int granted_port(int b, int e, int idx, int quad);
-    // no grant between the drain's stop and its end, which needs every bank idle
-    if (drains.size() > 0 && drains[0].head >= 0 && e - 2 >= drains[0].head + 1 && refc.busy())
+  // Arbiter class of a head read in cycle x: 0 offered in the cycle before and not dispatched, 1 at the head from
+  // this cycle, 2 unoffered in some cycle at the head; -1 when its first cycle at the head is not known. A read that
+  // was unoffered and then offered and passed over stays in class 2.
+  function automatic int grant_class(int unsigned id, int x);
+    int h = items[id].head;
+    if (h < 0 || x - h > RING / 2)
       return -1;
-    if (drain_holds(e - 2))
+    if (x == h)
+      return 1;
+    for (int y = h; y < x; y++)
+      if (!below_limits(items[id].port, items[id].bank, y))
+        return 2;
+    return 0;
+  endfunction
+
+  function automatic bit same_row(int unsigned id, int idx, int quad);
+    return (idx == int'(normal_index(items[id].addr)) || idx == int'(alternate_index(items[id].addr)))
+           && quad == int'(items[id].quad);
+  endfunction
+
+  // The arbiter grants the best class, and round robin from the port after its last grant within a class. A lookup
+  // that matches no offered head is the queue's head replaying.
+  function automatic int granted_port(int b, int e, int idx, int quad);
+    int x = e - 2;
+    int unsigned heads [4];
+    int classes [4];
+    int winner = -1;
+    int first = -1;
+    int other = -1;
+    bit known = 1;
+    tl1_ref_bank m = refc.banks[b];
+
+    // no grant between the drain's stop and its end, which needs every bank idle
+    if (drains.size() > 0 && drains[0].head >= 0 && x >= drains[0].head + 1 && refc.busy())
+      return -1;
+    if (drain_holds(x))
       return -1;
     for (int k = 0; k < 4; k++) begin
       int q = (rr_next[b] + k) % 4;
-      if (offered(q, b, e, idx, quad))
-        return q;
+      heads[q] = offered_read(q, b, x);
+      classes[q] = -1;
+      if (heads[q] == 0)
+        continue;
+      classes[q] = grant_class(heads[q], x);
+      if (first < 0)
+        first = q;
+      if (classes[q] < 0)
+        known = 0;
+      else if (winner < 0 || classes[q] < classes[winner])
+        winner = q;
     end
-    return -1;
+    if (!known || bad_case == "plain_round_robin")
+      winner = first;
+    if (winner >= 0 && same_row(heads[winner], idx, quad)) begin
+      if (winner != first)
+        class_grants++;
+      return winner;
+    end
+
+    for (int k = 0; k < 4 && other < 0; k++) begin
+      int q = (rr_next[b] + k) % 4;
+      if (heads[q] != 0 && same_row(heads[q], idx, quad))
+        other = q;
+    end
+    if (other < 0)
+      return -1;
+    m.settle(e);
+    if (m.waits_to_replay() && int'(m.index_of(m.queue[0].line)) == idx && int'(m.queue[0].quad) == quad)
+      return -1;
+    if (known && exact_bank(b))
+      fail($sformatf("bank %0d looked up read %0d of port %0d (class %0d) at edge %0d, but the arbiter should have granted read %0d of port %0d (class %0d) in cycle %0d, round robin from port %0d",
+                     b, heads[other], other, classes[other], e, heads[winner], winner, classes[winner], x, rr_next[b]));
+    return other;
   endfunction
 
   function automatic int unsigned take_dispatch(int q, int b, int e);
@@ -946,6 +1257,8 @@ module tl1_tb;
       if (skid[q][0] == front) begin
         items.delete(front);
         void'(skid[q].pop_front());
+        trail_leave(q, front, e - 2);
+        take_unsure_until = edge_count + 2;
       end
     end
     id = skid[q].pop_front();
@@ -956,6 +1269,7 @@ module tl1_tb;
       hold_resume = e - 1;
     dispatch_total++;
     items[id].dispatched = e - 1;
+    trail_leave(q, id, e - 1);
     items[id].epoch = refc.epoch;
     dispatch_ring[b][ring(e - 1)] = q;
     rr_next[b] = (q + 1) % 4;
@@ -1229,6 +1543,24 @@ module tl1_tb;
     tl1_sim_pkg::clear_sram_edge();
   endfunction
 
+  // LATENCY RULE EXCEPTIONS
+  // A hit is excused when an older read of its port that missed had not returned in the cycle in which the hit was
+  // taken, or when the alarm stall or a drain stopped dispatch in a cycle from that one to its dispatch.
+  function automatic string excuse(int p, int unsigned id);
+    int taken = items[id].accepted - 1;
+    if (miss_return[p] > taken)
+      return "an older miss of its port";
+    if (items[id].dispatched < 0 || items[id].dispatched - taken > RING / 2)
+      return "";
+    for (int x = taken; x < items[id].dispatched; x++)
+      if (stall_ring[ring(x)])
+        return "the alarm stall";
+    for (int x = taken; x < items[id].dispatched; x++)
+      if (drain_stalls(x))
+        return "a drain";
+    return "";
+  endfunction
+
   // RETURN CHECK
   // A read returns three edges after the lookup that hit, or in the cycle after its port's previous
   // return if that is later. A hit taken in cycle t that was at its port's head in cycle t+1 and not
@@ -1241,6 +1573,7 @@ module tl1_tb;
     bit  hit;
     bit  ruled;
     int  expected;
+    string excused;
 
     if (ret_tag[p] != items[id].tag)
       fail($sformatf("port %0d read %0d: tag %h, expected %h", p, id, ret_tag[p], items[id].tag));
@@ -1282,6 +1615,7 @@ module tl1_tb;
     end
 
     // latency rule
+    excused = excuse(p, id);
     ruled = hit && items[id].judged && items[id].head == items[id].accepted && last_return[p] + 1 <= first + 3;
     if (ruled) begin
       if (lat != 6 + sum)
@@ -1289,20 +1623,28 @@ module tl1_tb;
                        p, id, b, lat, 6 + sum, items[id].others, items[id].guards, items[id].stalls));
       if (items[id].guards > 1)
         fail($sformatf("port %0d hit %0d to bank %0d met %0d guard cycles", p, id, b, items[id].guards));
-      if (sum <= 3) begin
-        if (lat > 9)
-          fail($sformatf("port %0d hit %0d to bank %0d took %0d cycles with c + g + s = %0d (c %0d, g %0d, s %0d)",
-                         p, id, b, lat, sum, items[id].others, items[id].guards, items[id].stalls));
-        if (lat > covered_latency_max)
-          covered_latency_max = lat;
-        if (lat > port_hit_worst[p])
-          port_hit_worst[p] = lat;
-        covered_count++;
-      end
     end
-    // hits of other ports during miss work, among those that the latency rule covers
+    if (hit && excused == "") begin
+      if (lat > 9) begin
+        slow_hits++;
+        if (slow_hits <= 5)
+          fail($sformatf("port %0d hit %0d to bank %0d took %0d cycles, the latency rule allows 9 (taken at edge %0d, at its head from cycle %0d, dispatched at edge %0d, c %0d, g %0d, s %0d)",
+                         p, id, b, lat, items[id].accepted, items[id].head, items[id].dispatched, items[id].others,
+                         items[id].guards, items[id].stalls));
+      end
+      ruled_latency[id] = lat;
+      if (lat > covered_latency_max)
+        covered_latency_max = lat;
+      if (lat > port_hit_worst[p])
+        port_hit_worst[p] = lat;
+      covered_count++;
+    end else if (hit) begin
+      excused_count[excused]++;
+    end
+
+    // hits of other ports during miss work
     if (hit && items[id].phase >= 0) begin
-      if (ruled && sum <= 3) begin
+      if (excused == "") begin
         phase_count[items[id].phase]++;
         if (lat > phase_worst[items[id].phase])
           phase_worst[items[id].phase] = lat;
@@ -1310,6 +1652,8 @@ module tl1_tb;
         phase_other[items[id].phase]++;
       end
     end
+    if (!hit)
+      miss_return[p] = edge_count;
     latency_of[id] = lat;
 
     // bookkeeping
@@ -1450,9 +1794,9 @@ module tl1_tb;
     return 0;
   endfunction
 
-  // Reorder slots that port q holds in cycle x, with its reads of the collision as the replay granted them. A read
-  // holds its slot from its dispatch up to the cycle of its return, or a cycle longer with slack 1.
-  function automatic int replay_slots(int b, int q, int x, int granted [int unsigned], int slack);
+  // Reorder slots that port q holds for a grant in cycle x, with its reads of the collision as the replay granted them.
+  // A read counts until the edge that loads its return, so a grant in its return cycle is dispatched at the end of it.
+  function automatic int replay_slots(int b, int q, int x, int granted [int unsigned]);
     int count = 0;
     foreach (recent[q][i]) begin
       int unsigned id = recent[q][i];
@@ -1462,7 +1806,7 @@ module tl1_tb;
         if (granted.exists(id) && granted[id] < x)
           count++;
       end else if (items[id].dispatched >= 0 && items[id].dispatched <= x
-                   && (items[id].returned < 0 || items[id].returned >= x + 1 - slack)) begin
+                   && (items[id].returned < 0 || items[id].returned >= x + 1)) begin
         count++;
       end
     end
@@ -1471,29 +1815,32 @@ module tl1_tb;
 
   function automatic void replay_collision(int b);
     int granted [int unsigned];
+    bit late [int unsigned];
     int start = collisions[b].start;
     int left = collisions[b].members.size();
     int last = collisions[b].from + 16;
-    bit open_slot = 0;
 
     if (edge_count + 8 > last)
       last = edge_count + 8;
 
-    // one grant a cycle, first in port order from the port after the last grant
+    // one grant a cycle, by class and then in port order from the port after the last grant
     for (int x = collisions[b].from; left > 0 && x < last; x++) begin
       int winner = -1;
+      int unsigned winner_id = 0;
+      bit winner_member = 0;
+      int best = 3;
 
       // stalls are known only up to this edge, and none is assumed after it
       // with +bad=replay_no_hold the replay does not see the hold
-      if (x - 1 <= edge_count && stalled(x) && !(bad_case == "replay_no_hold" && hold_ring[ring(x)] != 0))
-        continue;
+      bit stop = x - 1 <= edge_count && stalled(x) && !(bad_case == "replay_no_hold" && hold_ring[ring(x)] != 0);
 
-      for (int k = 0; k < 4 && winner < 0; k++) begin
+      for (int k = 0; k < 4; k++) begin
         int q = (start + k) % 4;
         foreach (collisions[b].reads[i]) begin
           int unsigned id = collisions[b].reads[i];
           int unsigned ahead = collisions[b].behind[i];
           int head;
+          int rank;
           bit member = i < collisions[b].members.size();
           if (!items.exists(id) || items[id].port != q || granted.exists(id))
             continue;
@@ -1505,34 +1852,36 @@ module tl1_tb;
 
           // with +bad=collision_order the reads taken after the members are left out
           if (head >= 0 && head <= x && (member || bad_case != "collision_order")) begin
-            if (replay_slots(b, q, x, granted, 1) < 8) begin
+            rank = (head == x) ? 1 : late.exists(id) ? 2 : 0;
+            if (bad_case == "plain_round_robin")
+              rank = 0;
+            if (replay_slots(b, q, x, granted) >= 8) begin
+              late[id] = 1;
+            end else if (!stop && rank < best) begin
+              best = rank;
               winner = q;
-              granted[id] = x;
-              if (member)
-                left--;
-            end else if (replay_slots(b, q, x, granted, 0) < 8) begin
-              open_slot = 1;
+              winner_id = id;
+              winner_member = member;
             end
           end
           break;
         end
       end
-      if (winner >= 0)
+      if (winner >= 0) begin
+        granted[winner_id] = x;
+        if (winner_member)
+          left--;
         start = (winner + 1) % 4;
+      end
     end
 
-    // a grant in cycle x is a lookup at edge x+2 and a return in cycle x+5
+    // a grant in cycle x is a dispatch at edge x+1 and a return in cycle x+5
     foreach (collisions[b].members[i]) begin
       int unsigned id = collisions[b].members[i];
       if (!items.exists(id))
         continue;
       items[id].passed = 0;
       items[id].want_latency = 0;
-
-      // When a returned read's reorder slot is free again is open by a cycle, so a grant that hangs on it is left
-      // to the latency rule.
-      if (open_slot)
-        continue;
       if (!granted.exists(id)) begin
         fail($sformatf("bench: read %0d of port %0d is never granted in the replay of its collision in bank %0d", id, items[id].port, b));
         continue;
@@ -1609,6 +1958,7 @@ module tl1_tb;
     port0_order++;
     cfg_last_order = port0_order;
     items[pkt.id] = new_item(0, pkt, at);
+    trail_add(0, pkt.id, 1, -1, at);
     enter_skid(0, pkt.id);
     note($sformatf("configuration %0d <= %0d", sel, value));
   endfunction
@@ -1620,6 +1970,7 @@ module tl1_tb;
       it.order = port0_order;
     end
     items[pkt.id] = it;
+    trail_add(p, pkt.id, 0, it.bank, at);
     enter_skid(p, pkt.id);
     outstanding[p].push_back(pkt.id);
     recent[p].push_back(pkt.id);
@@ -1658,6 +2009,26 @@ module tl1_tb;
         waiting[p] = 0;
       end
     end
+
+    // steered stream: one port whose ready is up sends, so its read is taken at the next edge. The port that sent last
+    // goes on while it can, so that a read stopped by a guard cycle has the next one behind it in its own port.
+    if (steer_left > 0 && reset_left == 0)
+      for (int k = 0; k < 4; k++) begin
+        int p = (steer_next + k) % 4;
+        if (steer_port[p] && req_ready[p] && !presenting[p] && !waiting[p] && port_queue[p].size() == 0) begin
+          current[p].id = next_id++;
+          current[p].cfg = 0;
+          current[p].addr = pick(steer_pool);
+          current[p].quad = 2'($urandom);
+          current[p].tag = 6'($urandom);
+          current[p].gap = 0;
+          presenting[p] = 1;
+          steer_ids.push_back(current[p].id);
+          steer_left--;
+          steer_next = p;
+          break;
+        end
+      end
 
     for (int p = 0; p < 4; p++) begin
       if (!presenting[p] && !waiting[p]) begin
@@ -1997,7 +2368,8 @@ module tl1_tb;
   endfunction
 
   function automatic bit block_idle();
-    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0 || credits != 8)
+    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0 || credits != 8
+        || steer_left > 0)
       return 0;
     for (int p = 0; p < 4; p++)
       if (port_queue[p].size() > 0 || presenting[p] || waiting[p] || outstanding[p].size() > 0 || rotate_port[p])
@@ -2018,6 +2390,7 @@ module tl1_tb;
     end else begin
       observe_banks();
       observe_returns();
+      check_ready();
       observe_ret_idle();
       observe_l2();
       observe_quiet();
@@ -2262,6 +2635,7 @@ module tl1_tb;
     real     rate;
     int      requests_before;
     real     from_ns, to_ns;
+    int      worst;
 
     pt_rate = 0;
     l2_lat_min = 4;
@@ -2302,6 +2676,10 @@ module tl1_tb;
       fail($sformatf("rotating hit stream returned %0.3f quads per cycle, below 3.8", rate));
     if (covered_count < 8000)
       fail($sformatf("only %0d hits judged by the latency rule", covered_count));
+
+    // contention, after the power window
+    contention_phases(worst);
+    $display("workload contention: hits of other ports behind a miss in at most %0d cycles", worst);
   endtask
 
   // STREAMS AND BANK CONFLICTS
@@ -2421,7 +2799,8 @@ module tl1_tb;
       miss_line = random_line(miss_bank, $urandom_range(0, 63));
     while (refc.cached(miss_line));
 
-    // the miss holds its slot, so at most seven hits behind it issue and two wait
+    // the miss holds its slot, so seven hits behind it issue and the next waits at the head, unoffered, which keeps
+    // the port's ready low
     l2_lat_min = 80;
     l2_lat_max = 80;
     l2_ready_mode = 0;
@@ -2431,8 +2810,8 @@ module tl1_tb;
       void'(push_read(port, pick(warm_lines)));
     wait_l2_request(miss_line);
     wait_cycles(40);
-    if (accepted_count[port] - start != 10)
-      fail($sformatf("port %0d took %0d requests while a miss held its oldest slot, expected 10",
+    if (accepted_count[port] - start != 9)
+      fail($sformatf("port %0d took %0d requests while a miss held its oldest slot, expected 9",
                      port, accepted_count[port] - start));
     wait_idle();
     l2_lat_min = keep_min;
@@ -2979,9 +3358,28 @@ module tl1_tb;
   endtask
 
   // ALARM
+  // Reads of port p taken at edge k or later, given how many it held in cycle k-1 and how many it dispatched from
+  // edge k on. A port that presents a read in every cycle ends the stall with both skid entries full.
+  function automatic int alarm_takes(int p, int k);
+    int held = 0;
+    int sent = 0;
+    foreach (recent[p][i]) begin
+      int unsigned id = recent[p][i];
+      if (!items.exists(id))
+        continue;
+      if (items[id].accepted <= k - 1 && (items[id].dispatched < 0 || items[id].dispatched >= k))
+        held++;
+      if (items[id].dispatched >= k)
+        sent++;
+    end
+    return 2 - held + sent;
+  endfunction
+
   task automatic alarm_episode(int clear_kind, int droop, int trim, int level, output int stall);
     int resumed;
     int cleared;
+    int parked;
+    int least;
 
     for (int p = 1; p < 4; p++)
       rotate_port[p] = 1;
@@ -3000,11 +3398,19 @@ module tl1_tb;
     $display("alarm episode %0d: requests issued for %0d cycles after the alarm edge", clear_kind, stall);
     if (stall > 2)
       fail($sformatf("requests issued for %0d cycles after the alarm edge", stall));
-    // north ready stays up until the two skid entries are full
-    for (int p = 1; p < 4; p++)
-      if (accepted_count[p] - alarm_base[p] != stall + 1)
-        fail($sformatf("port %0d accepted %0d requests from the alarm edge on, expected %0d",
-                       p, accepted_count[p] - alarm_base[p], stall + 1));
+    if (skid[0].size() != 0 || tl1_sim_pkg::sensor_alarm == 0)
+      fail($sformatf("alarm episode %0d: %0d packets of port 0 not consumed while the alarm stood (alarm %0d)",
+                     clear_kind, skid[0].size(), tl1_sim_pkg::sensor_alarm));
+
+    // ready stays up through the stall until the skid buffer is full
+    for (int p = 1; p < 4; p++) begin
+      int expected = alarm_takes(p, alarm_edge);
+      $display("alarm episode %0d: port %0d took %0d requests from the alarm edge on and holds %0d", clear_kind, p,
+               accepted_count[p] - alarm_base[p], skid[p].size());
+      if (accepted_count[p] - alarm_base[p] != expected || skid[p].size() != 2)
+        fail($sformatf("port %0d accepted %0d requests from the alarm edge on and holds %0d, expected %0d and a full skid buffer",
+                       p, accepted_count[p] - alarm_base[p], skid[p].size(), expected));
+    end
 
     // the stream resumes after the hold that the fall starts
     cleared = edge_count;
@@ -3014,11 +3420,18 @@ module tl1_tb;
       default: droop_next = 6'd0;
     endcase
     measure_hold(cleared, $sformatf("episode %0d", clear_kind));
+
+    // The held reads leave first and the stream then runs as before. While a read is parked one port in turn is left
+    // out, which costs a quarter of the takes.
     resumed = returns_total;
+    parked = parked_cycles;
     wait_cycles(40);
-    if (returns_total - resumed < 60)
-      fail($sformatf("stream did not resume after the alarm was cleared (%0d returns in the 40 cycles after the hold)",
-                     returns_total - resumed));
+    least = (parked_cycles != parked) ? 45 : 60;
+    $display("alarm episode %0d: %0d returns in the 40 cycles after the hold, %0d of them with a parked read", clear_kind,
+             returns_total - resumed, parked_cycles - parked);
+    if (returns_total - resumed < least)
+      fail($sformatf("stream did not resume after the alarm was cleared (%0d returns in the 40 cycles after the hold, expected %0d)",
+                     returns_total - resumed, least));
     for (int p = 1; p < 4; p++)
       rotate_port[p] = 0;
     alarm_edge = -1;
@@ -3784,6 +4197,19 @@ module tl1_tb;
       fail($sformatf("only %0d pass-through words checked", pt_words));
   endtask
 
+  // The gap that a read pushed now needs to be presented in a cycle whose ready leaves port p out while a read is
+  // parked and the block takes nothing: ready in cycle x leaves out the port whose turn it was in cycle x-1, and the
+  // turn moves on in every cycle with no offered read and no second entry in use.
+  function automatic int gap_to_turn(int p);
+    int now = -1;
+    for (int v = 0; v < 4; v++)
+      if (turn_may == 4'b0001 << v)
+        now = v;
+    if (now < 0)
+      fail($sformatf("bench: the turn is not known (values %b)", turn_may));
+    return ((p - now - 1) % 4 + 4) % 4;
+  endfunction
+
   // HIT BEHIND A MISS
   // MISS WORK AGAINST HITS OF OTHER PORTS
   // Lines of bank b in distinct sets, none of them a set of the miss work or the alternate of one
@@ -3864,9 +4290,9 @@ module tl1_tb;
     apply_reset(2);
   endtask
 
-  // A single collision of four hits at bank b while its miss work waits for the L2: no guard cycle,
-  // at most 9 cycles. Port 0's hit returns after its own miss, so the latencies of ports 1 to 3 are
-  // judged, and the bench's return check times all four.
+  // A single collision of hits at bank b while its miss work waits for the L2: no guard cycle, at most 9 cycles.
+  // The miss is parked, so the four hits are presented in a cycle whose ready leaves port 0 out, and ports 1 to 3
+  // collide. Port 0's hit returns after its own miss, and the bench's return check times all four.
   task automatic collision_case(int b, output int worst);
     int set = $urandom_range(0, 63);
     logic [25:0] m;
@@ -3886,8 +4312,11 @@ module tl1_tb;
     miss_id = push_read(0, m);
     wait_l2_request(m);
     wait_cycles(3);
-    for (int p = 0; p < 4; p++)
-      ids[p] = push_read(p, hot[p]);
+    begin
+      int gap = gap_to_turn(0);
+      for (int p = 0; p < 4; p++)
+        ids[p] = push_read(p, hot[p], gap);
+    end
     for (int p = 0; p < 4; p++)
       wait_returned(ids[p]);
     wait_returned(miss_id);
@@ -3895,33 +4324,34 @@ module tl1_tb;
     for (int p = 1; p < 4; p++)
       if (latency_of[ids[p]] > worst)
         worst = latency_of[ids[p]];
-    $display("four-hit collision in bank %0d during its miss work: ports 1 to 3 in %0d, %0d and %0d cycles, port 0 behind its miss in %0d",
+    $display("collision in bank %0d during its miss work: ports 1 to 3 in %0d, %0d and %0d cycles, port 0 behind its miss in %0d",
              b, latency_of[ids[1]], latency_of[ids[2]], latency_of[ids[3]], latency_of[ids[0]]);
     if (worst > 9)
-      fail($sformatf("four-hit collision in bank %0d during miss work: a hit took %0d cycles, more than 9", b, worst));
+      fail($sformatf("collision in bank %0d during miss work: a hit took %0d cycles, more than 9", b, worst));
     if (worst < 8)
-      fail($sformatf("bench: the four hits in bank %0d did not collide (worst %0d cycles)", b, worst));
+      fail($sformatf("bench: the hits of ports 1 to 3 in bank %0d did not collide (worst %0d cycles)", b, worst));
     if (guard_count[b] != guards)
-      fail($sformatf("bank %0d: a guard cycle during a single four-hit collision", b));
+      fail($sformatf("bank %0d: a guard cycle during a single collision", b));
     wait_idle();
     l2_lat_min = keep_min;
     l2_lat_max = keep_max;
     apply_reset(2);
   endtask
 
-  // One port streams hits to bank b, one a cycle, while the bank's fetch waits for free edges: the
-  // guard fires, each hit takes at most 7 cycles, and the miss work ends.
+  // Ports 1 to 3 keep bank b busy with one hit a cycle while its fetch waits for free edges. Port 0's miss is parked, so
+  // one port in turn is left out of the take rule and a single port would leave a free edge in four; instead, in every
+  // cycle one port whose ready is up sends. The guard fires, each hit takes at most 7 cycles, and the miss work ends.
   task automatic guard_stream(int b);
     int set = $urandom_range(0, 63);
     logic [25:0] m;
     logic [25:0] gone;
     line_q_t hot;
     int unsigned miss_id;
-    int unsigned ids [$];
     int guards = guard_count[b];
     int worst = 0;
     int keep_min = l2_lat_min;
     int keep_max = l2_lat_max;
+    string gaps = "";
 
     miss_setup(b, 0, set, m, gone);
     hot = hot_lines(b, set, int'(alternate_index(m)), 4);
@@ -3929,45 +4359,34 @@ module tl1_tb;
     l2_lat_min = 4;
     l2_lat_max = 4;
     miss_id = push_read(0, m);
-    for (int i = 0; i < 160; i++)
-      ids.push_back(push_read(1, pick(hot), (i == 0) ? 1 : 0));
+    wait_cycles(2);
+    steer_pool = hot;
+    steer_ids.delete();
+    for (int p = 1; p < 4; p++)
+      steer_port[p] = 1;
+    steer_left = 160;
     wait_returned(miss_id, 400);
     wait_idle();
-    foreach (ids[i])
-      if (latency_of[ids[i]] > worst)
-        worst = latency_of[ids[i]];
-    $display("one-port hit stream in bank %0d with a fetch waiting: %0d guard cycles, hits in at most %0d cycles, miss in %0d",
-             b, guard_count[b] - guards, worst, latency_of[miss_id]);
+    for (int p = 1; p < 4; p++)
+      steer_port[p] = 0;
+    foreach (steer_ids[i])
+      if (latency_of.exists(steer_ids[i]) && latency_of[steer_ids[i]] > worst)
+        worst = latency_of[steer_ids[i]];
+    for (int i = guards + 1; i < guard_count[b]; i++)
+      gaps = {gaps, $sformatf(" %0d", guard_cycles[b][i] - guard_cycles[b][i - 1])};
+    $display("steered hit stream in bank %0d with a fetch waiting: %0d guard cycles, hits in at most %0d cycles, miss in %0d, cycles between guard cycles:%s",
+             b, guard_count[b] - guards, worst, latency_of[miss_id], gaps);
     if (guard_count[b] == guards)
-      fail($sformatf("bank %0d: no guard cycle under a one-port hit stream with a fetch waiting", b));
+      fail($sformatf("bank %0d: no guard cycle under a hit a cycle with a fetch waiting", b));
     if (worst > 7)
-      fail($sformatf("bank %0d: a hit of the one-port stream took %0d cycles with a fetch waiting, more than 7", b, worst));
-    // Under a read in every cycle each SRAM operation and the replay wait G = 8 lookups from their
-    // offer, then the guard cycle and one free edge: guards 10 cycles apart. The first fill write is
-    // offered later: eviction read 3 executes at A, its victim write at A+1 lets fill_ready rise in
-    // cycle A+1, beat 0 crosses at A+2 and its write is offered from A+3, so that gap is 12.
-    begin
-      string gaps = "";
-      for (int i = guards + 1; i < guard_count[b]; i++) begin
-        int gap = guard_cycles[b][i] - guard_cycles[b][i - 1];
-        int want = (i - guards == 4) ? 12 : 10;
-        gaps = {gaps, $sformatf(" %0d", gap)};
-        if (gap != want)
-          fail($sformatf("bank %0d: guard cycles %0d and %0d of the one-port stream are %0d cycles apart, expected %0d",
-                         b, guard_cycles[b][i - 1], guard_cycles[b][i], gap, want));
-      end
-      $display("bank %0d: cycles between guard cycles:%s", b, gaps);
-    end
-    if (guard_count[b] - guards != 9)
-      fail($sformatf("bank %0d: %0d guard cycles for an evicting fetch under a one-port stream, expected 9 (8 SRAM operations and the replay)",
-                     b, guard_count[b] - guards));
+      fail($sformatf("bank %0d: a hit of the steered stream took %0d cycles with a fetch waiting, more than 7", b, worst));
     l2_lat_min = keep_min;
     l2_lat_max = keep_max;
     apply_reset(2);
   endtask
 
-  // Four ports stream reads to bank b without pause while port 0 misses now and then: the hits of
-  // ports 1 to 3 take at most 6 + 2(4-1) + 1 = 13 cycles, and the miss work ends.
+  // Four ports stream reads to bank b without pause while port 0 misses now and then: the hits of ports 1 to 3 take
+  // at most 9 cycles, at least one of them 8 or more, and the miss work ends.
   task automatic contention_with_misses(int b);
     line_q_t hot = hot_lines(b, -1, -1, 8);
     int hot_sets [int];
@@ -4007,9 +4426,9 @@ module tl1_tb;
         worst = latency_of[ids[i]];
     $display("four ports streaming to bank %0d with misses of port 0: hits of ports 1 to 3 in at most %0d cycles, %0d guard cycles, %0d misses served",
              b, worst, guard_count[b] - guards, miss_ids.size());
-    if (worst > 13)
-      fail($sformatf("bank %0d under sustained contention with misses: a hit took %0d cycles, more than 13", b, worst));
-    if (worst < 12)
+    if (worst > 9)
+      fail($sformatf("bank %0d under sustained contention with misses: a hit took %0d cycles, more than 9", b, worst));
+    if (worst < 8)
       fail($sformatf("bench: the contention case in bank %0d did not reach steady state (worst %0d cycles)", b, worst));
     l2_lat_min = keep_min;
     l2_lat_max = keep_max;
@@ -4281,6 +4700,112 @@ module tl1_tb;
     $display("FIGURE fill_hold_cycles %0d", fill_hold_worst);
   endtask
 
+  // CONTENTION
+  // Each port of the mask streams reads of its own line of bank b, a read offered in every cycle; with misses, every
+  // twentieth read of port 3 is a line of bank b that is not present. Returns the worst latency of the hits.
+  task automatic contention_stream(int b, int mask, line_q_t hot, line_q_t misses, string what);
+    int unsigned ids [$];
+    int lat [int];
+    int worst = 0;
+    int best = 1 << 30;
+    int ports = $countones(mask);
+    real rate;
+
+    for (int i = 0; i < 200; i++)
+      for (int p = 0; p < 4; p++)
+        if (mask[p]) begin
+          if (p == 3 && misses.size() > 0 && i % 20 == 10)
+            void'(push_read(3, misses[i / 20]));
+          else
+            ids.push_back(push_read(p, hot[p]));
+        end
+    wait_cycles(40);
+    measure_start();
+    wait_cycles(400);
+    rate = measure_stop();
+    wait_idle();
+    foreach (ids[i])
+      if (ruled_latency.exists(ids[i])) begin
+        int l = ruled_latency[ids[i]];
+        lat[l] = lat.exists(l) ? lat[l] + 1 : 1;
+        if (l > worst)
+          worst = l;
+        if (l < best)
+          best = l;
+      end
+    begin
+      string spread = "";
+      foreach (lat[l])
+        spread = {spread, $sformatf(" %0d:%0d", l, lat[l])};
+      $display("contention in bank %0d, %s: %0.3f quads a cycle, hits in %0d to %0d cycles (cycles:count%s)", b, what, rate,
+               best, worst, spread);
+    end
+
+    // with no parked read the ports take together once in k + 1 cycles, and the k reads return in 6 to 5 + k cycles
+    if (misses.size() == 0) begin
+      if (best != 6 || worst != 5 + ports)
+        fail($sformatf("contention of %0d ports in bank %0d: hits in %0d to %0d cycles, expected 6 to %0d", ports, b, best,
+                       worst, 5 + ports));
+      if (rate < real'(ports) / real'(ports + 1) - 0.01)
+        fail($sformatf("contention of %0d ports in bank %0d: %0.3f quads a cycle, below %0d in %0d cycles", ports, b, rate,
+                       ports, ports + 1));
+    end
+  endtask
+
+  // Also run at the end of the workload, whose figure of the hit latency must see the contention.
+  task automatic contention_phases(output int worst);
+    int b = $urandom_range(0, 3);
+    line_q_t hot = hot_lines(b, -1, -1, 4);
+    line_q_t none;
+    line_q_t misses;
+    int hot_sets [int];
+    int miss_sets [int];
+
+    foreach (hot[i]) begin
+      hot_sets[int'(normal_index(hot[i]))] = 1;
+      hot_sets[int'(alternate_index(hot[i]))] = 1;
+    end
+    while (misses.size() < 10) begin
+      int set = $urandom_range(0, 63);
+      logic [25:0] line = random_line(b, set);
+      if (!hot_sets.exists(set) && !hot_sets.exists(int'(alternate_index(line))) && !miss_sets.exists(set)) begin
+        miss_sets[set] = 1;
+        misses.push_back(line);
+      end
+    end
+
+    // after a reset of 2 cycles, each port reads its line once
+    apply_reset(2);
+    for (int p = 0; p < 4; p++)
+      void'(push_read(p, hot[p]));
+    wait_idle();
+    for (int p = 0; p < 4; p++)
+      if (!refc.cached(hot[p]))
+        fail($sformatf("bench: line %h of port %0d is not present in bank %0d", hot[p], p, b));
+    foreach (misses[i])
+      if (refc.cached(misses[i]))
+        fail($sformatf("bench: line %h that should miss is present in bank %0d", misses[i], b));
+
+    contention_stream(b, 4'b0111, hot, none, "ports 0 to 2");
+    contention_stream(b, 4'b1111, hot, none, "ports 0 to 3");
+    contention_stream(b, 4'b1111, hot, misses, "ports 0 to 3 with misses of port 3");
+    worst = 0;
+    for (int i = 0; i < PHASES; i++) begin
+      $display("hits of other ports during %s: %0d under the latency rule, worst %0d cycles; %0d excused", PHASE_NAME[i],
+               phase_count[i], phase_worst[i], phase_other[i]);
+      if (phase_worst[i] > worst)
+        worst = phase_worst[i];
+    end
+    if (phase_count[1] == 0)
+      fail("no hit of another port was seen while port 3's fetch waited for the L2");
+  endtask
+
+  task automatic test_contention();
+    int worst;
+    contention_phases(worst);
+    $display("FIGURE hit_behind_miss_cycles %0d", worst);
+  endtask
+
   `include "tl1_tb_fill_hold.svh"
 
   // MAIN
@@ -4344,6 +4869,7 @@ module tl1_tb;
       "reset":    test_reset();
       "passthru": test_passthru();
       "hit_behind_miss": test_hit_behind_miss();
+      "contention": test_contention();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -4354,7 +4880,22 @@ module tl1_tb;
     if (returns_total > 0 && lookups_seen == 0)
       fail("the SRAM models reported no lookup");
     $display("FIGURE hit_latency_max_cycles %0d", covered_latency_max);
-    $display("%0d returns, %0d hits within the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets, %0d collision reads timed exactly (collision_timed), %0d of them granted behind a later read of another port (collision_passed)",
+    $display("take rule: reqP_ready checked in %0d cycles (%0d held by the alarm stall, %0d with a parked read, %0d with a packet entering the head of port 0), not followed in %0d (%0d of them held by the alarm stall), turn found again from ready in %0d; %0d grants where the arbiter's class overrode round robin",
+             ready_checked, stall_checked, parked_cycles, packet_cycles, ready_skipped, stall_skipped, turn_inferred,
+             class_grants);
+    if (ready_mismatches > 3)
+      fail($sformatf("reqP_ready differed from the take rule %0d times in all", ready_mismatches));
+    if (returns_total > 0 && ready_checked == 0)
+      fail("reqP_ready was never checked against the take rule");
+    if (slow_hits > 5)
+      fail($sformatf("%0d hits in all took more than 9 cycles with no exception of the latency rule", slow_hits));
+    begin
+      string excused = "";
+      foreach (excused_count[reason])
+        excused = {excused, $sformatf(", %0d behind %s", excused_count[reason], reason)};
+      $display("latency rule: %0d hits, worst %0d cycles%s", covered_count, covered_latency_max, excused);
+    end
+    $display("%0d returns, %0d hits under the latency rule (worst %0d cycles), %0d waits judged, guard cycles %0d %0d %0d %0d, %0d L2 requests, %0d fill beats (at most %0d in the block), %0d pass-through words, %0d resets, %0d collision reads timed exactly (collision_timed), %0d of them granted behind a later read of another port (collision_passed)",
              returns_total, covered_count, covered_latency_max, judged_count, guard_count[0], guard_count[1], guard_count[2], guard_count[3],
              l2_requests, l2_beats, fill_held_max, pt_words, reset_count, collision_timed, collision_passed);
     $display("return registers held through %0d cycles with valid low, %0d resets loaded a dropped read", ret_quiet_cycles, ret_cut_loads);
