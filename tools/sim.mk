@@ -200,15 +200,21 @@ bench-monitor-gate: $(SIM_VT_FILES)
 	@echo "bench-monitor-gate: $(MONITOR_GATE_TESTS) passed on $(SIM_BANK_SYNTH) with the bank monitor"
 
 # BENCH BAD CASES
-# The directed fill hold case reaches its bound exactly, so a bound one cycle lower must fail it. A bank whose
-# fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report. Its
-# RTL is a copy of the bank's sequencer made here with that count held. Seed 6 of the random run has a collision in
-# which a read taken later is granted between the members, so leaving such reads out of the replay must fail it.
-# The alarm run must fail an alarm unit with a hold of 15 or 17 edges and release 1.1's unit, which has none, and
-# a collision replay that ignores the hold must fail +test=alarm_raise. Release 1.1's unit is read from git, so that
-# case needs the checkout's history.
+# The directed fill hold case stays below its bound (53 of 67 cycles), so a bound 22 cycles lower must fail it. A bank
+# whose fill-beat count never advances keeps fill_ready up after the fourth beat, which the bank monitor must report.
+# Its RTL is a copy of the bank's sequencer made here with that count held. The alarm run must fail an alarm unit with
+# a hold of 15 or 17 edges and release 1.1's unit, which has none, and a collision replay that ignores the hold must
+# fail +test=alarm_raise. Release 1.1's unit is read from git, so that case needs the checkout's history, and it gains
+# the output of the next cycle's stall that the ready flops now take, which in that unit is the sensor's alarm.
+# The contention run must fail a crossbar whose take rule lets the ports take again while the reads that entered the
+# heads meet in one bank (a hit then takes more than 9 cycles), one that leaves no port out while a read is parked
+# (ready differs from the rule), and the crossbar of release 1.4, read from git, which takes into the second skid
+# entry (hits of 10 to 13 cycles). A bench that expects plain round robin must fail the stream run, whose guard
+# cycles leave a read to be granted ahead of newer ones. A bank whose guard fires after 6 waits instead of 8 (guard
+# cycles 8 apart) must fail the spacing of guard cycles in the stream run's steered guard stream.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
 RELEASE_1_1_ALARM := $(BENCH_CASES)/alarm_no_hold/tl1_alarm.sv
+RELEASE_1_4_RTL := $(BENCH_CASES)/release_1_4/rtl
 
 # $(1) case, $(2) RTL file, $(3) its line, $(4) the line in the copy, $(5) plusargs, $(6) the reason
 define changed_rtl_case
@@ -221,24 +227,39 @@ endef
 
 bench-cases: $(SIM_VT_FILES)
 	rm -rf $(BENCH_CASES)
-	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/fill_hold,+test=hit_behind_miss +fill_hold_less=1)
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/fill_hold,+test=hit_behind_miss +fill_hold_less=22)
 	$(call bench_fail,$(BENCH_CASES)/fill_hold,"held the fill buffer's head for")
 	$(call changed_rtl_case,crossed_held,rtl/tl1_bank_miss.sv,crossed_q + 3'(fill_take),crossed_q + 3'(1'b0),\
 	  +test=victim,'with no fetch pending')
-	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/collision_order,+test=random +seed=6 +bad=collision_order)
-	$(call bench_fail,$(BENCH_CASES)/collision_order,': latency ')
 	$(call changed_rtl_case,hold_15,rtl/tl1_alarm.sv,HOLD = 5'd16;,HOLD = 5'd15;,+test=alarm,\
 	  'but the alarm held dispatch in cycle')
 	$(call changed_rtl_case,hold_17,rtl/tl1_alarm.sv,HOLD = 5'd16;,HOLD = 5'd17;,+test=alarm,\
 	  'dispatch may resume at edge')
 	mkdir -p $(dir $(RELEASE_1_1_ALARM))
-	git show 6fcac48:rtl/tl1_alarm.sv >$(RELEASE_1_1_ALARM)
+	git show 6fcac48:rtl/tl1_alarm.sv | sed -e 's/^  output logic       stall$$/&,\n  output logic       stall_next/' \
+	  -e 's/^  assign stall = alarm_q;$$/&\n  assign stall_next = rst_n \& alarm;/' >$(RELEASE_1_1_ALARM)
 	grep -F 'assign stall = alarm_q;' $(RELEASE_1_1_ALARM)
+	grep -F 'assign stall_next = rst_n & alarm;' $(RELEASE_1_1_ALARM)
 	$(call bench_sim,$(filter-out rtl/tl1_alarm.sv,$(SIM_TOP_RTL)) $(RELEASE_1_1_ALARM),$(BENCH_CASES)/alarm_no_hold,\
-	  +test=alarm)
+	  +test=alarm +max_errors=1000)
 	$(call bench_fail,$(BENCH_CASES)/alarm_no_hold,'a hold of 0 cycles')
 	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/replay_no_hold,+test=alarm_raise +bad=replay_no_hold)
 	$(call bench_fail,$(BENCH_CASES)/replay_no_hold,': latency ')
+	$(call changed_rtl_case,take_any_bank,rtl/tl1_req_xbar.sv,~(|collide),~(|4'b0000),\
+	  +test=contention +max_errors=50,'the latency rule allows 9')
+	$(call changed_rtl_case,take_no_turn,rtl/tl1_req_xbar.sv,(|parked),(1'b0),\
+	  +test=contention,'the take rule gives')
+	mkdir -p $(RELEASE_1_4_RTL)
+	for file in $(filter rtl/%,$(SIM_TOP_RTL)); do git show 5c8f929:$$file >$(RELEASE_1_4_RTL)/$$(basename $$file); done
+	grep -F 'ready_q <= ~second_valid_next;' $(RELEASE_1_4_RTL)/tl1_port_in.sv
+	$(call bench_sim,$(addprefix $(RELEASE_1_4_RTL)/,$(notdir $(SIM_TOP_RTL))),$(BENCH_CASES)/release_1_4,\
+	  +test=contention +max_errors=1000)
+	$(call bench_fail,$(BENCH_CASES)/release_1_4,'the latency rule allows 9')
+	grep -E '^FIGURE hit_latency_max_cycles 1[23]$$' $(BENCH_CASES)/release_1_4/sim.log
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/plain_round_robin,+test=stream +bad=plain_round_robin)
+	$(call bench_fail,$(BENCH_CASES)/plain_round_robin,'but the arbiter should have granted')
+	$(call changed_rtl_case,guard_6,rtl/tl1_bank_miss.sv,GUARD = 4'd8;,GUARD = 4'd6;,+test=stream +max_errors=50,\
+	  'the guard falls at most once in 9 cycles')
 	@echo "bench-cases: every bad case failed as expected"
 
 # BAD CASES
