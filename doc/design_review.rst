@@ -44,8 +44,8 @@ since. Rows covered by a stated bound or a named run say so.
      - Removed with DR1. The reorder buffer bounds a port to 8 outstanding
        reads.
      - ``+test=random`` (``+seed=1`` to ``3``), whose head-miss phase
-       requires exactly 10 requests taken behind the miss, with the order of
-       every return checked
+       requires exactly 9 requests taken behind the miss (10 before the take
+       rule of revision 6), with the order of every return checked
    * - DR3
      - serious
      - With a registered ``l2_req_ready`` the L2 takes a request at edge e,
@@ -277,7 +277,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        while a fill beat waits, the guard drops ready, and a four-hit
        collision after it takes 10 cycles.
      - A guard cycle counts as contention. It fires only after G = 8 lookups
-       in a row with miss work waiting, at most once in 10 cycles. A hit with
+       in a row with miss work waiting, at most once in 9 cycles. A hit with
        a guard cycle and nothing else takes 7, a four-hit collision without
        one at most 9.
      - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (a one-port hit stream with a fetch waiting in each bank: 9 guard cycles 10 apart, 12 before the first fill write, hits at most 7 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
@@ -463,7 +463,8 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
      - The hold is measured over the whole line and checked against the
        bound of the plan (at most 68 cycles).
      - every bench run; ``+test=hit_behind_miss`` prints ``FIGURE
-       fill_hold_cycles`` (67); bad case ``+fill_hold_less=1``
+       fill_hold_cycles`` (67 before revision 6, 53 under the take rule); bad
+       case ``+fill_hold_less=22`` (``+fill_hold_less=1`` before revision 6)
    * - RG9
      - minor
      - No directed case put a hit one cycle ahead of a miss in the same set.
@@ -481,7 +482,8 @@ both levels' locked limits, which sign-off's goals check holds (run 018).
        read of that bank at each edge until the members have returned.
      - ``+test=random`` at seeds 1 to 40 in both simulators (run outside
        ``make signoff`` on commit 541f485), bad case ``+test=random +seed=6
-       +bad=collision_order`` (``make bench-cases``)
+       +bad=collision_order`` (``make bench-cases``) until revision 6, whose
+       take rule leaves no read to be granted between the members
 
 Revision 3 (the alarm hold) changes the function of ``tl1_alarm`` and is
 built as an ECO on release 1.1's routed top in release 1.2, and is in the RTL
@@ -809,6 +811,99 @@ or run that covers it in run 023, the release run of 1.4.
      - ``make rebuild-check`` against the digests of run 021
        (``runs/release_1_3.sha256``, GDS with the dates aside), and KLayout's
        LayoutDiff against run 021's build in the release run (run 023)
+
+Revision 6 puts a take rule on the north ready flops so that every hit returns
+within 9 cycles under any contention (Sintra-TL1 specification, Taking
+requests). It answers a finding against release 1.4: under same-bank
+contention hits took 10 cycles with three ports, 12 with four and 13 with miss
+work waiting, and the bench's latency figure left those hits out. One reviewer
+who had no part in the revision read it against the statement of work, the
+RTL and the specification, worked cases edge by edge, and ran throwaway
+simulations outside the repository (48 random runs, 1.15 million hits, no hit
+outside the three exceptions above 9 cycles). The rows name the fix and the
+test that covers it.
+
+.. list-table:: Review of revision 6
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV6-0
+     - serious
+     - Release 1.4: ports 0 to 2 stream reads of their own lines to one bank.
+       Each two-entry skid buffer takes a new read while the read ahead still
+       waits for the round robin, so every read returns 10 cycles after it was
+       taken (12 with four ports, 13 with a guard cycle among them).
+     - The take rule: the ports take only when every offered read leaves, no
+       second entry stays in use and the entering reads lie in different
+       banks; the arbiter grants by class; one port in turn is left out while
+       a bank holds a parked read.
+     - ``+test=workload`` (its last phase is the contention input),
+       ``+test=contention``; both figures over every hit; bad cases
+       ``release_1_4``, ``take_any_bank``, ``take_no_turn``
+   * - RV6-1
+     - serious
+     - A read held at its head by the alarm stall lowered ready at all four
+       ports, so port 0 could not take the ``ALARM_LEVEL`` packet that clears
+       the alarm, and the block stopped until reset (droop 30 with level 10:
+       no return in 2,900 cycles).
+     - While the stall holds dispatch in the next cycle, each port's ready
+       follows its own second entry, as before the revision.
+     - ``+test=alarm`` (alarms cleared by level and trim packets during
+       traffic); the bench's model of ``reqP_ready`` in stalled cycles
+   * - RV6-2
+     - serious
+     - Throughput on traffic that is not bank-balanced falls: four ports
+       reading random banks every cycle, all hits, get 1.32 quads a cycle
+       against 2.68 in release 1.4, because the ports wait until a collision
+       has fully drained.
+     - Not fixed. The cost is stated in the specification (Taking requests)
+       and in the README's open items; a count-based rule with an age order
+       is the candidate.
+     - the review's throwaway bench only
+   * - RV6-3
+     - minor
+     - The RTL lets port 0 take when a configuration packet enters its head,
+       which term 4 of the take rule did not allow.
+     - The interface now allows it. An immediate packet leaves at the next
+       edge and a drain packet stops dispatch, so no hit waits for it.
+     - the bench's model of ``reqP_ready`` (port 0 compared in every cycle)
+   * - RV6-4
+     - minor
+     - With a parked read and three ports taking together, a round lasts
+       exactly four cycles and the turn, counting every cycle, leaves out the
+       same port each round: 32 to 64 cycles without a take were seen.
+     - The turn moves on only in cycles in which terms 1 to 3 hold.
+     - the bench's model of ``reqP_ready`` (``turn``); a bound on the wait is
+       argued, not proved
+   * - RV6-5
+     - minor
+     - The text left open whether ready is 1 exactly when the terms hold,
+       whether a once-unoffered read stays in the last class, when the round
+       robin moves, in which cycle ``turn`` is read and where the parked
+       count starts.
+     - The interface states each (Requests, Take rule).
+     - the bench's models of ready and of the grant order
+   * - RV6-6
+     - note
+     - The rule's longest path, from a north pin's bank bits to another
+       port's ready flop, is the worst path from a north input (+47 ps at SS
+       in the first layout).
+     - Stated in the specification (Taking requests); sign-off's slack check
+       holds it.
+     - sign-off's slack and the project's flat timing
+   * - RV6-7
+     - note
+     - Evidence rows of earlier reviews still described the two-entry skid
+       behaviour: 10 requests behind a head miss (DR2), guard cycles under a
+       one-port stream (HR1).
+     - Rows updated: 9 requests; the guard is made to fire by a stream that
+       picks, each cycle, a port whose ready is 1.
+     - ``+test=random``, ``+test=stream``
 
 Protocol model counterexamples
 ==============================

@@ -182,24 +182,33 @@ Take rule
 ---------
 
 A read at a port's head is offered to its bank's arbiter in every cycle in
-which its port is below both limits, until it is dispatched. ``reqP_ready`` is
-1 in cycle t+1 when, in cycle t, all of these hold:
+which its port is below both limits, until it is dispatched. Out of reset,
+``reqP_ready`` is 1 in cycle t+1 exactly when, in cycle t, all of these hold:
 
 1. every read offered in cycle t is dispatched at edge t+1: no two ports offer
    reads to one bank, and no bank with an offered read has ``req_ready`` at 0
    (its guard) or is held by the alarm stall or a configuration drain,
 2. no second skid entry of any port is in use after edge t+1,
 3. the reads that enter a head at edge t+1, each port's taken request or its
-   second entry moving up, lie in four different banks,
+   second entry moving up, lie in different banks,
 4. port P's head after edge t+1 is empty, or is a read that enters at edge
    t+1 and is offered in cycle t+1 (its port below both limits after edge
-   t+1), and
+   t+1), or, at port 0, a configuration packet that enters at edge t+1, and
 5. if some bank holds a parked read in cycle t, P is not the port whose
-   number is ``turn``. A bank holds a parked read in cycle t when a read that
-   was dispatched to it at edge t-3 or earlier has not been answered by the
-   bank (``resp_valid`` with the read's port) in cycle t-1 or earlier.
-   ``turn`` is 0 in the first cycle after a reset in which ``reqP_ready`` can
-   be 1 (cycle c+L+2 in Reset) and counts up by one every cycle, modulo 4.
+   number is ``turn`` in cycle t. A bank holds a parked read in cycle t when a
+   read that was dispatched to it at edge t-3 or earlier (since the last
+   reset) has not been answered by the bank (``resp_valid`` with the read's
+   port) in cycle t-1 or earlier. ``turn`` is 0 in cycle c+L+2 after a reset
+   (Reset) and counts up by one, modulo 4, at the end of every cycle in which
+   terms 1 to 3 hold.
+
+In a cycle t+1 in which the alarm stall holds dispatch (Sintra-TL1
+specification, Sensor and alarm), the rule does not apply, because a read
+taken then is held by the stall in any case. ``reqP_ready`` is then 1 exactly
+when port P's second skid entry is free after edge t+1, counting a read of
+the port that is dispatched at that edge as staying (a configuration packet
+consumed at that edge leaves), so port 0 can take the packet that clears the
+alarm.
 
 Terms 1 to 3 are the same for all ports, so the ports take together. A read
 taken in cycle t+1 meets in its bank at most three other new reads and, while
@@ -207,10 +216,10 @@ a bank holds a parked read, at most two, and no older read but one that was
 offered in cycle t+1 and not dispatched (a guard or a stall). The arbiter
 orders the offered reads of one bank in three classes: first a read offered
 in the cycle before and not dispatched, then reads that entered the head at
-the last edge, last a read that waited at the head without being offered
-since it entered (its port at a limit). Within a class it follows round robin:
-after a grant to port p the next order starts at p+1, and after reset at port
-0. The guard falls only in a bank with a parked read (Sintra-TL1
+the last edge, last a read that was not offered in some cycle since it
+entered the head (its port at a limit), until it is dispatched. Within a class it follows round robin:
+after a dispatch from port p the next order starts at p+1, and after reset at
+port 0. The guard falls only in a bank with a parked read (Sintra-TL1
 specification, SRAM cycles and the guard), at most once in 9 cycles, so each
 read taken under the rule is dispatched within three cycles of entering its
 head, and a hit returns within 9 cycles.
@@ -255,7 +264,7 @@ Fills and credits
   ``l2_fill_data``, and the block takes the beat at edge t+1.
 - The L2 may send a beat only while it holds a credit. It holds 8 credits
   after reset, spends one per beat, and gains one for every cycle in which
-  ``l2_fill_credit`` is 1.
+  ``l2_fill_credit`` is 1, and may spend it in that cycle.
 - The beats of one request arrive in order 0 to 3, and beat k is quad k of
   the line. Beats of different ids may interleave in any way.
 - A beat for an id with no outstanding request is not allowed.
@@ -662,10 +671,11 @@ The alarm against traffic
 
 If the sensor raises its alarm at edge k, no read is dispatched to any bank at
 edge k+2 or later. Reads dispatched up to edge k+1 complete, with their
-misses, L2 requests, fills and credits. The alarm does not drive
-``reqP_ready``, but a read that the stall keeps at its head fails term 1 of
-the take rule, so ``reqP_ready`` falls at all ports from the cycle after the
-first stalled cycle in which a read is offered. Configuration packets at the
+misses, L2 requests, fills and credits. While the stall holds dispatch, each
+port's ``reqP_ready`` follows its own second skid entry (Requests, Take rule),
+so a port keeps taking until its buffer is full. After the stall the take
+rule keeps every port's ready at 0 until the reads that the stall held have
+left their heads. Configuration packets at the
 head of port 0 are still consumed. The testbench measures the onset as
 ``FIGURE alarm_stall_cycles``, at most 2.
 

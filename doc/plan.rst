@@ -328,8 +328,13 @@ miss edge. The crossbar sees a parked read as a read that the bank's
 admission counts still hold three edges after its dispatch (the hit pipeline
 answers every read that hits exactly two edges after dispatch), and from
 then on leaves one port in turn out of the rule, so at most three reads meet
-and a guard cycle still fits in three. That costs a quarter of each port's
-takes while misses are parked, and nothing on the bank-balanced stream.
+and a guard cycle still fits in three. The turn moves on only in cycles in
+which the ports could take, so that equal rounds do not leave out the same
+port every time. That leaves one port out of every take while misses are
+parked, which costs a rotating stream more than a quarter of its returns,
+because the left-out port's read then meets a neighbour's (the alarm run's
+rotating stream returned 48 quads in 40 cycles with a parked read), and it
+costs nothing on the bank-balanced stream, which has no miss.
 Every term is formed without the late dispatch decision: where an offered
 read would stay, term 1 already makes the rule 0, so the rest may assume that
 each offered read leaves.
@@ -338,6 +343,22 @@ Under contention the ports take together once in k + 1 cycles where k ports
 stream to one bank, so a k-way stream runs at k quads in k + 1 cycles with
 every hit within 9, where the two-entry skid buffer alone gave 6 + 2(k-1)
 cycles, 12 at k = 4.
+
+The price is throughput on traffic that is not bank-balanced. After a group
+whose busiest bank takes m reads, the ports take again m + 1 cycles later.
+All-hit traffic with four ports reading random banks in every cycle returned
+1.32 quads a cycle under the rule against 2.68 before it, and 1.87 against
+2.75 with a quarter of the reads sent to a random bank on an otherwise
+balanced stream (measured in the review of the revision with a bench kept
+outside the repository; no project run gives these figures). The statement of work asks only for the bank-balanced stream, which
+stays at 4.0. A rule that lets 4 - j ports take, j being the most reads left
+in one bank, would recover much of this, but it needs an age order among the
+waiting reads and its own proof, and is not in this revision.
+
+The rule's longest path runs from a north pin's bank bits through the
+collision terms to another port's ready flop (14 cells). It is now the worst
+path from a north input, with about 47 ps of setup slack at SS in the first
+layout of the revision.
 
 Misses, fills and the victim buffer
 ===================================
@@ -373,7 +394,8 @@ work ends at its last edge L (below). The head waits to replay from cycle L,
 the cycle that starts at L, and enters S1 at the first later edge at which no
 read is dispatched. When
 a replay hits and the head leaves, the next entry, if any, is the new head and
-waits to replay from the next cycle. A later read of a line that is being
+waits to replay from the cycle that starts at the edge at which the head
+leaves, so it enters S1 one edge later at the earliest. A later read of a line that is being
 fetched, swapped or evicted misses in the set and in the victim buffer, is
 parked behind, and looks up again on its replay. A replay sees the state that
 the miss work of every read ahead of it has left.
@@ -626,7 +648,9 @@ pulses invalidate only while the whole block is drained, parked reads
 included.
 
 The registered ``idle`` output is 1 when, in the cycle before, S1, S2 and the
-miss queue were empty and no read arrived at the pins. Miss work always holds
+miss queue were empty and no read arrived at the pins. Every edge that resets
+the bank loads 0 into ``req_ready``, ``resp_valid``, ``miss_valid`` and
+``fill_ready`` and 1 into ``idle``. Miss work always holds
 at least its own read at the head of the queue, and a beat in the fill
 register belongs to miss work, so both keep ``idle`` at 0.
 
@@ -663,9 +687,11 @@ variable.
 
 If the sensor raises ``alarm`` at edge k, ``tl1_alarm`` holds it from edge
 k+1 and no request is dispatched to any bank from edge k+2. Requests already
-dispatched complete. North ready is not gated by the alarm signal, but the
-take rule lowers it at every port once a stalled read stays at its head, and
-configuration packets are still consumed. In
+dispatched complete. While the stall holds dispatch, north ready falls only
+when a port's skid buffer fills, and configuration packets are still consumed.
+The ready flops take the stall of the next cycle from the alarm register's
+input for that choice, since a read taken in a stalled cycle is held by the
+stall whatever the take rule says. In
 release 1.1 dispatch resumes two edges after the alarm falls, so an alarm that
 chatters around its level stops and restarts all four banks every cycle or
 two, and each restart is a current step at the sensor's supply. Revision 3
@@ -1572,10 +1598,22 @@ in the Sintra-TL1 integration notes (Spare clusters).
   left undrawn are named in run 023. The undrawn base windows stay as run 022
   named them.
 
-The base flow's scan stitching does not yet make these gates. A new layout of
-either level from the RTL must first add them to the stitch, so that the base
-flow and this ECO agree, before it can replace the ECO. Until then, release
-1.4 exists only as this ECO.
+The base flow's scan stitching does not yet make these gates, so the gates
+exist only as this ECO stage, which runs on whatever base layout the flow
+builds.
+
+Release 1.5
+-----------
+
+Release 1.5 brings the take rule (Hit pipeline, Taking requests) into the
+spine's RTL. The bank's RTL is unchanged, so the bank is release 1.3's,
+rebuilt equal to run 021, with the ECO of release 1.4 on it. The top is laid
+out anew from the new RTL by the same scripts, floorplan, pins, grid, budgets
+and spare clusters, and the same ECO stage then gates the spine's ten scan
+outputs with spare gates of the new layout. No script of an earlier ECO is
+left unused: the scan-output stage is the only ECO, and it runs on both
+levels as before.
+
 
 Verification
 ============
@@ -1603,28 +1641,35 @@ Every run checks these:
 - the bank at its SRAM pins: the SRAM models report every access, and the
   bench follows each bank edge by edge with the reference. It checks that a
   lookup reads all four SRAMs of one set, which read it is (the arbiter's
-  round robin among the offered heads, or the queue's head replaying at the
-  first free edge), and that each SRAM operation of miss work executes at the
+  choice among the offered heads by class and round robin, or the queue's
+  head replaying at the first free edge), and that each SRAM operation of miss work executes at the
   first free edge from its offer (eviction reads, their victim writes at the
   next edge, swap reads and writes through the fill register, fill writes,
   the tag write at L), and that every fill beat crosses at the edge that the
   ``fill_ready`` rule gives,
 - the hold of the fill buffer's head by every line that it follows exactly,
   against the bound of The fill register and ``fill_ready``,
+- ``reqP_ready`` of every port in every cycle out of reset against a model
+  of the take rule (its five terms, ``turn``, the parked reads and the
+  clause for stalled cycles), with the cycles that the model cannot follow
+  (after a drain it cannot place, and two cycles before a reset) counted and
+  printed,
 - every cycle that a read waits at its port's head: a grant to another port
   (c), a stall for the alarm, a drain or an admission count (s), or a guard
   cycle (g), which must follow 8 lookups in a row with miss work waiting and
-  come at least 10 cycles after the last one,
-- the latency rule on every hit that it covers, in every run: a hit taken
-  into an empty skid buffer and not held behind its port's previous return
-  takes exactly 6 + c + g + s cycles, at most one of them a guard cycle, and
-  at most 9 when c + g + s is 3 or less,
+  come at least 9 cycles after the last one,
+- the latency rule on every hit, in every run: every hit returns within 9
+  cycles of the cycle in which it was taken, but for the three exceptions of
+  the interface (Latency), and each run prints how many hits each exception
+  left out. A hit taken into an empty skid buffer and not held behind its
+  port's previous return also takes exactly 6 + c + g + s cycles, at most one
+  of them a guard cycle. ``FIGURE hit_latency_max_cycles`` and
+  ``FIGURE hit_behind_miss_cycles`` are the worst of the hits that the rule
+  does not except,
 - the latency of every hit of a collision on an idle bank (reads of several
   ports taken at one edge with nothing else of the bank outstanding), from a
-  replay of the round robin over its reads and every later read of that bank,
-  which may be granted between them. Where a grant in the replay hangs on a
-  reorder slot that a return frees in that cycle, the hit is left to the
-  latency rule, because the interface leaves that cycle open,
+  replay of the arbiter over its reads by class and round robin, with each
+  reorder slot freed at the edge that loads its return,
 - the return cycle of every read (three edges after the lookup that hit, or
   the cycle after its port's previous return), and a watchdog on progress,
 - the end of every drain: the bench finds cycle D from the SRAM pins and the
@@ -1656,24 +1701,36 @@ first dispatch after the stop instead.
      - content
    * - ``+test=workload``
      - rotating-permutation hit stream after warm-up, which prints
-       ``FIGURE hit_quads_per_cycle`` and ``FIGURE hit_latency_max_cycles``,
-       fails below 3.8 quads a cycle or on any L2 request, and gives the
-       activity for power
+       ``FIGURE hit_quads_per_cycle``, fails below 3.8 quads a cycle or on any
+       L2 request, and gives the activity for power (the window between
+       ``FIGURE workload_from_ns`` and ``workload_to_ns``). After the window
+       it runs the contention input of ``+test=contention``, so that its
+       ``FIGURE hit_latency_max_cycles``, which sign-off's goal reads, covers
+       hits under contention
+   * - ``+test=contention``
+     - revision 6: four lines of one bank read once, then ports 0 to 2 and
+       then all four ports stream 200 reads each of their own line to that
+       bank, a read offered every cycle, and then the four streams with port
+       3 reading a missing line of the bank about once in 20 reads. Without a
+       parked read each hit takes exactly 6 to 5 + k cycles and the k ports
+       take once in k + 1 cycles; every hit but those of the exceptions takes
+       at most 9
    * - ``+test=stream``
      - one port streaming to one bank, and each port to its own bank in all
        four mappings, at one quad a cycle per port, then two-, three- and
        four-way conflicts on an idle bank with the latency of each port checked
-       (6 to 9 cycles in round-robin order). Then, in each bank, one port
-       streams hits one a cycle while an evicting fetch waits: the guard fires
-       9 times, 10 cycles apart and 12 before the first fill write, and each
-       hit takes at most 7 cycles. Last, four ports stream to one bank without
-       pause while port 0 misses every 20 reads: the hits of ports 1 to 3 take
-       at most 13 cycles and every miss is served
+       (6 to 9 cycles in round-robin order). Then, in each bank, a steered
+       hit stream runs while an evicting fetch waits: in each cycle one port
+       whose ready is 1 sends a hit to the bank, so that the bank looks up in
+       every cycle and the guard fires (5 or 6 times, 10 to 15 cycles apart),
+       and each hit takes at most 7 cycles. Last, four ports stream to one
+       bank without pause while port 0 misses every 20 reads: the hits of
+       ports 1 to 3 take at most 9 cycles and every miss is served
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - four segments of exact and loose random traffic, each with a head-miss
        phase and ending in a reset. In the head-miss phase a miss waits at one
        port's head while the port streams hits to the other banks, and the
-       port must take exactly 10 requests. The seed sets the L2, from ready in long stretches with short
+       port must take exactly 9 requests. The seed sets the L2, from ready in long stretches with short
        fill latency to ready at random 30% of the time with long latency
    * - ``+test=victim``
      - conflict sets thrashed through the victim buffer at thresholds 1, 0, 3,
@@ -1797,13 +1854,23 @@ that the check behind it can fail.
      - the bench leaves out of the LRU rule a hit that looks up one edge ahead
        of the miss, so at offsets -1 and 0 it expects the wrong line kept,
        and that line's later read misses
-   * - ``+test=random +seed=6 +bad=collision_order``
-     - the bench replays the round robin of a collision on an idle bank
-       without the reads taken after its members, so a member that the
-       arbiter grants behind such a read returns later than it expects
    * - ``+test=alarm_raise +bad=replay_no_hold``
      - revision 3: the collision replay ignores the hold, so the collision
        during a hold returns later than the replay expects
+   * - ``+test=stream +bad=plain_round_robin``
+     - revision 6: the bench expects plain round robin, so a read that a guard
+       cycle kept at its head is granted ahead of a newer read where the bench
+       expects the newer one
+
+``make bench-cases`` also runs the bench on copies of the RTL with one change
+each, which must fail: the take rule without term 3 or without term 5 on
+``+test=contention`` (a hit above 9 cycles, ready against the model), release
+1.4's RTL from the repository's history on the same input (hits of 10 to 13
+cycles), a guard after 6 waits on ``+test=stream`` (guard cycles 8 apart), a
+fill-beat count that never advances, holds of 15 and 17 edges and release
+1.1's alarm unit. The case ``+bad=collision_order`` of earlier revisions is
+gone: under the take rule no read is taken while a collision's members wait,
+so no bad replay can differ there.
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks
