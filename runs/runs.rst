@@ -351,3 +351,23 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`023_release_1_4`
+   * - 024
+     - tl1_bank
+     - release 1.5: release 1.3's bank rebuilt equal with the scan-output ECO, clean clone, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`024_release_1_5`
+   * - 024
+     - tl1_top
+     - release 1.5: the take rule (revision 6), the top laid out anew with the scan-output ECO, SIGNOFF PASS
+     - +32.8
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`024_release_1_5`
