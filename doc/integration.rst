@@ -17,11 +17,12 @@ checkout, and makes the layout targets that they come from first. None of
 them is committed. Entries marked estimate rest on figures that the layout
 did not produce.
 
-From release 1.4 the views are those of the ECO levels: the layouts of
-release 1.3, laid out from the RTL of revision 3, with the gates of the scan
-outputs made from their spare cells in metal (Spare clusters). The layouts
-of release 1.3 are rebuilt first, as the start of the ECO, and releases 1.0
-to 1.2 are rebuilt from their own commits (README).
+From release 1.4 the views are those of the ECO levels: the base layouts
+with the gates of the scan outputs made from their spare cells in metal
+(Spare clusters). In release 1.5 the base bank is release 1.3's, rebuilt
+first and checked against run 021, and the base top is laid out from the RTL
+of revision 6. Releases 1.0 to 1.4 are rebuilt from their own commits
+(README).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,7 @@ project's environment nor sign-off's procedures.
   any corner can read the files.
 
 ``make sdc-readback-eco`` is a step of ``make handoff``, and ``make
-sdc-readback`` does the same for release 1.3's layouts. It reads each written
+sdc-readback`` does the same for the base layouts. It reads each written
 file alone into OpenSTA with its level's final netlist and SPEF at SS, and
 the project's constraints into another session. The worst setup slacks of the
 two must agree within 1 ps, and a warning or error while the file is read
@@ -401,8 +402,9 @@ Scan
 The block has 26 scan chains, four in each bank and ten in the spine, as
 stitched after global placement, through ports ``scan_in[25:0]``,
 ``scan_out[25:0]`` and ``scan_en``. A bank chain holds 602 or 603 flops
-(2,411 in a bank, its 14 spare flops among them) and a spine chain 734 or 735
-(7,346, with 30 spare flops and the alarm hold's 6). Each chain inverts or not
+(2,411 in a bank, its 14 spare flops among them) and a spine chain 736 or 737
+(7,368 from release 1.5, with 30 spare flops, the alarm hold's 6 and the take
+rule's 22). Each chain inverts or not
 as the stitch leaves it, and the scan shift simulation states which. Bits 4b+3
 to 4b of ``scan_in`` and ``scan_out`` belong to bank b, and bits 16 to 25 to
 the spine. In shift ``scan_en`` is 1,
@@ -448,9 +450,10 @@ ordinary flops.
 
 The tables below list each cluster's centre, tie nets, flop and clock leaf.
 They are written by ``make spare-ready`` (``scripts/spare_ready.py``) from
-the routed layouts of release 1.3 and copied here unchanged
-(``doc/spares_tl1_bank.txt``, ``doc/spares_tl1_top.txt``), so they show no
-cell in use. The cells that release 1.4 uses are listed in Spares in use. A
+the routed base layouts (the bank of release 1.3, the top of release 1.5)
+and copied here unchanged (``doc/spares_tl1_bank.txt``,
+``doc/spares_tl1_top.txt``), so they show no cell in use. The cells that the
+scan-output ECO uses are listed in Spares in use. A
 bank's clusters are given in the bank's own coordinates, so in the copies
 placed MY at the top they are mirrored.
 
@@ -463,8 +466,9 @@ placed MY at the top they are mirrored.
 Spares in use
 -------------
 
-Release 1.4 gates every scan output with ``scan_en`` as a metal-only ECO
-(Sintra-TL1 specification, ECO of release 1.4). Each gate sits between the
+The scan-output ECO gates every scan output with ``scan_en`` as a metal-only
+ECO (Sintra-TL1 specification, ECO of release 1.4), on release 1.3's bank and,
+from release 1.5 on, on the top laid out anew. Each gate sits between the
 chain's last flop and its chain-end buffer (``scan_out_driver_k`` in the
 bank, ``scan_out_K_buffer`` at the top), and only the buffer's branch of the
 chain-end net moved. A gate is either the cluster's AO22 (A1 on the chain
@@ -474,7 +478,7 @@ the chain end, B on ``scan_en``) into an inverter on the new net
 the buffer's A pin. Its ``scan_en`` input is on a net of the ``scan_en``
 tree that carries true ``scan_en``, named here with its driver.
 
-.. list-table:: Spare cells in use in each bank, release 1.4
+.. list-table:: Spare cells in use in each bank, releases 1.4 and 1.5
    :header-rows: 1
    :widths: 10 14 20 14 22 20
 
@@ -509,7 +513,7 @@ tree that carries true ``scan_en``, named here with its driver.
      - ``net871`` (``rebuffer871``)
      - ``eco_scan_out_3``
 
-.. list-table:: Spare cells in use in the top, release 1.4
+.. list-table:: Spare cells in use in the top, release 1.5
    :header-rows: 1
    :widths: 10 14 20 14 22 20
 
@@ -522,62 +526,62 @@ tree that carries true ``scan_en``, named here with its driver.
    * - 16
      - ``spare_14``
      - ``spare_14_ao22``
-     - ``_00501_``
-     - ``net6935`` (``rebuffer6935``)
+     - ``_00504_``
+     - ``net14506`` (``load_slew14753``)
      - ``eco_scan_out_16``
    * - 17
      - ``spare_14``
      - ``spare_14_nand2_0``, ``spare_14_inv_0``
-     - ``_00533_``
-     - ``net6935`` (``rebuffer6935``)
+     - ``_00534_``
+     - ``net14506`` (``load_slew14753``)
      - ``eco_scan_nand_17``, ``eco_scan_out_17``
    * - 18
      - ``spare_14``
      - ``spare_14_nand2_1``, ``spare_14_inv_1``
-     - ``_00557_``
-     - ``net6935`` (``rebuffer6935``)
+     - ``_00555_``
+     - ``net14506`` (``load_slew14753``)
      - ``eco_scan_nand_18``, ``eco_scan_out_18``
    * - 19
      - ``spare_01``
-     - ``spare_01_nand2_1``, ``spare_01_inv_1``
+     - ``spare_01_ao22``
      - ``_00561_``
-     - ``net6983`` (``rebuffer6983``)
-     - ``eco_scan_nand_19``, ``eco_scan_out_19``
+     - ``net13975`` (``load_slew14222``)
+     - ``eco_scan_out_19``
    * - 20
      - ``spare_01``
-     - ``spare_01_ao22``
-     - ``_00622_``
-     - ``net5938`` (``rebuffer5938``)
-     - ``eco_scan_out_20``
+     - ``spare_01_nand2_1``, ``spare_01_inv_1``
+     - ``_00586_``
+     - ``net13975`` (``load_slew14222``)
+     - ``eco_scan_nand_20``, ``eco_scan_out_20``
    * - 21
      - ``spare_01``
      - ``spare_01_nand2_0``, ``spare_01_inv_0``
-     - ``_00637_``
-     - ``net16549`` (``load_slew16844``)
+     - ``_00629_``
+     - ``net13975`` (``load_slew14222``)
      - ``eco_scan_nand_21``, ``eco_scan_out_21``
    * - 22
      - ``spare_24``
      - ``spare_24_ao22``
-     - ``_00679_``
-     - ``net5938`` (``rebuffer5938``)
+     - ``_00648_``
+     - ``net13975`` (``load_slew14222``)
      - ``eco_scan_out_22``
    * - 23
      - ``spare_24``
      - ``spare_24_nand2_0``, ``spare_24_inv_0``
-     - ``_00678_``
-     - ``net5938`` (``rebuffer5938``)
+     - ``_00682_``
+     - ``net13975`` (``load_slew14222``)
      - ``eco_scan_nand_23``, ``eco_scan_out_23``
    * - 24
      - ``spare_08``
      - ``spare_08_nand2_0``, ``spare_08_inv_0``
-     - ``_00713_``
-     - ``net5983`` (``rebuffer5983``)
+     - ``_00711_``
+     - ``net5891`` (``rebuffer5891``)
      - ``eco_scan_nand_24``, ``eco_scan_out_24``
    * - 25
      - ``spare_08``
      - ``spare_08_ao22``
-     - ``_00787_``
-     - ``net5983`` (``rebuffer5983``)
+     - ``_00788_``
+     - ``net5891`` (``rebuffer5891``)
      - ``eco_scan_out_25``
 
 The top's bits 0 to 15 come from the banks' own gates and pass straight to
@@ -593,11 +597,13 @@ the ports. The spares left for later fixes are these:
   ``spare_24`` keep ``nand2_1`` and ``inv_1``. The other 26 clusters are
   untouched, so 80 of the top's 90 ANDs are left, but only the two in
   ``spare_08`` and ``spare_24`` lie within 25 um of the spine's chain ends.
-  1,641 registers and 855 pins lost their last free AO22 within 25 um, and
-  202 registers and 236 pins their last free NAND2 and inverter.
+  1,665 registers and 855 pins lost their last free AO22 within 25 um, and
+  203 registers and 236 pins their last free NAND2 and inverter (release
+  1.5's top, run 024).
 
-The readiness check's tables of release 1.4 (``make spare-ready-eco``, run
-023) give every cluster with its cells in use and the fix of each:
+The readiness check's tables (``make spare-ready-eco``; the bank's of release
+1.4, run 023, equal in run 024, and the top's of release 1.5, run 024) give
+every cluster with its cells in use and the fix of each:
 
 .. literalinclude:: spares_tl1_bank_eco.txt
    :language: text

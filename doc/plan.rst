@@ -1614,6 +1614,15 @@ outputs with spare gates of the new layout. No script of an earlier ECO is
 left unused: the scan-output stage is the only ECO, and it runs on both
 levels as before.
 
+On the new top the stage found the same four clusters in reach of the
+spine's chain ends and split the bits as before: ``spare_14`` takes bits 16
+to 18 (2.20 to 11.46 um), ``spare_01`` bits 19 to 21 (15.99 to 24.21 um),
+``spare_24`` bits 22 and 23 and ``spare_08`` bits 24 and 25 (15.89 to 19.94
+um), again leaving a NAND2 with its inverter in ``spare_24`` and
+``spare_08`` (run 024). The top's setup slack at SS is +32.8 ps, where
+release 1.4's top had +60.9 ps; the worst path of the whole design is still
+the bank's (+30.1 ps in flat timing).
+
 
 Verification
 ============
