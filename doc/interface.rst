@@ -445,7 +445,8 @@ behind its port's previous return therefore returns in cycle t+6+c+g+s:
 - c is the number of reads of other ports that the bank's arbiter grants ahead
   of it from cycle t+1 on.
 - g is the number of cycles in that time in which its bank's ``req_ready`` is
-  0 for the guard. The guard fires at most once in 9 cycles in one bank.
+  0 for the guard. The guard fires at most once in 9 cycles in one bank, so
+  g is at most 1 while c + s is at most 7.
 - s is the number of cycles in that time in which dispatch is stopped for the
   alarm or a configuration drain, or in which the read is not offered because
   its port has 8 reads outstanding, or 4 in that bank.
