@@ -280,7 +280,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        in a row with miss work waiting, at most once in 9 cycles. A hit with
        a guard cycle and nothing else takes 7, a four-hit collision without
        one at most 9.
-     - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (a one-port hit stream with a fetch waiting in each bank: 9 guard cycles 10 apart, 12 before the first fill write, hits at most 7 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
+     - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (a hit stream with a fetch waiting in each bank, steered from revision 6 on so that a port whose ready is 1 sends each cycle's hit: 5 or 6 guard cycles 10 to 15 cycles apart, hits at most 7 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
    * - HR2
      - serious
      - With one fill register and ``fill_ready`` falling only at the fourth
@@ -966,7 +966,7 @@ is named here.
      - HR1
      - ``req_ready`` never dropped: a waiting head is passed over by more than
        G dispatches.
-     - ``+test=stream`` (one-port stream with a fetch waiting)
+     - ``+test=stream`` (the steered stream with a fetch waiting)
    * - bank pipeline, ``VICTIM_WRITE_THROUGH``
      - RV5
      - A victim SRAM that shows written data on its output: the swap writes
