@@ -1,4 +1,5 @@
-// Request crossbar: an arbiter per bank over the port heads, and the take rule that bounds how long a taken read waits.
+// Request crossbar: an oldest-first arbiter per bank over the port heads, and the take rule that bounds how long a
+// taken read waits.
 module tl1_req_xbar (
   input  logic             clk,
   input  logic             rst_n,
@@ -31,7 +32,6 @@ module tl1_req_xbar (
   output logic [3:0][2:0]  bank_slot
 );
 
-  logic [3:0][1:0]      start_q;       // [bank] first port in priority order
   logic [3:0][2:0]      alloc_q;
   logic [3:0][3:0]      count_q;       // [port] reorder slots in use
   logic [3:0]           free_q;        // [port] registered: a reorder slot is free
@@ -57,58 +57,146 @@ module tl1_req_xbar (
     end
   end
 
-  // PRIORITY CLASSES
-  // A head that was offered and not granted in the cycle before goes first. A read that waited at the head without
-  // being offered (its port at one of its limits) goes last until it is dispatched. All others, heads that entered at
-  // the last edge, come between. Round robin orders the heads of one class.
-  logic [3:0]      waited_q;       // [port] offered in the cycle before and not dispatched
-  logic [3:0]      late_q;         // [port] waited unoffered at the head since it entered
-  logic [3:0]      offered;        // [port] the head is offered to a bank
-  logic [3:0][3:0] request_hi;     // [bank][port]
-  logic [3:0][3:0] request_mid;
-  logic [3:0][3:0] request_lo;
-  logic [3:0][3:0] request_sel;
+  // PARKED READS
+  // A read that the admission counts still hold three edges after its dispatch has missed (the hit pipeline answers
+  // every hit before then), so its bank and its port hold a parked read. The guard follows eight lookups in a row with
+  // miss work waiting, so it can fall within five cycles only in a bank with a parked read that took a read at each
+  // of the last three edges.
+  logic [3:0][2:0] sent_q;         // [bank] reads dispatched at the last three edges
+  logic [3:0][2:0] port_sent_q;    // [port] reads dispatched at the last three edges
+  logic [3:0][4:0] counted;        // [bank] reads counted by admission
+  logic [3:0][4:0] port_counted;   // [port]
+  logic [3:0][1:0] in_pipe;
+  logic [3:0][1:0] port_in_pipe;
+  logic [3:0]      parked;         // [bank]
+  logic [3:0]      port_parked;    // [port]
+  logic [3:0]      risk;           // [bank] a guard can fall in the next five cycles
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      offered[p] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        offered[p] = offered[p] | request[b][p];
-      end
-    end
     for (int b = 0; b < 4; b++) begin
-      request_hi[b]  = request[b] & waited_q & ~late_q;
-      request_mid[b] = request[b] & ~waited_q & ~late_q;
-      request_lo[b]  = request[b] & late_q;
-      if (|request_hi[b]) begin
-        request_sel[b] = request_hi[b];
-      end else if (|request_mid[b]) begin
-        request_sel[b] = request_mid[b];
-      end else begin
-        request_sel[b] = request_lo[b];
+      counted[b] = '0;
+      for (int p = 0; p < 4; p++) begin
+        counted[b] = counted[b] + 5'(admit_q[p][b]);
       end
+      in_pipe[b] = 2'(sent_q[b][0]) + 2'(sent_q[b][1]) + 2'(sent_q[b][2]);
+      parked[b]  = counted[b] > 5'(in_pipe[b]);
+      risk[b]    = parked[b] & (&sent_q[b]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      port_counted[p] = '0;
+      for (int b = 0; b < 4; b++) begin
+        port_counted[p] = port_counted[p] + 5'(admit_q[p][b]);
+      end
+      port_in_pipe[p] = 2'(port_sent_q[p][0]) + 2'(port_sent_q[p][1]) + 2'(port_sent_q[p][2]);
+      port_parked[p]  = port_counted[p] > 5'(port_in_pipe[p]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waited_q <= '0;
-      late_q   <= '0;
+      sent_q      <= '0;
+      port_sent_q <= '0;
     end else begin
+      for (int b = 0; b < 4; b++) begin
+        sent_q[b] <= {sent_q[b][1:0], bank_valid[b]};
+      end
       for (int p = 0; p < 4; p++) begin
-        waited_q[p] <= offered[p] & ~dispatch[p];
-        late_q[p]   <= head_read[p] & ~dispatch[p] & (late_q[p] | ~offered[p]);
+        port_sent_q[p] <= {port_sent_q[p][1:0], dispatch[p]};
       end
     end
   end
 
-  // ROUND ROBIN
+  // AGE ORDER
+  // older_q[p][q] is 1 when the head of port p entered before the head of port q. A head that is loaded at an edge is
+  // younger than every head that stays; heads loaded at the same edge are ordered from port tie_q upwards. Only
+  // entries of two valid heads are ever read.
+  logic [3:0][3:0] older_q;
+  logic [3:0]      load_now;       // [port] the head is loaded at this edge
+  logic [1:0]      tie_q;
+  logic [3:0][1:0] tie_pos;        // [port] place in the order of heads loaded at this edge
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      load_now[p] = (~head_any[p] | dispatch[p] | ((p == 0) & cfg_pop)) & (second_valid[p] | push[p]);
+      tie_pos[p]  = 2'(p) - tie_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_q <= '0;
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          older_q[p][q] <= p < q;
+        end
+      end
+    end else begin
+      tie_q <= tie_q + 2'd1;
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          if (p != q) begin
+            if (load_now[p] && load_now[q]) begin
+              older_q[p][q] <= tie_pos[p] < tie_pos[q];
+            end else if (load_now[p] || load_now[q]) begin
+              older_q[p][q] <= load_now[q];
+            end
+          end else begin
+            older_q[p][q] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LATE HEADS
+  // A head of a port that holds a parked read waits for that miss before it can return, so it goes after every other
+  // head until it is dispatched. Such a port owns the miss work behind any guard, so its head never stands between a
+  // read and the guard cycle. A late head that has been offered and passed over in eight cycles in a row stops all
+  // taking until it is dispatched, so that it cannot starve.
+  logic [3:0]      late_q;
+  logic [3:0][3:0] first_q;        // [p][q] the head of port p goes before the head of port q
+  logic [3:0]      offered;        // [port]
+  logic [3:0][3:0] passed_q;       // [port] cycles in a row offered and passed over as a late head
+  logic            starved;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      offered[p] = |(head_bank[p] & {4{free_q[p]}} & admit_free_q[p]);
+      for (int q = 0; q < 4; q++) begin
+        first_q[p][q] = (p != q) & ((~late_q[p] & late_q[q]) | ((late_q[p] == late_q[q]) & older_q[p][q]));
+      end
+    end
+    starved = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      starved = starved | passed_q[p][3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_q   <= '0;
+      passed_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        late_q[p] <= port_parked[p] | (late_q[p] & ~load_now[p]);
+        if (late_q[p] && offered[p] && !dispatch[p]) begin
+          passed_q[p] <= passed_q[p][3] ? passed_q[p] : passed_q[p] + 4'd1;
+        end else begin
+          passed_q[p] <= '0;
+        end
+      end
+    end
+  end
+
+  // ARBITERS
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      grant[b] = 4'b0000;
-      for (int k = 3; k >= 0; k--) begin
-        if (request_sel[b][start_q[b] + 2'(k)]) begin
-          grant[b] = 4'b0001 << (start_q[b] + 2'(k));
+      for (int p = 0; p < 4; p++) begin
+        grant[b][p] = request[b][p];
+        for (int q = 0; q < 4; q++) begin
+          if (request[b][q] && first_q[q][p]) begin
+            grant[b][p] = 1'b0;
+          end
         end
       end
     end
@@ -141,19 +229,6 @@ module tl1_req_xbar (
           bank_quad[b] = bank_quad[b] | head_quad[p];
           bank_port[b] = bank_port[b] | 2'(p);
           bank_slot[b] = bank_slot[b] | alloc_q[p];
-        end
-      end
-    end
-  end
-
-  // PRIORITY
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (bank_valid[b]) begin
-          start_q[b] <= bank_port[b] + 2'd1;
         end
       end
     end
@@ -217,93 +292,114 @@ module tl1_req_xbar (
   end
 
   // TAKE RULE
-  // A read taken in cycle t+1 must be dispatched within three cycles of reaching the head, so the ports may take in
-  // cycle t+1 only if, at edge t+1, every offered head leaves, no second skid entry stays in use, and the heads that
-  // enter lie in different banks and can be offered at once. Then each bank meets at most four new reads, which it
-  // grants in four cycles, ahead of any read that waited unoffered. A guard cycle can fall only in a bank that holds
-  // a parked read; while any bank does, one port in turn is left out, so that three reads and a guard cycle fit.
-  // Every term is formed from this cycle's registers and pins: where an offered head would not leave, the rule is
-  // 0 whatever the grants are, so the rule may take the offered heads as leaving. The turn moves on only in cycles
-  // in which the ports could take, so that rounds of equal length do not leave out the same port every time.
-  logic [3:0]      stay;           // [bank] an offered head stays at this edge
-  logic            stay_any;
-  logic [3:0]      leaves;         // [port] the head leaves if no offered head stays
-  logic [3:0]      head_free;
-  logic [3:0][3:0] load;           // [port] one-hot bank of the read that enters the head
-  logic [3:0]      second_keep;    // [port] the second entry is in use after this edge
-  logic [3:0]      own_ok;         // [port] the head after this edge is empty or a read that is offered next cycle
-  logic [3:0]      collide;        // [bank] two entering reads
-  logic [3:0][2:0] sent_q;         // [bank] reads dispatched at the last three edges, still in the hit pipeline
-  logic [3:0][4:0] counted;        // [bank] reads counted by admission
-  logic [3:0][1:0] in_pipe;
-  logic [3:0]      parked;         // [bank] the bank holds a read that missed
-  logic [1:0]      turn_q;
-  logic            clear;          // the terms shared by all ports hold
+  // A port may take in cycle t+1 when the read it takes enters its head at edge t+2: its second entry is free and its
+  // head then holds nothing, or a read that is due, one that is dispatched at edge t+2 whatever the requesters do.
+  // From its head on only reads that go before it can be granted ahead of it, at most one of each other port, so it
+  // waits at most three cycles; where a guard can fall, the port that owns the miss work has a late head, so two
+  // reads and the guard cycle fit. The grant chooses between the head that leaves at edge t+1 and the head that
+  // stays, and tells whether the read ahead of a staying head leaves.
+  logic [3:0][2:0] bank_heads;     // [bank] reads at the heads
+  logic [3:0]      bank_clear;     // [bank] no read of the bank stays at a head after this edge
+  logic [3:0]      enter_read;     // [port] a read enters the head if the head is free
+  logic [3:0]      enter_due;      // [port] ... and is due
+  logic [3:0]      enter_due_up;   // [port] ... with the port's head dispatched at this edge
+  logic [3:0]      first_enter;    // [port] no read that enters the same bank goes before it
+  logic [3:0][3:0] ahead_same;     // [port][other port] a head of the same bank that goes before it
+  logic [3:0]      stay_due;       // [port] the head stays and is due
+  logic [3:0]      head_stays;     // [port] the head does not leave by dispatch
+  logic [3:0]      ok_leave;       // [port] term 1 when the head leaves by dispatch
+  logic [3:0]      ok_free;        // [port] term 1 when the head is empty or its packet leaves
+  logic [3:0]      ok_stay;        // [port] term 1 when the head stays
+  logic [3:0]      rule;
 
   always_comb begin
-    stay_any = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      stay[b] = 1'b0;
+      bank_heads[b] = '0;
       for (int p = 0; p < 4; p++) begin
-        for (int q = p + 1; q < 4; q++) begin
-          stay[b] = stay[b] | (request[b][p] & request[b][q]);
+        bank_heads[b] = bank_heads[b] + 3'(head_bank[p][b]);
+      end
+      bank_clear[b] = (bank_heads[b] == 3'd0) | ((bank_heads[b] == 3'd1) & bank_valid[b]);
+    end
+  end
+
+  // An entering read is late when its port holds a parked read now; among entering reads the earlier class goes
+  // first, then the tie order.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      enter_read[p]  = |free_bank[p];
+      first_enter[p] = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && (|(free_bank[q] & free_bank[p]))
+            && ((~port_parked[q] & port_parked[p])
+                || ((port_parked[q] == port_parked[p]) && tie_pos[q] < tie_pos[p]))) begin
+          first_enter[p] = 1'b0;
         end
       end
-      stay[b]  = stay[b] | ((|request[b]) & ~go[b]);
-      stay_any = stay_any | stay[b];
+      enter_due[p]    = enter_read[p] & first_enter[p] & ~count_hold[p][3];
+      enter_due_up[p] = enter_read[p] & first_enter[p] & ~count_up[p][3];
+      for (int b = 0; b < 4; b++) begin
+        if (free_bank[p][b]) begin
+          if (risk[b] || !bank_clear[b] || admit_hold[p][b][2]) begin
+            enter_due[p] = 1'b0;
+          end
+          if (risk[b] || !bank_clear[b] || (head_bank[p][b] ? admit_up[p][b][2] : admit_hold[p][b][2])) begin
+            enter_due_up[p] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A head that stays is due when the only head of its bank that goes before it in the next cycle is dispatched at
+  // this edge, or none does. The classes of the next cycle count, since a head turns late a cycle after its port. A
+  // late head is never due: a read that enters at this edge can pass it, and it stays late after its port's miss has
+  // returned, so a read taken behind it would be no exception.
+  logic [3:0][3:0] first_after;    // [p][q] the head of port p goes before the head of port q after this edge
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        first_after[p][q] = (p != q) & ((~(late_q[p] | port_parked[p]) & (late_q[q] | port_parked[q]))
+                                        | (((late_q[p] | port_parked[p]) == (late_q[q] | port_parked[q]))
+                                           & older_q[p][q]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      stay_due[p] = head_read[p] & ~count_hold[p][3] & ~late_q[p] & ~port_parked[p];
+      for (int q = 0; q < 4; q++) begin
+        ahead_same[p][q] = (|(head_bank[q] & head_bank[p])) & first_after[q][p];
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (head_bank[p][b] && (risk[b] || admit_hold[p][b][2])) begin
+          stay_due[p] = 1'b0;
+        end
+      end
+      if (ahead_same[p] != 4'b0000) begin
+        if ((ahead_same[p] & (ahead_same[p] - 4'd1)) != 4'b0000) begin
+          stay_due[p] = 1'b0;
+        end
+        for (int q = 0; q < 4; q++) begin
+          for (int b = 0; b < 4; b++) begin
+            if (ahead_same[p][q] && head_bank[q][b] && !(grant[b][q] && go[b])) begin
+              stay_due[p] = 1'b0;
+            end
+          end
+        end
+      end
     end
   end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      leaves[p]      = offered[p] | ((p == 0) & cfg_pop);
-      head_free[p]   = ~head_any[p] | leaves[p];
-      load[p]        = head_free[p] ? free_bank[p] : 4'b0000;
-      second_keep[p] = ~head_free[p] & (second_valid[p] | push[p]);
-      own_ok[p]      = ~head_any[p] | head_free[p];
-      for (int b = 0; b < 4; b++) begin
-        // admission and slot counts after this edge with every offered head dispatched
-        if (load[p][b] && ((offered[p] ? count_up[p][3] : count_hold[p][3])
-                           || (request[b][p] ? admit_up[p][b][2] : admit_hold[p][b][2]))) begin
-          own_ok[p] = 1'b0;
-        end
+      head_stays[p] = head_any[p];
+      if ((p == 0) && head_any[p] && !head_read[p]) begin
+        head_stays[p] = ~cfg_pop;
       end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      collide[b] = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        for (int q = p + 1; q < 4; q++) begin
-          collide[b] = collide[b] | (load[p][b] & load[q][b]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      counted[b] = '0;
-      for (int p = 0; p < 4; p++) begin
-        counted[b] = counted[b] + 5'(admit_q[p][b]);
-      end
-      in_pipe[b] = 2'(sent_q[b][0]) + 2'(sent_q[b][1]) + 2'(sent_q[b][2]);
-      parked[b]  = counted[b] > 5'(in_pipe[b]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_q <= '0;
-      turn_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        sent_q[b] <= {sent_q[b][1:0], bank_valid[b]};
-      end
-      if (clear) begin
-        turn_q <= turn_q + 2'd1;
-      end
+      // the head leaves: the second entry or the taken request moves up, and nothing may stay behind it
+      ok_leave[p] = ~(second_valid[p] & push[p]) & (~(second_valid[p] | push[p]) | ~enter_read[p] | enter_due_up[p]);
+      ok_free[p]  = ~(second_valid[p] & push[p]) & (~(second_valid[p] | push[p]) | ~enter_read[p] | enter_due[p]);
+      // the head stays: nothing may enter the second entry
+      ok_stay[p]  = ~second_valid[p] & ~push[p] & stay_due[p];
     end
   end
 
@@ -312,16 +408,11 @@ module tl1_req_xbar (
   // taking the packet that clears the alarm.
   logic [3:0] stall_ok;
 
-  assign clear = ~stay_any & ~(|second_keep) & ~(|collide);
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      rule[p]     = (dispatch[p] ? ok_leave[p] : (head_stays[p] ? ok_stay[p] : ok_free[p])) & ~starved;
       stall_ok[p] = ~(head_any[p] & ~((p == 0) & cfg_pop) & (second_valid[p] | push[p]));
-      if (alarm_stall_next) begin
-        take_ok[p] = stall_ok[p];
-      end else begin
-        take_ok[p] = clear & own_ok[p] & ~((|parked) & (turn_q == 2'(p)));
-      end
+      take_ok[p]  = alarm_stall_next ? stall_ok[p] : rule[p];
     end
   end
 
@@ -329,6 +420,9 @@ module tl1_req_xbar (
   for (genvar b = 0; b < 4; b++) begin : g_check
     in_pipe_counted: assert property (@(posedge clk) disable iff (!rst_n)
       counted[b] >= 5'(in_pipe[b]));
+
+    port_in_pipe_counted: assert property (@(posedge clk) disable iff (!rst_n)
+      port_counted[b] >= 5'(port_in_pipe[b]));
 
     one_grant: assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0(grant[b]));
