@@ -54,6 +54,8 @@ export SPARE_ANCHORS = u_sensor:alarm:6
 
 # PLACE
 export PLACE_DENSITY          ?= 0.60
+# The take rule's paths from the north pins to the ready flops have the least slack, so repair aims above zero.
+export SETUP_SLACK_MARGIN      = 10
 export PRE_GLOBAL_PLACE_TCL    = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # spine chains on scan_in[25:16]; the lower bits belong to the banks
