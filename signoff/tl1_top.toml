@@ -13,6 +13,29 @@ figure = "bench_alarm_hold_cycles"          # resume after the alarm falls, less
 min = 16
 max = 16
 
+# THROUGHPUT
+# Revision 7: the take rule keeps every hit within 9 cycles without the throughput that release 1.5 lost. The
+# random-bank rate is read over 20,000 cycles, since on 4,000 the draw moves it by about 0.02.
+[[goal]]
+figure = "bench_take_random_quads_per_cycle"              # four ports on random banks
+min = 2.6
+
+[[goal]]
+figure = "bench_beside_parked_port0_quads_per_cycle"      # a port on a bank of its own beside a parked miss
+min = 1.0
+
+[[goal]]
+figure = "bench_beside_contention_port0_quads_per_cycle"  # the same beside two ports contending in another bank
+min = 1.0
+
+[[goal]]
+figure = "bench_contention_4_ports_quads_per_cycle"       # one bank's reads a cycle with four ports on it
+min = 0.99
+
+[[goal]]
+figure = "bench_late_read_wait_cycles"                    # a late read beside three streams to its bank
+max = 13
+
 # MODES
 [[mode]]
 name = "func"
