@@ -189,7 +189,6 @@ module tl1_tb;
   typedef struct {
     bit          open;
     int          from;            // cycle in which the members reach their heads
-    int          start;           // first port of the arbiter's order in that cycle
     int unsigned members [$];
     int unsigned reads [$];       // members first, then in order of acceptance
     int unsigned behind [$];      // read of this list right ahead of each at its port, else 0
@@ -234,20 +233,15 @@ module tl1_tb;
   bit          dropped [int unsigned];
   bit          rotate_port [4];
   line_q_t     rotate_pool [4];
+  bit          random_bank;              // rotating ports draw the bank of each read at random
   bit          junk_on;
-  bit          steer_port [4];           // ports of the steered stream
-  line_q_t     steer_pool;
-  int          steer_left;               // reads still to send
-  int          steer_next;
-  int unsigned steer_ids [$];
   int          outstanding_lines [logic [25:0]];
 
   // bank observation
-  int          rr_next [4];
   collision_t  collisions [4];
   int          collision_timed;          // collision members whose exact latency was checked
   int          collision_passed;         // of them, those granted behind a read taken later
-  int          class_grants;             // lookups where the arbiter's classes overrode round robin
+  int          age_grants;               // grants that went against the tie order of their cycle
   int          lookup_ring [4][RING];    // 0 none, 1 a dispatched read, 2 a replay
   int          dispatch_ring [4][RING];  // port whose read entered S1 at that edge, else -1
   bit          busy_ring [4][RING];      // miss work or parked reads in that cycle
@@ -268,16 +262,24 @@ module tl1_tb;
   passage_t    trail [4][$];             // each port's items in order
   int          trail_left [4];           // edge at which the item ahead of the first in the trail left the head
   bit          ready_seen [4][RING];     // reqP_ready in that cycle
+  bit          valid_ring [4][RING];     // reqP_valid in that cycle
   int          take_unsure_until;        // last cycle in which the bench may not know every head
   int          ready_checked;
   int          ready_skipped;
   int          ready_mismatches;
-  int          parked_cycles;
+  int          parked_banks;             // banks with a parked read, summed over the judged cycles
+  int          risk_banks;               // of them, banks at risk
+  int          risk_cycles;              // cycles with a bank at risk
   int          packet_cycles;            // a packet entered the head of port 0
   int          stall_checked;            // cycles judged by the alarm stall's clause
   int          stall_skipped;
-  bit [3:0]    turn_may;                 // values that turn may have in the next cycle to judge
-  int          turn_inferred;            // parked cycles in which ready had to narrow turn down
+  int          due_takes;                // ready up with a due read at the head
+  int          held_due;                 // of them, a read that stayed at its head
+  bit          parked_ring [4][RING];    // the port holds a parked read in that cycle
+  int          late_grants;              // grants where the late class overrode age
+  int          valve_cycles;             // cycles in which term 2 stopped the ports
+  int          late_waits;               // late reads whose wait was judged
+  int          late_others_max;          // most grants to other ports that one of them waited through
 
   // alarm unit
   bit          pin_low;                  // rst_n sampled low at the last edge
@@ -412,7 +414,6 @@ module tl1_tb;
     items.delete();
     outstanding_lines.delete();
     for (int b = 0; b < 4; b++) begin
-      rr_next[b] = 0;
       collisions[b].open = 0;
       guard_cycle[b] = -100;
       work[b].active = 0;
@@ -440,8 +441,7 @@ module tl1_tb;
     errors = 0;
     next_id = 1;
     junk_on = 0;
-    steer_left = 0;
-    steer_next = 0;
+    random_bank = 0;
     model_valid = 0;
     shadow_trim = 32;
     shadow_level = 63;
@@ -482,17 +482,23 @@ module tl1_tb;
     lookups_seen = 0;
     collision_timed = 0;
     collision_passed = 0;
-    class_grants = 0;
+    age_grants = 0;
     take_unsure_until = -1;
     ready_checked = 0;
     ready_skipped = 0;
     ready_mismatches = 0;
-    parked_cycles = 0;
+    parked_banks = 0;
+    risk_banks = 0;
+    risk_cycles = 0;
     packet_cycles = 0;
     stall_checked = 0;
     stall_skipped = 0;
-    turn_may = 4'b1111;
-    turn_inferred = 0;
+    due_takes = 0;
+    held_due = 0;
+    late_grants = 0;
+    valve_cycles = 0;
+    late_waits = 0;
+    late_others_max = 0;
     ret_quiet_cycles = 0;
     ret_cut_loads = 0;
     fill_held_max = 0;
@@ -548,7 +554,6 @@ module tl1_tb;
       accepted_prev[p] = 0;
       alarm_base[p] = 0;
       rotate_port[p] = 0;
-      steer_port[p] = 0;
       window_port_returns[p] = 0;
       port_hit_worst[p] = 0;
       ret_known[p] = 0;
@@ -731,13 +736,21 @@ module tl1_tb;
 
   // A cycle in which a waiting read was neither granted nor held back must be a guard cycle: its bank
   // made 8 lookups in a row up to it while miss work waited, at least 9 cycles after the last one.
+  // An operation counts lookups at edges x-7 to x, a head waiting to replay counts dispatches at those edges, which
+  // are the lookups of edges x-6 to x+1.
   function automatic void judge_guard(int b, int x, int unsigned id);
     int run = 0;
+    int head_run = 0;
     if (guard_cycle[b] == x)
       return;
-    for (int y = x - 7; y <= x; y++)
+    for (int y = x - 7; y <= x; y++) begin
       if (lookup_ring[b][ring(y)] != 0)
         run++;
+      if (lookup_ring[b][ring(y + 1)] != 0)
+        head_run++;
+    end
+    if (head_run > run)
+      run = head_run;
     if (x - guard_cycle[b] < 9)
       fail($sformatf("read %0d of port %0d waited for a guard cycle of bank %0d in cycle %0d, %0d cycles after the last one in cycle %0d; the guard falls at most once in 9 cycles",
                      id, items[id].port, b, x, x - guard_cycle[b], guard_cycle[b]));
@@ -770,7 +783,13 @@ module tl1_tb;
     end
     items[id].judged = 1;
     judged_count++;
-    if (items[id].others > 3)
+
+    // a late read goes after every read that is not, so only the valve bounds its wait
+    if (late_at(items[id].port, items[id].head, items[id].dispatched - 1)) begin
+      late_waits++;
+      if (items[id].others > late_others_max)
+        late_others_max = items[id].others;
+    end else if (items[id].others > 3)
       fail($sformatf("read %0d of port %0d waited through %0d grants of other ports in bank %0d; the take rule allows 3",
                      id, items[id].port, items[id].others, b));
   endfunction
@@ -798,14 +817,7 @@ module tl1_tb;
   endfunction
 
   // TAKE RULE
-  // reqP_ready in cycle t+1 follows from cycle t: every offered read is dispatched at edge t+1, no second skid entry
-  // is in use after it, the reads that enter a head there lie in different banks, the port's own head after it is
-  // empty, such a read and offered, or at port 0 a packet that enters, and while a bank holds a parked read the port
-  // is not the one whose turn it is. When the alarm stall holds dispatch in cycle t+1 none of that applies, and ready
-  // is up where the second entry is free after edge t+1 counting every read of the port as staying at that edge.
-  // turn moves on only after a cycle in which terms 1 to 3 hold, so the bench loses it in a cycle that it cannot
-  // follow. It then keeps every value that the ready flops allow and narrows the set down in the parked cycles after.
-  // The dispatches at edge t+1 are seen at the lookups of edge t+2, so cycle t is judged in cycle t+2.
+  // The dispatches at edge t+1 are seen at the lookups of edge t+2, so reqP_ready in cycle t+1 is judged in cycle t+2.
   function automatic void trail_add(int p, int unsigned id, bit cfg, int bank, int at);
     passage_t step;
     step.id = id;
@@ -832,37 +844,111 @@ module tl1_tb;
     return (ahead > trail[p][i].accepted) ? ahead : trail[p][i].accepted;
   endfunction
 
-  function automatic bit parked_in(int t);
+  // tie: 0 in cycle c+L+2 after a reset, up by one every cycle
+  function automatic int count_in(int y);
+    return ((y - reset_last - 2) % 4 + 4) % 4;
+  endfunction
+
+  // place of port p in the order that starts at port 'first'
+  function automatic int place(int p, int first);
+    return ((p - first) % 4 + 4) % 4;
+  endfunction
+
+  // A read at the head of port p1 from cycle h1 is older than one of port p2 from cycle h2. Reads that entered at one
+  // edge are ordered from tie in the cycle before it.
+  function automatic bit older(int p1, int h1, int p2, int h2);
+    if (h1 != h2)
+      return h1 < h2;
+    return place(p1, count_in(h1 - 1)) < place(p2, count_in(h1 - 1));
+  endfunction
+
+  // a read dispatched at edge t-3 or earlier and not answered in cycle t-1 or earlier
+  function automatic bit parked_read(int unsigned id, int t);
+    return items.exists(id) && items[id].dispatched >= 0 && items[id].dispatched <= t - 3
+           && (items[id].answered < 0 || items[id].answered >= t);
+  endfunction
+
+  function automatic bit bank_parked(int b, int t);
     for (int q = 0; q < 4; q++)
-      foreach (recent[q][i]) begin
-        int unsigned id = recent[q][i];
-        if (items.exists(id) && items[id].dispatched >= 0 && items[id].dispatched <= t - 3
-            && (items[id].answered < 0 || items[id].answered >= t))
+      foreach (recent[q][i])
+        if (parked_read(recent[q][i], t) && items[recent[q][i]].bank == b)
           return 1;
-      end
+    return 0;
+  endfunction
+
+  function automatic bit port_parked(int q, int t);
+    foreach (recent[q][i])
+      if (parked_read(recent[q][i], t))
+        return 1;
+    return 0;
+  endfunction
+
+  // A read at the head of port q from cycle h is late in cycle x when the port held a parked read in a cycle from
+  // h-1 to x-1.
+  function automatic bit late_at(int q, int h, int x);
+    for (int y = (h - 1 > x - RING / 2) ? h - 1 : x - RING / 2; y <= x - 1; y++)
+      if (parked_ring[q][ring(y)])
+        return 1;
+    return 0;
+  endfunction
+
+  // reads that are not late go first, then the older
+  function automatic bit goes_before(int p1, int h1, bit late1, int p2, int h2, bit late2);
+    if (late1 != late2)
+      return late2;
+    return older(p1, h1, p2, h2);
+  endfunction
+
+  // The late read at the head of port q in cycle t-1, if it was offered and passed over in each of the cycles t-8 to
+  // t-1, else 0. Dispatches at edge t are known by then.
+  function automatic int unsigned starving_read(int q, int t);
+    foreach (trail[q][i]) begin
+      int h = trail_head(q, i);
+      int gone = trail[q][i].left;
+      if (gone >= 0 && gone <= t - 1)
+        continue;
+      if (trail[q][i].accepted > t - 1 || h < 0 || h > t - 1)
+        return 0;
+      if (trail[q][i].cfg || h > t - 8 || (gone >= 0 && gone <= t) || !late_at(q, h, t - 8))
+        return 0;
+      for (int y = t - 8; y <= t - 1; y++)
+        if (!below_limits(q, trail[q][i].bank, y))
+          return 0;
+      return trail[q][i].id;
+    end
     return 0;
   endfunction
 
   function automatic void check_ready();
     int  n = edge_count;
     int  t = n - 2;
-    bit  offered_left = 1;
-    bit  seconds_free = 1;
-    bit  apart = 1;
+    int  tie;
     bit  stall_next;
-    bit  parked;
-    bit  clear;
-    bit [3:0] turn_fit;
-    int  turn;
-    int  entering [4];
+    bit  parked [4];             // [bank] in cycle t
+    bit  risk [4];               // [bank] a guard can fall in cycles t+1 to t+5
+    bit  any_risk = 0;
+    int  now [4];                // trail index of the head in cycle t, -1 for none
+    int  next [4];               // trail index of the head in cycle t+1
+    int  second [4];             // trail index of the second entry in cycle t
+    int  free_item [4];          // what enters a free head at edge t+1: the second entry, else the request taken
+    bit  second_next [4];        // the second entry is in use after edge t+1
     int  kept [4];
-    bit  own [4];
-    bit  want [4];
+    int  head_bank [4];          // bank of the read at the head in cycle t, -1 for none
+    int  free_bank [4];
+    bit  due [4];
+    bit  own [4];                // term 1
+    bit [3:0] holds;             // the port holds a parked read in cycle t
+    int  head_from [4];          // cycle from which the head of cycle t is there
+    bit  late_next [4];          // class of that head in cycle t+1
+    int unsigned starving;       // a late read passed over in cycles t-8 to t-1, else 0
+    int  starving_port = -1;
     string heads [4];
-    string banks = "";
+    bit  want [4];
 
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       ready_seen[p][ring(n)] = req_ready[p];
+      parked_ring[p][ring(t)] = checks_on && port_parked(p, t);
+    end
     if (!checks_on)
       return;
 
@@ -879,85 +965,139 @@ module tl1_tb;
     // In cycles c and c+1 the block runs as before, but the bench stops following dispatches from edge c on. The
     // stall's clause needs none of edge t+1 and, when the stall also held in cycle t-1, there is none at edge t.
     stall_next = stall_ring[ring(t + 1)];
-    if (t == reset_last + 2)
-      turn_may = 4'b0001;
     if (!drain_tracked() || t <= take_unsure_until
         || (in_reset && t + 1 >= reset_first - 1 && !(stall_next && (t + 1 == reset_first - 1 || stall_ring[ring(t - 1)])))) begin
       ready_skipped++;
       if (stall_next)
         stall_skipped++;
-      turn_may = 4'b1111;
       return;
     end
+    tie = count_in(t);
 
+    // PORTS IN CYCLES T AND T+1
     for (int q = 0; q < 4; q++) begin
-      int now = -1;
-      int next = -1;
       while (trail[q].size() > 1 && trail[q][0].left >= 0 && trail[q][0].left < t - 4) begin
         trail_left[q] = trail[q][0].left;
         void'(trail[q].pop_front());
       end
-
-      // kept: entries in use after edge t+1 if no read of the port left at that edge
+      now[q] = -1;
+      next[q] = -1;
+      second[q] = -1;
+      free_item[q] = -1;
+      second_next[q] = 0;
       kept[q] = 0;
       foreach (trail[q][i]) begin
         int h = trail_head(q, i);
         int gone = trail[q][i].left;
         if (trail[q][i].accepted > t + 1)
           break;
+        // kept: entries in use after edge t+1 if no read of the port left at that edge
         if (gone < 0 || gone > t + 1 || (gone == t + 1 && !trail[q][i].cfg))
           kept[q]++;
-        if (h >= 0 && h <= t && (gone < 0 || gone > t))
-          now = i;
-        if (h >= 0 && h <= t + 1 && (gone < 0 || gone > t + 1))
-          next = i;
-        else if (h < 0 || h > t + 1)
-          seconds_free = 0;
-      end
-
-      // term 1: an offered head leaves
-      if (now >= 0 && !trail[q][now].cfg && below_limits(q, trail[q][now].bank, t) && trail[q][now].left != t + 1)
-        offered_left = 0;
-
-      // terms 3 and 4: the read that enters the head, and the head after the edge
-      entering[q] = -1;
-      own[q] = next < 0;
-      heads[q] = (next < 0) ? "empty" : {trail[q][next].cfg ? "a packet" : "a read",
-                                         (trail_head(q, next) == t + 1) ? " entering" : " held"};
-      if (next >= 0 && trail_head(q, next) == t + 1) begin
-        if (trail[q][next].cfg) begin
-          own[q] = 1;
+        if (gone >= 0 && gone <= t)
+          continue;
+        if (h >= 0 && h <= t) begin
+          now[q] = i;
         end else begin
-          entering[q] = trail[q][next].bank;
-          own[q] = below_limits(q, trail[q][next].bank, t + 1);
+          if (trail[q][i].accepted <= t && second[q] < 0)
+            second[q] = i;
+          if (free_item[q] < 0)
+            free_item[q] = i;
+        end
+        if (gone < 0 || gone > t + 1) begin
+          if (h >= 0 && h <= t + 1)
+            next[q] = i;
+          else
+            second_next[q] = 1;
         end
       end
-      banks = {banks, (entering[q] < 0) ? " -" : $sformatf(" %0d", entering[q])};
+      head_bank[q] = (now[q] >= 0 && !trail[q][now[q]].cfg) ? trail[q][now[q]].bank : -1;
+      free_bank[q] = (free_item[q] >= 0 && !trail[q][free_item[q]].cfg) ? trail[q][free_item[q]].bank : -1;
+      holds[q] = parked_ring[q][ring(t)];
+      head_from[q] = (head_bank[q] >= 0) ? trail_head(q, now[q]) : -1;
+      late_next[q] = head_from[q] >= 0 && late_at(q, head_from[q], t + 1);
     end
-    for (int q = 0; q < 4; q++)
-      for (int r = q + 1; r < 4; r++)
-        if (entering[q] >= 0 && entering[q] == entering[r])
-          apart = 0;
+    for (int b = 0; b < 4; b++) begin
+      parked[b] = bank_parked(b, t);
+      risk[b] = parked[b] && dispatch_ring[b][ring(t - 2)] >= 0 && dispatch_ring[b][ring(t - 1)] >= 0
+                && dispatch_ring[b][ring(t)] >= 0;
+      any_risk = any_risk | risk[b];
+      if (parked[b])
+        parked_banks++;
+      if (risk[b])
+        risk_banks++;
+    end
+    if (any_risk)
+      risk_cycles++;
 
-    // term 5
-    parked = parked_in(t);
-    if (parked)
-      parked_cycles++;
-    clear = offered_left && seconds_free && apart;
-    turn_fit = turn_may;
-    if (parked && !stall_next)
-      for (int v = 0; v < 4; v++)
-        for (int p = 0; p < 4; p++)
-          if (ready_seen[p][ring(t + 1)] != (clear && own[p] && p != v))
-            turn_fit[v] = 0;
-    if ($countones(turn_may) > 1 && turn_fit != 0) begin
-      turn_inferred++;
-      turn_may = turn_fit;
+    // TERM 1
+    for (int p = 0; p < 4; p++) begin
+      int i = next[p];
+      int h;
+      int b;
+      due[p] = 0;
+      if (second_next[p]) begin
+        own[p] = 0;
+        heads[p] = "second entry in use";
+        continue;
+      end
+      if (i < 0) begin
+        own[p] = 1;
+        heads[p] = "empty";
+        continue;
+      end
+      h = trail_head(p, i);
+      if (trail[p][i].cfg) begin
+        own[p] = p == 0 && h == t + 1;
+        heads[p] = (h == t + 1) ? "a packet entering" : "a packet held";
+        continue;
+      end
+      b = trail[p][i].bank;
+      due[p] = !risk[b] && below_limits(p, b, t + 1);
+      if (h == t + 1) begin
+        int count = 0;
+        bit leaves = 1;
+        for (int q = 0; q < 4; q++)
+          if (head_bank[q] == b) begin
+            count++;
+            if (trail[q][now[q]].left != t + 1)
+              leaves = 0;
+          end
+        if (count > 1 || !leaves)
+          due[p] = 0;
+        // entering reads take the class of their ports in cycle t
+        for (int q = 0; q < 4; q++)
+          if (q != p && free_bank[q] == b
+              && ((!holds[q] && holds[p]) || (holds[q] == holds[p] && place(q, tie) < place(p, tie))))
+            due[p] = 0;
+      end else begin
+        int ahead = 0;
+        for (int q = 0; q < 4; q++)
+          if (q != p && head_bank[q] == b && goes_before(q, head_from[q], late_next[q], p, h, late_next[p])) begin
+            ahead++;
+            if (trail[q][now[q]].left != t + 1)
+              due[p] = 0;
+          end
+        if (ahead > 1)
+          due[p] = 0;
+
+        // a read entering another head at edge t+1 can pass a late read that stays
+        if (late_next[p])
+          due[p] = 0;
+      end
+      own[p] = due[p];
+      heads[p] = $sformatf("a %0sread of bank %0d %s, %0sdue", (h <= t && late_next[p]) ? "late " : "", b,
+                           (h == t + 1) ? "entering" : "held", due[p] ? "" : "not ");
     end
-    turn = -1;
-    for (int v = 0; v < 4; v++)
-      if (turn_may[v])
-        turn = (turn < 0) ? v : turn;
+
+    // TERM 2
+    starving = 0;
+    for (int q = 0; q < 4 && starving == 0; q++) begin
+      starving = starving_read(q, t);
+      starving_port = q;
+    end
+    if (starving != 0 && !stall_next)
+      valve_cycles++;
 
     ready_checked++;
     if (stall_next)
@@ -973,16 +1113,20 @@ module tl1_tb;
                                t + 1, kept[p]));
         continue;
       end
-      want[p] = clear && own[p] && !(parked && p == turn);
+      want[p] = own[p] && starving == 0;
+      if (want[p] && due[p]) begin
+        due_takes++;
+        if (now[p] == next[p])
+          held_due++;
+      end
       if (ready_seen[p][ring(t + 1)] != want[p])
-        ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, the take rule gives %0d from cycle %0d: offered reads leave %0d, second entries free %0d, entering banks%s, own head %0d (%s), parked read %0d, turn %0d of %b",
-                             p, ready_seen[p][ring(t + 1)], t + 1, want[p], t, offered_left, seconds_free, banks, own[p],
-                             heads[p], parked, turn, turn_may));
+        ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, the take rule gives %0d from cycle %0d: head after edge %0d %s; banks at risk %0d%0d%0d%0d, with a parked read %0d%0d%0d%0d; ports with a parked read %b; %s; tie %0d",
+                             p, ready_seen[p][ring(t + 1)], t + 1, want[p], t, t + 1, heads[p], risk[0], risk[1], risk[2],
+                             risk[3], parked[0], parked[1], parked[2], parked[3], holds,
+                             (starving != 0) ? $sformatf("late read %0d of port %0d passed over in cycles %0d to %0d",
+                                                         starving, starving_port, t - 8, t - 1)
+                                             : "no late read passed over 8 times", tie));
     end
-
-    // turn in cycle t+1
-    if (clear)
-      turn_may = {turn_may[2:0], turn_may[3]};
   endfunction
 
   function automatic void ready_fail(string message);
@@ -1165,33 +1309,20 @@ module tl1_tb;
     return 0;
   endfunction
 
-  // Arbiter class of a head read in cycle x: 0 offered in the cycle before and not dispatched, 1 at the head from
-  // this cycle, 2 unoffered in some cycle at the head; -1 when its first cycle at the head is not known. A read that
-  // was unoffered and then offered and passed over stays in class 2.
-  function automatic int grant_class(int unsigned id, int x);
-    int h = items[id].head;
-    if (h < 0 || x - h > RING / 2)
-      return -1;
-    if (x == h)
-      return 1;
-    for (int y = h; y < x; y++)
-      if (!below_limits(items[id].port, items[id].bank, y))
-        return 2;
-    return 0;
-  endfunction
-
   function automatic bit same_row(int unsigned id, int idx, int quad);
     return (idx == int'(normal_index(items[id].addr)) || idx == int'(alternate_index(items[id].addr)))
            && quad == int'(items[id].quad);
   endfunction
 
-  // The arbiter grants the best class, and round robin from the port after its last grant within a class. A lookup
-  // that matches no offered head is the queue's head replaying.
+  // The arbiter grants the offered reads that are not late before the late ones, each class oldest first. A lookup
+  // that matches no offered head is the queue's head replaying. With +bad=no_age the bench orders the offered reads
+  // from tie in the grant's cycle alone.
   function automatic int granted_port(int b, int e, int idx, int quad);
     int x = e - 2;
     int unsigned heads [4];
-    int classes [4];
+    bit late [4];
     int winner = -1;
+    int eldest = -1;
     int first = -1;
     int other = -1;
     bit known = 1;
@@ -1203,40 +1334,44 @@ module tl1_tb;
     if (drain_holds(x))
       return -1;
     for (int k = 0; k < 4; k++) begin
-      int q = (rr_next[b] + k) % 4;
+      int q = (count_in(x) + k) % 4;
       heads[q] = offered_read(q, b, x);
-      classes[q] = -1;
       if (heads[q] == 0)
         continue;
-      classes[q] = grant_class(heads[q], x);
       if (first < 0)
         first = q;
-      if (classes[q] < 0)
+      if (items[heads[q]].head < 0) begin
         known = 0;
-      else if (winner < 0 || classes[q] < classes[winner])
+        continue;
+      end
+      late[q] = late_at(q, items[heads[q]].head, x);
+      if (winner < 0 || goes_before(q, items[heads[q]].head, late[q], winner, items[heads[winner]].head, late[winner]))
         winner = q;
+      if (eldest < 0 || older(q, items[heads[q]].head, eldest, items[heads[eldest]].head))
+        eldest = q;
     end
-    if (!known || bad_case == "plain_round_robin")
+    if (bad_case == "no_age")
       winner = first;
-    if (winner >= 0 && same_row(heads[winner], idx, quad)) begin
+    if (known && winner >= 0 && same_row(heads[winner], idx, quad)) begin
       if (winner != first)
-        class_grants++;
+        age_grants++;
+      if (winner != eldest)
+        late_grants++;
       return winner;
     end
 
-    for (int k = 0; k < 4 && other < 0; k++) begin
-      int q = (rr_next[b] + k) % 4;
+    for (int q = 0; q < 4 && other < 0; q++)
       if (heads[q] != 0 && same_row(heads[q], idx, quad))
         other = q;
-    end
     if (other < 0)
       return -1;
     m.settle(e);
     if (m.waits_to_replay() && int'(m.index_of(m.queue[0].line)) == idx && int'(m.queue[0].quad) == quad)
       return -1;
     if (known && exact_bank(b))
-      fail($sformatf("bank %0d looked up read %0d of port %0d (class %0d) at edge %0d, but the arbiter should have granted read %0d of port %0d (class %0d) in cycle %0d, round robin from port %0d",
-                     b, heads[other], other, classes[other], e, heads[winner], winner, classes[winner], x, rr_next[b]));
+      fail($sformatf("bank %0d looked up read %0d of port %0d (at its head from cycle %0d, %0slate) at edge %0d, but the arbiter should have granted read %0d of port %0d (from cycle %0d, %0slate) in cycle %0d, tie %0d",
+                     b, heads[other], other, items[heads[other]].head, late[other] ? "" : "not ", e, heads[winner],
+                     winner, items[heads[winner]].head, late[winner] ? "" : "not ", x, count_in(x)));
     return other;
   endfunction
 
@@ -1272,7 +1407,6 @@ module tl1_tb;
     trail_leave(q, id, e - 1);
     items[id].epoch = refc.epoch;
     dispatch_ring[b][ring(e - 1)] = q;
-    rr_next[b] = (q + 1) % 4;
     leave_head(q, e - 1);
     return id;
   endfunction
@@ -1768,10 +1902,10 @@ module tl1_tb;
   endfunction
 
   // COLLISIONS ON AN IDLE BANK
-  // The members' latencies follow from the bank's round robin over every read that reaches the arbiter before the
-  // last member is granted, so a read of another port taken an edge or two later can be granted between them. The
-  // bench replays that arbitration from what the ports show, at every edge until the members have returned, and
-  // never from the bank's own grants.
+  // The members' latencies follow from the bank's age order over every read that reaches the arbiter before the last
+  // member is granted. A read of another port taken later is younger, but it can be granted between them while a
+  // member's port is at its limit. The bench replays that arbitration from what the ports show, at every edge until
+  // the members have returned, and never from the bank's own grants.
   function automatic void join_collision(int b, int unsigned id, int unsigned ahead, bit member);
     bit done = 1;
     foreach (collisions[b].members[i])
@@ -1815,32 +1949,28 @@ module tl1_tb;
 
   function automatic void replay_collision(int b);
     int granted [int unsigned];
-    bit late [int unsigned];
-    int start = collisions[b].start;
     int left = collisions[b].members.size();
     int last = collisions[b].from + 16;
 
     if (edge_count + 8 > last)
       last = edge_count + 8;
 
-    // one grant a cycle, by class and then in port order from the port after the last grant
+    // one grant a cycle, to the oldest read at a head whose port is below its limit
     for (int x = collisions[b].from; left > 0 && x < last; x++) begin
       int winner = -1;
+      int winner_head = -1;
       int unsigned winner_id = 0;
       bit winner_member = 0;
-      int best = 3;
 
       // stalls are known only up to this edge, and none is assumed after it
       // with +bad=replay_no_hold the replay does not see the hold
       bit stop = x - 1 <= edge_count && stalled(x) && !(bad_case == "replay_no_hold" && hold_ring[ring(x)] != 0);
 
-      for (int k = 0; k < 4; k++) begin
-        int q = (start + k) % 4;
+      for (int q = 0; q < 4; q++)
         foreach (collisions[b].reads[i]) begin
           int unsigned id = collisions[b].reads[i];
           int unsigned ahead = collisions[b].behind[i];
           int head;
-          int rank;
           bit member = i < collisions[b].members.size();
           if (!items.exists(id) || items[id].port != q || granted.exists(id))
             continue;
@@ -1849,29 +1979,19 @@ module tl1_tb;
                                                                                              : items[id].accepted;
           else
             head = items[id].head;
-
-          // with +bad=collision_order the reads taken after the members are left out
-          if (head >= 0 && head <= x && (member || bad_case != "collision_order")) begin
-            rank = (head == x) ? 1 : late.exists(id) ? 2 : 0;
-            if (bad_case == "plain_round_robin")
-              rank = 0;
-            if (replay_slots(b, q, x, granted) >= 8) begin
-              late[id] = 1;
-            end else if (!stop && rank < best) begin
-              best = rank;
-              winner = q;
-              winner_id = id;
-              winner_member = member;
-            end
+          if (head >= 0 && head <= x && !stop && replay_slots(b, q, x, granted) < 8
+              && (winner < 0 || older(q, head, winner, winner_head))) begin
+            winner = q;
+            winner_head = head;
+            winner_id = id;
+            winner_member = member;
           end
           break;
         end
-      end
       if (winner >= 0) begin
         granted[winner_id] = x;
         if (winner_member)
           left--;
-        start = (winner + 1) % 4;
       end
     end
 
@@ -1987,7 +2107,7 @@ module tl1_tb;
   endfunction
   function automatic packet_t rotation_packet(int p);
     packet_t pkt;
-    int b = (p + edge_count) % 4;
+    int b = random_bank ? $urandom_range(0, 3) : (p + edge_count) % 4;
     pkt.id = next_id++;
     pkt.cfg = 0;
     pkt.addr = rotate_pool[b][$urandom_range(0, rotate_pool[b].size() - 1)];
@@ -2009,26 +2129,6 @@ module tl1_tb;
         waiting[p] = 0;
       end
     end
-
-    // steered stream: one port whose ready is up sends, so its read is taken at the next edge. The port that sent last
-    // goes on while it can, so that a read stopped by a guard cycle has the next one behind it in its own port.
-    if (steer_left > 0 && reset_left == 0)
-      for (int k = 0; k < 4; k++) begin
-        int p = (steer_next + k) % 4;
-        if (steer_port[p] && req_ready[p] && !presenting[p] && !waiting[p] && port_queue[p].size() == 0) begin
-          current[p].id = next_id++;
-          current[p].cfg = 0;
-          current[p].addr = pick(steer_pool);
-          current[p].quad = 2'($urandom);
-          current[p].tag = 6'($urandom);
-          current[p].gap = 0;
-          presenting[p] = 1;
-          steer_ids.push_back(current[p].id);
-          steer_left--;
-          steer_next = p;
-          break;
-        end
-      end
 
     for (int p = 0; p < 4; p++) begin
       if (!presenting[p] && !waiting[p]) begin
@@ -2073,6 +2173,9 @@ module tl1_tb;
       end
     end
 
+    for (int p = 0; p < 4; p++)
+      valid_ring[p][ring(edge_count)] = req_valid[p];
+
     // A handshake at an edge where the north region applies its reset would
     // lose the request, so reqP_ready must be low in that cycle.
     if (in_reset && at >= reset_first + 2 && at <= reset_last + 2) begin
@@ -2108,7 +2211,6 @@ module tl1_tb;
       if (group_exact) begin
         collisions[b].open = 1;
         collisions[b].from = at;
-        collisions[b].start = rr_next[b];
         collisions[b].members.delete();
         collisions[b].reads.delete();
         collisions[b].behind.delete();
@@ -2368,8 +2470,7 @@ module tl1_tb;
   endfunction
 
   function automatic bit block_idle();
-    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0 || credits != 8
-        || steer_left > 0)
+    if (in_reset || !checks_on || l2_req_valid || l2_fills.size() > 0 || fill_fifo.size() > 0 || credits != 8)
       return 0;
     for (int p = 0; p < 4; p++)
       if (port_queue[p].size() > 0 || presenting[p] || waiting[p] || outstanding[p].size() > 0 || rotate_port[p])
@@ -2777,6 +2878,13 @@ module tl1_tb;
       guard_stream(b);
     for (int b = 0; b < 4; b++)
       contention_with_misses(b);
+
+    // take rule throughput
+    take_random();
+    beside_parked();
+    beside_contention();
+    late_valve();
+    late_head();
   endtask
 
   // RANDOM TRAFFIC
@@ -3421,14 +3529,14 @@ module tl1_tb;
     endcase
     measure_hold(cleared, $sformatf("episode %0d", clear_kind));
 
-    // The held reads leave first and the stream then runs as before. While a read is parked one port in turn is left
-    // out, which costs a quarter of the takes.
+    // The held reads leave first and the stream then runs as before. While a bank is at risk one port is left out,
+    // which can cost a quarter of the takes.
     resumed = returns_total;
-    parked = parked_cycles;
+    parked = risk_cycles;
     wait_cycles(40);
-    least = (parked_cycles != parked) ? 45 : 60;
-    $display("alarm episode %0d: %0d returns in the 40 cycles after the hold, %0d of them with a parked read", clear_kind,
-             returns_total - resumed, parked_cycles - parked);
+    least = (risk_cycles != parked) ? 45 : 60;
+    $display("alarm episode %0d: %0d returns in the 40 cycles after the hold, %0d of them with a bank at risk", clear_kind,
+             returns_total - resumed, risk_cycles - parked);
     if (returns_total - resumed < least)
       fail($sformatf("stream did not resume after the alarm was cleared (%0d returns in the 40 cycles after the hold, expected %0d)",
                      returns_total - resumed, least));
@@ -3719,7 +3827,7 @@ module tl1_tb;
     $display("alarm hold, level packet behind a read: alarm fell at edge %0d, read dispatched at edge %0d", fall,
              dispatched);
     // The other ports stream, so their reads may take bank 0 first at the resume edge; the wait checks judge each
-    // such cycle, and at most three can come ahead in the round robin.
+    // such cycle, and at most three can come ahead, one older head of each other port.
     if (dispatched < fall + 37 || dispatched > fall + 40)
       fail($sformatf("the read ahead of the level packet entered its bank at edge %0d, expected %0d to %0d after the second hold",
                      dispatched, fall + 37, fall + 40));
@@ -3829,7 +3937,8 @@ module tl1_tb;
     return -1;
   endfunction
 
-  // Reads of every port to one idle bank, taken during a hold, are granted in round robin once it ends.
+  // Reads of every port to one idle bank, taken at one edge during a hold, are granted in the tie order of that edge
+  // once it ends.
   task automatic hold_collision(int bank);
     int timed = collision_timed;
     int unsigned ids [4];
@@ -4022,15 +4131,24 @@ module tl1_tb;
     end
   endtask
 
-  task automatic reset_defaults(int bank);
-    int set = $urandom_range(0, 63);
-    line_q_t hot;
-    for (int i = 0; i < 3; i++)
-      hot.push_back(random_line(bank, set));
+  // Each read waits for the one before it in its bank, so that every read from the fourth on is a victim hit. Reads
+  // that follow each other closely can park behind a swap and hit, and then ten rounds do not always reach the move.
+  task automatic reset_defaults();
+    line_q_t hot [4];
+    int unsigned ids [4];
+    for (int b = 0; b < 4; b++) begin
+      int set = $urandom_range(0, 63);
+      for (int i = 0; i < 3; i++)
+        hot[b].push_back(random_line(b, set));
+    end
     // victim buffer on: the third line evicts the first into it
     // threshold 8: the ninth victim hit on the set moves it
-    for (int i = 0; i < 30; i++)
-      void'(push_read(bank, hot[i % 3]));
+    for (int i = 0; i < 30; i++) begin
+      for (int b = 0; b < 4; b++)
+        ids[b] = push_read(b, hot[b][i % 3]);
+      for (int b = 0; b < 4; b++)
+        wait_returned(ids[b]);
+    end
   endtask
 
   // A reset of minimum length lands in the miss work of bank 0. At offset 0 the bank's first reset
@@ -4115,8 +4233,7 @@ module tl1_tb;
     l2_lat_min = 4;
     l2_lat_max = 40;
     l2_ready_mode = 2;
-    for (int b = 0; b < 4; b++)
-      reset_defaults(b);
+    reset_defaults();
     wait_idle();
     for (int b = 0; b < 4; b++)
       if (refc.banks[b].moves == 0)
@@ -4196,19 +4313,6 @@ module tl1_tb;
     if (pt_words < 300)
       fail($sformatf("only %0d pass-through words checked", pt_words));
   endtask
-
-  // The gap that a read pushed now needs to be presented in a cycle whose ready leaves port p out while a read is
-  // parked and the block takes nothing: ready in cycle x leaves out the port whose turn it was in cycle x-1, and the
-  // turn moves on in every cycle with no offered read and no second entry in use.
-  function automatic int gap_to_turn(int p);
-    int now = -1;
-    for (int v = 0; v < 4; v++)
-      if (turn_may == 4'b0001 << v)
-        now = v;
-    if (now < 0)
-      fail($sformatf("bench: the turn is not known (values %b)", turn_may));
-    return ((p - now - 1) % 4 + 4) % 4;
-  endfunction
 
   // HIT BEHIND A MISS
   // MISS WORK AGAINST HITS OF OTHER PORTS
@@ -4291,8 +4395,8 @@ module tl1_tb;
   endtask
 
   // A single collision of hits at bank b while its miss work waits for the L2: no guard cycle, at most 9 cycles.
-  // The miss is parked, so the four hits are presented in a cycle whose ready leaves port 0 out, and ports 1 to 3
-  // collide. Port 0's hit returns after its own miss, and the bench's return check times all four.
+  // The miss is parked, and port 0 is made the port left out, so of the four hits presented together those of ports
+  // 1 to 3 collide. Port 0's hit returns after its own miss, and the bench's return check times all four.
   task automatic collision_case(int b, output int worst);
     int set = $urandom_range(0, 63);
     logic [25:0] m;
@@ -4311,12 +4415,10 @@ module tl1_tb;
     l2_lat_max = 40;
     miss_id = push_read(0, m);
     wait_l2_request(m);
-    wait_cycles(3);
-    begin
-      int gap = gap_to_turn(0);
-      for (int p = 0; p < 4; p++)
-        ids[p] = push_read(p, hot[p], gap);
-    end
+
+    // port 0 holds its parked miss, so its hit is late and goes after the other three
+    for (int p = 0; p < 4; p++)
+      ids[p] = push_read(p, hot[p]);
     for (int p = 0; p < 4; p++)
       wait_returned(ids[p]);
     wait_returned(miss_id);
@@ -4338,15 +4440,16 @@ module tl1_tb;
     apply_reset(2);
   endtask
 
-  // Ports 1 to 3 keep bank b busy with one hit a cycle while its fetch waits for free edges. Port 0's miss is parked, so
-  // one port in turn is left out of the take rule and a single port would leave a free edge in four; instead, in every
-  // cycle one port whose ready is up sends. The guard fires, each hit takes at most 7 cycles, and the miss work ends.
+  // Ports 1 to 3 stream hits to bank b, a read offered in every cycle, while port 0's fetch there waits for free edges.
+  // The bank looks up in every cycle, so the guard fires, and the miss work ends. After a guard cycle one read waits
+  // behind each new one, so a second guard cycle makes a hit of 8 cycles, and the rule allows 9.
   task automatic guard_stream(int b);
     int set = $urandom_range(0, 63);
     logic [25:0] m;
     logic [25:0] gone;
     line_q_t hot;
     int unsigned miss_id;
+    int unsigned ids [$];
     int guards = guard_count[b];
     int worst = 0;
     int keep_min = l2_lat_min;
@@ -4360,26 +4463,22 @@ module tl1_tb;
     l2_lat_max = 4;
     miss_id = push_read(0, m);
     wait_cycles(2);
-    steer_pool = hot;
-    steer_ids.delete();
-    for (int p = 1; p < 4; p++)
-      steer_port[p] = 1;
-    steer_left = 160;
+    for (int i = 0; i < 60; i++)
+      for (int p = 1; p < 4; p++)
+        ids.push_back(push_read(p, pick(hot)));
     wait_returned(miss_id, 400);
     wait_idle();
-    for (int p = 1; p < 4; p++)
-      steer_port[p] = 0;
-    foreach (steer_ids[i])
-      if (latency_of.exists(steer_ids[i]) && latency_of[steer_ids[i]] > worst)
-        worst = latency_of[steer_ids[i]];
+    foreach (ids[i])
+      if (latency_of[ids[i]] > worst)
+        worst = latency_of[ids[i]];
     for (int i = guards + 1; i < guard_count[b]; i++)
       gaps = {gaps, $sformatf(" %0d", guard_cycles[b][i] - guard_cycles[b][i - 1])};
-    $display("steered hit stream in bank %0d with a fetch waiting: %0d guard cycles, hits in at most %0d cycles, miss in %0d, cycles between guard cycles:%s",
+    $display("hit streams of ports 1 to 3 in bank %0d with a fetch waiting: %0d guard cycles, hits in at most %0d cycles, miss in %0d, cycles between guard cycles:%s",
              b, guard_count[b] - guards, worst, latency_of[miss_id], gaps);
     if (guard_count[b] == guards)
       fail($sformatf("bank %0d: no guard cycle under a hit a cycle with a fetch waiting", b));
-    if (worst > 7)
-      fail($sformatf("bank %0d: a hit of the steered stream took %0d cycles with a fetch waiting, more than 7", b, worst));
+    if (worst > 9)
+      fail($sformatf("bank %0d: a hit of the streams took %0d cycles with a fetch waiting, more than 9", b, worst));
     l2_lat_min = keep_min;
     l2_lat_max = keep_max;
     apply_reset(2);
@@ -4564,10 +4663,10 @@ module tl1_tb;
     if (refc.banks[b].way_hit(a) != 0 || refc.banks[b].way_hit(c) != 1 || refc.banks[b].replace_way(6'(set)) != 0)
       fail($sformatf("bench: set %0d of bank %0d is not filled as the LRU case needs", set, b));
 
-    // at offset 0 the arbiter's round robin decides, so the first port in its order takes the read that
-    // should look up first
-    hit_port = hit_first ? rr_next[b] : (rr_next[b] + 1) % 4;
-    miss_port = hit_first ? (rr_next[b] + 1) % 4 : rr_next[b];
+    // At offset 0 both reads enter their heads at one edge, taken with a gap of 2 at edge_count + 4, so the port that
+    // comes first from tie in the cycle before takes the read that should look up first.
+    hit_port = hit_first ? count_in(edge_count + 3) : (count_in(edge_count + 3) + 1) % 4;
+    miss_port = hit_first ? (count_in(edge_count + 3) + 1) % 4 : count_in(edge_count + 3);
     miss_id = push_read(miss_port, m, 2);
     hit_id = push_read(hit_port, a, 2 + offset);
     wait_returned(hit_id);
@@ -4721,7 +4820,7 @@ module tl1_tb;
         end
     wait_cycles(40);
     measure_start();
-    wait_cycles(400);
+    wait_cycles(200 * ports - 100);
     rate = measure_stop();
     wait_idle();
     foreach (ids[i])
@@ -4741,14 +4840,15 @@ module tl1_tb;
                best, worst, spread);
     end
 
-    // with no parked read the ports take together once in k + 1 cycles, and the k reads return in 6 to 5 + k cycles
+    // With no parked read the bank answers a read in every cycle, and each port takes as soon as its head read is
+    // next, so in steady state every read waits for one read of each other port.
     if (misses.size() == 0) begin
-      if (best != 6 || worst != 5 + ports)
-        fail($sformatf("contention of %0d ports in bank %0d: hits in %0d to %0d cycles, expected 6 to %0d", ports, b, best,
-                       worst, 5 + ports));
-      if (rate < real'(ports) / real'(ports + 1) - 0.01)
-        fail($sformatf("contention of %0d ports in bank %0d: %0.3f quads a cycle, below %0d in %0d cycles", ports, b, rate,
-                       ports, ports + 1));
+      $display("FIGURE contention_%0d_ports_quads_per_cycle %0.3f", ports, rate);
+      if (worst != 5 + ports)
+        fail($sformatf("contention of %0d ports in bank %0d: hits in %0d to %0d cycles, expected at most and in steady state %0d",
+                       ports, b, best, worst, 5 + ports));
+      if (rate < 0.99)
+        fail($sformatf("contention of %0d ports in bank %0d: %0.3f quads a cycle, below one a cycle", ports, b, rate));
     end
   endtask
 
@@ -4786,6 +4886,7 @@ module tl1_tb;
       if (refc.cached(misses[i]))
         fail($sformatf("bench: line %h that should miss is present in bank %0d", misses[i], b));
 
+    contention_stream(b, 4'b0011, hot, none, "ports 0 and 1");
     contention_stream(b, 4'b0111, hot, none, "ports 0 to 2");
     contention_stream(b, 4'b1111, hot, none, "ports 0 to 3");
     contention_stream(b, 4'b1111, hot, misses, "ports 0 to 3 with misses of port 3");
@@ -4804,6 +4905,338 @@ module tl1_tb;
     int worst;
     contention_phases(worst);
     $display("FIGURE hit_behind_miss_cycles %0d", worst);
+  endtask
+
+  // TAKE RULE THROUGHPUT
+  // After a 2-cycle reset, four lines of each bank are read once, so that all 16 are present.
+  task automatic take_setup(output line_q_t lines [4]);
+    apply_reset(2);
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = hot_lines(b, -1, -1, 4);
+      warm(lines[b]);
+      foreach (lines[b][i])
+        if (!refc.cached(lines[b][i]))
+          fail($sformatf("bench: line %h of the take rule's inputs is not present in bank %0d", lines[b][i], b));
+    end
+  endtask
+
+  // return cycles of one port's reads, from the first read's return to the last one's
+  function automatic real return_rate(int unsigned ids [$]);
+    int first = accepted_at[ids[0]] + latency_of[ids[0]] - 1;
+    int last = accepted_at[ids[$]] + latency_of[ids[$]] - 1;
+    return real'(ids.size()) / real'(last - first + 1);
+  endfunction
+
+  // Every port streams hits, each to a bank drawn at random.
+  task automatic take_random();
+    line_q_t lines [4];
+    int early;
+    real rate;
+    real early_rate;
+
+    take_setup(lines);
+    for (int b = 0; b < 4; b++)
+      rotate_pool[b] = lines[b];
+    random_bank = 1;
+    for (int p = 0; p < 4; p++)
+      rotate_port[p] = 1;
+    wait_cycles(40);
+    measure_start();
+    wait_cycles(4000);
+    early = window_returns;
+    wait_cycles(16000);
+    rate = measure_stop();
+    for (int p = 0; p < 4; p++)
+      rotate_port[p] = 0;
+    wait_idle();
+    random_bank = 0;
+
+    // Over 4,000 cycles the rate of an input-queued switch still moves by about 0.02 from draw to draw, which is as
+    // much as its margin over 2.6, so only the 20,000-cycle window is held to the bound.
+    early_rate = real'(early) / 4000.0;
+    $display("FIGURE take_random_quads_per_cycle %0.3f", rate);
+    $display("FIGURE take_random_first_4000_cycles_quads_per_cycle %0.3f", early_rate);
+    $display("random banks: ports 0 to 3 returned %0d, %0d, %0d and %0d quads in 20000 cycles, %0d quads in the first 4000",
+             window_port_returns[0], window_port_returns[1], window_port_returns[2], window_port_returns[3], early);
+    if (rate < 2.6)
+      fail($sformatf("four ports streaming hits to random banks returned %0.3f quads a cycle over 20000 cycles, below 2.6",
+                     rate));
+  endtask
+
+  // Port 1 misses in bank m and the L2 takes no request, so its read stays parked while port 0 streams hits to bank a.
+  task automatic beside_parked();
+    line_q_t lines [4];
+    int a = $urandom_range(0, 3);
+    int m = (a + $urandom_range(1, 3)) % 4;
+    logic [25:0] miss;
+    int unsigned miss_id;
+    int unsigned ids [$];
+    int keep_mode = l2_ready_mode;
+    int keep_pct = l2_ready_pct;
+    real rate;
+
+    take_setup(lines);
+    do
+      miss = random_line(m, $urandom_range(0, 63));
+    while (refc.cached(miss) || l2_accepted.exists(miss));
+    l2_ready_mode = 1;
+    l2_ready_pct = 0;
+    miss_id = push_read(1, miss);
+    wait_cycles(20);
+    for (int i = 0; i < 300; i++)
+      ids.push_back(push_read(0, lines[a][0]));
+    wait_returned(ids[$]);
+    if (latency_of.exists(miss_id) || l2_accepted.exists(miss))
+      fail("bench: the miss of port 1 was served before port 0's stream ended");
+    rate = return_rate(ids);
+    l2_ready_mode = keep_mode;
+    l2_ready_pct = keep_pct;
+    wait_returned(miss_id);
+    wait_idle();
+    $display("FIGURE beside_parked_port0_quads_per_cycle %0.3f", rate);
+    $display("port 0 streamed 300 hits to bank %0d beside a parked miss in bank %0d at %0.3f quads a cycle", a, m, rate);
+    if (rate < 1.0)
+      fail($sformatf("beside a parked miss: port 0 returned %0.3f quads a cycle from bank %0d, below 1 (miss in bank %0d)",
+                     rate, a, m));
+  endtask
+
+  // Port 0 streams hits to bank a while ports 1 and 2 stream hits to bank c, each to its own line.
+  task automatic beside_contention();
+    line_q_t lines [4];
+    int a = $urandom_range(0, 3);
+    int c = (a + $urandom_range(1, 3)) % 4;
+    int unsigned ids [3][$];
+    real rate;
+
+    take_setup(lines);
+    for (int i = 0; i < 300; i++) begin
+      ids[0].push_back(push_read(0, lines[a][0]));
+      ids[1].push_back(push_read(1, lines[c][1]));
+      ids[2].push_back(push_read(2, lines[c][2]));
+    end
+    for (int p = 0; p < 3; p++)
+      wait_returned(ids[p][$]);
+    wait_idle();
+    rate = return_rate(ids[0]);
+    $display("FIGURE beside_contention_port0_quads_per_cycle %0.3f", rate);
+    $display("port 0 streamed 300 hits to bank %0d beside contention in bank %0d at %0.3f quads a cycle, ports 1 and 2 at %0.3f and %0.3f",
+             a, c, rate, return_rate(ids[1]), return_rate(ids[2]));
+    if (rate < 1.0)
+      fail($sformatf("beside contention: port 0 returned %0.3f quads a cycle from bank %0d, below 1 (ports 1 and 2 in bank %0d)",
+                     rate, a, c));
+  endtask
+
+  // Port v parks a miss in bank m, the L2 taking no request, and its next read is a hit to bank a, where the other
+  // three ports stream hits. That read is late and every other head goes before it. After it has been passed over
+  // in 8 cycles in a row the ports stop taking, at most one read of each other port is then ahead of it, and it is
+  // granted by its 13th cycle at the head and dispatched at the edge after.
+  localparam int LATE_WAIT_MOST = 13;
+
+  task automatic late_valve();
+    line_q_t lines [4];
+    int a = $urandom_range(0, 3);
+    int m = (a + $urandom_range(1, 3)) % 4;
+    int v = $urandom_range(0, 3);
+    logic [25:0] miss;
+    int unsigned miss_id;
+    int unsigned late_id;
+    int unsigned ids [4][$];
+    int keep_mode = l2_ready_mode;
+    int keep_pct = l2_ready_pct;
+    int valve_from = valve_cycles;
+    int late_wait;
+    int low_run = 0;
+    int low_most = 0;
+
+    take_setup(lines);
+    do
+      miss = random_line(m, $urandom_range(0, 63));
+    while (refc.cached(miss) || l2_accepted.exists(miss));
+    l2_ready_mode = 1;
+    l2_ready_pct = 0;
+    miss_id = push_read(v, miss);
+    wait_cycles(20);
+
+    // the streams settle before the late read arrives
+    for (int i = 0; i < 200; i++)
+      for (int p = 0; p < 4; p++)
+        if (p != v)
+          ids[p].push_back(push_read(p, lines[a][p]));
+    wait_cycles(30);
+    late_id = push_read(v, lines[a][v]);
+    for (int k = 0; k < 600 && !(items.exists(late_id) && items[late_id].dispatched >= 0); k++)
+      wait_cycles(1);
+    if (latency_of.exists(miss_id) || l2_accepted.exists(miss))
+      fail("bench: the miss of the valve's port was served before its late read left the head");
+    if (!items.exists(late_id) || items[late_id].dispatched < 0 || items[late_id].head < 0) begin
+      fail($sformatf("late read %0d of port %0d to bank %0d was not dispatched within 600 cycles while three ports streamed there",
+                     late_id, v, a));
+      late_wait = 600;
+    end else begin
+      late_wait = items[late_id].dispatched - items[late_id].head;
+
+      // every streaming port's ready low together, cycle by cycle, from the late read's head to its dispatch
+      for (int y = items[late_id].head; y <= items[late_id].dispatched; y++) begin
+        bit low = 1;
+        for (int p = 0; p < 4; p++)
+          if (p != v && ready_seen[p][ring(y)])
+            low = 0;
+        low_run = low ? low_run + 1 : 0;
+        if (low_run > low_most)
+          low_most = low_run;
+      end
+    end
+    l2_ready_mode = keep_mode;
+    l2_ready_pct = keep_pct;
+    wait_returned(miss_id);
+    wait_returned(late_id);
+    for (int p = 0; p < 4; p++)
+      if (p != v)
+        wait_returned(ids[p][$]);
+    wait_idle();
+
+    $display("FIGURE late_read_wait_cycles %0d", late_wait);
+    $display("late read of port %0d to bank %0d beside a parked miss in bank %0d: dispatched %0d cycles after reaching its head, the other ports' ready low together for at most %0d cycles in a row, the valve held in %0d cycles",
+             v, a, m, late_wait, low_most, valve_cycles - valve_from);
+    if (late_wait > LATE_WAIT_MOST)
+      fail($sformatf("late read %0d of port %0d waited %0d cycles at its head in bank %0d before dispatch; the valve allows %0d",
+                     late_id, v, late_wait, a, LATE_WAIT_MOST));
+    if (late_wait < 9)
+      fail($sformatf("bench: late read %0d of port %0d was dispatched %0d cycles after reaching its head, before the valve could act",
+                     late_id, v, late_wait));
+    if (low_most < 2)
+      fail($sformatf("the valve: ports other than %0d never held ready low together for 2 cycles while late read %0d waited",
+                     v, late_id));
+    if (valve_cycles == valve_from)
+      fail("the valve: the ready model never saw a late read passed over in 8 cycles in a row");
+  endtask
+
+  // Port v parks a miss in bank m and fills its 8 reorder slots with hits behind it, so its next read, a hit to bank
+  // a, waits at its head as a late read that is not offered. The other ports stream hits to bank a, and port v's next
+  // read, a hit to bank b, stands at its pins. Once the miss has returned the late read is offered, and at each edge
+  // the one read ahead of it leaves while another enters and goes before it, so it waits for the valve. Its port
+  // must take nothing while it stays, and the read of bank b, taken with no older miss of its port outstanding, must
+  // return within 9 cycles.
+  task automatic late_head();
+    line_q_t lines [4];
+    int banks [$] = '{0, 1, 2, 3};
+    int ports [$];
+    int v = $urandom_range(0, 3);
+    int m, a, b, d;
+    logic [25:0] miss;
+    int unsigned miss_id;
+    int unsigned late_id;
+    int unsigned follow_id;
+    int unsigned ids [$];
+    int keep_mode = l2_ready_mode;
+    int keep_pct = l2_ready_pct;
+    int late_from = -1;
+    int late_out = -1;
+    int follow_taken = -1;
+    bit was_late;
+    int high_cycle = -1;
+    int miss_back;
+    int passed = 0;
+    int lat;
+    int worst = 0;
+    int ruled = 0;
+
+    banks.shuffle();
+    m = banks[0];
+    a = banks[1];
+    b = banks[2];
+    d = banks[3];
+    for (int p = 0; p < 4; p++)
+      if (p != v)
+        ports.push_back(p);
+    ports.shuffle();
+
+    take_setup(lines);
+    do
+      miss = random_line(m, $urandom_range(0, 63));
+    while (refc.cached(miss) || l2_accepted.exists(miss));
+    l2_ready_mode = 1;
+    l2_ready_pct = 0;
+    miss_id = push_read(v, miss);
+    for (int i = 0; i < 7; i++)
+      void'(push_read(v, (i % 2 == 0) ? lines[b][v] : lines[d][v]));
+    late_id = push_read(v, lines[a][v]);
+    follow_id = push_read(v, lines[b][(v + 1) % 4]);
+
+    // Each other port offers a read of bank a every third cycle, one port after another, so one read enters a head
+    // of bank a at every edge and leaves at the next. The streams go on until the late read has left.
+    for (int k = 0; k < 3000 && late_out < 0; k++) begin
+      if (k == 40)
+        l2_ready_pct = 100;
+      for (int i = 0; i < 3; i++)
+        if (k == i)
+          ids.push_back(push_read(ports[i], lines[a][ports[i]]));
+        else if (k > i && port_queue[ports[i]].size() == 0)
+          ids.push_back(push_read(ports[i], lines[a][ports[i]], 2));
+      wait_cycles(1);
+      if (items.exists(late_id) && items[late_id].head >= 0)
+        late_from = items[late_id].head;
+      if (items.exists(late_id) && items[late_id].dispatched >= 0)
+        late_out = items[late_id].dispatched;
+      if (items.exists(follow_id) && follow_taken < 0)
+        follow_taken = items[follow_id].accepted;
+    end
+    l2_ready_mode = keep_mode;
+    l2_ready_pct = keep_pct;
+    if (late_out < 0 || late_from < 0) begin
+      fail($sformatf("late head: read %0d of port %0d to bank %0d was not dispatched within 3000 cycles", late_id, v, a));
+      return;
+    end
+
+    // a take in cycle y lands behind the late read unless that read leaves at edge y+1
+    was_late = late_at(v, late_from, late_out - 1);
+    for (int y = late_from; y <= late_out - 2; y++)
+      if (ready_seen[v][ring(y)] && high_cycle < 0)
+        high_cycle = y;
+
+    wait_returned(miss_id);
+    wait_returned(follow_id);
+    foreach (ids[i])
+      wait_returned(ids[i]);
+    wait_idle();
+    if (follow_taken < 0)
+      follow_taken = accepted_at[follow_id];
+    lat = latency_of[follow_id];
+    miss_back = accepted_at[miss_id] + latency_of[miss_id] - 1;
+    for (int y = miss_back; y < late_out; y++)
+      if (dispatch_ring[a][ring(y)] >= 0 && dispatch_ring[a][ring(y)] != v)
+        passed++;
+    ids.push_back(follow_id);
+    foreach (ids[i])
+      if (ruled_latency.exists(ids[i])) begin
+        ruled++;
+        if (ruled_latency[ids[i]] > worst)
+          worst = ruled_latency[ids[i]];
+      end
+    $display("late head: port %0d, miss in bank %0d returned in cycle %0d, late read of bank %0d at its head from cycle %0d, dispatched at edge %0d, passed over by %0d reads after the return; read of bank %0d taken in cycle %0d, returned after %0d cycles; %0d hits under the latency rule, worst %0d cycles",
+             v, m, miss_back, a, late_from, late_out, passed, b, follow_taken - 1, lat, ruled, worst);
+    $display("FIGURE late_head_wait_after_return_cycles %0d", late_out - miss_back);
+    $display("FIGURE late_head_next_read_cycles %0d", lat);
+
+    // the situation: a late read that stays after its port's miss has returned, passed by reads entering its bank
+    if (!was_late || miss_back < late_from || miss_back >= late_out - 4 || passed < 3)
+      fail($sformatf("bench: late head: read %0d of port %0d was %0slate at its head from cycle %0d to edge %0d, its port's miss returned in cycle %0d, and %0d reads of bank %0d passed it after that",
+                     late_id, v, was_late ? "" : "not ", late_from, late_out, miss_back, passed, a));
+    if (miss_back > follow_taken - 1)
+      fail($sformatf("bench: late head: read %0d of port %0d was taken in cycle %0d, before its port's miss returned in cycle %0d",
+                     follow_id, v, follow_taken - 1, miss_back));
+    if (!ruled_latency.exists(follow_id))
+      fail($sformatf("bench: late head: read %0d of port %0d is not under the latency rule", follow_id, v));
+
+    if (high_cycle >= 0)
+      fail($sformatf("late head: req%0d_ready was 1 in cycle %0d while late read %0d stayed at its head in bank %0d until edge %0d",
+                     v, high_cycle, late_id, a, late_out));
+    if (follow_taken < late_out)
+      fail($sformatf("late head: port %0d took read %0d in cycle %0d behind late read %0d, which left its head at edge %0d",
+                     v, follow_id, follow_taken - 1, late_id, late_out));
+    if (lat > 9)
+      fail($sformatf("late head: read %0d of port %0d to bank %0d took %0d cycles, taken in cycle %0d behind late read %0d dispatched at edge %0d; the latency rule allows 9",
+                     follow_id, v, b, lat, follow_taken - 1, late_id, late_out));
   endtask
 
   `include "tl1_tb_fill_hold.svh"
@@ -4870,6 +5303,11 @@ module tl1_tb;
       "passthru": test_passthru();
       "hit_behind_miss": test_hit_behind_miss();
       "contention": test_contention();
+      "take_random": take_random();
+      "beside_parked": beside_parked();
+      "beside_contention": beside_contention();
+      "late_valve": late_valve();
+      "late_head": late_head();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -4880,9 +5318,9 @@ module tl1_tb;
     if (returns_total > 0 && lookups_seen == 0)
       fail("the SRAM models reported no lookup");
     $display("FIGURE hit_latency_max_cycles %0d", covered_latency_max);
-    $display("take rule: reqP_ready checked in %0d cycles (%0d held by the alarm stall, %0d with a parked read, %0d with a packet entering the head of port 0), not followed in %0d (%0d of them held by the alarm stall), turn found again from ready in %0d; %0d grants where the arbiter's class overrode round robin",
-             ready_checked, stall_checked, parked_cycles, packet_cycles, ready_skipped, stall_skipped, turn_inferred,
-             class_grants);
+    $display("take rule: reqP_ready checked in %0d cycles (%0d held by the alarm stall, %0d with a bank at risk, %0d stopped by a starving late read, %0d with a packet entering the head of port 0), not judged in %0d (%0d of them held by the alarm stall); banks with a parked read %0d times, at risk %0d times; ready up on a due read %0d times (%0d of them a read held at its head); %0d grants where age overrode the tie order, %0d where the late class overrode age; %0d late reads judged, waiting through at most %0d grants of other ports",
+             ready_checked, stall_checked, risk_cycles, valve_cycles, packet_cycles, ready_skipped, stall_skipped,
+             parked_banks, risk_banks, due_takes, held_due, age_grants, late_grants, late_waits, late_others_max);
     if (ready_mismatches > 3)
       fail($sformatf("reqP_ready differed from the take rule %0d times in all", ready_mismatches));
     if (returns_total > 0 && ready_checked == 0)

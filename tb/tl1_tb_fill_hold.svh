@@ -48,8 +48,8 @@
     end
   endfunction
 
-  // Port 0's fetch in bank b evicts a line while ports 1 to 3 keep a hit going to bank b in every cycle, one port whose
-  // ready is up at a time, so every eviction read and every fill write waits for the guard. A fetch of port 0 in the
+  // Port 0's fetch in bank b evicts a line while ports 1 to 3 stream hits to bank b, a read offered in every cycle, so
+  // every eviction read and every fill write waits for the guard. A fetch of port 0 in the
   // next bank, requested four cycles later, sends its beats in behind. With an L2 latency of 2 the first beat of bank
   // b is at the head long before fill_ready rises.
   task automatic fill_hold_case(int b);
@@ -77,10 +77,9 @@
     l2_fill_idle_pct = 0;
     miss_id = push_read(0, m);
     void'(push_read(0, other, 4));
-    steer_pool = hot;
-    for (int p = 1; p < 4; p++)
-      steer_port[p] = 1;
-    steer_left = 192;
+    for (int i = 0; i < 64; i++)
+      for (int p = 1; p < 4; p++)
+        void'(push_read(p, pick(hot)));
 
     // cycles in which a beat of another bank waits behind a beat of bank b at the head
     while (!latency_of.exists(miss_id)) begin
@@ -93,8 +92,6 @@
           end
     end
     wait_idle();
-    for (int p = 1; p < 4; p++)
-      steer_port[p] = 0;
     $display("fill buffer held by bank %0d for %0d cycles by a fetch that evicts under hits in every cycle (first beat at the head in cycle %0d, miss edge %0d, bound %0d); beats of bank %0d waited behind it for %0d cycles",
              b, fill_hold[b], fill_hold_first[b], work[b].miss_edge, fill_hold_limit[b] + fill_hold_less, c, behind);
     if (fill_hold_lines == lines || !fill_hold_known[b])
