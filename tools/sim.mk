@@ -206,23 +206,50 @@ bench-monitor-gate: $(SIM_VT_FILES)
 # a hold of 15 or 17 edges and release 1.1's unit, which has none, and a collision replay that ignores the hold must
 # fail +test=alarm_raise. Release 1.1's unit is read from git, so that case needs the checkout's history, and it gains
 # the output of the next cycle's stall that the ready flops now take, which in that unit is the sensor's alarm.
-# The contention run must fail a crossbar whose take rule lets the ports take again while the reads that entered the
-# heads meet in one bank (a hit then takes more than 9 cycles), one that leaves no port out while a read is parked
-# (ready differs from the rule), and the crossbar of release 1.4, read from git, which takes into the second skid
-# entry (hits of 10 to 13 cycles). A bench that expects plain round robin must fail the stream run, whose guard
-# cycles leave a read to be granted ahead of newer ones. A bank whose guard fires after 6 waits instead of 8 (guard
-# cycles 8 apart) must fail the spacing of guard cycles in the stream run's steered guard stream.
+# The take rule's cases change one line of the crossbar. An arbiter that grants the youngest read, that orders reads of
+# one edge by port number instead of from tie, or that orders by age alone with no late class, must fail the bench's
+# grant order. A due test that lets two reads of one bank enter at an edge, that ignores a read that stays at another
+# head unoffered (the random run, where ports reach their limit of 8), or that takes the grant of the read ahead of a
+# staying read for its dispatch while the alarm stall or the bank holds it, must fail the ready model. One that lets a
+# late read that stays at its head be due must fail the ready model and, in the late head run, the latency of the read
+# its port takes behind it. Without the valve a late read beside three streams to its bank is never dispatched while
+# they last. The crossbar of release 1.5, read from git with the rest of its RTL, must fail the throughput bounds of
+# random banks (2.6 quads a cycle), of a port beside a parked miss or beside contention in another bank (1 a cycle), and
+# of k ports on one bank (1 a cycle). The RTL of release 1.4 takes into the second skid entry and must fail the latency
+# rule with hits of 12 or 13 cycles. A bench that ignores the age of the offered reads must fail the stream run. A bank
+# whose guard fires after 6 waits instead of 8 (guard cycles 8 apart) must fail the spacing of guard cycles in the
+# stream run, where three ports stream hits beside a fetch.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
 RELEASE_1_1_ALARM := $(BENCH_CASES)/alarm_no_hold/tl1_alarm.sv
 RELEASE_1_4_RTL := $(BENCH_CASES)/release_1_4/rtl
+RELEASE_1_5_RTL := $(BENCH_CASES)/release_1_5/rtl
+
+# lines of the crossbar with a parenthesis or comma that a call would take as its end
+YOUNGEST_FROM := == late_q\[q\]) \& older_q\[p\]\[q\]
+YOUNGEST_TO := == late_q[q]) \& older_q[q][p]
+BY_AGE_FROM := first_q\[p\]\[q\] = (p != q) .*;
+BY_AGE_TO := first_q[p][q] = older_q[p][q];
+BANK_OPEN_FROM := == 3'd1) \& bank_valid\[b\]);
+BANK_OPEN_TO := == 3'd1));
+STAY_GO_FROM := !(grant\[b\]\[q\] \&\& go\[b\])
+STAY_GO_TO := !grant[b][q]
+STAY_LATE_FROM := stay_due\[p\] = head_read\[p\] \& ~count_hold\[p\]\[3\] \& ~late_q\[p\] \& ~port_parked\[p\];
+STAY_LATE_TO := stay_due[p] = head_read[p] \& ~count_hold[p][3];
 
 # $(1) case, $(2) RTL file, $(3) its line, $(4) the line in the copy, $(5) plusargs, $(6) the reason
 define changed_rtl_case
 	mkdir -p $(BENCH_CASES)/$(1)
 	sed -e "s/$(3)/$(4)/" $(2) >$(BENCH_CASES)/$(1)/$(notdir $(2))
-	grep -F "$(4)" $(BENCH_CASES)/$(1)/$(notdir $(2))
+	grep -F "$(subst \,,$(4))" $(BENCH_CASES)/$(1)/$(notdir $(2))
 	$(call bench_sim,$(filter-out $(2),$(SIM_TOP_RTL)) $(BENCH_CASES)/$(1)/$(notdir $(2)),$(BENCH_CASES)/$(1),$(5))
 	$(call bench_fail,$(BENCH_CASES)/$(1),$(6))
+endef
+
+# $(1) release, $(2) its RTL folder, $(3) test, $(4) the reason. The old arbiters fail the grant order every few
+# cycles, and the random-bank run must still reach its figure.
+define release_case
+	$(call bench_sim,$(addprefix $(2)/,$(notdir $(SIM_TOP_RTL))),$(BENCH_CASES)/$(1)_$(3),+test=$(3) +max_errors=100000)
+	$(call bench_fail,$(BENCH_CASES)/$(1)_$(3),$(4))
 endef
 
 bench-cases: $(SIM_VT_FILES)
@@ -245,19 +272,38 @@ bench-cases: $(SIM_VT_FILES)
 	$(call bench_fail,$(BENCH_CASES)/alarm_no_hold,'a hold of 0 cycles')
 	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/replay_no_hold,+test=alarm_raise +bad=replay_no_hold)
 	$(call bench_fail,$(BENCH_CASES)/replay_no_hold,': latency ')
-	$(call changed_rtl_case,take_any_bank,rtl/tl1_req_xbar.sv,~(|collide),~(|4'b0000),\
-	  +test=contention +max_errors=50,'the latency rule allows 9')
-	$(call changed_rtl_case,take_no_turn,rtl/tl1_req_xbar.sv,(|parked),(1'b0),\
-	  +test=contention,'the take rule gives')
+	$(call changed_rtl_case,youngest_first,rtl/tl1_req_xbar.sv,$(YOUNGEST_FROM),$(YOUNGEST_TO),+test=contention,\
+	  'but the arbiter should have granted')
+	$(call changed_rtl_case,tie_by_port,rtl/tl1_req_xbar.sv,tie_pos\[p\]  = 2'(p) - tie_q;,tie_pos[p]  = 2'(p);,\
+	  +test=stream,'but the arbiter should have granted')
+	$(call changed_rtl_case,no_late_class,rtl/tl1_req_xbar.sv,$(BY_AGE_FROM),$(BY_AGE_TO),+test=contention,\
+	  'but the arbiter should have granted')
+	$(call changed_rtl_case,no_valve,rtl/tl1_req_xbar.sv,starved = starved | passed_q\[p\]\[3\];,starved = starved | 1'b0;,\
+	  +test=late_valve +max_errors=50,'the valve allows')
+	$(call changed_rtl_case,due_any_enter,rtl/tl1_req_xbar.sv,first_enter\[p\] = 1'b0;,first_enter[p] = 1'b1;,\
+	  +test=take_random,'the take rule gives')
+	$(call changed_rtl_case,due_bank_open,rtl/tl1_req_xbar.sv,$(BANK_OPEN_FROM),$(BANK_OPEN_TO),+test=random +seed=1,\
+	  'the take rule gives')
+	$(call changed_rtl_case,due_stay_no_go,rtl/tl1_req_xbar.sv,$(STAY_GO_FROM),$(STAY_GO_TO),+test=alarm,\
+	  'the take rule gives')
+	$(call changed_rtl_case,due_stay_late,rtl/tl1_req_xbar.sv,$(STAY_LATE_FROM),$(STAY_LATE_TO),\
+	  +test=late_head +max_errors=50,'a late read of bank')
+	grep -m1 -E 'late head: read [0-9]+ of port [0-3] to bank [0-3] took [0-9]+ cycles' $(BENCH_CASES)/due_stay_late/sim.log
+	! grep -F 'bench: late head' $(BENCH_CASES)/due_stay_late/sim.log
+	mkdir -p $(RELEASE_1_5_RTL)
+	for file in $(filter rtl/%,$(SIM_TOP_RTL)); do git show c1bc8d0:$$file >$(RELEASE_1_5_RTL)/$$(basename $$file); done
+	grep -F 'take_ok[p] = clear & own_ok[p]' $(RELEASE_1_5_RTL)/tl1_req_xbar.sv
+	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),take_random,'to random banks returned')
+	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),beside_parked,'beside a parked miss: port 0 returned')
+	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),beside_contention,'beside contention: port 0 returned')
+	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),contention,'below one a cycle')
 	mkdir -p $(RELEASE_1_4_RTL)
 	for file in $(filter rtl/%,$(SIM_TOP_RTL)); do git show 5c8f929:$$file >$(RELEASE_1_4_RTL)/$$(basename $$file); done
 	grep -F 'ready_q <= ~second_valid_next;' $(RELEASE_1_4_RTL)/tl1_port_in.sv
-	$(call bench_sim,$(addprefix $(RELEASE_1_4_RTL)/,$(notdir $(SIM_TOP_RTL))),$(BENCH_CASES)/release_1_4,\
-	  +test=contention +max_errors=1000)
-	$(call bench_fail,$(BENCH_CASES)/release_1_4,'the latency rule allows 9')
-	grep -E '^FIGURE hit_latency_max_cycles 1[23]$$' $(BENCH_CASES)/release_1_4/sim.log
-	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/plain_round_robin,+test=stream +bad=plain_round_robin)
-	$(call bench_fail,$(BENCH_CASES)/plain_round_robin,'but the arbiter should have granted')
+	$(call release_case,release_1_4,$(RELEASE_1_4_RTL),contention,'the latency rule allows 9')
+	grep -E '^FIGURE hit_latency_max_cycles 1[23]$$' $(BENCH_CASES)/release_1_4_contention/sim.log
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/no_age,+test=stream +bad=no_age)
+	$(call bench_fail,$(BENCH_CASES)/no_age,'but the arbiter should have granted')
 	$(call changed_rtl_case,guard_6,rtl/tl1_bank_miss.sv,GUARD = 4'd8;,GUARD = 4'd6;,+test=stream +max_errors=50,\
 	  'the guard falls at most once in 9 cycles')
 	@echo "bench-cases: every bad case failed as expected"
