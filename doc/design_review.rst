@@ -280,7 +280,7 @@ edge (rows RV1 to RV10). Every fix is in the specification.
        in a row with miss work waiting, at most once in 9 cycles. A hit with
        a guard cycle and nothing else takes 7, a four-hit collision without
        one at most 9.
-     - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (a hit stream with a fetch waiting in each bank, steered from revision 6 on so that a port whose ready is 1 sends each cycle's hit: 5 or 6 guard cycles 10 to 15 cycles apart, hits at most 7 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
+     - model ``NO_GUARD``; RTL assertions ``head_bound`` and ``operation_bound``; ``+test=stream`` (hit streams of ports 1 to 3 with a fetch waiting in each bank, from revision 7 on: 9 guard cycles 10 to 12 cycles apart, hits at most 8 cycles) and ``+test=hit_behind_miss`` (a four-hit collision during miss work in each bank: no guard cycle, at most 8 cycles for ports 1 to 3)
    * - HR2
      - serious
      - With one fill register and ``fill_ready`` falling only at the fourth
@@ -861,10 +861,8 @@ test that covers it.
        reading random banks every cycle, all hits, get 1.32 quads a cycle
        against 2.68 in release 1.4, because the ports wait until a collision
        has fully drained.
-     - Not fixed. The cost is stated in the specification (Taking requests)
-       and in the README's open items; a count-based rule with an age order
-       is the candidate.
-     - the review's throwaway bench only
+     - Not fixed in revision 6. Revision 7 replaces the rule (RV7-0).
+     - the review's throwaway bench only; ``+test=stream`` from revision 7
    * - RV6-3
      - minor
      - The RTL lets port 0 take when a configuration packet enters its head,
@@ -904,6 +902,104 @@ test that covers it.
      - Rows updated: 9 requests; the guard is made to fire by a stream that
        picks, each cycle, a port whose ready is 1.
      - ``+test=random``, ``+test=stream``
+
+Revision 7 replaces the take rule of revision 6, which met the 9-cycle
+target but halved throughput on traffic that is not bank-balanced (RV6-2; a
+finding against release 1.5 measured 1.31 quads a cycle on random banks
+against 2.61 in release 1.4, and 0.75 and 0.33 for a port streaming to a
+bank of its own beside a parked miss and beside contention elsewhere). It
+orders each bank's reads by class and age and lets a port take only when
+its read will enter its head at the next edge (Sintra-TL1 specification,
+Taking requests). Two reviews, each by a reviewer who had no part in the
+form it read, checked it against the RTL and the specification and ran a
+cycle model of the crossbar, the skid buffers and a bank with its guard,
+kept outside the repository; the second also replayed the model's inputs on
+the RTL's skid buffers and crossbar in the simulator, with no difference in
+15,000 cycles. The first read a first form, in which one port was left out
+of the rule while a bank could see a guard; the second read the form that
+is now in the RTL. The rows name the fix and the test that covers it.
+
+.. list-table:: Review of revision 7
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV7-0
+     - serious
+     - Release 1.5: four ports on random banks get 1.31 quads a cycle, and a
+       port that streams to a bank of its own gets 0.75 beside a parked miss
+       and 0.33 beside two ports contending elsewhere.
+     - Oldest-first arbiters with an age matrix, and a take rule that lets a
+       port take when its head is empty or holds a due read.
+     - ``+test=stream`` (its last phases are the three inputs), the own tests
+       ``take_random``, ``beside_parked`` and ``beside_contention``; bad cases
+       on release 1.5's RTL
+   * - RV7-1
+     - serious
+     - First form: while a bank was at risk the port left out was often one
+       that streamed to a bank of its own (the only port that could be left
+       out), so it was starved for as long as the other ports kept a bank at
+       risk: 14 requests in 6,000 cycles in the first reviewer's model.
+     - The port whose parked read the guard protects has late heads, which
+       go after all others, so no port needs to be left out. A valve stops
+       taking once a late head has been passed over for 8 cycles.
+     - ``+test=late_valve`` (also in ``+test=stream``) and the bad cases with
+       the late class or the valve removed
+   * - RV7-2
+     - serious
+     - Second form, found by the second review: a late head that stayed at
+       its head was judged due when at most one read at the heads went before
+       it, but a read that entered another head at the same edge passed it.
+       The head stays late after its port's miss has returned, so the read
+       its port took next was no exception and returned 14 cycles after its
+       take (47 such hits in 80 runs of the review's model, and the sequence
+       replayed on the RTL).
+     - A late head that stays is never due, so its port takes nothing until
+       it leaves.
+     - ``+test=late_head`` (also in ``+test=stream``) and the bad case with
+       the term removed, which fails the model of ``reqP_ready`` and gives a
+       hit of 16 cycles
+   * - RV7-3
+     - minor
+     - First form: any parked read counted as a possible guard, although the
+       guard needs lookups in seven cycles in a row.
+     - A bank is at risk only when it holds a parked read and took a read at
+       each of the last three edges; only then are its reads not due.
+     - the bench's model of ``reqP_ready``; ``guard_6`` bad case
+   * - RV7-4
+     - minor
+     - The text said that a read taken under the rule enters its head at the
+       next edge without naming a packet that needs a drain or a stall in
+       that cycle, and the staying half of the due test read as if the bank
+       had to be open for every read.
+     - Both stated (Take rule, Due reads, Why it bounds the wait).
+     - the bench's model of ``reqP_ready``
+   * - RV7-5
+     - minor
+     - Comments and the specification said that only one multiplexer waits
+       for the grant; the bank-ready and stall terms and the grant of the
+       read ahead of a staying head reach further into the due test.
+     - Text corrected; the top's timing repair aims at 10 ps of setup slack.
+     - sign-off's slack check, flat timing
+   * - RV7-6
+     - minor
+     - The alarm section, the latency table and the plan's verification text
+       still described revision 6 (ports taking together once in k + 1
+       cycles, a port left out, class and round robin).
+     - Rewritten for the new rule: one read a cycle from a bank that k ports
+       stream to.
+     - ``+test=contention`` (k = 2 to 4 at one quad a cycle)
+   * - RV7-7
+     - note
+     - ``tie`` and ``turn`` were one counter under two names; the valve also
+       counts cycles in which a stall or drain stops dispatch.
+     - Only ``tie`` is left; the valve's behaviour after a long drain is
+       stated (Take rule).
+     - the bench's arbiter model
 
 Protocol model counterexamples
 ==============================
@@ -966,7 +1062,7 @@ is named here.
      - HR1
      - ``req_ready`` never dropped: a waiting head is passed over by more than
        G dispatches.
-     - ``+test=stream`` (the steered stream with a fetch waiting)
+     - ``+test=stream`` (three hit streams with a fetch waiting)
    * - bank pipeline, ``VICTIM_WRITE_THROUGH``
      - RV5
      - A victim SRAM that shows written data on its output: the swap writes

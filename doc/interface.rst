@@ -182,25 +182,59 @@ Take rule
 ---------
 
 A read at a port's head is offered to its bank's arbiter in every cycle in
-which its port is below both limits, until it is dispatched. Out of reset,
-``reqP_ready`` is 1 in cycle t+1 exactly when, in cycle t, all of these hold:
+which its port is below both limits, until it is dispatched.
 
-1. every read offered in cycle t is dispatched at edge t+1: no two ports offer
-   reads to one bank, and no bank with an offered read has ``req_ready`` at 0
-   (its guard) or is held by the alarm stall or a configuration drain,
-2. no second skid entry of any port is in use after edge t+1,
-3. the reads that enter a head at edge t+1, each port's taken request or its
-   second entry moving up, lie in different banks,
-4. port P's head after edge t+1 is empty, or is a read that enters at edge
-   t+1 and is offered in cycle t+1 (its port below both limits after edge
-   t+1), or, at port 0, a configuration packet that enters at edge t+1, and
-5. if some bank holds a parked read in cycle t, P is not the port whose
-   number is ``turn`` in cycle t. A bank holds a parked read in cycle t when a
-   read that was dispatched to it at edge t-3 or earlier (since the last
-   reset) has not been answered by the bank (``resp_valid`` with the read's
-   port) in cycle t-1 or earlier. ``turn`` is 0 in cycle c+L+2 after a reset
-   (Reset) and counts up by one, modulo 4, at the end of every cycle in which
-   terms 1 to 3 hold.
+Arbiter. Each bank's arbiter grants its first offered read in this order:
+reads that are not late before late reads, and within each group the older
+read first. A read is older than another when it entered its head at an
+earlier edge. Among reads that entered their heads at the same edge, the
+order starts at the port whose number is ``tie`` in the cycle before that
+edge and goes up modulo 4. A read enters its head at the edge at which it is
+loaded into the head, from the request pins or from the second skid entry.
+``tie`` is 0 in cycle c+L+2 after a reset (Reset) and counts up by one,
+modulo 4, every cycle. A read at a head is late from the edge after a cycle
+in which its port holds a parked read until it is dispatched (a read loaded
+at that edge is late as well). A late read waits for an older miss of its own
+port, so its hit is an exception of Latency in any case. It stays late after
+that miss has returned, and a read that enters another head can pass it, so
+a late read that stays at its head is never due, and its port takes nothing
+until it leaves.
+
+Due reads. In cycle t, a read that is at port P's head in cycle t+1 is *due*
+when all of these hold, so that it is dispatched at edge t+2 whatever the
+requesters do in cycle t+1, unless the alarm stall or a drain stops dispatch
+in cycle t+1:
+
+- its bank is not at risk in cycle t;
+- it is offered in cycle t+1: its port is below both limits after edge t+1;
+- if it enters the head at edge t+1: no read of its bank is at a head in
+  cycle t, or exactly one is and that one is dispatched at edge t+1; and no
+  other port has, as the read that would enter its head at edge t+1 (the
+  read in its second entry, else the read it takes in cycle t), a read of
+  that bank that would go before it in cycle t+1 (the class of both entering
+  reads is that of their ports in cycle t, and the tie order is that of
+  cycle t);
+- if it is at the head in cycle t and is not dispatched at edge t+1: it is
+  not late in cycle t+1; of the reads of its bank at the heads in cycle t, at
+  most one goes before it in cycle t+1, and if one does, it is dispatched at
+  edge t+1 (it is granted in cycle t, the bank's ``req_ready`` is 1 and
+  dispatch is not stopped).
+
+A bank holds a parked read in cycle t when a read that was dispatched to it
+at edge t-3 or earlier (since the last reset) has not been answered by the
+bank (``resp_valid`` with the read's port) in cycle t-1 or earlier. A port
+holds a parked read when one of its reads is such a read. A bank is at risk
+in cycle t when it holds a parked read and a read was dispatched to it at
+each of edges t-2, t-1 and t.
+
+Rule. Out of reset, ``reqP_ready`` is 1 in cycle t+1 exactly when, in cycle
+t, both of these hold:
+
+1. after edge t+1 port P's second skid entry is empty, and its head is empty,
+   or holds a due read, or, at port 0, a configuration packet that enters it
+   at edge t+1;
+2. no late read has been offered and passed over (offered and not
+   dispatched) in each of the 8 cycles t-8 to t-1.
 
 In a cycle t+1 in which the alarm stall holds dispatch (Sintra-TL1
 specification, Sensor and alarm), the rule does not apply, because a read
@@ -210,19 +244,44 @@ the port that is dispatched at that edge as staying (a configuration packet
 consumed at that edge leaves), so port 0 can take the packet that clears the
 alarm.
 
-Terms 1 to 3 are the same for all ports, so the ports take together. A read
-taken in cycle t+1 meets in its bank at most three other new reads and, while
-a bank holds a parked read, at most two, and no older read but one that was
-offered in cycle t+1 and not dispatched (a guard or a stall). The arbiter
-orders the offered reads of one bank in three classes: first a read offered
-in the cycle before and not dispatched, then reads that entered the head at
-the last edge, last a read that was not offered in some cycle since it
-entered the head (its port at a limit), until it is dispatched. Within a class it follows round robin:
-after a dispatch from port p the next order starts at p+1, and after reset at
-port 0. The guard falls only in a bank with a parked read (Sintra-TL1
-specification, SRAM cycles and the guard), at most once in 9 cycles, so each
-read taken under the rule is dispatched within three cycles of entering its
-head, and a hit returns within 9 cycles.
+Why it bounds the wait. A read taken in cycle t+1 under term 1 enters its head
+at edge t+2, since the read before it leaves at that edge or there is none.
+Only the alarm stall or a drain in cycle t+1, or a configuration packet ahead
+of it that needs a drain, keeps it in the second entry, and each of those
+makes it an exception. If its port holds a parked read in cycle t+1 the read
+is late and an exception too. Otherwise, from its head on, only reads that
+go before it can be granted ahead of it: reads that are not late and entered
+their heads before it, or at the same edge ahead of it in the tie order. A
+read that enters a head later goes after it, and a late read stays late, so
+at most one read of each other port, three in all, goes ahead of it. A guard
+cycle can fall in its bank in cycles t+1 to t+5 only if the bank is at risk
+in cycle t: the guard comes at the earliest eight edges after the miss edge
+of a read that the bank still holds, and only after lookups in seven cycles
+in a row at least (Sintra-TL1 specification, SRAM cycles and the guard). The
+port of that read then holds a parked read from cycle t-2 until the guard,
+so its head is late from edge t-1 on and cannot go ahead. At most two reads
+go ahead and the guard cycle fits. So each read taken under the rule is
+dispatched within three cycles of entering its head, and a hit returns within
+9 cycles, outside the three exceptions of Latency.
+
+Term 2 keeps late reads from starving: once one has been passed over for 8
+cycles in a row, the ports stop taking, the reads ahead of it leave within
+three cycles, and it is dispatched, at most 13 cycles after it reached its
+head unless dispatch is stopped. Cycles in which the alarm stall or a drain
+stops dispatch count as passed over too, so after a long drain the ports
+take again once the late read has left.
+
+What it costs. A port whose reads go to a bank that no other port uses has a
+due read at its head in every cycle and takes a request in every cycle,
+whatever the other ports do in other banks and whatever is parked there.
+When k ports stream to one bank, each port takes once its head read is next,
+so the bank answers a read in every cycle. On random banks every port whose
+head leaves gets its next read at the same edge, as a two-entry skid buffer
+gives it, so the ports run at the rate of an input-queued switch (about 2.6
+quads a cycle). Reads of a bank at risk are not due, so a port that streams
+to such a bank waits for the bank's free cycles. A port that holds a parked
+read gets its hits through only where no other read is offered, and only
+term 2 stops the others for it.
 
 Returns
 =======
@@ -467,9 +526,10 @@ was taken, except
 - a hit that is taken, or waits to be dispatched, in a cycle in which a
   configuration drain that port 0 asked for stops dispatch.
 
-The take rule (Requests) is what bounds c + g: a read taken under it meets at
-most three other reads in its bank and no guard cycle, or at most two and one
-guard cycle, and is dispatched by the third cycle after it enters its head.
+The take rule (Requests) is what bounds c + g: a read taken under it enters its
+head at the edge after its take and meets there at most three reads of its
+bank that go before it and no guard cycle, or at most two and one guard
+cycle, so it is dispatched by the third cycle after it enters its head.
 
 .. list-table:: Hit latency under sustained contention, every read a hit, in steady state
    :header-rows: 1
@@ -480,11 +540,15 @@ guard cycle, and is dispatched by the third cycle after it enters its head.
    * - one port streams reads to one bank, one a cycle
      - 6 cycles, one quad a cycle
    * - k ports (k = 2 to 4) each stream reads to one bank without pause
-     - 6 to 5 + k cycles (at most 9); the ports take together once in k + 1
-       cycles, so the bank answers k reads in k + 1 cycles
+     - 6 to 5 + k cycles (at most 9); each port takes once its head read is
+       next, so the bank answers a read in every cycle
    * - as above while some bank holds a parked read
-     - at most three ports take together, and a guard cycle can fall among
-       the reads; at most 9 cycles
+     - a guard cycle can fall among the reads, and the heads of the port
+       that holds the parked read go last; at most 9 cycles
+   * - four ports stream reads to random banks
+     - at most 9 cycles, about 2.6 quads a cycle
+   * - one port streams to a bank of its own beside other traffic
+     - 6 cycles, one quad a cycle, whatever the other ports do in other banks
    * - the bank-balanced stream
      - 6 cycles, four quads a cycle, no guard
 
@@ -558,7 +622,8 @@ Two ports on one line
 ---------------------
 
 A line always belongs to one bank. When two ports send reads of one line in
-the same cycle, the bank's arbiter orders them round robin. Both get the
+the same cycle, the bank's arbiter orders them by age and the tie order
+(Take rule). Both get the
 line's data, and each return leaves in its own port's order. If the line is
 present both hit, one cycle apart. If it is missing, the first read fetches
 it, the second misses, is parked behind it and hits on its replay, and the L2
@@ -674,10 +739,10 @@ If the sensor raises its alarm at edge k, no read is dispatched to any bank at
 edge k+2 or later. Reads dispatched up to edge k+1 complete, with their
 misses, L2 requests, fills and credits. While the stall holds dispatch, each
 port's ``reqP_ready`` follows its own second skid entry (Requests, Take rule),
-so a port keeps taking until its buffer is full. After the stall the take
-rule keeps every port's ready at 0 until the reads that the stall held have
-left their heads. Configuration packets at the
-head of port 0 are still consumed. The testbench measures the onset as
+so a port keeps taking until its buffer is full. After the stall a port
+takes again once its second entry is empty and its head read is due, so the
+reads that the stall held leave first, oldest first. Configuration packets
+at the head of port 0 are still consumed. The testbench measures the onset as
 ``FIGURE alarm_stall_cycles``, at most 2.
 
 From revision 3 on, the stall is held after the alarm falls (Sintra-TL1

@@ -125,11 +125,11 @@ limit of 45,000. It contains:
   fewer than 8 reads outstanding and fewer than R = 4 in that bank (see
   Admission and the queue depth). It is dispatched when the bank's
   ``req_ready`` is 1, neither the alarm stall nor a configuration drain holds
-  dispatch, and the bank's arbiter grants it. The arbiter grants by class
-  (a head offered and not granted in the cycle before, then a head that
-  entered at the last edge, then a head that waited at the head unoffered),
-  and within a class by round robin: after a grant to port p the next order
-  starts at p+1, and after reset at port 0. The request carries its port and
+  dispatch, and the bank's arbiter grants it. The arbiter grants heads of
+  ports that wait for no miss before the others, and within each group the
+  oldest offered head, by the edge at which it entered, and heads that
+  entered at one edge in the order of a rotating pointer (revision 7;
+  release 1.5 granted by class and round robin). The request carries its port and
   reorder slot to the bank, and the slot records the tag and the bank number.
   The crossbar also forms the take rule that loads the ports' ready flops.
 - ``tl1_ret_xbar`` holds an 8-entry reorder buffer per port. A slot is
@@ -312,53 +312,61 @@ wait at most three cycles for its bank, and the north ready flops are the
 only place where that can be enforced: the bank of the next request is not
 known when ready is set. Each ready flop is loaded with a take rule formed
 from the registers and pins of the cycle before (Sintra-TL1 interface
-specification, Requests, Take rule). The ports may take in cycle t+1 when
-every read offered in cycle t is dispatched at edge t+1, no second skid entry
-stays in use, the reads that enter the heads lie in different banks and can
-be offered at once, and the port's own head is then empty or such a read.
-Under that rule a bank meets at most four new reads at a time, and no older
-read but one that a guard or stall kept at its head, which the arbiter grants
-first. A read whose port sits at a limit waits unoffered and is granted last,
-so it cannot delay reads taken under the rule; it is excepted, since it waits
-for an older miss of its own port.
+specification, Requests, Take rule).
+
+Revision 7 bounds the wait by order rather than by counting reads. Each
+bank's arbiter grants its oldest offered read, by the edge at which the read
+entered its head (after a class rule for ports that wait for a miss, below),
+and the crossbar keeps that order in a 4 x 4 age matrix
+over the port heads: a head loaded at an edge is younger than every head that
+stays, and heads loaded at one edge are ordered from a rotating pointer
+``tie``. A port may take in cycle t+1 when its read will enter its head at
+edge t+2, that is, when its second entry is free and the head then holds
+nothing or a read that is certain to be dispatched at that edge (a due read).
+Once at the head, the read can be passed only by reads that are older, and
+each other port has at most one of those, so it waits at most three cycles.
+Nothing is assumed about the bank of the next request.
+
+A read is due in cycle t when it is the first read of its bank in cycle t+1
+and will be offered then. For a read that stays at the head this means at
+most one read of its bank ahead of it, granted in cycle t. For a read that
+enters at edge t+1 it means no read of its bank left at a head, and no other
+port bringing a read of the same bank that goes first. The crossbar forms
+both cases from counts and the order registers. The grant enters at the end
+only: it selects between the port's head leaving and staying, and tells
+whether the one read ahead of a staying head leaves.
 
 The guard is the remaining hazard: its cycle cannot be seen coming. It can
 fall only in a bank with a parked read, at the earliest eight edges after the
-miss edge. The crossbar sees a parked read as a read that the bank's
-admission counts still hold three edges after its dispatch (the hit pipeline
-answers every read that hits exactly two edges after dispatch), and from
-then on leaves one port in turn out of the rule, so at most three reads meet
-and a guard cycle still fits in three. The turn moves on only in cycles in
-which the ports could take, so that equal rounds do not leave out the same
-port every time. That leaves one port out of every take while misses are
-parked, which costs a rotating stream more than a quarter of its returns,
-because the left-out port's read then meets a neighbour's (the alarm run's
-rotating stream returned 48 quads in 40 cycles with a parked read), and it
-costs nothing on the bank-balanced stream, which has no miss.
-Every term is formed without the late dispatch decision: where an offered
-read would stay, term 1 already makes the rule 0, so the rest may assume that
-each offered read leaves.
+miss edge, and only after lookups in seven cycles in a row at least, since
+its count restarts at any cycle in which no lookup keeps miss work waiting.
+The crossbar sees a parked read as a read that the bank's admission counts
+still hold three edges after its dispatch (the hit pipeline answers every hit
+before then), and counts a bank at risk when it holds one and took a read at
+each of the last three edges. A read of a bank at risk is never due.
 
-Under contention the ports take together once in k + 1 cycles where k ports
-stream to one bank, so a k-way stream runs at k quads in k + 1 cycles with
-every hit within 9, where the two-entry skid buffer alone gave 6 + 2(k-1)
-cycles, 12 at k = 4.
+The read whose miss work the guard protects belongs to a port that holds a
+parked read from then until the guard. Every read behind it in that port
+waits for the miss anyway, since the port returns in order, so the arbiter
+treats the heads of such a port as late and grants them after all others.
+With that port's head out of the way, at most two older reads meet a new
+read in a bank at risk, and the guard cycle fits in three. A first form of
+the revision left one port out of the rule instead while a bank was at risk;
+a cycle model kept outside the repository showed it starving a port that
+streamed to a bank of its own while the other three kept a bank at risk, and
+the late class has no such case. Late heads could in turn wait for ever
+behind other ports' streams, so once a late head has been passed over for 8
+cycles in a row no port may take until it is dispatched.
 
-The price is throughput on traffic that is not bank-balanced. After a group
-whose busiest bank takes m reads, the ports take again m + 1 cycles later.
-All-hit traffic with four ports reading random banks in every cycle returned
-1.32 quads a cycle under the rule against 2.68 before it, and 1.87 against
-2.75 with a quarter of the reads sent to a random bank on an otherwise
-balanced stream (measured in the review of the revision with a bench kept
-outside the repository; no project run gives these figures). The statement of work asks only for the bank-balanced stream, which
-stays at 4.0. A rule that lets 4 - j ports take, j being the most reads left
-in one bank, would recover much of this, but it needs an age order among the
-waiting reads and its own proof, and is not in this revision.
-
-The rule's longest path runs from a north pin's bank bits through the
-collision terms to another port's ready flop (14 cells). It is now the worst
-path from a north input, with about 47 ps of setup slack at SS in the first
-layout of the revision.
+The cost is small. A port whose reads go to a bank that no other port uses
+has a due read in every cycle, so it streams at one quad a cycle whatever the
+other ports do. Where k ports stream to one bank, each takes when its head is
+next, so the bank answers a read in every cycle and each hit takes 5 + k
+cycles. On random banks a port whose head leaves gets its next read at the
+same edge, as the two-entry skid buffer gave it, so four ports run at the
+rate of an input-queued switch, about 2.6 quads a cycle. A port that streams
+to a bank at risk waits for the bank's free cycles, since its reads there
+are not due.
 
 Misses, fills and the victim buffer
 ===================================
@@ -1650,7 +1658,7 @@ Every run checks these:
 - the bank at its SRAM pins: the SRAM models report every access, and the
   bench follows each bank edge by edge with the reference. It checks that a
   lookup reads all four SRAMs of one set, which read it is (the arbiter's
-  choice among the offered heads by class and round robin, or the queue's
+  choice among the offered heads by class, age and the tie order, or the queue's
   head replaying at the first free edge), and that each SRAM operation of miss work executes at the
   first free edge from its offer (eviction reads, their victim writes at the
   next edge, swap reads and writes through the fill register, fill writes,
@@ -1659,8 +1667,8 @@ Every run checks these:
 - the hold of the fill buffer's head by every line that it follows exactly,
   against the bound of The fill register and ``fill_ready``,
 - ``reqP_ready`` of every port in every cycle out of reset against a model
-  of the take rule (its five terms, ``turn``, the parked reads and the
-  clause for stalled cycles), with the cycles that the model cannot follow
+  of the take rule (the due test, banks at risk, the valve on late reads and
+  the clause for stalled cycles), with the cycles that the model cannot follow
   (after a drain it cannot place, and two cycles before a reset) counted and
   printed,
 - every cycle that a read waits at its port's head: a grant to another port
@@ -1677,7 +1685,7 @@ Every run checks these:
   does not except,
 - the latency of every hit of a collision on an idle bank (reads of several
   ports taken at one edge with nothing else of the bank outstanding), from a
-  replay of the arbiter over its reads by class and round robin, with each
+  replay of the arbiter over its reads by age and the tie order, with each
   reorder slot freed at the edge that loads its return,
 - the return cycle of every read (three edges after the lookup that hit, or
   the cycle after its port's previous return), and a watchdog on progress,
@@ -1717,24 +1725,32 @@ first dispatch after the stop instead.
        ``FIGURE hit_latency_max_cycles``, which sign-off's goal reads, covers
        hits under contention
    * - ``+test=contention``
-     - revision 6: four lines of one bank read once, then ports 0 to 2 and
-       then all four ports stream 200 reads each of their own line to that
-       bank, a read offered every cycle, and then the four streams with port
-       3 reading a missing line of the bank about once in 20 reads. Without a
-       parked read each hit takes exactly 6 to 5 + k cycles and the k ports
-       take once in k + 1 cycles; every hit but those of the exceptions takes
-       at most 9
+     - four lines of one bank read once, then two, three and all four ports
+       stream 200 reads each of their own line to that bank, a read offered
+       every cycle, and then the four streams with port 3 reading a missing
+       line of the bank about once in 20 reads. Without a parked read each hit
+       takes 6 to 5 + k cycles and the bank answers one read a cycle in steady
+       state (``FIGURE contention_k_ports_quads_per_cycle``, at least 0.99);
+       every hit but those of the exceptions takes at most 9
    * - ``+test=stream``
      - one port streaming to one bank, and each port to its own bank in all
        four mappings, at one quad a cycle per port, then two-, three- and
        four-way conflicts on an idle bank with the latency of each port checked
-       (6 to 9 cycles in round-robin order). Then, in each bank, a steered
-       hit stream runs while an evicting fetch waits: in each cycle one port
-       whose ready is 1 sends a hit to the bank, so that the bank looks up in
-       every cycle and the guard fires (5 or 6 times, 10 to 15 cycles apart),
-       and each hit takes at most 7 cycles. Last, four ports stream to one
-       bank without pause while port 0 misses every 20 reads: the hits of
-       ports 1 to 3 take at most 9 cycles and every miss is served
+       (6 to 9 cycles in the tie order). Then, in each bank, ports 1 to 3
+       stream hits to the bank while an evicting fetch waits, so that the bank
+       looks up in nearly every cycle and the guard fires, and each hit takes
+       at most 9 cycles. Then four ports stream to one bank without pause
+       while port 0 misses every 20 reads: the hits of ports 1 to 3 take at
+       most 9 cycles and every miss is served. Last come the inputs of
+       revision 7, each also a test of its own: four ports on random banks
+       (``take_random``, at least 2.6 quads a cycle over 20,000 cycles, with
+       the first 4,000 cycles printed unchecked, since on that window the
+       draw moves the figure by about 0.02), port 0 streaming to a bank of its
+       own beside a parked miss (``beside_parked``) and beside two ports
+       contending in another bank (``beside_contention``), one quad a cycle
+       each, and a late read of a port with a parked miss beside three
+       streams to its bank (``late_valve``), which the valve must let through
+       within 13 cycles of reaching its head
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - four segments of exact and loose random traffic, each with a head-miss
        phase and ending in a reset. In the head-miss phase a miss waits at one
@@ -1866,20 +1882,22 @@ that the check behind it can fail.
    * - ``+test=alarm_raise +bad=replay_no_hold``
      - revision 3: the collision replay ignores the hold, so the collision
        during a hold returns later than the replay expects
-   * - ``+test=stream +bad=plain_round_robin``
-     - revision 6: the bench expects plain round robin, so a read that a guard
-       cycle kept at its head is granted ahead of a newer read where the bench
-       expects the newer one
+   * - ``+test=stream +bad=no_age``
+     - revision 7: the bench ignores the age of the offered reads, so it
+       expects a newer read where the arbiter grants an older one
 
 ``make bench-cases`` also runs the bench on copies of the RTL with one change
-each, which must fail: the take rule without term 3 or without term 5 on
-``+test=contention`` (a hit above 9 cycles, ready against the model), release
-1.4's RTL from the repository's history on the same input (hits of 10 to 13
-cycles), a guard after 6 waits on ``+test=stream`` (guard cycles 8 apart), a
-fill-beat count that never advances, holds of 15 and 17 edges and release
-1.1's alarm unit. The case ``+bad=collision_order`` of earlier revisions is
-gone: under the take rule no read is taken while a collision's members wait,
-so no bad replay can differ there.
+each, which must fail: an arbiter that grants the youngest read, that orders
+the reads of one edge by port number, or that has no late class (the grant
+order); a due test that lets two reads of one bank enter at an edge, that
+ignores an unoffered head of the bank, or that takes a grant for a dispatch
+while the stall or the bank holds it (ready against the model); no valve (a
+late read held for hundreds of cycles); release 1.5's RTL from the
+repository's history on the three throughput inputs and on
+``+test=contention`` (below the bounds); release 1.4's RTL on the contention
+input (hits of 10 to 13 cycles); a guard after 6 waits on ``+test=stream``
+(guard cycles 8 apart); a fill-beat count that never advances, holds of 15
+and 17 edges and release 1.1's alarm unit.
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists (from three random start states and from all ones), checks
