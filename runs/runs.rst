@@ -371,3 +371,23 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`024_release_1_5`
+   * - 025
+     - tl1_bank
+     - release 1.6: release 1.3's bank rebuilt equal with the scan-output ECO, clean clone, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`025_release_1_6`
+   * - 025
+     - tl1_top
+     - release 1.6: the second take rule (revision 7), the top laid out anew with the scan-output ECO, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`025_release_1_6`
