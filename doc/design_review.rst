@@ -14,7 +14,8 @@ release 1.1 (run 018, commit 0567189), which is that of release 1.0, again in
 run 020 (commit 6fcac48), which added the rows of revision 3 on its patched
 copy and ECO layout, and in run 021 on the layouts of release 1.3, where
 revision 3 is in the RTL. The rows of revision 5 name the checks of run 023
-on the ECO layouts of release 1.4. Under
+on the ECO layouts of release 1.4, and those of revision 7 the checks of run
+025 on the layouts of release 1.6. Under
 ``make model`` on commit 5a7052b (run 015) every protocol model passed and
 every fault switch gave its counterexample, and the models have not changed
 since. Rows covered by a stated bound or a named run say so.

@@ -19,10 +19,10 @@ did not produce.
 
 From release 1.4 the views are those of the ECO levels: the base layouts
 with the gates of the scan outputs made from their spare cells in metal
-(Spare clusters). In release 1.5 the base bank is release 1.3's, rebuilt
+(Spare clusters). In release 1.6 the base bank is release 1.3's, rebuilt
 first and checked against run 021, and the base top is laid out from the RTL
-of revision 6. Releases 1.0 to 1.4 are rebuilt from their own commits
-(README).
+of revision 7 (in release 1.5, of revision 6). Earlier releases are rebuilt
+from their own commits (README).
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +402,9 @@ Scan
 The block has 26 scan chains, four in each bank and ten in the spine, as
 stitched after global placement, through ports ``scan_in[25:0]``,
 ``scan_out[25:0]`` and ``scan_en``. A bank chain holds 602 or 603 flops
-(2,411 in a bank, its 14 spare flops among them) and a spine chain 736 or 737
-(7,368 from release 1.5, with 30 spare flops, the alarm hold's 6 and the take
-rule's 22). Each chain inverts or not
+(2,411 in a bank, its 14 spare flops among them) and a spine chain 739 or 740
+(7,396 from release 1.6, with 30 spare flops, the alarm hold's 6 and the take
+rule's). Each chain inverts or not
 as the stitch leaves it, and the scan shift simulation states which. Bits 4b+3
 to 4b of ``scan_in`` and ``scan_out`` belong to bank b, and bits 16 to 25 to
 the spine. In shift ``scan_en`` is 1,
@@ -450,7 +450,7 @@ ordinary flops.
 
 The tables below list each cluster's centre, tie nets, flop and clock leaf.
 They are written by ``make spare-ready`` (``scripts/spare_ready.py``) from
-the routed base layouts (the bank of release 1.3, the top of release 1.5)
+the routed base layouts (the bank of release 1.3, the top of release 1.6)
 and copied here unchanged (``doc/spares_tl1_bank.txt``,
 ``doc/spares_tl1_top.txt``), so they show no cell in use. The cells that the
 scan-output ECO uses are listed in Spares in use. A
@@ -468,7 +468,7 @@ Spares in use
 
 The scan-output ECO gates every scan output with ``scan_en`` as a metal-only
 ECO (Sintra-TL1 specification, ECO of release 1.4), on release 1.3's bank and,
-from release 1.5 on, on the top laid out anew. Each gate sits between the
+from release 1.5 on, on each top laid out anew. Each gate sits between the
 chain's last flop and its chain-end buffer (``scan_out_driver_k`` in the
 bank, ``scan_out_K_buffer`` at the top), and only the buffer's branch of the
 chain-end net moved. A gate is either the cluster's AO22 (A1 on the chain
@@ -478,7 +478,7 @@ the chain end, B on ``scan_en``) into an inverter on the new net
 the buffer's A pin. Its ``scan_en`` input is on a net of the ``scan_en``
 tree that carries true ``scan_en``, named here with its driver.
 
-.. list-table:: Spare cells in use in each bank, releases 1.4 and 1.5
+.. list-table:: Spare cells in use in each bank, releases 1.4 to 1.6
    :header-rows: 1
    :widths: 10 14 20 14 22 20
 
@@ -513,7 +513,7 @@ tree that carries true ``scan_en``, named here with its driver.
      - ``net871`` (``rebuffer871``)
      - ``eco_scan_out_3``
 
-.. list-table:: Spare cells in use in the top, release 1.5
+.. list-table:: Spare cells in use in the top, release 1.6
    :header-rows: 1
    :widths: 10 14 20 14 22 20
 
@@ -526,62 +526,62 @@ tree that carries true ``scan_en``, named here with its driver.
    * - 16
      - ``spare_14``
      - ``spare_14_ao22``
-     - ``_00504_``
-     - ``net14506`` (``load_slew14753``)
+     - ``_00506_``
+     - ``net13967`` (``load_slew14149``)
      - ``eco_scan_out_16``
    * - 17
      - ``spare_14``
      - ``spare_14_nand2_0``, ``spare_14_inv_0``
-     - ``_00534_``
-     - ``net14506`` (``load_slew14753``)
+     - ``_00508_``
+     - ``net13967`` (``load_slew14149``)
      - ``eco_scan_nand_17``, ``eco_scan_out_17``
    * - 18
      - ``spare_14``
      - ``spare_14_nand2_1``, ``spare_14_inv_1``
-     - ``_00555_``
-     - ``net14506`` (``load_slew14753``)
+     - ``_00559_``
+     - ``net13967`` (``load_slew14149``)
      - ``eco_scan_nand_18``, ``eco_scan_out_18``
    * - 19
      - ``spare_01``
-     - ``spare_01_ao22``
-     - ``_00561_``
-     - ``net13975`` (``load_slew14222``)
-     - ``eco_scan_out_19``
-   * - 20
-     - ``spare_01``
      - ``spare_01_nand2_1``, ``spare_01_inv_1``
      - ``_00586_``
-     - ``net13975`` (``load_slew14222``)
-     - ``eco_scan_nand_20``, ``eco_scan_out_20``
+     - ``net13984`` (``load_slew14166``)
+     - ``eco_scan_nand_19``, ``eco_scan_out_19``
+   * - 20
+     - ``spare_01``
+     - ``spare_01_ao22``
+     - ``_00620_``
+     - ``net13984`` (``load_slew14166``)
+     - ``eco_scan_out_20``
    * - 21
      - ``spare_01``
      - ``spare_01_nand2_0``, ``spare_01_inv_0``
-     - ``_00629_``
-     - ``net13975`` (``load_slew14222``)
+     - ``_00640_``
+     - ``net13984`` (``load_slew14166``)
      - ``eco_scan_nand_21``, ``eco_scan_out_21``
    * - 22
      - ``spare_24``
      - ``spare_24_ao22``
-     - ``_00648_``
-     - ``net13975`` (``load_slew14222``)
+     - ``_00681_``
+     - ``net13984`` (``load_slew14166``)
      - ``eco_scan_out_22``
    * - 23
-     - ``spare_24``
-     - ``spare_24_nand2_0``, ``spare_24_inv_0``
-     - ``_00682_``
-     - ``net13975`` (``load_slew14222``)
+     - ``spare_08``
+     - ``spare_08_nand2_1``, ``spare_08_inv_1``
+     - ``_00707_``
+     - ``net13469`` (``load_slew13651``)
      - ``eco_scan_nand_23``, ``eco_scan_out_23``
    * - 24
      - ``spare_08``
      - ``spare_08_nand2_0``, ``spare_08_inv_0``
-     - ``_00711_``
-     - ``net5891`` (``rebuffer5891``)
+     - ``_00713_``
+     - ``net13469`` (``load_slew13651``)
      - ``eco_scan_nand_24``, ``eco_scan_out_24``
    * - 25
      - ``spare_08``
      - ``spare_08_ao22``
-     - ``_00788_``
-     - ``net5891`` (``rebuffer5891``)
+     - ``_00748_``
+     - ``net13469`` (``load_slew13651``)
      - ``eco_scan_out_25``
 
 The top's bits 0 to 15 come from the banks' own gates and pass straight to
@@ -592,17 +592,16 @@ the ports. The spares left for later fixes are these:
   cell is free, including the NAND2 and inverters of those four clusters, so
   38 of the bank's 42 ANDs are left. 240 registers and 96 pins lost their
   last free AO22 within 20 um.
-- At the top, 16 of the 420 spare cells are in use. ``spare_01`` and
-  ``spare_14`` have no AO22, NAND2 or inverter left, while ``spare_08`` and
-  ``spare_24`` keep ``nand2_1`` and ``inv_1``. The other 26 clusters are
-  untouched, so 80 of the top's 90 ANDs are left, but only the two in
-  ``spare_08`` and ``spare_24`` lie within 25 um of the spine's chain ends.
-  1,665 registers and 855 pins lost their last free AO22 within 25 um, and
-  203 registers and 236 pins their last free NAND2 and inverter (release
-  1.5's top, run 024).
+- At the top, 16 of the 420 spare cells are in use. ``spare_01``,
+  ``spare_08`` and ``spare_14`` have no AO22, NAND2 or inverter left, while
+  ``spare_24`` keeps both NAND2 with their inverters. The other 26 clusters
+  are untouched, so 80 of the top's 90 ANDs are left, but only the two in
+  ``spare_24`` lie within 25 um of the spine's chain ends. 1,648 registers
+  and 855 pins lost their last free AO22 within 25 um, and 527 registers and
+  485 pins their last free NAND2 and inverter (release 1.6's top, run 025).
 
 The readiness check's tables (``make spare-ready-eco``; the bank's of release
-1.4, run 023, equal in run 024, and the top's of release 1.5, run 024) give
+1.4, run 023, equal in runs 024 and 025, and the top's of release 1.6, run 025) give
 every cluster with its cells in use and the fix of each:
 
 .. literalinclude:: spares_tl1_bank_eco.txt

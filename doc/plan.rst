@@ -1632,6 +1632,23 @@ release 1.4's top had +60.9 ps; the worst path of the whole design is still
 the bank's (+30.1 ps in flat timing).
 
 
+Release 1.6
+-----------
+
+Release 1.6 brings revision 7 (Taking requests) into the crossbar's RTL; the
+rest of the RTL is release 1.5's. The bank is again release 1.3's, rebuilt
+equal to run 021, with the ECO of release 1.4. The top is laid out anew by
+the same scripts, with one flow change: its timing repair aims at 10 ps of
+setup slack, because the rule's paths from the north pins to the ready flops
+came out at +11.5 ps without it. The same ECO stage gates the spine's scan
+outputs on the new layout, again from ``spare_14`` (bits 16 to 18),
+``spare_01`` (19 to 21), ``spare_24`` (22) and ``spare_08`` (23 to 25), and
+leaves both NAND2 of ``spare_24`` free (run 025). The spine has 23,327
+function cells, 101 more than release 1.5's, and 7,396 scan flops. The top's
+setup slack at SS is +15.4 ps, and the worst flat path is now the spine's
+(+20.0 ps, from ``l2_req_ready`` into the L2 arbiter), ahead of the bank's
++30.1 ps.
+
 Verification
 ============
 
