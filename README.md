@@ -261,8 +261,8 @@ the RTL. The outlines are unchanged:
   found, which the bench checks instead. The proof that a guard needs a port whose heads are late rests on the
   bank's guard count restarting whenever no lookup keeps miss work waiting, read from the bank's RTL, not proved.
 - The duplicates report lists in the crossbar the two adder trees that count parked reads by bank and by port, and
-  a register shift that has the shape of one in the L2 arbiter; they are left as they are, being short and
-  indexed differently.
+  a register shift that has the shape of one in the L2 arbiter, and in the testbench two seven-line setups of the
+  revision 7 inputs (the valve and the late head); they are left as they are, being short and indexed differently.
 - No ECO script or patch became unused in releases 1.5 and 1.6: the scan-output ECO runs on each new top as on the
   bank. The digests of release 1.3's top in `runs/release_1_3.sha256` are no longer checked, since the top is laid out anew;
   `make rebuild-check` at commit 5c8f929 checks them.
