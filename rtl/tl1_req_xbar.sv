@@ -151,13 +151,15 @@ module tl1_req_xbar (
   // LATE HEADS
   // A head of a port that holds a parked read waits for that miss before it can return, so it goes after every other
   // head until it is dispatched. Such a port owns the miss work behind any guard, so its head never stands between a
-  // read and the guard cycle. A late head that has been offered and passed over in eight cycles in a row stops all
-  // taking until it is dispatched, so that it cannot starve.
+  // read and the guard cycle. A late head that has been offered and passed over in eight cycles in a row starves its
+  // bank until it is dispatched: a port then takes only while the read at its head after the edge is due and of a bank
+  // that is not starved, so each other port brings in at most one more read of that bank and a port streaming to
+  // another bank keeps its rate.
   logic [3:0]      late_q;
   logic [3:0][3:0] first_q;        // [p][q] the head of port p goes before the head of port q
   logic [3:0]      offered;        // [port]
   logic [3:0][3:0] passed_q;       // [port] cycles in a row offered and passed over as a late head
-  logic            starved;
+  logic [3:0]      starved;        // [bank]
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -166,9 +168,11 @@ module tl1_req_xbar (
         first_q[p][q] = (p != q) & ((~late_q[p] & late_q[q]) | ((late_q[p] == late_q[q]) & older_q[p][q]));
       end
     end
-    starved = 1'b0;
+    starved = '0;
     for (int p = 0; p < 4; p++) begin
-      starved = starved | passed_q[p][3];
+      if (passed_q[p][3]) begin
+        starved = starved | head_bank[p];
+      end
     end
   end
 
@@ -311,6 +315,8 @@ module tl1_req_xbar (
   logic [3:0]      ok_free;        // [port] term 1 when the head is empty or its packet leaves
   logic [3:0]      ok_stay;        // [port] term 1 when the head stays
   logic [3:0]      rule;
+  logic [3:0][3:0] next_bank;      // [port] one-hot bank of the read at the head after this edge
+  logic [3:0]      valve_ok;       // [port] term 2
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -410,9 +416,11 @@ module tl1_req_xbar (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      rule[p]     = (dispatch[p] ? ok_leave[p] : (head_stays[p] ? ok_stay[p] : ok_free[p])) & ~starved;
-      stall_ok[p] = ~(head_any[p] & ~((p == 0) & cfg_pop) & (second_valid[p] | push[p]));
-      take_ok[p]  = alarm_stall_next ? stall_ok[p] : rule[p];
+      next_bank[p] = (dispatch[p] | ~head_stays[p]) ? free_bank[p] : head_bank[p];
+      valve_ok[p]  = (starved == 4'b0000) | (|(next_bank[p] & ~starved));
+      rule[p]      = (dispatch[p] ? ok_leave[p] : (head_stays[p] ? ok_stay[p] : ok_free[p])) & valve_ok[p];
+      stall_ok[p]  = ~(head_any[p] & ~((p == 0) & cfg_pop) & (second_valid[p] | push[p]));
+      take_ok[p]   = alarm_stall_next ? stall_ok[p] : rule[p];
     end
   end
 
