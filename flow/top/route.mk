@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # registers. The report hook prints the arrival at the masters listed here against the registers' mean.
 export SRAM_MASTERS = tl1_bank
 export SRAM_CLOCK_PIN = clk
-export PRE_CTS_TCL = $(TOP_ROOT)/flow/common/cts_prepare.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/cts_repair.tcl
 
 # Port budgets follow the tree, so timing is repaired in the hook once the constraints are read again.
