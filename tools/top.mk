@@ -135,7 +135,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_DEF)
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/cts.sha: FORCE
-	$(call top_digest,flow/top/route.mk flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,$(CTS_MAX_SKEW))
+	$(call top_digest,flow/top/route.mk flow/top/cts_prepare.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,$(CTS_MAX_SKEW))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/cts.sha
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
