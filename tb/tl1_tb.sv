@@ -277,7 +277,12 @@ module tl1_tb;
   int          held_due;                 // of them, a read that stayed at its head
   bit          parked_ring [4][RING];    // the port holds a parked read in that cycle
   int          late_grants;              // grants where the late class overrode age
-  int          valve_cycles;             // cycles in which term 2 stopped the ports
+  int          valve_cycles;             // cycles with a starved bank
+  int          starved_cycles [4];       // [bank] cycles in which it was starved
+  int          starved_starts [4];       // [bank] times it became starved
+  bit          starved_last [4];         // [bank] starved in the last cycle judged
+  int          valve_stops;              // ports held by term 2 alone
+  int          valve_takes;              // ports that took beside a starved bank
   int          late_waits;               // late reads whose wait was judged
   int          late_others_max;          // most grants to other ports that one of them waited through
 
@@ -497,6 +502,11 @@ module tl1_tb;
     held_due = 0;
     late_grants = 0;
     valve_cycles = 0;
+    starved_cycles = '{default: 0};
+    starved_starts = '{default: 0};
+    starved_last = '{default: 0};
+    valve_stops = 0;
+    valve_takes = 0;
     late_waits = 0;
     late_others_max = 0;
     ret_quiet_cycles = 0;
@@ -937,11 +947,13 @@ module tl1_tb;
     int  free_bank [4];
     bit  due [4];
     bit  own [4];                // term 1
+    int  next_bank [4];          // bank of the read at the head after edge t+1, -1 for none
+    bit  starved [4];            // [bank] term 2
+    bit  any_starved = 0;
+    string starving = "";
     bit [3:0] holds;             // the port holds a parked read in cycle t
     int  head_from [4];          // cycle from which the head of cycle t is there
     bit  late_next [4];          // class of that head in cycle t+1
-    int unsigned starving;       // a late read passed over in cycles t-8 to t-1, else 0
-    int  starving_port = -1;
     string heads [4];
     bit  want [4];
 
@@ -1036,6 +1048,7 @@ module tl1_tb;
       int h;
       int b;
       due[p] = 0;
+      next_bank[p] = -1;
       if (second_next[p]) begin
         own[p] = 0;
         heads[p] = "second entry in use";
@@ -1053,6 +1066,7 @@ module tl1_tb;
         continue;
       end
       b = trail[p][i].bank;
+      next_bank[p] = b;
       due[p] = !risk[b] && below_limits(p, b, t + 1);
       if (h == t + 1) begin
         int count = 0;
@@ -1091,13 +1105,30 @@ module tl1_tb;
     end
 
     // TERM 2
-    starving = 0;
-    for (int q = 0; q < 4 && starving == 0; q++) begin
-      starving = starving_read(q, t);
-      starving_port = q;
+    for (int b = 0; b < 4; b++)
+      starved[b] = 0;
+    for (int q = 0; q < 4; q++) begin
+      int unsigned id = starving_read(q, t);
+      if (id != 0) begin
+        starved[items[id].bank] = 1;
+        any_starved = 1;
+        starving = {starving, $sformatf("%0slate read %0d of port %0d in bank %0d", (starving == "") ? "" : ", ", id, q,
+                                        items[id].bank)};
+      end
     end
-    if (starving != 0 && !stall_next)
+    if (any_starved)
+      starving = {starving, $sformatf(" passed over in cycles %0d to %0d", t - 8, t - 1)};
+    else
+      starving = "no bank starved";
+    if (any_starved && !stall_next)
       valve_cycles++;
+    for (int b = 0; b < 4; b++) begin
+      if (starved[b] && !stall_next)
+        starved_cycles[b]++;
+      if (starved[b] && !starved_last[b])
+        starved_starts[b]++;
+      starved_last[b] = starved[b];
+    end
 
     ready_checked++;
     if (stall_next)
@@ -1113,7 +1144,13 @@ module tl1_tb;
                                t + 1, kept[p]));
         continue;
       end
-      want[p] = own[p] && starving == 0;
+      want[p] = own[p] && (!any_starved || (due[p] && !starved[next_bank[p]]));
+      if (any_starved && own[p]) begin
+        if (want[p])
+          valve_takes++;
+        else
+          valve_stops++;
+      end
       if (want[p] && due[p]) begin
         due_takes++;
         if (now[p] == next[p])
@@ -1122,10 +1159,7 @@ module tl1_tb;
       if (ready_seen[p][ring(t + 1)] != want[p])
         ready_fail($sformatf("req%0d_ready is %0d in cycle %0d, the take rule gives %0d from cycle %0d: head after edge %0d %s; banks at risk %0d%0d%0d%0d, with a parked read %0d%0d%0d%0d; ports with a parked read %b; %s; tie %0d",
                              p, ready_seen[p][ring(t + 1)], t + 1, want[p], t, t + 1, heads[p], risk[0], risk[1], risk[2],
-                             risk[3], parked[0], parked[1], parked[2], parked[3], holds,
-                             (starving != 0) ? $sformatf("late read %0d of port %0d passed over in cycles %0d to %0d",
-                                                         starving, starving_port, t - 8, t - 1)
-                                             : "no late read passed over 8 times", tie));
+                             risk[3], parked[0], parked[1], parked[2], parked[3], holds, starving, tie));
     end
   endfunction
 
@@ -2885,6 +2919,8 @@ module tl1_tb;
     beside_contention();
     late_valve();
     late_head();
+    own_bank_valve();
+    late_bound();
   endtask
 
   // RANDOM TRAFFIC
@@ -5028,9 +5064,28 @@ module tl1_tb;
 
   // Port v parks a miss in bank m, the L2 taking no request, and its next read is a hit to bank a, where the other
   // three ports stream hits. That read is late and every other head goes before it. After it has been passed over
-  // in 8 cycles in a row the ports stop taking, at most one read of each other port is then ahead of it, and it is
-  // granted by its 13th cycle at the head and dispatched at the edge after.
-  localparam int LATE_WAIT_MOST = 13;
+  // in 8 cycles in a row bank a is starved, the ports stop taking reads of it, and at most four reads go ahead of it.
+  // A late read is dispatched within 13 cycles of turning late, and within 16 of reaching its head, as up to three
+  // older reads can pass it before it turns late.
+  localparam int LATE_WAIT_MOST = 16;
+  localparam int LATE_AFTER_MOST = 13;
+
+  int late_wait_less = 0;           // +late_wait_less=N lowers LATE_WAIT_MOST by N, the bound's bad case
+
+  initial
+    void'($value$plusargs("late_wait_less=%d", late_wait_less));
+
+  function automatic int late_wait_bound();
+    return LATE_WAIT_MOST - late_wait_less;
+  endfunction
+
+  // first cycle from h to x in which the read at the head of port q from h is late, -1 for none
+  function automatic int late_edge(int q, int h, int x);
+    for (int y = h; y <= x; y++)
+      if (late_at(q, h, y))
+        return y;
+    return -1;
+  endfunction
 
   task automatic late_valve();
     line_q_t lines [4];
@@ -5045,6 +5100,7 @@ module tl1_tb;
     int keep_pct = l2_ready_pct;
     int valve_from = valve_cycles;
     int late_wait;
+    int late_after = -1;
     int low_run = 0;
     int low_most = 0;
 
@@ -5074,6 +5130,9 @@ module tl1_tb;
       late_wait = 600;
     end else begin
       late_wait = items[late_id].dispatched - items[late_id].head;
+      late_after = late_edge(v, items[late_id].head, items[late_id].dispatched - 1);
+      if (late_after >= 0)
+        late_after = items[late_id].dispatched - late_after;
 
       // every streaming port's ready low together, cycle by cycle, from the late read's head to its dispatch
       for (int y = items[late_id].head; y <= items[late_id].dispatched; y++) begin
@@ -5096,11 +5155,16 @@ module tl1_tb;
     wait_idle();
 
     $display("FIGURE late_read_wait_cycles %0d", late_wait);
-    $display("late read of port %0d to bank %0d beside a parked miss in bank %0d: dispatched %0d cycles after reaching its head, the other ports' ready low together for at most %0d cycles in a row, the valve held in %0d cycles",
-             v, a, m, late_wait, low_most, valve_cycles - valve_from);
-    if (late_wait > LATE_WAIT_MOST)
+    $display("late read of port %0d to bank %0d beside a parked miss in bank %0d: dispatched %0d cycles after reaching its head and %0d after turning late, the other ports' ready low together for at most %0d cycles in a row, a bank starved in %0d cycles",
+             v, a, m, late_wait, late_after, low_most, valve_cycles - valve_from);
+    if (late_wait > late_wait_bound())
       fail($sformatf("late read %0d of port %0d waited %0d cycles at its head in bank %0d before dispatch; the valve allows %0d",
-                     late_id, v, late_wait, a, LATE_WAIT_MOST));
+                     late_id, v, late_wait, a, late_wait_bound()));
+    if (late_after > LATE_AFTER_MOST)
+      fail($sformatf("late read %0d of port %0d was dispatched %0d cycles after turning late in bank %0d; the valve allows %0d after it turns late",
+                     late_id, v, late_after, a, LATE_AFTER_MOST));
+    if (late_after < 0 && late_wait < 600)
+      fail($sformatf("bench: late read %0d of port %0d was not late at its head", late_id, v));
     if (late_wait < 9)
       fail($sformatf("bench: late read %0d of port %0d was dispatched %0d cycles after reaching its head, before the valve could act",
                      late_id, v, late_wait));
@@ -5239,6 +5303,237 @@ module tl1_tb;
                      follow_id, v, b, lat, follow_taken - 1, late_id, late_out));
   endtask
 
+  // OWN BANK BESIDE A STARVED BANK
+  // Port 0 streams hits to line A of bank 0 while ports 1 to 3 read lines of bank 2. Port 3 parks a miss in bank 3
+  // first, so its reads of bank 2 are late and starve that bank over and over while the miss waits for the L2. The
+  // streams start in cycle 0.
+  logic [25:0] valve_lines [4];     // A, C1, C2, C3
+  int          valve_start;
+
+  task automatic valve_setup(logic [25:0] lines [$]);
+    apply_reset(2);
+    warm(lines);
+    foreach (lines[i])
+      if (!refc.cached(lines[i]))
+        fail($sformatf("bench: line %h of the valve's inputs is not present", lines[i]));
+    l2_ready_mode = 0;
+    l2_lat_min = 60;
+    l2_lat_max = 60;
+    l2_fill_idle_pct = 0;
+  endtask
+
+  function automatic logic [25:0] new_miss(int b, bit used [logic [25:0]]);
+    logic [25:0] line;
+    do
+      line = random_line(b, $urandom_range(0, 63));
+    while (refc.cached(line) || l2_accepted.exists(line) || outstanding_lines.exists(line) || used.exists(line));
+    return line;
+  endfunction
+
+  // ports 1 and 2 read C1 and C2 until port 0 has taken its last read
+  task automatic valve_streams(int unsigned ids [$], int count, int unsigned miss_id, output int miss_back,
+                               output int starts);
+    int from = starved_starts[2];
+    miss_back = -1;
+    starts = 0;
+    for (int i = 0; i < count; i++) begin
+      void'(push_read(1, valve_lines[1]));
+      void'(push_read(2, valve_lines[2]));
+    end
+    while (!accepted_at.exists(ids[$])) begin
+      wait_cycles(1);
+      if (miss_back < 0 && latency_of.exists(miss_id)) begin
+        miss_back = edge_count - valve_start;
+        starts = starved_starts[2] - from;
+      end
+    end
+    for (int p = 1; p < 4; p++)
+      port_queue[p].delete();
+    wait_returned(ids[$]);
+  endtask
+
+  task automatic own_bank_valve();
+    line_q_t c = hot_lines(2, -1, -1, 4);
+    logic [25:0] lines [$];
+    bit used [logic [25:0]];
+    int unsigned ids [$];
+    int unsigned miss_id;
+    int unsigned first_miss;
+    int miss_back;
+    int starts;
+    int starved_from;
+    int takes_from;
+    int misses = 0;
+    int keep [5] = '{l2_ready_mode, l2_ready_pct, l2_lat_min, l2_lat_max, l2_fill_idle_pct};
+    real rate;
+    real rate_misses;
+    line_q_t a = hot_lines(0, -1, -1, 1);
+
+    valve_lines[0] = a[0];
+    for (int i = 1; i < 4; i++)
+      valve_lines[i] = c[i];
+    lines = '{valve_lines[0], valve_lines[1], valve_lines[2], valve_lines[3]};
+    valve_setup(lines);
+
+    // ONE MISS
+    // Port 3 offers M in cycle 20, nothing in cycle 21 and reads of C3 from cycle 22.
+    starved_from = starved_cycles[2];
+    takes_from = valve_takes;
+    valve_start = edge_count + 1;
+    for (int i = 0; i < 300; i++)
+      ids.push_back(push_read(0, valve_lines[0]));
+    miss_id = push_read(3, new_miss(3, used), 20);
+    void'(push_read(3, valve_lines[3], 1));
+    for (int i = 0; i < 300; i++)
+      void'(push_read(3, valve_lines[3]));
+    valve_streams(ids, 300, miss_id, miss_back, starts);
+    rate = return_rate(ids);
+    wait_idle();
+    $display("FIGURE own_bank_valve_port0_quads_per_cycle %0.3f", rate);
+    $display("own bank beside a starved bank: port 0 took 300 reads of bank 0 in cycles 0 to %0d (from cycle %0d of the run) and returned %0.3f quads a cycle; port 3's miss in bank 3 taken at edge %0d, returned in cycle %0d; bank 2 starved in %0d cycles, %0d times before the miss returned; %0d takes beside a starved bank",
+             accepted_at[ids[$]] - 1 - valve_start, valve_start, rate, accepted_at[miss_id] - valve_start, miss_back,
+             starved_cycles[2] - starved_from, starts, valve_takes - takes_from);
+    if (accepted_at[miss_id] != valve_start + 21)
+      fail($sformatf("bench: own bank: port 3's miss was taken at edge %0d, not 21", accepted_at[miss_id] - valve_start));
+    if (starts < 3)
+      fail($sformatf("bench: own bank: bank 2 was starved %0d times while port 3's miss was parked, expected 3 at least",
+                     starts));
+    if (valve_takes == takes_from)
+      fail("bench: own bank: no port took beside a starved bank");
+    if (rate < 1.0)
+      fail($sformatf("own bank beside a starved bank: port 0 returned %0.3f quads a cycle from bank 0, below 1 (port 3 late in bank 2)",
+                     rate));
+
+    // A MISS IN EIGHT
+    // Port 3 offers a read in every cycle. The first and one in eight of the rest at random are new missing lines of
+    // bank 3, the others reads of C3.
+    starved_from = starved_cycles[2];
+    takes_from = valve_takes;
+    ids.delete();
+    valve_start = edge_count + 1;
+    for (int i = 0; i < 600; i++)
+      ids.push_back(push_read(0, valve_lines[0]));
+    for (int i = 0; i < 600; i++)
+      if ($urandom_range(0, 7) == 0 || i == 0) begin
+        logic [25:0] line = new_miss(3, used);
+        used[line] = 1;
+        miss_id = push_read(3, line);
+        if (i == 0)
+          first_miss = miss_id;
+        misses++;
+      end else begin
+        void'(push_read(3, valve_lines[3]));
+      end
+    valve_streams(ids, 600, first_miss, miss_back, starts);
+    rate_misses = return_rate(ids);
+    wait_idle();
+    $display("FIGURE own_bank_valve_misses_port0_quads_per_cycle %0.3f", rate_misses);
+    $display("own bank beside misses: port 0 took 600 reads of bank 0 in cycles 0 to %0d and returned %0.3f quads a cycle; port 3 offered %0d misses of bank 3 among 600 reads; bank 2 starved in %0d cycles; %0d takes beside a starved bank",
+             accepted_at[ids[$]] - 1 - valve_start, rate_misses, misses, starved_cycles[2] - starved_from,
+             valve_takes - takes_from);
+    if (starved_cycles[2] == starved_from)
+      fail("bench: own bank beside misses: bank 2 was never starved");
+    if (rate_misses < 1.0)
+      fail($sformatf("own bank beside misses: port 0 returned %0.3f quads a cycle from bank 0, below 1 (port 3 missing in bank 3)",
+                     rate_misses));
+    l2_ready_mode = keep[0];
+    l2_ready_pct = keep[1];
+    l2_lat_min = keep[2];
+    l2_lat_max = keep[3];
+    l2_fill_idle_pct = keep[4];
+  endtask
+
+  // LATE READ BOUND
+  // Ports 1 to 3 stream hits to C1 to C3 of bank 2 from cycle 0. Port 0 offers a miss of bank 3 in cycle 'start',
+  // nothing for 'gap' cycles, then a hit H to C0. H reaches its head before its port's miss is parked, so up to three
+  // older reads pass it before it turns late.
+  task automatic late_bound_case(logic [25:0] lines [$], int start, int gap, output int wait_head,
+                                 output int wait_late, output int starved);
+    int unsigned h_id;
+    int unsigned miss_id;
+    int unsigned ids [$];
+    int starved_from = starved_cycles[2];
+    int head = -1;
+    int out = -1;
+    int late = -1;
+    bit used [logic [25:0]];
+
+    valve_setup(lines);
+    valve_start = edge_count + 1;
+    for (int p = 1; p < 4; p++)
+      for (int i = 0; i < 100; i++)
+        ids.push_back(push_read(p, lines[p]));
+    miss_id = push_read(0, new_miss(3, used), start);
+    h_id = push_read(0, lines[0], gap);
+    for (int k = 0; k < 300 && out < 0; k++) begin
+      wait_cycles(1);
+      if (items.exists(h_id) && items[h_id].dispatched >= 0) begin
+        head = items[h_id].head;
+        out = items[h_id].dispatched;
+        late = late_edge(0, head, out - 1);
+      end
+    end
+    for (int p = 1; p < 4; p++)
+      port_queue[p].delete();
+    wait_returned(h_id);
+    wait_returned(miss_id);
+    wait_idle();
+    starved = starved_cycles[2] - starved_from;
+    wait_head = (out < 0) ? 300 : out - head;
+    wait_late = (late < 0) ? -1 : out - late;
+    $display("late bound: start %0d, gap %0d: H taken at edge %0d, at its head from %0d, %0s, dispatched at edge %0d, %0d cycles after reaching its head and %0s; bank 2 starved in %0d cycles",
+             start, gap, accepted_at[h_id] - valve_start, head - valve_start,
+             (late < 0) ? "never late" : $sformatf("late from %0d", late - valve_start), out - valve_start, wait_head,
+             (late < 0) ? "none late" : $sformatf("%0d after turning late", wait_late), starved);
+    if (accepted_at[miss_id] != valve_start + start + 1 || accepted_at[h_id] != valve_start + start + gap + 2)
+      fail($sformatf("bench: late bound: port 0's reads were taken at edges %0d and %0d, not %0d and %0d",
+                     accepted_at[miss_id] - valve_start, accepted_at[h_id] - valve_start, start + 1, start + gap + 2));
+    if (out < 0)
+      fail($sformatf("late bound: read %0d of port 0 to bank 2 was not dispatched within 300 cycles (start %0d, gap %0d)",
+                     h_id, start, gap));
+    if (wait_head > late_wait_bound())
+      fail($sformatf("late bound: read %0d of port 0 waited %0d cycles at its head in bank 2 before dispatch (start %0d, gap %0d); the valve allows %0d",
+                     h_id, wait_head, start, gap, late_wait_bound()));
+    if (wait_late > LATE_AFTER_MOST)
+      fail($sformatf("late bound: read %0d of port 0 was dispatched %0d cycles after turning late (start %0d, gap %0d); the valve allows %0d",
+                     h_id, wait_late, start, gap, LATE_AFTER_MOST));
+  endtask
+
+  task automatic late_bound();
+    line_q_t lines = hot_lines(2, -1, -1, 4);
+    int keep [5] = '{l2_ready_mode, l2_ready_pct, l2_lat_min, l2_lat_max, l2_fill_idle_pct};
+    int worst = 0;
+    int worst_late = 0;
+    int valve_cases = 0;
+    int cases = 0;
+
+    for (int start = 20; start < 32; start++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        int wait_head;
+        int wait_late;
+        int starved;
+        late_bound_case(lines, start, gap, wait_head, wait_late, starved);
+        cases++;
+        if (wait_head > worst)
+          worst = wait_head;
+        if (wait_late > worst_late)
+          worst_late = wait_late;
+        if (starved > 0)
+          valve_cases++;
+      end
+    l2_ready_mode = keep[0];
+    l2_ready_pct = keep[1];
+    l2_lat_min = keep[2];
+    l2_lat_max = keep[3];
+    l2_fill_idle_pct = keep[4];
+    $display("FIGURE late_bound_wait_cycles %0d", worst);
+    $display("FIGURE late_bound_wait_after_late_cycles %0d", worst_late);
+    $display("late bound: %0d cases, bank 2 starved in %0d of them, H dispatched at most %0d cycles after reaching its head and %0d after turning late",
+             cases, valve_cases, worst, worst_late);
+    if (valve_cases == 0)
+      fail("bench: late bound: bank 2 was never starved");
+  endtask
+
   `include "tl1_tb_fill_hold.svh"
 
   // MAIN
@@ -5308,6 +5603,8 @@ module tl1_tb;
       "beside_contention": beside_contention();
       "late_valve": late_valve();
       "late_head": late_head();
+      "own_bank_valve": own_bank_valve();
+      "late_bound": late_bound();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5318,9 +5615,11 @@ module tl1_tb;
     if (returns_total > 0 && lookups_seen == 0)
       fail("the SRAM models reported no lookup");
     $display("FIGURE hit_latency_max_cycles %0d", covered_latency_max);
-    $display("take rule: reqP_ready checked in %0d cycles (%0d held by the alarm stall, %0d with a bank at risk, %0d stopped by a starving late read, %0d with a packet entering the head of port 0), not judged in %0d (%0d of them held by the alarm stall); banks with a parked read %0d times, at risk %0d times; ready up on a due read %0d times (%0d of them a read held at its head); %0d grants where age overrode the tie order, %0d where the late class overrode age; %0d late reads judged, waiting through at most %0d grants of other ports",
+    $display("take rule: reqP_ready checked in %0d cycles (%0d held by the alarm stall, %0d with a bank at risk, %0d with a starved bank, %0d with a packet entering the head of port 0), not judged in %0d (%0d of them held by the alarm stall); banks with a parked read %0d times, at risk %0d times; ready up on a due read %0d times (%0d of them a read held at its head); %0d grants where age overrode the tie order, %0d where the late class overrode age; %0d late reads judged, waiting through at most %0d grants of other ports",
              ready_checked, stall_checked, risk_cycles, valve_cycles, packet_cycles, ready_skipped, stall_skipped,
              parked_banks, risk_banks, due_takes, held_due, age_grants, late_grants, late_waits, late_others_max);
+    $display("valve: banks 0 to 3 starved in %0d, %0d, %0d and %0d cycles; ports held by term 2 alone %0d times, taking beside a starved bank %0d times",
+             starved_cycles[0], starved_cycles[1], starved_cycles[2], starved_cycles[3], valve_stops, valve_takes);
     if (ready_mismatches > 3)
       fail($sformatf("reqP_ready differed from the take rule %0d times in all", ready_mismatches));
     if (returns_total > 0 && ready_checked == 0)
