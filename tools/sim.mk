@@ -213,16 +213,21 @@ bench-monitor-gate: $(SIM_VT_FILES)
 # staying read for its dispatch while the alarm stall or the bank holds it, must fail the ready model. One that lets a
 # late read that stays at its head be due must fail the ready model and, in the late head run, the latency of the read
 # its port takes behind it. Without the valve a late read beside three streams to its bank is never dispatched while
-# they last. The crossbar of release 1.5, read from git with the rest of its RTL, must fail the throughput bounds of
-# random banks (2.6 quads a cycle), of a port beside a parked miss or beside contention in another bank (1 a cycle), and
-# of k ports on one bank (1 a cycle). The RTL of release 1.4 takes into the second skid entry and must fail the latency
-# rule with hits of 12 or 13 cycles. A bench that ignores the age of the offered reads must fail the stream run. A bank
-# whose guard fires after 6 waits instead of 8 (guard cycles 8 apart) must fail the spacing of guard cycles in the
-# stream run, where three ports stream hits beside a fetch.
+# they last. Release 1.6's valve stops every port, so its crossbar must fail the rate of a port on a bank of its own
+# beside a starved bank, and the ready model. A valve that looks at the bank of the head before the edge instead of
+# after it must fail the ready model, though only where port 0's stream ends and its head empties. A bound of 15 cycles
+# on a late read's wait at its head must fail the late bound run, where the wait reaches 16. The crossbar of release
+# 1.5, read from git with the rest of its RTL, must fail the throughput bounds of random banks (2.6 quads a cycle), of a
+# port beside a parked miss or beside contention in another bank (1 a cycle), and of k ports on one bank (1 a cycle).
+# The RTL of release 1.4 takes into the second skid entry and must fail the latency rule with hits of 12 or 13 cycles. A
+# bench that ignores the age of the offered reads must fail the stream run. A bank whose guard fires after 6 waits
+# instead of 8 (guard cycles 8 apart) must fail the spacing of guard cycles in the stream run, where three ports stream
+# hits beside a fetch.
 BENCH_CASES := $(SIM_BUILD)/bench_cases
 RELEASE_1_1_ALARM := $(BENCH_CASES)/alarm_no_hold/tl1_alarm.sv
 RELEASE_1_4_RTL := $(BENCH_CASES)/release_1_4/rtl
 RELEASE_1_5_RTL := $(BENCH_CASES)/release_1_5/rtl
+RELEASE_1_6_RTL := $(BENCH_CASES)/release_1_6/rtl
 
 # lines of the crossbar with a parenthesis or comma that a call would take as its end
 YOUNGEST_FROM := == late_q\[q\]) \& older_q\[p\]\[q\]
@@ -235,6 +240,8 @@ STAY_GO_FROM := !(grant\[b\]\[q\] \&\& go\[b\])
 STAY_GO_TO := !grant[b][q]
 STAY_LATE_FROM := stay_due\[p\] = head_read\[p\] \& ~count_hold\[p\]\[3\] \& ~late_q\[p\] \& ~port_parked\[p\];
 STAY_LATE_TO := stay_due[p] = head_read[p] \& ~count_hold[p][3];
+NEXT_BANK_FROM := next_bank\[p\] = (dispatch\[p\] | ~head_stays\[p\]) ? free_bank\[p\] : head_bank\[p\];
+NEXT_BANK_TO := next_bank[p] = head_bank[p];
 
 # $(1) case, $(2) RTL file, $(3) its line, $(4) the line in the copy, $(5) plusargs, $(6) the reason
 define changed_rtl_case
@@ -278,7 +285,7 @@ bench-cases: $(SIM_VT_FILES)
 	  +test=stream,'but the arbiter should have granted')
 	$(call changed_rtl_case,no_late_class,rtl/tl1_req_xbar.sv,$(BY_AGE_FROM),$(BY_AGE_TO),+test=contention,\
 	  'but the arbiter should have granted')
-	$(call changed_rtl_case,no_valve,rtl/tl1_req_xbar.sv,starved = starved | passed_q\[p\]\[3\];,starved = starved | 1'b0;,\
+	$(call changed_rtl_case,no_valve,rtl/tl1_req_xbar.sv,starved = starved | head_bank\[p\];,starved = starved;,\
 	  +test=late_valve +max_errors=50,'the valve allows')
 	$(call changed_rtl_case,due_any_enter,rtl/tl1_req_xbar.sv,first_enter\[p\] = 1'b0;,first_enter[p] = 1'b1;,\
 	  +test=take_random,'the take rule gives')
@@ -297,6 +304,17 @@ bench-cases: $(SIM_VT_FILES)
 	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),beside_parked,'beside a parked miss: port 0 returned')
 	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),beside_contention,'beside contention: port 0 returned')
 	$(call release_case,release_1_5,$(RELEASE_1_5_RTL),contention,'below one a cycle')
+	mkdir -p $(RELEASE_1_6_RTL)
+	for file in $(filter rtl/%,$(SIM_TOP_RTL)); do git show dca0750:$$file >$(RELEASE_1_6_RTL)/$$(basename $$file); done
+	grep -F 'starved = starved | passed_q[p][3];' $(RELEASE_1_6_RTL)/tl1_req_xbar.sv
+	$(call release_case,release_1_6,$(RELEASE_1_6_RTL),own_bank_valve,'own bank beside a starved bank: port 0 returned')
+	grep -m1 -F 'own bank beside misses: port 0 returned' $(BENCH_CASES)/release_1_6_own_bank_valve/sim.log
+	grep -m1 -F 'the take rule gives' $(BENCH_CASES)/release_1_6_own_bank_valve/sim.log
+	$(call changed_rtl_case,valve_head_now,rtl/tl1_req_xbar.sv,$(NEXT_BANK_FROM),$(NEXT_BANK_TO),\
+	  +test=own_bank_valve +max_errors=50,'the take rule gives')
+	$(call bench_sim,$(SIM_TOP_RTL),$(BENCH_CASES)/late_wait_15,+test=late_bound +late_wait_less=1 +max_errors=100)
+	$(call bench_fail,$(BENCH_CASES)/late_wait_15,'the valve allows 15')
+	grep -E '^FIGURE late_bound_wait_cycles 16$$' $(BENCH_CASES)/late_wait_15/sim.log
 	mkdir -p $(RELEASE_1_4_RTL)
 	for file in $(filter rtl/%,$(SIM_TOP_RTL)); do git show 5c8f929:$$file >$(RELEASE_1_4_RTL)/$$(basename $$file); done
 	grep -F 'ready_q <= ~second_valid_next;' $(RELEASE_1_4_RTL)/tl1_port_in.sv
