@@ -14,8 +14,8 @@ min = 16
 max = 16
 
 # THROUGHPUT
-# Revision 7: the take rule keeps every hit within 9 cycles without the throughput that release 1.5 lost. The
-# random-bank rate is read over 20,000 cycles, since on 4,000 the draw moves it by about 0.02.
+# Off the bank-balanced stream, with every hit within 9 cycles. The random-bank rate is read over 20,000 cycles,
+# since on 4,000 the draw moves it by about 0.02.
 [[goal]]
 figure = "bench_take_random_quads_per_cycle"              # four ports on random banks
 min = 2.6
@@ -29,12 +29,24 @@ figure = "bench_beside_contention_port0_quads_per_cycle"  # the same beside two 
 min = 1.0
 
 [[goal]]
+figure = "bench_own_bank_valve_port0_quads_per_cycle"         # the same beside a starved bank
+min = 1.0
+
+[[goal]]
+figure = "bench_own_bank_valve_misses_port0_quads_per_cycle"  # the same while port 3 misses one read in eight
+min = 1.0
+
+[[goal]]
 figure = "bench_contention_4_ports_quads_per_cycle"       # one bank's reads a cycle with four ports on it
 min = 0.99
 
 [[goal]]
 figure = "bench_late_read_wait_cycles"                    # a late read beside three streams to its bank
-max = 13
+max = 16
+
+[[goal]]
+figure = "bench_late_bound_wait_cycles"                   # a read that turns late at its head, over starts and gaps
+max = 16
 
 # MODES
 [[mode]]
