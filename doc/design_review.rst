@@ -1002,6 +1002,70 @@ is now in the RTL. The rows name the fix and the test that covers it.
        stated (Take rule).
      - the bench's arbiter model
 
+Revision 8 changes only term 2 of the take rule: a late read passed over for
+8 cycles starves its own bank instead of stopping every port. A review of the
+change, separate from its RTL, ran the cycle model of revision 7's reviews,
+changed term by term to the new crossbar, in lockstep with the RTL's skid
+buffers and crossbar in the simulator (four inputs of 4,000 cycles with about
+2,000 starved cycles, no difference; three wrong valves each caught), and
+under stress (480 runs, about 515,000 late reads): no hit over 9 cycles
+outside the exceptions, and late reads at most 16 cycles from their heads and
+13 from turning late, except after an alarm stall (RV8-2).
+
+.. list-table:: Review of revision 8
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RV8-0
+     - serious
+     - Release 1.6: the valve stopped every port, so a port streaming to a
+       bank of its own took 10 reads in 14 cycles while another port's late
+       read waited in another bank, and 0.78 to 0.83 quads a cycle while that
+       port missed one read in eight.
+     - A late read starves its own bank; while a bank is starved a port takes
+       only if its next head is a due read of a bank that is not starved.
+     - ``+test=own_bank_valve`` (also in ``+test=stream``); bad case on
+       release 1.6's crossbar and one on the head's bank before the edge
+   * - RV8-1
+     - minor
+     - The stated bound of 13 cycles from the head was false: a read that
+       reaches its head before its port's miss is seen turns late up to three
+       cycles later, after older reads have passed it, and the port granted
+       in the first starved cycle can bring a second read; a late read waited
+       16 cycles.
+     - Bound stated as 16 cycles from the head and 13 from turning late
+       (Take rule).
+     - ``+test=late_bound`` (also in ``+test=stream``), with its bad case at
+       a bound of 15; ``late_valve`` at 16 and 13
+   * - RV8-2
+     - minor
+     - A read that a port takes into its second entry during an alarm stall,
+       behind a head that its limit keeps back, is still there when a bank
+       starves after the stall, so five reads go ahead and the late read is
+       dispatched 14 cycles after turning late (the review's model, replayed
+       on the RTL).
+     - The exception is stated (Take rule).
+     - none; no bench input builds it
+   * - RV8-3
+     - minor
+     - Wording: the starved bank's read must be late in all 8 cycles, term 2
+       looks at the head after the edge, the ports held back include those
+       whose next head is empty or a packet, and a port on a bank of its own
+       takes in every cycle only while its stream has no gaps.
+     - Text corrected (Take rule, What it costs).
+     - the bench's model of ``reqP_ready``
+   * - RV8-4
+     - note
+     - ``next_bank`` selects on ``dispatch``, so term 2 adds three or four
+       gates after the grant on the way to the ready flops.
+     - None; the layout meets timing with it (run 026).
+     - sign-off's slack check, flat timing
+
 Protocol model counterexamples
 ==============================
 

@@ -233,8 +233,12 @@ t, both of these hold:
 1. after edge t+1 port P's second skid entry is empty, and its head is empty,
    or holds a due read, or, at port 0, a configuration packet that enters it
    at edge t+1;
-2. no late read has been offered and passed over (offered and not
-   dispatched) in each of the 8 cycles t-8 to t-1.
+2. no bank is starved in cycle t, or port P's head after edge t+1 holds a due
+   read of a bank that is not starved.
+
+A bank is starved in cycle t when a read at a head of that bank has been late,
+offered and passed over (offered and not dispatched) in each of the 8 cycles
+t-8 to t-1.
 
 In a cycle t+1 in which the alarm stall holds dispatch (Sintra-TL1
 specification, Sensor and alarm), the rule does not apply, because a read
@@ -264,24 +268,37 @@ go ahead and the guard cycle fits. So each read taken under the rule is
 dispatched within three cycles of entering its head, and a hit returns within
 9 cycles, outside the three exceptions of Latency.
 
-Term 2 keeps late reads from starving: once one has been passed over for 8
-cycles in a row, the ports stop taking, the reads ahead of it leave within
-three cycles, and it is dispatched, at most 13 cycles after it reached its
-head unless dispatch is stopped. Cycles in which the alarm stall or a drain
-stops dispatch count as passed over too, so after a long drain the ports
+Term 2 keeps late reads from starving. Once a late read has been passed over
+in 8 cycles in a row its bank is starved, and a port takes only while the read
+at its head after the edge is due and of a bank that is not starved. A port
+streaming to another bank goes on taking. From the first starved cycle on,
+each other port has at most one read of the starved bank ahead of the late
+read (the one at its head or the first that enters it), except the port
+granted in that cycle, which can have two, so at most four go ahead and the
+late read is granted within five cycles. Before it turns late, the read is
+passed over only by older reads, at most three. A late read whose port stays
+below both limits is therefore dispatched at most 16 cycles after it reached
+its head and 13 cycles after it turned late, plus one cycle for each guard
+cycle of its bank in that time, unless the alarm stall or a drain stops
+dispatch. A read that a port took while the alarm stall held dispatch can
+still wait in its second entry after the stall, and each such read of the
+starved bank can add one cycle more. Cycles in which the alarm stall or a
+drain stops dispatch count as passed over too, so after a long drain the ports
 take again once the late read has left.
 
-What it costs. A port whose reads go to a bank that no other port uses has a
-due read at its head in every cycle and takes a request in every cycle,
-whatever the other ports do in other banks and whatever is parked there.
-When k ports stream to one bank, each port takes once its head read is next,
-so the bank answers a read in every cycle. On random banks every port whose
-head leaves gets its next read at the same edge, as a two-entry skid buffer
-gives it, so the ports run at the rate of an input-queued switch (about 2.6
-quads a cycle). Reads of a bank at risk are not due, so a port that streams
-to such a bank waits for the bank's free cycles. A port that holds a parked
-read gets its hits through only where no other read is offered, and only
-term 2 stops the others for it.
+What it costs. A port whose reads go to a bank that no other port uses,
+offered without gaps, has a due read at its head in every cycle and takes a
+request in every cycle, whatever the other ports do in other banks and
+whatever is parked there. When k ports stream to one bank, each port takes
+once its head read is next, so the bank answers a read in every cycle. On
+random banks every port whose head leaves gets its next read at the same edge,
+so the ports run at the rate of an input-queued switch (about 2.6 quads a
+cycle). Reads of a bank at risk are not due, so a port that streams to such a
+bank waits for the bank's free cycles. A port that holds a parked read gets
+its hits through only where no other read is offered, and only term 2 holds
+back the other ports, those whose next head is in its bank, empty or a packet.
+A port whose head is empty takes nothing while a bank is starved, so a stream
+that starts then waits until the late read has been dispatched.
 
 Returns
 =======

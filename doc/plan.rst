@@ -346,27 +346,26 @@ before then), and counts a bank at risk when it holds one and took a read at
 each of the last three edges. A read of a bank at risk is never due.
 
 The read whose miss work the guard protects belongs to a port that holds a
-parked read from then until the guard. Every read behind it in that port
-waits for the miss anyway, since the port returns in order, so the arbiter
-treats the heads of such a port as late and grants them after all others.
-With that port's head out of the way, at most two older reads meet a new
-read in a bank at risk, and the guard cycle fits in three. A first form of
-the revision left one port out of the rule instead while a bank was at risk;
-a cycle model kept outside the repository showed it starving a port that
-streamed to a bank of its own while the other three kept a bank at risk, and
-the late class has no such case. Late heads could in turn wait for ever
-behind other ports' streams, so once a late head has been passed over for 8
-cycles in a row no port may take until it is dispatched.
+parked read from then until the guard. Every read behind it in that port waits
+for the miss anyway, since the port returns in order, so the arbiter treats
+the heads of such a port as late and grants them after all others. With that
+port's head out of the way, at most two older reads meet a new read in a bank
+at risk, and the guard cycle fits in three. Late heads could in turn wait for
+ever behind other ports' streams. So once a late head has been passed over for
+8 cycles in a row its bank is starved, and until it is dispatched a port takes
+only while its head holds a due read of another bank. At most four reads then
+go ahead of it, and it is dispatched within 16 cycles of reaching its head,
+with the exceptions that the Sintra-TL1 interface specification gives (Take
+rule). A port streaming to another bank is not held back.
 
-The cost is small. A port whose reads go to a bank that no other port uses
-has a due read in every cycle, so it streams at one quad a cycle whatever the
-other ports do. Where k ports stream to one bank, each takes when its head is
-next, so the bank answers a read in every cycle and each hit takes 5 + k
-cycles. On random banks a port whose head leaves gets its next read at the
-same edge, as the two-entry skid buffer gave it, so four ports run at the
-rate of an input-queued switch, about 2.6 quads a cycle. A port that streams
-to a bank at risk waits for the bank's free cycles, since its reads there
-are not due.
+The cost is small. A port whose reads go to a bank that no other port uses,
+offered without gaps, has a due read in every cycle, so it streams at one quad
+a cycle whatever the other ports do. Where k ports stream to one bank, each
+takes when its head is next, so the bank answers a read in every cycle and
+each hit takes 5 + k cycles. On random banks a port whose head leaves gets its
+next read at the same edge, so four ports run at the rate of an input-queued
+switch, about 2.6 quads a cycle. A port that streams to a bank at risk waits
+for the bank's free cycles, since its reads there are not due.
 
 Misses, fills and the victim buffer
 ===================================
@@ -1627,9 +1626,8 @@ spine's chain ends and split the bits as before: ``spare_14`` takes bits 16
 to 18 (2.20 to 11.46 um), ``spare_01`` bits 19 to 21 (15.99 to 24.21 um),
 ``spare_24`` bits 22 and 23 and ``spare_08`` bits 24 and 25 (15.89 to 19.94
 um), again leaving a NAND2 with its inverter in ``spare_24`` and
-``spare_08`` (run 024). The top's setup slack at SS is +32.8 ps, where
-release 1.4's top had +60.9 ps; the worst path of the whole design is still
-the bank's (+30.1 ps in flat timing).
+``spare_08`` (run 024). The top's setup slack at SS is +32.8 ps, and the
+worst path of the whole design is the bank's (+30.1 ps in flat timing).
 
 
 Release 1.6
@@ -1639,12 +1637,12 @@ Release 1.6 brings revision 7 (Taking requests) into the crossbar's RTL; the
 rest of the RTL is release 1.5's. The bank is again release 1.3's, rebuilt
 equal to run 021, with the ECO of release 1.4. The top is laid out anew by
 the same scripts, with one flow change: its timing repair aims at 10 ps of
-setup slack, because the rule's paths from the north pins to the ready flops
-came out at +11.5 ps without it. The same ECO stage gates the spine's scan
+setup slack, to keep a margin on the rule's paths from the north pins to the
+ready flops. The same ECO stage gates the spine's scan
 outputs on the new layout, again from ``spare_14`` (bits 16 to 18),
 ``spare_01`` (19 to 21), ``spare_24`` (22) and ``spare_08`` (23 to 25), and
 leaves both NAND2 of ``spare_24`` free (run 025). The spine has 23,327
-function cells, 101 more than release 1.5's, and 7,396 scan flops. The top's
+function cells and 7,396 scan flops. The top's
 setup slack at SS is +15.4 ps, and the worst flat path is now the spine's
 (+20.0 ps, from ``l2_req_ready`` into the L2 arbiter), ahead of the bank's
 +30.1 ps.
@@ -1767,7 +1765,12 @@ first dispatch after the stop instead.
        contending in another bank (``beside_contention``), one quad a cycle
        each, and a late read of a port with a parked miss beside three
        streams to its bank (``late_valve``), which the valve must let through
-       within 13 cycles of reaching its head
+       within 16 cycles of reaching its head, port 0 streaming to a bank of
+       its own while port 3's late reads starve another bank
+       (``own_bank_valve``, one quad a cycle, also while port 3 misses one
+       read in eight), and reads that turn late at their heads behind three
+       streams, over start cycles and gaps (``late_bound``, at most 16 cycles
+       from the head and 13 from turning late)
    * - ``+test=random`` with ``+seed=1``, ``2`` and ``3``
      - four segments of exact and loose random traffic, each with a head-miss
        phase and ending in a reset. In the head-miss phase a miss waits at one
