@@ -815,7 +815,7 @@ or run that covers it in run 023, the release run of 1.4.
 
 Revision 6 puts a take rule on the north ready flops so that every hit returns
 within 9 cycles under any contention (Sintra-TL1 specification, Taking
-requests). It answers a finding against release 1.4: under same-bank
+requests). In release 1.4, under same-bank
 contention hits took 10 cycles with three ports, 12 with four and 13 with miss
 work waiting, and the bench's latency figure left those hits out. One reviewer
 who had no part in the revision read it against the statement of work, the
@@ -905,8 +905,8 @@ test that covers it.
      - ``+test=random``, ``+test=stream``
 
 Revision 7 replaces the take rule of revision 6, which met the 9-cycle
-target but halved throughput on traffic that is not bank-balanced (RV6-2; a
-finding against release 1.5 measured 1.31 quads a cycle on random banks
+target but halved throughput on traffic that is not bank-balanced (RV6-2;
+release 1.5 gave 1.31 quads a cycle on random banks
 against 2.61 in release 1.4, and 0.75 and 0.33 for a port streaming to a
 bank of its own beside a parked miss and beside contention elsewhere). It
 orders each bank's reads by class and age and lets a port take only when

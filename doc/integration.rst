@@ -19,9 +19,9 @@ did not produce.
 
 From release 1.4 the views are those of the ECO levels: the base layouts
 with the gates of the scan outputs made from their spare cells in metal
-(Spare clusters). In release 1.6 the base bank is release 1.3's, rebuilt
+(Spare clusters). In release 1.7 the base bank is release 1.3's, rebuilt
 first and checked against run 021, and the base top is laid out from the RTL
-of revision 7 (in release 1.5, of revision 6). Earlier releases are rebuilt
+of revision 8. Earlier releases are rebuilt
 from their own commits (README).
 
 .. list-table::
@@ -403,7 +403,7 @@ The block has 26 scan chains, four in each bank and ten in the spine, as
 stitched after global placement, through ports ``scan_in[25:0]``,
 ``scan_out[25:0]`` and ``scan_en``. A bank chain holds 602 or 603 flops
 (2,411 in a bank, its 14 spare flops among them) and a spine chain 739 or 740
-(7,396 from release 1.6, with 30 spare flops, the alarm hold's 6 and the take
+(7,396 in release 1.7, with 30 spare flops, the alarm hold's 6 and the take
 rule's). Each chain inverts or not
 as the stitch leaves it, and the scan shift simulation states which. Bits 4b+3
 to 4b of ``scan_in`` and ``scan_out`` belong to bank b, and bits 16 to 25 to
@@ -450,7 +450,7 @@ ordinary flops.
 
 The tables below list each cluster's centre, tie nets, flop and clock leaf.
 They are written by ``make spare-ready`` (``scripts/spare_ready.py``) from
-the routed base layouts (the bank of release 1.3, the top of release 1.6)
+the routed base layouts (the bank of release 1.3, the top of release 1.7)
 and copied here unchanged (``doc/spares_tl1_bank.txt``,
 ``doc/spares_tl1_top.txt``), so they show no cell in use. The cells that the
 scan-output ECO uses are listed in Spares in use. A
@@ -513,7 +513,7 @@ tree that carries true ``scan_en``, named here with its driver.
      - ``net871`` (``rebuffer871``)
      - ``eco_scan_out_3``
 
-.. list-table:: Spare cells in use in the top, release 1.6
+.. list-table:: Spare cells in use in the top, release 1.7
    :header-rows: 1
    :widths: 10 14 20 14 22 20
 
@@ -526,63 +526,63 @@ tree that carries true ``scan_en``, named here with its driver.
    * - 16
      - ``spare_14``
      - ``spare_14_ao22``
-     - ``_00506_``
-     - ``net13967`` (``load_slew14149``)
+     - ``_00502_``
+     - ``net13808`` (``load_slew14008``)
      - ``eco_scan_out_16``
    * - 17
      - ``spare_14``
      - ``spare_14_nand2_0``, ``spare_14_inv_0``
-     - ``_00508_``
-     - ``net13967`` (``load_slew14149``)
+     - ``_00534_``
+     - ``net13808`` (``load_slew14008``)
      - ``eco_scan_nand_17``, ``eco_scan_out_17``
    * - 18
      - ``spare_14``
      - ``spare_14_nand2_1``, ``spare_14_inv_1``
-     - ``_00559_``
-     - ``net13967`` (``load_slew14149``)
+     - ``_00556_``
+     - ``net13808`` (``load_slew14008``)
      - ``eco_scan_nand_18``, ``eco_scan_out_18``
    * - 19
      - ``spare_01``
      - ``spare_01_nand2_1``, ``spare_01_inv_1``
-     - ``_00586_``
-     - ``net13984`` (``load_slew14166``)
+     - ``_00562_``
+     - ``net13724`` (``load_slew13924``)
      - ``eco_scan_nand_19``, ``eco_scan_out_19``
    * - 20
      - ``spare_01``
      - ``spare_01_ao22``
-     - ``_00620_``
-     - ``net13984`` (``load_slew14166``)
+     - ``_00615_``
+     - ``net13724`` (``load_slew13924``)
      - ``eco_scan_out_20``
    * - 21
      - ``spare_01``
      - ``spare_01_nand2_0``, ``spare_01_inv_0``
-     - ``_00640_``
-     - ``net13984`` (``load_slew14166``)
+     - ``_00622_``
+     - ``net13724`` (``load_slew13924``)
      - ``eco_scan_nand_21``, ``eco_scan_out_21``
    * - 22
      - ``spare_24``
      - ``spare_24_ao22``
-     - ``_00681_``
-     - ``net13984`` (``load_slew14166``)
+     - ``_00659_``
+     - ``net15233`` (``load_slew15433``)
      - ``eco_scan_out_22``
    * - 23
      - ``spare_08``
      - ``spare_08_nand2_1``, ``spare_08_inv_1``
-     - ``_00707_``
-     - ``net13469`` (``load_slew13651``)
+     - ``_00706_``
+     - ``net13818`` (``load_slew14018``)
      - ``eco_scan_nand_23``, ``eco_scan_out_23``
    * - 24
      - ``spare_08``
-     - ``spare_08_nand2_0``, ``spare_08_inv_0``
-     - ``_00713_``
-     - ``net13469`` (``load_slew13651``)
-     - ``eco_scan_nand_24``, ``eco_scan_out_24``
+     - ``spare_08_ao22``
+     - ``_00745_``
+     - ``net13818`` (``load_slew14018``)
+     - ``eco_scan_out_24``
    * - 25
      - ``spare_08``
-     - ``spare_08_ao22``
-     - ``_00748_``
-     - ``net13469`` (``load_slew13651``)
-     - ``eco_scan_out_25``
+     - ``spare_08_nand2_0``, ``spare_08_inv_0``
+     - ``_00785_``
+     - ``net13818`` (``load_slew14018``)
+     - ``eco_scan_nand_25``, ``eco_scan_out_25``
 
 The top's bits 0 to 15 come from the banks' own gates and pass straight to
 the ports. The spares left for later fixes are these:
@@ -596,12 +596,12 @@ the ports. The spares left for later fixes are these:
   ``spare_08`` and ``spare_14`` have no AO22, NAND2 or inverter left, while
   ``spare_24`` keeps both NAND2 with their inverters. The other 26 clusters
   are untouched, so 80 of the top's 90 ANDs are left, but only the two in
-  ``spare_24`` lie within 25 um of the spine's chain ends. 1,648 registers
-  and 855 pins lost their last free AO22 within 25 um, and 527 registers and
-  485 pins their last free NAND2 and inverter (release 1.6's top, run 025).
+  ``spare_24`` lie within 25 um of the spine's chain ends. 1,629 registers
+  and 855 pins lost their last free AO22 within 25 um, and 511 registers and
+  485 pins their last free NAND2 and inverter (release 1.7's top, run 026).
 
 The readiness check's tables (``make spare-ready-eco``; the bank's of release
-1.4, run 023, equal in runs 024 and 025, and the top's of release 1.6, run 025) give
+1.4, run 023, equal in runs 024 to 026, and the top's of release 1.7, run 026) give
 every cluster with its cells in use and the fix of each:
 
 .. literalinclude:: spares_tl1_bank_eco.txt

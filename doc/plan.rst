@@ -1641,11 +1641,28 @@ setup slack, to keep a margin on the rule's paths from the north pins to the
 ready flops. The same ECO stage gates the spine's scan
 outputs on the new layout, again from ``spare_14`` (bits 16 to 18),
 ``spare_01`` (19 to 21), ``spare_24`` (22) and ``spare_08`` (23 to 25), and
-leaves both NAND2 of ``spare_24`` free (run 025). The spine has 23,327
+leaves both NAND2 of ``spare_24`` free (run 025). The spine has 23,316
 function cells and 7,396 scan flops. The top's
 setup slack at SS is +15.4 ps, and the worst flat path is now the spine's
 (+20.0 ps, from ``l2_req_ready`` into the L2 arbiter), ahead of the bank's
 +30.1 ps.
+
+Release 1.7
+-----------
+
+Release 1.7 brings revision 8 into the crossbar's RTL: term 2 of the take
+rule starves only the late read's bank (Taking requests). The rest of the RTL
+is release 1.6's, the bank is again release 1.3's, rebuilt equal to run 021,
+with the ECO of release 1.4, and the top is laid out anew by the same scripts
+with one flow change: from the clock tree on, each signal port's net that
+ends on one buffer is kept as it stands, so that timing repair cannot remove
+the buffer behind the port. The same ECO stage gates the spine's scan
+outputs from ``spare_14`` (bits 16 to 18), ``spare_01`` (19 to 21),
+``spare_24`` (22) and ``spare_08`` (23 to 25), and leaves both NAND2 of
+``spare_24`` free (run 026). The spine has 23,402 function cells (sign-off's
+count, buffers and tie cells left out) and 7,396 scan flops. The top's setup
+slack at SS is +35.1 ps, and the worst flat path is the bank's (+30.1 ps),
+ahead of the spine's take rule paths from the north pins (+37.5 ps).
 
 Verification
 ============
