@@ -391,3 +391,23 @@ die area in um2.
      - 0
      - 61,442
      - :doc:`025_release_1_6`
+   * - 026
+     - tl1_bank
+     - release 1.7: release 1.3's bank rebuilt equal with the scan-output ECO, clean clone, SIGNOFF PASS
+     - +17.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,102
+     - :doc:`026_release_1_7`
+   * - 026
+     - tl1_top
+     - release 1.7: term 2 of the take rule per bank (revision 8), the top laid out anew with the scan-output ECO, SIGNOFF PASS
+     - +35.1
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 61,442
+     - :doc:`026_release_1_7`
